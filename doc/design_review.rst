@@ -1,0 +1,175 @@
+Lamegor-ME design review
+========================
+
+The first plan was read against the block implementation specification by
+reviewers who had no part in it. Each finding below is a case that the plan
+failed, with its severity, the fix now in the specification and the bench run
+or flow run that covers it. No requirement was eased. Findings DR-17 to DR-23
+come from a second reading of the plan and from the change to the pending
+table, and were checked on the design as it stands.
+
+Bench runs are named by their ``+test`` plusarg. A cover marked *not built
+yet* names work that the current database does not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 30 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-01
+     - Shadow orders A (30) at P+2, B (50) at P+1, 20 ahead and C (40) at P.
+       A sell of 100 at P gave 140 lots of fills, since the word held no
+       shadow size.
+     - serious
+     - The word holds the shadow total T. Modify splits S by T, one level a
+       cycle.
+     - ``directed``
+   * - DR-02
+     - Pool work in flight left stale pointers: two trades of 10 filled one
+       order twice, a partial fill raced an insert, a cancelled head was
+       filled.
+     - serious
+     - One sequencer for each lane executes its commands in order. Trades,
+       inserts and cancels wait at issue while a level has a pool answer
+       pending (DR-23).
+     - ``directed``
+   * - DR-03
+     - A trade one or two cycles behind a better-priced insert missed it,
+       because find-first ran before modify set the shadow bit.
+     - serious
+     - An insert sets its shadow bit at issue, modify only clears bits.
+     - ``directed``
+   * - DR-04
+     - Fills of one instrument left out of event order when banks were busy
+       or rejects came from dispatch.
+     - serious
+     - Every record of a lane comes from its sequencer in command order.
+       Rejects pass through lane and sequencer.
+     - every run (per-slot order check)
+   * - DR-05
+     - No pool access budget, and slots stepping by 4 met in one bank.
+     - serious
+     - Access count per command against four a cycle. Bank is the XOR of
+       slot bit pairs.
+     - ``workload`` (states its mix)
+   * - DR-06
+     - A level with historical size but no shadow order read as zero after
+       reset, so an insert got H = 0 and filled at once.
+     - serious
+     - Separate written and shadow bitmaps.
+     - ``directed``, gate simulation from random memory contents
+   * - DR-07
+     - A sell printed below the bid window was dropped although the edge
+       level held a shadow bid.
+     - serious
+     - A trade beyond the edge its walk moves toward is clamped and fills
+       every shadow level while S lasts.
+     - ``directed``
+   * - DR-08
+     - The first AHB-Lite transfer after the fabric reset got OKAY while the
+       bridge was still in reset.
+     - serious
+     - Address-phase capture and response registers load every cycle without
+       reset. Such a transfer gets ERROR.
+     - ``reset_fabric``
+   * - DR-09
+     - A registered ready flag held one edge after the reset pin fell and
+       took a beat into logic in reset.
+     - serious
+     - ``rpl_tready``, ``ord_tready`` and ``fill_tvalid`` are gated by the
+       asynchronously asserted core reset, ``ahb_hreadyout`` forced high by
+       the fabric reset.
+     - ``reset_core``, ``reset_both``
+   * - DR-10
+     - The lane logic columns were 73 to 95% full.
+     - serious
+     - Regions sized from their own areas at about 62%.
+     - floorplan check, placement density per region
+   * - DR-11
+     - A slot reused after a cancel was handled out of event order.
+     - serious
+     - A cancel marks its slot releasing, and an insert for a releasing slot
+       waits at dispatch.
+     - ``directed``
+   * - DR-12
+     - The latency count left out crossings and the macro's own edge.
+     - high
+     - Edge-by-edge count from E0. The budget is now 11 of 12.
+     - ``latency``
+   * - DR-13
+     - An empty queue could not be encoded, since slot 0 is a valid pointer.
+     - high
+     - T of zero means the queue is empty.
+     - ``directed``
+   * - DR-14
+     - Historical size between two shadow orders.
+     - high
+     - None to the structure. Shadow orders of a level queue together behind
+       H, and the model states the rule.
+     - ``directed``
+   * - DR-15
+     - Four-entry FIFOs and a four-cycle credit loop ran a far lane at 0.8
+       events a cycle, and a held strategy order could be passed.
+     - medium
+     - Per-lane credits, six-entry FIFOs, both streams move through dispatch
+       together.
+     - ``single_lane``
+   * - DR-16
+     - Minor: find-first bound at P, M6 budget over macro walls, the
+       don't-use list, bridge holding registers without reset, wording of
+       price-time priority, passive shadow orders, X from the two-port model.
+     - low
+     - As listed in the specification.
+     - ``single_lane``, synthesis cell report, ``reset_fabric``
+   * - DR-17
+     - A head and tail write-back written beside the lane pipeline was not
+       in the bypass, so a read of the same word at the same edge was
+       undefined and corrupted A, H and T.
+     - serious
+     - Updates from the sequencer enter the lane at issue and become lane
+       results, so the bypass holds them.
+     - ``directed``
+   * - DR-18
+     - A cancel crossing its order's final fill searched an empty queue and
+       followed stale pointers, so the lane hung.
+     - serious
+     - The search ends at the tail, or at once when the queue is empty. Not
+       found gives a reject and clears only the releasing mark.
+     - ``directed``
+   * - DR-19
+     - A trade that emptied a level cleared the shadow bit that an insert
+       just behind it had set.
+     - serious
+     - Modify clears a shadow bit only when no insert on that level is in the
+       issue or read stage.
+     - ``directed``
+   * - DR-20
+     - An insert behind a pending cancel read the old T and jumped the queue.
+     - serious
+     - An insert waits at issue while its level has a pending entry.
+     - ``directed``
+   * - DR-21
+     - An insert rejected in the lane for a full total left its slot busy for
+       good.
+     - serious
+     - The reject carries a release flag, and the sequencer clears busy.
+     - ``directed``
+   * - DR-22
+     - A trade clamped to the window edge consumed H at the edge level.
+     - serious
+     - A clamped trade carries a flag, and the edge level follows the
+       better-than-P rule.
+     - ``directed``
+   * - DR-23
+     - The plan's cache of head and tail values in each sequencer can stall
+       on a full cache while the write-back marker that would free an entry
+       waits behind it in the same queue.
+     - serious
+     - The cache is replaced by a pending table in each lane. A level with a
+       fill or cancel in flight makes trades, inserts and cancels on it wait
+       at issue until the sequencer's update enters issue.
+     - ``directed``, ``workload``

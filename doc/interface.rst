@@ -1,0 +1,224 @@
+Lamegor-ME interface
+====================
+
+Lamegor-ME is the matching engine of a backtest replay accelerator. It takes
+recorded order-book deltas and trades on a replay stream, shadow orders of a
+trading strategy on an order stream, and returns fills, acknowledgements and
+rejects on a fill stream. Configuration and counters are reached over
+AHB-Lite. This page gives everything that is visible at the ports. The
+behaviour of the book itself is defined in the specification, section
+Function.
+
+Ports
+-----
+
+``LANES`` (default 8, legal 4 to 8) sets the number of instrument slots,
+``2 * LANES``.
+
+================== ===== ======= ============ ==============================================
+Port               Dir   Width   Clock        Use
+================== ===== ======= ============ ==============================================
+clk_core           in    1                    core clock, 1.05 GHz
+clk_fabric         in    1                    AHB-Lite clock, 350 MHz, asynchronous to clk_core
+rst_core_n         in    1       async        core reset, active low
+rst_fabric_n       in    1       async        fabric reset, active low
+rpl_tdata          in    256     clk_core     two replay records, the earlier in bits 127:0
+rpl_tvalid         in    1       clk_core     AXI4-Stream valid
+rpl_tready         out   1       clk_core     AXI4-Stream ready
+ord_tdata          in    128     clk_core     one strategy record
+ord_tvalid         in    1       clk_core     AXI4-Stream valid
+ord_tready         out   1       clk_core     AXI4-Stream ready
+fill_tdata         out   256     clk_core     two fill records, the earlier in bits 127:0
+fill_tvalid        out   1       clk_core     AXI4-Stream valid
+fill_tready        in    1       clk_core     AXI4-Stream ready
+ahb_hsel           in    1       clk_fabric   slave select
+ahb_haddr          in    12      clk_fabric   byte address
+ahb_htrans         in    2       clk_fabric   transfer type
+ahb_hwrite         in    1       clk_fabric   write
+ahb_hsize          in    3       clk_fabric   transfer size, word only
+ahb_hburst         in    3       clk_fabric   ignored
+ahb_hprot          in    4       clk_fabric   ignored
+ahb_hmastlock      in    1       clk_fabric   ignored
+ahb_hwdata         in    32      clk_fabric   write data
+ahb_hready         in    1       clk_fabric   bus ready
+ahb_hreadyout      out   1       clk_fabric   slave ready
+ahb_hresp          out   1       clk_fabric   ERROR when high
+ahb_hrdata         out   32      clk_fabric   read data
+scan_en            in    1                    scan shift enable, low in functional mode
+scan_in            in    17                   chain inputs, chains 0 to 15 on clk_core, 16 on clk_fabric
+scan_out           out   17                   chain outputs
+================== ===== ======= ============ ==============================================
+
+Every stream and AHB-Lite port is registered at the block edge. ``rpl_tready``
+and ``ord_tready`` are driven from one state and always have the same value,
+so a replay beat and a strategy record offered in the same cycle are accepted
+at the same edge.
+
+Clocks and resets
+-----------------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain.
+
+=============== ============================ ================================================
+Reset           Minimum low time             What it clears
+=============== ============================ ================================================
+rst_core_n      4 clk_fabric periods (11.5   every book, the pool, busy marks, queues, the
+                ns), which is also 11 or     symbol map (all entries invalid), the bases,
+                more clk_core periods        the counters and the core side of the bridge
+rst_fabric_n    4 clk_fabric periods         the AHB-Lite side of the bridge only
+=============== ============================ ================================================
+
+The core reset must reach the fabric side through its synchronizer so that a
+register transfer in flight ends with ERROR, which sets its minimum length.
+The fabric reset only has to clear the fabric flops, and the core side sees
+the request fall through its own synchronizer.
+
+While ``rst_core_n`` is low, ``rpl_tready`` and ``ord_tready`` are low,
+``fill_tvalid`` is low and every AHB-Lite transfer ends with ERROR. These
+flags fall within the cycle in which the reset pin falls, because each is
+gated by the asynchronously asserted reset. Records accepted before the reset
+and not yet answered are lost, and so are fill records not yet taken.
+
+While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low
+and no transfer is taken. A register write that is crossing when the fabric
+reset falls may or may not take effect.
+
+Replay records
+--------------
+
+A replay beat holds two records. A record of type idle is ignored, so a beat
+can carry one record, in either half.
+
+========= ===== ===============================================================
+Bits      Field Meaning
+========= ===== ===============================================================
+3:0       type  0 idle, 1 delta, 2 trade, other codes are ignored as idle
+7:4             zero
+23:8      symbol symbol code, matched against the symbol map
+24        side  0 bid, 1 ask. For a trade, the side of the book that it takes
+31:25           zero
+63:32     price price in ticks, unsigned
+79:64     size  delta: the new aggregate size at the price, in lots. Trade: size traded
+127:80    time  time stamp, only bits 95:80 are used
+========= ===== ===============================================================
+
+Strategy records
+----------------
+
+========= ======== ============================================================
+Bits      Field    Meaning
+========= ======== ============================================================
+3:0       type     0 idle, 1 insert, 2 cancel, other codes are ignored as idle
+7:4                zero
+23:8      symbol   symbol code
+24        side     0 bid, 1 ask
+31:25              zero
+63:32     price    limit price in ticks. For a cancel, the price of the order
+77:64     size     insert: order size in lots, 1 to 16,383. Cancel: ignored
+79:78              zero
+111:80    order_id order ID. Bits 8:0 name the pool slot
+127:112   time     time stamp of the order
+========= ======== ============================================================
+
+Fill records
+------------
+
+A fill beat holds two records. A beat with one record has it in bits 127:0
+and an idle record in bits 255:128.
+
+========= ========== ==========================================================
+Bits      Field      Meaning
+========= ========== ==========================================================
+3:0       type       0 idle, 1 fill, 2 acknowledge, 3 cancelled, 4 reject
+7:4       reason     reject reason (below), zero for other types
+15:8      instrument instrument slot, 0 to ``2 * LANES - 1``
+23:16                zero
+24        side       side of the shadow order
+31:25                zero
+63:32     price      base plus offset of the order's level. Zero in a reject
+77:64     size       fill: lots filled. Acknowledge: order size. Cancelled:
+                     open size removed. Reject: zero
+79:78                zero
+111:80    order_id   order ID
+127:112   time       fill: bits 95:80 of the trade's time stamp. Other types:
+                     the time of the strategy record
+========= ========== ==========================================================
+
+======= ============== ===============================================================
+Reason  Name           Cause
+======= ============== ===============================================================
+1       window         insert or cancel priced outside the instrument's window
+2       busy           insert for a slot that holds an order
+3       no order       cancel that finds no such order at the given level
+4       zero size      insert of size zero
+5       total full     insert that would take the level's shadow total past 16,383
+======= ============== ===============================================================
+
+Records of one instrument leave in the order of the events that caused them.
+Records of different instruments may leave in any order.
+
+Registers
+---------
+
+Transfers are 32-bit words at word-aligned addresses. A transfer of another
+size, or to an address whose bits 1:0 are not zero, ends with ERROR. IDLE and
+BUSY transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_hmastlock`` are ignored. Every other transfer is passed to the core
+clock and takes several fabric cycles, during which ``ahb_hreadyout`` is low.
+A read of an address that holds no register returns zero with OKAY, and a
+write there or to a read-only register is ignored with OKAY.
+
+============= ========== ====== ===================================================
+Address       Name       Access Content
+============= ========== ====== ===================================================
+0x000         ID         RO     0x4C4D4531
+0x004         CONFIG     RO     bits 3:0 ``LANES``, bits 12:8 ``2 * LANES``
+0x008         DROPPED    RO     replay records of a mapped symbol dropped by the window
+0x00C         UNMAPPED   RO     non-idle records of either stream whose symbol matches no entry
+0x100 + 4 i   MAP[i]     RW     bits 15:0 symbol code, bit 31 valid, other bits read zero
+0x180 + 4 i   BASE[i]    RW     base price in ticks of instrument slot i
+0x200 + 4 i   EVENTS[i]  RO     non-idle records of both streams mapped to slot i
+0x280 + 4 i   FILLS[i]   RO     fill records (type 1) of slot i that have left the block
+============= ========== ====== ===================================================
+
+``i`` runs from 0 to ``2 * LANES - 1``. Counters are 32 bits wide and wrap.
+A symbol that several valid entries hold maps to the lowest slot. Slot ``i``
+is served by lane ``i / 2``.
+
+Requests that meet
+------------------
+
+=================================================== ==============================================================
+Case                                                Outcome
+=================================================== ==============================================================
+two records of one beat on one lane or one level    applied as record 0, then record 1
+replay and strategy records on one instrument in    applied as replay record 0, replay record 1, then the strategy
+one cycle                                           record
+cancel, then insert for the same slot               the insert waits at the input until the cancel has been
+                                                    executed, then is taken as a new order. The order stream
+                                                    stalls meanwhile
+insert, then cancel for the same slot               the cancel removes the order and returns its open size
+insert for a slot whose closing record (last fill,  rejected as busy or accepted, depending on timing. A strategy
+cancelled, or reject of its insert) has not left    reuses a slot only after its closing record
+the block
+cancel of an order that a trade accepted earlier    partly filled: cancelled with the remaining size. Completely
+has filled                                          filled: reject, reason no order
+second cancel of one slot                           reject, reason no order
+cancel at a price other than the order's            reject, reason no order
+AHB-Lite transfer while rst_core_n is low, or       ERROR
+meeting its assertion
+AHB-Lite transfer while rst_fabric_n is low         not taken, ``ahb_hreadyout`` high
+AHB-Lite transfer in the cycles after               ERROR until the fabric reset synchronizer has released,
+rst_fabric_n rises                                  normal after it. Never an OKAY that was not executed
+AHB-Lite transfer in the cycles after               ERROR until the core reset has passed both
+rst_core_n rises                                    synchronizers, normal after it
+write to MAP[i] or BASE[i] during traffic           takes effect at one core edge. Records that reach symbol
+                                                    matching after it use the new entry. The book holds offsets,
+                                                    so a new base moves the whole book of that slot, and records
+                                                    in flight may report prices from either base. Change an
+                                                    entry only while its slot is idle
+read of a counter during traffic                    the value at the core edge at which the read executes
+two lanes using one pool bank                       served round robin, which changes only timing
+fills of different lanes                            leave in any order
+=================================================== ==============================================================
