@@ -1,0 +1,570 @@
+module lm_lane (
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
+  input  logic [2:0]                event_valid,
+  input  lm_pkg::lane_event_t [2:0] event_data,
+  output logic                      event_taken,
+  output logic                      command_valid,
+  output lm_pkg::queue_command_t    command,
+  input  logic [3:0]                command_space,
+  input  logic                      update_valid,
+  input  lm_pkg::level_update_t     update,
+  output logic                      update_taken
+);
+
+  import lm_pkg::*;
+
+  // codes 0 to 4 equal event_kind_t, so an event keeps its code in the pipeline
+  typedef enum logic [2:0] {
+    STAGE_DELTA  = 3'd0,
+    STAGE_STEP   = 3'd1,
+    STAGE_INSERT = 3'd2,
+    STAGE_CANCEL = 3'd3,
+    STAGE_REJECT = 3'd4,
+    STAGE_UPDATE = 3'd5
+  } stage_kind_t;
+
+  typedef struct packed {
+    stage_kind_t    kind;
+    level_address_t level;
+    logic           first;
+    logic           at_price;
+    logic [2:0]     entry;
+    logic [15:0]    size;
+    logic [8:0]     slot;
+    logic           head_valid;
+    logic           tail_valid;
+    logic [8:0]     tail;
+    logic [22:0]    order_high;
+    logic [15:0]    time_stamp;
+    logic [2:0]     reason;
+  } stage_t;
+
+  function automatic logic sends_command(input stage_kind_t kind);
+    return kind == STAGE_STEP || kind == STAGE_INSERT || kind == STAGE_CANCEL || kind == STAGE_REJECT;
+  endfunction
+
+  logic                     head_valid;
+  lane_event_t              head;
+  logic                     head_is_delta;
+  logic                     head_is_trade;
+  logic                     head_is_insert;
+  logic                     head_is_cancel;
+  logic                     head_is_reject;
+  logic                     head_ready;
+  logic                     head_go;
+  logic                     head_done;
+  logic [5:0]               head_position;
+
+  logic [255:0]             written;
+  logic [255:0]             shadow;
+  logic [3:0][63:0]         walk_rows;
+  logic [63:0]              issue_insert_row;
+  logic                     issue_insert_here;
+  logic [63:0]              walk_levels;
+  logic                     walk_started;
+  logic [5:0]               walk_previous;
+  logic                     walk_found;
+  logic [5:0]               walk_position;
+  logic                     walk_more;
+  level_address_t           step_level;
+
+  logic                     pending_level_hit;
+  logic                     pending_range_hit;
+  logic                     pending_free_valid;
+  logic [2:0]               pending_free_entry;
+  logic                     pending_allocate;
+  level_address_t           pending_allocate_level;
+  logic                     step_clear;
+
+  logic                     update_load;
+  logic [2:0]               commands_in_flight;
+  logic                     command_room;
+
+  logic                     issue_load;
+  logic                     issue_clock;
+  logic                     issue_valid;
+  stage_t                   issue_next;
+  stage_t                   issue;
+
+  logic                     read_clock;
+  logic                     read_valid;
+  stage_t                   read_stage;
+  logic [1:0]               read_select;
+  level_word_t              memory_word;
+  logic                     live_hit;
+  logic [1:0]               chain_hit;
+  logic [3:0]               bypass_next;
+  logic [3:0]               bypass_select;
+  level_word_t              bypass_word;
+
+  logic                     modify_clock;
+  logic                     modify_valid;
+  stage_t                   modify;
+  level_word_t              current;
+  logic                     level_empty;
+
+  logic [15:0]              trade_size;
+  logic [15:0]              carry;
+  logic [15:0]              price_ahead;
+  logic [13:0]              size_less_ahead;
+  logic [16:0]              ahead_less_size;
+  logic [17:0]              size_less_both;
+  logic [13:0]              both_less_size;
+  logic                     within_ahead;
+  logic                     covers_both;
+  logic                     step_live;
+  logic                     step_fill;
+  logic                     step_drain;
+  logic [13:0]              fill_size;
+  logic [13:0]              step_total;
+  logic [15:0]              step_ahead;
+  logic [15:0]              step_remaining;
+  logic [15:0]              delta_ahead;
+  logic [13:0]              insert_total;
+  logic                     insert_full;
+  logic [13:0]              update_total;
+  logic                     update_empty;
+  logic                     insert_behind;
+  logic                     shadow_clear;
+
+  level_word_t              result;
+  logic                     result_write;
+  logic                     chain_load;
+  logic                     chain_clock;
+  logic [1:0]               chain_valid;
+  level_address_t [1:0]     chain_level;
+  level_word_t [1:0]        chain_word;
+  logic                     write_valid;
+
+  logic                     command_send;
+  logic                     command_clock;
+  queue_command_t           command_next;
+
+  // input FIFO
+  lm_lane_fifo u_fifo (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .write_valid(event_valid),
+    .write_data(event_data),
+    .head_valid(head_valid),
+    .head_data(head),
+    .head_taken(head_done)
+  );
+
+  // The credit return is registered here because the eastern lanes sit far
+  // from dispatch. Credits come back one cycle later, which only delays them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_taken <= 1'b0;
+    end else begin
+      event_taken <= head_done;
+    end
+  end
+
+  // walk search, with rows in walk order: bid levels from offset 63 down, ask levels from 0 up
+  always_comb begin
+    for (int book = 0; book < 4; book++) begin
+      for (int position = 0; position < 64; position++) begin
+        walk_rows[book][position] = book[0] ? shadow[64*book + position] : shadow[64*book + 63 - position];
+      end
+    end
+  end
+
+  // an insert in the issue register sets its bit only as it leaves, so the walk sees it here
+  assign issue_insert_row = 64'(1) << (issue.level.offset ^ {6{~issue.level.side}});
+  assign issue_insert_here = issue_valid && issue.kind == STAGE_INSERT && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side;
+  assign walk_levels = walk_rows[{head.level.instrument, head.level.side}] | (issue_insert_row & {64{issue_insert_here}});
+
+  assign head_position = head.level.offset ^ {6{~head.level.side}};
+
+  lm_walk_search u_search (
+    .levels(walk_levels),
+    .started(walk_started),
+    .previous(walk_previous),
+    .last(head_position),
+    .found(walk_found),
+    .position(walk_position),
+    .more(walk_more)
+  );
+
+  assign step_level = '{instrument: head.level.instrument, side: head.level.side, offset: walk_position ^ {6{~head.level.side}}};
+
+  // pending table
+  lm_pending_table u_pending (
+    .clk(clk),
+    .rst(rst),
+    .probe_level(head.level),
+    .range_started(walk_started),
+    .range_previous(walk_previous),
+    .level_hit(pending_level_hit),
+    .range_hit(pending_range_hit),
+    .free_valid(pending_free_valid),
+    .free_entry(pending_free_entry),
+    .allocate(pending_allocate),
+    .allocate_level(pending_allocate_level),
+    .update_clear(update_valid),
+    .update_level(update.level),
+    .step_clear(step_clear),
+    .step_entry(modify.entry)
+  );
+
+  // issue
+  assign update_taken = update_valid;
+  assign update_load = update_valid && (update.subtract != '0 || update.head_valid || update.tail_valid);
+
+  assign commands_in_flight = 3'(issue_valid && sends_command(issue.kind)) + 3'(read_valid && sends_command(read_stage.kind)) + 3'(modify_valid && sends_command(modify.kind)) + 3'(command_valid);
+  assign command_room = command_space > {1'b0, commands_in_flight};
+
+  assign head_is_delta = head.kind == EVENT_DELTA;
+  assign head_is_trade = head.kind == EVENT_TRADE;
+  assign head_is_insert = head.kind == EVENT_INSERT;
+  assign head_is_cancel = head.kind == EVENT_CANCEL;
+  assign head_is_reject = head.kind == EVENT_REJECT;
+
+  assign head_ready = !update_load && (head_is_delta || (command_room && (head_is_reject || (head_is_insert && !pending_level_hit) || (head_is_cancel && !pending_level_hit && pending_free_valid) || (head_is_trade && !pending_range_hit && pending_free_valid))));
+  assign head_go = head_valid && head_ready && (!head_is_trade || walk_found);
+
+  // a trade leaves with its last walk step, or at once when it finds no level
+  assign head_done = head_valid && (head_is_trade ? (!walk_found || (head_ready && !walk_more)) : head_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst || head_done) begin
+      walk_started <= 1'b0;
+    end else if (head_go) begin
+      walk_started <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_go) begin
+      walk_previous <= walk_position;
+    end
+  end
+
+  assign pending_allocate = head_go && (head_is_trade || head_is_cancel);
+  assign pending_allocate_level = head_is_trade ? step_level : head.level;
+
+  always_comb begin
+    issue_next.kind = stage_kind_t'(head.kind);
+    issue_next.level = head_is_trade ? step_level : head.level;
+    issue_next.first = !walk_started;
+    issue_next.at_price = !head.clamped && walk_position == head_position;
+    issue_next.entry = pending_free_entry;
+    issue_next.size = head.size;
+    issue_next.slot = head.slot;
+    issue_next.head_valid = update.head_valid;
+    issue_next.tail_valid = update.tail_valid;
+    issue_next.tail = update.tail;
+    issue_next.order_high = head.order_high;
+    issue_next.time_stamp = head.time_stamp;
+    issue_next.reason = head.reason;
+    if (update_load) begin
+      issue_next.kind = STAGE_UPDATE;
+      issue_next.level = update.level;
+      issue_next.size = 16'(update.subtract);
+      issue_next.slot = update.head;
+    end
+  end
+
+  assign issue_load = update_load || head_go;
+
+  lm_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(issue_load),
+    .test_enable(scan_en),
+    .gated_clk(issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue <= issue_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= issue_load;
+    end
+  end
+
+  // read
+  lm_level_memory u_memory (
+    .clk(clk),
+    .read_enable(issue_valid && issue.kind != STAGE_REJECT),
+    .read_level(issue.level),
+    .read_select(read_select),
+    .read_word(memory_word),
+    .write_enable(write_valid),
+    .write_level(chain_level[0]),
+    .write_word(chain_word[0])
+  );
+
+  lm_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(issue_valid),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_stage <= issue;
+    read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT}} & {issue.level.instrument, !issue.level.instrument};
+    bypass_select <= bypass_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+    end
+  end
+
+  // The read register takes the newest copy of its word: the result that
+  // modify forms in that cycle, then the two results before it, then the macro.
+  // Older results have reached the macro by the edge at which it was read. The
+  // choice is made while the event is in issue, against the stages and the
+  // chain as they will stand a cycle later.
+  assign live_hit = read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == issue.level;
+  assign chain_hit[0] = chain_load ? modify.level == issue.level : chain_valid[0] && chain_level[0] == issue.level;
+  assign chain_hit[1] = chain_load ? chain_valid[0] && chain_level[0] == issue.level : chain_valid[1] && chain_level[1] == issue.level;
+
+  assign bypass_next[0] = live_hit;
+  assign bypass_next[1] = chain_hit[0] && !live_hit;
+  assign bypass_next[2] = chain_hit[1] && !chain_hit[0] && !live_hit;
+  assign bypass_next[3] = !chain_hit[1] && !chain_hit[0] && !live_hit;
+
+  assign bypass_word = (result & {64{bypass_select[0]}}) | (chain_word[0] & {64{bypass_select[1]}}) | (chain_word[1] & {64{bypass_select[2]}}) | (memory_word & {64{bypass_select[3]}});
+
+  lm_clock_gate u_modify_gate (
+    .clk(clk),
+    .enable(read_valid),
+    .test_enable(scan_en),
+    .gated_clk(modify_clock)
+  );
+
+  always_ff @(posedge modify_clock) begin
+    modify <= read_stage;
+    current <= bypass_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      modify_valid <= 1'b0;
+    end else begin
+      modify_valid <= read_valid;
+    end
+  end
+
+  // modify
+  assign level_empty = current.total == '0;
+
+  // Walk step. Only P has size ahead to consume, so every level is worked as P
+  // with the size ahead taken as zero elsewhere, and all differences are formed
+  // at once from the registered word.
+  assign trade_size = modify.first ? modify.size : carry;
+  assign price_ahead = modify.at_price ? current.ahead : '0;
+  assign size_less_ahead = 14'(trade_size - price_ahead);
+  assign ahead_less_size = {1'b0, price_ahead} - {1'b0, trade_size};
+  assign size_less_both = {2'b0, trade_size} - {2'b0, price_ahead} - 18'(current.total);
+  assign both_less_size = 14'(price_ahead + 16'(current.total) - trade_size);
+  assign within_ahead = !ahead_less_size[16];
+  assign covers_both = size_less_both[17:16] == 2'b00;
+
+  always_comb begin
+    if (within_ahead) begin
+      step_ahead = ahead_less_size[15:0];
+      fill_size = '0;
+      step_total = current.total;
+      step_remaining = '0;
+    end else if (covers_both) begin
+      step_ahead = '0;
+      fill_size = current.total;
+      step_total = '0;
+      step_remaining = size_less_both[15:0];
+    end else begin
+      step_ahead = '0;
+      fill_size = size_less_ahead;
+      step_total = both_less_size;
+      step_remaining = '0;
+    end
+    if (!modify.at_price || level_empty) begin
+      step_ahead = current.ahead;
+    end
+  end
+
+  // a level found empty, or a step after the trade is spent, changes nothing
+  assign step_live = !level_empty && trade_size != '0;
+  assign step_fill = step_live && !within_ahead;
+  assign step_drain = covers_both;
+
+  always_ff @(posedge clk) begin
+    if (modify_valid && modify.kind == STAGE_STEP) begin
+      carry <= step_live ? step_remaining : trade_size;
+    end
+  end
+
+  assign step_clear = modify_valid && modify.kind == STAGE_STEP && !step_fill;
+
+  // Delta, insert and update. H is only read while T is above zero, and an
+  // insert into an empty level sets H to A, so a delta needs no case for T of zero.
+  assign delta_ahead = modify.size < current.ahead ? modify.size : current.ahead;
+  assign insert_total = current.total + modify.size[13:0];
+  assign insert_full = modify.size[15:14] != '0 || modify.size[13:0] > ~current.total;
+  assign update_total = current.total - modify.size[13:0];
+  assign update_empty = current.total == modify.size[13:0];
+
+  // result is the word after the event, and equals the read word where nothing changes
+  always_comb begin
+    result = current;
+    case (modify.kind)
+      STAGE_DELTA: begin
+        result.aggregate = modify.size;
+        result.ahead = delta_ahead;
+      end
+      STAGE_STEP: begin
+        result.ahead = step_ahead;
+        result.total = step_total;
+      end
+      STAGE_INSERT: begin
+        if (!insert_full) begin
+          result.total = insert_total;
+          result.tail = modify.slot;
+          if (level_empty) begin
+            result.ahead = current.aggregate;
+            result.head = modify.slot;
+          end
+        end
+      end
+      STAGE_UPDATE: begin
+        result.total = update_total;
+        if (modify.head_valid) begin
+          result.head = modify.slot;
+        end
+        if (modify.tail_valid) begin
+          result.tail = modify.tail;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign result_write = modify_valid && (modify.kind == STAGE_DELTA || modify.kind == STAGE_UPDATE || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full));
+
+  // An insert in issue or read has already set the bit for its own order, so
+  // a level that empties ahead of it keeps its bit.
+  assign insert_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == modify.level);
+  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && step_drain))) || (modify.kind == STAGE_UPDATE && update_empty));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow <= '0;
+    end else begin
+      if (shadow_clear) begin
+        shadow[8'(modify.level)] <= 1'b0;
+      end
+      if (issue_valid && issue.kind == STAGE_INSERT) begin
+        shadow[8'(issue.level)] <= 1'b1;
+      end
+    end
+  end
+
+  // Write and bypass chain. Every event that read a word passes its result
+  // down the chain, changed or not, so that the chain enable is early. Only a
+  // changed word is written.
+  assign chain_load = modify_valid && modify.kind != STAGE_REJECT;
+
+  lm_clock_gate u_chain_gate (
+    .clk(clk),
+    .enable(chain_load),
+    .test_enable(scan_en),
+    .gated_clk(chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    chain_level <= {chain_level[0], modify.level};
+    chain_word <= {chain_word[0], result};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_valid <= '0;
+      write_valid <= 1'b0;
+    end else begin
+      if (chain_load) begin
+        chain_valid <= {chain_valid[0], 1'b1};
+      end
+      write_valid <= result_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written <= '0;
+    end else if (write_valid) begin
+      written[8'(chain_level[0])] <= 1'b1;
+    end
+  end
+
+  // command
+  always_comb begin
+    command_next.kind = COMMAND_REJECT;
+    command_next.level = modify.level;
+    command_next.size = modify.size[13:0];
+    command_next.slot = modify.slot;
+    command_next.head = current.head;
+    command_next.tail = current.tail;
+    command_next.empty = level_empty;
+    command_next.drain = 1'b0;
+    command_next.order_high = modify.order_high;
+    command_next.time_stamp = modify.time_stamp;
+    command_next.reason = modify.reason;
+    command_next.release_slot = 1'b0;
+    case (modify.kind)
+      STAGE_STEP: begin
+        command_next.kind = COMMAND_FILL;
+        command_next.size = fill_size;
+        command_next.drain = step_drain;
+      end
+      STAGE_INSERT: begin
+        if (insert_full) begin
+          command_next.reason = REASON_TOTAL_FULL;
+          command_next.release_slot = 1'b1;
+        end else begin
+          command_next.kind = COMMAND_INSERT;
+        end
+      end
+      STAGE_CANCEL: begin
+        command_next.kind = COMMAND_CANCEL;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign command_send = modify_valid && (modify.kind == STAGE_STEP ? step_fill : sends_command(modify.kind));
+
+  lm_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(modify_valid && sends_command(modify.kind)),
+    .test_enable(scan_en),
+    .gated_clk(command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    command <= command_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= command_send;
+    end
+  end
+
+endmodule
