@@ -1,0 +1,153 @@
+module lm_ahb_bridge (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        core_reset_n,
+
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  output logic        request,
+  output logic [11:2] request_address,
+  output logic        request_write,
+  output logic [31:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_DATA,
+    STATE_WAIT,
+    STATE_REQUEST
+  } bridge_state_t;
+
+  logic rst;
+  assign rst = !reset_n;
+
+  // crossings from the core clock
+  logic acknowledge_seen;
+  logic core_ready;
+
+  lm_sync u_acknowledge_sync (
+    .clk     (clk),
+    .clear_n (reset_n),
+    .d       (acknowledge),
+    .q       (acknowledge_seen)
+  );
+
+  // kept through a fabric reset, so that transfers after one need not wait
+  lm_sync u_core_ready_sync (
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (core_reset_n),
+    .q       (core_ready)
+  );
+
+  // address phase
+  logic transfer_seen;
+  logic transfer_legal;
+
+  assign transfer_seen = hsel && hready && htrans[1];
+  assign transfer_legal = hsize == 3'b010 && haddr[1:0] == 2'b00;
+
+  logic [11:2] phase_address;
+  logic        phase_write;
+
+  always_ff @(posedge clk) begin
+    phase_address <= haddr[11:2];
+    phase_write <= hwrite;
+  end
+
+  // transfer state
+  bridge_state_t state;
+  logic          accept;
+  logic          finish_ok;
+
+  assign accept = state == STATE_IDLE && transfer_seen && transfer_legal && core_ready;
+  assign finish_ok = state == STATE_REQUEST && acknowledge_seen && core_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      request <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (accept)
+            state <= STATE_DATA;
+        end
+        STATE_DATA,
+        STATE_WAIT: begin
+          if (!core_ready) begin
+            state <= STATE_IDLE;
+          end else if (!acknowledge_seen) begin
+            state <= STATE_REQUEST;
+            request <= 1'b1;
+          end else begin
+            state <= STATE_WAIT;
+          end
+        end
+        default: begin
+          if (!core_ready || acknowledge_seen) begin
+            state <= STATE_IDLE;
+            request <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // holding registers, loaded while the request is low
+  always_ff @(posedge clk) begin
+    if (state == STATE_DATA) begin
+      request_address <= phase_address;
+      request_write <= phase_write;
+      request_data <= hwdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_ok)
+      hrdata <= response_data;
+  end
+
+  // response registers load every cycle without reset, so a transfer seen
+  // before the reset synchronizer releases still gets its two-cycle error.
+  // hreadyout is forced high while the reset pin is low, so the second error
+  // cycle follows only if the bus really held the first.
+  logic ready_register;
+  logic error_register;
+  logic error_second;
+  logic transfer_active;
+
+  assign error_second = !ready_register && error_register && !hready;
+  assign transfer_active = !rst && state != STATE_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (error_second) begin
+      ready_register <= 1'b1;
+      error_register <= 1'b1;
+    end else if (transfer_active) begin
+      ready_register <= finish_ok;
+      error_register <= !core_ready;
+    end else if (transfer_seen) begin
+      ready_register <= 1'b0;
+      error_register <= rst || !core_ready || !transfer_legal;
+    end else begin
+      ready_register <= 1'b1;
+      error_register <= 1'b0;
+    end
+  end
+
+  assign hreadyout = ready_register;
+  assign hresp = error_register;
+
+endmodule
