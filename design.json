@@ -23,24 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.952, "target_ns": 0.952},
-    {"port": "clk_fabric", "period_ns": 2.857, "target_ns": 2.857}
+    {
+      "port": "clk_core",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.857,
+      "target_ns": 2.857
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lamegor_me_tb",
-    "files": ["tb/lamegor_me_tb.sv"],
+    "files": [
+      "tb/lamegor_me_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=single_lane",
+      "+test=latency",
+      "+test=hazards",
+      "+test=orders",
+      "+test=registers",
+      "+test=contention",
+      "+test=stalls",
+      "+test=random",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lamegor_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lamegor_me_func.sdc"]},
-  "goal": {"figure": "bench_multi_lane_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lamegor_me_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_multi_lane_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
