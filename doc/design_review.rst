@@ -8,8 +8,7 @@ or flow run that covers it. No requirement was eased. Findings DR-17 to DR-23
 come from a second reading of the plan and from the change to the pending
 table, and were checked on the design as it stands.
 
-Bench runs are named by their ``+test`` plusarg. A cover marked *not built
-yet* names work that the current database does not reach.
+Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,7 @@ yet* names work that the current database does not reach.
      - serious
      - The word holds the shadow total T. Modify splits S by T, one level a
        cycle.
-     - ``directed``
+     - ``hazards``
    * - DR-02
      - Pool work in flight left stale pointers: two trades of 10 filled one
        order twice, a partial fill raced an insert, a cancelled head was
@@ -36,13 +35,13 @@ yet* names work that the current database does not reach.
      - One sequencer for each lane executes its commands in order. Trades,
        inserts and cancels wait at issue while a level has a pool answer
        pending (DR-23).
-     - ``directed``
+     - ``hazards``, ``contention``
    * - DR-03
      - A trade one or two cycles behind a better-priced insert missed it,
        because find-first ran before modify set the shadow bit.
      - serious
      - An insert sets its shadow bit at issue, modify only clears bits.
-     - ``directed``
+     - ``hazards``
    * - DR-04
      - Fills of one instrument left out of event order when banks were busy
        or rejects came from dispatch.
@@ -55,20 +54,20 @@ yet* names work that the current database does not reach.
      - serious
      - Access count per command against four a cycle. Bank is the XOR of
        slot bit pairs.
-     - ``workload`` (states its mix)
+     - ``workload`` (states its mix), ``orders``, ``contention``
    * - DR-06
      - A level with historical size but no shadow order read as zero after
        reset, so an insert got H = 0 and filled at once.
      - serious
      - Separate written and shadow bitmaps.
-     - ``directed``, gate simulation from random memory contents
+     - ``hazards``, ``reset_core``, gate simulation from random memory contents
    * - DR-07
      - A sell printed below the bid window was dropped although the edge
        level held a shadow bid.
      - serious
      - A trade beyond the edge its walk moves toward is clamped and fills
        every shadow level while S lasts.
-     - ``directed``
+     - ``orders``
    * - DR-08
      - The first AHB-Lite transfer after the fabric reset got OKAY while the
        bridge was still in reset.
@@ -83,7 +82,7 @@ yet* names work that the current database does not reach.
      - ``rpl_tready``, ``ord_tready`` and ``fill_tvalid`` are gated by the
        asynchronously asserted core reset, ``ahb_hreadyout`` forced high by
        the fabric reset.
-     - ``reset_core``, ``reset_both``
+     - ``reset_core``, ``reset_fabric``, ``reset_both``
    * - DR-10
      - The lane logic columns were 73 to 95% full.
      - serious
@@ -94,7 +93,7 @@ yet* names work that the current database does not reach.
      - serious
      - A cancel marks its slot releasing, and an insert for a releasing slot
        waits at dispatch.
-     - ``directed``
+     - ``orders``, ``contention``
    * - DR-12
      - The latency count left out crossings and the macro's own edge.
      - high
@@ -104,13 +103,13 @@ yet* names work that the current database does not reach.
      - An empty queue could not be encoded, since slot 0 is a valid pointer.
      - high
      - T of zero means the queue is empty.
-     - ``directed``
+     - ``hazards``
    * - DR-14
      - Historical size between two shadow orders.
      - high
      - None to the structure. Shadow orders of a level queue together behind
        H, and the model states the rule.
-     - ``directed``
+     - ``hazards``
    * - DR-15
      - Four-entry FIFOs and a four-cycle credit loop ran a far lane at 0.8
        events a cycle, and a held strategy order could be passed.
@@ -124,7 +123,7 @@ yet* names work that the current database does not reach.
        price-time priority, passive shadow orders, X from the two-port model.
      - low
      - As listed in the specification.
-     - ``single_lane``, synthesis cell report, ``reset_fabric``
+     - ``single_lane``, ``hazards``, synthesis cell report, ``reset_fabric``
    * - DR-17
      - A head and tail write-back written beside the lane pipeline was not
        in the bypass, so a read of the same word at the same edge was
@@ -132,38 +131,38 @@ yet* names work that the current database does not reach.
      - serious
      - Updates from the sequencer enter the lane at issue and become lane
        results, so the bypass holds them.
-     - ``directed``
+     - ``hazards``
    * - DR-18
      - A cancel crossing its order's final fill searched an empty queue and
        followed stale pointers, so the lane hung.
      - serious
      - The search ends at the tail, or at once when the queue is empty. Not
        found gives a reject and clears only the releasing mark.
-     - ``directed``
+     - ``orders``
    * - DR-19
      - A trade that emptied a level cleared the shadow bit that an insert
        just behind it had set.
      - serious
      - Modify clears a shadow bit only when no insert on that level is in the
        issue or read stage.
-     - ``directed``
+     - ``hazards``
    * - DR-20
      - An insert behind a pending cancel read the old T and jumped the queue.
      - serious
      - An insert waits at issue while its level has a pending entry.
-     - ``directed``
+     - ``orders``
    * - DR-21
      - An insert rejected in the lane for a full total left its slot busy for
        good.
      - serious
      - The reject carries a release flag, and the sequencer clears busy.
-     - ``directed``
+     - ``orders``
    * - DR-22
      - A trade clamped to the window edge consumed H at the edge level.
      - serious
      - A clamped trade carries a flag, and the edge level follows the
        better-than-P rule.
-     - ``directed``
+     - ``orders``
    * - DR-23
      - The plan's cache of head and tail values in each sequencer can stall
        on a full cache while the write-back marker that would free an entry
@@ -172,4 +171,4 @@ yet* names work that the current database does not reach.
      - The cache is replaced by a pending table in each lane. A level with a
        fill or cancel in flight makes trades, inserts and cancels on it wait
        at issue until the sequencer's update enters issue.
-     - ``directed``, ``workload``
+     - ``contention``, ``workload``

@@ -63,7 +63,7 @@ synchronizer in their own domain.
 =============== ============================ ================================================
 Reset           Minimum low time             What it clears
 =============== ============================ ================================================
-rst_core_n      4 clk_fabric periods (11.5   every book, the pool, busy marks, queues, the
+rst_core_n      4 clk_fabric periods (11.43  every book, the pool, busy marks, queues, the
                 ns), which is also 11 or     symbol map (all entries invalid), the bases,
                 more clk_core periods        the counters and the core side of the bridge
 rst_fabric_n    4 clk_fabric periods         the AHB-Lite side of the bridge only
@@ -81,7 +81,9 @@ gated by the asynchronously asserted reset. Records accepted before the reset
 and not yet answered are lost, and so are fill records not yet taken.
 
 While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low
-and no transfer is taken. A register write that is crossing when the fabric
+and no transfer is taken. The pin forces both flags directly, without the
+synchronizer, so that a transfer sampled at the first edge after the release
+sees the bridge's ERROR response rather than a forced OKAY. A register write that is crossing when the fabric
 reset falls may or may not take effect.
 
 Replay records
@@ -134,13 +136,15 @@ Bits      Field      Meaning
 7:4       reason     reject reason (below), zero for other types
 15:8      instrument instrument slot, 0 to ``2 * LANES - 1``
 23:16                zero
-24        side       side of the shadow order
+24        side       side of the shadow order, or of the strategy record for a
+                     reject
 31:25                zero
 63:32     price      base plus offset of the order's level. Zero in a reject
 77:64     size       fill: lots filled. Acknowledge: order size. Cancelled:
                      open size removed. Reject: zero
 79:78                zero
-111:80    order_id   order ID
+111:80    order_id   order ID. Acknowledge, cancelled and reject records carry
+                     the strategy record's own ID
 127:112   time       fill: bits 95:80 of the trade's time stamp. Other types:
                      the time of the strategy record
 ========= ========== ==========================================================
@@ -206,11 +210,14 @@ cancel of an order that a trade accepted earlier    partly filled: cancelled wit
 has filled                                          filled: reject, reason no order
 second cancel of one slot                           reject, reason no order
 cancel at a price other than the order's            reject, reason no order
+cancel of a slot whose earlier cancel has not yet   reject, reason no order, whatever its price, since the slot
+been answered                                       is releasing. A strategy waits for the first cancel's record
 AHB-Lite transfer while rst_core_n is low, or       ERROR
 meeting its assertion
 AHB-Lite transfer while rst_fabric_n is low         not taken, ``ahb_hreadyout`` high
-AHB-Lite transfer in the cycles after               ERROR until the fabric reset synchronizer has released,
-rst_fabric_n rises                                  normal after it. Never an OKAY that was not executed
+AHB-Lite transfer in the cycles after               ERROR for a transfer sampled at the first or second fabric
+rst_fabric_n rises                                  edge after the rise, normal from the third. Never an OKAY
+                                                    that was not executed
 AHB-Lite transfer in the cycles after               ERROR until the core reset has passed both
 rst_core_n rises                                    synchronizers, normal after it
 write to MAP[i] or BASE[i] during traffic           takes effect at one core edge. Records that reach symbol

@@ -39,7 +39,7 @@ head, tail      9 each   first and last shadow order of the level's queue
 =============== ======== ==============================================================
 
 After a core reset every level reads as zero. T of zero means that the queue
-is empty, and head and tail are then undefined. Shadow orders of one level
+is empty, and H, head and tail are then undefined. Shadow orders of one level
 form one queue in time order behind H, and historical size that joins a level
 after its first shadow order queues behind all of them.
 
@@ -48,8 +48,8 @@ Delta
 
 A delta outside the window is counted in DROPPED. Otherwise it sets A to its
 size, and H becomes the smaller of H and the new A. Size that leaves a level
-is taken from behind the shadow orders, which is why H can only fall. When T
-is zero, H is set equal to the new A.
+is taken from behind the shadow orders, which is why H can only fall. H has
+no meaning while T is zero, since an insert into an empty level sets H to A.
 
 Trade
 ~~~~~
@@ -195,8 +195,8 @@ For a strategy record dispatch reads the slot's busy and releasing marks:
   cancel for a slot that is free or already releasing becomes a reject event
   with reason no order. Otherwise it marks the slot releasing.
 
-Each lane returns a pulse for every event that leaves its FIFO, and dispatch
-keeps one credit counter for each lane. An event group loads the route
+Each lane returns a registered pulse, one cycle late, for every event that
+leaves its FIFO, and dispatch keeps one credit counter for each lane. An event group loads the route
 register only when each lane that it names has room for its events.
 
 Level lane
@@ -218,10 +218,13 @@ without a read. Issued walk steps after the one that spends S are cancelled
 at modify and leave no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
-word whose written bit is clear reads as zero. Modify takes the newest of the
-last three results for the same word in place of the read data, since a read
-at the edge that writes the same word is undefined. The chain of results
-advances only when a result is written.
+word whose written bit is clear reads as zero. An event on the same word as
+one of the three results ahead of it takes the newest of them in place of the
+macro data, since a read at the edge that writes the same word is undefined.
+The choice is made as the read register loads, from the result that modify
+forms in that cycle and the two results held behind it. Every event that
+read a word moves its result down the chain, and only changed words are
+written.
 
 Modify applies the event to A, H and T and, for inserts, to head and tail:
 
@@ -286,7 +289,10 @@ Bits      Field
 
 Each lane has a sequencer that executes its lane's commands strictly in
 order, one pool access a cycle at most. Each bank has a round-robin arbiter
-among the sequencers. A sequencer waits until its own write of a slot has
+among the sequencers. Busy and releasing marks are cleared through the bank
+grants, one clear port a bank addressed by row, so a reject that releases a
+slot and a cancel that finds nothing take one bank cycle without an access
+to the macro. A sequencer waits until its own write of a slot has
 been made before it reads that slot again.
 
 =========================== =========================================================
@@ -315,10 +321,11 @@ lowers throughput without changing results.
 Fill merge
 ~~~~~~~~~~
 
-The merge takes up to two records a cycle, from two different sequencers'
+The merge takes up to two records a cycle, one from each of two sequencers'
 record queues, round robin. It adds the slot's base to the offset and loads
-the output register. When two records of one lane would leave together, the
-older is placed in bits 127:0.
+the merge register. A skid register between the merge register and the
+output register keeps ``fill_tready`` off the paths back into the
+sequencers.
 
 Registers and the bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
