@@ -6,7 +6,7 @@ BENCH_TOP := lamegor_me_tb
 BENCH_RUNS ?= workload single_lane latency hazards orders registers contention stalls random reset_core reset_fabric reset_both
 BENCH_PERIOD_NS ?= 0.952
 BENCH_SEED ?= 1
-BENCH_LOGS := $(BUILD)/bench/poppy
+BENCH_LOGS := $(BUILD)/bench/fourstate
 
 .PHONY: bench-poppy
 
