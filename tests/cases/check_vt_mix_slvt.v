@@ -1,0 +1,14 @@
+module vt_mix_case (
+  input  a,
+  input  b,
+  output y
+);
+
+  wire first;
+  wire second;
+
+  NAND2xp5_ASAP7_75t_SL u_first (.A(a), .B(b), .Y(first));
+  INVx1_ASAP7_75t_SL u_second (.A(first), .Y(second));
+  BUFx2_ASAP7_75t_R u_output (.A(second), .Y(y));
+
+endmodule
