@@ -202,8 +202,11 @@ register only when each lane that it names has room for its events.
 Level lane
 ~~~~~~~~~~
 
-Issue takes one event a cycle, from the lane's update port first and then
-from the FIFO. It holds an event while:
+Issue takes one event a cycle, from the lane's update port or from the FIFO.
+An update that changes the word waits in a one-entry register while the FIFO
+head is a ready event other than a trade. It goes ahead of a trade, which
+often leaves without a read, ahead of an event that is held, when the FIFO is
+empty, and as soon as the next update is offered. Issue holds an event while:
 
 * the sequencer queue may not have room for the command that it could send,
 * an insert or cancel names a level with an entry in the pending table,
@@ -214,8 +217,9 @@ A trade stays in issue for one cycle for each shadow level that it visits.
 Each cycle it issues the next level with its shadow bit set, found by a
 find-first search of the shadow bitmap masked to the range between the last
 issued level and P. A trade with no such level leaves issue after one cycle
-without a read. Issued walk steps after the one that spends S are cancelled
-at modify and leave no result.
+without a read. Modify reports the step that spends S back to issue through
+a register, and the trade leaves issue at most four cycles later. Walk steps
+issued in between are cancelled at modify and leave no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
 word whose written bit is clear reads as zero. An event on the same word as
@@ -299,8 +303,9 @@ been made before it reads that slot again.
 Command                     Pool accesses and results
 =========================== =========================================================
 insert into an empty level  write the new entry. Acknowledge record
-insert behind a tail        read the tail, write it with the new next slot, write the
-                            new entry. Acknowledge record
+insert behind a tail        read the tail, write the new entry as the tail's data
+                            returns, then write the tail with the new next slot.
+                            Acknowledge record
 fill                        from the head, read each order, fill min(share left, open
                             size), write the order back if partly filled. A fill record
                             for each order, busy cleared for each order used up. One

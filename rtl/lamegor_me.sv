@@ -1,5 +1,5 @@
 module lamegor_me #(
-  parameter int LANES = 8
+  parameter int LANES = 5
 ) (
   input  logic         clk_core,
   input  logic         clk_fabric,

@@ -69,6 +69,9 @@ module lm_lane (
   logic [5:0]               walk_position;
   logic                     walk_more;
   level_address_t           step_level;
+  logic [2:0]               walk_own;
+  logic                     walk_carried;
+  logic                     walk_spent;
 
   logic                     pending_level_hit;
   logic                     pending_range_hit;
@@ -79,6 +82,14 @@ module lm_lane (
   logic                     step_clear;
 
   logic                     update_load;
+  logic                     parked_valid;
+  level_update_t            parked;
+  logic                     waiting_valid;
+  level_update_t            waiting;
+  logic                     waiting_changes;
+  logic                     update_urgent;
+  logic                     update_done;
+  logic                     head_ready_own;
   logic [2:0]               commands_in_flight;
   logic                     command_room;
 
@@ -205,16 +216,40 @@ module lm_lane (
     .free_entry(pending_free_entry),
     .allocate(pending_allocate),
     .allocate_level(pending_allocate_level),
-    .update_clear(update_valid),
-    .update_level(update.level),
+    .update_clear(update_done),
+    .update_level(waiting.level),
     .step_clear(step_clear),
     .step_entry(modify.entry)
   );
 
-  // issue
-  assign update_taken = update_valid;
-  assign update_load = update_valid && (update.subtract != '0 || update.head_valid || update.tail_valid);
+  // An update that changes the word takes an issue cycle. It leaves the cycle
+  // to a ready event other than a trade and is parked, until the next update
+  // is offered. A trade often leaves issue without a read, and then the
+  // update costs nothing. An event that waits for the update is not ready, so
+  // the update goes first. update_taken comes from registers alone.
+  assign update_taken = update_valid && !parked_valid;
+  assign waiting_valid = parked_valid || update_valid;
+  assign waiting = parked_valid ? parked : update;
+  assign waiting_changes = waiting.subtract != '0 || waiting.head_valid || waiting.tail_valid;
+  assign update_urgent = parked_valid && update_valid;
+  assign update_load = waiting_valid && waiting_changes && (!head_valid || head_is_trade || !head_ready_own || update_urgent);
+  assign update_done = waiting_valid && (update_load || !waiting_changes);
 
+  always_ff @(posedge clk) begin
+    if (update_taken) begin
+      parked <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_valid <= 1'b0;
+    end else begin
+      parked_valid <= (parked_valid || update_taken) && !update_done;
+    end
+  end
+
+  // issue
   assign commands_in_flight = 3'(issue_valid && sends_command(issue.kind)) + 3'(read_valid && sends_command(read_stage.kind)) + 3'(modify_valid && sends_command(modify.kind)) + 3'(command_valid);
   assign command_room = command_space > {1'b0, commands_in_flight};
 
@@ -224,11 +259,15 @@ module lm_lane (
   assign head_is_cancel = head.kind == EVENT_CANCEL;
   assign head_is_reject = head.kind == EVENT_REJECT;
 
-  assign head_ready = !update_load && (head_is_delta || (command_room && (head_is_reject || (head_is_insert && !pending_level_hit) || (head_is_cancel && !pending_level_hit && pending_free_valid) || (head_is_trade && !pending_range_hit && pending_free_valid))));
+  assign head_ready_own = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !pending_level_hit) || (head_is_cancel && !pending_level_hit && pending_free_valid) || (head_is_trade && !pending_range_hit && pending_free_valid)));
+  assign head_ready = head_ready_own && !(waiting_valid && waiting_changes && (head_is_trade || update_urgent));
   assign head_go = head_valid && head_ready && (!head_is_trade || walk_found);
 
-  // a trade leaves with its last walk step, or at once when it finds no level
-  assign head_done = head_valid && (head_is_trade ? (!walk_found || (head_ready && !walk_more)) : head_ready);
+  // A trade leaves with its last walk step, at once when it finds no level,
+  // or once modify reports its size spent. The step issued in that last cycle
+  // is cancelled like the ones before it, which keeps the flag off the issue
+  // clock gate.
+  assign head_done = head_valid && (head_is_trade ? (!walk_found || walk_spent || (head_ready && !walk_more)) : head_ready);
 
   always_ff @(posedge clk) begin
     if (rst || head_done) begin
@@ -244,6 +283,24 @@ module lm_lane (
     end
   end
 
+  // Steps of the trade at the head are marked through issue, read and modify,
+  // and the walk stops once modify has left nothing to carry. At most four
+  // more steps are then issued and cancelled. Marks made before a trade left
+  // are dropped in the cycle after, while event_taken is high, so that a step
+  // of an earlier trade never stops the next one. event_taken is used rather
+  // than head_done to keep these flops off the find-first path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_own <= '0;
+      walk_carried <= 1'b0;
+    end else begin
+      walk_own <= {walk_own[1:0] & {2{!event_taken}}, head_go && head_is_trade};
+      walk_carried <= !event_taken && (walk_carried || walk_own[2]);
+    end
+  end
+
+  assign walk_spent = walk_carried && !event_taken && carry == '0;
+
   assign pending_allocate = head_go && (head_is_trade || head_is_cancel);
   assign pending_allocate_level = head_is_trade ? step_level : head.level;
 
@@ -255,17 +312,17 @@ module lm_lane (
     issue_next.entry = pending_free_entry;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
-    issue_next.head_valid = update.head_valid;
-    issue_next.tail_valid = update.tail_valid;
-    issue_next.tail = update.tail;
+    issue_next.head_valid = waiting.head_valid;
+    issue_next.tail_valid = waiting.tail_valid;
+    issue_next.tail = waiting.tail;
     issue_next.order_high = head.order_high;
     issue_next.time_stamp = head.time_stamp;
     issue_next.reason = head.reason;
     if (update_load) begin
       issue_next.kind = STAGE_UPDATE;
-      issue_next.level = update.level;
-      issue_next.size = 16'(update.subtract);
-      issue_next.slot = update.head;
+      issue_next.level = waiting.level;
+      issue_next.size = 16'(waiting.subtract);
+      issue_next.slot = waiting.head;
     end
   end
 

@@ -170,6 +170,7 @@ module lm_sequencer (
   logic [8:0] slot_next;
   logic [3:0] request_bank;
   logic [3:0] bank_next;
+  logic [3:0] read_bank;
   logic [13:0] left;
   logic [13:0] left_next;
   logic [8:0] previous;
@@ -213,10 +214,11 @@ module lm_sequencer (
   logic needs_update_next;
   logic write_next;
   logic mark_next;
+  logic writing_new;
 
   assign pool_request = request_pending && !(needs_record && record_full) && !(needs_update && update_full) ? request_bank : 4'd0;
   assign pool_address = lm_pkg::pool_row(request_slot);
-  assign data_bank = reading ? request_bank : 4'd0;
+  assign data_bank = reading ? read_bank : 4'd0;
 
   // read data and fill arithmetic
   pool_entry_t read_entry;
@@ -227,7 +229,7 @@ module lm_sequencer (
   always_comb begin
     read_entry = '0;
     for (int bank = 0; bank < 4; bank++)
-      read_entry = read_entry | (pool_read_data[bank] & {64{request_bank[bank]}});
+      read_entry = read_entry | (pool_read_data[bank] & {64{read_bank[bank]}});
   end
 
   assign order_size = read_entry.size;
@@ -340,9 +342,13 @@ module lm_sequencer (
           done = 1'b1;
         end
 
-        // tail read of an insert
+        // tail of an insert, read while the new entry is written
         default: begin
-          step_continue = STEP_INSERT_TAIL_WRITE;
+          if (pool_granted) begin
+            step_continue = STEP_INSERT_TAIL_WRITE;
+            slot_continue = current.tail;
+            bank_continue = bank_select(current.tail);
+          end
         end
       endcase
     end else if (active) begin
@@ -352,9 +358,18 @@ module lm_sequencer (
             record_push = 1'b1;
             done = 1'b1;
           end else if (pool_granted) begin
-            step_continue = STEP_INSERT_TAIL_READ;
+            step_continue = STEP_INSERT_TAIL_WRITE;
             slot_continue = current.tail;
             bank_continue = bank_select(current.tail);
+          end
+        end
+
+        STEP_INSERT_TAIL_READ: begin
+          if (pool_granted) begin
+            step_continue = STEP_INSERT_ENTRY;
+            reading_continue = 1'b1;
+            slot_continue = current.slot;
+            bank_continue = bank_select(current.slot);
           end
         end
 
@@ -405,8 +420,16 @@ module lm_sequencer (
       at_slot_next = next_command.size[8:0] == next_command.slot;
       at_tail_next = next_command.size[8:0] == next_command.tail;
       case (next_command.kind)
+        // An insert behind a tail reads the tail first and writes the new
+        // entry in the cycle that the tail arrives, which saves a cycle.
         COMMAND_INSERT: begin
-          step_next = STEP_INSERT_ENTRY;
+          if (next_command.flag) begin
+            step_next = STEP_INSERT_ENTRY;
+          end else begin
+            step_next = STEP_INSERT_TAIL_READ;
+            slot_next = next_command.tail;
+            bank_next = bank_select(next_command.tail);
+          end
         end
         COMMAND_FILL: begin
           step_next = STEP_FILL_READ;
@@ -429,7 +452,7 @@ module lm_sequencer (
 
   always_comb begin
     active_next = !active || done ? available : 1'b1;
-    pending_next = active_next && !reading_next && step_next != STEP_REJECT && step_next != STEP_FINISH;
+    pending_next = active_next && (!reading_next || step_next == STEP_INSERT_ENTRY) && step_next != STEP_REJECT && step_next != STEP_FINISH;
     write_next = step_next == STEP_INSERT_ENTRY || step_next == STEP_INSERT_TAIL_WRITE || step_next == STEP_FILL_WRITE || step_next == STEP_CANCEL_WRITE;
     mark_next = step_next == STEP_CANCEL_MISS || step_next == STEP_REJECT_MARK;
     needs_update_next = step_next == STEP_FILL_READ || step_next == STEP_CANCEL_READ || step_next == STEP_CANCEL_MISS;
@@ -447,6 +470,7 @@ module lm_sequencer (
       needs_update <= 1'b0;
       pool_write <= 1'b0;
       pool_mark <= 1'b0;
+      writing_new <= 1'b0;
       step <= STEP_REJECT;
       first <= 1'b0;
       at_slot <= 1'b0;
@@ -459,6 +483,7 @@ module lm_sequencer (
       needs_update <= needs_update_next;
       pool_write <= write_next;
       pool_mark <= mark_next;
+      writing_new <= step_next == STEP_INSERT_ENTRY;
       step <= step_next;
       first <= first_next;
       at_slot <= at_slot_next;
@@ -469,6 +494,7 @@ module lm_sequencer (
   always_ff @(posedge clk) begin
     request_slot <= slot_next;
     request_bank <= bank_next;
+    read_bank <= request_bank;
     left <= left_next;
     previous <= previous_next;
   end
@@ -476,30 +502,24 @@ module lm_sequencer (
   // entry to write: the new order, or the entry read with one field changed
   pool_entry_t write_entry;
   pool_entry_t entry_next;
+  pool_entry_t new_entry;
   logic entry_clock;
 
   always_comb begin
-    entry_next = write_entry;
-    if (advance) begin
-      entry_next.unused = '0;
-      entry_next.time_stamp = next_command.time_stamp;
-      entry_next.order_high = next_command.order_high;
-      entry_next.next = '0;
-      entry_next.size = next_command.size;
-    end else if (step == STEP_CANCEL_READ && at_slot) begin
+    entry_next = read_entry;
+    if (step == STEP_CANCEL_READ && at_slot) begin
+      entry_next = write_entry;
       entry_next.next = read_entry.next;
-    end else begin
-      entry_next = read_entry;
-      if (step == STEP_INSERT_TAIL_READ)
-        entry_next.next = current.slot;
-      if (step == STEP_FILL_READ)
-        entry_next.size = order_size - left;
     end
+    if (step == STEP_INSERT_ENTRY)
+      entry_next.next = current.slot;
+    if (step == STEP_FILL_READ)
+      entry_next.size = order_size - left;
   end
 
   lm_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (advance || reading),
+    .enable      (reading),
     .test_enable (scan_en),
     .gated_clk   (entry_clock)
   );
@@ -507,7 +527,15 @@ module lm_sequencer (
   always_ff @(posedge entry_clock)
     write_entry <= entry_next;
 
-  assign pool_write_data = write_entry;
+  always_comb begin
+    new_entry.unused = '0;
+    new_entry.time_stamp = current.time_stamp;
+    new_entry.order_high = current.order_high;
+    new_entry.next = '0;
+    new_entry.size = current.size;
+  end
+
+  assign pool_write_data = writing_new ? new_entry : write_entry;
 
   // record queue
   queue_record_t [3:0] records;
