@@ -8,6 +8,10 @@ module lamegor_me_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 4;
   localparam real WATCHDOG_NS = 2.0e6;
+  // required rates and latency
+  localparam int MULTI_LANE_MIN = 3000;
+  localparam int SINGLE_LANE_MIN = 1000;
+  localparam int LATENCY_MAX = 12;
   // the bench drives just after a clock edge and samples just before one, so that
   // neither depends on the order in which a simulator runs processes at the edge
   localparam real SKEW_NS = 0.010;
@@ -40,7 +44,7 @@ module lamegor_me_tb;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CONFIG = 12'h004;
-  localparam logic [11:0] ADDRESS_SCRATCH = 12'h1BC;
+  localparam logic [11:0] ADDRESS_BASE = 12'h180;
   localparam logic [31:0] ID_VALUE = 32'h4C4D4531;
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
@@ -165,6 +169,8 @@ module lamegor_me_tb;
   logic inflight_busy;
   real inflight_start;
   int inflight_result;
+  // BASE of the last instrument slot, which the reset runs leave unmapped
+  logic [11:0] scratch_address;
   logic [31:0] scratch_values [4];
   int scratch_count;
   logic ahb_data_phase;
@@ -496,7 +502,7 @@ module lamegor_me_tb;
     inflight_busy = 1'b1;
     inflight_start = $realtime - SKEW_NS;
     if (write != 0) begin
-      ahb_transfer(ADDRESS_SCRATCH, 1'b1, marker, 3'd2, TRANS_NONSEQ, data, result);
+      ahb_transfer(scratch_address, 1'b1, marker, 3'd2, TRANS_NONSEQ, data, result);
       // a write that meets a reset may or may not land, and a core reset may clear it again
       scratch_maybe(marker);
     end else begin
@@ -560,7 +566,7 @@ module lamegor_me_tb;
     // the first access starts right at the release, between edges, and must end
     // with ERROR or with an OKAY that really took effect
     ahb_now = after == 1;
-    ahb_transfer(ADDRESS_SCRATCH, 1'b1, marker, 3'd2, TRANS_NONSEQ, data, result);
+    ahb_transfer(scratch_address, 1'b1, marker, 3'd2, TRANS_NONSEQ, data, result);
     ahb_now = 1'b0;
     if (result == RESULT_OKAY) scratch_known(marker);
     else scratch_maybe(marker);
@@ -574,7 +580,7 @@ module lamegor_me_tb;
       tries++;
     end while (result != RESULT_OKAY && tries < 64);
     if (result != RESULT_OKAY) fail("register bridge still gives ERROR 64 transfers after a reset");
-    register_read(ADDRESS_SCRATCH, data);
+    register_read(scratch_address, data);
     if (!scratch_allowed(data))
       fail($sformatf("scratch register reads 0x%h after a reset, which no transfer wrote", data));
     scratch_known(data);
@@ -702,6 +708,7 @@ module lamegor_me_tb;
     register_read(ADDRESS_CONFIG, data);
     lanes = data[3:0];
     instruments = 2 * lanes;
+    scratch_address = ADDRESS_BASE + 12'(4 * (instruments - 1));
     $display("design has LANES = %0d", lanes);
     if (lanes != wanted || data[12:8] != 2 * lanes || lanes * 2 > SLOTS) begin
       fail($sformatf("case files are for LANES = %0d, CONFIG reads 0x%h", wanted, data));
@@ -884,6 +891,12 @@ module lamegor_me_tb;
             default: $display("FIGURE single_lane_mixed_events_per_kcycle %0d", figure_value[3]);
           endcase
           if (figure_value[operand(command, 0)] < 0) fail("figure was not measured");
+          else if (operand(command, 0) == 0 && figure_value[0] < MULTI_LANE_MIN)
+            fail($sformatf("multi-lane rate %0d events per kcycle, below %0d", figure_value[0], MULTI_LANE_MIN));
+          else if (operand(command, 0) == 1 && figure_value[1] < SINGLE_LANE_MIN)
+            fail($sformatf("single-lane rate %0d events per kcycle, below %0d", figure_value[1], SINGLE_LANE_MIN));
+          else if (operand(command, 0) == 2 && figure_value[2] > LATENCY_MAX)
+            fail($sformatf("fill latency %0d cycles, above %0d", figure_value[2], LATENCY_MAX));
         end
         OP_READY: set_ready(command);
         OP_IDLE: repeat (operand(command, 0)) core_edge();
