@@ -98,7 +98,7 @@ Bench runs are named by their ``+test`` plusarg.
      - The latency count left out crossings and the macro's own edge.
      - high
      - Edge-by-edge count from E0. The budget is now 11 of 12.
-     - ``latency``
+     - ``latency``, on the lanes at the four corners of the floorplan
    * - DR-13
      - An empty queue could not be encoded, since slot 0 is a valid pointer.
      - high
@@ -115,8 +115,9 @@ Bench runs are named by their ``+test`` plusarg.
        events a cycle, and a held strategy order could be passed.
      - medium
      - Per-lane credits, six-entry FIFOs, both streams move through dispatch
-       together.
-     - ``single_lane``
+       together. Updates from the sequencer wait behind ready events, so a lane
+       fed by both streams runs at 997 events per kcycle.
+     - ``single_lane``, on the easternmost lane of each row
    * - DR-16
      - Minor: find-first bound at P, M6 budget over macro walls, the
        don't-use list, bridge holding registers without reset, wording of
@@ -150,7 +151,7 @@ Bench runs are named by their ``+test`` plusarg.
      - An insert behind a pending cancel read the old T and jumped the queue.
      - serious
      - An insert waits at issue while its level has a pending entry.
-     - ``orders``
+     - ``orders``, ``hazards``
    * - DR-21
      - An insert rejected in the lane for a full total left its slot busy for
        good.

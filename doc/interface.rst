@@ -12,7 +12,7 @@ Function.
 Ports
 -----
 
-``LANES`` (default 8, legal 4 to 8) sets the number of instrument slots,
+``LANES`` (default 5, legal 4 to 8) sets the number of instrument slots,
 ``2 * LANES``.
 
 ================== ===== ======= ============ ==============================================

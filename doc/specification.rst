@@ -4,8 +4,9 @@ Lamegor-ME specification
 Lamegor-ME replays recorded order-book deltas for up to ``2 * LANES``
 instruments, inserts a strategy's shadow orders into the simulated book and
 matches historical trades against that book under price-time priority. It is
-one flat block, closed on ASAP7 at 1.05 GHz with 16 two-port and 4
-single-port 128x64 SRAM macros at ``LANES = 8``. Ports, record formats and
+one flat block, closed on ASAP7 at 1.05 GHz. ``LANES`` is 5, the lane count
+whose synthesis comes nearest the planned 77,000 instances, which gives 10
+two-port and 4 single-port 128x64 SRAM macros (16 and 4 at ``LANES = 8``). Ports, record formats and
 registers are in the interface description.
 
 Function
