@@ -1,0 +1,55 @@
+# platform
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.35
+set core_margin 1.08
+set macro_halo_x 1.5
+set macro_halo_y 1.08
+set macro_track_pitch 0.048
+set lane_macro fakeregfile_128x64
+set pool_macro fakeram7_128x64
+set pool_pin_side east
+set lane_pattern {lane[^.\[]*\[([0-9]+)\]}
+
+# Lane regions are sized from their own logic at this density, with room for
+# hold buffers on every macro input. The west strip and the pool column share
+# the rest of the width in proportion to their logic.
+set region_utilization 0.62
+set hold_buffers_per_input 5
+set hold_buffer BUFx2_ASAP7_75t_R
+set pool_units {u_shadow u_merge}
+set channel_least 20.0
+# shorter rows beside a macro get no taps
+set strip_least 16.0
+
+# pins by edge, as shares of the edge
+set pins_west {rpl_*}
+set pins_north_west {ord_*}
+set pins_east {fill_*}
+set pins_south_west {ahb_*}
+set pins_south_middle {clk_* rst_* scan_*}
+set south_middle {0.42 0.62}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# routing
+set top_signal_layer M7
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# placement
+set place_density 0.68
+set place_utilization_limit 0.70
+set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
+set scan_flop_master {SDFHx%s_ASAP7_75t_%s}
+set scan_clocks {clk_core clk_fabric}
+set scan_chain_counts {16 1}
+set scan_band 10.0
+set sync_first_stage {^(.*_sync)\.first_stage\$}
