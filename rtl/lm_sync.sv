@@ -7,7 +7,8 @@ module lm_sync (
 
   logic first_stage;
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  // synchronous clear, so that both stages can be scan flops
+  always_ff @(posedge clk) begin
     if (!clear_n) begin
       first_stage <= 1'b0;
       q <= 1'b0;
