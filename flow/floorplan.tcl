@@ -3,11 +3,16 @@ source flow/views.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
-read_sdc $::env(FLOW_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The scan flops go in before the outline is sized, so that the starting
+# utilization counts the cells that will be placed.
+source flow/scan.tcl
+# the constraints name registers that the swap rebuilds
+read_sdc $::env(FLOW_SDC)
 
 proc microns {value} {
     return [expr {double($value) / $::dbu}]
@@ -24,6 +29,19 @@ proc plain_name {inst} {
 
 proc snap {value step} {
     return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc port_names {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+                break
+            }
+        }
+    }
+    return $names
 }
 
 # lanes, found by their macro pairs
@@ -44,31 +62,57 @@ dict for {lane macros} $lanes {
     regexp -indices $lane_pattern $name match
     dict set prefixes $lane [string range $name 0 [string first . $name [lindex $match 1]]]
 }
+set lane_count [dict size $lanes]
 
-# netlist area, each plain flop counted at the size of the scan flop that replaces it
+# The fill port registers and the inverters behind them stand in a strip on
+# the east edge, apart from the merge that feeds them.
+set edge_cells [dict create]
+foreach name [port_names $pins_east] {
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        dict set edge_cells [$inst getName] 1
+        if {![$iterm isOutputSignal] || [llength [$inst getITerms]] > 4} continue
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach driver [[$input getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                    dict set edge_cells [[$driver getInst] getName] 1
+                }
+            }
+        }
+    }
+}
+
+# netlist area by where it is placed: lanes, pool column, east strip and west strip
 set cell_area 0.0
 set macro_area 0.0
 set pool_area 0.0
+set edge_area 0.0
 set lane_area [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [master_area $master]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [master_area $master]}]
+        set macro_area [expr {$macro_area + $area}]
         continue
     }
-    if {[regexp "^$scan_flop_pattern\$" [$master getName] -> drive vt]} {
-        set master [$db findMaster [format $scan_flop_master $drive $vt]]
+    set cell_area [expr {$cell_area + $area}]
+    set name [plain_name $inst]
+    if {[dict exists $edge_cells [$inst getName]]} {
+        set edge_area [expr {$edge_area + $area}]
+        continue
     }
-    set cell_area [expr {$cell_area + [master_area $master]}]
     foreach unit $pool_units {
-        if {[string first $unit. [plain_name $inst]] == 0} {
-            set pool_area [expr {$pool_area + [master_area $master]}]
+        if {[string first $unit. $name] == 0} {
+            set pool_area [expr {$pool_area + $area}]
         }
     }
     dict for {lane prefix} $prefixes {
-        if {[string first $prefix [plain_name $inst]] == 0} {
+        if {[string first $prefix $name] == 0} {
             set sum [expr {[dict exists $lane_area $lane] ? [dict get $lane_area $lane] : 0.0}]
-            dict set lane_area $lane [expr {$sum + [master_area $master]}]
+            dict set lane_area $lane [expr {$sum + $area}]
             break
         }
     }
@@ -83,31 +127,27 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set taps [expr {ceil($core_height / $row_height) * (ceil($core_width / $tap_distance) + 2)}]
     set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
 }
-set core_width [snap $core_width [expr {2 * $site_width}]]
 set core_height [snap $core_height [expr {2 * $row_height}]]
 
 # The macros' M4 pins are on the M4 track grid only where the core top is, so
-# that macros stacked against it line up with the tracks.
+# that macros stacked against it line up with the tracks. The width follows
+# the height, so the area stays at the starting utilization.
 while {abs(fmod($core_margin + $core_height + $macro_track_pitch / 2, $macro_track_pitch) - $macro_track_pitch / 2) > 1e-6} {
     set core_height [expr {$core_height + 2 * $row_height}]
 }
+set core_width [snap [expr {$core_area / $core_height}] [expr {2 * $site_width}]]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area [expr {$taps * $tap_area}] $core_width $core_height]
 
-# each lane's pair stacks against its core edge, with a channel left between the two halves
+# lane column width
+# A lane's region is its column less its pair and their halo. It holds the
+# lane's logic and room for hold buffers on the macro inputs at the region
+# density.
 set lane_master [$db findMaster $lane_macro]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
 set stack [expr {2 * $lane_height + $macro_halo_y}]
-set channel [expr {$core_height - 2 * $stack}]
-if {$channel < $channel_least} {
-    error "core height $core_height um leaves a channel of $channel um between the lane macro stacks"
-}
-
-# Lane column width from the largest lane and the hold buffers on its macro
-# inputs. A lane's region is the logic column beside its pair, as tall as the
-# pair, so the channel between the north and south pairs stays open to the
-# shared logic and to the buses that cross the macro columns.
+set pair_width [expr {$lane_width + 2 * $macro_halo_x}]
 set inputs 0
 foreach mterm [$lane_master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
@@ -117,47 +157,63 @@ foreach mterm [$lane_master getMTerms] {
 set hold_room [expr {2 * $inputs * $hold_buffers_per_input * [master_area [$db findMaster $hold_buffer]]}]
 set largest [tcl::mathfunc::max {*}[dict values $lane_area]]
 set region_area [expr {($largest + $hold_room) / $region_utilization}]
-set pair_width [expr {$lane_width + 2 * $macro_halo_x}]
-set logic_width [expr {$region_area / $stack}]
-set column_width [snap [expr {$logic_width + $pair_width}] $site_width]
-puts [format "floorplan: largest lane %.0f um2, hold room %.0f um2, lane column %.2f um" \
-    $largest $hold_room $column_width]
+# the logic beside a pair faces the next lane's logic, and the two rows must take taps
+set column_width [snap [expr {max(($region_area + $pair_width * $stack) / $core_height,
+                                  $pair_width + $strip_least / 2)}] $site_width]
+set beside [expr {$column_width - $pair_width}]
+puts [format "floorplan: largest lane %.0f um2, hold room %.0f um2, lane column %.2f um, %.2f um beside the pair" \
+    $largest $hold_room $column_width $beside]
 
-# Lanes stand in columns, the first half of the lanes against the north edge
-# and the rest against the south edge, and the columns split round the pool
-# with the odd one to the west, nearer dispatch.
-set column_count [expr {([dict size $lanes] + 1) / 2}]
-set west_columns [expr {($column_count + 1) / 2}]
+# Columns from the pool outward alternate the side of their pair, so that
+# pairs stand back to back and the logic beside them face to face. The pairs
+# next to the pool stand back to back with the pool macros. The odd lane goes
+# west, nearer dispatch.
+set east_count [expr {$lane_count / 2}]
+set west_count [expr {$lane_count - $east_count}]
+set outer_faces_edge [expr {$east_count % 2}]
 
-# The west strip and the pool column share what the lanes leave, in
-# proportion to their own logic, the pool macros counted in the pool column.
-# The eastern lanes' macros stand against the east edge, and the fill output
-# registers sit in the channel beside them.
-set pool_master [$db findMaster $pool_macro]
-set lane_total [tcl::mathop::+ {*}[dict values $lane_area]]
-set west_need [expr {($cell_area - $lane_total - $pool_area) / $region_utilization}]
-set pool_need [expr {$pool_area / $region_utilization + 4 * [master_area $pool_master]}]
-set rest [expr {$core_width - $column_count * $column_width}]
-set west_strip [snap [expr {max($strip_least, $rest * $west_need / ($west_need + $pool_need))}] $site_width]
-set pool_width [expr {$rest - $west_strip}]
-if {$pool_width < [microns [$pool_master getWidth]] + 4 * $macro_halo_x} {
-    error "the lanes leave no room for the pool column"
+# east strip below the outer pair, for the fill port registers
+set east_strip [snap [expr {$edge_area / $region_utilization / ($core_height - $stack)}] $site_width]
+if {$outer_faces_edge} {
+    set east_strip [snap [expr {max($east_strip, $strip_least - $beside)}] $site_width]
 }
+
+# The west strip and the pool column share what is left in proportion to
+# their own logic, the pool macros and their halo counted in the pool column.
+set pool_master [$db findMaster $pool_macro]
+set pool_width [microns [$pool_master getWidth]]
+set pool_height [microns [$pool_master getHeight]]
+set lane_total [tcl::mathop::+ {*}[dict values $lane_area]]
+set west_need [expr {($cell_area - $lane_total - $pool_area - $edge_area) / $region_utilization}]
+set pool_need [expr {$pool_area / $region_utilization
+                     + 4 * ($pool_width + 2 * $macro_halo_x) * ($pool_height + $macro_halo_y)}]
+set rest [expr {$core_width - $lane_count * $column_width - $east_strip}]
+set west_strip [snap [expr {max($strip_least, $rest * $west_need / ($west_need + $pool_need))}] $site_width]
+set pool_column [expr {$rest - $west_strip}]
+
+# The pool macros stand in two columns of two with their pins facing each
+# other across the pool logic. Where the lanes leave too narrow a pool column
+# for that, the four stack in one column with their pins facing east.
+set pool_channel [expr {$pool_column - 2 * ($pool_width + 2 * $macro_halo_x)}]
+set pool_stacks 2
+if {$pool_channel < $strip_least} {
+    set pool_channel [expr {$pool_column - $pool_width - 2 * $macro_halo_x}]
+    set pool_stacks 1
+}
+if {$pool_channel < $strip_least || 4 / $pool_stacks * $pool_height > $core_height - $strip_least} {
+    error [format "the lanes leave a pool column of %.2f um, too narrow for the pool macros and their logic" $pool_column]
+}
+puts [format "floorplan: west strip %.2f um, pool column %.2f um, %.2f um beside %d stacks of pool macros, east strip %.2f um" \
+    $west_strip $pool_column $pool_channel $pool_stacks $east_strip]
+puts [format "floorplan: west logic %.0f um2, pool logic %.0f um2, edge registers %.0f um2" \
+    [expr {$west_need * $region_utilization}] $pool_area $edge_area]
 
 set left $core_margin
 set bottom $core_margin
 set right [expr {$left + $core_width}]
 set top [expr {$bottom + $core_height}]
-set pool_west [expr {$left + $west_strip + $west_columns * $column_width}]
-set pool_east [expr {$pool_west + $pool_width}]
-set columns {}
-for {set column 0} {$column < $column_count} {incr column} {
-    set west [expr {$column < $west_columns ? $left + $west_strip + $column * $column_width
-                    : $pool_east + ($column - $west_columns) * $column_width}]
-    lappend columns [list $west [expr {$west + $column_width}]]
-}
-puts [format "floorplan: west strip %.2f um, pool column %.2f um, west logic %.0f um2, pool logic %.0f um2" \
-    $west_strip $pool_width [expr {$west_need * $region_utilization}] $pool_area]
+set pool_west [expr {$left + $west_strip + $west_count * $column_width}]
+set pool_east [expr {$pool_west + $pool_column}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$right + $core_margin}] [expr {$top + $core_margin}]] \
@@ -167,37 +223,56 @@ source $platform/make_tracks.tcl
 # lane macros
 # The upper macro of a pair keeps its read data at the bottom and the lower one
 # is flipped, so both read-data groups meet at the seam where the select sits.
-# Western lanes face their pins east and eastern lanes west, so every pin faces
-# the lane's own logic. A flipped macro has its M4 pins half a track off those
-# of an upright one, so the lower macro sits one track gap below the upper one.
+# A flipped macro has its M4 pins half a track off those of an upright one, so
+# the lower macro sits one track gap below the upper one.
 set track_gap 0.024
 set regions [dict create]
-dict for {lane macros} $lanes {
-    set macros [lmap name [lsort -dictionary [lmap inst $macros { $inst getName }]] { $block findInst $name }]
-    lassign [lindex $columns [expr {$lane % $column_count}]] west east
-    if {$east <= $pool_west} {
-        set x [expr {$west + $macro_halo_x}]
-        set orients {MY R180}
-        set logic [list [expr {$x + $lane_width + $macro_halo_x}] $east]
+set column 0
+foreach lane [lsort -integer [dict keys $lanes]] {
+    set macros [lmap name [lsort -dictionary [lmap inst [dict get $lanes $lane] { $inst getName }]] {
+        $block findInst $name
+    }]
+    if {$column < $west_count} {
+        set west [expr {$left + $west_strip + $column * $column_width}]
+        set east [expr {$west + $column_width}]
+        set pair_east [expr {($west_count - 1 - $column) % 2 == 0}]
     } else {
+        set west [expr {$pool_east + ($column - $west_count) * $column_width}]
+        set east [expr {$column == $lane_count - 1 ? $right : $west + $column_width}]
+        set pair_east [expr {($column - $west_count) % 2 == 1}]
+    }
+    set edge [lindex $pair_edges [expr {$column % [llength $pair_edges]}]]
+    incr column
+
+    # the pins face the logic beside the pair
+    if {$pair_east} {
         set x [expr {$east - $lane_width - ($east < $right - 1e-6 ? $macro_halo_x : 0)}]
         set orients {R0 MX}
         set logic [list $west [expr {$x - $macro_halo_x}]]
+    } else {
+        set x [expr {$west + $macro_halo_x}]
+        set orients {MY R180}
+        set logic [list [expr {$x + $lane_width + $macro_halo_x}] [expr {$east < $right - 1e-6 ? $east : $right - $east_strip}]]
     }
-    if {$lane < $column_count} {
+    set below_east [expr {$east < $right - 1e-6 ? $east : $right - $east_strip}]
+    if {$edge eq "north"} {
         set upper [expr {$top - $lane_height}]
-        set column [list [lindex $logic 0] [expr {$top - $stack}] [lindex $logic 1] $top]
+        set boxes [list [list [lindex $logic 0] [expr {$top - $stack}] [lindex $logic 1] $top] \
+                        [list $west $bottom $below_east [expr {$top - $stack}]]]
     } else {
         set upper [expr {$bottom + $lane_height + $track_gap}]
-        set column [list [lindex $logic 0] $bottom [lindex $logic 1] [expr {$bottom + $stack}]]
+        set boxes [list [list [lindex $logic 0] $bottom [lindex $logic 1] [expr {$bottom + $stack}]] \
+                        [list $west [expr {$bottom + $stack}] $below_east $top]]
     }
     place_macro -macro_name [[lindex $macros 0] getName] -location [list $x $upper] -orientation [lindex $orients 0]
     place_macro -macro_name [[lindex $macros 1] getName] -location [list $x [expr {$upper - $lane_height - $track_gap}]] \
         -orientation [lindex $orients 1]
-    dict set regions $lane $column
+    dict set regions $lane $boxes
 }
 
-# pool macros, banks 0 and 1 against the north edge and 2 and 3 against the south edge
+# pool macros, against the same edge as the first lane pair
+# Every second macro of a stack is flipped, so that the pins of each pair
+# stand on the M4 grid, as in the lane pairs.
 set pool [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $pool_macro} continue
     $inst getName
@@ -205,18 +280,27 @@ set pool [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $pool] != 4} {
     error "found [llength $pool] pool macros"
 }
-set master [$db findMaster $pool_macro]
-set width [microns [$master getWidth]]
-set height [microns [$master getHeight]]
-set x [expr {($pool_west + $pool_east - $width) / 2}]
-set orients [expr {$pool_pin_side eq "east" ? {MY R180} : {R0 MX}}]
-place_macro -macro_name [[lindex $pool 0] getName] -location [list $x [expr {$top - $height}]] \
-    -orientation [lindex $orients 0]
-place_macro -macro_name [[lindex $pool 1] getName] -location [list $x [expr {$top - 2 * $height - $track_gap}]] \
-    -orientation [lindex $orients 1]
-place_macro -macro_name [[lindex $pool 2] getName] -location [list $x [expr {$bottom + $height + $track_gap}]] \
-    -orientation [lindex $orients 0]
-place_macro -macro_name [[lindex $pool 3] getName] -location [list $x $bottom] -orientation [lindex $orients 1]
+set edge [lindex $pair_edges 0]
+set depth [expr {4 / $pool_stacks}]
+foreach inst $pool {
+    set index [lsearch -exact $pool $inst]
+    set level [expr {$index % $depth}]
+    if {$index < $depth} {
+        set x [expr {$pool_west + $macro_halo_x}]
+        set orients {MY R180}
+    } else {
+        set x [expr {$pool_east - $macro_halo_x - $pool_width}]
+        set orients {R0 MX}
+    }
+    if {$edge eq "north"} {
+        set y [expr {$top - ($level + 1) * $pool_height - $level * $track_gap}]
+        set orient [lindex $orients [expr {$level % 2}]]
+    } else {
+        set y [expr {$bottom + $level * ($pool_height + $track_gap)}]
+        set orient [lindex $orients [expr {($level + 1) % 2}]]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -228,9 +312,11 @@ foreach inst [$block getInsts] {
 }
 
 # lane regions
-dict for {lane box} $regions {
+dict for {lane boxes} $regions {
     set region [odb::dbRegion_create $block lane_$lane]
-    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    }
     set group [odb::dbGroup_create $region lane_$lane]
     set prefix [dict get $prefixes $lane]
     set members 0
@@ -239,32 +325,22 @@ dict for {lane box} $regions {
         $group addInst $inst
         incr members
     }
-    puts [format "region lane_%s: %d cells under %s, %.0f um2" $lane $members $prefix [dict get $lane_area $lane]]
+    set area [tcl::mathop::+ {*}[lmap box $boxes {
+        expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}
+    }]]
+    puts [format "region lane_%s: %d cells under %s, %.0f um2 in %.0f um2 (%.0f%%)" $lane $members $prefix \
+        [dict get $lane_area $lane] $area [expr {100 * [dict get $lane_area $lane] / $area}]]
 }
 
 # pins
-proc port_names {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
-            }
-        }
-    }
-    return $names
-}
-
 set die_width [expr {$right + $core_margin}]
 set south_from [expr {$die_width * [lindex $south_middle 0]}]
 set south_to [expr {$die_width * [lindex $south_middle 1]}]
 set_io_pin_constraint -region left:* -pin_names [port_names $pins_west]
-# The fill bus reaches the east edge through the channel between the macro
-# stacks, since over a macro only M6 runs east to west.
-set channel_bottom [expr {$bottom + $stack}]
-set channel_top [expr {$top - $stack}]
-set_io_pin_constraint -region right:$channel_bottom-$channel_top -pin_names [port_names $pins_east]
+# The fill pins keep below the outer lane pair, in front of the east strip.
+set outer_edge [lindex $pair_edges [expr {($lane_count - 1) % [llength $pair_edges]}]]
+set fill_span [expr {$outer_edge eq "north" ? "$bottom-[expr {$top - $stack}]" : "[expr {$bottom + $stack}]-$top"}]
+set_io_pin_constraint -region right:$fill_span -pin_names [port_names $pins_east]
 set_io_pin_constraint -region top:0-[expr {$die_width / 2}] -pin_names [port_names $pins_north_west]
 set_io_pin_constraint -region bottom:0-$south_from -pin_names [port_names $pins_south_west]
 set_io_pin_constraint -region bottom:$south_from-$south_to -pin_names [port_names $pins_south_middle]
@@ -274,6 +350,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 source flow/power.tcl
+
+# starting utilization as placed: cells, taps and macros over the core
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+}
+puts [format "floorplan: starting utilization %.2f%% of %.1f um2" \
+    [expr {100 * $placed_area / ($core_width * $core_height)}] [expr {$core_width * $core_height}]]
 
 write_db $::env(FLOW_OUT)/$::env(FLOW_TOP).odb
 write_def $::env(FLOW_OUT)/$::env(FLOW_TOP).def

@@ -3,10 +3,9 @@ source flow/views.tcl
 
 read_db $::env(FLOW_FLOORPLAN)/$::env(FLOW_TOP).odb
 
-# the constraints are read after the swap, as they name registers that it rebuilds
-source flow/scan.tcl
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
+source flow/lane_groups.tcl
 set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -25,12 +24,14 @@ estimate_parasitics -placement
 
 # electrical repair, then setup repair on the legal placement
 repair_design
+join_lane_groups
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 
 # the setup repair can leave slews over the limit on the nets it has changed
 repair_design
+join_lane_groups
 detailed_placement
 check_placement -verbose
 
@@ -63,3 +64,5 @@ close $file
 
 write_db $out/$::env(FLOW_TOP).odb
 write_def $out/$::env(FLOW_TOP).def
+# for the scan shift simulation of the stitched chains
+write_verilog $out/$::env(FLOW_TOP).v

@@ -14,8 +14,14 @@ set macro_halo_y 1.08
 set macro_track_pitch 0.048
 set lane_macro fakeregfile_128x64
 set pool_macro fakeram7_128x64
-set pool_pin_side east
+# the pool macros face the pool logic between their two columns, or east from one
+set pool_pin_side inward
 set lane_pattern {lane[^.\[]*\[([0-9]+)\]}
+
+# Every lane pair stands against this edge, which leaves the other half of
+# the core free of macros for the buses that cross the die east to west. A list
+# of two edges alternates them from column to column.
+set pair_edges north
 
 # Lane regions are sized from their own logic at this density, with room for
 # hold buffers on every macro input. The west strip and the pool column share
@@ -24,7 +30,6 @@ set region_utilization 0.62
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_R
 set pool_units {u_shadow u_merge}
-set channel_least 20.0
 # shorter rows beside a macro get no taps
 set strip_least 16.0
 

@@ -160,7 +160,7 @@ def follow_chains(design, masters, settings):
         for owner, pin in pins:
             net_of[(owner, pin)] = net
     scan = re.compile(settings["scan_flop_master"].replace("%s", r"\w+") + "$")
-    repeater = re.compile(r"(BUF|HB|INV)\w*_ASAP7")
+    repeater = re.compile(r"(CK)?(BUF|HB|INV)\w*_ASAP7")
 
     def reached(net, seen=0):
         # scan inputs and ports that a net reaches through buffers
@@ -326,8 +326,12 @@ def main():
     if counts.get("fakeram_256x64"):
         misses.append("the withdrawn fakeram_256x64 is in the layout")
 
-    # macro orientation: signal pins face the lane's own logic column, or east for the pool
+    # macro orientation: signal pins face the lane's own logic column, and the
+    # pool macros face the side that the settings name or the middle of the pool
     lane_pattern = re.compile(settings["lane_pattern"])
+    pool_boxes = [macro["box"] for macro in macros if macro["master"] == pool_macro]
+    pool_middle = (min(box[0] for box in pool_boxes) + max(box[2] for box in pool_boxes)) / 2 if pool_boxes else 0.0
+    pairs = {}
     for macro in macros:
         master = masters[macro["master"]]
         sides = {TURNS[macro["orient"]].get(side, side) for side in lef_pin_side(master)}
@@ -336,10 +340,17 @@ def main():
             continue
         side = sides.pop()
         if macro["master"] == pool_macro:
-            if side != settings["pool_pin_side"]:
-                misses.append(f"pool macro {macro['name']} faces {side}, not {settings['pool_pin_side']}")
+            wanted = settings["pool_pin_side"]
+            if wanted == "inward":
+                # two columns face each other, a single column faces east
+                middle = (macro["box"][0] + macro["box"][2]) / 2
+                wanted = "east" if middle < pool_middle + 1e-6 else "west"
+            if side != wanted:
+                misses.append(f"pool macro {macro['name']} faces {side}, not {wanted}")
             continue
         match = lane_pattern.search(macro["name"])
+        if match:
+            pairs.setdefault(match.group(1), []).append(macro["box"])
         region = design["regions"].get(f"lane_{match.group(1)}") if match else None
         if not region:
             misses.append(f"lane macro {macro['name']} has no lane region")
@@ -354,6 +365,17 @@ def main():
         facing = "east" if column[0] >= box[2] - 1e-6 else "west" if column[2] <= box[0] + 1e-6 else "over"
         if side != facing:
             misses.append(f"lane macro {macro['name']} faces {side}, its logic column lies {facing}")
+
+    # each lane pair stacked in one column, flush with the north or south core edge
+    for lane, boxes in sorted(pairs.items()):
+        if len(boxes) != 2:
+            misses.append(f"lane {lane} has {len(boxes)} macros")
+            continue
+        lower, upper = sorted(boxes, key=lambda box: box[1])
+        if abs(lower[0] - upper[0]) > 1e-6 or upper[1] < lower[3] - 1e-6 or upper[1] - lower[3] > halo_y:
+            misses.append(f"the macros of lane {lane} are not stacked north-south")
+        elif abs(upper[3] - core[3]) > 1e-3 and abs(lower[1] - core[1]) > 1e-3:
+            misses.append(f"the pair of lane {lane} is flush with neither the north nor the south core edge")
 
     # pins on the edge that their prefix names
     die = design["die"]
