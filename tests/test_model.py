@@ -171,5 +171,36 @@ class HistoryBetweenOrders(BookTest):
         self.assertEqual(self.level(lm.ASK, 12), (150, 0, 0))
 
 
+class EarlyStop(BookTest):
+    def build(self):
+        for index in range(40):
+            self.insert(lm.ASK, 8 + index, 24 if index == 0 else 3, 0x100 + index)
+
+    def test_spent_at_first_level(self):
+        self.build()
+        self.trade(lm.ASK, BASE + 63, 2)
+        self.assertEqual(fills(self.engine), [(0x100, 2)])
+        self.assertEqual(self.level(lm.ASK, 8)[2], 22)
+        self.assertEqual(self.engine.shadow_levels(0, lm.ASK), list(range(8, 48)))
+
+    def test_spent_at_second_level(self):
+        self.build()
+        self.trade(lm.ASK, BASE + 63, 25)
+        self.assertEqual(fills(self.engine), [(0x100, 24), (0x101, 1)])
+        self.assertFalse(self.engine.busy(0x100))
+        self.assertEqual(self.engine.shadow_levels(0, lm.ASK), list(range(9, 48)))
+
+
+class SameLevel(BookTest):
+    # small trades on one level take its orders in queue order, across the head's end
+    def test_queue_order(self):
+        self.insert(lm.ASK, 30, 3, 0x51)
+        self.insert(lm.ASK, 30, 300, 0x52)
+        for price in (BASE + 30, BASE + 31, BASE + 63):
+            self.trade(lm.ASK, price, 2)
+        self.assertEqual(fills(self.engine), [(0x51, 2), (0x51, 1), (0x52, 1), (0x52, 2)])
+        self.assertEqual(self.level(lm.ASK, 30), (0, 0, 297))
+
+
 if __name__ == "__main__":
     unittest.main()
