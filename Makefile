@@ -12,6 +12,7 @@ all: place
 include Makefile.flow
 include Makefile.checks
 include tools/sim.mk
+include Makefile.bench
 
 # the bench logs of the sign-off run hold the latency figure
 CHECK_BENCH_LOGS = $(wildcard $(SIGNOFF_OUT)/function/bench/run.test=latency.log)
