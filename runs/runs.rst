@@ -6,9 +6,8 @@ count rows at the counts that they name, and the rest at ``LANES = 5``. Each
 is timed at the slow corner with ideal clocks, scan flops, clock gates, 5%
 derates and the setup uncertainty in. Hold is the worst hold slack under those
 ideal clocks, before the tree, and is not judged. Overflow is the count of
-overflowing gcell edges from a global route run as a check after placement. No
-run has reached detailed routing, so no DRC count exists yet. Area is the
-standard cell and macro area of the netlist at the stage reached.
+overflowing gcell edges from a global route run as a check after placement.
+Area is the standard cell and macro area of the netlist at the stage reached.
 
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 Run                           Record                    Stage     WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC     Area (um2)
@@ -30,6 +29,19 @@ repair cells join their lane  ``place_lane_groups``     placement +38.2     0   
 pairs alternating             ``floorplan_five_lanes``  placement +44.6     0         -10.0     20       not run 16,683
 synchronizers on the chains   ``floorplan_five_lanes``  placement +67.4     0         -8.6      19       not run 16,581
 4, 6, 7 and 8 lanes, worst    ``floorplan_five_lanes``  placement +30.8     0         -9.8      266      not run by count
+tree, nearest leaf, 8 lanes   ``cts_macro_clocks``      tree      +4.4      0         +9.9      not run  not run 25,405
+tree, by arrival, 8 lanes     ``cts_macro_clocks``      tree      +35.5     0         +9.2      not run  not run 25,367
+vias on pins, 8 lanes         ``route_pin_access``      route     not timed not timed not timed 0        7,322   not kept
+vias off pins, 8 lanes        ``route_pin_access``      route     +22.4     0         +3.3      0        8       26,261
+tree, 5 lanes                 ``cts_macro_clocks``      tree      +19.8     0         +10.0     not run  not run 17,093
+vias on pins                  ``route_pin_access``      route     not timed not timed not timed 0        2,438   not kept
+vias off pins                 ``route_pin_access``      route     +14.5     0         -8.3      0        2       17,240
+hold margin 20 ps             ``route_pin_access``      route     +33.1     0         +10.1     0        2       17,589
+the flow's placement          ``signoff_first``         route     +34.5     0         +9.8      0        2       17,643
+tree slew aim 90 ps           ``cts_macro_clocks``      route     +46.3     0         +6.6      0        2       not kept
+sink slew limit 100 ps        ``cts_macro_clocks``      route     +27.3     0         +8.8      0        2       17,652
+macro buffers at the macro    ``cts_macro_clocks``      route     +65.8     0         +7.7      0        2       not kept
+32 registers a leaf           ``signoff_first``         route     +35.5     0         +12.6     0        2       17,709
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -39,3 +51,14 @@ The last placement is drawn in ``lamegor_me_placed.png``. Each lane has a
 column of its own with its pair against the north edge, the pool macros stand
 in two facing columns in the middle, and the shared logic fills the west strip
 and the pool column.
+
+The rows from the clock tree on are timed with the tree built and both the
+slow and the fast corner loaded. WNS is the worst setup slack and Hold the
+worst hold slack over both corners, on placement estimates after the tree and
+on extracted wires after routing. Overflow there is that of the flow's own
+global route after its repair, and DRC is the count that the detailed router
+leaves. The 8-lane rows ran on a copy of the last 8-lane placement. Of the
+5-lane rows, the first four and the one with the macro buffers at the macro
+ran on a copy of an earlier 5-lane placement, and the rest on the flow's
+placement as committed. The last run is drawn in
+``lamegor_me_routed.png``.

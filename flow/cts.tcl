@@ -1,0 +1,252 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/reports.tcl
+
+set top $::env(FLOW_TOP)
+read_db $::env(FLOW_PLACE)/$top.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
+
+# The trunk keeps to M5 and above, and clock wires are estimated at M5's
+# resistance, since the platform's 51 ohm/um clock value would size the tree
+# for wires almost three times as resistive as the ones it gets.
+set trunk_layers M5-M7
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_wire_rc -clock -layer M5
+
+if {[info exists ::env(FLOW_PLACE_HOOK)]} {
+    source $::env(FLOW_PLACE_HOOK)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers, so their clock pins are taken off the clock net
+# here and hung on leaves of the register tree once it stands.
+set core_net [[$block findBTerm clk_core] getNet]
+set macro_pins {}
+foreach iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+puts "clock tree: [llength $macro_pins] macro clock pins taken off [$core_net getName]"
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner.
+# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32,
+# and the sinks are held to 90 ps at the slow corner.
+set tree_skew 40
+set sink_slew 90
+set leaf_size 32
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
+    -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
+
+# Walks the ungated part of a tree from its root net through buffers only.
+# Nets that feed only buffers are the trunk, nets that reach a register or a
+# clock gate are leaves.
+proc tree_nets {root} {
+    set trunk {}
+    set leaves {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        set buffers 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^BUFx} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend frontier [$output getNet]
+                    }
+                }
+                incr buffers
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            lappend leaves $net
+        } elseif {$buffers} {
+            lappend trunk $net
+        }
+    }
+    return [list $trunk $leaves]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# the group and box of the region nearest a point, if one lies within a few microns
+proc region_near {x y} {
+    set block [ord::get_db_block]
+    set best [expr {5 * $::dbu}]
+    set found [list "" {}]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+            set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+            if {$dx + $dy < $best} {
+                set best [expr {$dx + $dy}]
+                set found [list [$block findGroup [$region getName]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    return $found
+}
+
+lassign [tree_nets $core_net] trunk leaves
+
+# Each SRAM gets a clock buffer of its own, fed from the same net as a buffer
+# at the foot of the ungated tree, so it is clocked with that buffer's
+# registers or clock gates while that buffer keeps its load. Near a macro
+# most registers sit behind clock gates, so the buffers that feed the gates
+# are candidates too. Of those within reach, the one taken brings the
+# arrival, with the wire to the macro at about 1 ps a micron, nearest the
+# mean arrival of all candidates.
+estimate_parasitics -placement
+set candidates {}
+foreach net $leaves {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+    set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk_core slow]
+    if {$arrival ne ""} {
+        lappend candidates [list $driver $arrival]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}[lmap candidate $candidates { lindex $candidate 1 }]] / [llength $candidates]}]
+set wire_delay 1.0
+set reach 30.0
+set near 20.0
+# two SRAM clock pins load a buffer like a dozen flops, so the strongest clock buffer drives them
+set macro_buffer BUFx12f_ASAP7_75t_L
+
+set macro_clocks [dict create]
+foreach iterm $macro_pins {
+    dict lappend macro_clocks [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {name pins} $macro_clocks {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set chosen {}
+    set best 1e30
+    set nearest {}
+    set nearest_distance 1e30
+    foreach candidate $candidates {
+        lassign $candidate driver arrival
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $candidate
+        }
+        if {$distance > $reach} continue
+        set miss [expr {abs($arrival + $wire_delay * $distance - $target)}]
+        if {$miss < $best} {
+            set best $miss
+            set chosen [list $driver $distance $arrival]
+        }
+    }
+    if {![llength $chosen]} {
+        set chosen [list [lindex $nearest 0] $nearest_distance [lindex $nearest 1]]
+    }
+    lassign $chosen neighbour distance arrival
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clock_macro_buffer_$count]
+    set net [odb::dbNet_create $block clock_macro_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [input_net $neighbour]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+
+    # A buffer for a far macro stands at the macro, so the long wire hangs
+    # on the stronger trunk buffer. The macro's pins face a lane region that
+    # keeps other cells out, so the buffer joins that region's group.
+    if {$distance > $near} {
+        lassign [region_near $x $y] group box
+        if {$group ne ""} {
+            $group addInst $buffer
+            lassign $box x_low y_low x_high y_high
+            set x [expr {min(max($x, $x_low + $dbu), $x_high - $dbu)}]
+            set y [expr {min(max($y, $y_low + $dbu), $y_high - $dbu)}]
+        }
+        $buffer setLocation $x $y
+    } else {
+        $buffer setLocation {*}[$neighbour getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s fed beside %s, %.1f um away, at %.1f ps against %.1f ps" $name \
+        [$neighbour getName] $distance $arrival $target]
+    incr count
+    lappend leaves $net
+}
+
+# The trunk gets double width and spacing on its own layers, so that its
+# delay and coupling stay low over the long runs between the lanes.
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock tree: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
+detailed_placement
+
+# The port budgets follow the tree, so the constraints are read again now
+# that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set out $::env(FLOW_OUT)
+report_tree $out clk_core $macro_pins
+file rename -force $out/tree.txt $out/tree_before_repair.txt
+with_file $out/before_repair.txt {
+    report_clock_latency -digits 1
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
+    }
+    report_tns -min -digits 1
+    report_checks -path_delay min -group_path_count 30 -digits 1
+}
+
+# timing repair with both corners
+# The hold margin covers the extraction after routing, which the placement
+# estimate does not see.
+set hold_margin 10
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out/$top.odb
+write_def $out/$top.def
+
+report_stage $out
+report_tree $out clk_core $macro_pins
