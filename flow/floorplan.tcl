@@ -272,7 +272,10 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 
 # pool macros, against the same edge as the first lane pair
 # Every second macro of a stack is flipped, so that the pins of each pair
-# stand on the M4 grid, as in the lane pairs.
+# stand on the M4 grid, as in the lane pairs. The pool macro obstructs all of
+# M4 to its edge, and wide M4 needs 72 nm to wide M4, so a stack's macros
+# stand two and a half tracks apart.
+set pool_gap [expr {$track_gap + 2 * $macro_track_pitch}]
 set pool [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $pool_macro} continue
     $inst getName
@@ -293,10 +296,10 @@ foreach inst $pool {
         set orients {R0 MX}
     }
     if {$edge eq "north"} {
-        set y [expr {$top - ($level + 1) * $pool_height - $level * $track_gap}]
+        set y [expr {$top - ($level + 1) * $pool_height - $level * $pool_gap}]
         set orient [lindex $orients [expr {$level % 2}]]
     } else {
-        set y [expr {$bottom + $level * ($pool_height + $track_gap)}]
+        set y [expr {$bottom + $level * ($pool_height + $pool_gap)}]
         set orient [lindex $orients [expr {($level + 1) % 2}]]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient

@@ -46,7 +46,8 @@ set pin_layer_vertical M5
 # routing
 set top_signal_layer M7
 set signal_layers M2-M7
-set clock_layers M4-M7
+# the clock trunk keeps to the upper signal layers
+set clock_layers M5-M7
 set supply_pin_layer M9
 
 # placement
