@@ -5,14 +5,19 @@ source flow/reports.tcl
 set top $::env(FLOW_TOP)
 read_db $::env(FLOW_PLACE)/$top.odb
 read_sdc $::env(FLOW_SDC)
+# Scan enable is left free in the layout, so that the shift paths get hold
+# repair and its net a buffer tree from the electrical repair. It changes only
+# while the clocks are stopped between shift and capture, so its own paths are
+# not timed here. The modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
 
 # The trunk keeps to M5 and above, and clock wires are estimated at M5's
 # resistance, since the platform's 51 ohm/um clock value would size the tree
 # for wires almost three times as resistive as the ones it gets.
-set trunk_layers M5-M7
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 if {[info exists ::env(FLOW_PLACE_HOOK)]} {
@@ -38,6 +43,38 @@ foreach iterm $macro_pins {
     $iterm disconnect
 }
 puts "clock tree: [llength $macro_pins] macro clock pins taken off [$core_net getName]"
+
+# clock gates among their registers
+# The placer pulls a clock gate toward the logic of its enable, up to 87 um
+# from its registers, and the gated branch then runs back across the die
+# behind it. Each gate far from its registers is moved onto the register
+# nearest their middle, so that the branch is short and the gate stays in
+# its registers' region. The enable path takes the longer wire instead.
+set gate_reach 10.0
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {![llength $sinks]} continue
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 0 }]] / [llength $sinks]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 1 }]] / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) < $gate_reach * $dbu} continue
+    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        list [expr {round(abs($sink_x - $middle_x) + abs($sink_y - $middle_y))}] $sink
+    }]] 0 1]
+    $inst setLocation {*}[$nearest getLocation]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+puts "clock tree: $gates_moved clock gates moved among their registers"
+detailed_placement
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -208,6 +245,72 @@ dict for {name pins} $macro_clocks {
     lappend leaves $net
 }
 
+# port registers near the mean arrival
+# The tree builder clusters leaves by place alone, so a port register at the
+# edge of a late leaf arrived 28 ps after the mean here and 45 ps once
+# extracted. Each port register more than 15 ps from the mean moves to the
+# leaf of its own gate's branch, within reach, whose arrival brings it nearest
+# the mean.
+proc clock_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [input_net $driver]
+    }
+}
+
+proc leaf_arrival {net} {
+    set driver [net_driver $net]
+    set pin [get_pins "[$driver getName]/Y"]
+    return [clock_arrival $pin clk_core slow]
+}
+
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set time [clock_arrival [get_pins [$inst getName]/CLK] clk_core slow]
+    if {$time ne ""} {
+        dict set arrivals [$inst getName] $time
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set port_aim 15.0
+set port_reach 20.0
+set moved 0
+foreach inst [port_registers {rpl_* ord_* fill_*}] {
+    if {![dict exists $arrivals [$inst getName]]} continue
+    set offset [expr {[dict get $arrivals [$inst getName]] - $mean}]
+    if {abs($offset) <= $port_aim} continue
+    set clock_pin [$inst findITerm CLK]
+    lassign [tree_nets [clock_root [$clock_pin getNet]]] branch_trunk branch_leaves
+    lassign [$inst getLocation] x y
+    set best [list [expr {abs($offset)}] NULL $offset]
+    foreach net $branch_leaves {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+        if {![llength [lmap iterm [$net getITerms] { if {[is_register [$iterm getInst]]} { set iterm } else continue }]]} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > $port_reach} continue
+        set arrival [leaf_arrival $net]
+        if {$arrival eq ""} continue
+        set predicted [expr {$arrival + $wire_delay * $distance - $mean}]
+        if {abs($predicted) < [lindex $best 0] - 5.0} {
+            set best [list [expr {abs($predicted)}] $net $predicted]
+        }
+    }
+    if {[lindex $best 1] eq "NULL"} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    puts [format "clock tree: port register %s moved from %+.1f ps to about %+.1f ps on %s" [$inst getName] $offset \
+        [lindex $best 2] [[lindex $best 1] getName]]
+    incr moved
+}
+puts "clock tree: $moved port registers moved to another leaf"
+
 # The trunk gets double width and spacing on its own layers, so that its
 # delay and coupling stay low over the long runs between the lanes.
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
@@ -221,6 +324,8 @@ detailed_placement
 # that it stands.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

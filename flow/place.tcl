@@ -4,6 +4,12 @@ source flow/views.tcl
 read_db $::env(FLOW_FLOORPLAN)/$::env(FLOW_TOP).odb
 
 read_sdc $::env(FLOW_SDC)
+# Scan enable is left free in the layout, so that the shift paths get hold
+# repair and its net a buffer tree from the electrical repair. It changes only
+# while the clocks are stopped between shift and capture, so its own paths are
+# not timed here. The modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 source $platform/setRC.tcl
 source flow/lane_groups.tcl
 set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
@@ -20,6 +26,9 @@ global_placement -timing_driven -density $place_density
 # chains stitched by place, then the placement refined for the new wires
 source flow/scan_chains.tcl
 global_placement -timing_driven -density $place_density -incremental
+
+# every port meets a buffer of its own, as the integration of a block expects
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # electrical repair, then setup repair on the legal placement

@@ -12,11 +12,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+# Scan enable is left free in the layout, so that the shift paths get hold
+# repair and its net a buffer tree from the electrical repair. It changes only
+# while the clocks are stopped between shift and capture, so its own paths are
+# not timed here. The modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
 
-set trunk_layers M5-M7
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 if {[info exists ::env(FLOW_PLACE_HOOK)]} {
     source $::env(FLOW_PLACE_HOOK)
