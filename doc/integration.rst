@@ -87,3 +87,129 @@ The level arrays and the pool use 128x64 SRAM macros of the current memory
 release, two-port for the level arrays and single-port for the pool. No
 withdrawn 256x64 shape is in the netlist. No memory is cleared at reset,
 and the block gives the same outputs whatever the macros hold at power-up.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the routed block in
+``build/handoff``. The layout, netlist and parasitics are copied from the
+final stage of the flow, and the abstract and the timing models are written
+from its database. Every view follows the final stage, and the abstract and
+the models are also rebuilt when the functional constraints or the flow
+settings change.
+
+=================================== ===================================================
+File                                Content
+=================================== ===================================================
+``lamegor_me.gds``                  layout, with the SRAM macros as empty cells
+``lamegor_me.lef``                  abstract of the block
+``lamegor_me.v``                    final netlist, without taps, fillers and decaps
+``lamegor_me.spef``                 parasitics extracted from the final layout
+``lamegor_me_func.sdc``             constraints of the functional mode
+``lamegor_me_shift.sdc``            constraints of scan shift
+``lamegor_me_ss.lib``               timing model at SS, 0.63 V, 100 C
+``lamegor_me_tt.lib``               timing model at TT, 0.70 V, 25 C
+``lamegor_me_ff.lib``               timing model at FF, 0.77 V, 0 C
+``manifest.sha256``                 SHA-256 sums of the files above
+=================================== ===================================================
+
+ASAP7 has one set of extraction rules, so the one SPEF serves every corner.
+The SRAM macros have no layout in the PDK, and the chip's GDS merge must
+supply their cells.
+
+Abstract
+~~~~~~~~
+
+The abstract gives the outline (187.164 um by 141.48 um, the same as the
+GDS), the 779 signal pins on M4 and M5 at the edges listed under port
+timing, and the supply pins. VDD and VSS each have nine straps on M9, 1.6 um
+wide and running the full height of the core. Every M9 shape of the block is
+part of one of these pins, so M9 carries no blockage. M1 to M8 are blocked
+over the whole die. M8 is blocked too because the block's M8 straps are not
+pins, and a chip wire on M8 over the block would short to them.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, in which only the cell
+libraries of its corner are loaded, so that no arc of a model comes from
+another corner. The SRAM macros have a typical view only, which stands in at
+every corner. The session reads the final database and its parasitics, the
+functional constraints and propagated clocks. The constraints are a copy of
+the functional SDC without its ``set_driving_cell`` line, so that no input
+driver is counted into the arcs. The chip times its own drivers.
+
+A model holds:
+
+* setup and hold checks of every timed input against ``clk_core`` or
+  ``clk_fabric``,
+* a late and an early clock-to-output table for every timed output. The
+  early table stands in the timing group that has ``sdf_cond : "1'b1"``,
+* the insertion delay of both clocks (``max_clock_tree_path`` and
+  ``min_clock_tree_path``), their minimum period and pulse width,
+* combinational arcs from ``rst_fabric_n`` to ``ahb_hreadyout`` and
+  ``ahb_hresp``.
+
+The delay tables carry no derate, so the chip's own derates apply to them as
+to any cell. The setup and hold checks already contain the block's 5%
+derates (10% on the SRAM macros), because they are differences of delays
+inside the block. Clock uncertainty is not in the models. The output tables
+are indexed by the total load, which starts at the output pin's own
+capacitance (the wire inside the block). The Liberty area is the area of the
+cells (17,476 um2), not the outline.
+
+Special cases:
+
+* The models cannot carry exceptions that end on inner cells. The release of
+  ``rst_core_n`` and ``rst_fabric_n`` therefore shows as setup and hold
+  checks of the reset synchronizers against their clock. The chip must
+  constrain both resets as asynchronous inputs, as the block's own
+  constraints do.
+* Inputs that the logic never reads have no arcs. These are ``ahb_hburst``,
+  ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``, the zero and unused
+  fields of the replay and strategy records, and ``scan_en``, which is held
+  low in the functional mode.
+* Outputs that are always zero at ``LANES = 5`` have no arcs. These are the
+  zero fields of the fill records and the unused high bits of their
+  instrument field.
+* The models cover the functional mode only. Scan shift has its constraints
+  but no model.
+
+The figures below compare each model's tables, at zero slew on the ports and
+5 fF of load, with the timer's report of the same port in the session that
+wrote the model. The model's delays are multiplied by the derate (1.05 late,
+0.95 early) for the comparison, and the setup and hold figures leave out
+clock uncertainty. All times are in ps.
+
+====================================== ========= ========= ========= =========
+Figure                                 SS layout SS model  FF layout FF model
+====================================== ========= ========= ========= =========
+``fill_tvalid``, late clock-to-output  457.63    457.77    271.31    271.35
+``fill_tvalid``, early clock-to-output 359.73    359.28    194.24    194.02
+``fill_tdata[0]``, late                466.17    466.41    256.91    257.07
+``ahb_hrdata[0]``, late                215.27    215.33    104.81    104.84
+``rpl_tdata[0]``, setup                -32.89    -32.90    -40.00    -40.00
+``rpl_tdata[0]``, hold                 107.11    107.11    81.88     81.88
+``ord_tvalid``, setup                  17.55     17.55     -13.41    -13.42
+``ahb_hsel``, setup                    160.06    164.65    70.32     72.94
+====================================== ========= ========= ========= =========
+
+Over 17 ports at each of the three corners, the clock-to-output tables agree
+with the report within 0.6 ps and the setup and hold checks within 0.02 ps,
+except for the setup checks of AHB-Lite control inputs into the bridge's
+state and error registers. There the model is up to 15 ps more pessimistic
+(``ahb_hsize[0]`` at SS), which leaves more than 1.1 ns of slack at the
+block. Every clock-to-output table of the fast model lies below the slow
+model's, and the typical model lies between them.
+
+========================================== ======= ======= =======
+Figure, from the models                    SS      TT      FF
+========================================== ======= ======= =======
+``clk_core`` minimum period                916.5   698.0   603.9
+``clk_core`` insertion, longest            259.6   198.5   164.3
+``clk_core`` insertion, shortest           118.1   89.1    72.8
+``clk_fabric`` minimum period              706.0   438.6   301.6
+========================================== ======= ======= =======
+
+The insertion delays are without derates, at zero slew on the clock pin.
+The views have not yet been used in a chip-level run.
