@@ -20,9 +20,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# the macros' M4 supply stripes are picked up by the M5 straps that cross them
+# macro grid
+# The macros' M4 supply stripes are picked up by M5 straps that cross them.
+# The core grid alone crossed a lane macro with two M5 straps of each net
+# and no M7 strap, which left 21.5 mV (3.1%) of static drop at the macro in
+# the north-east corner. Over the macros M5 stands five times as dense, and
+# M7 straps bring the supply down from M8 without a detour through M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $lane_macro $pool_macro] \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
