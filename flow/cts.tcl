@@ -79,10 +79,11 @@ detailed_placement
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Sign-off holds every clock pin to 60 ps of slew at the typical corner.
-# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32,
-# and the sinks are held to 90 ps at the slow corner.
+# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32.
+# Typical slew is about two thirds of the slow corner's, and sinks held to
+# 90 ps there still left eight pins at 60.3 ps, so they are held to 84 ps.
 set tree_skew 40
-set sink_slew 90
+set sink_slew 84
 set leaf_size 32
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
     -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
