@@ -139,6 +139,13 @@ set core_width [snap [expr {$core_area / $core_height}] [expr {2 * $site_width}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.2f x %.2f um" \
     $cell_area $macro_area [expr {$taps * $tap_area}] $core_width $core_height]
 
+# From RTL freeze the outline is the one derived from the frozen synthesis,
+# whatever later netlists give.
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+    puts [format "floorplan: frozen core %.3f x %.3f um" $core_width $core_height]
+}
+
 # lane column width
 # A lane's region is its column less its pair and their halo. It holds the
 # lane's logic and room for hold buffers on the macro inputs at the region

@@ -8,6 +8,8 @@ set tap_distance 25
 # floorplan
 set utilization 0.62
 set aspect_ratio 1.35
+# outline fixed at RTL freeze, from the frozen synthesis at 62%
+set frozen_core {185.004 139.320}
 set core_margin 1.08
 set macro_halo_x 1.5
 set macro_halo_y 1.08
