@@ -2,6 +2,8 @@
 # checkout gets a plain folder
 BUILD ?= build
 THREADS ?= 8
+# a whole sign-off run takes about 36 GB at four jobs
+SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIG := signoff/lamegor_me.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -10,22 +12,28 @@ SIGNOFF_OUT := $(BUILD)/signoff
 all: place
 
 include Makefile.flow
+include Makefile.backend
+include Makefile.handoff
+include tools/eqcheck.mk
 include Makefile.checks
 include tools/sim.mk
 include Makefile.bench
 
 # the bench logs of the sign-off run hold the latency figure
-CHECK_BENCH_LOGS = $(wildcard $(SIGNOFF_OUT)/function/bench/run.test=latency.log)
+CHECK_BENCH_LOGS = $(firstword $(wildcard $(SIGNOFF_OUT)/full/bench/run.test=latency.log \
+    $(SIGNOFF_OUT)/function/bench/run.test=latency.log))
 
-# every landing: model, bench and mutants, the flow through placement, the
-# floorplan rules, the constraints on the placed design and the quick checks
-test: model-test signoff-function place check-floorplan check-floorplan-bad signoff-early checks-landing
+# every landing: model, bench, mutants and coverage, the flow through
+# detailed routing, the floorplan rules, the constraints on the placed design,
+# the quick checks, the routed block's gate and equivalence with the RTL
+test: model-test signoff-function place check-floorplan check-floorplan-bad signoff-early checks-landing \
+    routed route-gate check-route-bad eqcheck eqcheck-bad
 
 model-test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 signoff-early: $(FLOW_PLACE)/$(FLOW_TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
@@ -33,10 +41,10 @@ signoff-early: $(FLOW_PLACE)/$(FLOW_TOP).def
 checks-landing: check-utilization check-utilization-bad check-vt-mix check-vt-mix-bad \
     check-level-read check-level-read-bad check-fill-latency check-fill-latency-bad
 
-# the whole sign-off and every own check, outside CI
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full
+# the block to GDS, the whole sign-off and every own check, outside CI
+signoff: final handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks checks-bad
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/checks
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/checks $(BUILD)/eqcheck $(BUILD)/handoff
