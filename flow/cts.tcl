@@ -249,9 +249,10 @@ dict for {name pins} $macro_clocks {
 # port registers near the mean arrival
 # The tree builder clusters leaves by place alone, so a port register at the
 # edge of a late leaf arrived 28 ps after the mean here and 45 ps once
-# extracted. Each port register more than 15 ps from the mean moves to the
-# leaf of its own gate's branch, within reach, whose arrival brings it nearest
-# the mean.
+# extracted. Each register on a timed path of a stream port more than 15 ps
+# from the mean moves to the leaf of its own gate's branch, within reach,
+# whose arrival brings it nearest the mean. The ends of the scan chains are
+# on the timed paths of the scan ports, so they are held there too.
 proc clock_root {net} {
     while {1} {
         set driver [net_driver $net]
@@ -281,7 +282,7 @@ set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arriva
 set port_aim 15.0
 set port_reach 20.0
 set moved 0
-foreach inst [port_registers {rpl_* ord_* fill_*}] {
+foreach inst [port_registers {rpl_* ord_* fill_* scan_in* scan_out*}] {
     if {![dict exists $arrivals [$inst getName]]} continue
     set offset [expr {[dict get $arrivals [$inst getName]] - $mean}]
     if {abs($offset) <= $port_aim} continue

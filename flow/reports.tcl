@@ -20,45 +20,26 @@ proc clock_arrival {pin clock corner} {
     return [expr {($early + $late) / 2}]
 }
 
-# Registers that a port reaches through logic alone, forward from inputs and
-# backward from outputs.
+# Registers on the timed paths of the ports: the endpoints of every path from
+# an input and the startpoints of every path to an output, as the port budgets
+# reach them.
 proc port_registers {patterns} {
     set block [ord::get_db_block]
+    set ports [get_ports $patterns]
+    set inputs [lmap port $ports { if {[get_property $port direction] eq "input"} { set port } else continue }]
+    set outputs [lmap port $ports { if {[get_property $port direction] eq "output"} { set port } else continue }]
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells -flat]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells -flat]
+    }
     set found [dict create]
-    foreach bterm [$block getBTerms] {
-        set matched 0
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                set matched 1
-            }
-        }
-        if {!$matched} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL"} continue
-        set frontier [list $net]
-        set seen [dict create]
-        for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
-            set next {}
-            foreach net $frontier {
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {[dict exists $seen [$inst getName]]} continue
-                    dict set seen [$inst getName] 1
-                    if {[$bterm getIoType] eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-                    if {[is_register $inst]} {
-                        dict set found [$inst getName] $inst
-                        continue
-                    }
-                    if {[[$inst getMaster] isBlock]} continue
-                    foreach other [$inst getITerms] {
-                        set wanted [expr {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]}]
-                        if {$wanted && [$other getNet] ne "NULL"} {
-                            lappend next [$other getNet]
-                        }
-                    }
-                }
-            }
-            set frontier $next
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [is_register $inst]} {
+            dict set found [$inst getName] $inst
         }
     }
     return [dict values $found]
