@@ -103,7 +103,7 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--macros", nargs="+", default=["fakeregfile_128x64", "fakeram7_128x64"])
     parser.add_argument("--macro-pins", type=int, default=36)
-    parser.add_argument("--input-ports", nargs="+", default=["rpl_*", "ord_*"])
+    parser.add_argument("--input-ports", nargs="+", default=["rpl_*", "ord_*", "fill_*"])
     parser.add_argument("--output-ports", nargs="+", default=["rpl_*", "ord_*", "fill_*"])
     parser.add_argument("--reset-ports", nargs="+", default=["rst_*"])
     parser.add_argument("--insertion-limit", type=float, default=380.0, help="ps")

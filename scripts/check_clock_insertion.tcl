@@ -281,6 +281,26 @@ foreach port [get_ports -quiet $::env(CHECK_OUTPUT_PORTS)] {
     if {!$found} { lappend unregistered [get_full_name $port] }
 }
 
+# Registers deeper on the timed paths of the ports count too, as the port
+# budgets reach them: a stall from an input can load registers far inside.
+set path_inputs [get_ports -quiet $::env(CHECK_INPUT_PORTS) -filter "direction == input"]
+set path_outputs [get_ports -quiet $::env(CHECK_OUTPUT_PORTS) -filter "direction == output"]
+set path_cells {}
+if {[llength $path_inputs]} {
+    lappend path_cells {*}[get_fanout -from $path_inputs -endpoints_only -only_cells -flat]
+}
+if {[llength $path_outputs]} {
+    lappend path_cells {*}[get_fanin -to $path_outputs -startpoints_only -only_cells -flat]
+}
+foreach cell $path_cells {
+    if {[get_property $cell is_clock_gate]} continue
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[get_property $clock_pin is_register_clock] && ![dict exists $port_clock_pins $clock_pin]} {
+            dict set port_clock_pins $clock_pin "a port path"
+        }
+    }
+}
+
 # port registers against the mean arrival
 set port_limit $::env(CHECK_PORT_LIMIT)
 set port_worst 0.0
