@@ -4,6 +4,8 @@ BUILD ?= build
 THREADS ?= 8
 # a whole sign-off run takes about 36 GB at four jobs
 SIGNOFF_JOBS ?= 4
+# --record after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/lamegor_me.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
@@ -43,7 +45,7 @@ checks-landing: check-utilization check-utilization-bad check-vt-mix check-vt-mi
 
 # the block to GDS, the whole sign-off and every own check, outside CI
 signoff: final handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks checks-bad
 
 clean:
