@@ -86,7 +86,9 @@ Bench runs are named by their ``+test`` plusarg.
    * - DR-10
      - The lane logic columns were 73 to 95% full.
      - serious
-     - Regions sized from their own areas at about 62%.
+     - Each lane has a full-height column of its own, sized from the largest
+       lane's logic and room for hold buffers at 62%. The west strip and the
+       pool column share the rest of the width by their own logic.
      - floorplan check, placement density per region
    * - DR-11
      - A slot reused after a cancel was handled out of event order.
@@ -98,7 +100,8 @@ Bench runs are named by their ``+test`` plusarg.
      - The latency count left out crossings and the macro's own edge.
      - high
      - Edge-by-edge count from E0. The budget is now 11 of 12.
-     - ``latency``, on the lanes at the four corners of the floorplan
+     - ``latency``, on lanes 0 and 4 at the ends of the row and on lanes 2
+       and 3 beside the pool
    * - DR-13
      - An empty queue could not be encoded, since slot 0 is a valid pointer.
      - high
@@ -117,14 +120,17 @@ Bench runs are named by their ``+test`` plusarg.
      - Per-lane credits, six-entry FIFOs, both streams move through dispatch
        together. Updates from the sequencer wait behind ready events, so a lane
        fed by both streams runs at 997 events per kcycle.
-     - ``single_lane``, on the easternmost lane of each row
+     - ``single_lane``, on lane 2 beside the pool and lane 4 at the east edge
    * - DR-16
-     - Minor: find-first bound at P, M6 budget over macro walls, the
-       don't-use list, bridge holding registers without reset, wording of
-       price-time priority, passive shadow orders, X from the two-port model.
+     - Minor: find-first bound at P, only M6 crossing the macros east to
+       west, the don't-use list, bridge holding registers without reset,
+       wording of price-time priority, passive shadow orders, X from the
+       two-port model.
      - low
-     - As listed in the specification.
-     - ``single_lane``, ``hazards``, synthesis cell report, ``reset_fabric``
+     - As listed in the specification. Every macro stands against the north
+       edge, so the east-west buses pass south of the macros.
+     - ``single_lane``, ``hazards``, synthesis cell report, ``reset_fabric``,
+       global route congestion after placement
    * - DR-17
      - A head and tail write-back written beside the lane pipeline was not
        in the bypass, so a read of the same word at the same edge was

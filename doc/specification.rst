@@ -133,7 +133,7 @@ Unit                        Contents                                            
 dispatch                    input skid registers, symbol match for three records, 8,000
                             base subtract and window check, busy check, per-lane
                             credits, routing of up to three events a cycle
-level lane, ``LANES`` times 6-entry input FIFO, issue with the walk search and   6,500 each
+level lane, ``LANES`` times 6-entry input FIFO, issue with the walk search and    6,500 each
                             the pending table, read, modify and write stages, the
                             level array on two macros, three-entry bypass,
                             written and shadow bitmaps
@@ -357,4 +357,482 @@ shadow pool, 512 x 64            fakeram7_128x64, 1-port      4     bank and row
 ================================ ============================ ===== ==================================================
 
 No memory is cleared at reset. The written bitmap masks level words, and a
-pool entry is read only through a busy slot's queue.
+pool entry is read only through a busy slot's queue. The memory map gives the
+instance of every macro, the address bits that select it and the bit ranges
+of each word.
+
+Floorplan
+---------
+
+The block is laid out from west to east in the order of its data flow.
+Dispatch takes the replay records in the west strip, the five lane columns
+stand three west and two east of the pool column, the shadow order unit and
+the fill merge fill the pool column, and the fill port registers stand in a
+narrow strip on the east edge. Every SRAM macro stands in a stack against
+the north core edge, so the southern half of the core holds no macro, and the
+buses between dispatch, the lanes, the pool and the east edge cross the block
+there.
+
+Measured figures here and in the sections Power and Clocking come from the
+final routed run, the row "macro grid, sinks at 84 ps" of the run table, from
+the synthesis, floorplan and placement stages that it was built on, and from
+the second whole sign-off run on its database.
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized netlist at the starting utilization
+of 62%, which counts standard cells, tap cells and macros over the core area.
+Every flop is swapped for its scan flop before the area is taken, because
+full scan is one of the block's modes and the scan flops are what is placed.
+
+============================== ======== ================ ================
+Unit                           Cells    After synthesis  With scan flops
+                                        (um2)            (um2)
+============================== ======== ================ ================
+level lane, each of five       7,657    983.5            1,110.7
+shadow order unit              22,244   3,366.7          3,908.3
+fill merge                     2,845    358.7            405.6
+dispatch                       5,882    759.1            860.2
+registers, bridge and resets   5,841    745.0            848.4
+all standard cells             75,097   10,146.7         11,576.2
+============================== ======== ================ ================
+
+Cell counts leave out the macros. The counts and the areas after synthesis
+are those of the synthesis cell report, and the areas with scan flops are
+summed over the floorplan's cells by their LEF outlines. The 14 macros add
+4,253.6 um2 by their LEF outlines, ten ``fakeregfile_128x64`` of 8.36 x 33.60
+um and four ``fakeram7_128x64`` of 16.72 x 21.60 um.
+
+The core area is the sum of cells, macros and an estimate of 149 um2 of tap
+cells, divided by 0.62, which gives 25,772 um2. At the aimed aspect ratio of
+1.35 to 1 that is 186.5 um by 138.2 um. The height is rounded up to pairs of
+rows (0.54 um) and then raised by pairs of rows until the core top lies on
+the M4 track grid (0.048 um), because the macros stand against that edge and
+their M4 pins must fall on tracks. The width then follows from the area and
+is rounded to two sites (0.108 um).
+
+======================================== ====================== ==========
+Outline                                  Size (um)              Aspect
+======================================== ====================== ==========
+core, 516 rows                           185.004 x 139.320      1.33 to 1
+die, with a margin of 1.08 um all round  187.164 x 141.480      1.32 to 1
+======================================== ====================== ==========
+
+As the floorplan places them, 11,576.2 um2 of cells, 107.7 um2 of taps and
+4,253.6 um2 of macros fill 61.83% of the 25,774.8 um2 core. The tapper places
+fewer taps than the estimate, which leaves the figure about 0.2 points under
+62%. The outline is fixed from RTL freeze on, so later netlists are placed in
+the same core.
+
+Regions
+~~~~~~~
+
+A north and a south lane pair in one column would take 2 x 68.28 um of the
+139.32 um core height, halo included, and leave no room between them. Each
+lane therefore has a full-height column of its own, with its pair against the
+north edge and its logic beside and below the pair. The lane's cells are held
+to that region, the column less the pair and its halo, so that the level
+read and the bypass stay inside the lane. A cell that a repair adds joins the
+lane's region when every cell and macro that it connects to belongs to that
+lane.
+
+The column width is set by the largest lane and room for five
+``BUFx2_ASAP7_75t_R`` hold buffers on every macro input (105 um2), at 62%.
+Rows shorter than about 14 um beside a macro get no taps, so the columns
+alternate the side of their pair from the pool outward. Pairs then stand back
+to back, and the logic beside two neighbouring pairs forms one band of 16.6
+um. The west strip and the pool column share the remaining width in
+proportion to their own logic at 62%, the pool macros and their halo counted
+in the pool column. The east strip below the outer pair is sized for the fill
+port registers and the inverters behind them.
+
+=========== ====== ===== ===== ================================ ======= ============
+Region      West   Width Area  Placed logic                     Planned Placed
+            edge   (um)  (um2)                                  density density
+            (um)
+=========== ====== ===== ===== ================================ ======= ============
+west strip  1.08   20.57 2,866 dispatch, slot marks, input port 60%     62%
+                               registers
+lane 0      21.65  19.66 1,963 lane 0                           57%     60%
+lane 1      41.31  19.66 1,963 lane 1                           57%     60%
+lane 2      60.97  19.66 1,963 lane 2                           57%     60%
+pool column 80.62  64.10 7,141 sequencers, bank arbiters, fill  59%     65%
+                               merge, register block, bridge
+lane 3      144.72 19.66 1,963 lane 3                           57%     60%
+lane 4      164.38 19.66 2,205 lane 4                           50%     53%
+east strip  184.03 2.05  146   fill port registers              62%     61%
+=========== ====== ===== ===== ================================ ======= ============
+
+Each area is what the region leaves to cells once its macros and their halo
+are taken out. The planned density is the region's cell area with scan flops
+over that area, without the hold room. A lane region holds 1,110.7 um2, the
+west strip 1,708.6 um2, the pool column 4,223.9 um2 and the east strip 90.0
+um2. The floorplan sizes the west strip from dispatch and the register block,
+and the pool column from the shadow order unit and the fill merge. Only the
+lanes are held to regions, and the placer puts the slot marks beside
+dispatch in the west strip and the register block and the bridge below the
+pool, near the AHB-Lite pins. Lane 4's column reaches the east core edge and
+its pair needs no halo there, so the logic beside its pair is 3.55 um wider
+than in the other lanes. The placed densities are those of the placement that
+the final routed run was built on, taps included. All but the east strip's
+are higher than planned, because they also count the port buffers and the
+cells that the placement's repairs add.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The signal pins of both macro types are on M4 along one long edge. In each
+lane pair the upper macro (``bank[0]``, the even instrument) keeps its read
+data at its lower end, and the lower macro (``bank[1]``) is mirrored about
+the x axis, so both groups of read data meet at the seam, where the select
+between the two macros sits. A mirrored macro has its M4 pins half a track
+off those of an upright one, so the lower macro stands 0.024 um below the
+upper one. The pins of every pair face its own lane's logic.
+
+==================== ======= =================== =========== =========
+Macros               x (um)  y of the lower left Orientation Pins face
+                             corner (um)
+==================== ======= =================== =========== =========
+lane 0, bank 0 and 1 31.450  106.800 and 73.176  R0 and MX   west
+lane 1, bank 0 and 1 42.810  106.800 and 73.176  MY and R180 east
+lane 2, bank 0 and 1 70.762  106.800 and 73.176  R0 and MX   west
+lane 3, bank 0 and 1 146.220 106.800 and 73.176  MY and R180 east
+lane 4, bank 0 and 1 177.724 106.800 and 73.176  R0 and MX   west
+pool banks 0 and 1   82.122  118.800 and 97.080  MY and R180 east
+pool banks 2 and 3   126.500 118.800 and 97.080  R0 and MX   west
+==================== ======= =================== =========== =========
+
+Lane 2's pair stands back to back with pool banks 0 and 1, lane 3's with
+banks 2 and 3, and lane 4's pair is flush with the east core edge. The pool
+macros stand against the north edge in two stacks of two, with their pins
+facing each other across a channel of 24.66 um for the sequencers and the
+bank arbiters. The lower macro of each stack is mirrored for the same track
+reason as in the lane pairs, and stands 0.120 um below the upper one. The
+pool macro obstructs all of M4 up to its edge, and wide M4 needs 72 nm to
+wide M4, so the gap must be wider than that. The half track of the lane
+pairs plus two whole M4 tracks gives 0.120 um and keeps the pins of the
+mirrored macro on the track grid. Every macro has a halo of 1.5 um east and
+west and 1.08 um north and south.
+
+On the final routed run the level read keeps a wide margin at the slow
+corner. The read address reaches the macro pins with +345.7 ps of slack, and
+no input of a lane macro has less than +304.3 ps (a read enable). The read
+data passes the select into the read register with +460.5 ps. The pool read
+data reaches the sequencers with +71.0 ps, and the pool macro inputs have at
+least +112.7 ps. These slacks were read from the final netlist with its
+extracted parasitics. They rest on the SRAMs' typical-only Liberty, taken
+with twice the cell derate, and are estimates.
+
+Pins
+~~~~
+
+Each interface has the edge that the block implementation specification
+gives it in its section Targets. The strategy order pins keep to the west
+half of the north edge, above dispatch, and the AHB-Lite pins to the west
+part of the south edge, near the bridge. The fill pins keep to the
+part of the east edge below the outer lane pair, in front of the east strip.
+Spans are measured from the die's south-west corner.
+
+=================================== ====== =============== =====
+Ports                               Edge   Span (um)       Layer
+=================================== ====== =============== =====
+``rpl_*``                           west   0 to 141.48     M4
+``ord_*``                           north  0 to 93.58      M5
+``fill_*``                          east   1.08 to 72.12   M4
+``ahb_*``                           south  0 to 78.61      M5
+``clk_*``, ``rst_*``, ``scan_*``    south  78.61 to 116.04 M5
+=================================== ====== =============== =====
+
+``clk_core`` stands at x = 85.26 um and ``clk_fabric`` beside it at 85.36
+um.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7, and M1 is used only inside the cells. M8 and
+M9 carry the power grid and nothing else. The macros obstruct M1 to M4, so
+only M5, M6 and M7 cross them, and M6 is the only horizontal one of these.
+The buses that run east to west therefore pass south of the macros.
+
+The SRAM signal pins are 24 nm stubs on M4 at the macro edge, 24 nm from the
+ends of the macro's own M4 supply stripes. A via dropped onto a stub breaks
+the spacing to those stripes, so the route stage blocks V3 and V4 over a
+48 nm strip along every macro edge that carries pins. Each pin is then
+reached on M4 from outside the macro.
+
+A DRC marker that the detailed router leaves is cleared by a route repair
+stage on the routed database. It moves each cell that a marker names four
+sites along its row and routes that cell's nets and the nets named again, up
+to three times. On the final run the detailed route left no marker.
+
+===== ===================
+Layer Wire on the final
+      routed run (um)
+===== ===================
+M2    87,759
+M3    185,743
+M4    135,491
+M5    100,133
+M6    97,337
+M7    46,058
+all   652,522
+===== ===================
+
+Power
+-----
+
+The block has one supply net, VDD, and one ground net, VSS. Rails on M1 and
+M2 follow the cell rows, and straps on M5 to M9 carry the current down from
+the block's supply pins on M9. Each strap layer is joined to the next one,
+and the rails reach M5 through a via stack. Over every SRAM macro a denser
+grid of its own takes the place of the core's M5 and M7 straps.
+
+===== ========== ======= ========= ======== ======== ==========
+Layer Direction  Width   VDD to    Pitch    Offset   Straps per
+                 (um)    VSS gap   (um)     (um)     net
+                         (um)
+===== ========== ======= ========= ======== ======== ==========
+M1    horizontal 0.018   0.252     0.54              258 or 259
+M2    horizontal 0.018   0.252     0.54              258 or 259
+M5    vertical   0.120   0.072     5.4      0.3      35
+M6    horizontal 0.288   0.096     5.4      0.513    26
+M7    vertical   0.544   0.160     10.8     1.2      17 or 18
+M8    horizontal 1.6     1.0       21.6     2.4      7
+M9    vertical   1.6     1.0       21.6     2.4      9
+===== ========== ======= ========= ======== ======== ==========
+
+The M1 and M2 rails lie on the row edges, which alternate between VDD and
+VSS. The pitch runs from one strap of a net to the next of the same net, and
+the offset from the core's lower left corner. The strap counts are those of
+the final layout, with a strap or rail that a macro interrupts counted once.
+The core's M5 and M7 straps stop at the halo of every macro, and so do the
+rows and their rails.
+
+The vias between M6 and M7 and between M8 and M9 have their cut pitch widened
+to 0.078 um and 0.114 um, because the default cut arrays break the via
+spacing rules on V6 and V8.
+
+The supply pins are the M9 straps, nine of each net, 1.6 um wide and running
+from y = 1.07 um to 140.41 um. The VDD straps stand at x = 6.08 um and every
+21.6 um up to 178.88 um, and each VSS strap stands 2.6 um west of a VDD
+strap.
+
+Macro grid
+~~~~~~~~~~
+
+Each macro carries its own VDD and VSS stripes on M4 across its width, one
+of each net every 0.768 um. The macro grid covers every macro with M5 straps,
+which drop a via onto each stripe of their net, and with M7 straps, which
+bring the current down from M8 without a detour along M6. Its M5 straps are
+joined to the core's M6, and its M7 straps to the core's M6 and M8. The
+offsets are measured from the macro's lower left corner.
+
+===== ========== ======= ========= ======== ========
+Layer Direction  Width   VDD to    Pitch    Offset
+                 (um)    VSS gap   (um)     (um)
+                         (um)
+===== ========== ======= ========= ======== ========
+M5    vertical   0.120   0.072     1.08     0.3
+M7    vertical   0.544   0.160     2.7      0.5
+===== ========== ======= ========= ======== ========
+
+The counts below were taken from the final layout, and every macro of a kind
+has the same.
+
+========================== ========= ============= ========= ==========
+Macro                      M5 straps Vias onto the M7 straps M8 straps
+                           per net   stripes, VDD  per net   above,
+                                     and VSS                 per net
+========================== ========= ============= ========= ==========
+lane, upper (``bank[0]``)  8         344 and 336   3         2
+lane, lower (``bank[1]``)  8         344 and 336   3         1
+pool                       16        405 and 416   6 VDD,    1
+                                                   7 VSS
+========================== ========= ============= ========= ==========
+
+On every pool macro the VDD strap on M5 nearest the east edge overhangs the
+edge and lands no via, so 15 of its 16 VDD straps feed the stripes. Below
+each lower lane macro the VDD rail at y = 72.09 um has no via up within two
+strap pitches, because the core's M5 straps end just south of it and the
+macro grid begins at the macro. The floorplan stage warns of both. The
+sign-off found every shape of both nets connected, and its grid check passed.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static drop on each rail is limited to 2% of the supply. The sign-off
+measures it at the typical corner, 0.7 V, so the budget is 14 mV on VDD and
+14 mV on VSS, counted from the M9 pins. The chip's grid above those pins has
+a drop of its own that adds to this and must be budgeted at the chip level.
+The current is that of the testbench's workload run on the final netlist.
+The sign-off takes each SRAM macro's power from its typical Liberty and adds
+the specification's 1.0 mW for one access per cycle on top. The second whole
+sign-off run put the block at 106.6 mW at the typical corner, of which
+83.7 mW is the macros'. Each two-port macro counts 5.8 mW from its Liberty
+and 1.0 mW added, and each pool macro 3.0 mW and 1.0 mW. The specification's
+figure alone would put the 14 macros at 14 mW. Neither figure rests on a
+model of the SRAMs' own current, so the drops below are estimates.
+
+==== ============== ======================================== ============
+Rail Worst drop     Where                                    Average drop
+==== ============== ======================================== ============
+VDD  9.8 mV, 1.40%  lane 0, lower macro (``bank[1]``)        1.9 mV
+VSS  9.4 mV, 1.34%  lane 0, lower macro (``bank[1]``)        1.7 mV
+==== ============== ======================================== ============
+
+Both rails meet the budget, VDD with 4.2 mV to spare. The drop is largest at
+the lane macros, which at 6.8 mW each are the largest loads of the block.
+A lower lane macro has one M8 strap of each net above it and an upper one
+two, and the lower macros reach 6.4 to 9.8 mV on VDD and 7.3 to 9.4 mV on
+VSS, against 4.4 to 6.4 mV and 4.5 to 6.3 mV at the upper ones. The pool
+macros reach 3.9 to 4.4 mV on either rail, and no standard cell more than
+7.3 mV on VDD or 7.7 mV on VSS.
+
+Clocking
+--------
+
+The core clock enters at the ``clk_core`` pin in the middle of the south edge,
+and a wire on M7 takes it to the root buffer at (83.00, 44.55) um, in the
+southern half of the pool column. From there the tree reaches every
+register, clock gate and SRAM clock pin of the core domain. ``clk_fabric``
+has a small tree of its own from the pin beside it. The two clocks are
+asynchronous, and their trees are not balanced to each other.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+================================== ===================================================
+Setting                            Value
+================================== ===================================================
+root buffer                        ``BUFx12f_ASAP7_75t_L``
+tree buffers                       ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12`` and
+                                   ``BUFx12f``, LVT, no inverters
+skew bound of the tree builder     40 ps
+sink slew limit at the slow corner 84 ps
+registers a leaf drives, at most   32
+trunk                              the nets that drive only buffers, on M5 to M7 at
+                                   twice the default width and spacing
+clock wire estimate                M5's resistance
+================================== ===================================================
+
+The sign-off holds every clock pin to 60 ps of slew at the typical corner,
+and leaves of 64 registers reached 62 ps there, so a leaf drives 32 at most.
+Typical slew is about two thirds of the slow corner's, and sinks held to
+90 ps at the slow corner still left pins at 60.3 ps at the typical one, so
+the limit is 84 ps. The trunk's wide rule keeps its delay and coupling low
+over the long runs between the lanes. The platform's clock wire resistance
+would size the tree for wires almost three times as resistive as the M5 to
+M7 wires that it gets, so the clock wires are estimated at M5's resistance.
+
+The lane and pool stage registers are clocked through clock gates behind
+the clock gate wrapper, 144 ICG cells in the netlist, whose test enable is
+``scan_en``. The ungated tree drives the registers and the clock gates, and
+each gate drives its own registers. The placer pulls a clock gate toward the
+logic of its enable, up to 87 um from its registers, and the gated branch
+then runs back across the die. Before the tree is built, every gate more than
+10 um from the middle of its registers is therefore moved onto the register
+nearest that middle, which keeps it in its registers' region and lets the
+enable path take the longer wire (113 gates on the final run).
+
+Clock nets are given M5 to M7 in global routing, and the detailed router
+takes the leaf nets down to the register pins. On the final routed run the
+tree holds 1,225 buffers, of which 1,142 are leaf buffers and 14 drive the
+SRAM clock pins. A clock pin lies four to seven cells below the ``clk_core``
+pin, buffers and clock gates counted, and all but 40 of the 19,540 lie five
+or six below. The 20 trunk nets have 1,290 um of wire under the wide rule,
+all but 20 um of it on M5 to M7, and the other 1,350 clock nets have
+53,184 um, 44% of it on M2 to M4.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+At ``LANES = 5`` the tree reaches 24 SRAM clock pins, ``rclk`` and ``wclk``
+on each of the ten two-port macros and ``clk`` on each of the four pool
+macros (36 at eight lanes). The tree builder would put the macros on a tree
+of their own, clocked well ahead of the registers, so their pins are taken
+off the clock net before the tree is built. Each macro then gets a
+``BUFx12f_ASAP7_75t_L`` of its own, fed from the input net of a buffer at the
+foot of the ungated tree that drives registers or clock gates. Of such
+buffers within 30 um, the one taken is the one whose arrival, with about 1 ps
+a micron of wire to the macro, comes nearest the mean arrival of all
+candidates. Near a macro most registers sit behind clock gates, so buffers
+that feed clock gates are candidates too. For a macro more than 20 um from
+its feed, the buffer stands at the macro, inside the lane region that the
+macro faces, so that the long wire hangs on the stronger tree buffer. The
+SRAMs are thus clocked with the register tree and close to the mean arrival.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock pin of the core domain, the SRAM pins included, must see an
+insertion delay of 380 ps or less at the slow corner. The port registers of
+the three streams must lie within 30 ps of the mean arrival over all
+registers, because the port budgets count from that mean and the replay DMA
+and the fill writer are balanced to it.
+
+The tree builder clusters leaves by place alone, so a port register at the
+edge of a late leaf can arrive far from the mean. After the tree is built,
+each port register of the three streams more than 15 ps from the mean is
+moved to another leaf of its own branch within 20 um, the one whose arrival,
+with about 1 ps a micron of wire, brings it nearest the mean. Five registers
+moved on the final run.
+
+======================================= =================== =================== =========
+Measured on the final routed run        Slow corner (ps)    Fast corner (ps)    Target
+======================================= =================== =================== =========
+registers (19,516), insertion           206.1 to 277.0,     120.2 to 176.7,     380 ps
+                                        mean 235.3          mean 140.2
+SRAM clock pins (24), insertion,        174.4 to 252.4      100.6 to 155.8      380 ps
+estimate
+port registers (718), from the mean     -23.1 to +11.7      -16.2 to +11.6      30 ps
+``clk_fabric`` registers (97),          52.6 to 54.4        30.1 to 32.2        none
+insertion
+======================================= =================== =================== =========
+
+Arrivals are taken midway between the early and the late arrival, from
+extracted parasitics. The core figures are those of the flow's tree report
+after routing, and the ``clk_fabric`` figures those of the sign-off's timing
+on the same database. The SRAM clock pins load the tree with the capacitance
+of the typical-only Liberty, so their figures are estimates.
+
+The project's clock insertion check, a timing session of its own on the same
+database, passes in both modes at all three corners. It takes the late
+arrival at every clock pin and puts the latest at 301.6 ps at the slow
+corner (``lane[2].u_lane.modify[85]``), 78.4 ps inside the limit. The 497
+port registers that it finds lie within 11.8 ps of the mean. That set leaves
+out registers that the tree report counts, among them the replay valid
+register (``u_dispatch.arrival_replay_valid``) at -23.1 ps, so the tree
+report's range is the one to hold against the target.
+
+The sign-off's clock check passed all 16 items in both modes. It takes its
+own set of 536 port registers on every port of the core clock, scan ports
+included. The farthest from the mean at the slow corner is the last register
+of a scan chain (``lane[1].u_lane.current[48]``, on ``scan_out[14]``), 36.2
+ps after it, inside the check's bar of 47.6 ps (5% of the period). The 30 ps
+target does not apply to the scan ports. The worst clock-pin slew at the
+typical corner is 56.1 ps (``lane[3].u_lane.parked[1]``), and none of the
+19,613 pins is over the 60 ps limit.
+
+Fabric clock tree
+~~~~~~~~~~~~~~~~~
+
+The ``clk_fabric`` tree reaches the 97 registers of the bridge and the
+fabric reset synchronizer, which stand along the south edge between x = 80.6
+um and 101.0 um, beside the clock and AHB-Lite pins. Its root buffer stands
+next to the pin, and it has five buffers in two levels with about 100 um of
+wire.
+
+Not yet measured
+----------------
+
+The following have not been measured on the final routed run:
+
+* any timing of the SRAMs at the slow or fast corner, since their Liberty is
+  typical only. Every slack and clock figure that passes through a macro is
+  an estimate.
+* the static IR drop with each macro at the specification's 1.0 mW alone.
+* the SRAMs' own supply current, since the kit has no model of it.
+* DRC and LVS of the final database. The second whole sign-off run compared
+  it with a GDS written from an earlier run, and both checks failed on that
+  difference alone.

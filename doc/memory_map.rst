@@ -1,0 +1,114 @@
+Lamegor-ME memory map
+=====================
+
+At ``LANES = 5`` the block holds its level arrays and its shadow order pool
+in 14 SRAM macros of the current memory release. Ten two-port
+``fakeregfile_128x64`` hold the level arrays, two for each lane, and four
+single-port ``fakeram7_128x64`` hold the pool. Every macro has 128 words of 64 bits and a
+7-bit word address. Instance paths below are those of the synthesized and
+the routed netlist, which is written flat with the module path in every
+name. No macro is cleared at reset.
+
+Level arrays
+------------
+
+Each lane holds a 256 x 64 level array for its two instruments, split into
+two 128-word halves, one macro for each instrument. Lane ``k`` serves
+instrument slots ``2k`` and ``2k + 1``, so bit 0 of the slot selects the
+macro within the lane and bits 3:1 select the lane.
+
+===== =============== ==================================================
+Lane  Instrument slot Macro instance (``fakeregfile_128x64``)
+===== =============== ==================================================
+0     0               ``lane[0].u_lane.u_memory.bank[0].u_regfile``
+0     1               ``lane[0].u_lane.u_memory.bank[1].u_regfile``
+1     2               ``lane[1].u_lane.u_memory.bank[0].u_regfile``
+1     3               ``lane[1].u_lane.u_memory.bank[1].u_regfile``
+2     4               ``lane[2].u_lane.u_memory.bank[0].u_regfile``
+2     5               ``lane[2].u_lane.u_memory.bank[1].u_regfile``
+3     6               ``lane[3].u_lane.u_memory.bank[0].u_regfile``
+3     7               ``lane[3].u_lane.u_memory.bank[1].u_regfile``
+4     8               ``lane[4].u_lane.u_memory.bank[0].u_regfile``
+4     9               ``lane[4].u_lane.u_memory.bank[1].u_regfile``
+===== =============== ==================================================
+
+The lane addresses a level with 8 bits, which are also the index of its
+written and shadow bitmap bits.
+
+=========== ============ ======================================================
+Level       Field        Use at the macros
+address bit
+=========== ============ ======================================================
+7           instrument   gates ``ren_in`` and ``wen_in``, to ``bank[0]``
+                         when low and to ``bank[1]`` when high
+6           side         ``raddr_in[6]`` and ``waddr_in[6]``, 0 bid, 1 ask
+5:0         offset       ``raddr_in[5:0]`` and ``waddr_in[5:0]``, price minus
+                         the slot's base
+=========== ============ ======================================================
+
+Rows 0 to 63 of a macro hold the bid side and rows 64 to 127 the ask side.
+Read and write ports are both clocked by ``clk_core`` (``rclk`` and
+``wclk``). ``wmask_in`` is tied high, so a write replaces the whole word.
+The two read data buses are each masked by one bit of a register loaded with
+the address, and then combined. That bit is set only for the macro that the
+instrument bit selects, and only when the level's written bit is set, so a
+level not written since the core reset reads as zero whatever the macro
+holds.
+
+========= ========== ===================================================
+Bits      Field      Content
+========= ========== ===================================================
+15:0      A          historical aggregate size, lots
+31:16     H          historical size ahead of the first shadow order
+45:32     T          sum of the open sizes of the level's shadow orders
+54:46     head       pool slot of the first shadow order
+63:55     tail       pool slot of the last shadow order
+========= ========== ===================================================
+
+Shadow order pool
+-----------------
+
+The pool holds 512 entries of 64 bits in four banks of 128 rows. The pool
+slot ``s`` is bits 8:0 of the order ID. The bank is
+``s[1:0] ^ s[3:2] ^ s[5:4] ^ s[7:6]`` and the row is ``s[8:2]``, which
+drives ``addr_in[6:0]``. The four slots of one row fall into four
+different banks, and slots that step by 4 spread over the banks as well.
+
+==== ========================================== ======================= ==============
+Bank Macro instance (``fakeram7_128x64``)       Slots in rows 0 to 3    Rows 126, 127
+==== ========================================== ======================= ==============
+0    ``u_shadow.banks[0].u_memory.u_macro``     0, 5, 10, 15            506, 511
+1    ``u_shadow.banks[1].u_memory.u_macro``     1, 4, 11, 14            507, 510
+2    ``u_shadow.banks[2].u_memory.u_macro``     2, 7, 8, 13             504, 509
+3    ``u_shadow.banks[3].u_memory.u_macro``     3, 6, 9, 12             505, 508
+==== ========================================== ======================= ==============
+
+The slot at bank ``b`` and row ``r`` is ``4r + (b ^ r[1:0] ^ r[3:2] ^
+r[5:4])``. Bit 8 of the slot is bit 6 of the row and does not enter the bank.
+
+Each bank makes one access a cycle. Its arbiter drives ``ce_in``, ``we_in``,
+``addr_in`` and ``wd_in`` from the sequencer that it grants, round robin,
+and the read data of every bank goes to every sequencer. Every pool macro
+takes ``clk_core`` on its ``clk`` pin.
+
+========= ========== ===================================================
+Bits      Field      Content
+========= ========== ===================================================
+13:0      size       open size of the order, lots
+22:14     next       slot of the next order in the level's queue
+45:23     order ID   bits 31:9 of the order ID
+61:46     time       time stamp of the order
+63:62                written as zero
+========= ========== ===================================================
+
+An entry is read only through the queue of a busy slot, so the pool's
+contents at power-up never reach an output.
+
+Storage in flops
+----------------
+
+The rest of the block's storage is in flops and has no macro: each lane's
+six-entry input FIFO, eight-entry pending table and 256-bit written and
+shadow bitmaps, each sequencer's eight-entry command queue, four-entry record
+queue and two-entry update queue, the 512 busy and 512 releasing marks of the
+pool slots, and the symbol map and base prices of the register block.
