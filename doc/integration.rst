@@ -59,8 +59,11 @@ Power
 
 The block has one supply net and one ground net, VDD and VSS, whose pins are
 the block's M9 straps. The static drop inside the block is held to 2% per
-rail at the workload's power, with each SRAM macro counted at 1.0 mW. The
-chip's grid joins the M9 straps from above.
+rail at the workload's power, counted from those pins. Each SRAM macro is
+counted at its typical Liberty power with 1.0 mW added for one access per
+cycle, so the macros draw most of the block's power and the figure is an
+estimate. The chip's grid joins the M9 straps from above, and its own drop
+adds to the block's.
 
 Scan
 ----
@@ -175,7 +178,8 @@ Special cases:
 * The models cover the functional mode only. Scan shift has its constraints
   but no model.
 
-The figures below compare each model's tables, at zero slew on the ports and
+The figures below were taken from the views of the routed run "32 registers
+a leaf" (see the table of runs), and compare each model's tables, at zero slew on the ports and
 5 fF of load, with the timer's report of the same port in the session that
 wrote the model. The model's delays are multiplied by the derate (1.05 late,
 0.95 early) for the comparison, and the setup and hold figures leave out
