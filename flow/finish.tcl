@@ -104,6 +104,8 @@ foreach inst $macros {
 }
 puts $gate "macros [llength $macros]"
 puts $gate "illegal_macros [llength $misplaced] $misplaced"
+with_output_to_variable electrical_text { report_check_types -max_slew -max_capacitance -violators }
+puts $gate "electrical_violations [regexp -all {VIOLATED} $electrical_text]"
 puts $gate [format "setup_slack_ps %.1f" [worst_slack -max]]
 puts $gate [format "hold_slack_ps %.1f" [worst_slack -min]]
 close $gate

@@ -80,6 +80,9 @@ global_route -start_incremental
 repair_design
 set hold_margin 20
 repair_timing -setup -hold -hold_margin $hold_margin
+# A hold buffer is among the weakest cells, and some were left driving wires
+# too long for the 320 ps slew limit at the slow corner.
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 estimate_parasitics -global_routing

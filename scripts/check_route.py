@@ -17,10 +17,11 @@ PENDING_KEYS = {
     "router_violations": "flow_router_violations",
     "setup_slack_ps": "flow_setup_slack",
     "hold_slack_ps": "flow_hold_slack",
+    "electrical_violations": "flow_electrical",
 }
 
 COUNTED = ("unmatched_constraints", "unrouted_nets", "unconnected_supplies", "illegal_macros")
-FIGURES = ("setup_slack_ps", "hold_slack_ps", "macros")
+FIGURES = ("setup_slack_ps", "hold_slack_ps", "macros", "electrical_violations")
 
 
 def read_pending(path):
@@ -119,7 +120,7 @@ def main():
     stale = []
     for key, row in PENDING_KEYS.items():
         value = counts.get(key)
-        failing = value is not None and (value > 0 if key == "router_violations" else value < 0)
+        failing = value is not None and (value < 0 if key.endswith("_slack_ps") else value > 0)
         if failing and row in pending:
             held.append(f"{key} {value:g} (signoff/pending {row})")
         elif failing:
