@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/lane_groups.tcl
 
 set top $::env(FLOW_TOP)
 read_db $::env(FLOW_PLACE)/$top.odb
@@ -320,6 +321,12 @@ foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "clock tree: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
+
+# A leaf buffer built inside a lane region joins no group, and legalization
+# had moved one 35 um out of lane 1 into the pool column, leaving its 25
+# registers on a 93 um leaf wire at 67.5 ps of slew at the typical corner.
+join_clock_buffers
+join_lane_groups
 detailed_placement
 
 # The port budgets follow the tree, so the constraints are read again now
@@ -348,6 +355,7 @@ with_file $out/before_repair.txt {
 # estimate does not see.
 set hold_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin
+join_lane_groups
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

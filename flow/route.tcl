@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/lane_groups.tcl
 
 set top $::env(FLOW_TOP)
 set out $::env(FLOW_OUT)
@@ -83,6 +84,7 @@ repair_timing -setup -hold -hold_margin $hold_margin
 # A hold buffer is among the weakest cells, and some were left driving wires
 # too long for the 320 ps slew limit at the slow corner.
 repair_design
+join_lane_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
 estimate_parasitics -global_routing
