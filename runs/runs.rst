@@ -42,6 +42,14 @@ tree slew aim 90 ps           ``cts_macro_clocks``      route     +46.3     0   
 sink slew limit 100 ps        ``cts_macro_clocks``      route     +27.3     0         +8.8      0        2       17,652
 macro buffers at the macro    ``cts_macro_clocks``      route     +65.8     0         +7.7      0        2       not kept
 32 registers a leaf           ``signoff_first``         route     +35.5     0         +12.6     0        2       17,709
+pool gap, gates moved         ``route_repair``          route     +41.7     0         +11.2     0        0       17,784
+scan enable timed in layout   ``signoff_whole``         placement -519.4    -47,646   +21.4     not run  not run 16,558
+scan enable free, untimed     ``signoff_whole``         route     +31.1     0         +8.9      0        2       17,704
+route repair stage            ``route_repair``          route     +31.1     0         +8.9      0        0       17,704
+macro grid, sinks at 84 ps    ``signoff_whole``         route     +23.2     0         +10.4     0        0       17,759
+port registers on all paths   ``cts_gates_ports``       route     +80.8     0         +9.0      0        0       not kept
+slew repair after hold repair ``signoff_whole``         route     +80.3     0         +7.9      0        0       17,707
+clock buffers join lanes      ``signoff_whole``         route     +35.1     0         +10.3     0        0       17,708
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -60,5 +68,10 @@ global route after its repair, and DRC is the count that the detailed router
 leaves. The 8-lane rows ran on a copy of the last 8-lane placement. Of the
 5-lane rows, the first four and the one with the macro buffers at the macro
 ran on a copy of an earlier 5-lane placement, and the rest on the flow's
-placement as committed. The last run is drawn in
-``lamegor_me_routed.png``.
+placement as committed. From the pool gap on, each row is the flow as
+committed at its point, from synthesis to the final stage. The row "macro
+grid" is the database of the second whole sign-off run, "port registers on
+all paths" that of the third, "slew repair after hold repair" that of the
+fourth and the last row that of the fifth. The run with scan enable
+timed stopped at global route, 725.6 ps short of setup. The last run is
+drawn in ``lamegor_me_routed.png``.

@@ -1,0 +1,21 @@
+name,figure,value
+lamegor_me,bench_fill_latency_cycles,11
+lamegor_me,bench_multi_lane_events_per_kcycle,3000
+lamegor_me,bench_single_lane_events_per_kcycle,1000
+lamegor_me,bench_single_lane_mixed_events_per_kcycle,997
+lamegor_me,bench_spent_trade_burst_cycles,92
+lamegor_me,bench_walk_position_spread_cycles,0
+lamegor_me,bench_walk_trade_burst_cycles,204
+lamegor_me,cell_area_um2,13346.5
+lamegor_me,core_area_um2,25774.8
+lamegor_me,die_area_um2,26480
+lamegor_me,excepted_endpoints,328
+lamegor_me,exceptions,22
+lamegor_me,hold_slack_ns,0.011948
+lamegor_me,max_delays_ns,0.952
+lamegor_me,period_ns,0.952
+lamegor_me,power_mw,106.368
+lamegor_me,setup_slack_ns,0.045214
+lamegor_me,synth_cells,75097
+lamegor_me,timed_endpoints,81412
+lamegor_me,wire_length_um,634223

@@ -1,0 +1,183 @@
+Sign-off: the whole run in both modes
+=====================================
+
+The first whole run of ``signoff run signoff/lamegor_me.toml`` (four jobs,
+38 minutes) judged the routed database of the run "32 registers a leaf",
+both modes. It ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 23 passed; failed: structure,
+    crossings, ir, clocks, electrical, record
+
+Its failing items::
+
+    fail constant_output: 44 constant outputs not listed under [[allow]] ...
+    fail unread_input: 100 unread inputs not listed under [[allow]] ...
+    fail other/rst_fabric_n: rst_fabric_n, ahb_hreadyout, ahb_hresp: matches no crossing ...
+    fail drop/VDD: 3.0699 % (at most 2), 21.5 mV at lane[4].u_lane.u_memory.bank[0].u_regfile
+    fail slew/func/TT: 60.266 ps (at most 60), lane[4].u_lane.current[44]$_DFF_P_/CLK; 8 of 19613 pins over
+    fail slew/func/SS: 48 pins over; worst lane[4].u_lane.command[94]$_DFF_P_/SE 0.5134 ns (at most 0.32)
+    fail port_buffers: 17 ports meet logic with no buffer or pad between: ahb_haddr[0], ...
+    error run: runs/signoff.csv has no row for lamegor_me
+
+Slack passed in both modes at both corners (42 items), and so did the
+bench, coverage, mutants, gate simulation, equivalence, the RTL check, LVS,
+DRC, routing, the grid and the port budgets.
+
+Causes and fixes
+----------------
+
+Structure. The zero and unused fields of the record formats are tied off or
+not read. They are now listed under ``[[allow]]`` field by field with the
+reason. Bit 3 of the fill type, which the first list held, turned out to be
+driven and was taken out.
+
+Crossings. The entry for the fabric reset pin and the two bus flags named an
+output port, which is not a crossing, so it matched nothing. It was removed.
+The reset entry and the constrained check cover the pin.
+
+Electrical. Scan enable was held at 0 by the functional constraints in every
+layout stage, so the electrical repair left its net alone and the SE pins of
+lane 4 saw 513 ps of slew. Freeing it made the repairs time it against the
+core clock, into the fabric domain too, and placement missed setup by
+519 ps. It is now free in the layout stages with its own paths untimed, since
+it changes only while the clocks are stopped, so its tree comes from the
+electrical repair and the shift paths get hold repair. Placement also buffers
+every port now.
+
+Clock slew. See ``cts_gates_ports``: the sinks are held to 84 ps at the slow
+corner instead of 90.
+
+IR drop. The drop gathered at the SRAM macros, each 6.8 mW here (its typical
+Liberty's power plus the specification's 1.0 mW, which the sign-off adds), fed
+through two 0.12 um M5 straps of each net. No VDD strap on M7 crossed lane 4's
+pair. The macro grid now has M5 at a 1.08 um pitch and M7 at 2.7 um over
+every macro.
+
+================ ================ =================
+Rail             First whole run  With macro grid
+================ ================ =================
+VDD              21.5 mV, 3.07%   9.8 mV, 1.40%
+VSS              13.6 mV, 1.95%   9.4 mV, 1.34%
+================ ================ =================
+
+The IR, clock, electrical and slack checks were run alone on the new
+database first (``--only ir,clocks,electrical,slack``, 23 minutes), and all
+four passed before the second whole run.
+
+Record. The whole run now writes ``runs/signoff.csv`` with ``--record``.
+
+The second whole run
+--------------------
+
+The second whole run (four jobs, 40 minutes, ``--record``) judged the
+routed database of the run "macro grid, sinks at 84 ps". It ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 26 passed; failed: drc, lvs
+
+Every other check passed, among them slack in both modes at both corners
+(setup +34.8 ps, hold +8.9 ps), clocks (clock-pin slew 56.1 ps at the typical
+corner, port registers within 36.2 ps against the check's bar of 47.6 ps),
+electrical, IR drop (VDD 1.40%, VSS 1.34% at 106.6 mW, of which 83.7 mW is
+the SRAMs'), structure, crossings, equivalence, the RTL check, gate
+simulation, coverage and mutants. The two deck checks found the GDS apart
+from the database::
+
+    fail gds/cells: 586724 cells differ between the GDS and the database: FILLER_0_1584 ...
+
+The GDS was that of an earlier run. Its make rule followed the DEF, which
+the final stage writes inside its own recipe, so make had not streamed it
+again. The rule now follows the database. LVS alone on the GDS streamed
+again passed all seven items.
+
+The sign-off clock check's port registers include the ends of the scan
+chains, which lie on the timed paths of the scan ports. Its worst, 36.2 ps,
+was the end of chain 14. The tree stage now holds them within 15 ps of the
+mean like the stream port registers (``cts_gates_ports``).
+
+The third whole run
+-------------------
+
+The third run was ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout (47 minutes, from synthesis to GDS, the hand-off views and the
+whole sign-off). The GDS now matched the database, and DRC and LVS passed.
+It ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 27 passed; failed: electrical
+
+    fail slew/func/SS: 2 pins over; worst hold19573/Y 0.372 ns (at most 0.32), hold19773/Y 0.3208 ns (at most 0.32)
+
+Two hold buffers inserted at global route drove wires too long for their
+size. The route stage's own electrical report had listed seven such pins,
+and no check of the flow read it. The electrical repair now runs again after
+the hold repair, and the landing gate fails on any slew or capacitance
+violation. Setup was +94.3 ps and hold +7.5 ps in that run, the IR drop 1.40%,
+clock-pin slew at the typical corner 59.9 ps (limit 60) and the sign-off's
+port skew 37.3 ps (bar 47.6 ps).
+
+The fourth whole run
+--------------------
+
+The fourth run, again ``make signoff`` on a clean checkout (41 minutes of
+sign-off), had the electrical repair after the hold repair. Electrical
+passed, and it ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 27 passed; failed: clocks
+
+    fail slew/func/TT: 67.514 ps (at most 60), lane[1].u_lane.modify[61]$_DFF_P_/CLK; 25 of 19613 pins over
+
+The 25 pins were the registers of one leaf in lane 1. Its buffer stood at
+(86.7, 95.6) um in the pool column, 35 um from its registers, on a 93 um
+leaf wire. The tree builder had put it among them, inside the lane's
+exclusive region, but a new buffer joins no group, so legalization moved it
+out of the region. The slew at the typical corner was nearly that of the
+slow corner (73.6 ps), since the wire's delay does not follow the corner,
+so the 84 ps aim for the sinks did not hold it. Clock buffers whose sinks all
+lie in one lane now join that lane before legalization, and so do the repair
+cells after the tree and at global route. A session of the flow's own at the
+typical corner, with the sign-off's SDC and the extracted wires, read 67.9 ps
+on the fourth run's database (26 pins over) and 59.7 ps with the change, on
+a clock gate's pin in lane 1, with none over. Lowering the sink slew aim to
+74 ps changed nothing in the tree and was dropped.
+
+The fifth whole run
+-------------------
+
+The fifth run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+of commit f5e90fc, built the block from synthesis to GDS and the hand-off
+views, and ran the whole sign-off in both modes (41 minutes). It ended::
+
+    SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+            port_skew/func/SS/clk_core 0.024677 ns (at most 0.0476), 0 of 536 port registers over
+            slew/func/TT 52.596 ps (at most 60), lane[3].u_lane.parked[1]$_DFFE_PP_/CLK; 0 of 19613 pins over
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.3991 % (at most 2), 9.79 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+            drop/VSS 1.3393 % (at most 2), 9.38 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+
+Its figures were written to ``runs/signoff.csv``, against which the record
+check compares later runs.
+
+===================== ============ ============ ============ ============ ============
+Figure                First        Second       Third        Fourth       Fifth
+===================== ============ ============ ============ ============ ============
+verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS
+                      checks       checks       check        check
+setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2
+hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9
+IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%
+clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps
+port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps
+placed cells          not read     100,138      99,407       99,407       99,517
+===================== ============ ============ ============ ============ ============
+
+Slack and skew are the sign-off's own figures (the worst over both modes and
+corners; port skew at the slow corner over its 536 port registers). The
+sign-off was not judged on the DRC windows that its deck left out, and the
+SRAM macros, which have no layout in the kit, were taken as their LEF pins.
