@@ -373,10 +373,13 @@ the north core edge, so the southern half of the core holds no macro, and the
 buses between dispatch, the lanes, the pool and the east edge cross the block
 there.
 
-Measured figures here and in the sections Power and Clocking come from the
-final routed run, the row "macro grid, sinks at 84 ps" of the run table, from
-the synthesis, floorplan and placement stages that it was built on, and from
-the second whole sign-off run on its database.
+Measured figures here and in the section Power come from the routed run
+"macro grid, sinks at 84 ps" of the run table, from the synthesis, floorplan
+and placement stages that it was built on, and from the second whole
+sign-off run on its database. The outline, macros, pins and grid are the
+same in the last run, "clock buffers join lanes", whose fifth whole sign-off
+run gave SIGNOFF PASS; the insertion and skew figures under Clocking are that
+run's.
 
 Outline
 ~~~~~~~
@@ -733,11 +736,11 @@ logic of its enable, up to 87 um from its registers, and the gated branch
 then runs back across the die. Before the tree is built, every gate more than
 10 um from the middle of its registers is therefore moved onto the register
 nearest that middle, which keeps it in its registers' region and lets the
-enable path take the longer wire (113 gates on the final run).
+enable path take the longer wire (113 gates on the run "macro grid, sinks at 84 ps").
 
 Clock nets are given M5 to M7 in global routing, and the detailed router
-takes the leaf nets down to the register pins. On the final routed run the
-tree holds 1,225 buffers, of which 1,142 are leaf buffers and 14 drive the
+takes the leaf nets down to the register pins. On the routed run "macro
+grid, sinks at 84 ps" the tree held 1,225 buffers, of which 1,142 are leaf buffers and 14 drive the
 SRAM clock pins. A clock pin lies four to seven cells below the ``clk_core``
 pin, buffers and clock gates counted, and all but 40 of the 19,540 lie five
 or six below. The 20 trunk nets have 1,290 um of wire under the wide rule,
@@ -776,43 +779,39 @@ edge of a late leaf can arrive far from the mean. After the tree is built,
 each port register of the three streams more than 15 ps from the mean is
 moved to another leaf of its own branch within 20 um, the one whose arrival,
 with about 1 ps a micron of wire, brings it nearest the mean. Five registers
-moved on the final run.
+moved on the run "macro grid, sinks at 84 ps". The step also holds the ends
+of the scan chains, which lie on the timed paths of the scan ports.
 
 ======================================= =================== =================== =========
-Measured on the final routed run        Slow corner (ps)    Fast corner (ps)    Target
+Measured on the fifth whole run         Slow corner (ps)    Fast corner (ps)    Target
 ======================================= =================== =================== =========
-registers (19,516), insertion           206.1 to 277.0,     120.2 to 176.7,     380 ps
-                                        mean 235.3          mean 140.2
-SRAM clock pins (24), insertion,        174.4 to 252.4      100.6 to 155.8      380 ps
+registers (19,516), insertion           203.6 to 274.2,     117.6 to 174.7,     380 ps
+                                        mean 231.5          mean 137.1
+SRAM clock pins (24), insertion,        174.5 to 250.5      100.8 to 152.9      380 ps
 estimate
-port registers (718), from the mean     -23.1 to +11.7      -16.2 to +11.6      30 ps
-``clk_fabric`` registers (97),          52.6 to 54.4        30.1 to 32.2        none
-insertion
+port registers (506), from the mean     -22.2 to +15.3      -14.7 to +12.9      30 ps
 ======================================= =================== =================== =========
 
 Arrivals are taken midway between the early and the late arrival, from
-extracted parasitics. The core figures are those of the flow's tree report
-after routing, and the ``clk_fabric`` figures those of the sign-off's timing
-on the same database. The SRAM clock pins load the tree with the capacitance
-of the typical-only Liberty, so their figures are estimates.
+extracted parasitics, as the flow's tree report gives them after routing.
+The port registers are every register on a timed path of a replay, strategy
+or fill port. The SRAM clock pins load the tree with the capacitance of the
+typical-only Liberty, so their figures are estimates.
 
 The project's clock insertion check, a timing session of its own on the same
 database, passes in both modes at all three corners. It takes the late
-arrival at every clock pin and puts the latest at 301.6 ps at the slow
-corner (``lane[2].u_lane.modify[85]``), 78.4 ps inside the limit. The 497
-port registers that it finds lie within 11.8 ps of the mean. That set leaves
-out registers that the tree report counts, among them the replay valid
-register (``u_dispatch.arrival_replay_valid``) at -23.1 ps, so the tree
-report's range is the one to hold against the target.
+arrival at every clock pin and puts the latest at 297.0 ps at the slow
+corner, and the same port registers within 22.3 ps of the mean.
 
-The sign-off's clock check passed all 16 items in both modes. It takes its
-own set of 536 port registers on every port of the core clock, scan ports
-included. The farthest from the mean at the slow corner is the last register
-of a scan chain (``lane[1].u_lane.current[48]``, on ``scan_out[14]``), 36.2
-ps after it, inside the check's bar of 47.6 ps (5% of the period). The 30 ps
-target does not apply to the scan ports. The worst clock-pin slew at the
-typical corner is 56.1 ps (``lane[3].u_lane.parked[1]``), and none of the
-19,613 pins is over the 60 ps limit.
+The sign-off's clock check passed all 16 items in both modes. It takes 536
+port registers, the ends of the scan chains included, and puts the farthest
+24.7 ps from the mean at the slow corner, inside its bar of 47.6 ps (5% of
+the period). The worst clock-pin slew at the typical corner is 52.6 ps
+(``lane[3].u_lane.parked[1]``) against its limit of 60 ps. Over a long leaf
+wire the typical slew is nearly the slow one, since the wire's delay does not
+scale with the corner, so every clock buffer whose sinks lie in one lane
+joins that lane's region before legalization. A leaf buffer legalized out of
+lane 1 had left 25 pins at 67.5 ps in the fourth whole run.
 
 Fabric clock tree
 ~~~~~~~~~~~~~~~~~
@@ -826,13 +825,12 @@ wire.
 Not yet measured
 ----------------
 
-The following have not been measured on the final routed run:
+The following have not been measured on the last routed run:
 
 * any timing of the SRAMs at the slow or fast corner, since their Liberty is
   typical only. Every slack and clock figure that passes through a macro is
   an estimate.
 * the static IR drop with each macro at the specification's 1.0 mW alone.
 * the SRAMs' own supply current, since the kit has no model of it.
-* DRC and LVS of the final database. The second whole sign-off run compared
-  it with a GDS written from an earlier run, and both checks failed on that
-  difference alone.
+* DRC outside the 57 of 285 windows that the sign-off's deck ran on in the
+  fifth whole run, which passed DRC and LVS on the windows and pins it read.
