@@ -86,3 +86,14 @@ min = 1000
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: die 187.164 x 141.480 um at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26479
+max = 26481
+
+# back-to-back trades on one level that holds shadow orders, one per cycle on a single lane
+[[goal]]
+figure = "bench_same_level_trades_per_kcycle"
+min = 1000
