@@ -80,11 +80,19 @@ flags fall within the cycle in which the reset pin falls, because each is
 gated by the asynchronously asserted reset. Records accepted before the reset
 and not yet answered are lost, and so are fill records not yet taken.
 
-While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high, ``ahb_hresp`` is low
-and no transfer is taken. The pin forces both flags directly, without the
-synchronizer, so that a transfer sampled at the first edge after the release
-sees the bridge's ERROR response rather than a forced OKAY. A register write that is crossing when the fabric
-reset falls may or may not take effect.
+``ahb_hreadyout`` and ``ahb_hresp`` are registers on clk_fabric, and the
+fabric reset reaches them only through its synchronizer, whose output falls
+with the pin. They keep their values until the first clk_fabric edge after
+``rst_fabric_n`` falls, or the second when the pin falls too close to the
+first to be sampled. From that edge until the first transfer after the
+release, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The one
+exception is an ERROR response whose first cycle is showing when the pin
+falls, which shows its second cycle from that edge. The master must present
+IDLE while ``rst_fabric_n`` is low, as AHB-Lite requires of a master in
+reset. A transfer in its data phase when the pin falls is abandoned, and a
+register write that is crossing then may or may not take effect. A transfer
+that the fabric side samples while it is in reset ends with ERROR, and this
+includes the first two clk_fabric edges after the release.
 
 Replay records
 --------------
@@ -214,7 +222,11 @@ cancel of a slot whose earlier cancel has not yet   reject, reason no order, wha
 been answered                                       is releasing. A strategy waits for the first cancel's record
 AHB-Lite transfer while rst_core_n is low, or       ERROR
 meeting its assertion
-AHB-Lite transfer while rst_fabric_n is low         not taken, ``ahb_hreadyout`` high
+AHB-Lite transfer in its data phase when            abandoned. ``ahb_hreadyout`` is high from the next fabric edge,
+rst_fabric_n falls                                  or ends an ERROR response already begun, and a write may or
+                                                    may not take effect
+AHB-Lite transfer while rst_fabric_n is low         not taken. The master must present IDLE, and a transfer sampled
+                                                    anyway ends with ERROR
 AHB-Lite transfer in the cycles after               ERROR for a transfer sampled at the first or second fabric
 rst_fabric_n rises                                  edge after the rise, normal from the third. Never an OKAY
                                                     that was not executed

@@ -66,9 +66,6 @@ module lamegor_me #(
   logic        acknowledge;
   logic [31:0] response_data;
 
-  logic bridge_readyout;
-  logic bridge_error;
-
   lm_ahb_bridge u_bridge (
     .clk             (clk_fabric),
     .reset_n         (fabric_reset_n),
@@ -80,8 +77,8 @@ module lamegor_me #(
     .hsize           (ahb_hsize),
     .hwdata          (ahb_hwdata),
     .hready          (ahb_hready),
-    .hreadyout       (bridge_readyout),
-    .hresp           (bridge_error),
+    .hreadyout       (ahb_hreadyout),
+    .hresp           (ahb_hresp),
     .hrdata          (ahb_hrdata),
     .request         (request),
     .request_address (request_address),
@@ -90,12 +87,6 @@ module lamegor_me #(
     .acknowledge     (acknowledge),
     .response_data   (response_data)
   );
-
-  // the pin itself, not its synchronizer, holds the bus ready, so a transfer
-  // sampled at the first edge after the pin rises gets an error instead of
-  // completing unexecuted
-  assign ahb_hreadyout = bridge_readyout || !rst_fabric_n;
-  assign ahb_hresp = bridge_error && rst_fabric_n;
 
   logic [15:0]       map_valid;
   logic [15:0][15:0] map_symbol;

@@ -119,16 +119,15 @@ module lm_ahb_bridge (
       hrdata <= response_data;
   end
 
-  // response registers load every cycle without reset, so a transfer seen
-  // before the reset synchronizer releases still gets its two-cycle error.
-  // hreadyout is forced high while the reset pin is low, so the second error
-  // cycle follows only if the bus really held the first.
+  // The response registers have no reset branch. While the synchronized fabric
+  // reset is low they load ready and OKAY through D, except that a transfer
+  // sampled then gets the two-cycle error, since the pin may already be high.
   logic ready_register;
   logic error_register;
   logic error_second;
   logic transfer_active;
 
-  assign error_second = !ready_register && error_register && !hready;
+  assign error_second = !ready_register && error_register;
   assign transfer_active = !rst && state != STATE_IDLE;
 
   always_ff @(posedge clk) begin

@@ -209,6 +209,7 @@ module lamegor_me_tb;
   int scratch_count;
   logic ahb_data_phase;
   logic ahb_error_first;
+  logic fabric_reset_edge;
 
   task automatic fail(input string message);
     if (finished) return;
@@ -431,10 +432,15 @@ module lamegor_me_tb;
 
   // fabric side checks
 
+  // The bus flags are registers, so they take their reset values at the first
+  // fabric edge after the pin falls, and an ERROR response that has shown its
+  // first cycle still ends with its second.
+  always @(posedge clk_fabric) fabric_reset_edge = rst_fabric_n !== 1'b1;
+
   always @(fabric_sample) begin
     if (checking) begin
-      if (rst_fabric_n !== 1'b1) begin
-        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      if (rst_fabric_n !== 1'b1 && fabric_reset_edge) begin
+        if (ahb_hreadyout !== 1'b1 || (ahb_hresp !== 1'b0 && !ahb_error_first))
           fail($sformatf("hreadyout %b hresp %b in fabric reset", ahb_hreadyout, ahb_hresp));
         ahb_data_phase = 1'b0;
         ahb_error_first = 1'b0;
@@ -530,7 +536,11 @@ module lamegor_me_tb;
       segment_open = 1'b0;
       rst_core_n = 1'b0;
     end
-    if (kind != RESET_CORE) rst_fabric_n = 1'b0;
+    // a master in the fabric reset presents IDLE from the moment it is asserted
+    if (kind != RESET_CORE) begin
+      rst_fabric_n = 1'b0;
+      ahb_idle();
+    end
   endtask
 
   function automatic string result_name(input int result);
@@ -869,6 +879,7 @@ module lamegor_me_tb;
     scratch_known(32'h0);
     ahb_data_phase = 1'b0;
     ahb_error_first = 1'b0;
+    fabric_reset_edge = 1'b0;
     for (int index = 0; index < FIGURES; index++) figure_value[index] = -1;
     for (int instrument = 0; instrument < SLOTS; instrument++) begin
       expect_start[instrument] = 0;
