@@ -8,7 +8,7 @@
     "rtl/lm_level_memory.sv",
     "rtl/lm_lane_fifo.sv",
     "rtl/lm_walk_search.sv",
-    "rtl/lm_pending_table.sv",
+    "rtl/lm_level_table.sv",
     "rtl/lm_lane.sv",
     "rtl/lm_pool_memory.sv",
     "rtl/lm_bank_arbiter.sv",

@@ -63,9 +63,10 @@ synchronizer in their own domain.
 =============== ============================ ================================================
 Reset           Minimum low time             What it clears
 =============== ============================ ================================================
-rst_core_n      4 clk_fabric periods (11.43  every book, the pool, busy marks, queues, the
-                ns), which is also 11 or     symbol map (all entries invalid), the bases,
-                more clk_core periods        the counters and the core side of the bridge
+rst_core_n      4 clk_fabric periods (11.43  every book, the pool, busy and releasing marks,
+                ns), which is also 11 or     queues, the symbol map (all entries invalid),
+                more clk_core periods        the bases, the counters and the core side of
+                                             the bridge
 rst_fabric_n    4 clk_fabric periods         the AHB-Lite side of the bridge only
 =============== ============================ ================================================
 

@@ -134,7 +134,7 @@ dispatch                    input skid registers, symbol match for three records
                             base subtract and window check, busy check, per-lane
                             credits, routing of up to three events a cycle
 level lane, ``LANES`` times 6-entry input FIFO, issue with the walk search and    6,500 each
-                            the pending table, read, modify and write stages, the
+                            the level table, read, modify and write stages, the
                             level array on two macros, three-entry bypass,
                             written and shadow bitmaps
 shadow order unit           512-slot pool on four macros, one sequencer for each  10,000
@@ -151,7 +151,11 @@ Latency
 Event-to-fill latency counts edges from the edge that accepts a replay beat
 (E0) to the edge after which its first fill is valid on ``fill_tdata``. The
 limit is 12. The budget is 11, one edge more than the first plan, because
-dispatch registers its routed events before the bus to the lanes.
+dispatch registers its routed events before the bus to the lanes. The figure
+holds without contention, that is with the lane's FIFO empty and its
+sequencer idle when the beat is accepted. A trade that follows pool work of
+its own lane, such as an insert behind a tail one beat before, waits for that
+work in the sequencer queue.
 
 ====== ==============================================================
 Edge   Register loaded
@@ -203,16 +207,17 @@ register only when each lane that it names has room for its events.
 Level lane
 ~~~~~~~~~~
 
-Issue takes one event a cycle, from the lane's update port or from the FIFO.
-An update that changes the word waits in a one-entry register while the FIFO
-head is a ready event other than a trade. It goes ahead of a trade, which
-often leaves without a read, ahead of an event that is held, when the FIFO is
-empty, and as soon as the next update is offered. Issue holds an event while:
+Issue takes one event a cycle, from the FIFO or, in a cycle that the FIFO
+head leaves free, an internal update from the level table. Issue holds an
+event while:
 
 * the sequencer queue may not have room for the command that it could send,
-* an insert or cancel names a level with an entry in the pending table,
-* the remaining range of a trade's walk holds a level with a pending entry,
-* the pending table has no free entry for a walk step or cancel.
+* an insert names a level whose table entry has a cancel in flight, or a
+  returned open size that no update has yet subtracted,
+* the remaining range of a trade's walk holds a level whose table entry is in
+  that state,
+* an insert or cancel names a level without an entry and no entry is free,
+  or a trade finds no free entry.
 
 A trade stays in issue for one cycle for each shadow level that it visits.
 Each cycle it issues the next level with its shadow bit set, found by a
@@ -231,7 +236,7 @@ forms in that cycle and the two results held behind it. Every event that
 read a word moves its result down the chain, and only changed words are
 written.
 
-Modify applies the event to A, H and T and, for inserts, to head and tail:
+Modify applies the event to A, H and T:
 
 ============ ===================================================================
 Event        Modify
@@ -240,8 +245,8 @@ delta        the delta rule. No command
 trade step   the walk rule for one level. A fill command with the share F, the
              head and a drain flag when F equals T, if F is above zero
 insert       the insert rule, or a reject command with reason total full and
-             the release flag set. An insert command with the old tail and an
-             empty flag otherwise
+             the release flag set. An insert command with the tail and an
+             empty flag otherwise. Head and tail are not written
 cancel       no change to the word. A cancel command with head, tail and an
              empty flag
 reject       no change. A reject command
@@ -249,31 +254,71 @@ update       T falls by the update's subtract field. Head and tail are replaced
              where the update marks them valid
 ============ ===================================================================
 
-The write stage writes the whole word, and sets the written bit.
+Every fill, insert and cancel command also carries its level's table entry
+and a fresh flag. The write stage writes the whole word and sets the written
+bit.
 
-An insert sets its level's shadow bit when it enters issue. Modify clears a
-shadow bit when T becomes zero, unless an insert on the same level is in the
-issue or read stage, since that insert has already set the bit for its own
-order.
+An insert sets its level's shadow bit as it leaves the issue register, and
+the walk search already counts an insert in the issue register as set.
+Modify clears a shadow bit when T becomes zero, unless an insert on the same
+level is in the issue or read stage, since that insert has already set the
+bit for its own order. An insert selected in the cycle of the clear reaches
+the issue register at that edge and sets the bit at the next, so the set is
+never lost.
 
-The pending table
-~~~~~~~~~~~~~~~~~
+The level table
+~~~~~~~~~~~~~~~
 
-A fill or cancel changes a level's head or tail in the pool, which the lane
-only learns from the sequencer's update. A level with such a command in
-flight has an entry in the lane's pending table, made when the step or cancel
-enters issue. Trades that would reach the level, inserts and cancels on it
-wait at issue until the entry is gone. Deltas do not wait, since they use
-only A and H. A walk step that sends no fill command clears its entry at
-modify. Every fill and cancel command returns exactly one update, in command
-order, and the entry is cleared when the update enters issue. An update that
-changes nothing in the word clears the entry without taking an issue cycle.
-The table has eight entries.
+Head and tail have one writer at a time. While a level has a fill, insert or
+cancel in flight, its sequencer holds the level's head, tail and empty flag,
+and the copy in the level word is stale. The lane owns A, H and T throughout,
+so an event on the same level as its predecessor reads them from the bypass
+one cycle later.
 
-This replaces the first plan's cache of head and tail values in the
-sequencer. It costs a wait of about ten cycles when a trade, insert or cancel
-follows a fill or cancel on the same level, and leaves one writer for each
-field at any time.
+The lane keeps an eight-entry level table. An entry holds a level, the count
+of its commands in flight, the count of its cancels in flight, the sum of the
+open sizes that its cancels have returned, and the newest head, tail, empty
+and changed flags that the sequencer has reported. Changed flags are
+OR-ed until an update writes head and tail into the word. An insert, cancel or trade
+step claims the entry of its level, or a free entry if the level has none,
+and adds one to the count. The claim is made one cycle after issue, from the
+issue register, which keeps the table off the walk search. Issue therefore
+holds an event unless a free entry remains for it beyond the one that the
+claim in the issue register may take, even where its level has an entry, and
+it treats a cancel in the issue register as a cancel in flight. Holding an
+event for a free entry is safe. Every entry is freed either by completions
+of commands already ahead of the held event or by an update, and a held
+event always leaves the issue cycle to an update.
+
+The first command that modify sends on an entry is marked fresh and carries
+the head, tail and empty flag of the word as read. The sequencer loads them
+into its own table under the same entry number, and later commands on the
+entry use the sequencer's copy in place of the values that they carry. A walk
+step that sends no command and an insert rejected for a full total return
+their count at modify.
+
+Every fill, insert and cancel returns exactly one completion, in command
+order, with the entry, the head, tail and empty flag after the command, a
+changed flag and, for a cancel, the open size of the cancelled order. The
+lane subtracts one from the entry's counts and stores the rest. Each count
+moves by the net of its claims, returns and completions in a cycle. An update
+clears only the subtract and changed flags that it carried, so a completion
+that arrives in the cycle of the update counts towards the next one, and an
+entry claimed in the cycle in which it would go free stays allocated. An entry that
+holds a cancelled size, or that has no command in flight and a changed,
+non-empty head or tail, asks for an update. The update takes an issue cycle
+that the FIFO head leaves free and carries the subtract and, where changed,
+head and tail into the level word. An entry is free once it has no command in
+flight and nothing to write. A later event on the level then allocates a new
+entry, and its fresh command reads the written word through the bypass.
+
+A cancel's open size is known only once the sequencer has found the order, so
+T is exact only after the cancel's update has entered issue. Inserts on that
+level and trades whose walk could reach it wait at issue until then. This is
+the one case in which an event waits for an earlier event on its level. The
+wait is the cancel's search plus seven cycles: about eight cycles for an order
+at the head of its queue and one more for each order ahead of it. Cancels
+behind a cancel, and every event behind a fill or insert, do not wait.
 
 Shadow order unit
 ~~~~~~~~~~~~~~~~~
@@ -300,6 +345,18 @@ slot and a cancel that finds nothing take one bank cycle without an access
 to the macro. A sequencer waits until its own write of a slot has
 been made before it reads that slot again.
 
+A sequencer keeps an eight-entry table of head, tail and empty flag, indexed
+by the lane's entry number. A fresh command loads its entry, and the command
+that follows one on the same entry takes the values that the first leaves,
+in the cycle that it starts. The sequencer also holds the pool entry of the
+last head order that a fill left partly filled. Every write of that entry
+goes through to the pool as well, so the pool is never stale. A fill whose
+head is the held order writes the new open size without reading it. An
+insert that links behind the held order updates its next slot. The held
+entry is dropped by the fill that uses its order up, by every cancel and by
+a core reset, so it never outlives its order and a reused slot is always
+read.
+
 =========================== =========================================================
 Command                     Pool accesses and results
 =========================== =========================================================
@@ -309,20 +366,30 @@ insert behind a tail        read the tail, write the new entry as the tail's dat
                             Acknowledge record
 fill                        from the head, read each order, fill min(share left, open
                             size), write the order back if partly filled. A fill record
-                            for each order, busy cleared for each order used up. One
-                            update, with the new head unless the drain flag was set
-cancel                      from the head, read each order until the slot or the tail.
+                            for each order, busy cleared for each order used up. The
+                            head moves on past each order used up, and the level is
+                            empty after a fill with the drain flag. A fill of the held
+                            head order writes it without a read
+cancel                      on an empty level, a reject with reason no order without a
+                            pool access, and releasing cleared. Otherwise
+                            from the head, read each order until the slot or the tail.
                             If found at position k above 1, write the predecessor with
                             the slot's next. Cancelled record, busy and releasing
-                            cleared, one update with the open size and the new head or
-                            tail. If not found, a reject with reason no order,
-                            releasing cleared, and an update with nothing to change
+                            cleared, and the open size returned. If not found, a
+                            reject with reason no order and releasing cleared
 reject                      reject record. Busy cleared if the release flag is set
 =========================== =========================================================
 
-The four banks give four accesses a cycle. A pattern that needs more, such as
-cancels deep in long queues or slots that favour one bank, is contention and
-lowers throughput without changing results.
+Every command but a reject ends with a completion to the lane. A fill that
+takes part of the held head order takes one cycle and one pool access, so a
+run of trades that each fill part of the head order runs at one a cycle. The
+first fill of a head order takes a read and a write, an order used up costs
+its read or, for the held order, a write that clears its busy mark, and
+inserts and cancels take the accesses in the table. The four banks give four
+accesses a cycle. A pattern that needs more, such as inserts behind tails at
+every event, cancels deep in long queues or slots that favour one bank, is
+contention. It fills the sequencer queue, which holds issue, and lowers
+throughput without changing results.
 
 Fill merge
 ~~~~~~~~~~
@@ -341,9 +408,13 @@ in registers that load every cycle without reset, and passes the transfer to
 the core clock with a four-phase request and acknowledge pair, each through a
 two-stage synchronizer. The address, write data and read data holding
 registers have no reset and stay steady while the request is high.
-``ahb_hreadyout`` stays low until the acknowledge returns. A transfer that
-meets a reset of either domain ends with a two-cycle ERROR response. Each side
-returns its handshake signal to zero before a new transfer starts.
+``ahb_hreadyout`` and ``ahb_hresp`` come straight from two registers on
+clk_fabric, which the synchronized fabric reset loads with ready and OKAY
+through their data inputs, so no reset pin reaches a bus output except
+through a register. ``ahb_hreadyout`` stays low until the acknowledge
+returns. A transfer that meets a core reset, or that the fabric side samples
+while its own reset is in effect, ends with a two-cycle ERROR response. Each
+side returns its handshake signal to zero before a new transfer starts.
 
 Memories
 --------

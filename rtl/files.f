@@ -8,7 +8,7 @@ rtl/lm_fill_merge.sv
 rtl/lm_lane.sv
 rtl/lm_lane_fifo.sv
 rtl/lm_level_memory.sv
-rtl/lm_pending_table.sv
+rtl/lm_level_table.sv
 rtl/lm_pool_memory.sv
 rtl/lm_registers.sv
 rtl/lm_reset_sync.sv

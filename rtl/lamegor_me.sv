@@ -171,9 +171,8 @@ module lamegor_me #(
   logic [LANES-1:0]                 command_valid;
   queue_command_t [LANES-1:0]       command;
   logic [LANES-1:0][3:0]            command_space;
-  logic [LANES-1:0]                 update_valid;
-  level_update_t [LANES-1:0]        update;
-  logic [LANES-1:0]                 update_taken;
+  logic [LANES-1:0]                 completion_valid;
+  completion_t [LANES-1:0]          completion;
 
   for (genvar index = 0; index < LANES; index++) begin : lane
     lm_lane u_lane (
@@ -185,10 +184,9 @@ module lamegor_me #(
       .event_taken   (event_taken[index]),
       .command_valid (command_valid[index]),
       .command       (command[index]),
-      .command_space (command_space[index]),
-      .update_valid  (update_valid[index]),
-      .update        (update[index]),
-      .update_taken  (update_taken[index])
+      .command_space    (command_space[index]),
+      .completion_valid (completion_valid[index]),
+      .completion       (completion[index])
     );
   end
 
@@ -207,9 +205,8 @@ module lamegor_me #(
     .command_valid       (command_valid),
     .command             (command),
     .command_space       (command_space),
-    .update_valid        (update_valid),
-    .update              (update),
-    .update_taken        (update_taken),
+    .completion_valid    (completion_valid),
+    .completion          (completion),
     .busy_set_valid      (busy_set_valid),
     .busy_set_slot       (busy_set_slot),
     .releasing_set_valid (releasing_set_valid),

@@ -8,9 +8,8 @@ module lm_lane (
   output logic                      command_valid,
   output lm_pkg::queue_command_t    command,
   input  logic [3:0]                command_space,
-  input  logic                      update_valid,
-  input  lm_pkg::level_update_t     update,
-  output logic                      update_taken
+  input  logic                      completion_valid,
+  input  lm_pkg::completion_t       completion
 );
 
   import lm_pkg::*;
@@ -73,23 +72,27 @@ module lm_lane (
   logic                     walk_carried;
   logic                     walk_spent;
 
-  logic                     pending_level_hit;
-  logic                     pending_range_hit;
-  logic                     pending_free_valid;
-  logic [2:0]               pending_free_entry;
-  logic                     pending_allocate;
-  level_address_t           pending_allocate_level;
-  logic                     step_clear;
+  logic                     table_level_cancel;
+  logic                     table_range_cancel;
+  logic                     table_free_one;
+  logic                     table_free_two;
+  logic                     table_claim;
+  logic [2:0]               claim_entry;
+  logic                     issue_claims;
+  logic                     issue_cancel_level;
+  logic                     issue_cancel_range;
+  logic [5:0]               issue_position;
+  logic                     cancel_wait_level;
+  logic                     cancel_wait_range;
+  logic                     entry_room;
+  logic                     table_release;
+  logic                     table_sent;
+  logic                     sent_before;
 
+  logic                     update_valid;
+  logic [2:0]               update_entry;
+  level_update_t            update;
   logic                     update_load;
-  logic                     parked_valid;
-  level_update_t            parked;
-  logic                     waiting_valid;
-  level_update_t            waiting;
-  logic                     waiting_changes;
-  logic                     update_urgent;
-  logic                     update_done;
-  logic                     head_ready_own;
   logic [2:0]               commands_in_flight;
   logic                     command_room;
 
@@ -203,51 +206,31 @@ module lm_lane (
 
   assign step_level = '{instrument: head.level.instrument, side: head.level.side, offset: walk_position ^ {6{~head.level.side}}};
 
-  // pending table
-  lm_pending_table u_pending (
-    .clk(clk),
-    .rst(rst),
-    .probe_level(head.level),
-    .range_started(walk_started),
-    .range_previous(walk_previous),
-    .level_hit(pending_level_hit),
-    .range_hit(pending_range_hit),
-    .free_valid(pending_free_valid),
-    .free_entry(pending_free_entry),
-    .allocate(pending_allocate),
-    .allocate_level(pending_allocate_level),
-    .update_clear(update_done),
-    .update_level(waiting.level),
-    .step_clear(step_clear),
-    .step_entry(modify.entry)
+  // level table
+  lm_level_table u_table (
+    .clk              (clk),
+    .rst              (rst),
+    .probe_level      (head.level),
+    .level_cancel     (table_level_cancel),
+    .range_cancel     (table_range_cancel),
+    .free_one         (table_free_one),
+    .free_two         (table_free_two),
+    .claim            (table_claim),
+    .claim_level      (issue.level),
+    .claim_cancel     (issue.kind == STAGE_CANCEL),
+    .claim_entry      (claim_entry),
+    .release_valid    (table_release),
+    .release_entry    (modify.entry),
+    .sent_entry       (modify.entry),
+    .sent_valid       (table_sent),
+    .sent_before      (sent_before),
+    .completion_valid (completion_valid),
+    .completion       (completion),
+    .update_valid     (update_valid),
+    .update_entry     (update_entry),
+    .update           (update),
+    .update_taken     (update_load)
   );
-
-  // An update that changes the word takes an issue cycle. It leaves the cycle
-  // to a ready event other than a trade and is parked, until the next update
-  // is offered. A trade often leaves issue without a read, and then the
-  // update costs nothing. An event that waits for the update is not ready, so
-  // the update goes first. update_taken comes from registers alone.
-  assign update_taken = update_valid && !parked_valid;
-  assign waiting_valid = parked_valid || update_valid;
-  assign waiting = parked_valid ? parked : update;
-  assign waiting_changes = waiting.subtract != '0 || waiting.head_valid || waiting.tail_valid;
-  assign update_urgent = parked_valid && update_valid;
-  assign update_load = waiting_valid && waiting_changes && (!head_valid || head_is_trade || !head_ready_own || update_urgent);
-  assign update_done = waiting_valid && (update_load || !waiting_changes);
-
-  always_ff @(posedge clk) begin
-    if (update_taken) begin
-      parked <= update;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      parked_valid <= 1'b0;
-    end else begin
-      parked_valid <= (parked_valid || update_taken) && !update_done;
-    end
-  end
 
   // issue
   assign commands_in_flight = 3'(issue_valid && sends_command(issue.kind)) + 3'(read_valid && sends_command(read_stage.kind)) + 3'(modify_valid && sends_command(modify.kind)) + 3'(command_valid);
@@ -259,8 +242,22 @@ module lm_lane (
   assign head_is_cancel = head.kind == EVENT_CANCEL;
   assign head_is_reject = head.kind == EVENT_REJECT;
 
-  assign head_ready_own = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !pending_level_hit) || (head_is_cancel && !pending_level_hit && pending_free_valid) || (head_is_trade && !pending_range_hit && pending_free_valid)));
-  assign head_ready = head_ready_own && !(waiting_valid && waiting_changes && (head_is_trade || update_urgent));
+  // An event claims its table entry from the issue register, a cycle after
+  // it was chosen, so issue keeps a free entry for it and one for the claim
+  // ahead of it, even where its level already holds an entry. A cancel in
+  // the issue register has not been counted yet, so it is checked here.
+  assign issue_claims = issue_valid && (issue.kind == STAGE_STEP || issue.kind == STAGE_INSERT || issue.kind == STAGE_CANCEL);
+  assign issue_position = issue.level.offset ^ {6{~issue.level.side}};
+  assign issue_cancel_level = issue_valid && issue.kind == STAGE_CANCEL && issue.level == head.level;
+  assign issue_cancel_range = issue_valid && issue.kind == STAGE_CANCEL && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side && issue_position <= head_position;
+  assign cancel_wait_level = table_level_cancel || issue_cancel_level;
+  assign cancel_wait_range = table_range_cancel || issue_cancel_range;
+  assign entry_room = issue_claims ? table_free_two : table_free_one;
+
+  assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !cancel_wait_level && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !cancel_wait_range && entry_room)));
+
+  // updates take the cycles that the FIFO head leaves free
+  assign update_load = update_valid && !(head_valid && head_ready);
   assign head_go = head_valid && head_ready && (!head_is_trade || walk_found);
 
   // A trade leaves with its last walk step, at once when it finds no level,
@@ -301,28 +298,27 @@ module lm_lane (
 
   assign walk_spent = walk_carried && !event_taken && carry == '0;
 
-  assign pending_allocate = head_go && (head_is_trade || head_is_cancel);
-  assign pending_allocate_level = head_is_trade ? step_level : head.level;
+  assign table_claim = issue_claims;
 
   always_comb begin
     issue_next.kind = stage_kind_t'(head.kind);
     issue_next.level = head_is_trade ? step_level : head.level;
     issue_next.first = !walk_started;
     issue_next.at_price = !head.clamped && walk_position == head_position;
-    issue_next.entry = pending_free_entry;
+    issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
-    issue_next.head_valid = waiting.head_valid;
-    issue_next.tail_valid = waiting.tail_valid;
-    issue_next.tail = waiting.tail;
+    issue_next.head_valid = update.head_valid;
+    issue_next.tail_valid = update.tail_valid;
+    issue_next.tail = update.tail;
     issue_next.order_high = head.order_high;
     issue_next.time_stamp = head.time_stamp;
     issue_next.reason = head.reason;
     if (update_load) begin
       issue_next.kind = STAGE_UPDATE;
-      issue_next.level = waiting.level;
-      issue_next.size = 16'(waiting.subtract);
-      issue_next.slot = waiting.head;
+      issue_next.level = update.level;
+      issue_next.size = 16'(update.subtract);
+      issue_next.slot = update.head;
     end
   end
 
@@ -368,6 +364,7 @@ module lm_lane (
 
   always_ff @(posedge read_clock) begin
     read_stage <= issue;
+    read_stage.entry <= claim_entry;
     read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT}} & {issue.level.instrument, !issue.level.instrument};
     bypass_select <= bypass_next;
   end
@@ -464,10 +461,14 @@ module lm_lane (
     end
   end
 
-  assign step_clear = modify_valid && modify.kind == STAGE_STEP && !step_fill;
+  // a step or insert that sends no command returns its claim
+  assign table_release = modify_valid && ((modify.kind == STAGE_STEP && !step_fill) || (modify.kind == STAGE_INSERT && insert_full));
+  assign table_sent = modify_valid && ((modify.kind == STAGE_STEP && step_fill) || (modify.kind == STAGE_INSERT && !insert_full) || modify.kind == STAGE_CANCEL);
 
   // Delta, insert and update. H is only read while T is above zero, and an
   // insert into an empty level sets H to A, so a delta needs no case for T of zero.
+  // Head and tail belong to the sequencer while the level has commands in
+  // flight, and reach the word only through updates.
   assign delta_ahead = modify.size < current.ahead ? modify.size : current.ahead;
   assign insert_total = current.total + modify.size[13:0];
   assign insert_full = modify.size[15:14] != '0 || modify.size[13:0] > ~current.total;
@@ -489,10 +490,8 @@ module lm_lane (
       STAGE_INSERT: begin
         if (!insert_full) begin
           result.total = insert_total;
-          result.tail = modify.slot;
           if (level_empty) begin
             result.ahead = current.aggregate;
-            result.head = modify.slot;
           end
         end
       end
@@ -581,6 +580,8 @@ module lm_lane (
     command_next.time_stamp = modify.time_stamp;
     command_next.reason = modify.reason;
     command_next.release_slot = 1'b0;
+    command_next.entry = modify.entry;
+    command_next.fresh = !sent_before;
     case (modify.kind)
       STAGE_STEP: begin
         command_next.kind = COMMAND_FILL;

@@ -92,9 +92,22 @@ package lm_pkg;
     logic [15:0]    time_stamp;
     logic [2:0]     reason;
     logic           release_slot;
+    logic [2:0]     entry;
+    logic           fresh;
   } queue_command_t;
 
-  // sequencer to lane, one for each fill and cancel command
+  // sequencer to lane, one for each insert, fill and cancel command
+  typedef struct packed {
+    logic [2:0]     entry;
+    logic           cancel;
+    logic [13:0]    subtract;
+    logic           changed;
+    logic           empty;
+    logic [8:0]     head;
+    logic [8:0]     tail;
+  } completion_t;
+
+  // level table to lane issue
   typedef struct packed {
     level_address_t level;
     logic [13:0]    subtract;

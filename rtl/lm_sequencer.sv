@@ -7,9 +7,8 @@ module lm_sequencer (
   input  lm_pkg::queue_command_t    command,
   output logic [3:0]                command_space,
 
-  output logic                      update_valid,
-  output lm_pkg::level_update_t     update,
-  input  logic                      update_taken,
+  output logic                      completion_valid,
+  output lm_pkg::completion_t       completion,
 
   output logic [3:0]                pool_request,
   output logic                      pool_write,
@@ -23,6 +22,7 @@ module lm_sequencer (
   output logic [3:0]                data_bank,
   output logic                      clear_busy,
   output logic                      clear_releasing,
+  output logic [6:0]                clear_row,
 
   output logic                      record_valid,
   output lm_pkg::queue_record_t     record,
@@ -31,24 +31,28 @@ module lm_sequencer (
 
   import lm_pkg::*;
 
-  // A queued command keeps a fill's head in the slot field, a cancel's head
-  // in the size field and a reject's reason in the size field. This saves 14
-  // of 96 bits in each of the nine command registers.
+  // A queued command keeps a reject's reason in the size field, and the
+  // flag is a fill's drain flag, an insert's or cancel's empty flag or a
+  // reject's release flag.
   typedef struct packed {
     command_kind_t  kind;
     level_address_t level;
     logic [15:0]    time_stamp;
     logic [22:0]    order_high;
     logic [8:0]     slot;
+    logic [8:0]     head;
     logic [8:0]     tail;
     logic           flag;
     logic [13:0]    size;
+    logic [2:0]     entry;
+    logic           fresh;
   } stored_command_t;
 
   typedef enum logic [3:0] {
     STEP_INSERT_ENTRY,
     STEP_INSERT_TAIL_READ,
     STEP_INSERT_TAIL_WRITE,
+    STEP_FILL_HIT,
     STEP_FILL_READ,
     STEP_FILL_WRITE,
     STEP_CANCEL_READ,
@@ -66,16 +70,15 @@ module lm_sequencer (
     result.time_stamp = incoming.time_stamp;
     result.order_high = incoming.order_high;
     result.slot = incoming.slot;
+    result.head = incoming.head;
     result.tail = incoming.tail;
     result.flag = incoming.empty;
     result.size = incoming.size;
+    result.entry = incoming.entry;
+    result.fresh = incoming.fresh;
     case (incoming.kind)
       COMMAND_FILL: begin
-        result.slot = incoming.head;
         result.flag = incoming.drain;
-      end
-      COMMAND_CANCEL: begin
-        result.size = 14'(incoming.head);
       end
       COMMAND_REJECT: begin
         result.flag = incoming.release_slot;
@@ -171,6 +174,7 @@ module lm_sequencer (
   logic [3:0] request_bank;
   logic [3:0] bank_next;
   logic [3:0] read_bank;
+  logic [8:0] read_slot;
   logic [13:0] left;
   logic [13:0] left_next;
   logic [8:0] previous;
@@ -189,36 +193,58 @@ module lm_sequencer (
   logic first_continue;
   logic at_slot_continue;
   logic at_tail_continue;
+  logic hit_clear;
+  logic hit_clear_next;
 
-  // record and update queues
+  // the level's head, tail and empty flag while the command runs
+  logic [8:0] work_head;
+  logic [8:0] work_tail;
+  logic work_empty;
+  logic work_changed;
+  logic [13:0] work_subtract;
+  logic [8:0] work_head_continue;
+  logic [8:0] work_tail_continue;
+  logic work_empty_continue;
+  logic work_changed_continue;
+  logic [13:0] work_subtract_continue;
+  logic [8:0] final_head;
+  logic [8:0] final_tail;
+  logic final_empty;
+  logic final_changed;
+
+  // held head order
+  logic cache_valid;
+  logic [8:0] cache_slot;
+  pool_entry_t cache_entry;
+  logic hit_partial;
+  logic hit_exact;
+  logic cache_load;
+  logic cache_drop;
+  logic cache_valid_after;
+
+  // record queue
   logic [2:0] record_count;
   logic [2:0] record_count_next;
   logic record_full;
   logic record_push;
   queue_record_t record_in;
-  logic [1:0] update_count;
-  logic [1:0] update_count_next;
-  logic update_full;
-  logic update_push;
-  level_update_t update_in;
 
   // The request flags are registered, so that only the bank arbiter lies
-  // between the flops and the grant. Room for the results of a read or mark
-  // is held from its request, since the cycle after the grant cannot wait.
+  // between the flops and the grant. Room for the records of an access is
+  // held from its request, since the cycle after the grant cannot wait.
   logic request_pending;
   logic needs_record;
-  logic needs_update;
   logic active_next;
   logic pending_next;
   logic needs_record_next;
-  logic needs_update_next;
   logic write_next;
   logic mark_next;
   logic writing_new;
 
-  assign pool_request = request_pending && !(needs_record && record_full) && !(needs_update && update_full) ? request_bank : 4'd0;
+  assign pool_request = request_pending && !(needs_record && record_full) ? request_bank : 4'd0;
   assign pool_address = lm_pkg::pool_row(request_slot);
-  assign data_bank = reading ? read_bank : 4'd0;
+  assign data_bank = reading || hit_clear ? read_bank : 4'd0;
+  assign clear_row = lm_pkg::pool_row(read_slot);
 
   // read data and fill arithmetic
   pool_entry_t read_entry;
@@ -236,6 +262,9 @@ module lm_sequencer (
   assign partial = order_size > left;
   assign exact = order_size == left;
 
+  assign hit_partial = cache_entry.size > left;
+  assign hit_exact = cache_entry.size == left;
+
   // steps
   always_comb begin
     done = 1'b0;
@@ -248,9 +277,20 @@ module lm_sequencer (
     first_continue = first;
     at_slot_continue = at_slot;
     at_tail_continue = at_tail;
+    work_head_continue = work_head;
+    work_tail_continue = work_tail;
+    work_empty_continue = work_empty;
+    work_changed_continue = work_changed;
+    work_subtract_continue = work_subtract;
+    final_head = work_head;
+    final_tail = work_tail;
+    final_empty = work_empty;
+    final_changed = work_changed;
+    hit_clear_next = 1'b0;
+    cache_load = 1'b0;
+    cache_drop = 1'b0;
     record_push = 1'b0;
-    update_push = 1'b0;
-    clear_busy = 1'b0;
+    clear_busy = hit_clear;
     clear_releasing = 1'b0;
 
     record_in.kind = OUT_ACK;
@@ -260,13 +300,6 @@ module lm_sequencer (
     record_in.order_id = {current.order_high, current.slot};
     record_in.time_stamp = current.time_stamp;
 
-    update_in.level = current.level;
-    update_in.subtract = '0;
-    update_in.head_valid = 1'b0;
-    update_in.head = read_entry.next;
-    update_in.tail_valid = 1'b0;
-    update_in.tail = previous;
-
     if (reading) begin
       case (step)
         STEP_FILL_READ: begin
@@ -275,19 +308,22 @@ module lm_sequencer (
           record_in.size = partial ? left : order_size;
           record_in.order_id = {read_entry.order_high, request_slot};
           clear_busy = !partial;
-          update_push = partial || exact;
-          update_in.head_valid = !current.flag;
-          update_in.head = partial ? request_slot : read_entry.next;
           // a fill that ends on a used-up order takes one more cycle, to keep
           // the read data off the load of the next command
           if (partial) begin
             step_continue = STEP_FILL_WRITE;
-          end else if (exact) begin
-            step_continue = STEP_FINISH;
+            cache_load = 1'b1;
           end else begin
-            slot_continue = read_entry.next;
-            bank_continue = bank_select(read_entry.next);
-            left_continue = left - order_size;
+            work_head_continue = read_entry.next;
+            work_changed_continue = 1'b1;
+            if (exact) begin
+              step_continue = STEP_FINISH;
+              work_empty_continue = current.flag;
+            end else begin
+              slot_continue = read_entry.next;
+              bank_continue = bank_select(read_entry.next);
+              left_continue = left - order_size;
+            end
           end
         end
 
@@ -296,18 +332,24 @@ module lm_sequencer (
             record_push = 1'b1;
             record_in.kind = OUT_CANCELLED;
             record_in.size = order_size;
-            update_push = 1'b1;
-            update_in.subtract = order_size;
-            update_in.head_valid = first && !at_tail;
-            update_in.tail_valid = !first && at_tail;
+            work_subtract_continue = order_size;
+            work_changed_continue = 1'b1;
             clear_busy = 1'b1;
             clear_releasing = 1'b1;
             if (first) begin
-              done = 1'b1;
+              step_continue = STEP_FINISH;
+              if (at_tail) begin
+                work_empty_continue = 1'b1;
+              end else begin
+                work_head_continue = read_entry.next;
+              end
             end else begin
               step_continue = STEP_CANCEL_WRITE;
               slot_continue = previous;
               bank_continue = bank_select(previous);
+              if (at_tail) begin
+                work_tail_continue = previous;
+              end
             end
           end else if (at_tail) begin
             step_continue = STEP_CANCEL_MISS;
@@ -319,7 +361,7 @@ module lm_sequencer (
             previous_next = request_slot;
             first_continue = 1'b0;
             at_slot_continue = read_entry.next == current.slot;
-            at_tail_continue = read_entry.next == current.tail;
+            at_tail_continue = read_entry.next == work_tail;
           end
         end
 
@@ -328,7 +370,6 @@ module lm_sequencer (
           record_in.kind = OUT_REJECT;
           record_in.reason = REASON_NO_ORDER;
           record_in.size = '0;
-          update_push = 1'b1;
           clear_releasing = 1'b1;
           done = 1'b1;
         end
@@ -346,21 +387,25 @@ module lm_sequencer (
         default: begin
           if (pool_granted) begin
             step_continue = STEP_INSERT_TAIL_WRITE;
-            slot_continue = current.tail;
-            bank_continue = bank_select(current.tail);
+            slot_continue = work_tail;
+            bank_continue = bank_select(work_tail);
           end
         end
       endcase
     end else if (active) begin
       case (step)
         STEP_INSERT_ENTRY: begin
-          if (pool_granted && current.flag) begin
+          if (pool_granted && work_empty) begin
             record_push = 1'b1;
             done = 1'b1;
+            final_head = current.slot;
+            final_tail = current.slot;
+            final_empty = 1'b0;
+            final_changed = 1'b1;
           end else if (pool_granted) begin
             step_continue = STEP_INSERT_TAIL_WRITE;
-            slot_continue = current.tail;
-            bank_continue = bank_select(current.tail);
+            slot_continue = work_tail;
+            bank_continue = bank_select(work_tail);
           end
         end
 
@@ -376,6 +421,37 @@ module lm_sequencer (
         STEP_INSERT_TAIL_WRITE: begin
           record_push = pool_granted;
           done = pool_granted;
+          final_tail = current.slot;
+          final_changed = 1'b1;
+        end
+
+        // the held head order, written without a read
+        STEP_FILL_HIT: begin
+          if (pool_granted) begin
+            record_push = 1'b1;
+            record_in.kind = OUT_FILL;
+            record_in.size = hit_partial ? left : cache_entry.size;
+            record_in.order_id = {cache_entry.order_high, cache_slot};
+            if (hit_partial) begin
+              done = 1'b1;
+            end else begin
+              hit_clear_next = 1'b1;
+              cache_drop = 1'b1;
+              work_head_continue = cache_entry.next;
+              work_changed_continue = 1'b1;
+              if (hit_exact) begin
+                done = 1'b1;
+                final_head = cache_entry.next;
+                final_empty = current.flag;
+                final_changed = 1'b1;
+              end else begin
+                step_continue = STEP_FILL_READ;
+                slot_continue = cache_entry.next;
+                bank_continue = bank_select(cache_entry.next);
+                left_continue = left - cache_entry.size;
+              end
+            end
+          end
         end
 
         STEP_FILL_WRITE, STEP_CANCEL_WRITE: begin
@@ -401,7 +477,43 @@ module lm_sequencer (
     end
   end
 
+  // level state for the next command: its own values when fresh, else those
+  // that the command before it on the entry leaves
+  logic        follows;
+  logic [8:0]  start_head;
+  logic [8:0]  start_tail;
+  logic        start_empty;
+  logic [7:0][8:0] table_head;
+  logic [7:0][8:0] table_tail;
+  logic [7:0]  table_empty;
+
+  assign follows = done && current.kind != COMMAND_REJECT && current.entry == next_command.entry;
+
+  always_comb begin
+    if (next_command.fresh) begin
+      start_head = next_command.head;
+      start_tail = next_command.tail;
+      start_empty = next_command.kind != COMMAND_FILL && next_command.flag;
+    end else if (follows) begin
+      start_head = final_head;
+      start_tail = final_tail;
+      start_empty = final_empty;
+    end else begin
+      start_head = table_head[next_command.entry];
+      start_tail = table_tail[next_command.entry];
+      start_empty = table_empty[next_command.entry];
+    end
+  end
+
+  assign cache_valid_after = cache_valid && !cache_drop;
+
   // the first step of the next command
+  logic [8:0] work_head_next;
+  logic [8:0] work_tail_next;
+  logic work_empty_next;
+  logic work_changed_next;
+  logic [13:0] work_subtract_next;
+
   always_comb begin
     step_next = step_continue;
     reading_next = reading_continue;
@@ -411,36 +523,48 @@ module lm_sequencer (
     first_next = first_continue;
     at_slot_next = at_slot_continue;
     at_tail_next = at_tail_continue;
+    work_head_next = work_head_continue;
+    work_tail_next = work_tail_continue;
+    work_empty_next = work_empty_continue;
+    work_changed_next = work_changed_continue;
+    work_subtract_next = work_subtract_continue;
     if (advance) begin
       reading_next = 1'b0;
       first_next = 1'b1;
       left_next = next_command.size;
       slot_next = next_command.slot;
       bank_next = bank_select(next_command.slot);
-      at_slot_next = next_command.size[8:0] == next_command.slot;
-      at_tail_next = next_command.size[8:0] == next_command.tail;
+      at_slot_next = start_head == next_command.slot;
+      at_tail_next = start_head == start_tail;
+      work_head_next = start_head;
+      work_tail_next = start_tail;
+      work_empty_next = start_empty;
+      work_changed_next = 1'b0;
+      work_subtract_next = '0;
       case (next_command.kind)
         // An insert behind a tail reads the tail first and writes the new
         // entry in the cycle that the tail arrives, which saves a cycle.
         COMMAND_INSERT: begin
-          if (next_command.flag) begin
+          if (start_empty) begin
             step_next = STEP_INSERT_ENTRY;
           end else begin
             step_next = STEP_INSERT_TAIL_READ;
-            slot_next = next_command.tail;
-            bank_next = bank_select(next_command.tail);
+            slot_next = start_tail;
+            bank_next = bank_select(start_tail);
           end
         end
         COMMAND_FILL: begin
-          step_next = STEP_FILL_READ;
+          step_next = cache_valid_after && cache_slot == start_head ? STEP_FILL_HIT : STEP_FILL_READ;
+          slot_next = start_head;
+          bank_next = bank_select(start_head);
         end
         COMMAND_CANCEL: begin
-          if (next_command.flag) begin
+          if (start_empty) begin
             step_next = STEP_CANCEL_MISS;
           end else begin
             step_next = STEP_CANCEL_READ;
-            slot_next = next_command.size[8:0];
-            bank_next = bank_select(next_command.size[8:0]);
+            slot_next = start_head;
+            bank_next = bank_select(start_head);
           end
         end
         default: begin
@@ -453,12 +577,11 @@ module lm_sequencer (
   always_comb begin
     active_next = !active || done ? available : 1'b1;
     pending_next = active_next && (!reading_next || step_next == STEP_INSERT_ENTRY) && step_next != STEP_REJECT && step_next != STEP_FINISH;
-    write_next = step_next == STEP_INSERT_ENTRY || step_next == STEP_INSERT_TAIL_WRITE || step_next == STEP_FILL_WRITE || step_next == STEP_CANCEL_WRITE;
+    write_next = step_next == STEP_INSERT_ENTRY || step_next == STEP_INSERT_TAIL_WRITE || step_next == STEP_FILL_HIT || step_next == STEP_FILL_WRITE || step_next == STEP_CANCEL_WRITE;
     mark_next = step_next == STEP_CANCEL_MISS || step_next == STEP_REJECT_MARK;
-    needs_update_next = step_next == STEP_FILL_READ || step_next == STEP_CANCEL_READ || step_next == STEP_CANCEL_MISS;
-    needs_record_next = needs_update_next || mark_next || step_next == STEP_INSERT_TAIL_WRITE;
+    needs_record_next = step_next == STEP_FILL_READ || step_next == STEP_FILL_HIT || step_next == STEP_CANCEL_READ || mark_next || step_next == STEP_INSERT_TAIL_WRITE;
     if (step_next == STEP_INSERT_ENTRY)
-      needs_record_next = advance ? next_command.flag : current.flag;
+      needs_record_next = work_empty_next;
   end
 
   always_ff @(posedge clk) begin
@@ -467,10 +590,10 @@ module lm_sequencer (
       reading <= 1'b0;
       request_pending <= 1'b0;
       needs_record <= 1'b0;
-      needs_update <= 1'b0;
       pool_write <= 1'b0;
       pool_mark <= 1'b0;
       writing_new <= 1'b0;
+      hit_clear <= 1'b0;
       step <= STEP_REJECT;
       first <= 1'b0;
       at_slot <= 1'b0;
@@ -480,10 +603,10 @@ module lm_sequencer (
       reading <= reading_next;
       request_pending <= pending_next;
       needs_record <= needs_record_next;
-      needs_update <= needs_update_next;
       pool_write <= write_next;
       pool_mark <= mark_next;
       writing_new <= step_next == STEP_INSERT_ENTRY;
+      hit_clear <= hit_clear_next;
       step <= step_next;
       first <= first_next;
       at_slot <= at_slot_next;
@@ -495,14 +618,51 @@ module lm_sequencer (
     request_slot <= slot_next;
     request_bank <= bank_next;
     read_bank <= request_bank;
+    read_slot <= request_slot;
     left <= left_next;
     previous <= previous_next;
+    work_head <= work_head_next;
+    work_tail <= work_tail_next;
+    work_empty <= work_empty_next;
+    work_changed <= work_changed_next;
+    work_subtract <= work_subtract_next;
+  end
+
+  // level table, written as each command ends
+  always_ff @(posedge clk) begin
+    if (done && current.kind != COMMAND_REJECT) begin
+      table_head[current.entry] <= final_head;
+      table_tail[current.entry] <= final_tail;
+      table_empty[current.entry] <= final_empty;
+    end
+  end
+
+  // one completion for each insert, fill and cancel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      completion_valid <= 1'b0;
+    end else begin
+      completion_valid <= done && current.kind != COMMAND_REJECT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (done) begin
+      completion.entry <= current.entry;
+      completion.cancel <= current.kind == COMMAND_CANCEL;
+      completion.subtract <= work_subtract;
+      completion.changed <= final_changed;
+      completion.empty <= final_empty;
+      completion.head <= final_head;
+      completion.tail <= final_tail;
+    end
   end
 
   // entry to write: the new order, or the entry read with one field changed
   pool_entry_t write_entry;
   pool_entry_t entry_next;
   pool_entry_t new_entry;
+  pool_entry_t hit_entry;
   logic entry_clock;
 
   always_comb begin
@@ -517,15 +677,34 @@ module lm_sequencer (
       entry_next.size = order_size - left;
   end
 
+  // The write of the held order is formed as its fill starts, from the held
+  // entry as the command ending in that cycle leaves it, so that no
+  // arithmetic lies between the flops and the macro. An order used up is
+  // written with size zero, only to take the bank cycle that clears its busy
+  // mark.
+  logic hit_load;
+  logic [13:0] held_size;
+  logic [8:0] held_next;
+
+  assign hit_load = advance && step_next == STEP_FILL_HIT;
+  assign held_size = active && step == STEP_FILL_HIT && pool_granted && hit_partial ? cache_entry.size - left : cache_entry.size;
+  assign held_next = active && step == STEP_INSERT_TAIL_WRITE && pool_granted && cache_slot == work_tail ? current.slot : cache_entry.next;
+
+  always_comb begin
+    hit_entry = cache_entry;
+    hit_entry.next = held_next;
+    hit_entry.size = held_size > next_command.size ? held_size - next_command.size : '0;
+  end
+
   lm_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (reading),
+    .enable      (reading || hit_load),
     .test_enable (scan_en),
     .gated_clk   (entry_clock)
   );
 
   always_ff @(posedge entry_clock)
-    write_entry <= entry_next;
+    write_entry <= hit_load ? hit_entry : entry_next;
 
   always_comb begin
     new_entry.unused = '0;
@@ -536,6 +715,31 @@ module lm_sequencer (
   end
 
   assign pool_write_data = writing_new ? new_entry : write_entry;
+
+  // The held head order. Every change to it is also written to the pool, so
+  // the pool is never stale, and a cancel drops it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cache_valid <= 1'b0;
+    end else if (advance && next_command.kind == COMMAND_CANCEL) begin
+      cache_valid <= 1'b0;
+    end else if (cache_load) begin
+      cache_valid <= 1'b1;
+    end else if (cache_drop) begin
+      cache_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cache_load) begin
+      cache_slot <= request_slot;
+      cache_entry <= entry_next;
+    end else if (active && step == STEP_FILL_HIT && pool_granted && hit_partial) begin
+      cache_entry.size <= cache_entry.size - left;
+    end else if (active && step == STEP_INSERT_TAIL_WRITE && pool_granted && cache_slot == work_tail) begin
+      cache_entry.next <= current.slot;
+    end
+  end
 
   // record queue
   queue_record_t [3:0] records;
@@ -579,48 +783,5 @@ module lm_sequencer (
 
   assign record_valid = record_count != 3'd0;
   assign record = records[record_read_index];
-
-  // update queue
-  level_update_t [1:0] updates;
-  logic update_write_index;
-  logic update_read_index;
-  logic [1:0] update_clock;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : update_entries
-    lm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (update_push && update_write_index == 1'(entry)),
-      .test_enable (scan_en),
-      .gated_clk   (update_clock[entry])
-    );
-
-    level_update_t stored;
-
-    always_ff @(posedge update_clock[entry])
-      stored <= update_in;
-
-    assign updates[entry] = stored;
-  end
-
-  assign update_count_next = update_count + 2'(update_push) - 2'(update_taken);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      update_count <= '0;
-      update_full <= 1'b0;
-      update_write_index <= 1'b0;
-      update_read_index <= 1'b0;
-    end else begin
-      update_count <= update_count_next;
-      update_full <= update_count_next == 2'd2;
-      if (update_push)
-        update_write_index <= !update_write_index;
-      if (update_taken)
-        update_read_index <= !update_read_index;
-    end
-  end
-
-  assign update_valid = update_count != 2'd0;
-  assign update = updates[update_read_index];
 
 endmodule

@@ -9,9 +9,8 @@ module lm_shadow_unit #(
   input  lm_pkg::queue_command_t [LANES-1:0] command,
   output logic [LANES-1:0][3:0]              command_space,
 
-  output logic [LANES-1:0]                   update_valid,
-  output lm_pkg::level_update_t [LANES-1:0]  update,
-  input  logic [LANES-1:0]                   update_taken,
+  output logic [LANES-1:0]                   completion_valid,
+  output lm_pkg::completion_t [LANES-1:0]    completion,
 
   input  logic                               busy_set_valid,
   input  logic [8:0]                         busy_set_slot,
@@ -38,6 +37,7 @@ module lm_shadow_unit #(
   logic [LANES-1:0][3:0] data_bank;
   logic [LANES-1:0] clear_busy;
   logic [LANES-1:0] clear_releasing;
+  logic [LANES-1:0][6:0] clear_row;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : sequencers
     lm_sequencer u_sequencer (
@@ -47,9 +47,8 @@ module lm_shadow_unit #(
       .command_valid   (command_valid[lane]),
       .command         (command[lane]),
       .command_space   (command_space[lane]),
-      .update_valid    (update_valid[lane]),
-      .update          (update[lane]),
-      .update_taken    (update_taken[lane]),
+      .completion_valid (completion_valid[lane]),
+      .completion      (completion[lane]),
       .pool_request    (pool_request[lane]),
       .pool_write      (pool_write[lane]),
       .pool_mark       (pool_mark[lane]),
@@ -60,6 +59,7 @@ module lm_shadow_unit #(
       .data_bank       (data_bank[lane]),
       .clear_busy      (clear_busy[lane]),
       .clear_releasing (clear_releasing[lane]),
+      .clear_row       (clear_row[lane]),
       .record_valid    (record_valid[lane]),
       .record          (record[lane]),
       .record_taken    (record_taken[lane])
@@ -129,7 +129,7 @@ module lm_shadow_unit #(
         if (data_bank[lane][bank]) begin
           bank_clear_busy[bank] = bank_clear_busy[bank] | clear_busy[lane];
           bank_clear_releasing[bank] = bank_clear_releasing[bank] | clear_releasing[lane];
-          bank_clear_row[bank] = bank_clear_row[bank] | pool_address[lane];
+          bank_clear_row[bank] = bank_clear_row[bank] | clear_row[lane];
         end
       end
     end

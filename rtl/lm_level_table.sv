@@ -1,0 +1,209 @@
+module lm_level_table (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  input  lm_pkg::level_address_t probe_level,
+  output logic                   level_cancel,
+  output logic                   range_cancel,
+  output logic                   free_one,
+  output logic                   free_two,
+
+  input  logic                   claim,
+  input  lm_pkg::level_address_t claim_level,
+  input  logic                   claim_cancel,
+  output logic [2:0]             claim_entry,
+
+  input  logic                   release_valid,
+  input  logic [2:0]             release_entry,
+  input  logic [2:0]             sent_entry,
+  input  logic                   sent_valid,
+  output logic                   sent_before,
+
+  input  logic                   completion_valid,
+  input  lm_pkg::completion_t    completion,
+
+  output logic                   update_valid,
+  output logic [2:0]             update_entry,
+  output lm_pkg::level_update_t  update,
+  input  logic                   update_taken
+);
+
+  import lm_pkg::*;
+
+  localparam int ENTRIES = 8;
+
+  logic [ENTRIES-1:0]                   entry_valid;
+  level_address_t [ENTRIES-1:0]         entry_level;
+  logic [ENTRIES-1:0][4:0]              entry_count;
+  logic [ENTRIES-1:0][4:0]              entry_cancels;
+  logic [ENTRIES-1:0][13:0]             entry_subtract;
+  logic [ENTRIES-1:0]                   entry_sent;
+  logic [ENTRIES-1:0]                   entry_changed;
+  logic [ENTRIES-1:0]                   entry_empty;
+  logic [ENTRIES-1:0][8:0]              entry_head;
+  logic [ENTRIES-1:0][8:0]              entry_tail;
+
+  logic [ENTRIES-1:0]                   cancel_pending;
+  logic [ENTRIES-1:0]                   write_back;
+  logic [ENTRIES-1:0]                   wants_update;
+  logic [ENTRIES-1:0][3:0]              entry_book;
+  logic [3:0]                           probe_book;
+  logic [ENTRIES-1:0]                   book_cancel;
+  logic [ENTRIES-1:0][5:0]              entry_position;
+  logic [5:0]                           probe_position;
+
+  // a cancel leaves T stale until its open size has been subtracted
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      cancel_pending[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0);
+      write_back[entry] = entry_changed[entry] && !entry_empty[entry];
+      wants_update[entry] = entry_valid[entry] && (entry_subtract[entry] != '0 || (entry_count[entry] == '0 && write_back[entry]));
+    end
+  end
+
+  // Lookups, with positions counted along the walk. A trade checks every
+  // level from the start of the walk to P, since no cancel can enter issue
+  // while its walk goes on, so the levels that it has passed never block it.
+  assign probe_position = probe_level.offset ^ {6{~probe_level.side}};
+  assign probe_book = 4'b0001 << {probe_level.instrument, probe_level.side};
+
+  always_comb begin
+    level_cancel = 1'b0;
+    range_cancel = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_book[entry] = 4'b0001 << {entry_level[entry].instrument, entry_level[entry].side};
+      entry_position[entry] = entry_level[entry].offset ^ {6{~entry_level[entry].side}};
+      book_cancel[entry] = cancel_pending[entry] && (entry_book[entry] & probe_book) != '0;
+      if (book_cancel[entry] && entry_level[entry].offset == probe_level.offset) begin
+        level_cancel = 1'b1;
+      end
+      if (book_cancel[entry] && entry_position[entry] <= probe_position) begin
+        range_cancel = 1'b1;
+      end
+    end
+  end
+
+  // free entries, one for the event at issue and one for a claim ahead of it
+  logic [3:0] free_count;
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free_count = free_count + 4'(!entry_valid[entry]);
+    end
+  end
+
+  assign free_one = free_count != '0;
+  assign free_two = free_count > 4'd1;
+
+  // A claim takes the entry of its level, or the lowest free entry. Claims
+  // are made one cycle after issue, from the issue register, so that the
+  // table stays off the walk search path.
+  logic       claim_hit;
+  logic [2:0] hit_entry;
+  logic [2:0] free_entry;
+
+  always_comb begin
+    claim_hit = 1'b0;
+    hit_entry = '0;
+    free_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        free_entry = 3'(entry);
+      end
+      if (entry_valid[entry] && entry_level[entry] == claim_level) begin
+        claim_hit = 1'b1;
+        hit_entry = 3'(entry);
+      end
+    end
+  end
+
+  assign claim_entry = claim_hit ? hit_entry : free_entry;
+
+  assign sent_before = entry_sent[sent_entry];
+
+  // lowest entry with an update to make
+  always_comb begin
+    update_valid = 1'b0;
+    update_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (wants_update[entry]) begin
+        update_valid = 1'b1;
+        update_entry = 3'(entry);
+      end
+    end
+    update.level = entry_level[update_entry];
+    update.subtract = entry_subtract[update_entry];
+    update.head_valid = write_back[update_entry];
+    update.head = entry_head[update_entry];
+    update.tail_valid = write_back[update_entry];
+    update.tail = entry_tail[update_entry];
+  end
+
+  // entry state
+  logic [ENTRIES-1:0] allocate_mask;
+  logic [ENTRIES-1:0] claim_mask;
+  logic [ENTRIES-1:0] release_mask;
+  logic [ENTRIES-1:0] sent_mask;
+  logic [ENTRIES-1:0] completion_mask;
+  logic [ENTRIES-1:0] taken_mask;
+  logic [ENTRIES-1:0][4:0] count_next;
+  logic [ENTRIES-1:0][4:0] cancels_next;
+  logic [ENTRIES-1:0][13:0] subtract_next;
+  logic [ENTRIES-1:0] changed_next;
+  logic [ENTRIES-1:0] empty_next;
+  logic [ENTRIES-1:0] valid_next;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      claim_mask[entry] = claim && claim_entry == 3'(entry);
+      allocate_mask[entry] = claim_mask[entry] && !claim_hit;
+      release_mask[entry] = release_valid && release_entry == 3'(entry);
+      sent_mask[entry] = sent_valid && sent_entry == 3'(entry);
+      completion_mask[entry] = completion_valid && completion.entry == 3'(entry);
+      taken_mask[entry] = update_taken && update_entry == 3'(entry);
+
+      count_next[entry] = entry_count[entry] + 5'(claim_mask[entry]) - 5'(release_mask[entry]) - 5'(completion_mask[entry]);
+      cancels_next[entry] = entry_cancels[entry] + 5'(claim_mask[entry] && claim_cancel) - 5'(completion_mask[entry] && completion.cancel);
+      subtract_next[entry] = (taken_mask[entry] ? 14'd0 : entry_subtract[entry]) + (completion_mask[entry] ? completion.subtract : 14'd0);
+      changed_next[entry] = (entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed);
+      empty_next[entry] = completion_mask[entry] ? completion.empty : entry_empty[entry];
+      valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_count <= '0;
+      entry_cancels <= '0;
+      entry_subtract <= '0;
+      entry_changed <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      entry_count <= count_next;
+      entry_cancels <= cancels_next;
+      entry_subtract <= subtract_next;
+      entry_changed <= changed_next;
+    end
+  end
+
+  // Free entries take the offered level in every cycle, so the late claim
+  // only sets a valid bit.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!entry_valid[entry]) begin
+        entry_level[entry] <= claim_level;
+      end
+      if (allocate_mask[entry] || sent_mask[entry]) begin
+        entry_sent[entry] <= !allocate_mask[entry];
+      end
+      if (completion_mask[entry]) begin
+        entry_empty[entry] <= completion.empty;
+        entry_head[entry] <= completion.head;
+        entry_tail[entry] <= completion.tail;
+      end
+    end
+  end
+
+endmodule
