@@ -398,6 +398,7 @@ module lamegor_me_tb;
         if (core_cycle - 1 - pace_edge < pace_shortest) pace_shortest = core_cycle - 1 - pace_edge;
         if (core_cycle - 1 - pace_edge > pace_longest) pace_longest = core_cycle - 1 - pace_edge;
       end
+      if (pace_seen && $test$plusargs("pace_trace")) $display("pace interval %0d at record %0d", core_cycle - 1 - pace_edge, received[instrument]);
       pace_seen = 1'b1;
       pace_edge = core_cycle - 1;
       pace_next += pace_stride;
@@ -999,13 +1000,15 @@ module lamegor_me_tb;
               finish_run();
             end
           endcase
-          // the same-level rate is a known miss and is judged outside the bench
           if (figure_value[figure] < 0) fail("figure was not measured");
           else if (figure == FIGURE_MULTI && figure_value[figure] < MULTI_LANE_MIN)
             fail($sformatf("multi-lane rate %0d events per kcycle, below %0d", figure_value[figure],
                            MULTI_LANE_MIN));
           else if (figure == FIGURE_SINGLE && figure_value[figure] < SINGLE_LANE_MIN)
             fail($sformatf("single-lane rate %0d events per kcycle, below %0d", figure_value[figure],
+                           SINGLE_LANE_MIN));
+          else if (figure == FIGURE_SAME_LEVEL && figure_value[figure] < SINGLE_LANE_MIN)
+            fail($sformatf("same-level rate %0d trades per kcycle, below %0d", figure_value[figure],
                            SINGLE_LANE_MIN));
           else if (figure == FIGURE_LATENCY && figure_value[figure] > LATENCY_MAX)
             fail($sformatf("fill latency %0d cycles, above %0d", figure_value[figure], LATENCY_MAX));

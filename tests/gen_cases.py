@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import sys
@@ -477,7 +478,8 @@ class Workload:
     LANES = 5 the 1,440 cycles hold 810 inserts, 630 cancels and 222 filling
     trades, about 1.3 pool accesses a cycle over the four banks. A level that
     has been filled or cancelled is left alone by trades, inserts and cancels
-    for 32 cycles, so no event waits for a pending queue update.
+    for 32 cycles, which keeps every insert and trade clear of a cancel's
+    open size.
     """
 
     HOLD = 32
@@ -601,6 +603,270 @@ def build_workload():
 
 # single lane
 
+# A lane's sequencer makes at most one pool access a cycle. A fill of the held,
+# partly filled head order costs one access and the first fill of a head order
+# two, an insert costs one into an empty level and three behind a tail, and a
+# cancel one read for each order up to its own and a write where that order is
+# not the head. Windows at one event a cycle keep the lane's work at 0.6
+# accesses an event or less and its backlog at four cycles or less, so that
+# they measure the lane and not the pool.
+POOL_SHARE = 0.6
+POOL_BACKLOG = 4
+
+
+class PoolWork:
+    """Pool accesses of one lane's sequencer, counted on a copy of the model."""
+
+    def __init__(self, run):
+        self.engine = copy.deepcopy(run.engine)
+        self.held = None
+        self.accesses = 0
+        self.events = 0
+        self.backlog = 0
+        self.peak = 0
+
+    def add(self, record, order):
+        engine = self.engine
+        instrument = engine.lookup(lm.field(record, 8, 16))
+        side = lm.field(record, 24, 1)
+        offset = lm.field(record, 32, 32) - engine.base[instrument]
+        queue = engine.peek(instrument, side, offset).queue
+        slot = lm.field(record, 80, 9)
+        empty = not queue
+        position = queue.index(slot) + 1 if order and slot in queue else 0
+        start = len(engine.records[instrument])
+        if order:
+            engine.step(order=record)
+        else:
+            engine.step(replay=record)
+
+        cost = 0
+        for result in engine.records[instrument][start:]:
+            decoded = lm.decode_fill(result)
+            kind = decoded["type"]
+            if kind == lm.OUT_FILL:
+                filled = decoded["order_id"] & (lm.SLOTS - 1)
+                used = engine.pool[filled] is None
+                if filled == self.held:
+                    cost += 1
+                else:
+                    cost += 1 if used else 2
+                if used and filled == self.held:
+                    self.held = None
+                elif not used:
+                    self.held = filled
+            elif kind == lm.OUT_ACK:
+                cost += 1 if empty else 3
+            elif kind == lm.OUT_CANCELLED:
+                cost += position + (position > 1)
+                self.held = None
+            else:
+                cost += 1
+        self.accesses += cost
+        self.events += 1
+        self.backlog = max(self.backlog + cost - 1, 0)
+        self.peak = max(self.peak, self.backlog)
+
+    def check(self, name):
+        if self.accesses > POOL_SHARE * self.events or self.peak > POOL_BACKLOG:
+            raise HazardError("%s takes %d pool accesses for %d events, backlog up to %d cycles"
+                              % (name, self.accesses, self.events, self.peak))
+
+
+# Events of one station in lane order: d0 a delta of zero on the level, so that
+# H starts at zero, p pad events, d a delta on the level, I an insert, T a
+# trade that fills part of the head order, X a trade that uses up the head
+# order and fills part of the next, C1 a cancel of the newest order and C0 a
+# cancel of the head order. Nothing on the level follows a cancel but a
+# cancel or a delta, since an insert or a trade that could reach the level
+# waits there for the cancel's open size.
+STATIONS = (
+    "d0 p I T T p d T I T p p T C1 C0 p d",
+    "d0 p I T T p d T I C1 C0 p p d p",
+    "d0 p I T I p T X p T p I T p p T C1 C1 p d",
+)
+STATION_PADS = 3
+# every station keeps its level table entry until an update can issue, which
+# a full input queue never allows, so six stations leave two entries free
+STATIONS_PER_WINDOW = 6
+
+
+class Stations:
+    """Trades, inserts and cancels that follow each other on one level, over the four books of a lane.
+
+    A book's stations move toward the start of its walk, and the pad trades on
+    the book stop short of them, so that no trade has more than one shadow
+    level in range or reaches a level with a cancel in flight. Pads are deltas
+    and such trades, which make no pool access.
+    """
+
+    def __init__(self, run, slots, lane, seed):
+        self.run = run
+        self.slots = slots
+        self.random = random.Random(seed)
+        self.lane = lane
+        first, second = lane_instruments(lane)
+        self.books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
+        self.work = PoolWork(run)
+        self.replay = []
+        self.reach = {}
+        self.station = None
+        self.live = False
+        self.count = 0
+
+    def add(self, record, order=False):
+        self.work.add(record, order)
+        if order:
+            self.run.step(*self.replay, order=record)
+            self.replay = []
+            return
+        if len(self.replay) == 2:
+            self.flush()
+        self.replay.append(record)
+
+    def flush(self):
+        if self.replay:
+            self.run.step(*self.replay)
+            self.replay = []
+
+    def pad(self):
+        run = self.run
+        roll = self.random.random()
+        if roll < 0.3 and self.live:
+            (instrument, side), offset = self.station
+            self.add(run.delta(instrument, side, offset, self.random.randint(0, 900)))
+            return
+        book = self.random.choice(self.books)
+        instrument, side = book
+        limit = self.reach[book]
+        if roll < 0.6 or limit == (0 if side == ASK else 63):
+            offsets = [offset for offset in range(64) if (book, offset) != self.station]
+            self.add(run.delta(instrument, side, self.random.choice(offsets), self.random.randint(0, 900)))
+            return
+
+        # half of the trades stop one level short of the nearest shadow level
+        near = self.random.random() < 0.5
+        if side == ASK:
+            price = limit - 1 if near else self.random.randrange(limit)
+        else:
+            price = limit + 1 if near else self.random.randint(limit + 1, 63)
+        self.add(run.trade(instrument, side, price, self.random.randint(1, 200)))
+
+    def visit(self, book, pattern):
+        run = self.run
+        instrument, side = book
+        toward = -1 if side == ASK else 1
+        offset = self.reach[book] + toward * (2 + self.random.randrange(3))
+        self.reach[book] = offset
+        self.station = (book, offset)
+        self.live = False
+        queue = []
+        for token in pattern.split():
+            if token == "p":
+                for _ in range(STATION_PADS):
+                    self.pad()
+            elif token == "d0":
+                self.add(run.delta(instrument, side, offset, 0))
+            elif token == "d":
+                self.add(run.delta(instrument, side, offset, self.random.randint(0, 900)))
+            elif token == "I":
+                slot = self.slots.take()
+                size = self.random.randint(20, 40) if queue else self.random.randint(40, 90)
+                queue.append([slot, size])
+                self.live = True
+                self.count += 1
+                self.add(run.insert(instrument, side, offset, size, slot), order=True)
+            elif token in ("T", "X"):
+                head = queue[0][1]
+                size = self.random.randint(1, 4) if token == "T" else head + self.random.randint(1, 3)
+                if size >= sum(entry[1] for entry in queue[:2]) or (token == "T" and size >= head):
+                    raise HazardError("station trade of %d lots on lane %d does not stop in its order"
+                                      % (size, self.lane))
+                share = size
+                while share:
+                    taken = min(share, queue[0][1])
+                    queue[0][1] -= taken
+                    share -= taken
+                    self.count += 1
+                    if queue[0][1] == 0:
+                        queue.pop(0)
+                self.add(run.trade(instrument, side, offset, size))
+            else:
+                slot = (queue.pop() if token == "C1" else queue.pop(0))[0]
+                self.count += 1
+                self.add(run.cancel(instrument, side, offset, slot), order=True)
+        if queue:
+            raise HazardError("station on lane %d leaves orders" % self.lane)
+        self.station = None
+        self.live = False
+
+    def window(self):
+        run = self.run
+        for book in self.books:
+            levels = run.engine.shadow_levels(*book)
+            if book[1] == ASK:
+                self.reach[book] = min(levels, default=64)
+            else:
+                self.reach[book] = max(levels, default=-1)
+        instruments = {instrument for instrument, _ in self.books}
+        start = sum(len(run.engine.records[instrument]) for instrument in instruments)
+        self.count = 0
+
+        # the window opens once the lane's input queue has filled
+        for _ in range(32):
+            self.pad()
+        self.flush()
+        run.window(False, FIGURE_SINGLE)
+        for index in range(STATIONS_PER_WINDOW):
+            self.visit(self.books[index % 4], STATIONS[(index + self.lane) % len(STATIONS)])
+        self.flush()
+        run.window(True, FIGURE_SINGLE)
+        self.pad()
+        self.pad()
+        self.flush()
+        run.drain()
+
+        made = sum(len(run.engine.records[instrument]) for instrument in instruments) - start
+        if made != self.count:
+            raise HazardError("stations on lane %d give %d records, written for %d" % (self.lane, made, self.count))
+        self.work.check("stations on lane %d" % self.lane)
+
+
+def same_level_trades(run, slots, instrument, side, level, prices, seed, beats=200, warm=16):
+    """Back-to-back trades that each fill part of the head order of one level.
+
+    Each fill of the held head order is one pool access, the sequencer's full
+    rate at one trade a cycle.
+    """
+    generator = random.Random(seed)
+    run.step(run.delta(instrument, side, level, 0))
+    placed = [slots.take() for _ in range(4)]
+    for index, slot in enumerate(placed):
+        run.step(order=run.insert(instrument, side, level, 3000 if index == 0 else 300, slot))
+    reach = [offset for offset in run.engine.shadow_levels(instrument, side)
+             if (offset <= max(prices) if side == ASK else offset >= min(prices))]
+    if reach != [level]:
+        raise HazardError("same-level trades reach levels %s" % reach)
+
+    # the first fill reads the head order, which the sequencer then holds
+    run.step(run.trade(instrument, side, level, 1))
+    run.drain()
+    for beat in range(warm + beats):
+        if beat == warm:
+            run.window(False, FIGURE_SAME_LEVEL)
+        run.step(*(run.trade(instrument, side, generator.choice(prices), generator.randint(1, 4))
+                   for _ in range(2)))
+    run.window(True, FIGURE_SAME_LEVEL)
+    run.step(run.trade(instrument, side, level, 1))
+    run.drain()
+    if not run.engine.busy(placed[0]):
+        raise HazardError("same-level trades use up the head order")
+    for slot in placed:
+        if run.engine.busy(slot):
+            run.step(order=run.cancel(instrument, side, level, slot))
+    run.drain()
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -621,6 +887,7 @@ def build_single_lane():
             run.step(order=run.insert(instrument, ASK, 63 - offset, 20, slot))
             slot += 1
     run.drain()
+    slots = Slots(slot, run)
 
     def lane_replay(instruments, trades_only):
         instrument = generator.choice(instruments)
@@ -630,24 +897,10 @@ def build_single_lane():
             return run.trade(instrument, side, limit, generator.randint(1, 200))
         return run.delta(instrument, side, generator.randrange(16, 48), generator.randint(0, 999))
 
-    # far north lane, deltas and trades, with runs of back-to-back events on one level
-    level = 30
-    for beat in range(544):
-        # the window opens once the lane's input queue has filled
-        if beat == 24:
-            run.window(False, FIGURE_SINGLE)
-        if beat % 8 < 3:
-            run.step(run.delta(north_pair[0], BID, level, generator.randint(0, 900)),
-                     run.delta(north_pair[0], BID, level, generator.randint(0, 900)))
-        elif beat % 8 == 3:
-            run.step(run.delta(north_pair[0], BID, level, 50), run.trade(north_pair[0], BID, level, 20))
-        else:
-            run.step(lane_replay(north_pair, False), lane_replay(north_pair, False))
-        if beat % 40 == 39:
-            level = 16 + generator.randrange(32)
-    run.window(True, FIGURE_SINGLE)
-    run.step(lane_replay(north_pair, False), lane_replay(north_pair, False))
-    run.drain()
+    # far north lane, stations of trades, inserts and cancels on one level
+    stations = Stations(run, slots, north_far, 23)
+    for _ in range(2):
+        stations.window()
 
     # far south lane, trades only, whose walk search is bounded at P (DR-16)
     for beat in range(544):
@@ -657,6 +910,10 @@ def build_single_lane():
     run.window(True, FIGURE_SINGLE)
     run.step(lane_replay(south_pair, True), lane_replay(south_pair, True))
     run.drain()
+
+    # both far lanes, trades that each fill part of the head order of one level
+    same_level_trades(run, slots, north_pair[0], ASK, 30, (30, 31, 39, 47), 24)
+    same_level_trades(run, slots, south_pair[1], BID, 33, (33, 32, 24, 16), 25)
 
     # both far lanes with both streams (DR-15), inserts and aged cancels outside the trades' reach
     for pair, figure in ((south_pair, FIGURE_MIXED), (north_pair, None)):
@@ -689,49 +946,13 @@ def build_single_lane():
             run.step(order=run.cancel(owner, side, offset, slot))
         run.drain()
 
-    # Every lane, trades that stop short of a pending level. Cancels at the
-    # wrong price on the other instrument take the first five pending entries
-    # and are answered at once, without an issue cycle, and a fill of 64
-    # orders keeps the sixth for far longer than the window. Each trade takes
-    # size ahead at its own price, so it sends no command, and it must not
-    # wait for the level beyond its price. The trades take the lane's four
-    # books in turn, since a trade waits for the one before it on the same
-    # level until that one has passed modify.
-    slots = Slots(64, run)
+    # every lane, stations over its four books
     for lane in range(LANES):
-        book, other = lane_instruments(lane)
-        books = [(book, ASK, 10), (book, BID, 53), (other, ASK, 10), (other, BID, 53)]
-        held = [slots.take() for _ in range(5)]
-        for index, slot in enumerate(held):
-            run.step(order=run.insert(other, BID, 30 + index, 1, slot))
-        slow = [slots.take() for _ in range(64)]
-        for slot in slow:
-            run.step(order=run.insert(book, ASK, 40, 1, slot))
-        near = {}
-        for instrument, side, offset in books:
-            run.step(run.delta(instrument, side, offset, 1000))
-            if (instrument, side) != (book, ASK):
-                near[(instrument, side)] = slots.take()
-                run.step(order=run.insert(instrument, side, offset, 1, near[(instrument, side)]))
-        run.barrier()
-        for index, slot in enumerate(held):
-            run.step(order=run.cancel(other, BID, 20 + index, slot))
-        near[(book, ASK)] = slots.take()
-        run.step(run.trade(book, ASK, 40, 64), order=run.insert(book, ASK, 10, 1, near[(book, ASK)]))
-        for beat in range(26):
-            if beat == 2:
-                run.window(False, FIGURE_SINGLE)
-            pair = books[2 * (beat % 2):2 * (beat % 2) + 2]
-            run.step(*(run.trade(instrument, side, offset, 1) for instrument, side, offset in pair))
-        run.window(True, FIGURE_SINGLE)
-        for instrument, side, offset in books:
-            run.step(order=run.cancel(instrument, side, offset, near[(instrument, side)]))
-        for index, slot in enumerate(held):
-            run.step(order=run.cancel(other, BID, 30 + index, slot))
-        run.drain()
+        Stations(run, slots, lane, 26 + lane).window()
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
+    run.figure(FIGURE_SAME_LEVEL)
     run.finish()
     return run
 
@@ -867,7 +1088,7 @@ class Loader:
         return self.run.trade(instrument, BID, 0, 2)
 
 
-def pending_case(run, slots, walker, victim, held, case):
+def table_case(run, slots, walker, victim, held, case):
     if held:
         for index in range(6):
             run.step(order=run.insert(walker, ASK, 0, 1, slots.take()))
@@ -902,7 +1123,58 @@ def pending_case(run, slots, walker, victim, held, case):
     else:
         run.step(run.trade(victim, side, limit, 10))
         wanted = [(CANCELLED, first, 10), (FILL, second, 10)]
-    expect(run, victim, start, wanted, "pending %s, %d entries held" % (case, held))
+    expect(run, victim, start, wanted, "level table %s, %d entries held" % (case, held))
+    run.barrier()
+
+
+def cancel_case(run, slots, instrument, side, position, partial, follower, gap):
+    """A cancel of the order at a queue position, then an insert or a trade on its level.
+
+    The insert brings T to exactly 16,383 only once the cancelled size has left
+    it, and the trade's share at the level must stop at the orders that are
+    left, so either gives other records if it does not wait for the cancel.
+    """
+    toward = 1 if side == ASK else -1
+    level = 20 if side == ASK else 43
+    beyond = level + toward
+    sizes = [16000, 200, 183] if follower == "insert" else [30, 20, 10]
+    placed = [slots.take() for _ in sizes]
+    for slot, size in zip(placed, sizes):
+        run.step(order=run.insert(instrument, side, level, size, slot))
+    if follower != "insert":
+        far = slots.take()
+        run.step(order=run.insert(instrument, side, beyond, 50, far))
+    run.barrier()
+
+    start = mark(run, instrument)
+    wanted = []
+    if partial:
+        run.step(run.trade(instrument, side, level, 7))
+        sizes[0] -= 7
+        wanted.append((FILL, placed[0], 7))
+    run.step(order=run.cancel(instrument, side, level, placed[position]))
+    wanted.append((CANCELLED, placed[position], sizes[position]))
+    left = [(slot, size) for index, (slot, size) in enumerate(zip(placed, sizes)) if index != position]
+    total = sum(size for _, size in left)
+    if follower == "insert":
+        fresh = slots.take()
+        run.step(order=run.insert(instrument, side, level, lm.TOTAL_MAX - total, fresh), gap=gap)
+        run.step(run.trade(instrument, side, beyond, lm.TOTAL_MAX + 10))
+        wanted += [(ACK, fresh, lm.TOTAL_MAX - total)] + [(FILL, slot, size) for slot, size in left]
+        wanted.append((FILL, fresh, lm.TOTAL_MAX - total))
+    elif follower == "beyond":
+        run.step(run.trade(instrument, side, beyond, total + 10), gap=gap)
+        run.step(run.trade(instrument, side, beyond, 40))
+        wanted += [(FILL, slot, size) for slot, size in left] + [(FILL, far, 10), (FILL, far, 40)]
+    else:
+        fresh = slots.take()
+        run.step(run.trade(instrument, side, level, total), gap=gap)
+        run.step(order=run.insert(instrument, side, level, 5, fresh))
+        run.step(run.trade(instrument, side, level, 5))
+        run.step(run.trade(instrument, side, beyond, 50))
+        wanted += [(FILL, slot, size) for slot, size in left]
+        wanted += [(ACK, fresh, 5), (FILL, fresh, 5), (FILL, far, 50)]
+    expect(run, instrument, start, wanted, "cancel of order %d, then %s" % (position + 1, follower))
     run.barrier()
 
 
@@ -1100,16 +1372,31 @@ def build_hazards():
         expect(run, instrument, start, [(FILL, first, 10), (ACK, second, 5), (FILL, second, 5)], "DR-19")
     run.barrier()
 
-    # Pending table on every lane. A walk of the lane's other instrument over
-    # held levels leaves one entry for each, its first level slow to answer, so
-    # that a cancel takes entry held, or waits for a free one when all eight are
-    # taken. An insert on the cancel's level (DR-20), or a trade whose range
-    # starts or ends on it, must then wait for the cancel's answer.
+    # Level table on every lane. A walk of the lane's other instrument fills
+    # held levels, each of which keeps a table entry until its completion, and
+    # the first of them is slow to answer, so that a cancel takes entry held or
+    # waits for a free one when all eight are taken. An insert on the cancel's
+    # level (DR-20), or a trade whose range starts or ends on it, must then
+    # wait for the cancel's open size.
     for lane in range(LANES):
-        walker, victim = (role(run, ("pending", instrument), instrument) for instrument in lane_instruments(lane))
+        walker, victim = (role(run, ("table", instrument), instrument) for instrument in lane_instruments(lane))
         for held in range(9):
             for case in ("insert", "range"):
-                pending_case(run, slots, walker, victim, held, case)
+                table_case(run, slots, walker, victim, held, case)
+    run.barrier()
+
+    # Cancel, then an insert or a trade on its level, on every lane. The
+    # cancelled order stands first, second or third in its queue, or first
+    # after a fill has left it partly filled, and the second event follows
+    # either at once or 4 cycles later.
+    for lane in range(LANES):
+        books = [(role(run, ("cancel", instrument), instrument), side)
+                 for instrument in lane_instruments(lane) for side in (ASK, BID)]
+        variants = [(position, False) for position in range(3)] + [(0, True)]
+        for index, (position, partial) in enumerate(variants):
+            for turn, follower in enumerate(("insert", "beyond", "at")):
+                instrument, side = books[(index + turn) % 4]
+                cancel_case(run, slots, instrument, side, position, partial, follower, 4 * ((index + turn) % 2))
     run.barrier()
 
     # bypass storm: every event of one lane on two levels
@@ -1260,7 +1547,7 @@ def build_orders():
                                     (REJECT, never, lm.REASON_NO_ORDER)], "DR-18 second cancel and wrong price")
     run.barrier()
 
-    # DR-20 an insert behind a pending cancel takes the new size ahead
+    # DR-20 an insert right behind a cancel on its level takes the new size ahead
     instrument = role(run, 4)
     first, second = slots.take(), slots.take()
     start = mark(run, instrument)
@@ -1371,10 +1658,10 @@ def build_orders():
 
 
 # A trade leaves issue at most four cycles after the step that spends it,
-# and the update of a fill that leaves orders at its level takes one more
-# issue cycle. The three events that close a burst take a cycle each, and the
-# last record follows its issue by less than the 12 edges that the latency
-# allows from acceptance.
+# and an update of its level word may take one more issue cycle. The three
+# events that close a burst take a cycle each, and the last record follows
+# its issue by less than the 12 edges that the latency allows from
+# acceptance.
 SPENT_LEVELS = 40
 SPENT_TRADES = 16
 WALK_TRADES = 32
@@ -1411,8 +1698,7 @@ def early_stop(run, slots):
     In the first burst each trade is spent at the first level of its walk and
     still has every other level of its book in range. In the second each trade
     empties its first level and is spent at the next. The four books of the
-    lane take the trades in turn, so that no trade waits for the pending
-    update of the one before it. Trades over each whole book then clear them.
+    lane take the trades in turn. Trades over each whole book then clear them.
     """
     for lane in range(LANES):
         first, second = (role(run, ("spent", instrument), instrument) for instrument in lane_instruments(lane))
@@ -1444,14 +1730,15 @@ def early_stop(run, slots):
         run.barrier()
 
         # A trade that empties one level and is spent at the next, at every
-        # position of a full book. Each waits for the pending update of the one
-        # before it, and all have the same shape, so their fills must be evenly
-        # spaced wherever the levels sit.
+        # position of a full book. All have the same shape, so their fills must
+        # be evenly spaced wherever the levels sit. Near the end of the book
+        # fewer walk steps follow the spent one before the trade leaves issue,
+        # which may shorten the spacing there by up to two cycles.
         for offset in range(64):
             run.step(order=run.insert(first, ASK, offset, 2, slots.take()))
         run.barrier()
         start = mark(run, first)
-        run.pace(FIGURE_WALK_SPREAD, first, 2, 63)
+        run.pace(FIGURE_WALK_SPREAD, first, 2, 63, tolerance=2)
         for offset in range(63):
             run.step(run.trade(first, ASK, 63, run.engine.peek(first, ASK, offset).total + 1))
         if len(outcome(run, first, start)) != 2 * 63:
@@ -1586,43 +1873,6 @@ def build_contention():
         run.barrier()
     run.drain()
     run.counters()
-    run.finish()
-    return run
-
-
-# Sustained small trades on one level that holds shadow orders. Each trade
-# waits at issue for the pending update of the one before it, so the rate is
-# printed for the record and judged outside the bench.
-
-def build_same_level():
-    run = Run("same_level", seed=141)
-    run.begin()
-    run.configure(range(INSTRUMENTS))
-    generator = random.Random(142)
-    instrument = 2 * far_lanes()[0]
-    level = 30
-    slots = Slots(run=run)
-    for _ in range(8):
-        run.step(order=run.insert(instrument, ASK, level, 300, slots.take()))
-    run.drain()
-
-    beats = 224
-    for beat in range(beats):
-        # the window opens once the lane's input queue has filled
-        if beat == 24:
-            run.window(False, FIGURE_SAME_LEVEL)
-        run.step(*(run.trade(instrument, ASK, generator.choice((level, level + 1, 63)), generator.randint(1, 4))
-                   for _ in range(2)))
-    run.window(True, FIGURE_SAME_LEVEL)
-    run.step(run.trade(instrument, ASK, level, 1))
-    run.drain()
-    for slot in range(lm.SLOTS):
-        order = run.engine.pool[slot]
-        if order is not None:
-            run.step(order=run.cancel(instrument, ASK, level, slot))
-    run.drain()
-    run.counters()
-    run.figure(FIGURE_SAME_LEVEL)
     run.finish()
     return run
 
@@ -1789,7 +2039,6 @@ BUILDERS = {
     "reset_core": lambda: build_reset("reset_core", RESET_CORE, CORE_PLAN, 101),
     "reset_fabric": lambda: build_reset("reset_fabric", RESET_FABRIC, FABRIC_PLAN, 111),
     "reset_both": lambda: build_reset("reset_both", RESET_BOTH, BOTH_PLAN, 121),
-    "same_level": build_same_level,
 }
 
 

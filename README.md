@@ -27,7 +27,7 @@ unless the row names another run.
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000 | 3000 | bench `test=workload` |
-| single-lane events per kcycle, at least 1000 | 1000 (replay events); 125 for back-to-back trades on one shadow level, open | bench `test=single_lane`, `make check-same-level` |
+| single-lane events per kcycle, at least 1000 | 1000 (replay events); 125 for back-to-back trades on one shadow level, open | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, structural check | `make check-level-read` |
 | setup and hold, both modes, slow and fast corner | setup +45.2 ps, hold +11.9 ps, extracted, 5% OCV | sign-off `slack` |
@@ -86,7 +86,7 @@ reason from a report, a review or a failing test.
 
 - Back-to-back trades on one level that holds shadow orders run at 125 per
   kcycle, because each waits for the pool's update of the one before
-  (`make check-same-level`, listed in signoff/pending).
+  (bench `test=single_lane`, listed in signoff/pending).
 - Mutants: 28 of 30 and 19 of 20 caught. The three survivors were shown
   unobservable at the ports by lockstep simulation and argument
   ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)), with no
