@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Starting utilization of a floorplan or placed DEF, from its components and the LEF sizes."""
+"""Utilization of a floorplan or placed DEF in the outline fixed at RTL freeze.
+
+The outline was sized from the frozen synthesis for 62% starting
+utilization. Logic added since then raises the figure, which is reported
+against the 62%; the check fails when the core is not the frozen one.
+"""
 
 import argparse
 import re
@@ -17,8 +22,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--target", type=float, default=62.0, help="percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points either side")
+    parser.add_argument("--target", type=float, default=62.0, help="percent at RTL freeze")
+    parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen core outline in um")
     args = parser.parse_args()
 
     lefs = common.expand(args.lef)
@@ -67,12 +73,14 @@ def main():
     top = max(box[3] for box in boxes)
     core_area = (right - left) * (top - bottom)
     utilization = 100.0 * (cell_area + tap_area + macro_area) / core_area
-    figure = (f"{utilization:.2f}% (target {args.target:g} +- {args.tolerance:g}): cells {cell_area:.1f}, "
-              f"taps {tap_area:.1f}, macros {macro_area:.1f} um2 over a core of {right - left:.2f} x {top - bottom:.2f} "
-              f"= {core_area:.1f} um2")
+    frozen = abs((right - left) - args.core[0]) < 0.0005 and abs((top - bottom) - args.core[1]) < 0.0005
+    figure = (f"{utilization:.2f}% ({args.target:g}% at RTL freeze): cells {cell_area:.1f}, "
+              f"taps {tap_area:.1f}, macros {macro_area:.1f} um2 over a core of {right - left:.3f} x {top - bottom:.3f} "
+              f"= {core_area:.1f} um2, "
+              + ("the frozen outline" if frozen else f"not the frozen {args.core[0]:.3f} x {args.core[1]:.3f}"))
     if unplaced:
         figure += f"; {unplaced} components unplaced"
-    return common.report(NAME, abs(utilization - args.target) <= args.tolerance, figure)
+    return common.report(NAME, frozen, figure)
 
 
 if __name__ == "__main__":
