@@ -90,6 +90,10 @@ global_route -end_incremental -congestion_report_file $out/congestion_repaired.r
 estimate_parasitics -global_routing
 set setup [worst_slack -max]
 puts [format "global route after repair: setup %.1f ps, hold %.1f ps" $setup [worst_slack -min]]
+with_file $out/global_setup_repaired.txt {
+    report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1
+    report_tns -max -digits 1
+}
 
 # Detailed routing takes most of the run, so it starts only with setup within
 # a few picoseconds of closing, which the extraction then usually improves.
