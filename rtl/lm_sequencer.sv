@@ -52,6 +52,7 @@ module lm_sequencer (
     STEP_INSERT_ENTRY,
     STEP_INSERT_TAIL_READ,
     STEP_INSERT_TAIL_WRITE,
+    STEP_FILL_PREPARE,
     STEP_FILL_HIT,
     STEP_FILL_READ,
     STEP_FILL_WRITE,
@@ -226,12 +227,16 @@ module lm_sequencer (
   logic [2:0] record_count;
   logic [2:0] record_count_next;
   logic record_full;
+  logic record_low;
   logic record_push;
   queue_record_t record_in;
 
   // The request flags are registered, so that only the bank arbiter lies
   // between the flops and the grant. Room for the records of an access is
-  // held from its request, since the cycle after the grant cannot wait.
+  // held from its request, since the cycle after the grant cannot wait. An
+  // access asks only while two entries are free, one for its own record and
+  // one for the record of the read before it, which lands a cycle after its
+  // grant, so the room is judged from the count alone and not from the grant.
   logic request_pending;
   logic needs_record;
   logic active_next;
@@ -241,7 +246,7 @@ module lm_sequencer (
   logic mark_next;
   logic writing_new;
 
-  assign pool_request = request_pending && !(needs_record && record_full) ? request_bank : 4'd0;
+  assign pool_request = request_pending && !(needs_record && !record_low) ? request_bank : 4'd0;
   assign pool_address = lm_pkg::pool_row(request_slot);
   assign data_bank = reading || hit_clear ? read_bank : 4'd0;
   assign clear_row = lm_pkg::pool_row(read_slot);
@@ -454,6 +459,10 @@ module lm_sequencer (
           end
         end
 
+        STEP_FILL_PREPARE: begin
+          step_continue = STEP_FILL_HIT;
+        end
+
         STEP_FILL_WRITE, STEP_CANCEL_WRITE: begin
           done = pool_granted;
         end
@@ -553,8 +562,15 @@ module lm_sequencer (
             bank_next = bank_select(start_tail);
           end
         end
+        // A fill that falls through an empty queue forms the held order's
+        // write a cycle later, from its own registers, since the command
+        // arrives late from the lane.
         COMMAND_FILL: begin
-          step_next = cache_valid_after && cache_slot == start_head ? STEP_FILL_HIT : STEP_FILL_READ;
+          if (cache_valid_after && cache_slot == start_head) begin
+            step_next = queue_empty ? STEP_FILL_PREPARE : STEP_FILL_HIT;
+          end else begin
+            step_next = STEP_FILL_READ;
+          end
           slot_next = start_head;
           bank_next = bank_select(start_head);
         end
@@ -576,7 +592,7 @@ module lm_sequencer (
 
   always_comb begin
     active_next = !active || done ? available : 1'b1;
-    pending_next = active_next && (!reading_next || step_next == STEP_INSERT_ENTRY) && step_next != STEP_REJECT && step_next != STEP_FINISH;
+    pending_next = active_next && (!reading_next || step_next == STEP_INSERT_ENTRY) && step_next != STEP_REJECT && step_next != STEP_FINISH && step_next != STEP_FILL_PREPARE;
     write_next = step_next == STEP_INSERT_ENTRY || step_next == STEP_INSERT_TAIL_WRITE || step_next == STEP_FILL_HIT || step_next == STEP_FILL_WRITE || step_next == STEP_CANCEL_WRITE;
     mark_next = step_next == STEP_CANCEL_MISS || step_next == STEP_REJECT_MARK;
     needs_record_next = step_next == STEP_FILL_READ || step_next == STEP_FILL_HIT || step_next == STEP_CANCEL_READ || mark_next || step_next == STEP_INSERT_TAIL_WRITE;
@@ -686,14 +702,19 @@ module lm_sequencer (
   logic [13:0] held_size;
   logic [8:0] held_next;
 
-  assign hit_load = advance && step_next == STEP_FILL_HIT;
+  logic preparing;
+  logic [13:0] hit_share;
+
+  assign preparing = active && step == STEP_FILL_PREPARE;
+  assign hit_load = (advance && step_next == STEP_FILL_HIT) || preparing;
   assign held_size = active && step == STEP_FILL_HIT && pool_granted && hit_partial ? cache_entry.size - left : cache_entry.size;
   assign held_next = active && step == STEP_INSERT_TAIL_WRITE && pool_granted && cache_slot == work_tail ? current.slot : cache_entry.next;
+  assign hit_share = preparing ? left : next_command.size;
 
   always_comb begin
     hit_entry = cache_entry;
     hit_entry.next = held_next;
-    hit_entry.size = held_size > next_command.size ? held_size - next_command.size : '0;
+    hit_entry.size = held_size > hit_share ? held_size - hit_share : '0;
   end
 
   lm_clock_gate u_entry_gate (
@@ -768,12 +789,10 @@ module lm_sequencer (
   always_ff @(posedge clk) begin
     if (rst) begin
       record_count <= '0;
-      record_full <= 1'b0;
       record_write_index <= '0;
       record_read_index <= '0;
     end else begin
       record_count <= record_count_next;
-      record_full <= record_count_next == 3'd4;
       if (record_push)
         record_write_index <= record_write_index + 2'd1;
       if (record_taken)
@@ -781,6 +800,8 @@ module lm_sequencer (
     end
   end
 
+  assign record_full = record_count == 3'd4;
+  assign record_low = record_count < 3'd3;
   assign record_valid = record_count != 3'd0;
   assign record = records[record_read_index];
 
