@@ -6,7 +6,9 @@ reviewers who had no part in it. Each finding below is a case that the plan
 failed, with its severity, the fix now in the specification and the bench run
 or flow run that covers it. No requirement was eased. Findings DR-17 to DR-23
 come from a second reading of the plan and from the change to the pending
-table, and were checked on the design as it stands.
+table, and were checked on the design as it stands. Findings DR-24 to DR-32
+come from a review of the level table that replaced the pending table, read
+from the requirements and the changed sections of the specification alone.
 
 Bench runs are named by their ``+test`` plusarg.
 
@@ -32,9 +34,9 @@ Bench runs are named by their ``+test`` plusarg.
        order twice, a partial fill raced an insert, a cancelled head was
        filled.
      - serious
-     - One sequencer for each lane executes its commands in order. Trades,
-       inserts and cancels wait at issue while a level has a pool answer
-       pending (DR-23).
+     - One sequencer for each lane executes its commands in order, and holds
+       the head and tail of every level with commands in flight (the level
+       table, DR-24 to DR-32).
      - ``hazards``, ``contention``
    * - DR-03
      - A trade one or two cycles behind a better-priced insert missed it,
@@ -177,5 +179,87 @@ Bench runs are named by their ``+test`` plusarg.
      - serious
      - The cache is replaced by a pending table in each lane. A level with a
        fill or cancel in flight makes trades, inserts and cancels on it wait
-       at issue until the sequencer's update enters issue.
+       at issue until the sequencer's update enters issue. The level table
+       that later replaced the pending table keeps the rule: entries are
+       claimed in the lane, where a stall is safe, and freed by completions
+       and updates.
      - ``contention``, ``workload``
+   * - DR-24
+     - A trade or insert issued once a cancel's count had returned to zero
+       but before its update had subtracted the open size read T with the
+       cancelled order in it. A trade of 5 drained a level that the cancel
+       had emptied, and T wrapped to 16,379.
+     - serious
+     - Inserts and trades that could reach the level wait while its entry
+       has a cancel in flight or a returned size not yet subtracted.
+     - ``hazards`` (cancel, then an insert or trade on the level, at once
+       and four cycles later, on every lane)
+   * - DR-25
+     - The specification let a shadow bit be set and cleared on one edge,
+       when an insert entered issue at the edge at which modify emptied its
+       level.
+     - minor
+     - The insert sets its bit from the issue register, one edge after it
+       was chosen, and the walk counts an insert in the issue register as
+       set. The specification now says so.
+     - ``hazards``
+   * - DR-26
+     - Only the newest completion's changed flag was kept, so a trade that
+       used up the head order and a later partial fill left the old head in
+       the word when the entry closed, and the next fresh fill read a freed
+       slot.
+     - serious
+     - Changed flags are OR-ed in the entry until an update writes head and
+       tail.
+     - ``hazards`` (changed flags case)
+   * - DR-27
+     - The specification's cancel row searched from the head on a level that
+       a fill had just emptied, both while the fill's entry was open and
+       after it had closed, and could follow stale pointers or cancel a
+       used-up order.
+     - serious
+     - A cancel on an empty level, by the carried empty flag or the
+       sequencer's table, is a reject with reason no order without a pool
+       access.
+     - ``hazards`` (final fill crossing a cancel, same entry and freed
+       entry), ``orders``
+   * - DR-28
+     - Several changes to one entry on one edge had no merge rule: an update
+       that cleared the returned size lost a second cancel's size arriving
+       at that edge, and a claim at the edge of a return could free an entry
+       in use.
+     - serious
+     - Counts move by the net of claims, returns and completions. An update
+       clears only what it carried, and an entry claimed at the edge at
+       which it would go free stays allocated.
+     - ``hazards`` (two cancels back to back on one level)
+   * - DR-29
+     - The held head order could outlive its order, so a reused slot at
+       another level was filled from the old copy.
+     - serious
+     - The held entry is dropped by the fill that uses its order up, by
+       every cancel and by a core reset.
+     - ``hazards`` (held order and slot reuse)
+   * - DR-30
+     - The core reset's list of what it clears left out the releasing marks.
+     - minor
+     - The interface description lists them. The design already cleared
+       them.
+     - ``reset_core``
+   * - DR-31
+     - An insert behind a tail one beat ahead of a trade on the same lane
+       delayed the trade's first fill past 12 edges, with no bank
+       contention.
+     - minor
+     - The latency figure is defined with the lane's FIFO empty and its
+       sequencer idle. Pool work of the lane's own earlier events is
+       contention.
+     - ``latency``
+   * - DR-32
+     - The reason given for a safe stall on a full table did not hold where
+       every entry only waited to write back, since that needs an issue
+       cycle.
+     - minor
+     - A held event always leaves the issue cycle to an update, which the
+       specification now states.
+     - ``hazards`` (full level table)

@@ -308,8 +308,11 @@ entry claimed in the cycle in which it would go free stays allocated. An entry t
 holds a cancelled size, or that has no command in flight and a changed,
 non-empty head or tail, asks for an update. The update takes an issue cycle
 that the FIFO head leaves free and carries the subtract and, where changed,
-head and tail into the level word. An entry is free once it has no command in
-flight and nothing to write. A later event on the level then allocates a new
+head and tail into the level word. While the FIFO supplies an event every
+cycle, an update waits. An entry that only has head and tail to write stays
+until its level is used again or until issue holds an event for want of a
+free entry, and the update then takes that cycle. An entry is free once it
+has no command in flight and nothing to write. A later event on the level then allocates a new
 entry, and its fresh command reads the written word through the bypass.
 
 A cancel's open size is known only once the sequencer has found the order, so
@@ -337,8 +340,8 @@ Bits      Field
 63:62     zero
 ========= ================
 
-Each lane has a sequencer that executes its lane's commands strictly in
-order, one pool access a cycle at most. Each bank has a round-robin arbiter
+Each lane has a sequencer that queues up to eight of its lane's commands
+and executes them strictly in order, one pool access a cycle at most. Each bank has a round-robin arbiter
 among the sequencers. Busy and releasing marks are cleared through the bank
 grants, one clear port a bank addressed by row, so a reject that releases a
 slot and a cancel that finds nothing take one bank cycle without an access
