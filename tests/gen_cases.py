@@ -1178,6 +1178,390 @@ def cancel_case(run, slots, instrument, side, position, partial, follower, gap):
     run.barrier()
 
 
+def walk_level(side, position):
+    """The offset that a walk on this side reaches at the given position from its start."""
+    return position if side == ASK else 63 - position
+
+
+def scrub(run, slots, instrument, live=False):
+    """Leave head, tail and empty flags of other levels in the lane's first two table entries.
+
+    A command that the lane fails to mark fresh, or that the sequencer starts
+    from the wrong copy, then takes them in place of its level's own. The
+    decoy orders are cancelled at once, which leaves empty flags, or when
+    live stay in place, which leaves the decoys as head and tail, until
+    clear_decoys removes them.
+    """
+    run.barrier()
+    partner = instrument ^ 1
+    decoys = [(partner, ASK, 60, slots.take()), (partner, BID, 3, slots.take())]
+    for instrument_, side, level, slot in decoys:
+        run.step(order=run.insert(instrument_, side, level, 1, slot))
+    if live:
+        run.barrier()
+        return decoys
+    clear_decoys(run, decoys)
+    run.barrier()
+    return []
+
+
+def clear_decoys(run, decoys):
+    for instrument, side, level, slot in decoys:
+        run.step(order=run.cancel(instrument, side, level, slot))
+
+
+def head_moved_case(run, slots, instrument, side, position, gap):
+    """Two trades move a level's head on to O2, then the level's entry closes and O2 must be the head.
+
+    gap None puts both trades in one beat.
+    """
+    level = walk_level(side, position)
+    first, second, third = slots.take(), slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 2, first))
+    run.step(order=run.insert(instrument, side, level, 5, second))
+    scrub(run, slots, instrument)
+
+    start = mark(run, instrument)
+    if gap is None:
+        run.step(run.trade(instrument, side, level, 3), run.trade(instrument, side, level, 1))
+    else:
+        run.step(run.trade(instrument, side, level, 3))
+        run.step(run.trade(instrument, side, level, 1), gap=gap)
+    run.barrier(idle=24)
+    scrub(run, slots, instrument)
+    run.step(run.trade(instrument, side, level, 1))
+    run.step(order=run.insert(instrument, side, level, 4, third))
+    run.step(order=run.cancel(instrument, side, level, second))
+    run.step(order=run.cancel(instrument, side, level, third))
+    expect(run, instrument, start, [(FILL, first, 2), (FILL, second, 1), (FILL, second, 1), (FILL, second, 1),
+                                    (ACK, third, 4), (CANCELLED, second, 2), (CANCELLED, third, 4)],
+           "head moved by two fills, gap %s" % gap)
+    run.barrier()
+
+
+def last_fill_cancel_case(run, slots, books, gap):
+    """A trade priced past a level takes its only order, and a cancel of that order follows.
+
+    gap None puts the cancel in the trade's beat, and gap "walks" puts two
+    trades of the lane's other instrument between them, which walk four
+    levels each, so that the cancel reaches issue after the fill has
+    completed and freed its entry.
+    """
+    instrument, side = books[0]
+    level = walk_level(side, 30)
+    beyond = walk_level(side, 33)
+    slot, fresh = slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 5, slot))
+    if gap == "walks":
+        other, other_side = books[2]
+        walked = [slots.take() for _ in range(8)]
+        for index, placed in enumerate(walked):
+            run.step(order=run.insert(other, other_side, walk_level(other_side, 20 + index), 1, placed))
+    decoys = scrub(run, slots, instrument, live=True)
+
+    start = mark(run, instrument)
+    trade = run.trade(instrument, side, beyond, 5)
+    cancel = run.cancel(instrument, side, level, slot)
+    if gap is None:
+        run.step(trade, order=cancel)
+    elif gap == "walks":
+        other_start = mark(run, other)
+        run.step(trade, run.trade(other, other_side, walk_level(other_side, 23), 4))
+        run.step(run.trade(other, other_side, walk_level(other_side, 27), 4), order=cancel)
+        expect(run, other, other_start, [(FILL, placed, 1) for placed in walked], "walks between fill and cancel")
+    else:
+        run.step(trade)
+        run.step(order=cancel, gap=gap)
+    run.step(order=run.insert(instrument, side, level, 3, fresh))
+    run.step(run.trade(instrument, side, beyond, 3))
+    expect(run, instrument, start, [(FILL, slot, 5), (REJECT, slot, lm.REASON_NO_ORDER), (ACK, fresh, 3),
+                                    (FILL, fresh, 3)], "last fill crossing a cancel, gap %s" % gap)
+    clear_decoys(run, decoys)
+    run.barrier()
+
+
+def busy_deltas(run, instrument, index):
+    """Two deltas on levels that no case of the lane uses. A beat of them keeps the lane's input queue full."""
+    first = instrument & ~1
+    return run.delta(first, ASK, 50, 10 + index % 7), run.delta(first + 1, BID, 13, 20 + index % 5)
+
+
+def quiet_deltas(run, instrument):
+    first = instrument & ~1
+    run.step(run.delta(first, ASK, 50, 0), run.delta(first + 1, BID, 13, 0))
+
+
+def two_cancels_case(run, slots, instrument, side, position, gap, trade_gap, insert_first, busy=False):
+    """Cancels of the first and third orders of a level in consecutive beats, then a trade past the level.
+
+    trade_gap None lets the lane go quiet before the trade. When busy, deltas
+    fill the lane's input queue from the first cancel on, so that no update
+    can take the first cancel's open size before the second has returned its
+    own, and the trade comes in the middle of them.
+    """
+    level = walk_level(side, position)
+    beyond = walk_level(side, position + 2)
+    placed = [slots.take() for _ in range(3)]
+    fresh = slots.take()
+    for slot, size in zip(placed, (5, 3, 2)):
+        run.step(order=run.insert(instrument, side, level, size, slot))
+    decoys = scrub(run, slots, instrument, live=True)
+
+    start = mark(run, instrument)
+    wanted = [(CANCELLED, placed[0], 5), (CANCELLED, placed[2], 2)]
+    if busy:
+        run.step(*busy_deltas(run, instrument, 0), order=run.cancel(instrument, side, level, placed[0]))
+        run.step(*busy_deltas(run, instrument, 1), order=run.cancel(instrument, side, level, placed[2]))
+        for index in range(6):
+            run.step(*busy_deltas(run, instrument, index + 2))
+        run.step(run.trade(instrument, side, beyond, 5), busy_deltas(run, instrument, 0)[1])
+        for index in range(4):
+            run.step(*busy_deltas(run, instrument, index + 3))
+        run.step(order=run.insert(instrument, side, level, 4, fresh))
+        run.step(run.trade(instrument, side, beyond, 5))
+        quiet_deltas(run, instrument)
+        wanted += [(FILL, placed[1], 3), (ACK, fresh, 4), (FILL, fresh, 4)]
+        expect(run, instrument, start, wanted, "two cancels on one level, lane busy")
+        clear_decoys(run, decoys)
+        run.barrier()
+        return
+
+    run.step(order=run.cancel(instrument, side, level, placed[0]))
+    run.step(order=run.cancel(instrument, side, level, placed[2]), gap=gap)
+    case = "two cancels on one level, gaps %s and %s" % (gap, trade_gap)
+    if trade_gap is None:
+        scrub(run, slots, instrument)
+        trade_gap = 0
+    if insert_first:
+        run.step(order=run.insert(instrument, side, level, 4, fresh), gap=trade_gap)
+        run.step(run.trade(instrument, side, beyond, 5))
+        run.step(run.trade(instrument, side, beyond, 5))
+        wanted += [(ACK, fresh, 4), (FILL, placed[1], 3), (FILL, fresh, 2), (FILL, fresh, 2)]
+    else:
+        run.step(run.trade(instrument, side, beyond, 5), gap=trade_gap)
+        run.step(order=run.insert(instrument, side, level, 4, fresh))
+        run.step(run.trade(instrument, side, beyond, 5))
+        wanted += [(FILL, placed[1], 3), (ACK, fresh, 4), (FILL, fresh, 4)]
+    expect(run, instrument, start, wanted, case)
+    clear_decoys(run, decoys)
+    run.barrier()
+
+
+def held_slot_reuse_case(run, slots, instrument, side, gap, later, shape):
+    """A held head order is used up, and its slot comes back as a new order.
+
+    gap None puts both fills in one beat. later is the number of idle cycles
+    between the closing record and the insert, or None for the cycle after.
+    shape "tail" inserts the slot behind a tail Q on another level, "held"
+    first fills part of Q so that Q is the held order when the slot links
+    behind it, and "empty" inserts the slot into an empty level, where it is
+    the head that the next fill starts from.
+    """
+    near, between, far = walk_level(side, 12), walk_level(side, 14), walk_level(side, 16)
+    slot, tail = slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, far, 3, tail))
+    run.step(order=run.insert(instrument, side, near, 5, slot))
+    decoys = scrub(run, slots, instrument, live=True)
+
+    start = mark(run, instrument)
+    old = run.order_ids[slot]
+    if gap is None:
+        run.step(run.trade(instrument, side, near, 2), run.trade(instrument, side, near, 3))
+    else:
+        run.step(run.trade(instrument, side, near, 2))
+        run.step(run.trade(instrument, side, near, 3), gap=gap)
+    wanted = [(FILL, slot, 2), (FILL, slot, 3)]
+    if shape == "held":
+        run.step(run.trade(instrument, side, far, 1))
+        wanted.append((FILL, tail, 1))
+    if later is not None:
+        run.barrier(idle=later)
+    run.step(order=run.insert(instrument, side, between if shape == "empty" else far, 4, slot))
+    if run.order_ids[slot] == old:
+        raise HazardError("slot %d reused with its old order ID" % slot)
+    wanted.append((ACK, slot, 4))
+    if shape == "empty":
+        run.step(run.trade(instrument, side, between, 2))
+        run.step(run.trade(instrument, side, between, 2))
+        run.step(run.trade(instrument, side, far, 3))
+        wanted += [(FILL, slot, 2), (FILL, slot, 2), (FILL, tail, 3)]
+    else:
+        run.step(run.trade(instrument, side, far, 5 if shape == "tail" else 4))
+        run.step(run.trade(instrument, side, far, 2))
+        wanted += [(FILL, tail, 3 if shape == "tail" else 2), (FILL, slot, 2), (FILL, slot, 2)]
+    expect(run, instrument, start, wanted,
+           "held head order and slot reuse, gap %s, later %s, %s" % (gap, later, shape))
+    clear_decoys(run, decoys)
+    run.barrier()
+
+
+def full_table_case(run, slots, books):
+    """Inserts behind the tails of eight levels, one a beat, then events on a ninth and a tenth level.
+
+    The eight levels lie on three books, and the fourth book holds the other
+    two, so that no trade back on the eight levels reaches them. The beat
+    after the last insert carries a trade that fills part of the only order
+    of its book's first shadow level and an insert into an empty level.
+    """
+    levels = [(instrument, side, walk_level(side, position))
+              for position in (10, 12, 14) for instrument, side in books[1:]][:8]
+    heads = [slots.take() for _ in levels]
+    tails = [slots.take() for _ in levels]
+    first = books[0][0]
+    lone, fresh, again = slots.take(), slots.take(), slots.take()
+    for (instrument, side, level), slot in zip(levels, heads):
+        run.step(order=run.insert(instrument, side, level, 2, slot))
+    run.step(order=run.insert(first, ASK, 4, 2, lone))
+    scrub(run, slots, first)
+
+    start = {instrument: mark(run, instrument) for instrument, _ in books}
+    wanted = {instrument: [] for instrument, _ in books}
+    for (instrument, side, level), slot in zip(levels, tails):
+        run.step(order=run.insert(instrument, side, level, 3, slot))
+        wanted[instrument].append((ACK, slot, 3))
+    run.step(run.trade(first, ASK, 4, 1), order=run.insert(first, ASK, 30, 6, fresh))
+    wanted[first] += [(FILL, lone, 1), (ACK, fresh, 6)]
+
+    # back on the eight levels, and an insert on the last level of a book in the beat after its trade
+    refill = levels[6]
+    for index, ((instrument, side, level), head, tail) in enumerate(zip(levels, heads, tails)):
+        order = run.insert(*refill, 1, again) if index == 7 else None
+        run.step(run.trade(instrument, side, level, 5), order=order)
+        wanted[instrument] += [(FILL, head, 2), (FILL, tail, 3)]
+    wanted[refill[0]].append((ACK, again, 1))
+
+    for instrument, side in books:
+        run.step(run.trade(instrument, side, walk_level(side, 40), 20))
+    wanted[first] += [(FILL, lone, 1), (FILL, fresh, 6)]
+    wanted[refill[0]].append((FILL, again, 1))
+    for instrument in wanted:
+        expect(run, instrument, start[instrument], wanted[instrument], "full level table")
+    run.barrier()
+
+
+def write_back_case(run, slots, books, late):
+    """Levels whose head or tail changed wait for their updates while deltas fill the lane's input queue.
+
+    A trade that needs a free table entry follows two beats of deltas after
+    the last insert, or six beats and a fifth insert when late.
+    """
+    (first, _), partial = books[0], books[1:]
+    heads = {book: (slots.take(), slots.take()) for book in partial}
+    lone = slots.take()
+    empties = [(books[0], 20), (books[1], 30), (books[2], 20), (books[3], 30)]
+    if late:
+        empties.append((books[0], 26))
+    inserted = [slots.take() for _ in empties]
+    for instrument, side in partial:
+        level = walk_level(side, 10)
+        run.step(order=run.insert(instrument, side, level, 2, heads[(instrument, side)][0]))
+        run.step(order=run.insert(instrument, side, level, 5, heads[(instrument, side)][1]))
+    run.step(order=run.insert(first, ASK, 4, 2, lone))
+    scrub(run, slots, first)
+
+    start = {instrument: mark(run, instrument) for instrument, _ in books}
+    for index, ((instrument, side), position) in enumerate(empties):
+        records = list(busy_deltas(run, first, index))
+        if index < len(partial):
+            instrument_, side_ = partial[index]
+            records[0] = run.trade(instrument_, side_, walk_level(side_, 10), 3)
+        run.step(*records, order=run.insert(instrument, side, walk_level(side, position), 2, inserted[index]))
+    for index in range(6 if late else 2):
+        run.step(*busy_deltas(run, first, index))
+    run.step(run.trade(first, ASK, 4, 1), busy_deltas(run, first, 0)[1])
+    for index in range(8):
+        run.step(*busy_deltas(run, first, index + 3))
+    for instrument, side in partial:
+        run.step(run.trade(instrument, side, walk_level(side, 10), 4))
+    for instrument, side in books:
+        run.step(run.trade(instrument, side, walk_level(side, 40), 10))
+
+    wanted = {instrument: [] for instrument, _ in books}
+    for index, ((instrument, side), position) in enumerate(empties):
+        if index < len(partial):
+            owner, _ = partial[index]
+            head, behind = heads[partial[index]]
+            wanted[owner] += [(FILL, head, 2), (FILL, behind, 1)]
+        wanted[instrument].append((ACK, inserted[index], 2))
+    wanted[first].append((FILL, lone, 1))
+    for book in partial:
+        wanted[book[0]].append((FILL, heads[book][1], 4))
+    for book in books:
+        if book == books[0]:
+            wanted[first].append((FILL, lone, 1))
+        for (owner, position), slot in zip(empties, inserted):
+            if owner == book:
+                wanted[book[0]].append((FILL, slot, 2))
+    for instrument in wanted:
+        expect(run, instrument, start[instrument], wanted[instrument], "write-back wait, late %s" % late)
+    quiet_deltas(run, first)
+    run.barrier()
+
+
+def silent_step_case(run, slots, instrument, side, gap, spent):
+    """A walk step that sends no command, then an insert on its level and a trade that fills the insert.
+
+    The step is taken within the size ahead at P, or when spent, is the step
+    after the one that spends the trade. gap None puts the insert in the
+    trade's beat.
+    """
+    level = walk_level(side, 44 if spent else 40)
+    order, fresh = slots.take(), slots.take()
+    wanted = []
+    if spent:
+        better = slots.take()
+        beyond = walk_level(side, 46)
+        run.step(order=run.insert(instrument, side, walk_level(side, 42), 5, better))
+        run.step(order=run.insert(instrument, side, level, 5, order))
+        first, final = run.trade(instrument, side, beyond, 5), run.trade(instrument, side, beyond, 8)
+        wanted.append((FILL, better, 5))
+    else:
+        run.step(run.delta(instrument, side, level, 10), order=run.insert(instrument, side, level, 5, order))
+        first, final = run.trade(instrument, side, level, 4), run.trade(instrument, side, level, 14)
+    scrub(run, slots, instrument)
+
+    start = mark(run, instrument)
+    insert = run.insert(instrument, side, level, 3, fresh)
+    if gap is None:
+        run.step(first, order=insert)
+    else:
+        run.step(first)
+        run.step(order=insert, gap=gap)
+    run.step(final)
+    wanted += [(ACK, fresh, 3), (FILL, order, 5), (FILL, fresh, 3)]
+    expect(run, instrument, start, wanted, "walk step without a command, gap %s, spent %s" % (gap, spent))
+    if not spent:
+        run.step(run.delta(instrument, side, level, 0))
+    run.barrier()
+
+
+def level_table_cases(run, slots):
+    for lane in range(LANES):
+        first, second = (role(run, ("entries", instrument), instrument) for instrument in lane_instruments(lane))
+        books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
+        for index, gap in enumerate((None, 0, 3, 6)):
+            instrument, side = books[index % 4]
+            head_moved_case(run, slots, instrument, side, 8 + index, gap)
+        for index, gap in enumerate((None, 0, 2, "walks")):
+            last_fill_cancel_case(run, slots, books[index % 2:] + books[:index % 2], gap)
+        for index, (gap, trade_gap, insert_first) in enumerate(((0, 0, False), (0, None, False), (3, 0, False),
+                                                                (0, 0, True))):
+            instrument, side = books[index % 4]
+            two_cancels_case(run, slots, instrument, side, 14, gap, trade_gap, insert_first)
+        two_cancels_case(run, slots, *books[lane % 4], 14, 0, 0, False, busy=True)
+        for index, (gap, later, shape) in enumerate(((None, None, "tail"), (0, None, "tail"), (3, 4, "tail"),
+                                                     (None, None, "empty"), (0, None, "held"))):
+            instrument, side = books[(index + 1) % 4]
+            held_slot_reuse_case(run, slots, instrument, side, gap, later, shape)
+        full_table_case(run, slots, books)
+        for late in (False, True):
+            write_back_case(run, slots, books, late)
+        for index, (gap, spent) in enumerate(((None, False), (0, False), (3, False), (None, True), (0, True))):
+            instrument, side = books[index % 4]
+            silent_step_case(run, slots, instrument, side, gap, spent)
+    run.barrier()
+
+
 def build_hazards():
     run = Run("hazards", seed=41)
     run.begin()
@@ -1398,6 +1782,9 @@ def build_hazards():
                 instrument, side = books[(index + turn) % 4]
                 cancel_case(run, slots, instrument, side, position, partial, follower, 4 * ((index + turn) % 2))
     run.barrier()
+
+    # level table and sequencer cases on every lane
+    level_table_cases(run, slots)
 
     # bypass storm: every event of one lane on two levels
     instrument = role(run, 14)
