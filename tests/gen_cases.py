@@ -2137,12 +2137,174 @@ def early_stop(run, slots):
     run.figure(FIGURE_WALK_SPREAD)
 
 
+# Slot marks are cleared through one port a bank, addressed by the row s[8:2].
+# Rows 0 and 1 << bit for every row bit, in every bank, so that a clear that
+# lands on the wrong row leaves its own slot busy or frees the row-0 slot.
+CLEAR_ROWS = (0,) + tuple(1 << bit for bit in range(7))
+CLEAR_LEVEL = 2
+CLEAR_PARTNER_LEVEL = 40
+CLEAR_FULL_LEVEL = 50
+
+
+def row_slot(row, wanted_bank):
+    slot = row << 2 | (wanted_bank ^ (row & 3) ^ (row >> 2 & 3) ^ (row >> 4 & 3))
+    if bank(slot) != wanted_bank or slot >> 2 != row:
+        raise HazardError("row %d has no slot in bank %d" % (row, wanted_bank))
+    return slot
+
+
+def slot_clear_case(run, instrument, slot, partner, way, held):
+    """Close an order in a slot, then take the slot again once the closing record has left.
+
+    way "fill" uses the order up with one trade, or with two when held, the
+    second of which finds it held. "cancel" cancels it and "reject" is an
+    insert into a full level, which releases the slot. The insert that takes
+    the slot again waits for the closing record. A partner of the same bank
+    whose row lacks the slot's row bit holds a live order and must still
+    reject an insert as busy.
+    """
+    start = mark(run, instrument)
+    wanted = []
+    if way == "reject":
+        run.step(order=run.insert(instrument, ASK, CLEAR_FULL_LEVEL, 1, slot))
+        wanted.append((REJECT, slot, lm.REASON_TOTAL_FULL))
+    else:
+        run.step(order=run.insert(instrument, ASK, CLEAR_LEVEL, 6, slot))
+        wanted.append((ACK, slot, 6))
+        if way == "cancel":
+            run.step(order=run.cancel(instrument, ASK, CLEAR_LEVEL, slot))
+            wanted.append((CANCELLED, slot, 6))
+        elif held:
+            run.step(run.trade(instrument, ASK, CLEAR_LEVEL, 2))
+            run.step(run.trade(instrument, ASK, CLEAR_LEVEL, 4))
+            wanted += [(FILL, slot, 2), (FILL, slot, 4)]
+        else:
+            run.step(run.trade(instrument, ASK, CLEAR_LEVEL, 6))
+            wanted.append((FILL, slot, 6))
+    if run.engine.closing.get(slot, (None, -1))[1] != len(run.engine.records[instrument]) - 1:
+        raise HazardError("slot %d is not closed by its last record" % slot)
+
+    run.step(order=run.insert(instrument, ASK, CLEAR_LEVEL, 3, slot))
+    wanted.append((ACK, slot, 3))
+    trade = run.trade(instrument, ASK, CLEAR_LEVEL, 3)
+    if partner is None:
+        run.step(trade)
+        wanted.append((FILL, slot, 3))
+    else:
+        run.step(trade, order=run.insert(instrument, ASK, CLEAR_PARTNER_LEVEL, 1, partner))
+        wanted += [(FILL, slot, 3), (REJECT, partner, lm.REASON_BUSY)]
+    expect(run, instrument, start, wanted, "slot %d closed by %s, held %s" % (slot, way, held))
+
+
+def slot_clear_cases(run, slots):
+    for row in CLEAR_ROWS:
+        for wanted_bank in range(4):
+            slots.reserve(row_slot(row, wanted_bank))
+    for lane in range(LANES):
+        instrument = 2 * lane + lane % 2
+        filler = slots.take()
+        run.step(order=run.insert(instrument, ASK, CLEAR_FULL_LEVEL, lm.TOTAL_MAX, filler))
+        for wanted_bank in range(4):
+            partner = row_slot(0, wanted_bank)
+            for index, row in enumerate(CLEAR_ROWS):
+                slot = row_slot(row, wanted_bank)
+                if run.engine.busy(slot):
+                    raise HazardError("slot %d is busy before its clear case" % slot)
+                for way in ("fill", "cancel", "reject"):
+                    slot_clear_case(run, instrument, slot, partner if row else None, way, index % 2 == 1)
+                if row == 0:
+                    run.step(order=run.insert(instrument, ASK, CLEAR_PARTNER_LEVEL, 5, partner))
+            run.step(order=run.cancel(instrument, ASK, CLEAR_PARTNER_LEVEL, partner))
+        run.step(order=run.cancel(instrument, ASK, CLEAR_FULL_LEVEL, filler))
+        run.barrier()
+
+
+def cancel_entry_case(run, slots, occupant, victim, side, occupied, tails):
+    """A cancel that takes table entry `occupied`, then a trade whose carry must pass the cancelled level.
+
+    Inserts behind the tails of the occupant's levels hold the entries below
+    it, one a beat, since their pool work keeps them in flight. The cancelled
+    order is first in its queue, so a trade that reads T before the cancelled
+    size has left it stops at the level and never reaches the next one.
+    """
+    near, far = walk_level(side, 10), walk_level(side, 12)
+    first, second, third = slots.take(), slots.take(), slots.take()
+    run.step(order=run.insert(victim, side, near, 20, first))
+    run.step(order=run.insert(victim, side, near, 5, second))
+    run.step(order=run.insert(victim, side, far, 10, third))
+    run.barrier()
+
+    start = mark(run, victim)
+    for level in tails[:occupied]:
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+    run.step(order=run.cancel(victim, side, near, first))
+    run.step(run.trade(victim, side, far, 15))
+    expect(run, victim, start, [(CANCELLED, first, 20), (FILL, second, 5), (FILL, third, 10)],
+           "cancel in table entry %d, then a trade through its level" % occupied)
+    run.barrier()
+
+
+def cancel_entry_cases(run, slots):
+    for lane in range(LANES):
+        occupant, victim = lane_instruments(lane)
+        if lane % 2:
+            occupant, victim = victim, occupant
+        tidy(run, occupant)
+        tidy(run, victim)
+        tails = [20 + index for index in range(7)]
+        for level in tails:
+            run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+        run.barrier()
+        for occupied in range(8):
+            cancel_entry_case(run, slots, occupant, victim, (ASK, BID)[occupied % 2], occupied, tails)
+        run.step(run.trade(occupant, ASK, 63, 1000))
+        run.barrier()
+
+
+# A trade whose walk ends short of a level with a cancel in flight does not wait
+# for it, whether the cancel is still in the issue register or already holds a
+# table entry. It only follows the cancel's pool read in the sequencer queue,
+# which the margin covers, while waiting for the cancel's open size would take
+# about eight cycles more.
+LATENCY_BUDGET = 11
+BESIDE_CANCEL_MARGIN = 3
+
+
+def beside_cancel_case(run, slots, instrument, side, gap):
+    better, price, beyond = walk_level(side, 5), walk_level(side, 8), walk_level(side, 20)
+    near, far = slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, better, 10, near))
+    run.step(order=run.insert(instrument, side, beyond, 10, far))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    place = run.span_open()
+    run.step(order=run.cancel(instrument, side, beyond, far))
+    run.step(run.trade(instrument, side, price, 4), gap=gap, span=True)
+    run.span_close(place, FIGURE_LATENCY, instrument, LATENCY_BUDGET + BESIDE_CANCEL_MARGIN)
+    expect(run, instrument, start, [(CANCELLED, far, 10), (FILL, near, 4)], "trade short of a cancel, gap %d" % gap)
+    run.barrier(idle=24)
+    run.step(order=run.cancel(instrument, side, better, near))
+    run.barrier()
+
+
+def beside_cancel_cases(run, slots):
+    for lane in range(LANES):
+        for instrument in lane_instruments(lane):
+            tidy(run, instrument)
+            for gap in range(4):
+                beside_cancel_case(run, slots, instrument, (ASK, BID)[(instrument + gap) % 2], gap)
+
+
 def build_contention():
     run = Run("contention", seed=131)
     run.begin()
     run.configure(range(INSTRUMENTS))
     slots = Slots(run=run)
     generator = random.Random(132)
+
+    # every clear path of the slot marks, through every bank and row bit, on every lane
+    slot_clear_cases(run, slots)
 
     # DR-23 a trade walking through a level whose head is being moved by a fill
     # or a cancel 1 to 12 cycles earlier, on every lane
@@ -2258,6 +2420,12 @@ def build_contention():
                 if order is not None and order.instrument == instrument:
                     run.step(order=run.cancel(instrument, order.side, order.offset, slot))
         run.barrier()
+
+    # a cancel in each table entry, with a trade through its level in the next beat, on every lane
+    cancel_entry_cases(run, slots)
+
+    # a trade short of a level with a cancel in flight, timed from its beat, on every lane
+    beside_cancel_cases(run, slots)
     run.drain()
     run.counters()
     run.finish()
