@@ -2432,6 +2432,72 @@ def build_contention():
     return run
 
 
+# Ten beats let the sequencer drain, so that issue alone times the last fill.
+# The span is 74 cycles on the design, and the limit adds a cycle.
+WRITE_BACK_HOLD_BEATS = 10
+WRITE_BACK_HOLD_LIMIT = 75
+
+
+def write_back_hold_case(run, slots, books, limit):
+    """Partial fills, inserts behind tails and cancels that miss, while deltas keep the lane's input queue full.
+
+    The fills and the missed cancels change no head or tail, so their entries
+    go free on completion, and only the four inserts wait for updates. A last
+    partial fill after a few beats of deltas is timed from the first beat.
+    """
+    first = books[0][0]
+    orders = {book: {position: slots.take() for position in (10, 20, 30, 40)} for book in books}
+    behind = {book: slots.take() for book in books}
+    for instrument, side in books:
+        for position, slot in orders[(instrument, side)].items():
+            run.step(order=run.insert(instrument, side, walk_level(side, position), 20 if position == 10 else 1, slot))
+    run.barrier(idle=24)
+
+    start = {instrument: mark(run, instrument) for instrument, _ in books}
+    place = run.span_open()
+    for index in range(2):
+        run.step(*busy_deltas(run, first, index), span=index == 0)
+    for index, (instrument, side) in enumerate(books):
+        run.step(run.trade(instrument, side, walk_level(side, 10), 2), busy_deltas(run, first, index)[1],
+                 order=run.insert(instrument, side, walk_level(side, 20), 3, behind[(instrument, side)]))
+
+    # each slot is cancelled at the other one's level
+    for index, (instrument, side) in enumerate(books):
+        for position, other in ((30, 40), (40, 30)):
+            run.step(*busy_deltas(run, first, index + position // 10),
+                     order=run.cancel(instrument, side, walk_level(side, position), orders[(instrument, side)][other]))
+    for index in range(WRITE_BACK_HOLD_BEATS):
+        run.step(*busy_deltas(run, first, index + 2))
+    last, side = books[-1]
+    run.step(run.trade(last, side, walk_level(side, 10), 1), busy_deltas(run, first, 3)[1])
+    run.span_close(place, FIGURE_SPENT_BURST, last, limit)
+    for index in range(2):
+        run.step(*busy_deltas(run, first, index + 4))
+
+    wanted = {instrument: [] for instrument, _ in books}
+    for book in books:
+        wanted[book[0]] += [(FILL, orders[book][10], 2), (ACK, behind[book], 3)]
+    for book in books:
+        wanted[book[0]] += [(REJECT, orders[book][40], lm.REASON_NO_ORDER), (REJECT, orders[book][30], lm.REASON_NO_ORDER)]
+    wanted[last].append((FILL, orders[books[-1]][10], 1))
+    for instrument in wanted:
+        expect(run, instrument, start[instrument], wanted[instrument], "write-back waits beside a full input queue")
+    run.barrier(idle=24)
+    quiet_deltas(run, first)
+    for book in books:
+        instrument, side = book
+        for position, slot in orders[book].items():
+            run.step(order=run.cancel(instrument, side, walk_level(side, position), slot))
+        run.step(order=run.cancel(instrument, side, walk_level(side, 20), behind[book]))
+    run.barrier()
+
+
+def write_back_hold_cases(run, slots, limit):
+    for lane in range(LANES):
+        first, second = lane_instruments(lane)
+        write_back_hold_case(run, slots, [(first, ASK), (first, BID), (second, ASK), (second, BID)], limit)
+
+
 def build_registers():
     run = Run("registers", seed=61)
     run.begin()
@@ -2508,6 +2574,14 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
         run.set_ready(2, 200, 255, seed)
         traffic.gap_rate = 0.0
         traffic.steps(300)
+        run.drain()
+        run.counters()
+
+        # write-back waits beside a full input queue, on every lane
+        run.set_ready(0)
+        for instrument in range(INSTRUMENTS):
+            tidy(run, instrument)
+        write_back_hold_cases(run, Slots(start=slots.stop, run=run), WRITE_BACK_HOLD_LIMIT)
         run.drain()
         run.counters()
     run.finish()
