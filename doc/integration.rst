@@ -43,16 +43,19 @@ scan_*              south        both          40% of the period
 Every input is assumed driven by a BUFx4_ASAP7_75t_R, and every output sees
 5 fF. The stream handshake flags are registered, so the neighbour sees a
 register and a reset gate on ``rpl_tready``, ``ord_tready`` and
-``fill_tvalid``. ``ahb_hreadyout`` and ``ahb_hresp`` also pass one gate
-from ``rst_fabric_n``.
+``fill_tvalid``. ``ahb_hreadyout`` and ``ahb_hresp`` come straight from
+registers on ``clk_fabric``.
 
 Resets
 ------
 
 Both resets are active low and may be asserted at any time. Each must stay low
 for at least four clk_fabric periods (11.43 ns). The block synchronizes the
-release in each domain itself. The interface description says what each
-reset clears and how transfers around it end.
+release in each domain itself, and the fabric reset reaches ``ahb_hreadyout``
+and ``ahb_hresp`` only through its synchronizer and the two registers that
+drive them. The bus master must present IDLE while ``rst_fabric_n`` is low,
+as AHB-Lite requires. The interface description says what each reset clears
+and how transfers around it end.
 
 Power
 -----
@@ -149,9 +152,7 @@ A model holds:
 * a late and an early clock-to-output table for every timed output. The
   early table stands in the timing group that has ``sdf_cond : "1'b1"``,
 * the insertion delay of both clocks (``max_clock_tree_path`` and
-  ``min_clock_tree_path``), their minimum period and pulse width,
-* combinational arcs from ``rst_fabric_n`` to ``ahb_hreadyout`` and
-  ``ahb_hresp``.
+  ``min_clock_tree_path``), their minimum period and pulse width.
 
 The delay tables carry no derate, so the chip's own derates apply to them as
 to any cell. The setup and hold checks already contain the block's 5%
@@ -159,7 +160,7 @@ derates (10% on the SRAM macros), because they are differences of delays
 inside the block. Clock uncertainty is not in the models. The output tables
 are indexed by the total load, which starts at the output pin's own
 capacitance (the wire inside the block). The Liberty area is the area of the
-cells (17,476 um2), not the outline.
+cells (19,519 um2), not the outline.
 
 Special cases:
 
@@ -175,45 +176,45 @@ Special cases:
 * Outputs that are always zero at ``LANES = 5`` have no arcs. These are the
   zero fields of the fill records and the unused high bits of their
   instrument field.
-* The models cover the functional mode only. Scan shift has its constraints
-  but no model.
+* The models cover the functional mode only. For scan shift the chip uses
+  the shift SDC (both clocks at 10 ns, scan ports at 40% of the period) and
+  times the block flat from its netlist and SPEF, or takes the block's own
+  sign-off, which times the shift mode at both corners.
 
-The figures below were taken from the views of the routed run "32 registers
-a leaf" (see the table of runs), and compare each model's tables, at zero slew on the ports and
-5 fF of load, with the timer's report of the same port in the session that
-wrote the model. The model's delays are multiplied by the derate (1.05 late,
-0.95 early) for the comparison, and the setup and hold figures leave out
-clock uncertainty. All times are in ps.
+The figures below were read from the views of the routed block of the level
+table closure (``runs/handoff_views.rst``). Each model's table is taken at
+zero slew on the port and, for outputs, at the pin's own capacitance plus
+5 fF, and compared with the timer's report of the same port in the session
+that wrote the model. The model's delays are multiplied by the derate (1.05
+late, 0.95 early) for the comparison, and the setup and hold figures leave
+out clock uncertainty. All times are in ps.
 
 ====================================== ========= ========= ========= =========
 Figure                                 SS layout SS model  FF layout FF model
 ====================================== ========= ========= ========= =========
-``fill_tvalid``, late clock-to-output  457.63    457.77    271.31    271.35
-``fill_tvalid``, early clock-to-output 359.73    359.28    194.24    194.02
-``fill_tdata[0]``, late                466.17    466.41    256.91    257.07
-``ahb_hrdata[0]``, late                215.27    215.33    104.81    104.84
-``rpl_tdata[0]``, setup                -32.89    -32.90    -40.00    -40.00
-``rpl_tdata[0]``, hold                 107.11    107.11    81.88     81.88
-``ord_tvalid``, setup                  17.55     17.55     -13.41    -13.42
-``ahb_hsel``, setup                    160.06    164.65    70.32     72.94
+``fill_tdata[0]``, late clock-to-output 527.32   527.91    268.34    268.73
+``fill_tdata[0]``, early                437.47   437.25    229.69    229.64
+``ahb_hrdata[0]``, late                 269.27   269.38    130.73    130.84
+``ahb_hreadyout``, late                 290.20   290.57    139.47    139.57
+``rpl_tdata[0]``, setup                 -56.31   -56.31    -58.72    -58.71
+``rpl_tdata[0]``, hold                  141.84   141.83    107.81    107.81
+``ord_tdata[127]``, setup               -58.38   -58.38    -56.50    -56.50
+``ahb_hwdata[31]``, setup               69.58    69.58     25.45     25.45
 ====================================== ========= ========= ========= =========
 
 Over 17 ports at each of the three corners, the clock-to-output tables agree
-with the report within 0.6 ps and the setup and hold checks within 0.02 ps,
-except for the setup checks of AHB-Lite control inputs into the bridge's
-state and error registers. There the model is up to 15 ps more pessimistic
-(``ahb_hsize[0]`` at SS), which leaves more than 1.1 ns of slack at the
-block. Every clock-to-output table of the fast model lies below the slow
-model's, and the typical model lies between them.
+with the report within 0.8 ps and the setup and hold checks within 0.7 ps.
 
 ========================================== ======= ======= =======
 Figure, from the models                    SS      TT      FF
 ========================================== ======= ======= =======
-``clk_core`` minimum period                916.5   698.0   603.9
-``clk_core`` insertion, longest            259.6   198.5   164.3
-``clk_core`` insertion, shortest           118.1   89.1    72.8
-``clk_fabric`` minimum period              706.0   438.6   301.6
+``clk_core`` minimum period                948.1   743.3   649.9
+``clk_core`` insertion, longest            308.7   244.7   209.3
+``clk_core`` insertion, shortest           191.9   144.7   118.1
+``clk_fabric`` minimum period              698.2   483.0   359.7
 ========================================== ======= ======= =======
 
 The insertion delays are without derates, at zero slew on the clock pin.
-The views have not yet been used in a chip-level run.
+The minimum period of ``clk_core`` rests on the SRAM macros' typical-only
+Liberty and is an estimate. The views have not yet been used in a chip-level
+run.

@@ -32,6 +32,22 @@ Lane  Instrument slot Macro instance (``fakeregfile_128x64``)
 4     9               ``lane[4].u_lane.u_memory.bank[1].u_regfile``
 ===== =============== ==================================================
 
+The macros stand against the north edge of the core, the two of a lane in
+one column, as placed in the routed block. Each origin is the lower left
+corner of the macro's outline in the block's coordinates (um), and the
+orientation is that of the DEF. Every ``fakeregfile_128x64`` is 8.36 um wide
+and 33.60 um high.
+
+==== ================== =================== ===========
+Lane ``bank[0]`` origin ``bank[1]`` origin  Orientation
+==== ================== =================== ===========
+0    (29.776, 106.800)  (29.776, 73.176)    N, FS
+1    (41.136, 106.800)  (41.136, 73.176)    FN, S
+2    (74.812, 106.800)  (74.812, 73.176)    N, FS
+3    (140.496, 106.800) (140.496, 73.176)   FN, S
+4    (177.724, 106.800) (177.724, 73.176)   N, FS
+==== ================== =================== ===========
+
 The lane addresses a level with 8 bits, which are also the index of its
 written and shadow bitmap bits.
 
@@ -83,6 +99,11 @@ Bank Macro instance (``fakeram7_128x64``)       Slots in rows 0 to 3    Rows 126
 3    ``u_shadow.banks[3].u_memory.u_macro``     3, 6, 9, 12             505, 508
 ==== ========================================== ======================= ==============
 
+The four pool macros stand in one column between the third and fourth lane
+columns, each 16.72 um wide and 21.60 um high, at the origins (um) of the
+routed block: bank 0 at (86.172, 118.800) FN, bank 1 at (86.172, 97.080) S,
+bank 2 at (86.172, 75.360) FN and bank 3 at (86.172, 53.640) S.
+
 The slot at bank ``b`` and row ``r`` is ``4r + (b ^ r[1:0] ^ r[3:2] ^
 r[5:4])``. Bit 8 of the slot is bit 6 of the row and does not enter the bank.
 
@@ -108,7 +129,8 @@ Storage in flops
 ----------------
 
 The rest of the block's storage is in flops and has no macro: each lane's
-six-entry input FIFO, eight-entry pending table and 256-bit written and
-shadow bitmaps, each sequencer's eight-entry command queue, four-entry record
-queue and two-entry update queue, the 512 busy and 512 releasing marks of the
-pool slots, and the symbol map and base prices of the register block.
+six-entry input FIFO, eight-entry level table and 256-bit written and shadow
+bitmaps, each sequencer's eight-entry command queue, eight-entry table of
+head, tail and empty flag, held head order and four-entry record queue, the
+512 busy and 512 releasing marks of the pool slots, and the symbol map and
+base prices of the register block.

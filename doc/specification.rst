@@ -500,7 +500,11 @@ As the floorplan places them, 11,576.2 um2 of cells, 107.7 um2 of taps and
 4,253.6 um2 of macros fill 61.83% of the 25,774.8 um2 core. The tapper places
 fewer taps than the estimate, which leaves the figure about 0.2 points under
 62%. The outline is fixed from RTL freeze on, so later netlists are placed in
-the same core.
+the same core. The level table that later replaced the pending table adds
+about 1,840 cells to each lane and 1,150 to each sequencer (88,930 cells
+after synthesis), and the floorplan now places 13,811.3 um2 of cells, 115.8
+um2 of taps and the same macros in that core, 70.54% of it (run "level
+table closure").
 
 Regions
 ~~~~~~~

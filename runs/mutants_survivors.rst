@@ -1,51 +1,65 @@
-Mutants: the three survivors
-============================
+Mutants: the survivors on the level table design
+================================================
 
-The sign-off mutant check catches 28 of the 30 mutants over all modules and
-19 of the 20 in control logic, above its bars of 26 and 14. The same three
-mutants survived every run since the bench first passed. Each was applied by
-hand to a renamed copy of the RTL and simulated in lockstep beside the real
-design, with every output compared in every cycle, over all twelve bench runs,
-the same-level run and four stress runs aimed at the mutant. No output
-differed in any of them, and the argument below shows why none can. No
-formal proof was made, so the three stay listed survivors.
+On the level table design the sign-off mutant check first caught 24 of the
+30 mutants drawn over all modules, under its bar of 26, and 17 of the 20 in
+control logic. Each survivor was read against the design, and those that a
+port can see got a directed case. The check then caught 26 of 30 and 17 of
+20 (``signoff run --only mutants``, run ``mutants4`` of the level table
+closure).
 
-======= =================================== ==================================================
-Mutant  Change                              Why no port can see it
-======= =================================== ==================================================
-2       ``lm_bank_arbiter``, bank 1:        Only the macro's enable changes. The extra
-        ``access`` always 1                 accesses are reads of row 0 (no grant) or of a
-                                            marked row (a mark grant, which never writes).
-                                            A read changes no word. The read data is taken by
-                                            the sequencer only in the cycle after its own
-                                            read or mark grant, and after a mark grant it
-                                            reaches only an update with no head or tail
-                                            valid, and a write entry that is loaded again
-                                            before its next use.
-20      ``lm_lane``, lane 2: a reject gets   The macro read enable is a separate comparison,
-        a real ``read_select``              so no macro is read. Only the reject's current
-                                            word differs, which reaches the reject command's
-                                            tail field alone. The sequencer reads that field
-                                            only in the insert step, which a reject never
-                                            enters.
-97      ``lm_lane``, lane 4: ``read_valid``  The lane's reset lasts at least two core edges.
-        loses its reset                     ``read_valid`` differs for one cycle after the
-                                            first, while ``modify_valid`` is held in reset,
-                                            no head or waiting update is valid and the bypass
-                                            select is not loaded. Every later use of the
-                                            registers without reset is qualified by
-                                            ``modify_valid``, which rises only at an edge that
-                                            reloads them.
-======= =================================== ==================================================
+====== ====================================== ========= ======================================
+Mutant Change                                 Caught by Test
+====== ====================================== ========= ======================================
+24     a trade ignores a cancel pending in    contention cancel in each table entry 0 to 7,
+       entry 6 of lane 4                                then a trade whose carry must reach
+                                                        the next level
+3      every completion of lane 1's sequencer stalls    partial fills, inserts and missed
+       reports a head change                            cancels in a saturated stream, with a
+                                                        span of 75 cycles on a later fill
+====== ====================================== ========= ======================================
 
-The stress runs made the differences inside the lanes happen without any
-reaching a port: nine core resets and nine resets of both clocks at
-different phases with lane 4 saturated (``read_valid`` differed after four
-and five of them), 166 rejects in lane 2 that read another word, and 69
-reads after a mark grant on bank 1 that saw other data. The twelve runs were
-also repeated from random start states with two seeds, comparing flags and
-valid-qualified data, and passed.
+These survive, and were not proved unobservable by a formal tool:
 
-Not covered: functional traffic with ``scan_en`` high, which the
-specification gives no results for, and the four-state simulator, which was
-not run on the copies.
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+0      bit 4 of lane 1's count for entry 7    The count is below 16, so the inverted bit makes
+       inverted                               the register alternate between the count and the
+                                              count plus 16. The entry is only freed, or asks
+                                              for its write-back, one cycle later when the count
+                                              reaches zero in the wrong phase, which moves no
+                                              record and changes no result.
+4      bank 1's macro enable always 1         Only the macro's enable changes. The extra
+                                              accesses are reads, which change no word, and the
+                                              read data is taken only in the cycle after the
+                                              sequencer's own read or mark grant.
+13     bit 4 of the clear row that bank 3's   The row is an OR over the sequencers of each
+       mark clear gathers from the earlier    one's row when it clears through that bank. Only
+       sequencers, forced to 0 before the     one sequencer holds a bank's grant in a cycle, so
+       last sequencer's row is added          when the last one clears, the rows gathered from
+                                              the others are zero already. The contention run's
+                                              clear-row cases catch the same bit forced in a
+                                              sequencer's own row.
+20     a reject in lane 2 gets a real read    The macro read enable is a separate comparison,
+       select                                 so no macro is read, and the reject's word reaches
+                                              only its command's tail field, which the
+                                              sequencer never reads for a reject.
+97     lane 4's read_valid loses its reset    The lane's reset lasts at least two core edges,
+       (control)                              and every use of the unreset registers is
+                                              qualified by modify_valid, which rises only at an
+                                              edge that reloads them.
+98     lane 1's range compare for one entry   A trade waits for a cancel beyond its price. This
+       always true (control)                  costs cycles only. The contention run's span on a
+                                              trade short of a cancel catches it where the
+                                              cancel sits in entry 0, and not in the entry that
+                                              the mutant changes.
+102    the fill-read case taken for the empty The empty flag would be left at the command's
+       flag in every read cycle of lane 3's   value after a cancel of the only order. The level
+       sequencer (control)                    then has a cancelled size to subtract, so every
+                                              claim on it waits and the entry closes before the
+                                              next fresh command, which reads the word.
+====== ====================================== ==================================================
+
+Not done: a formal proof of any survivor, and the lockstep simulation of
+renamed copies that the pending-table design's survivors had.
