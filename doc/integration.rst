@@ -189,30 +189,30 @@ that wrote the model. The model's delays are multiplied by the derate (1.05
 late, 0.95 early) for the comparison, and the setup and hold figures leave
 out clock uncertainty. All times are in ps.
 
-====================================== ========= ========= ========= =========
-Figure                                 SS layout SS model  FF layout FF model
-====================================== ========= ========= ========= =========
-``fill_tdata[0]``, late clock-to-output 527.32   527.91    268.34    268.73
-``fill_tdata[0]``, early                437.47   437.25    229.69    229.64
-``ahb_hrdata[0]``, late                 269.27   269.38    130.73    130.84
-``ahb_hreadyout``, late                 290.20   290.57    139.47    139.57
-``rpl_tdata[0]``, setup                 -56.31   -56.31    -58.72    -58.71
-``rpl_tdata[0]``, hold                  141.84   141.83    107.81    107.81
-``ord_tdata[127]``, setup               -58.38   -58.38    -56.50    -56.50
-``ahb_hwdata[31]``, setup               69.58    69.58     25.45     25.45
-====================================== ========= ========= ========= =========
+======================================= ========= ======== ========= ========
+Figure                                  SS layout SS model FF layout FF model
+======================================= ========= ======== ========= ========
+``fill_tdata[0]``, late clock-to-output 527.32    527.91   268.34    268.73
+``fill_tdata[0]``, early                437.47    437.25   229.69    229.64
+``ahb_hrdata[0]``, late                 269.27    269.38   130.73    130.84
+``ahb_hreadyout``, late                 290.20    290.57   139.47    139.57
+``rpl_tdata[0]``, setup                 -56.31    -56.31   -58.72    -58.71
+``rpl_tdata[0]``, hold                  141.84    141.83   107.81    107.81
+``ord_tdata[127]``, setup               -58.38    -58.38   -56.50    -56.50
+``ahb_hwdata[31]``, setup               69.58     69.58    25.45     25.45
+======================================= ========= ======== ========= ========
 
 Over 17 ports at each of the three corners, the clock-to-output tables agree
 with the report within 0.8 ps and the setup and hold checks within 0.7 ps.
 
-========================================== ======= ======= =======
-Figure, from the models                    SS      TT      FF
-========================================== ======= ======= =======
-``clk_core`` minimum period                948.1   743.3   649.9
-``clk_core`` insertion, longest            308.7   244.7   209.3
-``clk_core`` insertion, shortest           191.9   144.7   118.1
-``clk_fabric`` minimum period              698.2   483.0   359.7
-========================================== ======= ======= =======
+================================ ===== ===== =====
+Figure, from the models          SS    TT    FF
+================================ ===== ===== =====
+``clk_core`` minimum period      948.1 743.3 649.9
+``clk_core`` insertion, longest  308.7 244.7 209.3
+``clk_core`` insertion, shortest 191.9 144.7 118.1
+``clk_fabric`` minimum period    698.2 483.0 359.7
+================================ ===== ===== =====
 
 The insertion delays are without derates, at zero slew on the clock pin.
 The minimum period of ``clk_core`` rests on the SRAM macros' typical-only

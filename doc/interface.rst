@@ -101,18 +101,18 @@ Replay records
 A replay beat holds two records. A record of type idle is ignored, so a beat
 can carry one record, in either half.
 
-========= ===== ===============================================================
-Bits      Field Meaning
-========= ===== ===============================================================
-3:0       type  0 idle, 1 delta, 2 trade, other codes are ignored as idle
-7:4             zero
+========= ====== =======================================================================
+Bits      Field  Meaning
+========= ====== =======================================================================
+3:0       type   0 idle, 1 delta, 2 trade, other codes are ignored as idle
+7:4              zero
 23:8      symbol symbol code, matched against the symbol map
-24        side  0 bid, 1 ask. For a trade, the side of the book that it takes
-31:25           zero
-63:32     price price in ticks, unsigned
-79:64     size  delta: the new aggregate size at the price, in lots. Trade: size traded
-127:80    time  time stamp, only bits 95:80 are used
-========= ===== ===============================================================
+24        side   0 bid, 1 ask. For a trade, the side of the book that it takes
+31:25            zero
+63:32     price  price in ticks, unsigned
+79:64     size   delta: the new aggregate size at the price, in lots. Trade: size traded
+127:80    time   time stamp, only bits 95:80 are used
+========= ====== =======================================================================
 
 Strategy records
 ----------------

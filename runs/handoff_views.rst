@@ -41,20 +41,20 @@ constraints put on every output. The report's delays carry the 5% derate
 the setup and hold checks of the model already contain it. Setup and hold
 leave out clock uncertainty. All times in ps.
 
-====================================== ======== ======== ======== ========
-Figure                                 SS block SS model FF block FF model
-====================================== ======== ======== ======== ========
-``fill_tdata[0]``, late clock-to-output 527.32  527.91   268.34   268.73
-``fill_tdata[0]``, early                437.47  437.25   229.69   229.64
-``ahb_hrdata[0]``, late                 269.27  269.38   130.73   130.84
-``ahb_hreadyout``, late                 290.20  290.57   139.47   139.57
-``rpl_tdata[0]``, setup                 -56.31  -56.31   -58.72   -58.71
-``rpl_tdata[0]``, hold                  141.84  141.83   107.81   107.81
-``ord_tdata[127]``, setup               -58.38  -58.38   -56.50   -56.50
-``ord_tdata[127]``, hold                147.62  147.62   107.95   107.95
-``ahb_hwdata[31]``, setup               69.58   69.58    25.45    25.45
-``ahb_hwdata[31]``, hold                -0.12   -0.13    11.15    11.15
-====================================== ======== ======== ======== ========
+======================================= ========= ======== ========= ========
+Figure                                  SS layout SS model FF layout FF model
+======================================= ========= ======== ========= ========
+``fill_tdata[0]``, late clock-to-output 527.32    527.91   268.34    268.73
+``fill_tdata[0]``, early                437.47    437.25   229.69    229.64
+``ahb_hrdata[0]``, late                 269.27    269.38   130.73    130.84
+``ahb_hreadyout``, late                 290.20    290.57   139.47    139.57
+``rpl_tdata[0]``, setup                 -56.31    -56.31   -58.72    -58.71
+``rpl_tdata[0]``, hold                  141.84    141.83   107.81    107.81
+``ord_tdata[127]``, setup               -58.38    -58.38   -56.50    -56.50
+``ord_tdata[127]``, hold                147.62    147.62   107.95    107.95
+``ahb_hwdata[31]``, setup               69.58     69.58    25.45     25.45
+``ahb_hwdata[31]``, hold                -0.12     -0.13    11.15     11.15
+======================================= ========= ======== ========= ========
 
 Over the 17 ports of the list at SS, TT and FF, the clock-to-output tables
 agree with the block's reports within 0.8 ps and the setup and hold checks
@@ -62,14 +62,14 @@ within 0.7 ps (``ahb_hsel`` setup at SS, where the model is the more
 pessimistic). ``ahb_hreadyout`` now has clock-to-output arcs only, from the
 bridge's response register, and no arc from ``rst_fabric_n``.
 
-========================================== ======= ======= =======
-Figure, from the models                    SS      TT      FF
-========================================== ======= ======= =======
-``clk_core`` minimum period                948.1   743.3   649.9
-``clk_core`` insertion, longest (rise)     308.7   244.7   209.3
-``clk_core`` insertion, shortest (rise)    191.9   144.7   118.1
-``clk_fabric`` minimum period              698.2   483.0   359.7
-========================================== ======= ======= =======
+======================================= ===== ===== =====
+Figure, from the models                 SS    TT    FF
+======================================= ===== ===== =====
+``clk_core`` minimum period             948.1 743.3 649.9
+``clk_core`` insertion, longest (rise)  308.7 244.7 209.3
+``clk_core`` insertion, shortest (rise) 191.9 144.7 118.1
+``clk_fabric`` minimum period           698.2 483.0 359.7
+======================================= ===== ===== =====
 
 The final stage's own report of the tree, with the BUFx4 input driver on
 ``clk_core`` and the 5% late derate, puts the latest register clock pin at

@@ -8,16 +8,16 @@ port can see got a directed case. The check then caught 26 of 30 and 17 of
 20 (``signoff run --only mutants``, run ``mutants4`` of the level table
 closure).
 
-====== ====================================== ========= ======================================
-Mutant Change                                 Caught by Test
-====== ====================================== ========= ======================================
+====== ====================================== ========== ======================================
+Mutant Change                                 Caught by  Test
+====== ====================================== ========== ======================================
 24     a trade ignores a cancel pending in    contention cancel in each table entry 0 to 7,
-       entry 6 of lane 4                                then a trade whose carry must reach
-                                                        the next level
-3      every completion of lane 1's sequencer stalls    partial fills, inserts and missed
-       reports a head change                            cancels in a saturated stream, with a
-                                                        span of 75 cycles on a later fill
-====== ====================================== ========= ======================================
+       entry 6 of lane 4                                 then a trade whose carry must reach
+                                                         the next level
+3      every completion of lane 1's sequencer stalls     partial fills, inserts and missed
+       reports a head change                             cancels in a saturated stream, with a
+                                                         span of 75 cycles on a later fill
+====== ====================================== ========== ======================================
 
 These survive, and were not proved unobservable by a formal tool:
 

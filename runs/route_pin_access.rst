@@ -28,7 +28,7 @@ macro.
 Run                              Violations   Rounds       Setup   Hold
                                  left                      (ps)    (ps)
 ================================ ============ ============ ======= =========
-8 lanes, vias on the pins        7,322        4            not timed
+8 lanes, vias on the pins        7,322        4            untimed untimed
 8 lanes, vias kept off the pins  8            4            +22.4   +3.3
 5 lanes, vias on the pins        2,438        5            +14.5   -8.3
 5 lanes, vias kept off the pins  2            8            +14.5   -8.3

@@ -1,5 +1,5 @@
 Routing: pool macro gap and the route repair stage
-=================================================
+==================================================
 
 The last routes before the first whole sign-off run left two M4 spacing
 markers between the stacked pool macros of each column, where the macros

@@ -50,6 +50,10 @@ macro grid, sinks at 84 ps    ``signoff_whole``         route     +23.2     0   
 port registers on all paths   ``cts_gates_ports``       route     +80.8     0         +9.0      0        0       not kept
 slew repair after hold repair ``signoff_whole``         route     +80.3     0         +7.9      0        0       17,707
 clock buffers join lanes      ``signoff_whole``         route     +35.1     0         +10.3     0        0       17,708
+level table claims at read    ``level_table_closure``   GR        -24.1     not kept  +7.8      0        not run 19,021
+prepare and record room       ``level_table_closure``   GR        -20.2     -79       -8.3      0        not run 18,985
+level table, gate at -25 ps   ``level_table_closure``   route     -6.6      -39.1     -26.7     0        0       19,720
+timing repair stage           ``level_table_closure``   route     +4.0      0         +7.0      0        0       19,761
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
