@@ -88,7 +88,9 @@ with the pin. They keep their values until the first clk_fabric edge after
 first to be sampled. From that edge until the first transfer after the
 release, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. The one
 exception is an ERROR response whose first cycle is showing when the pin
-falls, which shows its second cycle from that edge. The master must present
+falls, which shows its second cycle from that edge. At power-up the flags
+hold whatever their registers start with, which may be the first cycle of
+such a response, until that edge. The master must present
 IDLE while ``rst_fabric_n`` is low, as AHB-Lite requires of a master in
 reset. A transfer in its data phase when the pin falls is abandoned, and a
 register write that is crossing then may or may not take effect. A transfer

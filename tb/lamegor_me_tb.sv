@@ -210,6 +210,7 @@ module lamegor_me_tb;
   logic ahb_data_phase;
   logic ahb_error_first;
   logic fabric_reset_edge;
+  logic ahb_seen;
 
   task automatic fail(input string message);
     if (finished) return;
@@ -435,16 +436,19 @@ module lamegor_me_tb;
 
   // The bus flags are registers, so they take their reset values at the first
   // fabric edge after the pin falls, and an ERROR response that has shown its
-  // first cycle still ends with its second.
+  // first cycle still ends with its second. At power-up the bridge may start
+  // in the first cycle of an ERROR that no sample saw, so the first sample of
+  // a run may show its second cycle.
   always @(posedge clk_fabric) fabric_reset_edge = rst_fabric_n !== 1'b1;
 
   always @(fabric_sample) begin
     if (checking) begin
       if (rst_fabric_n !== 1'b1 && fabric_reset_edge) begin
-        if (ahb_hreadyout !== 1'b1 || (ahb_hresp !== 1'b0 && !ahb_error_first))
+        if (ahb_hreadyout !== 1'b1 || (ahb_hresp !== 1'b0 && !ahb_error_first && ahb_seen))
           fail($sformatf("hreadyout %b hresp %b in fabric reset", ahb_hreadyout, ahb_hresp));
         ahb_data_phase = 1'b0;
         ahb_error_first = 1'b0;
+        ahb_seen = 1'b1;
       end else begin
         if ($isunknown({ahb_hreadyout, ahb_hresp}))
           fail("unknown AHB-Lite response after reset");
@@ -455,6 +459,7 @@ module lamegor_me_tb;
         ahb_error_first = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
         if (ahb_hready === 1'b1)
           ahb_data_phase = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+        ahb_seen = 1'b1;
       end
     end
   end
@@ -881,6 +886,7 @@ module lamegor_me_tb;
     ahb_data_phase = 1'b0;
     ahb_error_first = 1'b0;
     fabric_reset_edge = 1'b0;
+    ahb_seen = 1'b0;
     for (int index = 0; index < FIGURES; index++) figure_value[index] = -1;
     for (int instrument = 0; instrument < SLOTS; instrument++) begin
       expect_start[instrument] = 0;
