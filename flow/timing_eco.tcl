@@ -46,6 +46,10 @@ if {$setup < 0 || $hold < 0} {
     }
     remove_fillers
     global_route -start_incremental
+    # A register may not grow past its x2 size here, since an x4 register
+    # loads its clock leaf after the tree was built and pushed two clock pins
+    # over the 60 ps slew limit at the typical corner.
+    set_dont_use {SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_* SDFLx3_ASAP7_75t_* SDFLx4_ASAP7_75t_*}
     repair_timing -setup -hold -setup_margin 3 -hold_margin 8
     # Hold buffers are weak, and some land on wires too long for the slew
     # limit. The electrical repair that mends them moves hold again, so hold
