@@ -54,7 +54,10 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.68
-set place_utilization_limit 0.70
+# The level table raised the placed utilization in the frozen outline from
+# 64% to about 74%, so the floorplan check's ceiling sits just above that, to
+# show any further growth.
+set place_utilization_limit 0.76
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
 set scan_flop_master {SDFHx%s_ASAP7_75t_%s}
 set scan_clocks {clk_core clk_fabric}
