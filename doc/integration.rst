@@ -21,7 +21,10 @@ both, shift  10 ns      scan shift at 100 MHz
 The block's core clock tree starts at the ``clk_core`` pin in the middle of
 the south edge. Its insertion delay is held to 380 ps or less at the slow
 corner, and the port registers of the three streams sit within 30 ps of the
-mean arrival, so the neighbours can be balanced to that mean.
+mean arrival, so the neighbours can be balanced to that mean. On the
+routed block the latest register clock pin is 351.5 ps after the pin at the
+slow corner with the 5% late derate (334.8 ps without), and the timing
+models give 308.7 ps at zero slew on the pin (``runs/handoff_views.rst``).
 
 Port timing
 -----------
@@ -57,6 +60,31 @@ drive them. The bus master must present IDLE while ``rst_fabric_n`` is low,
 as AHB-Lite requires. The interface description says what each reset clears
 and how transfers around it end.
 
+Sign-off results
+----------------
+
+The last whole sign-off run (the sixth, ``make signoff`` on a clean checkout
+of commit f9d95f9) passed 26 checks and failed two, so the block is not
+signed off. Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.4021 % (at most 2), 9.81 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  gatesim      12 of 24 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 83.308 ps (at most 60), ...; 2 of 22783 pins over
+
+Both failures are fixed in later commits (``runs/signoff_whole.rst``), and
+``runs/signoff_release.rst`` records the release run after them. Setup slack
+was +15.5 ps and hold +2.7 ps at the worst of both modes and corners, and the
+sign-off's port skew 46.6 ps against its bar of 47.6 ps. Estimates, and what
+was not checked: every arc and power figure through an SRAM macro (typical
+Liberty only, with 1.0 mW a macro added), the DRC windows outside the five
+draws, the SRAM macros' own layout (black boxes), and any chip-level run of
+the views.
+
 Power
 -----
 
@@ -65,8 +93,10 @@ the block's M9 straps. The static drop inside the block is held to 2% per
 rail at the workload's power, counted from those pins. Each SRAM macro is
 counted at its typical Liberty power with 1.0 mW added for one access per
 cycle, so the macros draw most of the block's power and the figure is an
-estimate. The chip's grid joins the M9 straps from above, and its own drop
-adds to the block's.
+estimate. The sixth whole sign-off run read a drop of 9.81 mV (1.40%) on VDD
+and 9.85 mV (1.41%) on VSS at 113.0 mW, both at a level macro of lane 0. The
+chip's grid joins the M9 straps from above, and its own drop adds to the
+block's.
 
 Scan
 ----

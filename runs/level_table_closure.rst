@@ -87,5 +87,10 @@ with 5% OCV, gave setup +15.5 ps and hold +2.7 ps, and its electrical check
 passed. The clock insertion check gave at most 351.4 ps (limit 380) with the
 port registers within 26.5 ps of the mean (limit 30).
 
-Not run on these databases: the whole sign-off, which runs on a clean
-checkout and is recorded in ``signoff_whole``.
+The sixth whole sign-off run then found two clock pins over the 60 ps slew
+limit at the typical corner, at a command queue register that the timing
+repair stage had sized to x4 after the tree. The stage now keeps x3 and x4
+registers out of its repair, and the routed block came out with the same
++4.0 ps setup and +7.0 ps hold in the flow's report, with no router
+violation. The whole sign-off runs on a clean checkout and is recorded in
+``signoff_whole``.

@@ -164,20 +164,62 @@ Lines from its report::
 Its figures were written to ``runs/signoff.csv``, against which the record
 check compares later runs.
 
-===================== ============ ============ ============ ============ ============
-Figure                First        Second       Third        Fourth       Fifth
-===================== ============ ============ ============ ============ ============
-verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS
-                      checks       checks       check        check
-setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2
-hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9
-IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%
-clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps
-port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps
-placed cells          not read     100,138      99,407       99,407       99,517
-===================== ============ ============ ============ ============ ============
+The sixth whole run
+-------------------
+
+The sixth run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+of commit f9d95f9, judged the level table design (the block of the level
+table closure). It built the block from synthesis to GDS and the hand-off
+views, and ran the whole sign-off in both modes (about 53 minutes of
+sign-off). It ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 26 passed; failed: gatesim, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    fail final/test=workload: fails from seed1: BENCH FAIL, after: ERROR workload at 3.460 ns: hreadyout 1 hresp 1 in fabric reset
+    fail slew/func/TT: 83.308 ps (at most 60), u_shadow.sequencers[1].u_sequencer.queue_entries[1].stored[72]$_DFF_P_/CLK; 2 of 22783 pins over
+
+Gate simulation failed all twelve runs on the final netlist from one random
+start, at the first fabric sample. The bridge's response registers had
+started in the first cycle of an ERROR response, so at the first fabric edge
+of the reset the flags showed its second cycle, as the interface allows for
+an ERROR begun when the reset falls. The bench had seen no first cycle and
+rejected it. The first sample of a run now allows it (commit 153dcb5). The
+gate simulation of that netlist, rebuilt with the corrected bench and run from
+the same start (``+verilator+seed+1 +verilator+rand+reset+2``), passed all
+twelve runs, and the RTL runs pass.
+
+The clock-pin slew missed at the typical corner on two pins of one leaf in
+sequencer 1. The timing repair stage had sized a command queue register to
+x4 after the tree was built, which loaded the leaf. The stage now keeps x3
+and x4 registers out of its repair (commit e6fbda9). The routed block then
+has the same +4.0 ps setup and +7.0 ps hold in the flow's own report.
+
+Every other check passed, among them slack (setup +15.5 ps, hold +2.7 ps),
+electrical, IR drop (VDD 1.40%, VSS 1.41% at 113.0 mW), DRC, LVS, routing,
+mutants (26 of 30 and 17 of 20), coverage, equivalence and the goals, with
+``bench_same_level_trades_per_kcycle`` at 1000. Its figures were written to
+``runs/signoff.csv``, which is now the reference of the record check. They
+moved from the fifth run's because of the level table: 90,168 cells after
+synthesis instead of 75,097, 15,391 um2 of cells instead of 13,347, 747,840
+um of wire instead of 634,223, 113.0 mW instead of 106.4, and less slack
+(setup +15.5 ps instead of +45.2, hold +2.7 instead of +11.9) in the more
+crowded outline. The mixed single-lane figure fell from 997 to 895 because
+its windows now hold same-level successors and pool work.
+
+===================== ============ ============ ============ ============ ============ ============
+Figure                First        Second       Third        Fourth       Fifth        Sixth
+===================== ============ ============ ============ ============ ============ ============
+verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2
+                      checks       checks       check        check                     checks
+setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5
+hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7
+IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%
+clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps
+port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps
+placed cells          not read     100,138      99,407       99,407       99,517       not read
+===================== ============ ============ ============ ============ ============ ============
 
 Slack and skew are the sign-off's own figures (the worst over both modes and
-corners; port skew at the slow corner over its 536 port registers). The
+corners; port skew at the slow corner over its 536 port registers, 537 in the sixth run). The
 sign-off was not judged on the DRC windows that its deck left out, and the
 SRAM macros, which have no layout in the kit, were taken as their LEF pins.

@@ -1,0 +1,41 @@
+Release 1.0: DRC draws and the release run
+==========================================
+
+The sign-off's DRC runs the flow's KLayout deck on 57 of the die's 285
+windows of 10 um, drawn by a seed. Besides the default draw of the sixth
+whole run, four further draws ran on the same database, each with its own
+output folder::
+
+    signoff run signoff/lamegor_me.toml -j 4 --only drc --seed N --out build/signoff/drc_seedN
+
+They ran on the routed block of the level table closure, whose database the
+sixth whole run rebuilt from a clean checkout of commit f9d95f9 with the same
+DEF and a GDS that differs only in the time stamps of its library and
+structure records (395 records, compared record by record).
+
+======= ======= ============================================== =======
+Seed    Verdict Markers in rules that stock blocks also break   Time (s)
+======= ======= ============================================== =======
+default PASS    55,858 in 16 rules                              not read
+2       PASS    54,943 in 14 rules                              751
+3       PASS    54,197 in 14 rules                              742
+4       PASS    57,156 in 13 rules                              1,272
+5       PASS    56,484 in 16 rules                              1,319
+======= ======= ============================================== =======
+
+Each draw passed its three items (the deck's own rules, the GDS's cells
+against the database, and the stock rule count). Together the five draws
+covered at most 285 windows, and windows drawn twice were not counted, so
+the share of the die that the deck read was not measured.
+
+The timing repair stage changed after the sixth run (commit e6fbda9), which
+moves some registers and routes; the draws were not repeated on that
+database.
+
+The release run
+---------------
+
+``signoff run signoff/lamegor_me.toml --release`` allows nothing open. The
+two checks that failed in the sixth whole run stand in signoff/pending, so
+the release bars could not pass on that run's database, and the release
+run's verdict is given below as it was seen.

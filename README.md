@@ -10,36 +10,38 @@ macros of the current memory release.
 ![routed layout](runs/lamegor_me_routed.png)
 
 The block is routed, streamed to GDS and judged by the whole sign-off in
-both modes. `make signoff` on a clean checkout gave **SIGNOFF PASS** (28
-checks passed, the rest not applicable), and every own check passed
-([runs/signoff_whole.rst](runs/signoff_whole.rst)). One specification target
-is still missed in a case that the sign-off's bench does not measure, the
-rate of back-to-back trades on one shadow level, which stands in
-[signoff/pending](signoff/pending) under the project's own key; see the open
-items.
+both modes. It is **not signed off**: the last whole run, `make signoff` on
+a clean checkout of commit f9d95f9, ended SIGNOFF FAIL on two checks, gate
+simulation of the final netlist from one random start and the clock-pin slew
+at the typical corner, with the other 26 checks passing
+([runs/signoff_whole.rst](runs/signoff_whole.rst)). Both causes are fixed in
+later commits and the fixes were checked by partial runs, but no whole run
+has passed since; see the open items. [signoff/pending](signoff/pending)
+lists the two checks.
 
 ## Targets
 
-Measured on the routed block of the fifth whole sign-off run, from a clean
-checkout of commit f5e90fc ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
+Measured on the routed block of the sixth whole sign-off run, from a clean
+checkout of commit f9d95f9 ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
 unless the row names another run.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000 | 3000 | bench `test=workload` |
-| single-lane events per kcycle, at least 1000 | 1000 (replay events); 125 for back-to-back trades on one shadow level, open | bench `test=single_lane` |
+| single-lane events per kcycle, at least 1000 | 1000, with trades, inserts and cancels following each other on one level | bench `test=single_lane` |
+| same-level trades per kcycle, at least 1000 (the sign-off's goal) | 1000 | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, structural check | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | setup +45.2 ps, hold +11.9 ps, extracted, 5% OCV | sign-off `slack` |
-| core clock insertion at most 380 ps, SRAM clock pins included | at most 297.0 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | within 22.3 ps at SS, TT and FF, both modes (stream ports); 24.7 ps over all 536 port registers, scan ports included | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail | VDD 1.40% (9.8 mV), VSS 1.34% (9.4 mV) | sign-off `ir` |
-| starting utilization 62% | 61.83% | `make check-utilization` |
-| outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze |
-| SLVT at most 35% of cells | 4.7% of 99,517 cells in the final layout | `make check-vt-mix` |
+| setup and hold, both modes, slow and fast corner | setup +15.5 ps, hold +2.7 ps, extracted, 5% OCV | sign-off `slack` |
+| core clock insertion at most 380 ps, SRAM clock pins included | at most 351.4 ps at the slow corner, late arrival with derate, both modes (routed run "timing repair stage") | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | within 26.5 ps (stream ports, routed run "timing repair stage"); 46.6 ps over all 537 port registers at FF against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail | VDD 1.40% (9.81 mV), VSS 1.41% (9.85 mV) | sign-off `ir` |
+| starting utilization 62% | 62% at RTL freeze; 70.54% in the frozen outline with the level table | `make check-utilization` |
+| outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze, sign-off goal `die_area_um2` |
+| SLVT at most 35% of cells | 9.8% of 110,198 cells after routing (routed run "timing repair stage") | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | as routed, no router violation | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 52.6 ps | sign-off `clocks` |
-| about 77,000 instances | 75,097 after synthesis | sign-off `size` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 83.3 ps on two pins, **missed**; fixed in commit e6fbda9, not yet re-run | sign-off `clocks` |
+| about 77,000 instances | 90,168 after synthesis (75,097 before the level table) | sign-off `size` |
 
 ## Building and testing
 
@@ -54,8 +56,8 @@ through detailed routing and the route repair stage, the floorplan rules,
 block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
 unconnected supply, misplaced macro, router violation, slew or capacitance
 violation, or unlisted negative slack) and the equivalence of the final netlist with the RTL. Each own check
-also runs on a bad input that it must fail. On this machine it takes about
-12 minutes.
+also runs on a bad input that it must fail. On this machine it took 18
+minutes on a clean clone with an empty HOME, beside a sign-off run.
 
 Outside CI:
 
@@ -76,31 +78,50 @@ event-to-fill latency.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5c65f60, the last change to `rtl/`. The runs of
-this pass called for no RTL change. The outline was fixed from the frozen
+The RTL was frozen at commit 5c65f60, and the outline was fixed from that
 synthesis at 62% starting utilization: core 185.004 x 139.320 um, die
-187.164 x 141.480 um (`flow/settings.tcl`). A later RTL change needs a
-reason from a report, a review or a failing test.
+187.164 x 141.480 um (`flow/settings.tcl`). Two changes followed, each with
+its reason from a failing check or a review: the level table that replaced
+the pending table, from the same-level rate of 125 per kcycle against 1000
+(design review DR-24 to DR-32), and the registered AHB-Lite response flags,
+from the unbounded path from `rst_fabric_n` to `ahb_hreadyout` and
+`ahb_hresp`. The outline did not move.
+
+## Release 1.0
+
+Release 1.0 is commit f9d95f9 with the fixes of commits 153dcb5 (testbench)
+and e6fbda9 (timing repair stage); later commits change documents and run
+records only. It is not signed off. `make handoff` builds every hand-off view
+from it, and [doc/release_notes.rst](doc/release_notes.rst) lists its
+contents, its changes since the first full pass and its limitations.
+
+| Item | State |
+|---|---|
+| function, bench, coverage, mutants (26 of 30, 17 of 20) | passed in the sixth whole run |
+| equivalence, RTL, structure, crossings, constraints, exceptions | passed in the sixth whole run |
+| slack, electrical, IR drop, power, routing, DRC, LVS, placement, grid | passed in the sixth whole run |
+| gate simulation | failed in the sixth whole run from one random start (a bench check too strict at power-up); the corrected bench passes all twelve runs on that netlist from that start; whole run not repeated |
+| clocks | failed in the sixth whole run, 83.3 ps clock-pin slew at TT on two pins; the repair stage no longer sizes registers past x2; re-run recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst) |
+| DRC, four further `--seed` draws | passed, on the sixth run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| `signoff run --release` | see [runs/signoff_release.rst](runs/signoff_release.rst) |
 
 ## Open items
 
-- Back-to-back trades on one level that holds shadow orders run at 125 per
-  kcycle, because each waits for the pool's update of the one before
-  (bench `test=single_lane`, listed in signoff/pending).
-- Mutants: 28 of 30 and 19 of 20 caught. The three survivors were shown
-  unobservable at the ports by lockstep simulation and argument
-  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)), with no
-  formal proof.
+- The block is not signed off until a whole run passes on the fixed
+  commits; gate simulation and clocks stand in signoff/pending.
+- An insert, or a trade whose walk could reach a level, waits behind a
+  cancel on that level until its open size has been subtracted (about eight
+  cycles); the specification states the wait.
+- Mutants: 26 of 30 and 17 of 20 caught. The seven survivors are argued in
+  [runs/mutants_survivors.rst](runs/mutants_survivors.rst), with no formal
+  proof.
 - The equivalence check's bad case changes a gate near a port. A change
   deep in the data path leaves the check without an answer at the end of its
   budget, which fails it, but with no location.
-- `rst_fabric_n` reaches `ahb_hreadyout` and `ahb_hresp` through one gate,
-  by design. The constrained check passes, but no maximum delay bounds that
-  path, since the 1.4 ns output budget exceeds the longest one allowed.
-- The sign-off clock check passes, with the worst clock pin at 52.6 ps of
-  slew at the typical corner against 60. Over long leaf wires the typical
-  slew is close to the slow one, and one run reached 67.5 ps before clock
-  buffers were kept in their lanes, so the margin is worth watching.
+- The sign-off's port skew is 46.6 ps against its bar of 47.6 ps, and hold
+  is +2.7 ps: little margin in both.
+- The project's own clock check did not flag the 83.3 ps clock-pin slew that
+  the sign-off found at the typical corner; the difference was not traced.
 - Every timing figure through an SRAM rests on its typical-only Liberty,
   and the SRAM power is that Liberty's plus the specification's 1.0 mW per
   macro, which the sign-off adds. Both are estimates.
