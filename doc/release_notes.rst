@@ -57,6 +57,11 @@ The first whole sign-off to pass ran on the pending-table design. Since then:
 Known limitations
 -----------------
 
+* The release is not signed off. The last whole sign-off run and the
+  release run read 83.3 ps of clock-pin slew at the typical corner on two
+  pins of one leaf in sequencer 1, against the sign-off's limit of 60 ps.
+  The item stands in signoff/pending, and its cause was not found.
+
 * An insert, or a trade whose walk could reach a level, waits behind a
   cancel on that level until the cancel's open size has been subtracted,
   about eight cycles for an order at the head of its queue and one more for
@@ -70,9 +75,10 @@ Known limitations
   macro. These figures are estimates.
 * The timing models cover the functional mode only. Scan shift is timed
   from the shift SDC with the netlist and SPEF.
-* The sign-off's DRC deck samples windows of the die. The release database
-  was checked with the default draw and four further seeds, recorded in
-  ``runs/signoff_release.rst``. The flow's own LVS target fails as installed
+* The sign-off's DRC deck samples windows of the die. The database of the
+  sixth whole run was checked with the default draw and four further seeds,
+  recorded in ``runs/signoff_release.rst``, and the release run drew its
+  default windows on the release database. The flow's own LVS target fails as installed
   and is not used. The sign-off's LVS check stands.
 * Mutants that survive the bench are listed with their argument in
   ``runs/mutants_survivors.rst``. None was proved unobservable by a formal

@@ -88,9 +88,9 @@ passed. The clock insertion check gave at most 351.4 ps (limit 380) with the
 port registers within 26.5 ps of the mean (limit 30).
 
 The sixth whole sign-off run then found two clock pins over the 60 ps slew
-limit at the typical corner, at a command queue register that the timing
-repair stage had sized to x4 after the tree. The stage now keeps x3 and x4
-registers out of its repair, and the routed block came out with the same
-+4.0 ps setup and +7.0 ps hold in the flow's report, with no router
-violation. The whole sign-off runs on a clean checkout and is recorded in
+limit at the typical corner, at an x4 command queue register. The timing
+repair stage now keeps x3 and x4 registers out of its repair, and the routed
+block came out with the same +4.0 ps setup and +7.0 ps hold, but the
+register was x4 already after the route stage, and the miss stayed
+(``signoff_release``). The whole sign-off runs on a clean checkout and is recorded in
 ``signoff_whole``.

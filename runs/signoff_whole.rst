@@ -189,10 +189,14 @@ the same start (``+verilator+seed+1 +verilator+rand+reset+2``), passed all
 twelve runs, and the RTL runs pass.
 
 The clock-pin slew missed at the typical corner on two pins of one leaf in
-sequencer 1. The timing repair stage had sized a command queue register to
-x4 after the tree was built, which loaded the leaf. The stage now keeps x3
-and x4 registers out of its repair (commit e6fbda9). The routed block then
-has the same +4.0 ps setup and +7.0 ps hold in the flow's own report.
+sequencer 1, at a command queue register of x4 size. The timing repair stage
+was taken for the cause and now keeps x3 and x4 registers out of its repair
+(commit e6fbda9), which left the routed block at the same +4.0 ps setup and
++7.0 ps hold. That diagnosis was wrong: the register is x4 already after the
+route stage's repair, before the timing repair stage, and the release run on
+the later database read the same 83.3 ps on the same pins
+(``signoff_release``). The miss is open and its cause in the tree or the
+route stage was not found.
 
 Every other check passed, among them slack (setup +15.5 ps, hold +2.7 ps),
 electrical, IR drop (VDD 1.40%, VSS 1.41% at 113.0 mW), DRC, LVS, routing,

@@ -14,10 +14,11 @@ both modes. It is **not signed off**: the last whole run, `make signoff` on
 a clean checkout of commit f9d95f9, ended SIGNOFF FAIL on two checks, gate
 simulation of the final netlist from one random start and the clock-pin slew
 at the typical corner, with the other 26 checks passing
-([runs/signoff_whole.rst](runs/signoff_whole.rst)). Both causes are fixed in
-later commits and the fixes were checked by partial runs, but no whole run
-has passed since; see the open items. [signoff/pending](signoff/pending)
-lists the two checks.
+([runs/signoff_whole.rst](runs/signoff_whole.rst)). The gate simulation
+failure was a bench check too strict at power-up and is fixed. The clock-pin
+slew miss is open: the release run on the later database read it again
+([runs/signoff_release.rst](runs/signoff_release.rst)), and it stands in
+[signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -40,7 +41,7 @@ unless the row names another run.
 | outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze, sign-off goal `die_area_um2` |
 | SLVT at most 35% of cells | 9.8% of 110,198 cells after routing (routed run "timing repair stage") | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | as routed, no router violation | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 83.3 ps on two pins, **missed**; fixed in commit e6fbda9, not yet re-run | sign-off `clocks` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 83.3 ps on two pins, **missed**, also in the release run | sign-off `clocks` |
 | about 77,000 instances | 90,168 after synthesis (75,097 before the level table) | sign-off `size` |
 
 ## Building and testing
@@ -89,9 +90,10 @@ from the unbounded path from `rst_fabric_n` to `ahb_hreadyout` and
 
 ## Release 1.0
 
-Release 1.0 is commit f9d95f9 with the fixes of commits 153dcb5 (testbench)
-and e6fbda9 (timing repair stage); later commits change documents and run
-records only. It is not signed off. `make handoff` builds every hand-off view
+Release 1.0 is commit f9d95f9 with the bench fix of commit 153dcb5, the
+timing repair change of e6fbda9 and the floorplan check's ceiling of
+a53cef8; later commits change documents and run records
+only. It is not signed off. `make handoff` builds every hand-off view
 from it, and [doc/release_notes.rst](doc/release_notes.rst) lists its
 contents, its changes since the first full pass and its limitations.
 
@@ -101,14 +103,16 @@ contents, its changes since the first full pass and its limitations.
 | equivalence, RTL, structure, crossings, constraints, exceptions | passed in the sixth whole run |
 | slack, electrical, IR drop, power, routing, DRC, LVS, placement, grid | passed in the sixth whole run |
 | gate simulation | failed in the sixth whole run from one random start (a bench check too strict at power-up); the corrected bench passes all twelve runs on that netlist from that start; whole run not repeated |
-| clocks | failed in the sixth whole run, 83.3 ps clock-pin slew at TT on two pins; the repair stage no longer sizes registers past x2; re-run recorded in [runs/signoff_whole.rst](runs/signoff_whole.rst) |
+| clocks | failed in the sixth whole run and in the release run, 83.3 ps clock-pin slew at TT on two pins of one leaf; open |
 | DRC, four further `--seed` draws | passed, on the sixth run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) |
 | `signoff run --release` | see [runs/signoff_release.rst](runs/signoff_release.rst) |
 
 ## Open items
 
-- The block is not signed off until a whole run passes on the fixed
-  commits; gate simulation and clocks stand in signoff/pending.
+- The block is not signed off: two clock pins of one leaf in sequencer 1
+  read 83.3 ps of slew at the typical corner against 60 (signoff/pending).
+  The change to the timing repair stage was made for it on a wrong
+  diagnosis and did not remove it; the cause was not found.
 - An insert, or a trade whose walk could reach a level, waits behind a
   cancel on that level until its open size has been subtracted (about eight
   cycles); the specification states the wait.
