@@ -28,9 +28,9 @@ against the database, and the stock rule count). Together the five draws
 covered at most 285 windows, and windows drawn twice were not counted, so
 the share of the die that the deck read was not measured.
 
-The timing repair stage changed after the sixth run (commit e6fbda9), which
-moves some registers and routes; the draws were not repeated on that
-database.
+The timing repair stage changed after the sixth run (commit e6fbda9), but
+the flow at the later commits writes a DEF identical to the sixth run's, so
+these draws and the release run below judge the same layout.
 
 The release run
 ---------------

@@ -193,8 +193,9 @@ sequencer 1, at a command queue register of x4 size. The timing repair stage
 was taken for the cause and now keeps x3 and x4 registers out of its repair
 (commit e6fbda9), which left the routed block at the same +4.0 ps setup and
 +7.0 ps hold. That diagnosis was wrong: the register is x4 already after the
-route stage's repair, before the timing repair stage, and the release run on
-the later database read the same 83.3 ps on the same pins
+route stage's repair, before the timing repair stage. The flow at the later
+commits writes a DEF identical to this run's, and the release run read the
+same 83.3 ps on the same pins
 (``signoff_release``). The miss is open and its cause in the tree or the
 route stage was not found.
 

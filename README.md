@@ -16,7 +16,8 @@ simulation of the final netlist from one random start and the clock-pin slew
 at the typical corner, with the other 26 checks passing
 ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The gate simulation
 failure was a bench check too strict at power-up and is fixed. The clock-pin
-slew miss is open: the release run on the later database read it again
+slew miss is open: the release run, on the layout that the later commits
+build (its DEF equals the sixth run's), read it again
 ([runs/signoff_release.rst](runs/signoff_release.rst)), and it stands in
 [signoff/pending](signoff/pending).
 
