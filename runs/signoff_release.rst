@@ -35,7 +35,22 @@ these draws and the release run below judge the same layout.
 The release run
 ---------------
 
-``signoff run signoff/lamegor_me.toml --release`` allows nothing open. The
-two checks that failed in the sixth whole run stand in signoff/pending, so
-the release bars could not pass on that run's database, and the release
-run's verdict is given below as it was seen.
+``signoff run signoff/lamegor_me.toml -j 4 --release --out build/signoff/release``
+ran on the database that commit e6fbda9's flow writes (its DEF equals the
+sixth whole run's), with the bench of commit 153dcb5, and signoff/pending
+emptied for the run, since the release allows nothing open. It ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 83.308 ps (at most 60), u_shadow.sequencers[1].u_sequencer.queue_entries[1].stored[72]$_DFF_P_/CLK; 2 of 22783 pins over
+            fail slew/shift/TT: 83.308 ps (at most 60), u_shadow.sequencers[1].u_sequencer.queue_entries[1].stored[72]$_DFF_P_/CLK; 2 of 22783 pins over
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       23 of 23 items passed
+
+Gate simulation, which failed in the sixth whole run, passed every run on
+both netlists with the corrected bench. The clock-pin slew at the typical
+corner stays over the limit on the same two pins, so release 1.0 is not
+signed off, and the item stands in signoff/pending with that figure. The
+record check compared the figures with the sixth run's and passed.

@@ -15,7 +15,8 @@ a clean checkout of commit f9d95f9, ended SIGNOFF FAIL on two checks, gate
 simulation of the final netlist from one random start and the clock-pin slew
 at the typical corner, with the other 26 checks passing
 ([runs/signoff_whole.rst](runs/signoff_whole.rst)). The gate simulation
-failure was a bench check too strict at power-up and is fixed. The clock-pin
+failure was a bench check too strict at power-up; with the corrected bench,
+gate simulation passed in the release run. The clock-pin
 slew miss is open: the release run, on the layout that the later commits
 build (its DEF equals the sixth run's), read it again
 ([runs/signoff_release.rst](runs/signoff_release.rst)), and it stands in
@@ -103,10 +104,10 @@ contents, its changes since the first full pass and its limitations.
 | function, bench, coverage, mutants (26 of 30, 17 of 20) | passed in the sixth whole run |
 | equivalence, RTL, structure, crossings, constraints, exceptions | passed in the sixth whole run |
 | slack, electrical, IR drop, power, routing, DRC, LVS, placement, grid | passed in the sixth whole run |
-| gate simulation | failed in the sixth whole run from one random start (a bench check too strict at power-up); the corrected bench passes all twelve runs on that netlist from that start; whole run not repeated |
+| gate simulation | failed in the sixth whole run from one random start (a bench check too strict at power-up); passed 24 of 24 in the release run with the corrected bench |
 | clocks | failed in the sixth whole run and in the release run, 83.3 ps clock-pin slew at TT on two pins of one leaf; open |
 | DRC, four further `--seed` draws | passed, on the sixth run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) |
-| `signoff run --release` | see [runs/signoff_release.rst](runs/signoff_release.rst) |
+| `signoff run --release` | SIGNOFF FAIL, 28 passed, failed: clocks ([runs/signoff_release.rst](runs/signoff_release.rst)) |
 
 ## Open items
 
