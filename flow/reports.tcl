@@ -100,6 +100,22 @@ proc report_tree {out clock macro_pins} {
                 dict set registers [$inst getName] $time
             }
         }
+        # slew at the registers' clock pins, the worst five; the property
+        # gives the worst corner's, so it is read once
+        set slews {}
+        foreach name [expr {$corner eq "slow" ? [dict keys $registers] : {}}] {
+            set slew [get_property [get_pins $name/CLK] slew_max]
+            if {[string is double -strict $slew]} {
+                lappend slews [list $name $slew]
+            }
+        }
+        set slews [lsort -real -decreasing -index 1 $slews]
+        foreach entry [lrange $slews 0 4] {
+            puts $file [format "%s clock-pin slew %s %.1f" $corner {*}$entry]
+        }
+        if {[llength $slews]} {
+            puts "clock tree: $corner: worst clock-pin slew [format %.1f [lindex $slews 0 1]] ps at [lindex $slews 0 0]"
+        }
         set times [dict values $registers]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set macros {}

@@ -64,3 +64,10 @@ set scan_clocks {clk_core clk_fabric}
 set scan_chain_counts {16 1}
 set scan_band 10.0
 set sync_first_stage {^(.*_sync)\.first_stage\$}
+
+# clock tree
+# The leaves that the tree builder makes reach at most about 72 um from their
+# buffers. A register further than this from the buffer that clocks it was
+# moved after it was hung on its leaf, and the timing repair stage moves it
+# back beside that buffer (flow/timing_eco.tcl).
+set leaf_reach 80.0
