@@ -22,9 +22,9 @@ The block's core clock tree starts at the ``clk_core`` pin in the middle of
 the south edge. Its insertion delay is held to 380 ps or less at the slow
 corner, and the port registers of the three streams sit within 30 ps of the
 mean arrival, so the neighbours can be balanced to that mean. On the
-routed block the latest register clock pin is 351.5 ps after the pin at the
-slow corner with the 5% late derate (334.8 ps without), and the timing
-models give 308.7 ps at zero slew on the pin (``runs/handoff_views.rst``).
+routed block the latest register clock pin is 352.6 ps after the pin at the
+slow corner with the 5% late derate, and the timing models give 309.8 ps at
+zero slew on the pin, without the derate (``runs/handoff_views.rst``).
 
 Port timing
 -----------
@@ -63,27 +63,27 @@ and how transfers around it end.
 Sign-off results
 ----------------
 
-The last whole sign-off run (the sixth, ``make signoff`` on a clean checkout
-of commit f9d95f9) passed 26 checks and failed two, so the block is not
-signed off. Lines from its report::
+The last whole sign-off run (the seventh, ``make signoff`` on a clean
+checkout of commit 2bf3a5e) passed all 28 checks that apply, and every own
+check passed after it, so the block is signed off. Lines from its report::
 
+    SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+            slew/func/TT 48.346 ps (at most 60), lane[1].u_lane.u_table.entry_tail[33]$_DFFE_PP_/CLK; 0 of 22783 pins over
     PASS  ir           2 of 2 items passed
-            drop/VDD 1.4021 % (at most 2), 9.81 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+            drop/VDD 1.4027 % (at most 2), 9.82 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
     PASS  drc          3 of 3 items passed
     PASS  lvs          7 of 7 items passed
-    FAIL  gatesim      12 of 24 items passed
-    FAIL  clocks       14 of 16 items passed
-            fail slew/func/TT: 83.308 ps (at most 60), ...; 2 of 22783 pins over
+    PASS  gatesim      24 of 24 items passed
 
-Both failures are fixed in later commits (``runs/signoff_whole.rst``), and
-``runs/signoff_release.rst`` records the release run after them. Setup slack
-was +15.5 ps and hold +2.7 ps at the worst of both modes and corners, and the
-sign-off's port skew 46.6 ps against its bar of 47.6 ps. Estimates, and what
-was not checked: every arc and power figure through an SRAM macro (typical
-Liberty only, with 1.0 mW a macro added), the DRC windows outside the five
-draws, the SRAM macros' own layout (black boxes), and any chip-level run of
-the views.
+Setup slack was +12.0 ps and hold +2.0 ps at the worst of both modes and
+corners, and the sign-off's port skew 46.9 ps against its bar of 47.6 ps
+(``runs/signoff_whole.rst``); ``runs/signoff_release.rst`` records the
+release run and the DRC draws. Estimates, and what was not checked: every
+arc and power figure through an SRAM macro (typical Liberty only, with
+1.0 mW a macro added), the DRC windows outside the five draws, the SRAM
+macros' own layout (black boxes), and any chip-level run of the views.
 
 Power
 -----
@@ -93,8 +93,8 @@ the block's M9 straps. The static drop inside the block is held to 2% per
 rail at the workload's power, counted from those pins. Each SRAM macro is
 counted at its typical Liberty power with 1.0 mW added for one access per
 cycle, so the macros draw most of the block's power and the figure is an
-estimate. The sixth whole sign-off run read a drop of 9.81 mV (1.40%) on VDD
-and 9.85 mV (1.41%) on VSS at 113.0 mW, both at a level macro of lane 0. The
+estimate. The seventh whole sign-off run read a drop of 9.82 mV (1.40%) on
+VDD and 9.86 mV (1.41%) on VSS at 113.1 mW, both at a level macro of lane 0. The
 chip's grid joins the M9 straps from above, and its own drop adds to the
 block's.
 
@@ -211,8 +211,8 @@ Special cases:
   times the block flat from its netlist and SPEF, or takes the block's own
   sign-off, which times the shift mode at both corners.
 
-The figures below were read from the views of the routed block of the level
-table closure (``runs/handoff_views.rst``). Each model's table is taken at
+The figures below were read from the views of the routed block of the
+seventh whole sign-off run (``runs/handoff_views.rst``). Each model's table is taken at
 zero slew on the port and, for outputs, at the pin's own capacitance plus
 5 fF, and compared with the timer's report of the same port in the session
 that wrote the model. The model's delays are multiplied by the derate (1.05
@@ -222,13 +222,13 @@ out clock uncertainty. All times are in ps.
 ======================================= ========= ======== ========= ========
 Figure                                  SS layout SS model FF layout FF model
 ======================================= ========= ======== ========= ========
-``fill_tdata[0]``, late clock-to-output 527.32    527.91   268.34    268.73
-``fill_tdata[0]``, early                437.47    437.25   229.69    229.64
+``fill_tdata[0]``, late clock-to-output 527.42    528.00   268.38    268.77
+``fill_tdata[0]``, early                437.58    437.36   229.70    229.65
 ``ahb_hrdata[0]``, late                 269.27    269.38   130.73    130.84
 ``ahb_hreadyout``, late                 290.20    290.57   139.47    139.57
-``rpl_tdata[0]``, setup                 -56.31    -56.31   -58.72    -58.71
-``rpl_tdata[0]``, hold                  141.84    141.83   107.81    107.81
-``ord_tdata[127]``, setup               -58.38    -58.38   -56.50    -56.50
+``rpl_tdata[0]``, setup                 -58.64    -58.64   -59.82    -59.82
+``rpl_tdata[0]``, hold                  144.21    144.20   108.97    108.98
+``ord_tdata[127]``, setup               -59.09    -59.09   -56.88    -56.88
 ``ahb_hwdata[31]``, setup               69.58     69.58    25.45     25.45
 ======================================= ========= ======== ========= ========
 
@@ -238,9 +238,9 @@ with the report within 0.8 ps and the setup and hold checks within 0.7 ps.
 ================================ ===== ===== =====
 Figure, from the models          SS    TT    FF
 ================================ ===== ===== =====
-``clk_core`` minimum period      948.1 743.3 649.9
-``clk_core`` insertion, longest  308.7 244.7 209.3
-``clk_core`` insertion, shortest 191.9 144.7 118.1
+``clk_core`` minimum period      944.3 744.1 650.8
+``clk_core`` insertion, longest  309.8 245.6 209.5
+``clk_core`` insertion, shortest 192.1 144.9 118.3
 ``clk_fabric`` minimum period    698.2 483.0 359.7
 ================================ ===== ===== =====
 

@@ -4,7 +4,9 @@ Lamegor-ME release 1.0
 Release 1.0 is the routed Lamegor-ME block at ``LANES = 5``: ten instrument
 slots, ten two-port and four single-port 128x64 SRAM macros of the current
 memory release, on ASAP7 at 1.05 GHz, in the outline fixed at RTL freeze
-(die 187.164 x 141.480 um). The README names the release commit and the
+(die 187.164 x 141.480 um). The seventh whole sign-off run, ``make
+signoff`` on a clean checkout of commit 2bf3a5e, ended SIGNOFF PASS with
+every own check passing. The README names the release commit and the
 sign-off run behind every figure.
 
 Contents
@@ -48,7 +50,11 @@ The first whole sign-off to pass ran on the pending-table design. Since then:
   with ERROR, and the master must present IDLE during that reset.
 * The added logic raised the utilization in the frozen outline from 61.83%
   to 70.54% at the floorplan. A timing repair stage on the routed and
-  extracted database now closes the last setup and hold misses.
+  extracted database now closes the last setup and hold misses, in up to
+  two rounds, and first moves each register that lies more than 80 um from
+  the buffer that clocks it back beside that buffer: the clock tree builder
+  had moved three registers 97 to 144 um from their leaves, and one of their
+  clock pins read 83.3 ps of slew at the typical corner against 60.
 * The testbench measures the same-level rate in the single-lane run, whose
   windows now hold trades, inserts and cancels that follow each other on one
   level, and has directed cases for each review finding and for mutants that
@@ -57,11 +63,10 @@ The first whole sign-off to pass ran on the pending-table design. Since then:
 Known limitations
 -----------------
 
-* The release is not signed off. The last whole sign-off run and the
-  release run read 83.3 ps of clock-pin slew at the typical corner on two
-  pins of one leaf in sequencer 1, against the sign-off's limit of 60 ps.
-  The item stands in signoff/pending, and its cause was not found.
-
+* Margins are thin: hold is +2.0 ps at the fast corner, and the sign-off's
+  port skew is 46.9 ps against its bar of 47.6 ps. The timing repair
+  stage's result is sensitive to small changes: four of the five versions
+  tried while closing the clock-pin slew missed (``runs/clock_leaf_slew.rst``).
 * An insert, or a trade whose walk could reach a level, waits behind a
   cancel on that level until the cancel's open size has been subtracted,
   about eight cycles for an order at the head of its queue and one more for
@@ -75,11 +80,11 @@ Known limitations
   macro. These figures are estimates.
 * The timing models cover the functional mode only. Scan shift is timed
   from the shift SDC with the netlist and SPEF.
-* The sign-off's DRC deck samples windows of the die. The database of the
-  sixth whole run was checked with the default draw and four further seeds,
-  recorded in ``runs/signoff_release.rst``, and the release run drew its
-  default windows on the release database. The flow's own LVS target fails as installed
-  and is not used. The sign-off's LVS check stands.
+* The sign-off's DRC deck samples windows of the die. The release database
+  was checked with the default draw and four further seeds, recorded in
+  ``runs/signoff_release.rst``; the windows that no draw reached were not
+  checked. The flow's own LVS target fails as installed and is not used.
+  The sign-off's LVS check stands.
 * Mutants that survive the bench are listed with their argument in
   ``runs/mutants_survivors.rst``. None was proved unobservable by a formal
   tool.

@@ -1,8 +1,9 @@
 Hand-off views, read as the chip would read them
 ================================================
 
-``make handoff`` was run on the routed block of the level table closure
-(``level_table_closure``), and each view was read once against the
+``make handoff`` was run on the routed block of the seventh whole sign-off
+run, a clean checkout of commit 2bf3a5e (``clock_leaf_slew``,
+``signoff_whole``), and each view was read once against the
 floorplan, the routed block's own timing reports and the measured clock
 tree. The reports compared are the per-port reports that the flow writes in
 the session of each timing model (``build/handoff/work/CORNER.ports.txt``),
@@ -12,7 +13,8 @@ and propagated clocks. The manifest's sums identify the views read.
 Abstract
 --------
 
-The LEF gives ``SIZE 187.164 BY 141.48``, the die of the frozen outline. Its
+The LEF gives ``SIZE 187.164 BY 141.48``, the die of the frozen outline,
+and its SHA-256 sum equals that of the sixth run's abstract. Its
 781 pins lie as the floorplan puts them:
 
 ========== ===== ====== =====
@@ -44,14 +46,14 @@ leave out clock uncertainty. All times in ps.
 ======================================= ========= ======== ========= ========
 Figure                                  SS layout SS model FF layout FF model
 ======================================= ========= ======== ========= ========
-``fill_tdata[0]``, late clock-to-output 527.32    527.91   268.34    268.73
-``fill_tdata[0]``, early                437.47    437.25   229.69    229.64
+``fill_tdata[0]``, late clock-to-output 527.42    528.00   268.38    268.77
+``fill_tdata[0]``, early                437.58    437.36   229.70    229.65
 ``ahb_hrdata[0]``, late                 269.27    269.38   130.73    130.84
 ``ahb_hreadyout``, late                 290.20    290.57   139.47    139.57
-``rpl_tdata[0]``, setup                 -56.31    -56.31   -58.72    -58.71
-``rpl_tdata[0]``, hold                  141.84    141.83   107.81    107.81
-``ord_tdata[127]``, setup               -58.38    -58.38   -56.50    -56.50
-``ord_tdata[127]``, hold                147.62    147.62   107.95    107.95
+``rpl_tdata[0]``, setup                 -58.64    -58.64   -59.82    -59.82
+``rpl_tdata[0]``, hold                  144.21    144.20   108.97    108.98
+``ord_tdata[127]``, setup               -59.09    -59.09   -56.88    -56.88
+``ord_tdata[127]``, hold                148.28    148.28   108.36    108.36
 ``ahb_hwdata[31]``, setup               69.58     69.58    25.45     25.45
 ``ahb_hwdata[31]``, hold                -0.12     -0.13    11.15     11.15
 ======================================= ========= ======== ========= ========
@@ -59,25 +61,26 @@ Figure                                  SS layout SS model FF layout FF model
 Over the 17 ports of the list at SS, TT and FF, the clock-to-output tables
 agree with the block's reports within 0.8 ps and the setup and hold checks
 within 0.7 ps (``ahb_hsel`` setup at SS, where the model is the more
-pessimistic). ``ahb_hreadyout`` now has clock-to-output arcs only, from the
-bridge's response register, and no arc from ``rst_fabric_n``.
+pessimistic). The views of the sixth run's block, read the same way before
+the timing repair stage changed, agreed as closely. ``ahb_hreadyout`` has
+clock-to-output arcs only, from the bridge's response register, and no arc
+from ``rst_fabric_n``.
 
 ======================================= ===== ===== =====
 Figure, from the models                 SS    TT    FF
 ======================================= ===== ===== =====
-``clk_core`` minimum period             948.1 743.3 649.9
-``clk_core`` insertion, longest (rise)  308.7 244.7 209.3
-``clk_core`` insertion, shortest (rise) 191.9 144.7 118.1
+``clk_core`` minimum period             944.3 744.1 650.8
+``clk_core`` insertion, longest (rise)  309.8 245.6 209.5
+``clk_core`` insertion, shortest (rise) 192.1 144.9 118.3
 ``clk_fabric`` minimum period           698.2 483.0 359.7
 ======================================= ===== ===== =====
 
 The final stage's own report of the tree, with the BUFx4 input driver on
 ``clk_core`` and the 5% late derate, puts the latest register clock pin at
-351.5 ps (rise) at the slow corner, 334.8 ps without the derate. The model's
-308.7 ps is taken at zero slew on the clock pin, without the driver, which
-accounts for the rest as far as this reading goes; the driver's share was
-not measured on its own. The sign-off clock check and the project's insertion
-check judge the tree itself (at most 351.4 ps against 380).
+352.6 ps (rise) at the slow corner. The model's 309.8 ps is taken at zero
+slew on the clock pin, without the driver and without the derate; the
+shares of the two were not measured on their own. The sign-off clock check
+and the project's insertion check judge the tree itself.
 
 Estimates
 ---------

@@ -92,5 +92,7 @@ limit at the typical corner, at an x4 command queue register. The timing
 repair stage now keeps x3 and x4 registers out of its repair, and the routed
 block came out with the same +4.0 ps setup and +7.0 ps hold, but the
 register was x4 already after the route stage, and the miss stayed
-(``signoff_release``). The whole sign-off runs on a clean checkout and is recorded in
+(``signoff_release``). Its cause, a register that the tree builder had moved
+144 um from the leaf that clocks it, and the change to the timing repair
+stage that closed it are in ``clock_leaf_slew``. The whole sign-off runs on a clean checkout and is recorded in
 ``signoff_whole``.

@@ -54,6 +54,11 @@ level table claims at read    ``level_table_closure``   GR        -24.1     not 
 prepare and record room       ``level_table_closure``   GR        -20.2     -79       -8.3      0        not run 18,985
 level table, gate at -25 ps   ``level_table_closure``   route     -6.6      -39.1     -26.7     0        0       19,720
 timing repair stage           ``level_table_closure``   route     +4.0      0         +7.0      0        0       19,761
+registers back after tree     ``clock_leaf_slew``       route     -55.0     -489.2    +2.0      not kept 0       19,695
+far registers moved, routed   ``clock_leaf_slew``       route     -0.8      -0.8      -11.7     0        0       not kept
+two repair rounds             ``clock_leaf_slew``       route     -11.6     not kept  -24.7     0        0       not kept
+clock cells hold sites        ``clock_leaf_slew``       route     -6.0      not kept  +5.7      0        0       not kept
+port nets held                ``clock_leaf_slew``       route     +3.1      0         +7.7      0        0       19,765
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -73,9 +78,13 @@ leaves. The 8-lane rows ran on a copy of the last 8-lane placement. Of the
 5-lane rows, the first four and the one with the macro buffers at the macro
 ran on a copy of an earlier 5-lane placement, and the rest on the flow's
 placement as committed. From the pool gap on, each row is the flow as
-committed at its point, from synthesis to the final stage. The row "macro
-grid" is the database of the second whole sign-off run, "port registers on
-all paths" that of the third, "slew repair after hold repair" that of the
-fourth and the last row that of the fifth. The run with scan enable
+committed at its point, from synthesis to the final stage, but for the
+first four rows of ``clock_leaf_slew``, which ran the tree stage or the
+timing repair stage as that record describes before the stage was
+committed. The row "macro grid" is the database of the second whole
+sign-off run, "port registers on all paths" that of the third, "slew repair
+after hold repair" that of the fourth, "clock buffers join lanes" that of
+the fifth, "timing repair stage" that of the sixth and "port nets held"
+that of the seventh. The run with scan enable
 timed stopped at global route, 725.6 ps short of setup. The last run is
 drawn in ``lamegor_me_routed.png``.

@@ -196,8 +196,9 @@ was taken for the cause and now keeps x3 and x4 registers out of its repair
 route stage's repair, before the timing repair stage. The flow at the later
 commits writes a DEF identical to this run's, and the release run read the
 same 83.3 ps on the same pins
-(``signoff_release``). The miss is open and its cause in the tree or the
-route stage was not found.
+(``signoff_release``). The cause was traced later to the tree builder,
+which had moved the register 144 um from the leaf that clocks it; the
+timing repair stage now moves such registers back (``clock_leaf_slew``).
 
 Every other check passed, among them slack (setup +15.5 ps, hold +2.7 ps),
 electrical, IR drop (VDD 1.40%, VSS 1.41% at 113.0 mW), DRC, LVS, routing,
@@ -211,20 +212,60 @@ um of wire instead of 634,223, 113.0 mW instead of 106.4, and less slack
 crowded outline. The mixed single-lane figure fell from 997 to 895 because
 its windows now hold same-level successors and pool work.
 
-===================== ============ ============ ============ ============ ============ ============
-Figure                First        Second       Third        Fourth       Fifth        Sixth
-===================== ============ ============ ============ ============ ============ ============
-verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2
+The seventh whole run
+---------------------
+
+The seventh run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+of commit 2bf3a5e, judged the block after the timing repair stage moved the
+three registers far from their clock leaves back beside their buffers
+(``clock_leaf_slew``). It built the block from synthesis to GDS and the
+hand-off views, ran the whole sign-off in both modes (44 minutes of
+sign-off, four jobs) and then every own check and its bad cases. It ended::
+
+    SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+            slew/func/TT 48.346 ps (at most 60), lane[1].u_lane.u_table.entry_tail[33]$_DFFE_PP_/CLK; 0 of 22783 pins over
+            port_skew/func/SS/clk_core 0.045527 ns (at most 0.0476), 0 of 537 port registers over
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.4027 % (at most 2), 9.82 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+            drop/VSS 1.4083 % (at most 2), 9.86 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+
+The own checks passed: clock insertion at most 352.5 ps with the port
+registers within 25.3 ps of the mean, SLVT 9.7% of 110,962 cells,
+utilization 70.54% in the frozen outline, the one-cycle level read, an
+event-to-fill latency of 11 cycles, no unknown control output after reset,
+and scan shift through all 17 chains; each bad case failed as it should.
+Its figures were written to ``runs/signoff.csv``, which is now the reference
+of the record check. Against the sixth run's they moved little: setup
++12.0 ps instead of +15.5 and hold +2.0 ps instead of +2.7, from the new
+repairs of the timing repair stage; 15,395 um2 of cells instead of 15,391,
+752,868 um of wire instead of 747,840, 113.1 mW instead of 113.0. The
+clock-pin slew at the typical corner fell from 83.3 ps to 48.3 ps; the port
+skew at the fast corner is 46.9 ps against the sign-off's bar of 47.6 ps.
+
+===================== ============ ============ ============ ============ ============ ============ ============
+Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh
+===================== ============ ============ ============ ============ ============ ============ ============
+verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2      PASS
                       checks       checks       check        check                     checks
-setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5
-hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7
-IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%
-clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps
-port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps
-placed cells          not read     100,138      99,407       99,407       99,517       not read
-===================== ============ ============ ============ ============ ============ ============
+setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5        +12.0
+hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7         +2.0
+IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%        1.40%
+clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps      48.3 ps
+port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps      45.5 ps
+placed cells          not read     100,138      99,407       99,407       99,517       not read     110,962
+===================== ============ ============ ============ ============ ============ ============ ============
 
 Slack and skew are the sign-off's own figures (the worst over both modes and
-corners; port skew at the slow corner over its 536 port registers, 537 in the sixth run). The
+corners; port skew at the slow corner over its 536 port registers, 537 in the sixth and seventh runs). The
 sign-off was not judged on the DRC windows that its deck left out, and the
 SRAM macros, which have no layout in the kit, were taken as their LEF pins.
