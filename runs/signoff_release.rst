@@ -2,55 +2,60 @@ Release 1.0: DRC draws and the release run
 ==========================================
 
 The sign-off's DRC runs the flow's KLayout deck on 57 of the die's 285
-windows of 10 um, drawn by a seed. Besides the default draw of the sixth
-whole run, four further draws ran on the same database, each with its own
-output folder::
+windows of 10 um, drawn by a seed. Besides the default draw of the seventh
+whole run, four further draws ran on the release database, each with its
+own output folder::
 
-    signoff run signoff/lamegor_me.toml -j 4 --only drc --seed N --out build/signoff/drc_seedN
+    signoff run signoff/lamegor_me.toml -j 2 --only drc --seed N --out build/signoff/drc7_seedN
 
-They ran on the routed block of the level table closure, whose database the
-sixth whole run rebuilt from a clean checkout of commit f9d95f9 with the same
-DEF and a GDS that differs only in the time stamps of its library and
-structure records (395 records, compared record by record).
+They ran on the development build of commit 2bf3a5e, whose DEF equals the
+seventh whole run's (same SHA-256 sum) and whose GDS differs from that
+run's only in the time stamps of its library and structure records (394
+records, compared record by record).
 
 ======= ======= ============================================== =======
 Seed    Verdict Markers in rules that stock blocks also break   Time (s)
 ======= ======= ============================================== =======
-default PASS    55,858 in 16 rules                              not read
-2       PASS    54,943 in 14 rules                              751
-3       PASS    54,197 in 14 rules                              742
-4       PASS    57,156 in 13 rules                              1,272
-5       PASS    56,484 in 16 rules                              1,319
+default PASS    57,047 in 16 rules                              not read
+2       PASS    55,612 in 14 rules                              1,186
+3       PASS    55,282 in 14 rules                              1,169
+4       PASS    58,165 in 13 rules                              1,141
+5       PASS    56,946 in 16 rules                              1,147
 ======= ======= ============================================== =======
 
-Each draw passed its three items (the deck's own rules, the GDS's cells
-against the database, and the stock rule count). Together the five draws
-covered at most 285 windows, and windows drawn twice were not counted, so
-the share of the die that the deck read was not measured.
-
-The timing repair stage changed after the sixth run (commit e6fbda9), but
-the flow at the later commits writes a DEF identical to the sixth run's, so
-these draws and the release run below judge the same layout.
+Each draw passed its three items (the deck's own rules, the GDS's wires and
+cells against the database, and the stock rule count). Together the five
+draws covered at most 285 windows, and windows drawn twice were not
+counted, so the share of the die that the deck read was not measured.
 
 The release run
 ---------------
 
 ``signoff run signoff/lamegor_me.toml -j 4 --release --out build/signoff/release``
-ran on the database that commit e6fbda9's flow writes (its DEF equals the
-sixth whole run's), with the bench of commit 153dcb5, and signoff/pending
-emptied for the run, since the release allows nothing open. It ended::
+ran on the clean checkout of commit 2bf3a5e after its seventh whole run,
+with the figures that run had just written to ``runs/signoff.csv`` and
+signoff/pending empty, since the release allows nothing open. It ended::
 
-    SIGNOFF FAIL lamegor_me (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    FAIL  clocks       14 of 16 items passed
-            fail slew/func/TT: 83.308 ps (at most 60), u_shadow.sequencers[1].u_sequencer.queue_entries[1].stored[72]$_DFF_P_/CLK; 2 of 22783 pins over
-            fail slew/shift/TT: 83.308 ps (at most 60), u_shadow.sequencers[1].u_sequencer.queue_entries[1].stored[72]$_DFF_P_/CLK; 2 of 22783 pins over
+    PASS  clocks       16 of 16 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
     PASS  record       23 of 23 items passed
 
-Gate simulation, which failed in the sixth whole run, passed every run on
-both netlists with the corrected bench. The clock-pin slew at the typical
-corner stays over the limit on the same two pins, so release 1.0 is not
-signed off, and the item stands in signoff/pending with that figure. The
-record check compared the figures with the sixth run's and passed.
+It took 43 minutes at four jobs, beside a landing run of ``.ci/run`` on a
+clean clone. Its 29 checks are the whole run's 28 and the record check,
+which compared its figures with those the seventh run had written and
+passed. Release 1.0 is signed off under the release bars, with nothing
+open.
+
+The earlier release run
+-----------------------
+
+The first release run, on the sixth whole run's database, ended SIGNOFF
+FAIL with 28 checks passing and clocks failing: 83.308 ps of clock-pin slew
+at the typical corner on two pins of
+``u_shadow.sequencers[1].u_sequencer.queue_entries[1]``, against 60. Its
+cause and the change that closed it are in ``clock_leaf_slew``. The four
+DRC draws on that database (seeds 2 to 5) had passed as well.

@@ -204,7 +204,7 @@ Every other check passed, among them slack (setup +15.5 ps, hold +2.7 ps),
 electrical, IR drop (VDD 1.40%, VSS 1.41% at 113.0 mW), DRC, LVS, routing,
 mutants (26 of 30 and 17 of 20), coverage, equivalence and the goals, with
 ``bench_same_level_trades_per_kcycle`` at 1000. Its figures were written to
-``runs/signoff.csv``, which is now the reference of the record check. They
+``runs/signoff.csv``, which was the reference of the record check until the seventh run. They
 moved from the fifth run's because of the level table: 90,168 cells after
 synthesis instead of 75,097, 15,391 um2 of cells instead of 13,347, 747,840
 um of wire instead of 634,223, 113.0 mW instead of 106.4, and less slack
@@ -251,6 +251,8 @@ repairs of the timing repair stage; 15,395 um2 of cells instead of 15,391,
 752,868 um of wire instead of 747,840, 113.1 mW instead of 113.0. The
 clock-pin slew at the typical corner fell from 83.3 ps to 48.3 ps; the port
 skew at the fast corner is 46.9 ps against the sign-off's bar of 47.6 ps.
+Each row of the README's targets table was compared with this run's report
+and own checks, figure by figure, and all agree.
 
 ===================== ============ ============ ============ ============ ============ ============ ============
 Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh

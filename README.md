@@ -9,24 +9,20 @@ macros of the current memory release.
 
 ![routed layout](runs/lamegor_me_routed.png)
 
-The block is routed, streamed to GDS and judged by the whole sign-off in
-both modes. It is **not signed off**: the last whole run, `make signoff` on
-a clean checkout of commit f9d95f9, ended SIGNOFF FAIL on two checks, gate
-simulation of the final netlist from one random start and the clock-pin slew
-at the typical corner, with the other 26 checks passing
-([runs/signoff_whole.rst](runs/signoff_whole.rst)). The gate simulation
-failure was a bench check too strict at power-up; with the corrected bench,
-gate simulation passed in the release run. The clock-pin
-slew miss is open: the release run, on the layout that the later commits
-build (its DEF equals the sixth run's), read it again
-([runs/signoff_release.rst](runs/signoff_release.rst)), and it stands in
-[signoff/pending](signoff/pending).
+The block is routed, streamed to GDS and signed off in both modes: `make
+signoff` on a clean checkout of commit 2bf3a5e ended **SIGNOFF PASS** with
+28 checks passing, every locked goal met and signoff/pending empty, and
+every own check passed after it ([runs/signoff_whole.rst](runs/signoff_whole.rst),
+the seventh whole run), and the release run that followed it on the same
+checkout passed too. The clock-pin slew miss of the sixth run, a register
+that the clock tree builder had moved 144 um from its leaf, is closed in
+the timing repair stage ([runs/clock_leaf_slew.rst](runs/clock_leaf_slew.rst)).
 
 ## Targets
 
-Measured on the routed block of the sixth whole sign-off run, from a clean
-checkout of commit f9d95f9 ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
-unless the row names another run.
+Measured on the routed block of the seventh whole sign-off run, from a
+clean checkout of commit 2bf3a5e ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
+by the sign-off or by the own checks that `make signoff` ran after it.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
@@ -35,15 +31,15 @@ unless the row names another run.
 | same-level trades per kcycle, at least 1000 (the sign-off's goal) | 1000 | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, structural check | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | setup +15.5 ps, hold +2.7 ps, extracted, 5% OCV | sign-off `slack` |
-| core clock insertion at most 380 ps, SRAM clock pins included | at most 351.4 ps at the slow corner, late arrival with derate, both modes (routed run "timing repair stage") | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | within 26.5 ps (stream ports, routed run "timing repair stage"); 46.6 ps over all 537 port registers at FF against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail | VDD 1.40% (9.81 mV), VSS 1.41% (9.85 mV) | sign-off `ir` |
+| setup and hold, both modes, slow and fast corner | setup +12.0 ps, hold +2.0 ps, extracted, 5% OCV | sign-off `slack` |
+| core clock insertion at most 380 ps, SRAM clock pins included | at most 352.5 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | within 25.3 ps (stream ports); 46.9 ps over all 537 port registers at FF against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail | VDD 1.40% (9.82 mV), VSS 1.41% (9.86 mV) at 113.1 mW | sign-off `ir` |
 | starting utilization 62% | 62% at RTL freeze; 70.54% in the frozen outline with the level table | `make check-utilization` |
 | outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze, sign-off goal `die_area_um2` |
-| SLVT at most 35% of cells | 9.8% of 110,198 cells after routing (routed run "timing repair stage") | `make check-vt-mix` |
+| SLVT at most 35% of cells | 9.7% of 110,962 cells after routing | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | as routed, no router violation | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 83.3 ps on two pins, **missed**, also in the release run | sign-off `clocks` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 48.3 ps | sign-off `clocks` |
 | about 77,000 instances | 90,168 after synthesis (75,097 before the level table) | sign-off `size` |
 
 ## Building and testing
@@ -54,7 +50,7 @@ The landing test command, which `.ci/run` calls:
 
 It runs the model's unit checks, `signoff run signoff/lamegor_me.toml --only
 lock,design,bench,mutants,coverage`, the flow at full size from synthesis
-through detailed routing and the route repair stage, the floorplan rules,
+through detailed routing and the route and timing repair stages, the floorplan rules,
 `signoff run --early` on the placed DEF, the quick own checks, the routed
 block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
 unconnected supply, misplaced macro, router violation, slew or capacitance
@@ -92,29 +88,24 @@ from the unbounded path from `rst_fabric_n` to `ahb_hreadyout` and
 
 ## Release 1.0
 
-Release 1.0 is commit f9d95f9 with the bench fix of commit 153dcb5, the
-timing repair change of e6fbda9 and the floorplan check's ceiling of
-a53cef8; later commits change documents and run records
-only. It is not signed off. `make handoff` builds every hand-off view
-from it, and [doc/release_notes.rst](doc/release_notes.rst) lists its
-contents, its changes since the first full pass and its limitations.
+Release 1.0 is the design and flow of commit 2bf3a5e, which the seventh
+whole run signed off from a clean checkout; the commits after it change
+documents and run records only, among them `runs/signoff.csv`, which that
+run re-recorded. `make handoff` builds every hand-off view from it, and
+[doc/release_notes.rst](doc/release_notes.rst) lists its contents, its
+changes since the first full pass and its limitations.
 
 | Item | State |
 |---|---|
-| function, bench, coverage, mutants (26 of 30, 17 of 20) | passed in the sixth whole run |
-| equivalence, RTL, structure, crossings, constraints, exceptions | passed in the sixth whole run |
-| slack, electrical, IR drop, power, routing, DRC, LVS, placement, grid | passed in the sixth whole run |
-| gate simulation | failed in the sixth whole run from one random start (a bench check too strict at power-up); passed 24 of 24 in the release run with the corrected bench |
-| clocks | failed in the sixth whole run and in the release run, 83.3 ps clock-pin slew at TT on two pins of one leaf; open |
-| DRC, four further `--seed` draws | passed, on the sixth run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) |
-| `signoff run --release` | SIGNOFF FAIL, 28 passed, failed: clocks ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| `make signoff`, clean checkout of 2bf3a5e | SIGNOFF PASS, 28 checks passed, every own check passed ([runs/signoff_whole.rst](runs/signoff_whole.rst)) |
+| function, bench, coverage, mutants (26 of 30, 17 of 20), gate simulation (24 of 24) | passed in that run |
+| equivalence, RTL, structure, crossings, constraints, exceptions | passed in that run |
+| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed in that run |
+| DRC, four further `--seed` draws | passed, on the release database ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| `signoff run --release`, same checkout after that run | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) |
 
 ## Open items
 
-- The block is not signed off: two clock pins of one leaf in sequencer 1
-  read 83.3 ps of slew at the typical corner against 60 (signoff/pending).
-  The change to the timing repair stage was made for it on a wrong
-  diagnosis and did not remove it; the cause was not found.
 - An insert, or a trade whose walk could reach a level, waits behind a
   cancel on that level until its open size has been subtracted (about eight
   cycles); the specification states the wait.
@@ -124,10 +115,19 @@ contents, its changes since the first full pass and its limitations.
 - The equivalence check's bad case changes a gate near a port. A change
   deep in the data path leaves the check without an answer at the end of its
   budget, which fails it, but with no location.
-- The sign-off's port skew is 46.6 ps against its bar of 47.6 ps, and hold
-  is +2.7 ps: little margin in both.
-- The project's own clock check did not flag the 83.3 ps clock-pin slew that
-  the sign-off found at the typical corner; the difference was not traced.
+- Thin margins: hold is +2.0 ps at the fast corner, and the sign-off's port
+  skew is 46.9 ps against its bar of 47.6 ps.
+- The timing repair stage's result is sensitive to small changes: of the
+  five versions of the flow tried while closing the clock-pin slew, four
+  ended with setup or hold misses or slew violations before the fifth
+  passed ([runs/clock_leaf_slew.rst](runs/clock_leaf_slew.rst)).
+  Where no site is free near a new hold buffer, the legalizer puts it far
+  away: in the signed-off run, six cells by up to 44.0 um in the first round
+  and one by 33.9 um in the second.
+- The project's own clock check measures clock-tree slew only where the
+  constraints set a clock-path slew limit, and they set none; the 60 ps at
+  the typical corner is the sign-off's own check. The flow's tree reports
+  give the worst clock-pin slew at the slow corner.
 - Every timing figure through an SRAM rests on its typical-only Liberty,
   and the SRAM power is that Liberty's plus the specification's 1.0 mW per
   macro, which the sign-off adds. Both are estimates.
