@@ -891,6 +891,16 @@ scale with the corner, so every clock buffer whose sinks lie in one lane
 joins that lane's region before legalization. A leaf buffer legalized out of
 lane 1 had left 25 pins at 67.5 ps in the fourth whole run.
 
+The tree builder also moves registers to make room for its buffers, after
+it has hung them on leaves where they stood. In the sixth whole run one
+register of sequencer 1 hung 130 um from its leaf buffer, and its clock pin
+read 83.3 ps at the typical corner. The timing repair stage therefore moves
+each register that lies more than 80 um from the buffer that clocks it back
+beside that buffer before its extraction (``leaf_reach`` in
+``flow/settings.tcl``), and the tree builder's own leaves reach about 72 um.
+In the seventh whole run the worst clock-pin slew at the typical corner is
+48.3 ps (``lane[1].u_lane.u_table.entry_tail[33]``), with no pin over 60 ps.
+
 Fabric clock tree
 ~~~~~~~~~~~~~~~~~
 
