@@ -35,8 +35,9 @@ A copy of the tree stage printing the register after each command showed the
 move inside the tree builder itself: before it the register stood where the
 placement had put it, after it 144 um away, while its clock pin stayed on a
 leaf built where it had stood. The repair after the tree then sized it to x4.
-Against the placement, the tree builder moved 41 registers by more than
-10 um, the farthest by 141.9 um. After it, three registers of sequencer 1
+Between the placement and the end of the tree stage (the tree, the repair
+after it and their legalizing), 41 registers moved by more than 10 um, the
+farthest by 141.9 um. After that stage, three registers of sequencer 1
 lay 96.9, 100.2 and 129.9 um from the buffers that clock them
 (``queue_entries[7].stored[54]``, ``queue_entries[7].stored[66]`` and
 ``queue_entries[1].stored[72]``); the next farthest register of the block
