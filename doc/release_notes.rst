@@ -52,9 +52,9 @@ The first whole sign-off to pass ran on the pending-table design. Since then:
   to 70.54% at the floorplan. A timing repair stage on the routed and
   extracted database now closes the last setup and hold misses, in up to
   two rounds, and first moves each register that lies more than 80 um from
-  the buffer that clocks it back beside that buffer: the clock tree builder
-  had moved three registers 97 to 144 um from their leaves, and one of their
-  clock pins read 83.3 ps of slew at the typical corner against 60.
+  the buffer that clocks it back beside that buffer: after the clock tree
+  stage three registers lay 97 to 130 um from their leaf buffers, and one of
+  their clock pins read 83.3 ps of slew at the typical corner against 60.
 * The testbench measures the same-level rate in the single-lane run, whose
   windows now hold trades, inserts and cancels that follow each other on one
   level, and has directed cases for each review finding and for mutants that
