@@ -97,3 +97,8 @@ max = 26481
 [[goal]]
 figure = "bench_same_level_trades_per_kcycle"
 min = 1000
+
+# events that follow a cancel on its level, one per cycle on a single lane
+[[goal]]
+figure = "bench_cancel_successor_events_per_kcycle"
+min = 1000
