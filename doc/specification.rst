@@ -155,7 +155,9 @@ dispatch registers its routed events before the bus to the lanes. The figure
 holds without contention, that is with the lane's FIFO empty and its
 sequencer idle when the beat is accepted. A trade that follows pool work of
 its own lane, such as an insert behind a tail one beat before, waits for that
-work in the sequencer queue.
+work in the sequencer queue. An event that follows a cancel on its level
+issues at the next edge, apart from the waits listed under Cancels in flight,
+so a cancel adds no edge to the events behind it.
 
 ====== ==============================================================
 Edge   Register loaded
@@ -212,10 +214,10 @@ head leaves free, an internal update from the level table. Issue holds an
 event while:
 
 * the sequencer queue may not have room for the command that it could send,
-* an insert names a level whose table entry has a cancel in flight, or a
-  returned open size that no update has yet subtracted,
-* the remaining range of a trade's walk holds a level whose table entry is in
-  that state,
+* an insert names a level whose emptiness is open, or a level whose T is a
+  bound while T plus the insert's size could pass 16,383 (see Cancels in
+  flight),
+* a trade's walk holds, before its last level, a level whose T is a bound,
 * an insert or cancel names a level without an entry and no entry is free,
   or a trade finds no free entry.
 
@@ -243,12 +245,14 @@ Event        Modify
 ============ ===================================================================
 delta        the delta rule. No command
 trade step   the walk rule for one level. A fill command with the share F, the
-             head and a drain flag when F equals T, if F is above zero
+             head and a drain flag when F equals T, if F is above zero. Where T
+             is a bound, so is F
 insert       the insert rule, or a reject command with reason total full and
              the release flag set. An insert command with the tail and an
              empty flag otherwise. Head and tail are not written
-cancel       no change to the word. A cancel command with head, tail and an
-             empty flag
+cancel       no change to the word, except that a settled cancel of the level's
+             only order sets T to zero. A cancel command with head, tail, an
+             empty flag and the settled flag
 reject       no change. A reject command
 update       T falls by the update's subtract field. Head and tail are replaced
              where the update marks them valid
@@ -277,8 +281,9 @@ one cycle later.
 
 The lane keeps an eight-entry level table. An entry holds a level, the count
 of its commands in flight, the count of its cancels in flight, the sum of the
-open sizes that its cancels have returned, and the newest head, tail, empty
-and changed flags that the sequencer has reported. Changed flags are
+open sizes that its cancels have returned less the refunds of its fills, an
+open flag for the level's emptiness, and the newest head, tail, empty and
+changed flags that the sequencer has reported. Changed flags are
 OR-ed until an update writes head and tail into the word. An insert, cancel or trade
 step claims the entry of its level, or a free entry if the level has none,
 and adds one to the count. The claim is made one cycle after issue, from the
@@ -299,14 +304,16 @@ their count at modify.
 
 Every fill, insert and cancel returns exactly one completion, in command
 order, with the entry, the head, tail and empty flag after the command, a
-changed flag and, for a cancel, the open size of the cancelled order. The
-lane subtracts one from the entry's counts and stores the rest. Each count
+changed flag, for a cancel that is not settled the open size of the cancelled
+order, and for a fill its refund. The lane subtracts one from the entry's
+counts, adds the open size to the returned sum, takes the refund from it and
+stores the rest. Each count
 moves by the net of its claims, returns and completions in a cycle. An update
 clears only the subtract and changed flags that it carried, so a completion
 that arrives in the cycle of the update counts towards the next one, and an
-entry claimed in the cycle in which it would go free stays allocated. An entry that
-holds a cancelled size, or that has no command in flight and a changed,
-non-empty head or tail, asks for an update. The update takes an issue cycle
+entry claimed in the cycle in which it would go free stays allocated. An entry
+that has no command in flight and no claim in the issue register asks for an
+update when it holds a returned size or a changed, non-empty head or tail. The update takes an issue cycle
 that the FIFO head leaves free and carries the subtract and, where changed,
 head and tail into the level word. While the FIFO supplies an event every
 cycle, an update waits. An entry that only has head and tail to write stays
@@ -315,13 +322,81 @@ free entry, and the update then takes that cycle. An entry is free once it
 has no command in flight and nothing to write. A later event on the level then allocates a new
 entry, and its fresh command reads the written word through the bypass.
 
-A cancel's open size is known only once the sequencer has found the order, so
-T is exact only after the cancel's update has entered issue. Inserts on that
-level and trades whose walk could reach it wait at issue until then. This is
-the one case in which an event waits for an earlier event on its level. The
-wait is the cancel's search plus seven cycles: about eight cycles for an order
-at the head of its queue and one more for each order ahead of it. Cancels
-behind a cancel, and every event behind a fill or insert, do not wait.
+Cancels in flight
+~~~~~~~~~~~~~~~~~
+
+A cancel's open size is known only once the sequencer has found the order.
+Until the cancel has completed and the entry's update has subtracted the size,
+T in the level word still counts the cancelled order and is an upper bound of
+the level's total. A level's T is a bound while its table entry has a cancel
+in flight or a returned size not yet subtracted. Events on the level go on at
+one a cycle meanwhile:
+
+* a delta and a further cancel do not read T.
+* a trade whose walk ends at the level fills there against the bound, so its
+  share F is at least the true fill. The sequencer executes the level's
+  commands in event order, takes the share from the queue as the cancel left
+  it and stops at the tail, so the fill records are exact. The part of the
+  share that the queue can't cover comes back with the fill's completion as
+  a refund. The carry past the last level of a walk is never used.
+* an insert adds its size to T and joins the queue behind the cancel in the
+  sequencer. It needs two facts that depend on the cancel: whether the level
+  is empty, since an insert into an empty level sets H to A, and whether T
+  plus its size can pass 16,383.
+
+A cancel is settled when, at its claim, no other command of its level is in
+flight. The head, tail and empty flag that the sequencer will use are then
+known to the lane: those of the word as read for a fresh command, otherwise
+those of the table entry. Modify then finds the cancel's effect on the level:
+
+============================================ ==================================================
+Level at a settled cancel                    Result in the lane
+============================================ ==================================================
+empty, or head equal to tail and not the     the cancel finds nothing, and T is exact
+slot
+head equal to tail equal to the slot         the cancel removes the only order. T is set to
+                                             zero and the shadow bit cleared at modify
+head not equal to tail                       the level keeps at least one order, and T stays a
+                                             bound
+============================================ ==================================================
+
+In the first two rows the command is marked settled. It returns no open size,
+and its count in the entry returns at modify, so T is exact at once. A
+cancel that is not settled, and a fill sent while T is a bound, may empty the
+level without the lane knowing it, so the level's emptiness is open. The entry
+sets its open flag at such a claim and clears it once T is exact. Issue
+treats a cancel or a trade step in the issue register as claimed.
+
+An insert waits at issue while its level's emptiness is open. While its
+level's T is a bound, it also waits unless T plus its size is sure to stay
+within 16,383. For this the lane counts, for each side of each instrument, the
+levels whose T is 2,048 or more. Where that count is zero, the insert's size
+is below 2,048 and no insert in the issue, read or modify register has a size
+of 2,048 or more, T plus the size stays below 5 x 2,048 = 10,240, because only
+inserts raise T and at most three of them lie between the count and the
+insert's modify.
+
+A trade waits while a level that its walk visits before its last level has a
+bound T, because its carry past that level depends on the cancelled size.
+
+T is exact again once every cancel of the entry has completed and the update
+that subtracts the returned sum has entered issue. That update is taken only
+while the entry has no command in flight and no claim in the issue register.
+Every fill sent against the bound has then returned its refund, so T never
+falls below the level's true total.
+
+These waits are contention. Each ends two cycles after the last completion of
+the level's commands in flight, once the update has entered issue:
+
+============================================== ==============================================
+Event                                          Waits while
+============================================== ==============================================
+insert                                         its level's emptiness is open
+insert of 2,048 lots or more, or behind such   its level's T is a bound
+an insert, or in a book that holds a level
+with a T of 2,048 or more
+trade                                          a level before its last level has a bound T
+============================================== ==============================================
 
 Shadow order unit
 ~~~~~~~~~~~~~~~~~
@@ -371,15 +446,18 @@ fill                        from the head, read each order, fill min(share left,
                             size), write the order back if partly filled. A fill record
                             for each order, busy cleared for each order used up. The
                             head moves on past each order used up, and the level is
-                            empty after a fill with the drain flag. A fill of the held
-                            head order writes it without a read
+                            empty once its tail order is used up. Share left at the
+                            tail, or the whole share on an empty level, is returned
+                            as the refund. A fill of the held head order writes it
+                            without a read
 cancel                      on an empty level, a reject with reason no order without a
                             pool access, and releasing cleared. Otherwise
                             from the head, read each order until the slot or the tail.
                             If found at position k above 1, write the predecessor with
                             the slot's next. Cancelled record, busy and releasing
-                            cleared, and the open size returned. If not found, a
-                            reject with reason no order and releasing cleared
+                            cleared, and the open size returned unless the cancel
+                            is settled. If not found, a reject with reason no order
+                            and releasing cleared
 reject                      reject record. Busy cleared if the release flag is set
 =========================== =========================================================
 
