@@ -352,16 +352,20 @@ those of the table entry. Modify then finds the cancel's effect on the level:
 ============================================ ==================================================
 Level at a settled cancel                    Result in the lane
 ============================================ ==================================================
-empty, or head equal to tail and not the     the cancel finds nothing, and T is exact
-slot
-head equal to tail equal to the slot         the cancel removes the only order. T is set to
-                                             zero and the shadow bit cleared at modify
+empty                                        the cancel finds nothing, and the level is empty
+head equal to tail equal to the slot         the cancel removes the only order, and the level
+                                             is empty
+head equal to tail and not the slot          the cancel finds nothing, and T is unchanged
 head not equal to tail                       the level keeps at least one order, and T stays a
                                              bound
 ============================================ ==================================================
 
-In the first two rows the command is marked settled. It returns no open size,
-and its count in the entry returns at modify, so T is exact at once. A
+In the first three rows the command is marked settled. It returns no open
+size, and its count in the entry returns at modify. Where the level is left
+empty, modify sets T to zero and clears the shadow bit, and the entry drops
+its returned sum, since T is then exact. No update can be in flight to
+subtract that sum, because the entry's updates wait while a command is in
+flight and the cancel is one. A
 cancel that is not settled, and a fill sent while T is a bound, may empty the
 level without the lane knowing it, so the level's emptiness is open. The entry
 sets its open flag at such a claim and clears it once T is exact. Issue

@@ -29,6 +29,7 @@ module lm_lane (
     level_address_t level;
     logic           first;
     logic           at_price;
+    logic           settled;
     logic [2:0]     entry;
     logic [15:0]    size;
     logic [8:0]     slot;
@@ -72,22 +73,35 @@ module lm_lane (
   logic                     walk_carried;
   logic                     walk_spent;
 
-  logic                     table_level_cancel;
-  logic                     table_range_cancel;
+  logic                     table_level_bound;
+  logic                     table_level_open;
+  logic                     table_level_busy;
+  logic                     table_range_bound;
   logic                     table_free_one;
   logic                     table_free_two;
   logic                     table_claim;
   logic [2:0]               claim_entry;
+  logic                     claim_settled;
   logic                     issue_claims;
+  logic                     issue_here;
   logic                     issue_cancel_level;
   logic                     issue_cancel_range;
   logic [5:0]               issue_position;
-  logic                     cancel_wait_level;
-  logic                     cancel_wait_range;
+  logic                     insert_open;
+  logic                     insert_bound;
+  logic                     insert_large;
+  logic                     large_ahead;
+  logic [3:0][6:0]          large_levels;
+  logic [1:0]               head_book;
+  logic                     trade_bound;
   logic                     entry_room;
   logic                     table_release;
+  logic                     table_settle;
   logic                     table_sent;
   logic                     sent_before;
+  logic                     sent_empty;
+  logic [8:0]               sent_head;
+  logic [8:0]               sent_tail;
 
   logic                     update_valid;
   logic [2:0]               update_entry;
@@ -142,6 +156,14 @@ module lm_lane (
   logic                     update_empty;
   logic                     insert_behind;
   logic                     shadow_clear;
+  logic [8:0]               known_head;
+  logic [8:0]               known_tail;
+  logic                     known_empty;
+  logic                     cancel_settled;
+  logic                     cancel_empties;
+  logic                     large_before;
+  logic                     large_after;
+  logic [1:0]               modify_book;
 
   level_word_t              result;
   logic                     result_write;
@@ -211,19 +233,28 @@ module lm_lane (
     .clk              (clk),
     .rst              (rst),
     .probe_level      (head.level),
-    .level_cancel     (table_level_cancel),
-    .range_cancel     (table_range_cancel),
+    .level_bound      (table_level_bound),
+    .level_open       (table_level_open),
+    .level_busy       (table_level_busy),
+    .range_bound      (table_range_bound),
     .free_one         (table_free_one),
     .free_two         (table_free_two),
     .claim            (table_claim),
     .claim_level      (issue.level),
     .claim_cancel     (issue.kind == STAGE_CANCEL),
+    .claim_step       (issue.kind == STAGE_STEP),
     .claim_entry      (claim_entry),
+    .claim_settled    (claim_settled),
     .release_valid    (table_release),
     .release_entry    (modify.entry),
+    .settle_valid     (table_settle),
+    .settle_empty     (cancel_empties),
     .sent_entry       (modify.entry),
     .sent_valid       (table_sent),
     .sent_before      (sent_before),
+    .sent_empty       (sent_empty),
+    .sent_head        (sent_head),
+    .sent_tail        (sent_tail),
     .completion_valid (completion_valid),
     .completion       (completion),
     .update_valid     (update_valid),
@@ -244,17 +275,30 @@ module lm_lane (
 
   // An event claims its table entry from the issue register, a cycle after
   // it was chosen, so issue keeps a free entry for it and one for the claim
-  // ahead of it, even where its level already holds an entry. A cancel in
+  // ahead of it, even where its level already holds an entry. The claim in
   // the issue register has not been counted yet, so it is checked here.
   assign issue_claims = issue_valid && (issue.kind == STAGE_STEP || issue.kind == STAGE_INSERT || issue.kind == STAGE_CANCEL);
   assign issue_position = issue.level.offset ^ {6{~issue.level.side}};
-  assign issue_cancel_level = issue_valid && issue.kind == STAGE_CANCEL && issue.level == head.level;
-  assign issue_cancel_range = issue_valid && issue.kind == STAGE_CANCEL && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side && issue_position <= head_position;
-  assign cancel_wait_level = table_level_cancel || issue_cancel_level;
-  assign cancel_wait_range = table_range_cancel || issue_cancel_range;
+  assign issue_here = issue_valid && issue.level == head.level;
+  assign issue_cancel_level = issue_here && issue.kind == STAGE_CANCEL;
+  assign issue_cancel_range = issue_valid && issue.kind == STAGE_CANCEL && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side && issue_position < head_position;
   assign entry_room = issue_claims ? table_free_two : table_free_one;
 
-  assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !cancel_wait_level && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !cancel_wait_range && entry_room)));
+  // An insert needs to know whether its level is empty, so it waits while a
+  // cancel or a fill of unknown effect is in flight there.
+  assign insert_open = table_level_open || (issue_cancel_level && table_level_busy) || (issue_here && issue.kind == STAGE_STEP && table_level_bound);
+
+  // While T is a bound an insert goes ahead only where the total cannot
+  // overflow: every level of the book below 2,048, and this insert and the
+  // three that the count may not have seen yet below 2,048 each.
+  assign head_book = {head.level.instrument, head.level.side};
+  assign large_ahead = (issue_valid && issue.kind == STAGE_INSERT && issue.size[15:11] != '0) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.size[15:11] != '0) || (modify_valid && modify.kind == STAGE_INSERT && modify.size[15:11] != '0);
+  assign insert_bound = table_level_bound || issue_cancel_level;
+  assign insert_large = head.size[15:11] != '0 || large_levels[head_book] != '0 || large_ahead;
+
+  assign trade_bound = table_range_bound || issue_cancel_range;
+
+  assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !insert_open && !(insert_bound && insert_large) && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !trade_bound && entry_room)));
 
   // updates take the cycles that the FIFO head leaves free
   assign update_load = update_valid && !(head_valid && head_ready);
@@ -305,6 +349,7 @@ module lm_lane (
     issue_next.level = head_is_trade ? step_level : head.level;
     issue_next.first = !walk_started;
     issue_next.at_price = !head.clamped && walk_position == head_position;
+    issue_next.settled = 1'b0;
     issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
@@ -365,6 +410,7 @@ module lm_lane (
   always_ff @(posedge read_clock) begin
     read_stage <= issue;
     read_stage.entry <= claim_entry;
+    read_stage.settled <= claim_settled;
     read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT}} & {issue.level.instrument, !issue.level.instrument};
     bypass_select <= bypass_next;
   end
@@ -461,8 +507,18 @@ module lm_lane (
     end
   end
 
-  // a step or insert that sends no command returns its claim
+  // A settled cancel's effect is known here. Its head, tail and empty flag
+  // are the word's for a fresh command, else those of the table entry,
+  // since no other command of the level was in flight at its claim.
+  assign known_head = sent_before ? sent_head : current.head;
+  assign known_tail = sent_before ? sent_tail : current.tail;
+  assign known_empty = sent_before ? sent_empty : level_empty;
+  assign cancel_settled = modify.settled && (known_empty || known_head == known_tail);
+  assign cancel_empties = cancel_settled && (known_empty || known_head == modify.slot);
+
+  // a step or insert that sends no command returns its claim, and a settled cancel its cancel count
   assign table_release = modify_valid && ((modify.kind == STAGE_STEP && !step_fill) || (modify.kind == STAGE_INSERT && insert_full));
+  assign table_settle = modify_valid && modify.kind == STAGE_CANCEL && cancel_settled;
   assign table_sent = modify_valid && ((modify.kind == STAGE_STEP && step_fill) || (modify.kind == STAGE_INSERT && !insert_full) || modify.kind == STAGE_CANCEL);
 
   // Delta, insert and update. H is only read while T is above zero, and an
@@ -495,6 +551,11 @@ module lm_lane (
           end
         end
       end
+      STAGE_CANCEL: begin
+        if (cancel_empties) begin
+          result.total = '0;
+        end
+      end
       STAGE_UPDATE: begin
         result.total = update_total;
         if (modify.head_valid) begin
@@ -509,12 +570,25 @@ module lm_lane (
     endcase
   end
 
-  assign result_write = modify_valid && (modify.kind == STAGE_DELTA || modify.kind == STAGE_UPDATE || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full));
+  assign result_write = modify_valid && (modify.kind == STAGE_DELTA || modify.kind == STAGE_UPDATE || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
+
+  // levels of each book whose T is 2,048 or more
+  assign modify_book = {modify.level.instrument, modify.level.side};
+  assign large_before = current.total[13:11] != '0;
+  assign large_after = result.total[13:11] != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      large_levels <= '0;
+    end else if (result_write && large_before != large_after) begin
+      large_levels[modify_book] <= large_after ? large_levels[modify_book] + 7'd1 : large_levels[modify_book] - 7'd1;
+    end
+  end
 
   // An insert in issue or read has already set the bit for its own order, so
   // a level that empties ahead of it keeps its bit.
   assign insert_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == modify.level);
-  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && step_drain))) || (modify.kind == STAGE_UPDATE && update_empty));
+  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && step_drain))) || (modify.kind == STAGE_UPDATE && update_empty) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -580,6 +654,7 @@ module lm_lane (
     command_next.time_stamp = modify.time_stamp;
     command_next.reason = modify.reason;
     command_next.release_slot = 1'b0;
+    command_next.settled = 1'b0;
     command_next.entry = modify.entry;
     command_next.fresh = !sent_before;
     case (modify.kind)
@@ -598,6 +673,7 @@ module lm_lane (
       end
       STAGE_CANCEL: begin
         command_next.kind = COMMAND_CANCEL;
+        command_next.settled = cancel_settled;
       end
       default: begin
       end

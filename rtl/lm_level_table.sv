@@ -3,21 +3,30 @@ module lm_level_table (
   input  logic                   rst,
 
   input  lm_pkg::level_address_t probe_level,
-  output logic                   level_cancel,
-  output logic                   range_cancel,
+  output logic                   level_bound,
+  output logic                   level_open,
+  output logic                   level_busy,
+  output logic                   range_bound,
   output logic                   free_one,
   output logic                   free_two,
 
   input  logic                   claim,
   input  lm_pkg::level_address_t claim_level,
   input  logic                   claim_cancel,
+  input  logic                   claim_step,
   output logic [2:0]             claim_entry,
+  output logic                   claim_settled,
 
   input  logic                   release_valid,
   input  logic [2:0]             release_entry,
+  input  logic                   settle_valid,
+  input  logic                   settle_empty,
   input  logic [2:0]             sent_entry,
   input  logic                   sent_valid,
   output logic                   sent_before,
+  output logic                   sent_empty,
+  output logic [8:0]             sent_head,
+  output logic [8:0]             sent_tail,
 
   input  logic                   completion_valid,
   input  lm_pkg::completion_t    completion,
@@ -39,46 +48,65 @@ module lm_level_table (
   logic [ENTRIES-1:0][13:0]             entry_subtract;
   logic [ENTRIES-1:0]                   entry_sent;
   logic [ENTRIES-1:0]                   entry_changed;
+  logic [ENTRIES-1:0]                   entry_open;
   logic [ENTRIES-1:0]                   entry_empty;
   logic [ENTRIES-1:0][8:0]              entry_head;
   logic [ENTRIES-1:0][8:0]              entry_tail;
 
-  logic [ENTRIES-1:0]                   cancel_pending;
+  logic [ENTRIES-1:0]                   bound;
   logic [ENTRIES-1:0]                   write_back;
   logic [ENTRIES-1:0]                   wants_update;
   logic [ENTRIES-1:0][3:0]              entry_book;
   logic [3:0]                           probe_book;
-  logic [ENTRIES-1:0]                   book_cancel;
+  logic [ENTRIES-1:0]                   probe_hit;
   logic [ENTRIES-1:0][5:0]              entry_position;
   logic [5:0]                           probe_position;
+  logic [ENTRIES-1:0]                   claim_mask;
 
-  // a cancel leaves T stale until its open size has been subtracted
+  // T in the word is only an upper bound while a cancel's size is outstanding
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      cancel_pending[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0);
+      bound[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0);
       write_back[entry] = entry_changed[entry] && !entry_empty[entry];
-      wants_update[entry] = entry_valid[entry] && (entry_subtract[entry] != '0 || (entry_count[entry] == '0 && write_back[entry]));
     end
   end
 
-  // Lookups, with positions counted along the walk. A trade checks every
-  // level from the start of the walk to P, since no cancel can enter issue
-  // while its walk goes on, so the levels that it has passed never block it.
+  // An update waits for the entry's commands to finish, and for a claim in
+  // the issue register, so that every fill sent against a bound T has
+  // returned its refund before the returned sum is applied.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      wants_update[entry] = entry_valid[entry] && entry_count[entry] == '0 && !claim_mask[entry] && (entry_subtract[entry] != '0 || write_back[entry]);
+    end
+  end
+
+  // Lookups, with positions counted along the walk. A trade checks the
+  // levels from the start of the walk to just before P, since no cancel can
+  // enter issue while its walk goes on, so the levels that it has passed
+  // never block it.
   assign probe_position = probe_level.offset ^ {6{~probe_level.side}};
   assign probe_book = 4'b0001 << {probe_level.instrument, probe_level.side};
 
   always_comb begin
-    level_cancel = 1'b0;
-    range_cancel = 1'b0;
+    level_bound = 1'b0;
+    level_open = 1'b0;
+    level_busy = 1'b0;
+    range_bound = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_book[entry] = 4'b0001 << {entry_level[entry].instrument, entry_level[entry].side};
       entry_position[entry] = entry_level[entry].offset ^ {6{~entry_level[entry].side}};
-      book_cancel[entry] = cancel_pending[entry] && (entry_book[entry] & probe_book) != '0;
-      if (book_cancel[entry] && entry_level[entry].offset == probe_level.offset) begin
-        level_cancel = 1'b1;
+      probe_hit[entry] = entry_valid[entry] && entry_level[entry] == probe_level;
+      if (probe_hit[entry] && bound[entry]) begin
+        level_bound = 1'b1;
       end
-      if (book_cancel[entry] && entry_position[entry] <= probe_position) begin
-        range_cancel = 1'b1;
+      if (probe_hit[entry] && entry_open[entry]) begin
+        level_open = 1'b1;
+      end
+      if (probe_hit[entry] && entry_count[entry] != '0) begin
+        level_busy = 1'b1;
+      end
+      if (bound[entry] && (entry_book[entry] & probe_book) != '0 && entry_position[entry] < probe_position) begin
+        range_bound = 1'b1;
       end
     end
   end
@@ -120,7 +148,13 @@ module lm_level_table (
 
   assign claim_entry = claim_hit ? hit_entry : free_entry;
 
+  // no other command of the level in flight, so its head and tail are known
+  assign claim_settled = !claim_hit || entry_count[hit_entry] == '0;
+
   assign sent_before = entry_sent[sent_entry];
+  assign sent_empty = entry_empty[sent_entry];
+  assign sent_head = entry_head[sent_entry];
+  assign sent_tail = entry_tail[sent_entry];
 
   // lowest entry with an update to make
   always_comb begin
@@ -142,8 +176,9 @@ module lm_level_table (
 
   // entry state
   logic [ENTRIES-1:0] allocate_mask;
-  logic [ENTRIES-1:0] claim_mask;
   logic [ENTRIES-1:0] release_mask;
+  logic [ENTRIES-1:0] settle_mask;
+  logic [ENTRIES-1:0] opens;
   logic [ENTRIES-1:0] sent_mask;
   logic [ENTRIES-1:0] completion_mask;
   logic [ENTRIES-1:0] taken_mask;
@@ -151,22 +186,34 @@ module lm_level_table (
   logic [ENTRIES-1:0][4:0] cancels_next;
   logic [ENTRIES-1:0][13:0] subtract_next;
   logic [ENTRIES-1:0] changed_next;
+  logic [ENTRIES-1:0] open_next;
   logic [ENTRIES-1:0] empty_next;
   logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0][13:0] returned;
+  logic [ENTRIES-1:0][13:0] refunded;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       claim_mask[entry] = claim && claim_entry == 3'(entry);
       allocate_mask[entry] = claim_mask[entry] && !claim_hit;
       release_mask[entry] = release_valid && release_entry == 3'(entry);
+      settle_mask[entry] = settle_valid && release_entry == 3'(entry);
       sent_mask[entry] = sent_valid && sent_entry == 3'(entry);
       completion_mask[entry] = completion_valid && completion.entry == 3'(entry);
       taken_mask[entry] = update_taken && update_entry == 3'(entry);
 
+      // a cancel that is not settled, or a step against a bound T, may empty the level unseen
+      opens[entry] = claim_mask[entry] && ((claim_cancel && !claim_settled) || (claim_step && bound[entry]));
+
+      returned[entry] = completion_mask[entry] && !completion.refund ? completion.subtract : 14'd0;
+      refunded[entry] = completion_mask[entry] && completion.refund ? completion.subtract : 14'd0;
+
       count_next[entry] = entry_count[entry] + 5'(claim_mask[entry]) - 5'(release_mask[entry]) - 5'(completion_mask[entry]);
-      cancels_next[entry] = entry_cancels[entry] + 5'(claim_mask[entry] && claim_cancel) - 5'(completion_mask[entry] && completion.cancel);
-      subtract_next[entry] = (taken_mask[entry] ? 14'd0 : entry_subtract[entry]) + (completion_mask[entry] ? completion.subtract : 14'd0);
+      cancels_next[entry] = entry_cancels[entry] + 5'(claim_mask[entry] && claim_cancel) - 5'(settle_mask[entry]) - 5'(completion_mask[entry] && completion.cancel);
+      // a settled cancel that leaves the level empty makes T exact at zero
+      subtract_next[entry] = (taken_mask[entry] || (settle_mask[entry] && settle_empty) ? 14'd0 : entry_subtract[entry]) + returned[entry] - refunded[entry];
       changed_next[entry] = (entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed);
+      open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
       empty_next[entry] = completion_mask[entry] ? completion.empty : entry_empty[entry];
       valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry]));
     end
@@ -179,12 +226,14 @@ module lm_level_table (
       entry_cancels <= '0;
       entry_subtract <= '0;
       entry_changed <= '0;
+      entry_open <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_count <= count_next;
       entry_cancels <= cancels_next;
       entry_subtract <= subtract_next;
       entry_changed <= changed_next;
+      entry_open <= open_next;
     end
   end
 

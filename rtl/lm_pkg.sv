@@ -92,14 +92,17 @@ package lm_pkg;
     logic [15:0]    time_stamp;
     logic [2:0]     reason;
     logic           release_slot;
+    logic           settled;
     logic [2:0]     entry;
     logic           fresh;
   } queue_command_t;
 
-  // sequencer to lane, one for each insert, fill and cancel command
+  // Sequencer to lane, one for each insert, fill and cancel command. The
+  // size is a cancelled open size, or a fill's refund where refund is set.
   typedef struct packed {
     logic [2:0]     entry;
     logic           cancel;
+    logic           refund;
     logic [13:0]    subtract;
     logic           changed;
     logic           empty;

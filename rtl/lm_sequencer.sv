@@ -44,6 +44,7 @@ module lm_sequencer (
     logic [8:0]     tail;
     logic           flag;
     logic [13:0]    size;
+    logic           settled;
     logic [2:0]     entry;
     logic           fresh;
   } stored_command_t;
@@ -75,6 +76,7 @@ module lm_sequencer (
     result.tail = incoming.tail;
     result.flag = incoming.empty;
     result.size = incoming.size;
+    result.settled = incoming.settled;
     result.entry = incoming.entry;
     result.fresh = incoming.fresh;
     case (incoming.kind)
@@ -212,6 +214,9 @@ module lm_sequencer (
   logic [8:0] final_tail;
   logic final_empty;
   logic final_changed;
+  logic [13:0] final_subtract;
+  logic fill_at_tail;
+  logic hit_at_tail;
 
   // held head order
   logic cache_valid;
@@ -270,6 +275,11 @@ module lm_sequencer (
   assign hit_partial = cache_entry.size > left;
   assign hit_exact = cache_entry.size == left;
 
+  // A fill against a bound T can hold a share larger than the queue, so it
+  // ends at the tail and returns the rest as a refund.
+  assign fill_at_tail = request_slot == work_tail;
+  assign hit_at_tail = cache_slot == work_tail;
+
   // steps
   always_comb begin
     done = 1'b0;
@@ -291,6 +301,7 @@ module lm_sequencer (
     final_tail = work_tail;
     final_empty = work_empty;
     final_changed = work_changed;
+    final_subtract = work_subtract;
     hit_clear_next = 1'b0;
     cache_load = 1'b0;
     cache_drop = 1'b0;
@@ -321,9 +332,10 @@ module lm_sequencer (
           end else begin
             work_head_continue = read_entry.next;
             work_changed_continue = 1'b1;
-            if (exact) begin
+            if (exact || fill_at_tail) begin
               step_continue = STEP_FINISH;
-              work_empty_continue = current.flag;
+              work_empty_continue = fill_at_tail;
+              work_subtract_continue = left - order_size;
             end else begin
               slot_continue = read_entry.next;
               bank_continue = bank_select(read_entry.next);
@@ -444,11 +456,12 @@ module lm_sequencer (
               cache_drop = 1'b1;
               work_head_continue = cache_entry.next;
               work_changed_continue = 1'b1;
-              if (hit_exact) begin
+              if (hit_exact || hit_at_tail) begin
                 done = 1'b1;
                 final_head = cache_entry.next;
-                final_empty = current.flag;
+                final_empty = hit_at_tail;
                 final_changed = 1'b1;
+                final_subtract = left - cache_entry.size;
               end else begin
                 step_continue = STEP_FILL_READ;
                 slot_continue = cache_entry.next;
@@ -566,7 +579,10 @@ module lm_sequencer (
         // write a cycle later, from its own registers, since the command
         // arrives late from the lane.
         COMMAND_FILL: begin
-          if (cache_valid_after && cache_slot == start_head) begin
+          if (start_empty) begin
+            step_next = STEP_FINISH;
+            work_subtract_next = next_command.size;
+          end else if (cache_valid_after && cache_slot == start_head) begin
             step_next = queue_empty ? STEP_FILL_PREPARE : STEP_FILL_HIT;
           end else begin
             step_next = STEP_FILL_READ;
@@ -665,8 +681,9 @@ module lm_sequencer (
   always_ff @(posedge clk) begin
     if (done) begin
       completion.entry <= current.entry;
-      completion.cancel <= current.kind == COMMAND_CANCEL;
-      completion.subtract <= work_subtract;
+      completion.cancel <= current.kind == COMMAND_CANCEL && !current.settled;
+      completion.refund <= current.kind == COMMAND_FILL;
+      completion.subtract <= current.settled ? 14'd0 : final_subtract;
       completion.changed <= final_changed;
       completion.empty <= final_empty;
       completion.head <= final_head;
