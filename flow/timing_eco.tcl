@@ -89,9 +89,9 @@ proc reroute {touched} {
 
 # registers far from their clock leaf
 # The tree builder moves registers to make room for its buffers, after it
-# has hung them on leaves where they stood. It moved three registers of
-# sequencer 1 by 97 to 144 um, and one of them, which the repair after the
-# tree sized to x4, hung 130 um from its leaf buffer: its clock pin read
+# has hung them on leaves where they stood. It left three registers of
+# sequencer 1 97 to 130 um from their leaf buffers, and one of them, which
+# the repair after the tree sized to x4, hung 130 um from its leaf: its clock pin read
 # 83 ps of slew at the typical corner against the limit of 60, and the
 # leaf's other pins up to 65 ps. Each register further than the reach from
 # the buffer that clocks it is moved beside that buffer, the legalizer finds
