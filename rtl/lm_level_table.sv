@@ -189,8 +189,10 @@ module lm_level_table (
   logic [ENTRIES-1:0] open_next;
   logic [ENTRIES-1:0] empty_next;
   logic [ENTRIES-1:0] valid_next;
-  logic [ENTRIES-1:0][13:0] returned;
-  logic [ENTRIES-1:0][13:0] refunded;
+  logic [13:0] completion_size;
+
+  // a refund enters the returned sum negated, so each entry needs one adder
+  assign completion_size = completion.refund ? 14'd0 - completion.subtract : completion.subtract;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -205,13 +207,10 @@ module lm_level_table (
       // a cancel that is not settled, or a step against a bound T, may empty the level unseen
       opens[entry] = claim_mask[entry] && ((claim_cancel && !claim_settled) || (claim_step && bound[entry]));
 
-      returned[entry] = completion_mask[entry] && !completion.refund ? completion.subtract : 14'd0;
-      refunded[entry] = completion_mask[entry] && completion.refund ? completion.subtract : 14'd0;
-
       count_next[entry] = entry_count[entry] + 5'(claim_mask[entry]) - 5'(release_mask[entry]) - 5'(completion_mask[entry]);
       cancels_next[entry] = entry_cancels[entry] + 5'(claim_mask[entry] && claim_cancel) - 5'(settle_mask[entry]) - 5'(completion_mask[entry] && completion.cancel);
       // a settled cancel that leaves the level empty makes T exact at zero
-      subtract_next[entry] = (taken_mask[entry] || (settle_mask[entry] && settle_empty) ? 14'd0 : entry_subtract[entry]) + returned[entry] - refunded[entry];
+      subtract_next[entry] = (taken_mask[entry] || (settle_mask[entry] && settle_empty) ? 14'd0 : entry_subtract[entry]) + (completion_mask[entry] ? completion_size : 14'd0);
       changed_next[entry] = (entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed);
       open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
       empty_next[entry] = completion_mask[entry] ? completion.empty : entry_empty[entry];
