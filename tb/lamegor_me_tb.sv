@@ -43,7 +43,8 @@ module lamegor_me_tb;
   localparam int FIGURE_SPENT_BURST = 5;
   localparam int FIGURE_WALK_BURST = 6;
   localparam int FIGURE_WALK_SPREAD = 7;
-  localparam int FIGURES = 8;
+  localparam int FIGURE_CANCEL_SUCCESSOR = 8;
+  localparam int FIGURES = 9;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
@@ -1001,6 +1002,7 @@ module lamegor_me_tb;
             FIGURE_SPENT_BURST: $display("FIGURE spent_trade_burst_cycles %0d", figure_value[figure]);
             FIGURE_WALK_BURST: $display("FIGURE walk_trade_burst_cycles %0d", figure_value[figure]);
             FIGURE_WALK_SPREAD: $display("FIGURE walk_position_spread_cycles %0d", figure_value[figure]);
+            FIGURE_CANCEL_SUCCESSOR: $display("FIGURE cancel_successor_events_per_kcycle %0d", figure_value[figure]);
             default: begin
               fail($sformatf("unknown figure %0d", figure));
               finish_run();

@@ -44,6 +44,7 @@ FIGURE_SAME_LEVEL = 4
 FIGURE_SPENT_BURST = 5
 FIGURE_WALK_BURST = 6
 FIGURE_WALK_SPREAD = 7
+FIGURE_CANCEL_SUCCESSOR = 8
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -613,9 +614,50 @@ def build_workload():
 POOL_SHARE = 0.6
 POOL_BACKLOG = 4
 
+ISSUE_TO_POOL = 5
+CYCLES_PER_ACCESS = 3
+ISSUE_TO_MODIFY = 2
+SETTLE_MARGIN = 2
+CANCEL_SEEN = 4
+LARGE_INSERT = 2048
+INSERTS_UNCOUNTED = 3
+ENTRIES_HELD_MAX = 6
+FOREVER = float("inf")
 
-class PoolWork:
-    """Pool accesses of one lane's sequencer, counted on a copy of the model."""
+
+def walk_position(side, offset):
+    return offset if side == ASK else 63 - offset
+
+
+def during(spans, cycle):
+    return any(start <= cycle < end for start, end in spans)
+
+
+class LevelState:
+    """A level as the lane sees it: T in the word, claims in flight, and when T is a bound or its emptiness open."""
+
+    def __init__(self, total):
+        self.total = total
+        self.ends = []
+        self.bound = []
+        self.open = []
+
+    def returned(self):
+        return any(end == FOREVER for _, end in self.bound)
+
+    def resolve(self, cycle):
+        self.bound = [(start, min(end, cycle)) for start, end in self.bound]
+        self.open = [(start, min(end, cycle)) for start, end in self.open]
+
+
+class LaneWork:
+    """Pool accesses and issue waits of one lane, counted on a copy of the model.
+
+    Issue is taken at one event a cycle with no update in between, as it runs
+    behind a full input queue, so a cancel's open size stays in T until the
+    window ends. An event that the specification lets wait at issue raises
+    HazardError.
+    """
 
     def __init__(self, run):
         self.engine = copy.deepcopy(run.engine)
@@ -624,16 +666,134 @@ class PoolWork:
         self.events = 0
         self.backlog = 0
         self.peak = 0
+        self.cycle = 0
+        self.levels = {}
+        self.entries = set()
+        self.large = []
+
+    def level(self, key):
+        if key not in self.levels:
+            self.levels[key] = LevelState(self.engine.peek(*key).total)
+        return self.levels[key]
+
+    def bound(self, key, cycle=None):
+        state = self.levels.get(key)
+        return state is not None and during(state.bound, self.cycle if cycle is None else cycle)
+
+    def settled(self, key):
+        state = self.levels.get(key)
+        return state is None or all(end + SETTLE_MARGIN < self.cycle for end in state.ends)
+
+    def completion(self, accesses):
+        return self.cycle + ISSUE_TO_POOL + self.backlog + CYCLES_PER_ACCESS * max(accesses, 1)
+
+    def room(self, key, what):
+        if len(self.entries) > ENTRIES_HELD_MAX:
+            raise HazardError("%s on %s waits for a free level table entry" % (what, key))
+
+    def claim(self, key, what):
+        self.room(key, what)
+        self.entries.add(key)
+        return self.level(key)
+
+    def large_near(self, key, size):
+        instrument, side, _ = key
+        book = [state.total for (owner, level_side, _), state in self.levels.items()
+                if (owner, level_side) == (instrument, side)]
+        book += [level.total for (owner, level_side, offset), level in self.engine.levels.items()
+                 if (owner, level_side) == (instrument, side) and (owner, level_side, offset) not in self.levels]
+        return (size >= LARGE_INSERT or max(book, default=0) >= LARGE_INSERT
+                or any(self.cycle - INSERTS_UNCOUNTED <= cycle < self.cycle for cycle in self.large))
+
+    def insert(self, key, size):
+        state = self.level(key)
+        if during(state.open, self.cycle):
+            raise HazardError("insert on %s waits while its level's emptiness is open" % (key,))
+        if during(state.bound, self.cycle) and self.large_near(key, size):
+            raise HazardError("insert of %d lots on %s waits while T is a bound" % (size, key))
+        self.claim(key, "insert")
+        if size >= LARGE_INSERT:
+            self.large.append(self.cycle)
+        return [(key, state.total + size <= lm.TOTAL_MAX)]
+
+    def cancel(self, key, slot):
+        state = self.claim(key, "cancel")
+        queue = self.engine.peek(*key).queue
+        cycle = self.cycle
+        if not self.settled(key):
+            state.bound.append((cycle + 1, FOREVER))
+            state.open.append((cycle + 1, FOREVER))
+            return "open"
+        if not queue or queue == [slot]:
+            state.resolve(cycle + CANCEL_SEEN)
+            state.bound.append((cycle + 1, cycle + CANCEL_SEEN))
+            state.total = 0
+            return "empties"
+        if len(queue) == 1:
+            state.bound.append((cycle + 1, cycle + CANCEL_SEEN))
+            return "misses"
+        state.bound.append((cycle + 1, FOREVER))
+        return "returns"
+
+    def trade(self, key, size, clamped):
+        instrument, side, price = key
+        limit = walk_position(side, price)
+        for offset in range(64):
+            if walk_position(side, offset) < limit and self.bound((instrument, side, offset)):
+                raise HazardError("trade at %s waits for the bound T of level %d before it" % (key, offset))
+        self.room(key, "trade")
+        remaining = size
+        steps = []
+        for position in range(limit + 1):
+            offset = position if side == ASK else 63 - position
+            level_key = (instrument, side, offset)
+            level = self.engine.peek(*level_key)
+            bound = self.bound(level_key)
+            total = self.levels[level_key].total if bound else level.total
+            if total == 0:
+                continue
+            if position == limit and not clamped and level.total:
+                remaining -= min(remaining, level.ahead)
+            share = min(remaining, total)
+            remaining -= share
+            state = self.claim(level_key, "trade step")
+            if bound:
+                state.open.append((self.cycle + 1, FOREVER))
+                state.total -= share
+            steps.append((level_key, share > 0))
+            if remaining == 0:
+                break
+        return steps
 
     def add(self, record, order):
         engine = self.engine
+        kind = lm.field(record, 0, 4)
         instrument = engine.lookup(lm.field(record, 8, 16))
         side = lm.field(record, 24, 1)
         offset = lm.field(record, 32, 32) - engine.base[instrument]
-        queue = engine.peek(instrument, side, offset).queue
+        size = lm.field(record, 64, 14 if order else 16)
         slot = lm.field(record, 80, 9)
+        key = (instrument, side, offset)
+        inside = 0 <= offset < lm.LEVELS
+        queue = engine.peek(*key).queue if inside else []
         empty = not queue
         position = queue.index(slot) + 1 if order and slot in queue else 0
+        commands = []
+        result = None
+        cycles = 1
+        if order and kind == lm.ORDER_INSERT and inside and size and not engine.busy(slot):
+            commands = self.insert(key, size)
+        elif order and kind == lm.ORDER_CANCEL and inside and engine.busy(slot):
+            result = self.cancel(key, slot)
+            commands = [(key, result in ("open", "returns"))]
+        elif not order and kind == lm.REPLAY_TRADE and inside:
+            commands = self.trade(key, size, False)
+            cycles = max(len(commands), 1)
+        elif not order and kind == lm.REPLAY_TRADE and (offset >= lm.LEVELS if side == ASK else offset < 0):
+            edge = lm.LEVELS - 1 if side == ASK else 0
+            commands = self.trade((instrument, side, edge), size, True)
+            cycles = max(len(commands), 1)
+
         start = len(engine.records[instrument])
         if order:
             engine.step(order=record)
@@ -641,10 +801,10 @@ class PoolWork:
             engine.step(replay=record)
 
         cost = 0
-        for result in engine.records[instrument][start:]:
-            decoded = lm.decode_fill(result)
-            kind = decoded["type"]
-            if kind == lm.OUT_FILL:
+        for result_record in engine.records[instrument][start:]:
+            decoded = lm.decode_fill(result_record)
+            record_kind = decoded["type"]
+            if record_kind == lm.OUT_FILL:
                 filled = decoded["order_id"] & (lm.SLOTS - 1)
                 used = engine.pool[filled] is None
                 if filled == self.held:
@@ -655,17 +815,30 @@ class PoolWork:
                     self.held = None
                 elif not used:
                     self.held = filled
-            elif kind == lm.OUT_ACK:
+            elif record_kind == lm.OUT_ACK:
                 cost += 1 if empty else 3
-            elif kind == lm.OUT_CANCELLED:
+            elif record_kind == lm.OUT_CANCELLED:
                 cost += position + (position > 1)
                 self.held = None
             else:
                 cost += 1
+        cost = max(cost, sum(1 for _, sent in commands if sent))
+
+        for level_key, sent in commands:
+            state = self.level(level_key)
+            state.ends.append(self.completion(cost) if sent else self.cycle + ISSUE_TO_MODIFY)
+            if kind == lm.ORDER_INSERT and order and sent:
+                state.total += size
+        for level_key, state in self.levels.items():
+            if not state.returned():
+                state.total = engine.peek(*level_key).total
+
         self.accesses += cost
         self.events += 1
         self.backlog = max(self.backlog + cost - 1, 0)
         self.peak = max(self.peak, self.backlog)
+        self.cycle += cycles
+        return result
 
     def check(self, name):
         if self.accesses > POOL_SHARE * self.events or self.peak > POOL_BACKLOG:
@@ -676,14 +849,21 @@ class PoolWork:
 # Events of one station in lane order: d0 a delta of zero on the level, so that
 # H starts at zero, p pad events, d a delta on the level, I an insert, T a
 # trade that fills part of the head order, X a trade that uses up the head
-# order and fills part of the next, C1 a cancel of the newest order and C0 a
-# cancel of the head order. Nothing on the level follows a cancel but a
-# cancel or a delta, since an insert or a trade that could reach the level
-# waits there for the cancel's open size.
+# order and fills part of the next, E a trade larger than the level's orders,
+# and cancels of the head order (C0), the tail (C1), an order between them
+# (Cm) and the only order (Co). A cancel in upper case follows at once, and in
+# lower case once no other command of its level is in flight, so that it is
+# settled. Each trade is priced at the station's level.
 STATIONS = (
-    "d0 p I T T p d T I T p p T C1 C0 p d",
-    "d0 p I T T p d T I C1 C0 p p d p",
-    "d0 p I T I p T X p T p I T p p T C1 C1 p d",
+    "d0 p I T T p d T I T p p T C1 T C0 T p d",
+    "d0 p I T T p d T I C1 C0 T p p d p",
+    "d0 p I T I p T X p T p I T p p T C1 T C1 T p d",
+)
+CANCEL_STATIONS = (
+    "d0 I I c1 I c0 I I cm I c0 d c0 d co I E",
+    "d0 I p I p I p I cm T c1 T c0 T co T",
+    "d0 I p I p I c0 I cm T c1 T co T",
+    "d0 I p I p I c0 T c1 E",
 )
 STATION_PADS = 3
 # every station keeps its level table entry until an update can issue, which
@@ -695,9 +875,9 @@ class Stations:
     """Trades, inserts and cancels that follow each other on one level, over the four books of a lane.
 
     A book's stations move toward the start of its walk, and the pad trades on
-    the book stop short of them, so that no trade has more than one shadow
-    level in range or reaches a level with a cancel in flight. Pads are deltas
-    and such trades, which make no pool access.
+    the book stop short of them or end at a level whose T is a bound, so that
+    no trade has more than one shadow level in range or a bound level before
+    its price. Pads are deltas and such trades.
     """
 
     def __init__(self, run, slots, lane, seed):
@@ -707,34 +887,64 @@ class Stations:
         self.lane = lane
         first, second = lane_instruments(lane)
         self.books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
-        self.work = PoolWork(run)
+        self.work = None
         self.replay = []
         self.reach = {}
         self.station = None
         self.live = False
+        self.queue = []
+        self.later = []
+        self.reaching = False
         self.count = 0
 
     def add(self, record, order=False):
-        self.work.add(record, order)
+        result = self.work.add(record, order)
         if order:
             self.run.step(*self.replay, order=record)
             self.replay = []
-            return
+            return result
         if len(self.replay) == 2:
             self.flush()
         self.replay.append(record)
+        return result
 
     def flush(self):
         if self.replay:
             self.run.step(*self.replay)
             self.replay = []
 
+    def station_key(self):
+        (instrument, side), offset = self.station
+        return instrument, side, offset
+
+    def take(self, size):
+        """Take size lots from the station's queue as a trade does, and count the fill records."""
+        while size and self.queue:
+            taken = min(size, self.queue[0][1])
+            self.queue[0][1] -= taken
+            size -= taken
+            self.count += 1
+            if self.queue[0][1] == 0:
+                self.queue.pop(0)
+
+    def reachable(self, book):
+        instrument, side = book
+        key = (instrument, side, self.reach[book])
+        if not 0 <= key[2] < 64 or not self.work.bound(key):
+            return False
+        if self.station is None or key != self.station_key():
+            return True
+        return self.reaching and "I" not in self.later and self.queue and self.queue[0][1] > 8
+
+    def ahead(self):
+        level = self.work.engine.peek(*self.station_key())
+        return level.ahead if level.total else 0
+
     def pad(self):
         run = self.run
         roll = self.random.random()
         if roll < 0.3 and self.live:
-            (instrument, side), offset = self.station
-            self.add(run.delta(instrument, side, offset, self.random.randint(0, 900)))
+            self.add(run.delta(*self.station_key(), self.random.randint(0, 900)))
             return
         book = self.random.choice(self.books)
         instrument, side = book
@@ -742,6 +952,15 @@ class Stations:
         if roll < 0.6 or limit == (0 if side == ASK else 63):
             offsets = [offset for offset in range(64) if (book, offset) != self.station]
             self.add(run.delta(instrument, side, self.random.choice(offsets), self.random.randint(0, 900)))
+            return
+        if roll < 0.75 and self.reachable(book):
+            if self.station is not None and (instrument, side, limit) == self.station_key():
+                size = self.random.randint(1, 3)
+                self.take(size)
+                size += self.ahead()
+            else:
+                size = self.random.randint(1, 200)
+            self.add(run.trade(instrument, side, limit, size))
             return
 
         # half of the trades stop one level short of the nearest shadow level
@@ -760,8 +979,11 @@ class Stations:
         self.reach[book] = offset
         self.station = (book, offset)
         self.live = False
-        queue = []
-        for token in pattern.split():
+        self.queue = []
+        key = (instrument, side, offset)
+        tokens = pattern.split()
+        for index, token in enumerate(tokens):
+            self.later = tokens[index + 1:]
             if token == "p":
                 for _ in range(STATION_PADS):
                     self.pad()
@@ -771,37 +993,49 @@ class Stations:
                 self.add(run.delta(instrument, side, offset, self.random.randint(0, 900)))
             elif token == "I":
                 slot = self.slots.take()
-                size = self.random.randint(20, 40) if queue else self.random.randint(40, 90)
-                queue.append([slot, size])
+                size = self.random.randint(20, 40) if self.queue else self.random.randint(40, 90)
+                self.queue.append([slot, size])
                 self.live = True
                 self.count += 1
                 self.add(run.insert(instrument, side, offset, size, slot), order=True)
-            elif token in ("T", "X"):
-                head = queue[0][1]
-                size = self.random.randint(1, 4) if token == "T" else head + self.random.randint(1, 3)
-                if size >= sum(entry[1] for entry in queue[:2]) or (token == "T" and size >= head):
-                    raise HazardError("station trade of %d lots on lane %d does not stop in its order"
+            elif token in ("T", "X", "E"):
+                total = sum(entry[1] for entry in self.queue)
+                if not self.queue:
+                    size = self.random.randint(1, 4)
+                elif token == "T":
+                    size = self.random.randint(1, min(4, self.queue[0][1] - 1))
+                elif token == "X":
+                    size = self.queue[0][1] + self.random.randint(1, 3)
+                else:
+                    size = total + self.random.randint(1, 3)
+                if token == "X" and (len(self.queue) < 2 or size >= sum(entry[1] for entry in self.queue[:2])):
+                    raise HazardError("station trade of %d lots on lane %d does not stop in its second order"
                                       % (size, self.lane))
-                share = size
-                while share:
-                    taken = min(share, queue[0][1])
-                    queue[0][1] -= taken
-                    share -= taken
-                    self.count += 1
-                    if queue[0][1] == 0:
-                        queue.pop(0)
-                self.add(run.trade(instrument, side, offset, size))
+                self.take(size)
+                self.add(run.trade(instrument, side, offset, self.ahead() + size))
             else:
-                slot = (queue.pop() if token == "C1" else queue.pop(0))[0]
+                if token.islower():
+                    while not self.work.settled(key):
+                        self.pad()
+                which = {"0": 0, "1": len(self.queue) - 1, "m": len(self.queue) // 2, "o": 0}[token[1]]
+                enough = {"0": 2, "1": 2, "m": 3, "o": 1}[token[1]] if token.islower() else 1
+                if len(self.queue) < enough or (token[1] == "o" and len(self.queue) > 1):
+                    raise HazardError("station cancel %s on lane %d finds %d orders" % (token, self.lane, len(self.queue)))
+                slot = self.queue.pop(which)[0]
                 self.count += 1
-                self.add(run.cancel(instrument, side, offset, slot), order=True)
-        if queue:
+                effect = self.add(run.cancel(instrument, side, offset, slot), order=True)
+                if token.islower() and effect == "open":
+                    raise HazardError("station cancel %s on lane %d is not settled" % (token, self.lane))
+        if self.queue:
             raise HazardError("station on lane %d leaves orders" % self.lane)
         self.station = None
         self.live = False
+        self.later = []
 
-    def window(self):
+    def window(self, patterns=STATIONS, figure=FIGURE_SINGLE):
         run = self.run
+        self.work = LaneWork(run)
+        self.reaching = figure == FIGURE_SINGLE
         for book in self.books:
             levels = run.engine.shadow_levels(*book)
             if book[1] == ASK:
@@ -816,11 +1050,19 @@ class Stations:
         for _ in range(32):
             self.pad()
         self.flush()
-        run.window(False, FIGURE_SINGLE)
+        run.window(False, figure)
+        visited = []
         for index in range(STATIONS_PER_WINDOW):
-            self.visit(self.books[index % 4], STATIONS[(index + self.lane) % len(STATIONS)])
+            book = self.books[index % 4]
+            self.visit(book, patterns[(index + self.lane) % len(patterns)])
+            visited.append((book, self.reach[book]))
+
+        # the window closes with the queue full again, so that its first and last beats find the same room
         self.flush()
-        run.window(True, FIGURE_SINGLE)
+        for _ in range(12):
+            self.pad()
+        self.flush()
+        run.window(True, figure)
         self.pad()
         self.pad()
         self.flush()
@@ -830,6 +1072,20 @@ class Stations:
         if made != self.count:
             raise HazardError("stations on lane %d give %d records, written for %d" % (self.lane, made, self.count))
         self.work.check("stations on lane %d" % self.lane)
+        self.revisit(visited)
+
+    def revisit(self, visited):
+        """An insert and a trade on each station once the lane is idle, which read T as the updates left it."""
+        run = self.run
+        for (instrument, side), offset in visited:
+            slot = self.slots.take()
+            ahead = self.random.randint(1, 30)
+            start = mark(run, instrument)
+            run.step(run.delta(instrument, side, offset, ahead), order=run.insert(instrument, side, offset, 10, slot))
+            run.step(run.trade(instrument, side, offset, ahead + 15))
+            expect(run, instrument, start, [(ACK, slot, 10), (FILL, slot, 10)],
+                   "station level of lane %d after its window" % self.lane)
+        run.drain()
 
 
 def same_level_trades(run, slots, instrument, side, level, prices, seed, beats=200, warm=16):
@@ -902,6 +1158,10 @@ def build_single_lane():
     for _ in range(2):
         stations.window()
 
+    # far north lane, settled cancels and the events that follow them at once
+    for _ in range(2):
+        stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
+
     # far south lane, trades only, whose walk search is bounded at P (DR-16)
     for beat in range(544):
         if beat == 24:
@@ -948,11 +1208,14 @@ def build_single_lane():
 
     # every lane, stations over its four books
     for lane in range(LANES):
-        Stations(run, slots, lane, 26 + lane).window()
+        lane_stations = Stations(run, slots, lane, 26 + lane)
+        lane_stations.window()
+        lane_stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
     run.figure(FIGURE_SAME_LEVEL)
+    run.figure(FIGURE_CANCEL_SUCCESSOR)
     run.finish()
     return run
 
