@@ -2520,34 +2520,151 @@ def cancel_entry_cases(run, slots):
         run.barrier()
         for occupied in range(8):
             cancel_entry_case(run, slots, occupant, victim, (ASK, BID)[occupied % 2], occupied, tails)
+        for occupied in range(8):
+            beside_cancel_case(run, slots, victim, (BID, ASK)[occupied % 2], 1, occupant, tails[:occupied])
+        walk_hold_case(run, slots, occupant, victim, (ASK, BID)[lane % 2], tails)
+        for gap in ENTRY_SEVEN_GAPS:
+            large_insert_case(run, slots, occupant, victim, (BID, ASK)[gap], gap)
+        for gap in ENTRY_SEVEN_GAPS:
+            entry_free_case(run, slots, occupant, victim, (ASK, BID)[gap], tails, gap)
         run.step(run.trade(occupant, ASK, 63, 1000))
         run.barrier()
 
 
 # A trade whose walk ends short of a level with a cancel in flight does not wait
 # for it, whether the cancel is still in the issue register or already holds a
-# table entry. It only follows the cancel's pool read in the sequencer queue,
-# which the margin covers, while waiting for the cancel's open size would take
-# about eight cycles more.
+# table entry. The cancelled order heads a queue of two, so the level's T stays
+# a bound until the entry's update. The trade only follows the cancel's pool
+# read in the sequencer queue, which the margin covers, and behind inserts that
+# hold the entries below the cancel's it also follows their pool work, while
+# waiting for the update would take about eight cycles more.
 LATENCY_BUDGET = 11
 BESIDE_CANCEL_MARGIN = 3
+OCCUPANT_CYCLES = 2
+
+# On the design the insert of 3,000 lots beside entry 7 is acknowledged 15 or
+# 16 cycles after its beat, behind the cancel's search, and the insert behind
+# the open level of entry 7 after 39 cycles. That limit adds no cycle, since an
+# entry freed one cycle late must show there. Three cases a lane, the last one
+# cycle later, put the completion on both an odd and an even core cycle.
+ENTRY_SEVEN_GAPS = (0, 0, 1)
+LARGE_INSERT_LIMIT = 16
+ENTRY_FREE_LIMIT = 39
 
 
-def beside_cancel_case(run, slots, instrument, side, gap):
+def beside_cancel_case(run, slots, instrument, side, gap, occupant=None, tails=()):
     better, price, beyond = walk_level(side, 5), walk_level(side, 8), walk_level(side, 20)
-    near, far = slots.take(), slots.take()
+    near, far, behind = slots.take(), slots.take(), slots.take()
     run.step(order=run.insert(instrument, side, better, 10, near))
     run.step(order=run.insert(instrument, side, beyond, 10, far))
+    run.step(order=run.insert(instrument, side, beyond, 10, behind))
     run.barrier(idle=24)
 
     start = mark(run, instrument)
+    for level in tails:
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
     place = run.span_open()
     run.step(order=run.cancel(instrument, side, beyond, far))
     run.step(run.trade(instrument, side, price, 4), gap=gap, span=True)
-    run.span_close(place, FIGURE_LATENCY, instrument, LATENCY_BUDGET + BESIDE_CANCEL_MARGIN)
-    expect(run, instrument, start, [(CANCELLED, far, 10), (FILL, near, 4)], "trade short of a cancel, gap %d" % gap)
+    run.span_close(place, FIGURE_LATENCY, instrument,
+                   LATENCY_BUDGET + BESIDE_CANCEL_MARGIN + OCCUPANT_CYCLES * len(tails))
+    expect(run, instrument, start, [(CANCELLED, far, 10), (FILL, near, 4)],
+           "trade short of a cancel in table entry %d, gap %d" % (len(tails), gap))
     run.barrier(idle=24)
     run.step(order=run.cancel(instrument, side, better, near))
+    run.step(order=run.cancel(instrument, side, beyond, behind))
+    run.barrier()
+
+
+def walk_hold_case(run, slots, occupant, walker, side, tails):
+    """A trade over four levels that runs out of table entries before its third step.
+
+    Inserts behind the tails of six of the occupant's levels hold six
+    entries, so the walk waits until an update has freed one, and the update
+    passes through modify between two steps of the walk. The last step fills
+    only the carry that the first three leave.
+    """
+    levels = [walk_level(side, 30 + index) for index in range(4)]
+    placed = [slots.take() for _ in levels]
+    for level, slot in zip(levels, placed):
+        run.step(order=run.insert(walker, side, level, 5, slot))
+    run.barrier(idle=24)
+
+    start = mark(run, walker)
+    for level in tails[:6]:
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+    run.step(run.trade(walker, side, levels[-1], 18))
+    expect(run, walker, start, [(FILL, slot, 5) for slot in placed[:3]] + [(FILL, placed[3], 3)],
+           "walk held for a table entry between its steps")
+    run.barrier(idle=24)
+    run.step(order=run.cancel(walker, side, levels[-1], placed[3]))
+    run.barrier()
+
+
+def large_insert_case(run, slots, occupant, victim, side, gap):
+    """An insert of 3,000 lots on an exact level while table entry 7 holds a level whose T is a bound.
+
+    Inserts into seven empty levels of the occupant take entries 0 to 6 and a
+    cancel of the tail of a queue of three takes entry 7. The inserts complete
+    within a few cycles and the lane is idle, so their entries go free, while
+    the cancel's search of its queue keeps its own level's T a bound.
+    """
+    holder, target = walk_level(side, 30), walk_level(side, 40)
+    queue = [slots.take() for _ in range(3)]
+    for slot in queue:
+        run.step(order=run.insert(victim, side, holder, 5, slot))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    fresh = [slots.take() for _ in range(7)]
+    for index, slot in enumerate(fresh):
+        run.step(order=run.insert(occupant, BID, 10 + index, 1, slot))
+    run.step(order=run.cancel(victim, side, holder, queue[2]))
+    large = slots.take()
+    place = run.span_open()
+    run.step(order=run.insert(victim, side, target, 3000, large), gap=gap, span=True)
+    run.span_close(place, FIGURE_LATENCY, victim, LARGE_INSERT_LIMIT)
+    expect(run, victim, start, [(CANCELLED, queue[2], 5), (ACK, large, 3000)],
+           "large insert beside a bound T in entry 7, gap %d" % gap)
+    run.barrier(idle=24)
+    for index, slot in enumerate(fresh):
+        run.step(order=run.cancel(occupant, BID, 10 + index, slot))
+    for slot in queue[:2]:
+        run.step(order=run.cancel(victim, side, holder, slot))
+    run.step(order=run.cancel(victim, side, target, large))
+    run.barrier()
+
+
+def entry_free_case(run, slots, occupant, victim, side, tails, gap):
+    """An insert that waits for its level's open emptiness, on the level that holds table entry 7.
+
+    Inserts behind the tails of the occupant's seven levels take entries 0 to
+    6, a trade fills part of the level's head and a cancel of its tail
+    follows at once, so that the cancel is not settled. The insert behind them
+    waits until the update that makes T exact has entered issue, which only
+    follows the completion that brings the entry's count to zero. gap moves
+    the case by whole cycles, so that the count reaches zero on an odd and on
+    an even core cycle.
+    """
+    level = walk_level(side, 30)
+    head, tail, fresh = slots.take(), slots.take(), slots.take()
+    run.step(order=run.insert(victim, side, level, 10, head))
+    run.step(order=run.insert(victim, side, level, 10, tail))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    for index, level_behind in enumerate(tails):
+        run.step(order=run.insert(occupant, ASK, level_behind, 1, slots.take()), gap=gap if index == 0 else 0)
+    run.step(run.trade(victim, side, level, 3))
+    run.step(order=run.cancel(victim, side, level, tail))
+    place = run.span_open()
+    run.step(order=run.insert(victim, side, level, 4, fresh), span=True)
+    run.span_close(place, FIGURE_LATENCY, victim, ENTRY_FREE_LIMIT)
+    expect(run, victim, start, [(FILL, head, 3), (CANCELLED, tail, 10), (ACK, fresh, 4)],
+           "insert behind an open level in entry 7, gap %d" % gap)
+    run.barrier(idle=24)
+    run.step(order=run.cancel(victim, side, level, head))
+    run.step(order=run.cancel(victim, side, level, fresh))
     run.barrier()
 
 
