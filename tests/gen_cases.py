@@ -272,10 +272,11 @@ class Run:
                                self.bases[instrument] + offset, size, self.order_id(slot),
                                self.stamp())
 
-    def cancel(self, instrument, side, offset, slot):
+    def cancel(self, instrument, side, offset, slot, ignored=0):
+        """ignored goes in the size field, which a cancel does not read."""
         identity = self.order_ids.get(slot, slot)
         return lm.order_record(lm.ORDER_CANCEL, self.symbols[instrument], side,
-                               self.bases[instrument] + offset, 0, identity, self.stamp())
+                               self.bases[instrument] + offset, ignored, identity, self.stamp())
 
     def step(self, first=None, second=None, order=None, replay=None, gap=0, probe=False,
              wait=True, valid=None, span=False):
@@ -1023,7 +1024,8 @@ class Stations:
                     raise HazardError("station cancel %s on lane %d finds %d orders" % (token, self.lane, len(self.queue)))
                 slot = self.queue.pop(which)[0]
                 self.count += 1
-                effect = self.add(run.cancel(instrument, side, offset, slot), order=True)
+                ignored = self.random.randint(1, lm.TOTAL_MAX)
+                effect = self.add(run.cancel(instrument, side, offset, slot, ignored), order=True)
                 if token.islower() and effect == "open":
                     raise HazardError("station cancel %s on lane %d is not settled" % (token, self.lane))
         if self.queue:
