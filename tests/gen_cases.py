@@ -477,11 +477,11 @@ class Workload:
     about 55% deltas anywhere in the window and 45% trades. A trade either
     stops short of every shadow level, or reaches exactly the best one and
     fills part or all of it (one read, and one write when partly filled). At
-    LANES = 5 the 1,440 cycles hold 810 inserts, 630 cancels and 222 filling
+    LANES = 5 the 1,440 cycles hold 857 inserts, 583 cancels and 358 filling
     trades, about 1.3 pool accesses a cycle over the four banks. A level that
-    has been filled or cancelled is left alone by trades, inserts and cancels
-    for 32 cycles, which keeps every insert and trade clear of a cancel's
-    open size.
+    has been filled is left alone by cancels for 32 cycles, and an order is
+    cancelled 40 cycles or more after its insert, so every cancel is settled.
+    Inserts and trades may then follow a cancel on its level at once.
     """
 
     HOLD = 32
@@ -518,17 +518,10 @@ class Workload:
         levels = engine.shadow_levels(instrument, side)
         if side == BID:
             levels = levels[::-1]
-        pending = [offset for offset in range(64) if self.is_pending(instrument, side, offset, cycle)]
-
-        def clear(limit):
-            if side == BID:
-                return all(offset < limit for offset in pending)
-            return all(offset > limit for offset in pending)
-
         if levels and self.random.random() < 0.4:
             best = levels[0]
             following = levels[1] if len(levels) > 1 else (-1 if side == BID else 64)
-            if clear(best) and abs(best - following) > 1:
+            if abs(best - following) > 1:
                 step = -1 if side == BID else 1
                 limit = best + step
                 level = engine.peek(instrument, side, best)
@@ -543,9 +536,6 @@ class Workload:
         else:
             top = levels[0] if levels else 64
             limit = self.random.randint(0, min(top - 1, 39))
-        if not clear(limit):
-            self.counts["delta"] += 1
-            return run.delta(instrument, side, self.random.randrange(64), self.random.randint(0, 400))
         self.counts["trade_none"] += 1
         return run.trade(instrument, side, limit, self.random.randint(1, 300))
 
@@ -558,7 +548,6 @@ class Workload:
         if old and (len(orders) >= 3 or self.random.random() < 0.5):
             slot, side, offset, _ = old[0]
             orders.remove(old[0])
-            self.pending[(instrument, side, offset)] = cycle + self.HOLD
             self.counts["cancel"] += 1
             record = run.cancel(instrument, side, offset, slot)
             self.free.append(slot)
@@ -567,8 +556,7 @@ class Workload:
         zone = range(0, 24) if side == BID else range(40, 64)
         taken = {(entry[1], entry[2]) for entry in orders}
         choices = [offset for offset in zone if (side, offset) not in taken
-                   and engine.peek(instrument, side, offset).total == 0
-                   and not self.is_pending(instrument, side, offset, cycle)]
+                   and engine.peek(instrument, side, offset).total == 0]
         offset = self.random.choice(choices)
         slot = self.free.pop(0)
         orders.append((slot, side, offset, cycle))
