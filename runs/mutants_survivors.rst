@@ -1,35 +1,63 @@
-Mutants: the survivors on the level table design
-================================================
+Mutants: the survivors on the lane with settled cancels
+=======================================================
 
-On the level table design the sign-off mutant check first caught 24 of the
-30 mutants drawn over all modules, under its bar of 26, and 17 of the 20 in
-control logic. Each survivor was read against the design, and those that a
-port can see got a directed case. The check then caught 26 of 30 and 17 of
-20 (``signoff run --only mutants``, run ``mutants4`` of the level table
-closure).
+The lane that issues events behind a cancel at the next edge changed the
+level table, the lane's issue rules and the sequencer's fill, so the sign-off
+draw moved. The mutant check (``signoff run --only mutants``, default seed)
+was run twice on that design: once with the testbench as it stood, and once
+after the single-lane, contention and workload runs had been rewritten for
+the specification's section Cancels in flight.
+
+========================= =========== =========== ===============================
+Testbench                 All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ===============================
+as it stood               26 of 30    16 of 20    0, 4, 13, 20, 97, 98, 100, 101
+rewritten                 27 of 30    18 of 20    4, 13, 20, 97, 101
+========================= =========== =========== ===============================
+
+Mutant 104 was replaced in both runs as proved equivalent.
+
+Caught by the new cases
+-----------------------
 
 ====== ====================================== ========== ======================================
 Mutant Change                                 Caught by  Test
 ====== ====================================== ========== ======================================
-24     a trade ignores a cancel pending in    contention cancel in each table entry 0 to 7,
-       entry 6 of lane 4                                 then a trade whose carry must reach
-                                                         the next level
-3      every completion of lane 1's sequencer stalls     partial fills, inserts and missed
-       reports a head change                             cancels in a saturated stream, with a
-                                                         span of 75 cycles on a later fill
+0      bit 4 of lane 1's count for entry 7    contention an insert that waits for the open
+       inverted, so that the entry can go                emptiness of the level in entry 7,
+       free a cycle late                                 timed to the cycle (39) from its beat,
+                                                         three times a lane so that the count
+                                                         reaches zero on both parities of the
+                                                         cycle count
+98     lane 4's level match for entry 7       contention an insert of 3,000 lots on an exact
+       always true in the bound lookup                   level while entry 7 holds another
+       (control)                                         level whose T is a bound, with a span
+                                                         of 16 cycles on its acknowledgement
+100    lane 4's carry loaded by every event   contention a trade over four levels that runs out
+       in modify, not only by walk steps                 of table entries before its third
+       (control)                                         step, so that an update passes modify
+                                                         between two of its steps
 ====== ====================================== ========== ======================================
 
-These survive, and were not proved unobservable by a formal tool:
+The mutant that these notes carried as 98 before, one lane's range compare
+for one table entry always true, is no longer drawn. Its case now runs in
+every table entry: a cancel of the head of a queue of two, whose level's T
+stays a bound until the update, takes entry 0 to 7 behind inserts that hold
+the entries below it, and a trade short of its level is timed from its beat
+with a limit of 14 cycles plus 2 for each insert ahead of it in the sequencer
+queue. With the compare forced true for any one entry on a copy of the RTL,
+each of the eight cases ran 7 cycles over its limit. The cases of mutant 24
+(a trade whose carry must pass a cancelled level in each entry) are kept.
+
+Survivors
+---------
+
+None of these was proved unobservable by a formal tool.
 
 ====== ====================================== ==================================================
 Mutant Change                                 Why no port sees it, as read from the design
 ====== ====================================== ==================================================
-0      bit 4 of lane 1's count for entry 7    The count is below 16, so the inverted bit makes
-       inverted                               the register alternate between the count and the
-                                              count plus 16. The entry is only freed, or asks
-                                              for its write-back, one cycle later when the count
-                                              reaches zero in the wrong phase, which moves no
-                                              record and changes no result.
 4      bank 1's macro enable always 1         Only the macro's enable changes. The extra
                                               accesses are reads, which change no word, and the
                                               read data is taken only in the cycle after the
@@ -49,17 +77,26 @@ Mutant Change                                 Why no port sees it, as read from 
        (control)                              and every use of the unreset registers is
                                               qualified by modify_valid, which rises only at an
                                               edge that reloads them.
-98     lane 1's range compare for one entry   A trade waits for a cancel beyond its price. This
-       always true (control)                  costs cycles only. The contention run's span on a
-                                              trade short of a cancel catches it where the
-                                              cancel sits in entry 0, and not in the entry that
-                                              the mutant changes.
-102    the fill-read case taken for the empty The empty flag would be left at the command's
-       flag in every read cycle of lane 3's   value after a cancel of the only order. The level
-       sequencer (control)                    then has a cancelled size to subtract, so every
-                                              claim on it waits and the entry closes before the
-                                              next fresh command, which reads the word.
+101    sequencer 3 takes the fill read's      The cancel read's value has priority in the
+       next empty flag in every read cycle    select, so only the read cycles of an insert
+       (control)                              behind a tail, of a cancel that missed and of a
+                                              reject's mark take it. The fill read's value
+                                              differs from the held one only where it reads
+                                              the tail, and then only to set the flag. In the
+                                              insert's cycle the slot read is the new order,
+                                              and in the missed cancel's it is the cancelled
+                                              slot, which is not the tail, so the flag can only
+                                              be cleared on a level that holds orders. A reject
+                                              ends its command, and the command after it takes
+                                              its flag from the lane or the sequencer's table.
 ====== ====================================== ==================================================
 
-Not done: a formal proof of any survivor, and the lockstep simulation of
-renamed copies that the pending-table design's survivors had.
+Cancels in the single-lane stations now carry a random value in the size
+field, which a cancel does not read. A copy of the RTL in which every read
+cycle took the fill read's flag, the cancel read's included, failed the
+single-lane, hazards and contention runs with that field set, and passed
+all of them with it at zero. The real mutant 101 leaves the cancel read's
+flag alone and still survives.
+
+Not done: a formal proof of any survivor, and runs of the drawn mutants under
+other seeds.
