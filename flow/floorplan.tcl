@@ -148,7 +148,7 @@ if {[info exists frozen_core]} {
 
 # lane column width
 # A lane's region is its column less its pair and their halo. It holds the
-# lane's logic and room for hold buffers on the macro inputs at the region
+# lane's logic and room for hold buffers on the macro inputs at the lane
 # density.
 set lane_master [$db findMaster $lane_macro]
 set lane_width [microns [$lane_master getWidth]]
@@ -163,7 +163,7 @@ foreach mterm [$lane_master getMTerms] {
 }
 set hold_room [expr {2 * $inputs * $hold_buffers_per_input * [master_area [$db findMaster $hold_buffer]]}]
 set largest [tcl::mathfunc::max {*}[dict values $lane_area]]
-set region_area [expr {($largest + $hold_room) / $region_utilization}]
+set region_area [expr {($largest + $hold_room) / $lane_utilization}]
 # the logic beside a pair faces the next lane's logic, and the two rows must take taps
 set column_width [snap [expr {max(($region_area + $pair_width * $stack) / $core_height,
                                   $pair_width + $strip_least / 2)}] $site_width]

@@ -25,10 +25,14 @@ set lane_pattern {lane[^.\[]*\[([0-9]+)\]}
 # of two edges alternates them from column to column.
 set pair_edges north
 
-# Lane regions are sized from their own logic at this density, with room for
-# hold buffers on every macro input. The west strip and the pool column share
-# the rest of the width in proportion to their logic.
+# Lane regions are sized from their own logic at lane_utilization, with room
+# for hold buffers on every macro input. The west strip and the pool column
+# share the rest of the width in proportion to their logic at
+# region_utilization. The lanes take the higher density because their
+# columns ended near 60% while the pool column, which holds the sequencers,
+# the port buffers and most repair cells, ended above 90%.
 set region_utilization 0.62
+set lane_utilization 0.66
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_R
 set pool_units {u_shadow u_merge}
