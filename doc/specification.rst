@@ -107,7 +107,10 @@ queue of the named level. If it is there, the order leaves the queue, T falls
 by its open size, the slot is freed and a cancelled record carries that open
 size. Otherwise the result is a reject with reason no order. This covers a
 free slot, an order at another level and an order that has already been
-filled.
+filled. A cancel of a slot whose earlier cancel has not yet been answered is
+rejected with reason no order whatever its price, as the interface
+description states under Requests that meet, so the model applies a cancel
+only after the record of the one before it on the same slot.
 
 Records and counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -250,8 +253,8 @@ trade step   the walk rule for one level. A fill command with the share F, the
 insert       the insert rule, or a reject command with reason total full and
              the release flag set. An insert command with the tail and an
              empty flag otherwise. Head and tail are not written
-cancel       no change to the word, except that a settled cancel of the level's
-             only order sets T to zero. A cancel command with head, tail, an
+cancel       no change to the word, except that a settled cancel that leaves the
+             level empty sets T to zero. A cancel command with head, tail, an
              empty flag and the settled flag
 reject       no change. A reject command
 update       T falls by the update's subtract field. Head and tail are replaced
@@ -344,13 +347,16 @@ one a cycle meanwhile:
   is empty, since an insert into an empty level sets H to A, and whether T
   plus its size can pass 16,383.
 
-A cancel is settled when, at its claim, no other command of its level is in
+A cancel is alone when, at its claim, no other command of its level is in
 flight. The head, tail and empty flag that the sequencer will use are then
 known to the lane: those of the word as read for a fresh command, otherwise
-those of the table entry. Modify then finds the cancel's effect on the level:
+those of the table entry. Issue predicts this for a cancel in the issue
+register from the same registered count of commands in flight that the claim
+reads, so a completion that arrives in the claim cycle counts as in flight for
+both. Modify then finds an alone cancel's effect on the level:
 
 ============================================ ==================================================
-Level at a settled cancel                    Result in the lane
+Level at a cancel that is alone              Result in the lane
 ============================================ ==================================================
 empty                                        the cancel finds nothing, and the level is empty
 head equal to tail equal to the slot         the cancel removes the only order, and the level
@@ -360,16 +366,18 @@ head not equal to tail                       the level keeps at least one order,
                                              bound
 ============================================ ==================================================
 
-In the first three rows the command is marked settled. It returns no open
-size, and its count in the entry returns at modify. Where the level is left
-empty, modify sets T to zero and clears the shadow bit, and the entry drops
-its returned sum, since T is then exact. No update can be in flight to
+The cancels of the first three rows are settled: the command is marked
+settled, its completion carries no open size, and its cancel count returns at
+modify while its command count returns with the completion, as for any
+command. Where the level is left empty, modify sets T to zero and clears the
+shadow bit, and the entry drops its returned sum, which T may still count from
+an earlier cancel, since T is then exact. No update can be in flight to
 subtract that sum, because the entry's updates wait while a command is in
-flight and the cancel is one. A
-cancel that is not settled, and a fill sent while T is a bound, may empty the
-level without the lane knowing it, so the level's emptiness is open. The entry
-sets its open flag at such a claim and clears it once T is exact. Issue
-treats a cancel or a trade step in the issue register as claimed.
+flight and the cancel is one. A cancel that is not alone, and a fill sent
+while T is a bound, may empty the level without the lane knowing it, so the
+level's emptiness is open. The entry sets its open flag at such a claim and
+clears it once T is exact. Issue treats a cancel or a trade step in the issue
+register as claimed.
 
 An insert waits at issue while its level's emptiness is open. While its
 level's T is a bound, it also waits unless T plus its size is sure to stay
@@ -383,14 +391,18 @@ insert's modify.
 A trade waits while a level that its walk visits before its last level has a
 bound T, because its carry past that level depends on the cancelled size.
 
-T is exact again once every cancel of the entry has completed and the update
-that subtracts the returned sum has entered issue. That update is taken only
-while the entry has no command in flight and no claim in the issue register.
-Every fill sent against the bound has then returned its refund, so T never
-falls below the level's true total.
+T is exact once the entry has no cancel in flight and its returned sum is
+zero. The update that subtracts the sum clears it as the update enters issue,
+and a sum that the refunds bring back to zero needs no update. That update is
+taken only while the entry has no command in flight and no claim in the issue
+register. Every fill sent against the bound has then returned its refund, so
+T never falls below the level's true total. A core reset clears every entry
+with its counts, returned sum and open flag, and the count of levels at 2,048
+or more in each book.
 
-These waits are contention. Each ends two cycles after the last completion of
-the level's commands in flight, once the update has entered issue:
+These waits are contention. Each ends once T is exact, at most two cycles
+after the last completion of the level's commands in flight, when an update
+is needed:
 
 ============================================== ==============================================
 Event                                          Waits while
@@ -458,10 +470,13 @@ cancel                      on an empty level, a reject with reason no order wit
                             pool access, and releasing cleared. Otherwise
                             from the head, read each order until the slot or the tail.
                             If found at position k above 1, write the predecessor with
-                            the slot's next. Cancelled record, busy and releasing
-                            cleared, and the open size returned unless the cancel
-                            is settled. If not found, a reject with reason no order
-                            and releasing cleared
+                            the slot's next. Found at the head, the head moves to the
+                            slot's next, found at the tail, the tail moves to the
+                            predecessor, and the only order found leaves the level
+                            empty. Cancelled record, busy and releasing cleared, and
+                            the open size returned unless the cancel is settled. If
+                            not found, a reject with reason no order and releasing
+                            cleared
 reject                      reject record. Busy cleared if the release flag is set
 =========================== =========================================================
 

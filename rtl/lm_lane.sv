@@ -29,7 +29,7 @@ module lm_lane (
     level_address_t level;
     logic           first;
     logic           at_price;
-    logic           settled;
+    logic           alone;
     logic [2:0]     entry;
     logic [15:0]    size;
     logic [8:0]     slot;
@@ -81,7 +81,7 @@ module lm_lane (
   logic                     table_free_two;
   logic                     table_claim;
   logic [2:0]               claim_entry;
-  logic                     claim_settled;
+  logic                     claim_alone;
   logic                     issue_claims;
   logic                     issue_here;
   logic                     issue_cancel_level;
@@ -244,7 +244,7 @@ module lm_lane (
     .claim_cancel     (issue.kind == STAGE_CANCEL),
     .claim_step       (issue.kind == STAGE_STEP),
     .claim_entry      (claim_entry),
-    .claim_settled    (claim_settled),
+    .claim_alone      (claim_alone),
     .release_valid    (table_release),
     .release_entry    (modify.entry),
     .settle_valid     (table_settle),
@@ -349,7 +349,7 @@ module lm_lane (
     issue_next.level = head_is_trade ? step_level : head.level;
     issue_next.first = !walk_started;
     issue_next.at_price = !head.clamped && walk_position == head_position;
-    issue_next.settled = 1'b0;
+    issue_next.alone = 1'b0;
     issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
@@ -410,7 +410,7 @@ module lm_lane (
   always_ff @(posedge read_clock) begin
     read_stage <= issue;
     read_stage.entry <= claim_entry;
-    read_stage.settled <= claim_settled;
+    read_stage.alone <= claim_alone;
     read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT}} & {issue.level.instrument, !issue.level.instrument};
     bypass_select <= bypass_next;
   end
@@ -507,13 +507,13 @@ module lm_lane (
     end
   end
 
-  // A settled cancel's effect is known here. Its head, tail and empty flag
-  // are the word's for a fresh command, else those of the table entry,
-  // since no other command of the level was in flight at its claim.
+  // The effect of a cancel that was alone at its claim is known here. Its
+  // head, tail and empty flag are the word's for a fresh command, else those
+  // of the table entry, since no other command of the level was in flight.
   assign known_head = sent_before ? sent_head : current.head;
   assign known_tail = sent_before ? sent_tail : current.tail;
   assign known_empty = sent_before ? sent_empty : level_empty;
-  assign cancel_settled = modify.settled && (known_empty || known_head == known_tail);
+  assign cancel_settled = modify.alone && (known_empty || known_head == known_tail);
   assign cancel_empties = cancel_settled && (known_empty || known_head == modify.slot);
 
   // a step or insert that sends no command returns its claim, and a settled cancel its cancel count

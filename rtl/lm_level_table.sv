@@ -15,7 +15,7 @@ module lm_level_table (
   input  logic                   claim_cancel,
   input  logic                   claim_step,
   output logic [2:0]             claim_entry,
-  output logic                   claim_settled,
+  output logic                   claim_alone,
 
   input  logic                   release_valid,
   input  logic [2:0]             release_entry,
@@ -149,7 +149,7 @@ module lm_level_table (
   assign claim_entry = claim_hit ? hit_entry : free_entry;
 
   // no other command of the level in flight, so its head and tail are known
-  assign claim_settled = !claim_hit || entry_count[hit_entry] == '0;
+  assign claim_alone = !claim_hit || entry_count[hit_entry] == '0;
 
   assign sent_before = entry_sent[sent_entry];
   assign sent_empty = entry_empty[sent_entry];
@@ -204,8 +204,8 @@ module lm_level_table (
       completion_mask[entry] = completion_valid && completion.entry == 3'(entry);
       taken_mask[entry] = update_taken && update_entry == 3'(entry);
 
-      // a cancel that is not settled, or a step against a bound T, may empty the level unseen
-      opens[entry] = claim_mask[entry] && ((claim_cancel && !claim_settled) || (claim_step && bound[entry]));
+      // a cancel that is not alone, or a step against a bound T, may empty the level unseen
+      opens[entry] = claim_mask[entry] && ((claim_cancel && !claim_alone) || (claim_step && bound[entry]));
 
       count_next[entry] = entry_count[entry] + 5'(claim_mask[entry]) - 5'(release_mask[entry]) - 5'(completion_mask[entry]);
       cancels_next[entry] = entry_cancels[entry] + 5'(claim_mask[entry] && claim_cancel) - 5'(settle_mask[entry]) - 5'(completion_mask[entry] && completion.cancel);
