@@ -9,6 +9,11 @@ come from a second reading of the plan and from the change to the pending
 table, and were checked on the design as it stands. Findings DR-24 to DR-32
 come from a review of the level table that replaced the pending table, read
 from the requirements and the changed sections of the specification alone.
+Findings DR-33 to DR-39 come from a review, read the same way, of the change
+that lets an event follow a cancel on its level at the next edge (the
+section Cancels in flight). DR-34 had already failed the ``single_lane`` run
+on the first RTL of the change, and the fix was in the RTL before the review
+reported it.
 
 Bench runs are named by their ``+test`` plusarg.
 
@@ -263,3 +268,70 @@ Bench runs are named by their ``+test`` plusarg.
      - A held event always leaves the issue cycle to an update, which the
        specification now states.
      - ``hazards`` (full level table)
+   * - DR-33
+     - On an empty level, a cancel alone at its claim, then an insert of 4
+       lots at that level. The text returned the cancel's count at modify and
+       again with its completion, so the entry's counts could fall below the
+       commands in flight and free the entry under the insert.
+     - serious (wording)
+     - A settled cancel returns its cancel count at modify and its command
+       count with its completion, as any command does. The RTL already did
+       so.
+     - ``hazards`` (cancel that finds nothing, then an insert, entry reused)
+   * - DR-34
+     - o1 (5, head) and o2 (3, tail) at P. Cancel o2, and once it has
+       completed, but before its update, cancel o1, which is alone and
+       empties the level. T was set to zero and the waiting 3 was then
+       subtracted, which left T at 16,381, so an insert of 5 was rejected as
+       total full.
+     - serious
+     - A settled cancel that leaves its level empty also drops the entry's
+       returned sum. No update can carry that sum, since the cancel is in
+       flight.
+     - ``single_lane``, ``hazards`` (cancel of the only order with a size
+       still to subtract)
+   * - DR-35
+     - Slot 5 at offset 12. A cancel naming offset 30, then a cancel naming
+       offset 12. Dispatch rejects the second with reason no order, since
+       the slot is releasing, where the function gives a cancelled record.
+     - serious (as read from the Function section)
+     - No change. The outcome predates this change and the interface
+       description gives it under Requests that meet. The Function section
+       now states it too, and the model applies a cancel only after the
+       record of the one before it on its slot.
+     - none (the bench's strategy streams wait for that record)
+   * - DR-36
+     - An alone cancel, then a trade that empties the level through a
+       refund that nets the returned sum to zero. One sentence made T exact
+       only once an update had entered issue, which such an entry never
+       asks for, so an insert behind it would wait for ever.
+     - minor
+     - T is exact once no cancel is in flight and the returned sum is zero.
+       The update clears the sum as it enters issue.
+     - ``hazards`` (a refund that empties the level, then a cancel alone
+       and an insert)
+   * - DR-37
+     - One word named both the claim-time test and the cancels whose effect
+       modify knows, so a reading that returned no size for a cancel of one
+       order out of two left T high for good.
+     - minor
+     - "Alone" names the claim-time test and "settled" the three rows whose
+       effect is known.
+     - ``hazards``
+   * - DR-38
+     - The sequencer's cancel row did not say how head, tail and empty flag
+       change when the cancelled order is the head, the tail or the only
+       order.
+     - minor
+     - The row states all three.
+     - ``orders``, ``hazards``
+   * - DR-39
+     - A completion arriving in the cycle in which a cancel sits in the
+       issue register, with an insert behind it. If issue and the claim
+       counted it differently, the insert would issue on a level it took to
+       be known and keep a stale H.
+     - minor
+     - Issue and the claim read the same registered count, before that
+       cycle's completions.
+     - no directed run. The ``random`` and ``single_lane`` runs pass, which
+       does not show that they meet this cycle
