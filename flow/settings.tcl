@@ -30,9 +30,10 @@ set pair_edges north
 # share the rest of the width in proportion to their logic at
 # region_utilization. The lanes take the higher density because their
 # columns ended near 60% while the pool column, which holds the sequencers,
-# the port buffers and most repair cells, ended above 90%.
+# the port buffers and most repair cells, ended above 90%. At 68% the pool
+# column is wide enough for its macros to stand in two facing stacks.
 set region_utilization 0.62
-set lane_utilization 0.66
+set lane_utilization 0.68
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_R
 set pool_units {u_shadow u_merge}
