@@ -1562,6 +1562,153 @@ def level_table_cases(run, slots):
     run.barrier()
 
 
+def table_turnover(run, slots, books):
+    """Inserts, trades and cancels on twelve levels of a lane, one event a cycle, so that all eight table entries are taken."""
+    levels = [(instrument, side, walk_level(side, position))
+              for position in (30, 33, 36) for instrument, side in books]
+    placed = [slots.take() for _ in levels]
+    start = {instrument: mark(run, instrument) for instrument, _ in books}
+    wanted = {instrument: [] for instrument, _ in books}
+    for (instrument, side, level), slot in zip(levels, placed):
+        run.step(order=run.insert(instrument, side, level, 2, slot))
+        wanted[instrument].append((ACK, slot, 2))
+
+    # the first four levels are the best of their books
+    for (instrument, side, level), slot in zip(levels[:4], placed[:4]):
+        run.step(run.trade(instrument, side, level, 1))
+        wanted[instrument].append((FILL, slot, 1))
+    for index, ((instrument, side, level), slot) in enumerate(zip(levels, placed)):
+        run.step(order=run.cancel(instrument, side, level, slot))
+        wanted[instrument].append((CANCELLED, slot, 1 if index < 4 else 2))
+    for instrument in wanted:
+        expect(run, instrument, start[instrument], wanted[instrument], "table turnover")
+
+
+def alone_cancel_case(run, slots, books, holder):
+    """A cancel alone at its claim finds nothing at its level, and an insert on the level is the next event.
+
+    The level is empty, or when holder is set holds one order of another
+    slot, so the cancel is settled without an open size. Its table entry
+    must then go free and serve other levels, a trade must find the insert,
+    and a later insert of 2,048 lots or more on the level must not wait.
+    """
+    instrument, side = books[0]
+    level, better, beyond = walk_level(side, 53), walk_level(side, 43), walk_level(side, 56)
+    other, fresh, large = slots.take(), slots.take(), slots.take()
+    run.step(run.delta(instrument, side, level, 6))
+    wanted = []
+    queue = []
+    if holder:
+        resting = slots.take()
+        run.step(order=run.insert(instrument, side, level, 7, resting))
+        queue.append((resting, 7))
+    run.step(order=run.insert(instrument, side, better, 5, other))
+    run.barrier()
+
+    start = mark(run, instrument)
+    run.step(order=run.cancel(instrument, side, level, other))
+    run.step(order=run.insert(instrument, side, level, 4, fresh))
+    queue.append((fresh, 4))
+    wanted += [(REJECT, other, lm.REASON_NO_ORDER), (ACK, fresh, 4)]
+    run.step(order=run.cancel(instrument, side, better, other))
+    wanted.append((CANCELLED, other, 5))
+    expect(run, instrument, start, wanted, "cancel alone on a level %s" % ("held by another slot" if holder else "empty"))
+
+    table_turnover(run, slots, books)
+    start = mark(run, instrument)
+    run.step(run.trade(instrument, side, level, 6 + sum(size for _, size in queue)))
+    run.step(order=run.insert(instrument, side, level, 3000, large))
+    run.step(run.trade(instrument, side, beyond, 3000))
+    wanted = [(FILL, slot, size) for slot, size in queue] + [(ACK, large, 3000), (FILL, large, 3000)]
+    expect(run, instrument, start, wanted, "level of a settled cancel reused, %s" % ("held" if holder else "empty"))
+    run.step(run.delta(instrument, side, level, 0))
+    run.barrier()
+
+
+def returned_sum_case(run, slots, books, split):
+    """The tail order of a level is cancelled, and its open size waits for an update while the lane stays busy.
+
+    The head order's cancel then claims the entry alone and empties the
+    level, which makes T exact at zero, so the entry must drop the size that
+    it still holds. An insert follows at once, then trades at the level and
+    past it. split takes 3 lots of a 5-lot insert at the level first,
+    otherwise a 10-lot trade passes a 2-lot insert.
+    """
+    instrument, side = books[0]
+    level, later = walk_level(side, 20), walk_level(side, 26)
+    head, tail, far, fresh = slots.take(), slots.take(), slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 5, head))
+    run.step(order=run.insert(instrument, side, level, 3, tail))
+    run.step(order=run.insert(instrument, side, later, 10, far))
+    run.barrier()
+
+    start = mark(run, instrument)
+    run.step(*busy_deltas(run, instrument, 0), order=run.cancel(instrument, side, level, tail))
+    for index in range(7):
+        run.step(*busy_deltas(run, instrument, index + 1))
+    run.step(*busy_deltas(run, instrument, 8), order=run.cancel(instrument, side, level, head))
+    wanted = [(CANCELLED, tail, 3), (CANCELLED, head, 5)]
+    if split:
+        run.step(order=run.insert(instrument, side, level, 5, fresh))
+        run.step(run.trade(instrument, side, level, 3))
+        run.step(run.trade(instrument, side, later, 6))
+        wanted += [(ACK, fresh, 5), (FILL, fresh, 3), (FILL, fresh, 2), (FILL, far, 4)]
+    else:
+        run.step(order=run.insert(instrument, side, level, 2, fresh))
+        run.step(run.trade(instrument, side, later, 10))
+        wanted += [(ACK, fresh, 2), (FILL, fresh, 2), (FILL, far, 8)]
+    quiet_deltas(run, instrument)
+    expect(run, instrument, start, wanted, "cancel alone behind a returned size, split %s" % split)
+    tidy(run, instrument)
+
+
+def refund_empty_case(run, slots, books):
+    """A trade empties a level through a refund while a cancel's open size waits, then a cancel alone finds it empty.
+
+    The lane stays busy throughout, so the entry holds the returned size
+    less the refund when the cancel claims it. The insert that follows must
+    find the level empty and set H to A.
+    """
+    instrument, side = books[0]
+    level, later = walk_level(side, 20), walk_level(side, 26)
+    head, tail, far, fresh = slots.take(), slots.take(), slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 5, head))
+    run.step(order=run.insert(instrument, side, level, 3, tail))
+    run.step(run.delta(instrument, side, level, 4), order=run.insert(instrument, side, later, 10, far))
+    run.barrier()
+
+    start = mark(run, instrument)
+    run.step(*busy_deltas(run, instrument, 0), order=run.cancel(instrument, side, level, tail))
+    run.step(*busy_deltas(run, instrument, 1))
+    run.step(run.trade(instrument, side, level, 6), busy_deltas(run, instrument, 2)[1])
+    for index in range(7):
+        run.step(*busy_deltas(run, instrument, index + 3))
+    run.step(*busy_deltas(run, instrument, 10), order=run.cancel(instrument, side, level, far))
+    run.step(order=run.insert(instrument, side, level, 5, fresh))
+    run.step(run.trade(instrument, side, level, 6))
+    run.step(run.trade(instrument, side, later, 8))
+    quiet_deltas(run, instrument)
+    wanted = [(CANCELLED, tail, 3), (FILL, head, 5), (REJECT, far, lm.REASON_NO_ORDER), (ACK, fresh, 5),
+              (FILL, fresh, 2), (FILL, fresh, 3), (FILL, far, 5)]
+    expect(run, instrument, start, wanted, "cancel alone on a level emptied by a refund")
+    tidy(run, instrument)
+
+
+def settled_cancel_cases(run, slots):
+    # The first and last lanes only, because at eight lanes the hazards run
+    # comes close to the commands that the bench holds.
+    for turn, lane in enumerate((0, LANES - 1)):
+        first, second = (role(run, ("settled", instrument), instrument) for instrument in lane_instruments(lane))
+        books = [(first, BID), (first, ASK), (second, BID), (second, ASK)]
+        books = books[turn:] + books[:turn]
+        for index, holder in enumerate((False, True)):
+            alone_cancel_case(run, slots, books[index:] + books[:index], holder)
+        for index, split in enumerate((True, False)):
+            returned_sum_case(run, slots, books[index + 2:] + books[:index + 2], split)
+        refund_empty_case(run, slots, books)
+    run.barrier()
+
+
 def build_hazards():
     run = Run("hazards", seed=41)
     run.begin()
@@ -1810,6 +1957,9 @@ def build_hazards():
                 order = run.insert(instrument, generator.randrange(2), generator.choice((33, 34)),
                                    generator.randint(1, 30), slot)
         run.step(record(), record(), order)
+
+    # DR-33 and DR-34 cancels alone at their claim
+    settled_cancel_cases(run, slots)
     run.drain()
     run.counters()
     run.finish()
