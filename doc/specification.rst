@@ -350,7 +350,8 @@ one a cycle meanwhile:
 A cancel is alone when, at its claim, no other command of its level is in
 flight. The head, tail and empty flag that the sequencer will use are then
 known to the lane: those of the word as read for a fresh command, otherwise
-those of the table entry. Issue predicts this for a cancel in the issue
+those of the table entry. Only a cancel of a busy slot reaches the lane (see
+Dispatch). Issue predicts this for a cancel in the issue
 register from the same registered count of commands in flight that the claim
 reads, so a completion that arrives in the claim cycle counts as in flight for
 both. Modify then finds an alone cancel's effect on the level:
@@ -400,9 +401,9 @@ T never falls below the level's true total. A core reset clears every entry
 with its counts, returned sum and open flag, and the count of levels at 2,048
 or more in each book.
 
-These waits are contention. Each ends once T is exact, at most two cycles
-after the last completion of the level's commands in flight, when an update
-is needed:
+These waits are contention. Each ends once T is exact: at most two cycles
+after the last completion of the level's commands in flight where an update
+is needed, or at the modify of a settled cancel that leaves the level empty:
 
 ============================================== ==============================================
 Event                                          Waits while
