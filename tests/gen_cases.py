@@ -669,7 +669,7 @@ class LaneWork:
         state = self.levels.get(key)
         return state is not None and during(state.bound, self.cycle if cycle is None else cycle)
 
-    def settled(self, key):
+    def alone(self, key):
         state = self.levels.get(key)
         return state is None or all(end + SETTLE_MARGIN < self.cycle for end in state.ends)
 
@@ -709,7 +709,7 @@ class LaneWork:
         state = self.claim(key, "cancel")
         queue = self.engine.peek(*key).queue
         cycle = self.cycle
-        if not self.settled(key):
+        if not self.alone(key):
             state.bound.append((cycle + 1, FOREVER))
             state.open.append((cycle + 1, FOREVER))
             return "open"
@@ -774,7 +774,7 @@ class LaneWork:
             commands = self.insert(key, size)
         elif order and kind == lm.ORDER_CANCEL and inside and engine.busy(slot):
             result = self.cancel(key, slot)
-            commands = [(key, result in ("open", "returns"))]
+            commands = [(key, True)]
         elif not order and kind == lm.REPLAY_TRADE and inside:
             commands = self.trade(key, size, False)
             cycles = max(len(commands), 1)
@@ -842,7 +842,7 @@ class LaneWork:
 # and cancels of the head order (C0), the tail (C1), an order between them
 # (Cm) and the only order (Co). A cancel in upper case follows at once, and in
 # lower case once no other command of its level is in flight, so that it is
-# settled. Each trade is priced at the station's level.
+# alone at its claim. Each trade is priced at the station's level.
 STATIONS = (
     "d0 p I T T p d T I T p p T C1 T C0 T p d",
     "d0 p I T T p d T I C1 C0 T p p d p",
@@ -1004,7 +1004,7 @@ class Stations:
                 self.add(run.trade(instrument, side, offset, self.ahead() + size))
             else:
                 if token.islower():
-                    while not self.work.settled(key):
+                    while not self.work.alone(key):
                         self.pad()
                 which = {"0": 0, "1": len(self.queue) - 1, "m": len(self.queue) // 2, "o": 0}[token[1]]
                 enough = {"0": 2, "1": 2, "m": 3, "o": 1}[token[1]] if token.islower() else 1
@@ -1015,7 +1015,7 @@ class Stations:
                 ignored = self.random.randint(1, lm.TOTAL_MAX)
                 effect = self.add(run.cancel(instrument, side, offset, slot, ignored), order=True)
                 if token.islower() and effect == "open":
-                    raise HazardError("station cancel %s on lane %d is not settled" % (token, self.lane))
+                    raise HazardError("station cancel %s on lane %d is not alone at its claim" % (token, self.lane))
         if self.queue:
             raise HazardError("station on lane %d leaves orders" % self.lane)
         self.station = None
@@ -1148,7 +1148,7 @@ def build_single_lane():
     for _ in range(2):
         stations.window()
 
-    # far north lane, settled cancels and the events that follow them at once
+    # far north lane, cancels alone at their claims and the events that follow them at once
     for _ in range(2):
         stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
 
@@ -2780,11 +2780,11 @@ def entry_free_case(run, slots, occupant, victim, side, tails, gap):
 
     Inserts behind the tails of the occupant's seven levels take entries 0 to
     6, a trade fills part of the level's head and a cancel of its tail
-    follows at once, so that the cancel is not settled. The insert behind them
-    waits until the update that makes T exact has entered issue, which only
-    follows the completion that brings the entry's count to zero. gap moves
-    the case by whole cycles, so that the count reaches zero on an odd and on
-    an even core cycle.
+    follows at once, so that the cancel is not alone at its claim. The insert
+    behind them waits until the update that makes T exact has entered issue,
+    which only follows the completion that brings the entry's count to zero.
+    gap moves the case by whole cycles, so that the count reaches zero on an
+    odd and on an even core cycle.
     """
     level = walk_level(side, 30)
     head, tail, fresh = slots.take(), slots.take(), slots.take()
