@@ -16,7 +16,11 @@ as it stood               26 of 30    16 of 20    0, 4, 13, 20, 97, 98, 100, 101
 rewritten                 27 of 30    18 of 20    4, 13, 20, 97, 101
 ========================= =========== =========== ===============================
 
-Mutant 104 was replaced in both runs as proved equivalent.
+The rewritten testbench was run once more after the specification renamed
+the claim-time test (alone) and the lane's signals with it, and gave the same
+counts and survivors. In every run the bridge's accept match stuck at 0 was
+proved equivalent and replaced (104, then 105 once the renamed text had moved
+the draw), and in the last run mutant 18 counts as caught by a hang.
 
 Caught by the new cases
 -----------------------
