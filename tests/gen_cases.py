@@ -606,7 +606,7 @@ POOL_BACKLOG = 4
 ISSUE_TO_POOL = 5
 CYCLES_PER_ACCESS = 3
 ISSUE_TO_MODIFY = 2
-SETTLE_MARGIN = 2
+ALONE_MARGIN = 2
 CANCEL_SEEN = 4
 LARGE_INSERT = 2048
 INSERTS_UNCOUNTED = 3
@@ -671,7 +671,7 @@ class LaneWork:
 
     def alone(self, key):
         state = self.levels.get(key)
-        return state is None or all(end + SETTLE_MARGIN < self.cycle for end in state.ends)
+        return state is None or all(end + ALONE_MARGIN < self.cycle for end in state.ends)
 
     def completion(self, accesses):
         return self.cycle + ISSUE_TO_POOL + self.backlog + CYCLES_PER_ACCESS * max(accesses, 1)
