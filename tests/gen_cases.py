@@ -2660,6 +2660,22 @@ def cancel_entry_cases(run, slots):
         run.barrier()
         for occupied in range(8):
             cancel_entry_case(run, slots, occupant, victim, (ASK, BID)[occupied % 2], occupied, tails)
+        run.step(run.trade(occupant, ASK, 63, 1000))
+        run.barrier()
+
+
+def table_entry_cases(run, slots):
+    """Cancels beside trades in each table entry, and the cases that time entry 7, on every lane."""
+    for lane in range(LANES):
+        occupant, victim = lane_instruments(lane)
+        if lane % 2:
+            occupant, victim = victim, occupant
+        tidy(run, occupant)
+        tidy(run, victim)
+        tails = [20 + index for index in range(7)]
+        for level in tails:
+            run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+        run.barrier()
         for occupied in range(8):
             beside_cancel_case(run, slots, victim, (BID, ASK)[occupied % 2], 1, occupant, tails[:occupied])
         walk_hold_case(run, slots, occupant, victim, (ASK, BID)[lane % 2], tails)
@@ -3101,7 +3117,11 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
         run.set_ready(0)
         for instrument in range(INSTRUMENTS):
             tidy(run, instrument)
-        write_back_hold_cases(run, Slots(start=slots.stop, run=run), WRITE_BACK_HOLD_LIMIT)
+        spare = Slots(start=slots.stop, run=run)
+        write_back_hold_cases(run, spare, WRITE_BACK_HOLD_LIMIT)
+
+        # cancels beside trades in every table entry, and entry 7 timed, on every lane
+        table_entry_cases(run, spare)
         run.drain()
         run.counters()
     run.finish()
