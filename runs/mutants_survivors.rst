@@ -4,9 +4,9 @@ Mutants: the survivors on the lane with settled cancels
 The lane that issues events behind a cancel at the next edge changed the
 level table, the lane's issue rules and the sequencer's fill, so the sign-off
 draw moved. The mutant check (``signoff run --only mutants``, default seed)
-was run twice on that design: once with the testbench as it stood, and once
-after the single-lane, contention and workload runs had been rewritten for
-the specification's section Cancels in flight.
+was run on that design with the testbench as it stood, and again after the
+single-lane, contention, stalls and workload runs had been rewritten for the
+specification's section Cancels in flight.
 
 ========================= =========== =========== ===============================
 Testbench                 All modules Control     Survivors
@@ -16,11 +16,12 @@ as it stood               26 of 30    16 of 20    0, 4, 13, 20, 97, 98, 100, 101
 rewritten                 27 of 30    18 of 20    4, 13, 20, 97, 101
 ========================= =========== =========== ===============================
 
-The rewritten testbench was run once more after the specification renamed
-the claim-time test (alone) and the lane's signals with it, and gave the same
-counts and survivors. In every run the bridge's accept match stuck at 0 was
-proved equivalent and replaced (104, then 105 once the renamed text had moved
-the draw), and in the last run mutant 18 counts as caught by a hang.
+The rewritten testbench was run twice more, after the specification renamed
+the claim-time test (alone) and the lane's signals with it, and after the
+table entry cases had moved from the contention run to the stalls run. Both
+gave the counts and survivors of the table, the second as recorded below. In
+every run the bridge's accept match stuck at 0 was proved equivalent and
+replaced (104, then 105 once the renamed text had moved the draw).
 
 Caught by the new cases
 -----------------------
@@ -28,17 +29,17 @@ Caught by the new cases
 ====== ====================================== ========== ======================================
 Mutant Change                                 Caught by  Test
 ====== ====================================== ========== ======================================
-0      bit 4 of lane 1's count for entry 7    contention an insert that waits for the open
+0      bit 4 of lane 1's count for entry 7    stalls     an insert that waits for the open
        inverted, so that the entry can go                emptiness of the level in entry 7,
        free a cycle late                                 timed to the cycle (39) from its beat,
                                                          three times a lane so that the count
                                                          reaches zero on both parities of the
                                                          cycle count
-98     lane 4's level match for entry 7       contention an insert of 3,000 lots on an exact
+98     lane 4's level match for entry 7       stalls     an insert of 3,000 lots on an exact
        always true in the bound lookup                   level while entry 7 holds another
        (control)                                         level whose T is a bound, with a span
                                                          of 16 cycles on its acknowledgement
-100    lane 4's carry loaded by every event   contention a trade over four levels that runs out
+100    lane 4's carry loaded by every event   stalls     a trade over four levels that runs out
        in modify, not only by walk steps                 of table entries before its third
        (control)                                         step, so that an update passes modify
                                                          between two of its steps
@@ -46,13 +47,14 @@ Mutant Change                                 Caught by  Test
 
 The mutant that these notes carried as 98 before, one lane's range compare
 for one table entry always true, is no longer drawn. Its case now runs in
-every table entry: a cancel of the head of a queue of two, whose level's T
+every table entry, in the stalls run: a cancel of the head of a queue of two, whose level's T
 stays a bound until the update, takes entry 0 to 7 behind inserts that hold
 the entries below it, and a trade short of its level is timed from its beat
 with a limit of 14 cycles plus 2 for each insert ahead of it in the sequencer
 queue. With the compare forced true for any one entry on a copy of the RTL,
 each of the eight cases ran 7 cycles over its limit. The cases of mutant 24
-(a trade whose carry must pass a cancelled level in each entry) are kept.
+(a trade whose carry must pass a cancelled level in each entry) stay in the
+contention run.
 
 Survivors
 ---------
