@@ -220,7 +220,7 @@ event while:
 * an insert names a level whose emptiness is open, or a level whose T is a
   bound while T plus the insert's size could pass 16,383 (see Cancels in
   flight),
-* a trade's walk holds, before its last level, a level whose T is a bound,
+* a level of the trade's book that its walk reaches before P has a bound T,
 * an insert or cancel names a level without an entry and no entry is free,
   or a trade finds no free entry.
 
@@ -389,8 +389,11 @@ of 2,048 or more, T plus the size stays below 5 x 2,048 = 10,240, because only
 inserts raise T and at most three of them lie between the count and the
 insert's modify.
 
-A trade waits while a level that its walk visits before its last level has a
-bound T, because its carry past that level depends on the cancelled size.
+A trade waits while a level of its book that its walk reaches before P has a
+bound T, because its carry past that level depends on the cancelled size. The
+test takes every such level whether or not a shadow order lies between it and
+P, so a trade priced beyond a bound level waits even where that level would be
+the last that it fills.
 
 T is exact once the entry has no cancel in flight and its returned sum is
 zero. The update that subtracts the sum clears it as the update enters issue,
@@ -412,7 +415,7 @@ insert                                         its level's emptiness is open
 insert of 2,048 lots or more, or behind such   its level's T is a bound
 an insert, or in a book that holds a level
 with a T of 2,048 or more
-trade                                          a level before its last level has a bound T
+trade                                          a level before P has a bound T
 ============================================== ==============================================
 
 Shadow order unit
