@@ -253,7 +253,11 @@ dict for {name pins} $macro_clocks {
 # extracted. Each register on a timed path of a stream port more than 15 ps
 # from the mean moves to the leaf of its own gate's branch, within reach,
 # whose arrival brings it nearest the mean. The ends of the scan chains are
-# on the timed paths of the scan ports, so they are held there too.
+# on the timed paths of the scan ports, so they are held there too. A leaf
+# takes moved registers only up to the leaf size: with the pool macros in two
+# stacks, 170 input registers of dispatch were 17 ps early, and two late
+# leaves took 85 and 65 registers, which put 120 ps of slew on their clock
+# pins at the slow corner.
 proc clock_root {net} {
     while {1} {
         set driver [net_driver $net]
@@ -294,7 +298,8 @@ foreach inst [port_registers {rpl_* ord_* fill_* scan_in* scan_out*}] {
     foreach net $branch_leaves {
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
-        if {![llength [lmap iterm [$net getITerms] { if {[is_register [$iterm getInst]]} { set iterm } else continue }]]} continue
+        set load [llength [lmap iterm [$net getITerms] { if {[is_register [$iterm getInst]]} { set iterm } else continue }]]
+        if {$load == 0 || $load >= $leaf_size} continue
         lassign [$driver getLocation] driver_x driver_y
         set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
         if {$distance > $port_reach} continue
