@@ -214,6 +214,10 @@ cancel, then insert for the same slot               the insert waits at the inpu
                                                     executed, then is taken as a new order. The order stream
                                                     stalls meanwhile
 insert, then cancel for the same slot               the cancel removes the order and returns its open size
+cancel, then an insert or a trade at the same       applied in event order: the insert joins the queue that the
+level                                               cancel leaves, and the trade fills from it. Either may wait in
+                                                    the lane (specification, Cancels in flight), which changes only
+                                                    timing
 insert for a slot whose closing record (last fill,  rejected as busy or accepted, depending on timing. A strategy
 cancelled, or reject of its insert) has not left    reuses a slot only after its closing record
 the block

@@ -548,8 +548,10 @@ the north core edge, so the southern half of the core holds no macro, and the
 buses between dispatch, the lanes, the pool and the east edge cross the block
 there.
 
-Measured figures here and in the section Power come from the routed run
-"macro grid, sinks at 84 ps" of the run table, from the synthesis, floorplan
+The region and macro tables below are those of release 1.1, whose floorplan
+differs from the earlier runs in the lane density and in the two facing
+stacks of pool macros. The other measured figures here and in the section
+Power come from the routed run "macro grid, sinks at 84 ps" of the run table, from the synthesis, floorplan
 and placement stages that it was built on, and from the second whole
 sign-off run on its database. The outline, macros, pins and grid are the
 same in the last run, "clock buffers join lanes", whose fifth whole sign-off
@@ -620,46 +622,51 @@ lane's region when every cell and macro that it connects to belongs to that
 lane.
 
 The column width is set by the largest lane and room for five
-``BUFx2_ASAP7_75t_R`` hold buffers on every macro input (105 um2), at 62%.
+``BUFx2_ASAP7_75t_R`` hold buffers on every macro input (105 um2), at 68%.
 Rows shorter than about 14 um beside a macro get no taps, so the columns
 alternate the side of their pair from the pool outward. Pairs then stand back
-to back, and the logic beside two neighbouring pairs forms one band of 16.6
-um. The west strip and the pool column share the remaining width in
-proportion to their own logic at 62%, the pool macros and their halo counted
-in the pool column. The east strip below the outer pair is sized for the fill
-port registers and the inverters behind them.
+to back, and the logic beside two neighbouring pairs forms one band. The west
+strip and the pool column share the remaining width in proportion to their
+own logic at 62%, the pool macros and their halo counted in the pool column.
+The east strip below the outer pair is sized for the fill port registers and
+the inverters behind them.
 
-=========== ====== ===== ===== ================================ ======= ============
-Region      West   Width Area  Placed logic                     Planned Placed
-            edge   (um)  (um2)                                  density density
+The lanes are sized at a higher density than the strips because, in the
+placements of release 1.0, the lane regions ended near 60% while the pool
+column, which holds the sequencers, the port buffers and most cells that the
+repairs add, ended above 90%. At 68% the pool column is wide enough for its
+four macros to stand in two facing stacks. At 62% for every region the
+placement of the cancel change needed 104% of the rows outside the lanes,
+and at 66% the pool column was too narrow for two stacks and the global
+route missed setup by 26 ps in the sequencers.
+
+=========== ====== ===== ===== ================================ ========
+Region      West   Width Area  Placed logic                     Placed
+            edge   (um)  (um2)                                  density
             (um)
-=========== ====== ===== ===== ================================ ======= ============
-west strip  1.08   20.57 2,866 dispatch, slot marks, input port 60%     62%
+=========== ====== ===== ===== ================================ ========
+west strip  1.08   16.04 2,234 dispatch, slot marks, input port 86%
                                registers
-lane 0      21.65  19.66 1,963 lane 0                           57%     60%
-lane 1      41.31  19.66 1,963 lane 1                           57%     60%
-lane 2      60.97  19.66 1,963 lane 2                           57%     60%
-pool column 80.62  64.10 7,141 sequencers, bank arbiters, fill  59%     65%
+lane 0      17.12  21.82 2,264 lane 0                           67%
+lane 1      38.93  21.82 2,264 lane 1                           67%
+lane 2      60.75  21.82 2,264 lane 2                           67%
+pool column 82.57  57.83 6,306 sequencers, bank arbiters, fill  88%
                                merge, register block, bridge
-lane 3      144.72 19.66 1,963 lane 3                           57%     60%
-lane 4      164.38 19.66 2,205 lane 4                           50%     53%
-east strip  184.03 2.05  146   fill port registers              62%     61%
-=========== ====== ===== ===== ================================ ======= ============
+lane 3      140.40 21.82 2,264 lane 3                           67%
+lane 4      162.22 21.82 2,506 lane 4                           60%
+east strip  184.03 2.05  146   fill port registers              87%
+=========== ====== ===== ===== ================================ ========
 
 Each area is what the region leaves to cells once its macros and their halo
-are taken out. The planned density is the region's cell area with scan flops
-over that area, without the hold room. A lane region holds 1,110.7 um2, the
-west strip 1,708.6 um2, the pool column 4,223.9 um2 and the east strip 90.0
-um2. The floorplan sizes the west strip from dispatch and the register block,
+are taken out. The densities are those of the placement of release 1.1, taps
+included, with the port buffers and the cells that the placement's repairs
+add. The floorplan sizes the west strip from dispatch and the register block,
 and the pool column from the shadow order unit and the fill merge. Only the
 lanes are held to regions, and the placer puts the slot marks beside
 dispatch in the west strip and the register block and the bridge below the
 pool, near the AHB-Lite pins. Lane 4's column reaches the east core edge and
 its pair needs no halo there, so the logic beside its pair is 3.55 um wider
-than in the other lanes. The placed densities are those of the placement that
-the final routed run was built on, taps included. All but the east strip's
-are higher than planned, because they also count the port buffers and the
-cells that the placement's repairs add.
+than in the other lanes.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -676,20 +683,20 @@ upper one. The pins of every pair face its own lane's logic.
 Macros               x (um)  y of the lower left Orientation Pins face
                              corner (um)
 ==================== ======= =================== =========== =========
-lane 0, bank 0 and 1 31.450  106.800 and 73.176  R0 and MX   west
-lane 1, bank 0 and 1 42.810  106.800 and 73.176  MY and R180 east
-lane 2, bank 0 and 1 70.762  106.800 and 73.176  R0 and MX   west
-lane 3, bank 0 and 1 146.220 106.800 and 73.176  MY and R180 east
+lane 0, bank 0 and 1 29.074  106.800 and 73.176  R0 and MX   west
+lane 1, bank 0 and 1 40.434  106.800 and 73.176  MY and R180 east
+lane 2, bank 0 and 1 72.706  106.800 and 73.176  R0 and MX   west
+lane 3, bank 0 and 1 141.900 106.800 and 73.176  MY and R180 east
 lane 4, bank 0 and 1 177.724 106.800 and 73.176  R0 and MX   west
-pool banks 0 and 1   82.122  118.800 and 97.080  MY and R180 east
-pool banks 2 and 3   126.500 118.800 and 97.080  R0 and MX   west
+pool banks 0 and 1   84.066  118.800 and 97.080  MY and R180 east
+pool banks 2 and 3   122.180 118.800 and 97.080  R0 and MX   west
 ==================== ======= =================== =========== =========
 
 Lane 2's pair stands back to back with pool banks 0 and 1, lane 3's with
 banks 2 and 3, and lane 4's pair is flush with the east core edge. The pool
 macros stand against the north edge in two stacks of two, with their pins
-facing each other across a channel of 24.66 um for the sequencers and the
-bank arbiters. The lower macro of each stack is mirrored for the same track
+facing each other across a channel of 18.39 um, halos excluded, for the
+sequencers and the bank arbiters. The lower macro of each stack is mirrored for the same track
 reason as in the lane pairs, and stands 0.120 um below the upper one. The
 pool macro obstructs all of M4 up to its edge, and wide M4 needs 72 nm to
 wide M4, so the gap must be wider than that. The half track of the lane
@@ -957,9 +964,12 @@ The tree builder clusters leaves by place alone, so a port register at the
 edge of a late leaf can arrive far from the mean. After the tree is built,
 each port register of the three streams more than 15 ps from the mean is
 moved to another leaf of its own branch within 20 um, the one whose arrival,
-with about 1 ps a micron of wire, brings it nearest the mean. Five registers
-moved on the run "macro grid, sinks at 84 ps". The step also holds the ends
-of the scan chains, which lie on the timed paths of the scan ports.
+with about 1 ps a micron of wire, brings it nearest the mean. A leaf takes
+moved registers only while it drives fewer than 32, the leaf size, so that
+its slew stays that of a full leaf. Five registers moved on the run "macro
+grid, sinks at 84 ps", and 153 on release 1.1, where the stream input
+registers of dispatch sat about 17 ps before the mean. The step also holds
+the ends of the scan chains, which lie on the timed paths of the scan ports.
 
 ======================================= =================== =================== =========
 Measured on the fifth whole run         Slow corner (ps)    Fast corner (ps)    Target
