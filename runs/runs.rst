@@ -59,6 +59,10 @@ far registers moved, routed   ``clock_leaf_slew``       route     -0.8      -0.8
 two repair rounds             ``clock_leaf_slew``       route     -11.6     not kept  -24.7     0        0       not kept
 clock cells hold sites        ``clock_leaf_slew``       route     -6.0      not kept  +5.7      0        0       not kept
 port nets held                ``clock_leaf_slew``       route     +3.1      0         +7.7      0        0       19,765
+cancel change, lanes at 62%   ``cancel_closure``        placement stopped   not timed not timed not run  not run not kept
+lanes at 66%                  ``cancel_closure``        GR        -26.0     -988      +7.3      0        not run not kept
+lanes at 68%, two pool stacks ``cancel_closure``        route     +16.5     0         +7.6      0        0       20,752
+leaf cap on moved registers   ``cancel_closure``        route     +6.1      0         +7.9      0        0       20,689
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -84,7 +88,8 @@ timing repair stage as that record describes before the stage was
 committed. The row "macro grid" is the database of the second whole
 sign-off run, "port registers on all paths" that of the third, "slew repair
 after hold repair" that of the fourth, "clock buffers join lanes" that of
-the fifth, "timing repair stage" that of the sixth and "port nets held"
-that of the seventh. The run with scan enable
+the fifth, "timing repair stage" that of the sixth, "port nets held"
+that of the seventh and "leaf cap on moved registers" that of the eighth,
+release 1.1. The run with scan enable
 timed stopped at global route, 725.6 ps short of setup. The last run is
 drawn in ``lamegor_me_routed.png``.
