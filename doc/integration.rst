@@ -22,9 +22,10 @@ The block's core clock tree starts at the ``clk_core`` pin in the middle of
 the south edge. Its insertion delay is held to 380 ps or less at the slow
 corner, and the port registers of the three streams sit within 30 ps of the
 mean arrival, so the neighbours can be balanced to that mean. On the
-routed block the latest register clock pin is 352.6 ps after the pin at the
-slow corner with the 5% late derate, and the timing models give 309.8 ps at
-zero slew on the pin, without the derate (``runs/handoff_views.rst``).
+routed block of release 1.1 the latest register clock pin is 320.7 ps after
+the pin at the slow corner with the 5% late derate, and the timing models
+give 281.9 ps at zero slew on the pin, without the derate
+(``runs/handoff_views.rst``).
 
 Port timing
 -----------
@@ -63,27 +64,33 @@ and how transfers around it end.
 Sign-off results
 ----------------
 
-The last whole sign-off run (the seventh, ``make signoff`` on a clean
-checkout of commit 2bf3a5e) passed all 28 checks that apply, and every own
-check passed after it, so the block is signed off. Lines from its report::
+The last whole sign-off run (the eighth, ``make signoff`` on a clean
+checkout of commit c3fb5cf, release 1.1) passed all 28 checks that apply,
+and every own check passed after it, so the block is signed off. Lines from
+its report::
 
     SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     PASS  slack        42 of 42 items passed
     PASS  clocks       16 of 16 items passed
-            slew/func/TT 48.346 ps (at most 60), lane[1].u_lane.u_table.entry_tail[33]$_DFFE_PP_/CLK; 0 of 22783 pins over
+            slew/func/TT 47.728 ps (at most 60), lane[4].u_lane.u_table.entry_head[56]$_DFFE_PP_/CLK; 0 of 23023 pins over
     PASS  ir           2 of 2 items passed
-            drop/VDD 1.4027 % (at most 2), 9.82 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
+            drop/VDD 1.4314 % (at most 2), 10 mV at lane[1].u_lane.u_memory.bank[1].u_regfile
     PASS  drc          3 of 3 items passed
     PASS  lvs          7 of 7 items passed
     PASS  gatesim      24 of 24 items passed
 
-Setup slack was +12.0 ps and hold +2.0 ps at the worst of both modes and
-corners, and the sign-off's port skew 46.9 ps against its bar of 47.6 ps
+Setup slack was +20.6 ps and hold +4.0 ps at the worst of both modes and
+corners, and the sign-off's port skew 28.1 ps against its bar of 47.6 ps
 (``runs/signoff_whole.rst``); ``runs/signoff_release.rst`` records the
-release run and the DRC draws. Estimates, and what was not checked: every
-arc and power figure through an SRAM macro (typical Liberty only, with
-1.0 mW a macro added), the DRC windows outside the five draws, the SRAM
-macros' own layout (black boxes), and any chip-level run of the views.
+release runs. Estimates, and what was not checked: every arc and power
+figure through an SRAM macro (typical Liberty only, with 1.0 mW a macro
+added), the DRC windows that the deck's draw left out, the SRAM macros' own
+layout (black boxes), and any chip-level run of the views.
+
+The abstract of release 1.1 has the outline, pin names, edges and layers of
+release 1.0, but 669 of its 781 pins stand at other places along their edges,
+because the floorplan places the pins anew on every run. A chip built on the
+1.0 abstract must take the 1.1 abstract and route to its pins.
 
 Power
 -----
@@ -93,8 +100,9 @@ the block's M9 straps. The static drop inside the block is held to 2% per
 rail at the workload's power, counted from those pins. Each SRAM macro is
 counted at its typical Liberty power with 1.0 mW added for one access per
 cycle, so the macros draw most of the block's power and the figure is an
-estimate. The seventh whole sign-off run read a drop of 9.82 mV (1.40%) on
-VDD and 9.86 mV (1.41%) on VSS at 113.1 mW, both at a level macro of lane 0. The
+estimate. The eighth whole sign-off run read a drop of 10.0 mV (1.43%) on
+VDD, at a level macro of lane 1, and 10.0 mV (1.43%) on VSS, at a clock buffer
+beside the pool macros, at 113.7 mW. The
 chip's grid joins the M9 straps from above, and its own drop adds to the
 block's.
 
@@ -190,7 +198,7 @@ derates (10% on the SRAM macros), because they are differences of delays
 inside the block. Clock uncertainty is not in the models. The output tables
 are indexed by the total load, which starts at the output pin's own
 capacitance (the wire inside the block). The Liberty area is the area of the
-cells (19,519 um2), not the outline.
+cells (20,456 um2), not the outline.
 
 Special cases:
 
@@ -212,36 +220,39 @@ Special cases:
   sign-off, which times the shift mode at both corners.
 
 The figures below were read from the views of the routed block of the
-seventh whole sign-off run (``runs/handoff_views.rst``). Each model's table is taken at
-zero slew on the port and, for outputs, at the pin's own capacitance plus
-5 fF, and compared with the timer's report of the same port in the session
-that wrote the model. The model's delays are multiplied by the derate (1.05
-late, 0.95 early) for the comparison, and the setup and hold figures leave
-out clock uncertainty. All times are in ps.
+eighth whole sign-off run (``runs/handoff_views.rst``). Each model's table is
+taken at zero slew on the port and, for outputs, at the pin's own
+capacitance plus 5 fF, and compared with the timer's report of the same port
+in the session that wrote the model. The model's delays are multiplied by the
+derate (1.05 late, 0.95 early) for the comparison, and the setup and hold
+figures leave out clock uncertainty. All times are in ps.
 
 ======================================= ========= ======== ========= ========
 Figure                                  SS layout SS model FF layout FF model
 ======================================= ========= ======== ========= ========
-``fill_tdata[0]``, late clock-to-output 527.42    528.00   268.38    268.77
-``fill_tdata[0]``, early                437.58    437.36   229.70    229.65
-``ahb_hrdata[0]``, late                 269.27    269.38   130.73    130.84
-``ahb_hreadyout``, late                 290.20    290.57   139.47    139.57
-``rpl_tdata[0]``, setup                 -58.64    -58.64   -59.82    -59.82
-``rpl_tdata[0]``, hold                  144.21    144.20   108.97    108.98
-``ord_tdata[127]``, setup               -59.09    -59.09   -56.88    -56.88
-``ahb_hwdata[31]``, setup               69.58     69.58    25.45     25.45
+``fill_tdata[0]``, late clock-to-output 490.89    491.23   270.76    271.01
+``fill_tdata[0]``, early                426.23    425.88   235.49    235.32
+``ahb_hrdata[0]``, late                 350.90    351.18   158.05    158.10
+``ahb_hreadyout``, late                 313.37    313.63   144.95    145.07
+``rpl_tdata[0]``, setup                 -33.85    -33.85   -45.10    -45.10
+``rpl_tdata[0]``, hold                  121.34    121.34   92.35     92.35
+``ord_tdata[127]``, setup               -43.83    -43.83   -43.83    -43.82
+``ahb_hwdata[31]``, setup               99.01     99.00    41.66     41.66
 ======================================= ========= ======== ========= ========
 
 Over 17 ports at each of the three corners, the clock-to-output tables agree
-with the report within 0.8 ps and the setup and hold checks within 0.7 ps.
+with the report within 0.74 ps and the setup and hold checks within 0.33 ps.
+The early table of ``ord_tready`` at SS is 3.10 ps earlier than the report,
+whose path is not the earliest one; the earliest arrival agrees with the
+model within 0.07 ps (``runs/handoff_views.rst``).
 
 ================================ ===== ===== =====
 Figure, from the models          SS    TT    FF
 ================================ ===== ===== =====
-``clk_core`` minimum period      944.3 744.1 650.8
-``clk_core`` insertion, longest  309.8 245.6 209.5
-``clk_core`` insertion, shortest 192.1 144.9 118.3
-``clk_fabric`` minimum period    698.2 483.0 359.7
+``clk_core`` minimum period      945.9 755.9 658.8
+``clk_core`` insertion, longest  281.9 215.1 182.3
+``clk_core`` insertion, shortest 185.2 136.8 109.7
+``clk_fabric`` minimum period    570.5 379.1 276.0
 ================================ ===== ===== =====
 
 The insertion delays are without derates, at zero slew on the clock pin.

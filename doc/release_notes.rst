@@ -1,5 +1,76 @@
-Lamegor-ME release 1.0
-======================
+Lamegor-ME release notes
+========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed Lamegor-ME block at ``LANES = 5`` with the lane
+change that lets an event follow a cancel on its level at the next edge. It
+keeps release 1.0's ten instrument slots, its ten two-port and four
+single-port 128x64 SRAM macros, its ports, records and registers, and the
+outline fixed at RTL freeze (die 187.164 x 141.480 um), on ASAP7 at
+1.05 GHz. The eighth whole sign-off run, ``make signoff`` on a clean
+checkout of commit c3fb5cf, ended SIGNOFF PASS with every locked goal met
+and every own check passing. The README names the release commit and the
+sign-off run behind every figure. The contents are listed under release 1.0
+below and are unchanged in kind.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An insert at a cancel's level, a trade priced at that level, a delta and a
+  further cancel issue one cycle after the cancel. The lane keeps T as an
+  upper bound while a cancel is in flight, the sequencer takes a trade's
+  fills from the queue as the cancel leaves it and returns any share that
+  the queue can't cover, and a cancel alone at its claim is applied exactly
+  at modify where its effect on the level is known. The waits that remain
+  are listed in the specification's section Cancels in flight. No record,
+  outcome or port changes. The single-lane run's new window measures
+  ``cancel_successor_events_per_kcycle`` at 1000, and the figure with both
+  streams on one lane rose from 895 to 921.
+* The design review findings DR-33 to DR-39 came from a review of that
+  change, and the hazards run has directed cases for DR-33 and DR-34.
+* The lane regions are sized at 68% instead of 62%, so that the pool column
+  is wide enough for its four macros to stand in two facing stacks. The
+  tree stage caps the registers that it moves toward the mean arrival at
+  the leaf size. The sign-off's setup slack rose from +12.0 to +20.6 ps, its
+  hold slack from +2.0 to +4.0 ps, and its port skew fell from 46.9 to
+  28.1 ps at the worst corner (``runs/cancel_closure.rst``).
+* The abstract keeps the outline, pin names, edges and layers, but 669 of
+  the 781 pins stand at other places along their edges. A chip built on the
+  1.0 abstract must take the 1.1 abstract (``runs/handoff_views.rst``).
+* A comment in the timing repair stage now gives the far registers'
+  distances from their leaf buffers (97 to 130 um), which it had given as
+  the distance moved.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* An insert waits while its level's emptiness is open (after a cancel that
+  was not alone at its claim, or a fill sent while T was a bound), or while
+  its level's T is a bound and the total could overflow. A trade waits
+  while a level of its book before its price has a bound T. Each wait ends
+  within two cycles of the last completion of the level's commands in
+  flight. With both streams on one lane the rate is 921 per kcycle, limited
+  by free level table entries.
+* Hold is +4.0 ps at the fast corner, reached through the timing repair
+  stage's two rounds on the routed database.
+* The pin positions follow the floorplan and are not frozen between
+  releases.
+* Every timing and power figure through an SRAM macro rests on the macros'
+  typical-only Liberty, and their power adds the specification's 1.0 mW per
+  macro. These figures are estimates.
+* The timing models cover the functional mode only.
+* The sign-off's DRC deck samples windows of the die. No further ``--seed``
+  draws were run on the 1.1 database.
+* The five mutants that survive the bench, three of the 30 drawn over all
+  modules and two of the 20 in control logic, are listed with their argument
+  in ``runs/mutants_survivors.rst``. None was proved unobservable by a
+  formal tool.
+* The views have not been used in a chip-level run.
+
+Release 1.0
+-----------
 
 Release 1.0 is the routed Lamegor-ME block at ``LANES = 5``: ten instrument
 slots, ten two-port and four single-port 128x64 SRAM macros of the current
@@ -10,7 +81,7 @@ every own check passing. The README names the release commit and the
 sign-off run behind every figure.
 
 Contents
---------
+~~~~~~~~
 
 =============================== ===================================================
 Item                            Where
@@ -34,7 +105,7 @@ None of the views is committed. The machine's tools rebuild them from the
 release commit with ``make signoff`` or ``make handoff``.
 
 Changes since the first full pass
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first whole sign-off to pass ran on the pending-table design. Since then:
 
@@ -61,7 +132,7 @@ The first whole sign-off to pass ran on the pending-table design. Since then:
   earlier runs let through.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * Margins are thin: hold is +2.0 ps at the fast corner, and the sign-off's
   port skew is 46.9 ps against its bar of 47.6 ps. The timing repair

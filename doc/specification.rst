@@ -733,8 +733,10 @@ Ports                               Edge   Span (um)       Layer
 ``clk_*``, ``rst_*``, ``scan_*``    south  78.61 to 116.04 M5
 =================================== ====== =============== =====
 
-``clk_core`` stands at x = 85.26 um and ``clk_fabric`` beside it at 85.36
-um.
+The placer places each pin inside its span on every run, so the positions
+follow the floorplan. In release 1.1 ``clk_core`` stands at x = 86.41 um and
+``clk_fabric`` at 89.00 um, and 669 of the 781 pins stand at other places
+along their edges than in release 1.0 (``runs/handoff_views.rst``).
 
 Routing layers
 ~~~~~~~~~~~~~~

@@ -254,20 +254,66 @@ skew at the fast corner is 46.9 ps against the sign-off's bar of 47.6 ps.
 Each row of the README's targets table was compared with this run's report
 and own checks, figure by figure, and all agree.
 
-===================== ============ ============ ============ ============ ============ ============ ============
-Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh
-===================== ============ ============ ============ ============ ============ ============ ============
-verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2      PASS
+The eighth whole run
+--------------------
+
+The eighth run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+of commit c3fb5cf, judged the block with the lane change that lets events
+follow a cancel on its level at the next edge, the lane regions at 68% with
+the pool macros in two facing stacks, and the cap on moved port registers
+(``cancel_closure``). It built the block from synthesis to GDS and the
+hand-off views, ran the whole sign-off in both modes (about 57 minutes of
+sign-off at four jobs, beside a landing run of ``.ci/run`` for its first
+18) and then every own check and its bad cases. It ended::
+
+    SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+            setup/func/SS 0.02061 ns (at least 0), u_shadow.banks[0].u_memory.u_macro/rd_out[1] to u_shadow.sequencers[1].u_sequencer.write_entry[8]$_DFFE_PP_/D
+            hold/func/FF 0.004046 ns (at least 0), lane[1].u_lane.u_fifo.entry_store[3].entry_event[77]$_DFF_P_/QN to lane[1].u_lane.large_levels[14]$_SDFFE_PP0P_/SI
+    PASS  clocks       16 of 16 items passed
+            slew/func/TT 47.728 ps (at most 60), lane[4].u_lane.u_table.entry_head[56]$_DFFE_PP_/CLK; 0 of 23023 pins over
+            port_skew/func/SS/clk_core 0.028103 ns (at most 0.0476), 0 of 537 port registers over
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.4314 % (at most 2), 10 mV at lane[1].u_lane.u_memory.bank[1].u_regfile (44.614, 89.832)
+            drop/VSS 1.4301 % (at most 2), 10 mV at clkbuf_5_9__f_clk_core (83.322, 95.04)
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+            all 90 % (at least 85), 27 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+    PASS  goals        7 of 7 items passed
+            bench_cancel_successor_events_per_kcycle 1000 (at least 1000)
+
+The own checks passed: clock insertion at most 320.6 ps with the port
+registers within 16.0 ps of the mean, SLVT 11.1% of 124,245 cells,
+utilization 72.18% in the frozen outline at the floorplan, the one-cycle
+level read, an event-to-fill latency of 11 cycles, no unknown control output
+after reset, and scan shift through all 17 chains; each bad case failed as
+it should. Its figures were written to ``runs/signoff.csv``, which is now
+the reference of the record check. Against the seventh run's, setup rose
+from +12.0 to +20.6 ps, hold from +2.0 to +4.0 ps, and the port skew at the
+slow corner fell from 45.5 to 28.1 ps (46.9 to 22.8 ps at the fast corner,
+against the bar of 47.6). The cells took 16,328 um2 instead of 15,395, the
+wire 794,743 um instead of 752,868, and the workload 113.7 mW instead of
+113.1.
+
+===================== ============ ============ ============ ============ ============ ============ ============ ============
+Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh      Eighth
+===================== ============ ============ ============ ============ ============ ============ ============ ============
+verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2      PASS         PASS
                       checks       checks       check        check                     checks
-setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5        +12.0
-hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7         +2.0
-IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%        1.40%
-clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps      48.3 ps
-port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps      45.5 ps
-placed cells          not read     100,138      99,407       99,407       99,517       not read     110,962
-===================== ============ ============ ============ ============ ============ ============ ============
+setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5        +12.0        +20.6
+hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7         +2.0         +4.0
+IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%        1.40%        1.43%
+clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps      48.3 ps      47.7 ps
+port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps      45.5 ps      28.1 ps
+placed cells          not read     100,138      99,407       99,407       99,517       not read     110,962      124,245
+===================== ============ ============ ============ ============ ============ ============ ============ ============
 
 Slack and skew are the sign-off's own figures (the worst over both modes and
-corners; port skew at the slow corner over its 536 port registers, 537 in the sixth and seventh runs). The
+corners; port skew at the slow corner over its 536 port registers, 537 from the sixth run on). The
 sign-off was not judged on the DRC windows that its deck left out, and the
 SRAM macros, which have no layout in the kit, were taken as their LEF pins.

@@ -9,38 +9,41 @@ macros of the current memory release.
 
 ![routed layout](runs/lamegor_me_routed.png)
 
-The block is routed, streamed to GDS and signed off in both modes: `make
-signoff` on a clean checkout of commit 2bf3a5e ended **SIGNOFF PASS** with
-28 checks passing, every locked goal met and signoff/pending empty, and
-every own check passed after it ([runs/signoff_whole.rst](runs/signoff_whole.rst),
-the seventh whole run), and the release run that followed it on the same
-checkout passed too. The clock-pin slew miss of the sixth run, a register
-that the clock tree builder had moved 144 um from its leaf, is closed in
-the timing repair stage ([runs/clock_leaf_slew.rst](runs/clock_leaf_slew.rst)).
+The block is routed, streamed to GDS and signed off in both modes. Release
+1.1 is the design and flow of commit c3fb5cf: `make signoff` on a clean
+checkout of it ended **SIGNOFF PASS** with 28 checks passing, every locked
+goal met (`bench_cancel_successor_events_per_kcycle` at 1000 among them) and
+signoff/pending empty, every own check passed after it
+([runs/signoff_whole.rst](runs/signoff_whole.rst), the eighth whole run).
+In 1.1 an insert, a
+trade, a delta or a further cancel that follows a cancel on its level issues
+at the next edge ([runs/cancel_closure.rst](runs/cancel_closure.rst)).
 
 ## Targets
 
-Measured on the routed block of the seventh whole sign-off run, from a
-clean checkout of commit 2bf3a5e ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
+Measured on the routed block of the eighth whole sign-off run, from a clean
+checkout of commit c3fb5cf ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
 by the sign-off or by the own checks that `make signoff` ran after it.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000 | 3000 | bench `test=workload` |
-| single-lane events per kcycle, at least 1000 | 1000, with trades, inserts and cancels following each other on one level | bench `test=single_lane` |
+| single-lane events per kcycle, at least 1000 | 1000, in windows of trades, inserts and cancels that follow each other on one level, the successors of a cancel included. The windows leave out the waits that the specification lists under Cancels in flight (an insert on a level whose emptiness is open or whose total could overflow, a trade past a bound level) and the case of both streams on one lane (next row) | bench `test=single_lane` |
+| single-lane events per kcycle with both streams on one lane (no goal) | 921, short of 1000: a trade claims a level table entry even where its walk finds no level, and issue waits for a free entry | bench `test=single_lane` |
+| events that follow a cancel on its level, at least 1000 (the sign-off's goal) | 1000: cancels of the head, a middle order, the tail and the only order, each followed at once by an insert or a trade at that level | bench `test=single_lane` |
 | same-level trades per kcycle, at least 1000 (the sign-off's goal) | 1000 | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, structural check | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | setup +12.0 ps, hold +2.0 ps, extracted, 5% OCV | sign-off `slack` |
-| core clock insertion at most 380 ps, SRAM clock pins included | at most 352.5 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | within 25.3 ps (stream ports); 46.9 ps over all 537 port registers at FF against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail | VDD 1.40% (9.82 mV), VSS 1.41% (9.86 mV) at 113.1 mW | sign-off `ir` |
-| starting utilization 62% | 62% at RTL freeze; 70.54% in the frozen outline with the level table | `make check-utilization` |
+| setup and hold, both modes, slow and fast corner | setup +20.6 ps, hold +4.0 ps, extracted, 5% OCV | sign-off `slack` |
+| core clock insertion at most 380 ps, SRAM clock pins included | at most 320.6 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | within 16.0 ps (stream ports); 28.1 ps over all 537 port registers at SS against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail | VDD 1.43% (10.0 mV), VSS 1.43% (10.0 mV) at 113.7 mW | sign-off `ir` |
+| starting utilization 62% | 62% at RTL freeze; 72.18% in the frozen outline with the level table and the cancel change | `make check-utilization` |
 | outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze, sign-off goal `die_area_um2` |
-| SLVT at most 35% of cells | 9.7% of 110,962 cells after routing | `make check-vt-mix` |
+| SLVT at most 35% of cells | 11.1% of 124,245 cells after routing | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | as routed, no router violation | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 48.3 ps | sign-off `clocks` |
-| about 77,000 instances | 90,168 after synthesis (75,097 before the level table) | sign-off `size` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 47.7 ps | sign-off `clocks` |
+| about 77,000 instances | 95,085 after synthesis (75,097 before the level table) | sign-off `size` |
 
 ## Building and testing
 
@@ -55,8 +58,9 @@ through detailed routing and the route and timing repair stages, the floorplan r
 block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
 unconnected supply, misplaced macro, router violation, slew or capacitance
 violation, or unlisted negative slack) and the equivalence of the final netlist with the RTL. Each own check
-also runs on a bad input that it must fail. On this machine it took 18
-minutes on a clean clone with an empty HOME, beside a sign-off run.
+also runs on a bad input that it must fail. On this machine it took 18.5
+minutes on a clean clone of commit 1467f07 with an empty HOME, beside a
+sign-off run.
 
 Outside CI:
 
@@ -79,51 +83,60 @@ event-to-fill latency.
 
 The RTL was frozen at commit 5c65f60, and the outline was fixed from that
 synthesis at 62% starting utilization: core 185.004 x 139.320 um, die
-187.164 x 141.480 um (`flow/settings.tcl`). Two changes followed, each with
-its reason from a failing check or a review: the level table that replaced
-the pending table, from the same-level rate of 125 per kcycle against 1000
-(design review DR-24 to DR-32), and the registered AHB-Lite response flags,
-from the unbounded path from `rst_fabric_n` to `ahb_hreadyout` and
-`ahb_hresp`. The outline did not move.
+187.164 x 141.480 um (`flow/settings.tcl`). Three changes followed, each
+with its reason from a failing check or a review: the level table that
+replaced the pending table, from the same-level rate of 125 per kcycle
+against 1000 (design review DR-24 to DR-32); the registered AHB-Lite
+response flags, from the unbounded path from `rst_fabric_n` to
+`ahb_hreadyout` and `ahb_hresp`; and in release 1.1 the lane's handling of
+events behind a cancel, from the single-lane figure of 895 per kcycle with
+both streams on one lane and the goal for events that follow a cancel on its
+level (DR-33 to DR-39). The outline did not move. For 1.1 the lane regions
+are sized at 68% instead of 62%, so that the pool macros stand in two facing
+stacks ([runs/cancel_closure.rst](runs/cancel_closure.rst)).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design and flow of commit 2bf3a5e, which the seventh
-whole run signed off from a clean checkout; the commits after it change
-documents and run records only, among them `runs/signoff.csv`, which that
-run re-recorded. `make handoff` builds every hand-off view from it, and
-[doc/release_notes.rst](doc/release_notes.rst) lists its contents, its
-changes since the first full pass and its limitations.
+Release 1.1 is the design and flow of commit c3fb5cf, which the eighth whole
+run signed off from a clean checkout; the commits after it change documents
+and run records only, among them `runs/signoff.csv`, which that run
+re-recorded. Release 1.0, the design and flow of commit 2bf3a5e, stays
+buildable from that commit, and its records stay as they are. `make handoff`
+builds every hand-off view of the checkout, and
+[doc/release_notes.rst](doc/release_notes.rst) lists each release's
+contents, changes and limitations.
 
-| Item | State |
-|---|---|
-| `make signoff`, clean checkout of 2bf3a5e | SIGNOFF PASS, 28 checks passed, every own check passed ([runs/signoff_whole.rst](runs/signoff_whole.rst)) |
-| function, bench, coverage, mutants (26 of 30, 17 of 20), gate simulation (24 of 24) | passed in that run |
-| equivalence, RTL, structure, crossings, constraints, exceptions | passed in that run |
-| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed in that run |
-| DRC, four further `--seed` draws | passed, on the release database ([runs/signoff_release.rst](runs/signoff_release.rst)) |
-| `signoff run --release`, same checkout after that run | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| Item | Release 1.1 (c3fb5cf) | Release 1.0 (2bf3a5e) |
+|---|---|---|
+| `make signoff`, clean checkout | SIGNOFF PASS, 28 checks passed, every own check passed, the eighth whole run ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
+| function, bench, coverage, mutants, gate simulation | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
+| equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed |
+| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps |
+| `signoff run --release`, same checkout after that run | see [runs/signoff_release.rst](runs/signoff_release.rst) | SIGNOFF PASS, 29 checks passed, the record check among them |
+| DRC, four further `--seed` draws | not run | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract's pins moved along their edges | read, models within 0.8 ps |
 
 ## Open items
 
-- An insert, or a trade whose walk could reach a level, waits behind a
-  cancel on that level until its open size has been subtracted (about eight
-  cycles); the specification states the wait.
-- Mutants: 26 of 30 and 17 of 20 caught. The seven survivors are argued in
+- Events behind a cancel still wait in the cases that the specification
+  lists under Cancels in flight: an insert whose level's emptiness is open
+  (after a cancel that was not alone at its claim, or a fill sent while T
+  was a bound), an insert that could overflow the total, and a trade whose
+  walk reaches a bound level before its price. The single-lane windows keep
+  their cancels alone, and the mixed single-lane figure is 921 per kcycle.
+- Mutants: 27 of 30 and 18 of 20 caught. The five survivors are argued in
   [runs/mutants_survivors.rst](runs/mutants_survivors.rst), with no formal
   proof.
+- The abstract's pins are placed anew on every run inside their spans, so
+  669 of the 781 pins of 1.1 stand at other places along their edges than in
+  1.0, and a chip built on the 1.0 abstract must take the 1.1 one
+  ([runs/handoff_views.rst](runs/handoff_views.rst)). The pin positions are
+  not frozen between releases.
 - The equivalence check's bad case changes a gate near a port. A change
   deep in the data path leaves the check without an answer at the end of its
   budget, which fails it, but with no location.
-- Thin margins: hold is +2.0 ps at the fast corner, and the sign-off's port
-  skew is 46.9 ps against its bar of 47.6 ps.
-- The timing repair stage's result is sensitive to small changes: of the
-  five versions of the flow tried while closing the clock-pin slew, four
-  ended with setup or hold misses or slew violations before the fifth
-  passed ([runs/clock_leaf_slew.rst](runs/clock_leaf_slew.rst)).
-  Where no site is free near a new hold buffer, the legalizer puts it far
-  away: in the signed-off run, six cells by up to 44.0 um in the first round
-  and one by 33.9 um in the second.
+- Hold is +4.0 ps at the fast corner, and the routed database reaches it
+  only through the timing repair stage's two rounds.
 - The project's own clock check measures clock-tree slew only where the
   constraints set a clock-path slew limit, and they set none; the 60 ps at
   the typical corner is the sign-off's own check. The flow's tree reports
