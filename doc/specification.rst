@@ -351,10 +351,10 @@ A cancel is alone when, at its claim, no other command of its level is in
 flight. The head, tail and empty flag that the sequencer will use are then
 known to the lane: those of the word as read for a fresh command, otherwise
 those of the table entry. Only a cancel of a busy slot reaches the lane (see
-Dispatch). Issue predicts this for a cancel in the issue
-register from the same registered count of commands in flight that the claim
-reads, so a completion that arrives in the claim cycle counts as in flight for
-both. Modify then finds an alone cancel's effect on the level:
+Dispatch). Issue predicts this for a cancel in the issue register from the
+same registered count of commands in flight that the claim reads, so a
+completion that arrives in the claim cycle counts as in flight for both.
+Modify then finds an alone cancel's effect on the level:
 
 ============================================ ==================================================
 Level at a cancel that is alone              Result in the lane
