@@ -11,7 +11,8 @@ single-port 128x64 SRAM macros, its ports, records and registers, and the
 outline fixed at RTL freeze (die 187.164 x 141.480 um), on ASAP7 at
 1.05 GHz. The eighth whole sign-off run, ``make signoff`` on a clean
 checkout of commit c3fb5cf, ended SIGNOFF PASS with every locked goal met
-and every own check passing. The README names the release commit and the
+and every own check passing, and the release run on the same checkout passed
+its 29 checks. The README names the release commit and the
 sign-off run behind every figure. The contents are listed under release 1.0
 below and are unchanged in kind.
 

@@ -1,5 +1,35 @@
+Release runs
+============
+
+Release 1.1: the release run
+----------------------------
+
+``signoff run signoff/lamegor_me.toml -j 4 --release --out build/signoff/release``
+ran on the clean checkout of commit c3fb5cf after its eighth whole run, with
+the figures that run had just written to ``runs/signoff.csv`` and
+signoff/pending empty, since the release allows nothing open. It ended::
+
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  record       24 of 24 items passed
+
+It took 52 minutes at four jobs. Its 29 checks are the whole run's 28 and
+the record check, which compared its figures with those that the eighth run
+had written, the cancel-successor figure among them, and passed. Its slack,
+skew, slew and drop equal the eighth run's (setup +20.6 ps, hold +4.0 ps,
+port skew 28.1 ps, clock-pin slew 47.7 ps, drop 1.43%). Release 1.1 is
+signed off under the release bars, with nothing open. No DRC draw beyond
+the default one was run on the 1.1 database.
+
 Release 1.0: DRC draws and the release run
-==========================================
+------------------------------------------
 
 The sign-off's DRC runs the flow's KLayout deck on 57 of the die's 285
 windows of 10 um, drawn by a seed. Besides the default draw of the seventh
@@ -28,8 +58,8 @@ cells against the database, and the stock rule count). Together the five
 draws covered at most 285 windows, and windows drawn twice were not
 counted, so the share of the die that the deck read was not measured.
 
-The release run
----------------
+The 1.0 release run
+~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/lamegor_me.toml -j 4 --release --out build/signoff/release``
 ran on the clean checkout of commit 2bf3a5e after its seventh whole run,
@@ -50,8 +80,8 @@ which compared its figures with those the seventh run had written and
 passed. Release 1.0 is signed off under the release bars, with nothing
 open.
 
-The earlier release run
------------------------
+The earlier 1.0 release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first release run, on the sixth whole run's database, ended SIGNOFF
 FAIL with 28 checks passing and clocks failing: 83.308 ps of clock-pin slew

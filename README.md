@@ -14,8 +14,9 @@ The block is routed, streamed to GDS and signed off in both modes. Release
 checkout of it ended **SIGNOFF PASS** with 28 checks passing, every locked
 goal met (`bench_cancel_successor_events_per_kcycle` at 1000 among them) and
 signoff/pending empty, every own check passed after it
-([runs/signoff_whole.rst](runs/signoff_whole.rst), the eighth whole run).
-In 1.1 an insert, a trade, a delta or a further cancel that follows a cancel
+([runs/signoff_whole.rst](runs/signoff_whole.rst), the eighth whole run),
+and the release run on the same checkout passed too
+([runs/signoff_release.rst](runs/signoff_release.rst)). In 1.1 an insert, a trade, a delta or a further cancel that follows a cancel
 on its level issues at the next edge
 ([runs/cancel_closure.rst](runs/cancel_closure.rst)).
 
@@ -112,7 +113,7 @@ contents, changes and limitations.
 | function, bench, coverage, mutants, gate simulation | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
 | equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed |
 | slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps at its worst corner | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps at its worst corner |
-| `signoff run --release`, same checkout after that run | see [runs/signoff_release.rst](runs/signoff_release.rst) | SIGNOFF PASS, 29 checks passed, the record check among them |
+| `signoff run --release`, same checkout after that run | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them |
 | DRC, four further `--seed` draws | not run | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
 | hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract's pins moved along their edges | read, models within 0.8 ps |
 
