@@ -90,6 +90,6 @@ sign-off run, "port registers on all paths" that of the third, "slew repair
 after hold repair" that of the fourth, "clock buffers join lanes" that of
 the fifth, "timing repair stage" that of the sixth, "port nets held"
 that of the seventh and "leaf cap on moved registers" that of the eighth,
-release 1.1. The run with scan enable
+release 1.1 (the ninth and tenth runs wrote the same DEF). The run with scan enable
 timed stopped at global route, 725.6 ps short of setup. The last run is
 drawn in ``lamegor_me_routed.png``.

@@ -25,8 +25,37 @@ the record check, which compared its figures with those that the eighth run
 had written, the cancel-successor figure among them, and passed. Its slack,
 skew, slew and drop equal the eighth run's (setup +20.6 ps, hold +4.0 ps,
 port skew 28.1 ps, clock-pin slew 47.7 ps, drop 1.43%). Release 1.1 is
-signed off under the release bars, with nothing open. No DRC draw beyond
-the default one was run on the 1.1 database.
+signed off under the release bars, with nothing open.
+
+Release 1.1: DRC draws
+----------------------
+
+Besides the default draw of the whole runs, four further draws ran on the
+1.1 database, each with its own output folder, two jobs each and all four
+side by side::
+
+    signoff run signoff/lamegor_me.toml -j 2 --only drc --seed N --out build/signoff/drc11_seedN
+
+They ran on the build of the tenth whole run (clean checkout of commit
+5d258d1, the design and flow of c3fb5cf), whose DEF equals the ninth run's
+byte for byte; the eighth run's database was not kept, but the flow wrote
+the same DEF in the ninth and tenth runs from the same commit's design.
+
+======= ======= ============================================== =======
+Seed    Verdict Markers in rules that stock blocks also break   Time (s)
+======= ======= ============================================== =======
+default PASS    55,868 in 13 rules (tenth whole run)            not read
+2       PASS    56,218 in 13 rules                              1,149
+3       PASS    55,616 in 13 rules                              1,152
+4       PASS    56,779 in 13 rules                              1,107
+5       PASS    56,624 in 15 rules                              1,108
+======= ======= ============================================== =======
+
+Each draw passed its three items (the deck's own rules, the GDS's wires and
+cells against the database, and the stock rule count), at a peak of 3.8 GB
+each. As for 1.0, the five draws covered at most 285 windows, and windows
+drawn twice were not counted, so the share of the die that the deck read
+was not measured.
 
 Release 1.0: DRC draws and the release run
 ------------------------------------------

@@ -300,18 +300,92 @@ against the bar of 47.6). The cells took 16,328 um2 instead of 15,395, the
 wire 794,743 um instead of 752,868, and the workload 113.7 mW instead of
 113.1.
 
-===================== ============ ============ ============ ============ ============ ============ ============ ============
-Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh      Eighth
-===================== ============ ============ ============ ============ ============ ============ ============ ============
-verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2      PASS         PASS
-                      checks       checks       check        check                     checks
-setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5        +12.0        +20.6
-hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7         +2.0         +4.0
-IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%        1.40%        1.43%
-clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps      48.3 ps      47.7 ps
-port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps      45.5 ps      28.1 ps
-placed cells          not read     100,138      99,407       99,407       99,517       not read     110,962      124,245
-===================== ============ ============ ============ ============ ============ ============ ============ ============
+The ninth whole run
+-------------------
+
+The ninth run, ``make signoff`` without ``--record`` on a clean checkout of
+the release commit c3fb5cf, with an empty build folder, built the block from
+synthesis to GDS and the hand-off views in 5 minutes, ran the whole sign-off
+in both modes in 46 minutes at four jobs, and ended::
+
+    SIGNOFF FAIL lamegor_me (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its failing items::
+
+    fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_cancel_successor_events_per_kcycle
+    fail bench_single_lane_mixed_events_per_kcycle: 921, recorded as 895 (within 17.9)
+    fail cell_area_um2: 16328, recorded as 15396 (within 308)
+    fail synth_cells: 95328, recorded as 90168 (within 1.8e+03)
+    fail wire_length_um: 7.9474e+05, recorded as 7.5287e+05 (within 1.51e+04)
+
+Every other check passed, with the eighth run's figures digit for digit
+(setup 0.02061 ns, hold 0.004046 ns, port skew 0.028103 ns at SS,
+clock-pin slew 47.728 ps, drop 1.4314% and 1.4301%, 113.69 mW, mutants 27
+of 30 and 18 of 20). The record check compares a run with the
+``runs/signoff.csv`` of its own checkout, and commit c3fb5cf still holds the
+figures that the seventh run wrote for release 1.0: the eighth run passed
+there only because ``--record`` rewrote that file first, and its figures
+were committed after it (commit 73e67dc). A clean ``make signoff`` of 1.1
+therefore needs a checkout that holds both the design of c3fb5cf and the 1.1
+record, which the tenth run used. The own checks did not run, since
+``make signoff`` stops at a failed sign-off.
+
+The tenth whole run
+-------------------
+
+The tenth run, ``make signoff`` without ``--record`` on a clean checkout of
+commit 5d258d1 (the design and flow of c3fb5cf, and the records of the
+eighth and release runs) with an empty build folder, built the block from
+synthesis to GDS and the hand-off views in 6 minutes, ran the whole
+sign-off in both modes in 47 minutes at four jobs, and then every own check
+and its bad cases in 5 minutes. Its routed DEF equals the ninth run's byte
+for byte, and every hand-off view but the GDS has the ninth run's SHA-256
+sum. It ended::
+
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+            setup/func/SS 0.02061 ns (at least 0), u_shadow.banks[0].u_memory.u_macro/rd_out[1] to u_shadow.sequencers[1].u_sequencer.write_entry[8]$_DFFE_PP_/D
+            hold/func/FF 0.004046 ns (at least 0), lane[1].u_lane.u_fifo.entry_store[3].entry_event[77]$_DFF_P_/QN to lane[1].u_lane.large_levels[14]$_SDFFE_PP0P_/SI
+    PASS  clocks       16 of 16 items passed
+            slew/func/TT 47.728 ps (at most 60), lane[4].u_lane.u_table.entry_head[56]$_DFFE_PP_/CLK; 0 of 23023 pins over
+            port_skew/func/SS/clk_core 0.028103 ns (at most 0.0476), 0 of 537 port registers over
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.4314 % (at most 2), 10 mV at lane[1].u_lane.u_memory.bank[1].u_regfile (44.614, 89.832)
+            drop/VSS 1.4301 % (at most 2), 10 mV at clkbuf_5_9__f_clk_core (83.322, 95.04)
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+            all 90 % (at least 85), 27 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+    PASS  goals        7 of 7 items passed
+            bench_cancel_successor_events_per_kcycle 1000 (at least 1000)
+    PASS  record       24 of 24 items passed
+
+The own checks passed: clock insertion at most 320.6 ps with the port
+registers within 16.0 ps of the mean, SLVT 11.1% of 124,245 cells,
+utilization 72.18% in the frozen outline, the one-cycle level read, an
+event-to-fill latency of 11 cycles, no unknown control output after reset,
+and scan shift through all 17 chains; each bad case failed as it should.
+Each row of the README's targets table was compared with this run's report
+and own checks, figure by figure (the bench figures 3000, 1000, 921, 1000,
+1000 and 11; slack, insertion and port skew; drop and power; utilization,
+outline, Vt mix, clock-pin slew and the 95,085 logic cells of the size
+check), and all agree.
+
+===================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
+Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh      Eighth       Ninth        Tenth
+===================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
+verdict               FAIL, 6      FAIL, 2      FAIL, 1      FAIL, 1      PASS         FAIL, 2      PASS         PASS         FAIL, 1      PASS
+                      checks       checks       check        check                     checks                                 check
+setup (ps)            +47.9        +34.8        +94.3        +96.1        +45.2        +15.5        +12.0        +20.6        +20.6        +20.6
+hold (ps)             +10.1        +8.9         +7.5         +6.5         +11.9        +2.7         +2.0         +4.0         +4.0         +4.0
+IR drop, VDD          3.07%        1.40%        1.40%        1.40%        1.40%        1.40%        1.40%        1.43%        1.43%        1.43%
+clock-pin slew, TT    60.3 ps      56.1 ps      59.9 ps      67.5 ps      52.6 ps      83.3 ps      48.3 ps      47.7 ps      47.7 ps      47.7 ps
+port skew             34.3 ps      36.2 ps      37.3 ps      41.3 ps      24.7 ps      44.9 ps      45.5 ps      28.1 ps      28.1 ps      28.1 ps
+placed cells          not read     100,138      99,407       99,407       99,517       not read     110,962      124,245      124,245      124,245
+===================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
 
 Slack and skew are the sign-off's own figures (the worst over both modes and
 corners; port skew at the slow corner over its 536 port registers, 537 from the sixth run on). The
