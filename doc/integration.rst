@@ -64,12 +64,14 @@ and how transfers around it end.
 Sign-off results
 ----------------
 
-The last whole sign-off run (the eighth, ``make signoff`` on a clean
-checkout of commit c3fb5cf, release 1.1) passed all 28 checks that apply,
-and every own check passed after it, so the block is signed off. Lines from
-its report::
+The last whole sign-off run (the tenth, ``make signoff`` on a clean
+checkout of commit 5d258d1, which holds the design and flow of release 1.1,
+commit c3fb5cf, with its record) passed all 29 checks that apply, and every
+own check passed after it, so the block is signed off. Its figures equal
+those of the eighth run, which signed 1.1 off first. Lines from its
+report::
 
-    SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  slack        42 of 42 items passed
     PASS  clocks       16 of 16 items passed
             slew/func/TT 47.728 ps (at most 60), lane[4].u_lane.u_table.entry_head[56]$_DFFE_PP_/CLK; 0 of 23023 pins over

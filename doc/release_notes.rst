@@ -8,13 +8,17 @@ Release 1.1 is the routed Lamegor-ME block at ``LANES = 5`` with the lane
 change that lets an event follow a cancel on its level at the next edge. It
 keeps release 1.0's ten instrument slots, its ten two-port and four
 single-port 128x64 SRAM macros, its ports, records and registers, and the
-outline fixed at RTL freeze (die 187.164 x 141.480 um), on ASAP7 at
-1.05 GHz. The eighth whole sign-off run, ``make signoff`` on a clean
-checkout of commit c3fb5cf, ended SIGNOFF PASS with every locked goal met
-and every own check passing, and the release run on the same checkout passed
-its 29 checks. The README names the release commit and the
-sign-off run behind every figure. The contents are listed under release 1.0
-below and are unchanged in kind.
+outline fixed at RTL freeze (die 187.164 x 141.480 um), on ASAP7 at 1.05
+GHz. The eighth whole sign-off run, ``make signoff SIGNOFF_FLAGS=--record``
+on a clean checkout of commit c3fb5cf, ended SIGNOFF PASS with every locked
+goal met and every own check passing, and the release run on the same
+checkout passed its 29 checks. The tenth, a plain ``make signoff`` on a
+clean checkout of commit 5d258d1 (that design and flow with the 1.1 record),
+passed its 29 checks, the record check among them, and every own check, with
+the same figures. A plain ``make signoff`` of c3fb5cf itself fails the
+record check, since that commit holds release 1.0's record. The README names
+the release commit and the sign-off run behind every figure. The contents
+are listed under release 1.0 below and are unchanged in kind.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -62,8 +66,10 @@ Known limitations
   typical-only Liberty, and their power adds the specification's 1.0 mW per
   macro. These figures are estimates.
 * The timing models cover the functional mode only.
-* The sign-off's DRC deck samples windows of the die. No further ``--seed``
-  draws were run on the 1.1 database.
+* The sign-off's DRC deck samples windows of the die. The 1.1 database
+  passed the default draw and four further seeds
+  (``runs/signoff_release.rst``), which together read at most 285 windows;
+  the share of the die that they covered was not measured.
 * The five mutants that survive the bench, three of the 30 drawn over all
   modules and two of the 20 in control logic, are listed with their argument
   in ``runs/mutants_survivors.rst``. None was proved unobservable by a

@@ -10,21 +10,26 @@ macros of the current memory release.
 ![routed layout](runs/lamegor_me_routed.png)
 
 The block is routed, streamed to GDS and signed off in both modes. Release
-1.1 is the design and flow of commit c3fb5cf: `make signoff` on a clean
-checkout of it ended **SIGNOFF PASS** with 28 checks passing, every locked
-goal met (`bench_cancel_successor_events_per_kcycle` at 1000 among them) and
-signoff/pending empty, every own check passed after it
-([runs/signoff_whole.rst](runs/signoff_whole.rst), the eighth whole run),
-and the release run on the same checkout passed too
+1.1 is the design and flow of commit c3fb5cf. `make signoff` on a clean
+checkout of commit 5d258d1, which holds that design and flow with the 1.1
+sign-off record, ended **SIGNOFF PASS** with 29 checks passing, the record
+check among them, every locked goal met
+(`bench_cancel_successor_events_per_kcycle` at 1000 among them) and
+signoff/pending empty, and every own check passed after it
+([runs/signoff_whole.rst](runs/signoff_whole.rst), the tenth whole run). The
+eighth whole run (`--record`, clean checkout of c3fb5cf) and the release run
+on its checkout passed with the same figures
 ([runs/signoff_release.rst](runs/signoff_release.rst)). In 1.1 an insert, a trade, a delta or a further cancel that follows a cancel
 on its level issues at the next edge
 ([runs/cancel_closure.rst](runs/cancel_closure.rst)).
 
 ## Targets
 
-Measured on the routed block of the eighth whole sign-off run, from a clean
-checkout of commit c3fb5cf ([runs/signoff_whole.rst](runs/signoff_whole.rst)),
-by the sign-off or by the own checks that `make signoff` ran after it.
+Measured on the routed block of the tenth whole sign-off run, from a clean
+checkout of commit 5d258d1 with the design and flow of c3fb5cf
+([runs/signoff_whole.rst](runs/signoff_whole.rst)), by the sign-off or by the
+own checks that `make signoff` ran after it. The eighth and ninth runs, from
+clean checkouts of c3fb5cf, gave the same figures.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
@@ -99,9 +104,12 @@ stacks ([runs/cancel_closure.rst](runs/cancel_closure.rst)).
 ## Releases
 
 Release 1.1 is the design and flow of commit c3fb5cf, which the eighth whole
-run signed off from a clean checkout; the commits after it change documents
-and run records only, among them `runs/signoff.csv`, which that run
-re-recorded. Release 1.0, the design and flow of commit 2bf3a5e, stays
+run signed off from a clean checkout with `--record`; the commits after it
+change documents and run records only, among them `runs/signoff.csv`, which
+that run re-recorded. A plain `make signoff` of c3fb5cf itself fails only the
+record check, since that commit still holds release 1.0's record (the ninth
+whole run); to sign 1.1 off again, check out 5d258d1 or a later commit, as
+the tenth whole run did. Release 1.0, the design and flow of commit 2bf3a5e, stays
 buildable from that commit, and its records stay as they are. `make handoff`
 builds every hand-off view of the checkout, and
 [doc/release_notes.rst](doc/release_notes.rst) lists each release's
@@ -109,12 +117,12 @@ contents, changes and limitations.
 
 | Item | Release 1.1 (c3fb5cf) | Release 1.0 (2bf3a5e) |
 |---|---|---|
-| `make signoff`, clean checkout | SIGNOFF PASS, 28 checks passed, every own check passed, the eighth whole run ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
+| `make signoff`, clean checkout | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the tenth whole run at 5d258d1; 28 passed in the eighth (`--record`) at c3fb5cf ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
 | function, bench, coverage, mutants, gate simulation | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
 | equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed |
 | slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps at its worst corner | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps at its worst corner |
 | `signoff run --release`, same checkout after that run | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them |
-| DRC, four further `--seed` draws | not run | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| DRC, four further `--seed` draws | passed, on the tenth whole run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
 | hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract's pins moved along their edges | read, models within 0.8 ps |
 
 ## Open items
