@@ -64,9 +64,8 @@ through detailed routing and the route and timing repair stages, the floorplan r
 block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
 unconnected supply, misplaced macro, router violation, slew or capacitance
 violation, or unlisted negative slack) and the equivalence of the final netlist with the RTL. Each own check
-also runs on a bad input that it must fail. On this machine it took 18.5
-minutes on a clean clone of commit 1467f07 with an empty HOME, beside a
-sign-off run.
+also runs on a bad input that it must fail. On this machine it took 16.7
+minutes on a clean clone of commit 9563b57 with an empty HOME.
 
 Outside CI:
 
