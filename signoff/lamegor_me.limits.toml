@@ -102,3 +102,8 @@ min = 1000
 [[goal]]
 figure = "bench_cancel_successor_events_per_kcycle"
 min = 1000
+
+# both streams of a lane's instruments on that lane, one event per cycle
+[[goal]]
+figure = "bench_single_lane_mixed_events_per_kcycle"
+min = 1000
