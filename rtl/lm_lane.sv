@@ -30,6 +30,8 @@ module lm_lane (
     logic           first;
     logic           at_price;
     logic           alone;
+    logic           open;
+    logic           ahead_valid;
     logic [2:0]     entry;
     logic [15:0]    size;
     logic [8:0]     slot;
@@ -76,12 +78,21 @@ module lm_lane (
   logic                     table_level_bound;
   logic                     table_level_open;
   logic                     table_level_busy;
+  logic                     table_level_pending;
   logic                     table_range_bound;
   logic                     table_free_one;
   logic                     table_free_two;
   logic                     table_claim;
   logic [2:0]               claim_entry;
   logic                     claim_alone;
+  logic                     claim_open;
+  logic                     pending_ahead;
+  logic [1:0]               load_state;
+  logic [15:0]              load_ahead;
+  logic                     second_write;
+  logic                     second_open;
+  logic [15:0]              second_value;
+  logic                     update_done;
   logic                     issue_claims;
   logic                     issue_here;
   logic                     issue_cancel_level;
@@ -131,6 +142,8 @@ module lm_lane (
   logic                     modify_valid;
   stage_t                   modify;
   level_word_t              current;
+  logic [1:0]               modify_second;
+  logic [15:0]              modify_second_ahead;
   logic                     level_empty;
 
   logic [15:0]              trade_size;
@@ -150,6 +163,16 @@ module lm_lane (
   logic [15:0]              step_ahead;
   logic [15:0]              step_remaining;
   logic [15:0]              delta_ahead;
+  logic                     second_live;
+  logic                     second_step;
+  logic [16:0]              second_less_size;
+  logic [17:0]              size_less_second;
+  logic                     second_within;
+  logic                     second_covers;
+  logic [13:0]              second_fill;
+  logic [13:0]              second_total;
+  logic [15:0]              second_after;
+  logic                     insert_open_here;
   logic [13:0]              insert_total;
   logic                     insert_full;
   logic [13:0]              update_total;
@@ -236,6 +259,7 @@ module lm_lane (
     .level_bound      (table_level_bound),
     .level_open       (table_level_open),
     .level_busy       (table_level_busy),
+    .level_pending    (table_level_pending),
     .range_bound      (table_range_bound),
     .free_one         (table_free_one),
     .free_two         (table_free_two),
@@ -245,6 +269,7 @@ module lm_lane (
     .claim_step       (issue.kind == STAGE_STEP),
     .claim_entry      (claim_entry),
     .claim_alone      (claim_alone),
+    .claim_open       (claim_open),
     .release_valid    (table_release),
     .release_entry    (modify.entry),
     .settle_valid     (table_settle),
@@ -257,6 +282,16 @@ module lm_lane (
     .sent_tail        (sent_tail),
     .completion_valid (completion_valid),
     .completion       (completion),
+    .load_level       (read_stage.level),
+    .load_entry       (read_stage.entry),
+    .load_state       (load_state),
+    .load_ahead       (load_ahead),
+    .second_write     (second_write),
+    .second_open      (second_open),
+    .second_entry     (modify.entry),
+    .second_ahead     (second_value),
+    .update_done      (update_done),
+    .update_done_entry (modify.entry),
     .update_valid     (update_valid),
     .update_entry     (update_entry),
     .update           (update),
@@ -284,9 +319,12 @@ module lm_lane (
   assign issue_cancel_range = issue_valid && issue.kind == STAGE_CANCEL && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side && issue_position < head_position;
   assign entry_room = issue_claims ? table_free_two : table_free_one;
 
-  // An insert needs to know whether its level is empty, so it waits while a
-  // cancel or a fill of unknown effect is in flight there.
+  // An insert behind a cancel or fill of unknown effect goes on, and the
+  // lane keeps a second H for the case that the level was empty. Only one
+  // such insert per level can be open, so a second one waits until the
+  // sequencer has answered the first.
   assign insert_open = table_level_open || (issue_cancel_level && table_level_busy) || (issue_here && issue.kind == STAGE_STEP && table_level_bound);
+  assign pending_ahead = (issue_here && issue.kind == STAGE_INSERT && claim_open) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.open && read_stage.level == head.level) || (modify_valid && modify.kind == STAGE_INSERT && modify.open && modify.level == head.level);
 
   // While T is a bound an insert goes ahead only where the total cannot
   // overflow: every level of the book below 2,048, and this insert and the
@@ -298,11 +336,12 @@ module lm_lane (
 
   assign trade_bound = table_range_bound || issue_cancel_range;
 
-  assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !insert_open && !(insert_bound && insert_large) && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !trade_bound && entry_room)));
+  assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !(insert_open && (table_level_pending || pending_ahead)) && !(insert_bound && insert_large) && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !trade_bound && entry_room)));
 
-  // updates take the cycles that the FIFO head leaves free
-  assign update_load = update_valid && !(head_valid && head_ready);
+  // updates take the cycles that the FIFO head leaves free, those of trades
+  // that find no shadow level among them
   assign head_go = head_valid && head_ready && (!head_is_trade || walk_found);
+  assign update_load = update_valid && !head_go;
 
   // A trade leaves with its last walk step, at once when it finds no level,
   // or once modify reports its size spent. The step issued in that last cycle
@@ -350,6 +389,8 @@ module lm_lane (
     issue_next.first = !walk_started;
     issue_next.at_price = !head.clamped && walk_position == head_position;
     issue_next.alone = 1'b0;
+    issue_next.open = 1'b0;
+    issue_next.ahead_valid = update.ahead_valid;
     issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
@@ -411,6 +452,7 @@ module lm_lane (
     read_stage <= issue;
     read_stage.entry <= claim_entry;
     read_stage.alone <= claim_alone;
+    read_stage.open <= claim_open;
     read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT}} & {issue.level.instrument, !issue.level.instrument};
     bypass_select <= bypass_next;
   end
@@ -449,6 +491,8 @@ module lm_lane (
   always_ff @(posedge modify_clock) begin
     modify <= read_stage;
     current <= bypass_word;
+    modify_second <= load_state;
+    modify_second_ahead <= load_ahead;
   end
 
   always_ff @(posedge clk) begin
@@ -501,6 +545,32 @@ module lm_lane (
   assign step_fill = step_live && !within_ahead;
   assign step_drain = covers_both;
 
+  // The same step at P with the second H. Since the second H is never below
+  // the first, its share is never larger, and T falls by this share until the
+  // fill's completion returns the excess.
+  assign second_live = modify_second != SECOND_NONE;
+  assign second_step = modify.kind == STAGE_STEP && modify.at_price && second_live && step_live;
+  assign second_less_size = {1'b0, modify_second_ahead} - {1'b0, trade_size};
+  assign size_less_second = {2'b0, trade_size} - {2'b0, modify_second_ahead} - 18'(current.total);
+  assign second_within = !second_less_size[16];
+  assign second_covers = size_less_second[17:16] == 2'b00;
+
+  always_comb begin
+    if (second_within) begin
+      second_fill = '0;
+      second_total = current.total;
+      second_after = second_less_size[15:0];
+    end else if (second_covers) begin
+      second_fill = current.total;
+      second_total = '0;
+      second_after = '0;
+    end else begin
+      second_fill = 14'(trade_size - modify_second_ahead);
+      second_total = 14'(modify_second_ahead + 16'(current.total) - trade_size);
+      second_after = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (modify_valid && modify.kind == STAGE_STEP) begin
       carry <= step_live ? step_remaining : trade_size;
@@ -524,8 +594,11 @@ module lm_lane (
   // Delta, insert and update. H is only read while T is above zero, and an
   // insert into an empty level sets H to A, so a delta needs no case for T of zero.
   // Head and tail belong to the sequencer while the level has commands in
-  // flight, and reach the word only through updates.
+  // flight. An insert writes its own order as the tail, and the head too
+  // where the level is known to be empty, so that only fills and cancels
+  // leave head and tail for an update.
   assign delta_ahead = modify.size < current.ahead ? modify.size : current.ahead;
+  assign insert_open_here = modify.open && !level_empty;
   assign insert_total = current.total + modify.size[13:0];
   assign insert_full = modify.size[15:14] != '0 || modify.size[13:0] > ~current.total;
   assign update_total = current.total - modify.size[13:0];
@@ -541,13 +614,17 @@ module lm_lane (
       end
       STAGE_STEP: begin
         result.ahead = step_ahead;
-        result.total = step_total;
+        result.total = second_step ? second_total : step_total;
       end
       STAGE_INSERT: begin
         if (!insert_full) begin
           result.total = insert_total;
+          result.tail = modify.slot;
           if (level_empty) begin
             result.ahead = current.aggregate;
+            result.head = modify.slot;
+          end else if (insert_open_here && modify_second == SECOND_EMPTY) begin
+            result.ahead = modify_second_ahead;
           end
         end
       end
@@ -558,6 +635,9 @@ module lm_lane (
       end
       STAGE_UPDATE: begin
         result.total = update_total;
+        if (modify.ahead_valid) begin
+          result.ahead = modify_second_ahead;
+        end
         if (modify.head_valid) begin
           result.head = modify.slot;
         end
@@ -569,6 +649,34 @@ module lm_lane (
       end
     endcase
   end
+
+  // second H, kept in the level table
+  always_comb begin
+    second_write = 1'b0;
+    second_open = 1'b0;
+    second_value = modify_second_ahead;
+    if (modify_valid) begin
+      case (modify.kind)
+        STAGE_DELTA: begin
+          second_write = second_live;
+          second_value = modify.size < modify_second_ahead ? modify.size : modify_second_ahead;
+        end
+        STAGE_STEP: begin
+          second_write = second_step;
+          second_value = second_after;
+        end
+        STAGE_INSERT: begin
+          second_write = !insert_full && (insert_open_here || (level_empty && second_live));
+          second_open = !insert_full && insert_open_here;
+          second_value = current.aggregate;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign update_done = modify_valid && modify.kind == STAGE_UPDATE;
 
   assign result_write = modify_valid && (modify.kind == STAGE_DELTA || modify.kind == STAGE_UPDATE || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
@@ -588,7 +696,7 @@ module lm_lane (
   // An insert in issue or read has already set the bit for its own order, so
   // a level that empties ahead of it keeps its bit.
   assign insert_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == modify.level);
-  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && step_drain))) || (modify.kind == STAGE_UPDATE && update_empty) || (modify.kind == STAGE_CANCEL && cancel_empties));
+  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && (second_step ? second_covers : step_drain)))) || (modify.kind == STAGE_UPDATE && update_empty) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -657,11 +765,14 @@ module lm_lane (
     command_next.settled = 1'b0;
     command_next.entry = modify.entry;
     command_next.fresh = !sent_before;
+    command_next.open = 1'b0;
+    command_next.open_size = second_fill;
     case (modify.kind)
       STAGE_STEP: begin
         command_next.kind = COMMAND_FILL;
         command_next.size = fill_size;
         command_next.drain = step_drain;
+        command_next.open = second_step;
       end
       STAGE_INSERT: begin
         if (insert_full) begin
@@ -669,6 +780,7 @@ module lm_lane (
           command_next.release_slot = 1'b1;
         end else begin
           command_next.kind = COMMAND_INSERT;
+          command_next.open = insert_open_here;
         end
       end
       STAGE_CANCEL: begin

@@ -6,6 +6,7 @@ module lm_level_table (
   output logic                   level_bound,
   output logic                   level_open,
   output logic                   level_busy,
+  output logic                   level_pending,
   output logic                   range_bound,
   output logic                   free_one,
   output logic                   free_two,
@@ -16,6 +17,7 @@ module lm_level_table (
   input  logic                   claim_step,
   output logic [2:0]             claim_entry,
   output logic                   claim_alone,
+  output logic                   claim_open,
 
   input  logic                   release_valid,
   input  logic [2:0]             release_entry,
@@ -30,6 +32,17 @@ module lm_level_table (
 
   input  logic                   completion_valid,
   input  lm_pkg::completion_t    completion,
+
+  input  lm_pkg::level_address_t load_level,
+  input  logic [2:0]             load_entry,
+  output logic [1:0]             load_state,
+  output logic [15:0]            load_ahead,
+  input  logic                   second_write,
+  input  logic                   second_open,
+  input  logic [2:0]             second_entry,
+  input  logic [15:0]            second_ahead,
+  input  logic                   update_done,
+  input  logic [2:0]             update_done_entry,
 
   output logic                   update_valid,
   output logic [2:0]             update_entry,
@@ -52,6 +65,9 @@ module lm_level_table (
   logic [ENTRIES-1:0]                   entry_empty;
   logic [ENTRIES-1:0][8:0]              entry_head;
   logic [ENTRIES-1:0][8:0]              entry_tail;
+  logic [ENTRIES-1:0][1:0]              entry_second;
+  logic [ENTRIES-1:0][15:0]             entry_ahead;
+  logic [ENTRIES-1:0]                   entry_updating;
 
   logic [ENTRIES-1:0]                   bound;
   logic [ENTRIES-1:0]                   write_back;
@@ -66,7 +82,7 @@ module lm_level_table (
   // T in the word is only an upper bound while a cancel's size is outstanding
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      bound[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0);
+      bound[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0 || entry_second[entry] != SECOND_NONE);
       write_back[entry] = entry_changed[entry] && !entry_empty[entry];
     end
   end
@@ -76,7 +92,7 @@ module lm_level_table (
   // returned its refund before the returned sum is applied.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      wants_update[entry] = entry_valid[entry] && entry_count[entry] == '0 && !claim_mask[entry] && (entry_subtract[entry] != '0 || write_back[entry]);
+      wants_update[entry] = entry_valid[entry] && entry_count[entry] == '0 && !claim_mask[entry] && !entry_updating[entry] && (entry_subtract[entry] != '0 || write_back[entry] || entry_second[entry] != SECOND_NONE);
     end
   end
 
@@ -91,6 +107,7 @@ module lm_level_table (
     level_bound = 1'b0;
     level_open = 1'b0;
     level_busy = 1'b0;
+    level_pending = 1'b0;
     range_bound = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_book[entry] = 4'b0001 << {entry_level[entry].instrument, entry_level[entry].side};
@@ -104,6 +121,9 @@ module lm_level_table (
       end
       if (probe_hit[entry] && entry_count[entry] != '0) begin
         level_busy = 1'b1;
+      end
+      if (probe_hit[entry] && entry_second[entry] == SECOND_PENDING) begin
+        level_pending = 1'b1;
       end
       if (bound[entry] && (entry_book[entry] & probe_book) != '0 && entry_position[entry] < probe_position) begin
         range_bound = 1'b1;
@@ -151,6 +171,9 @@ module lm_level_table (
   // no other command of the level in flight, so its head and tail are known
   assign claim_alone = !claim_hit || entry_count[hit_entry] == '0;
 
+  // an insert at this claim cannot know whether the level is empty
+  assign claim_open = claim_hit && entry_open[hit_entry];
+
   assign sent_before = entry_sent[sent_entry];
   assign sent_empty = entry_empty[sent_entry];
   assign sent_head = entry_head[sent_entry];
@@ -172,6 +195,7 @@ module lm_level_table (
     update.head = entry_head[update_entry];
     update.tail_valid = write_back[update_entry];
     update.tail = entry_tail[update_entry];
+    update.ahead_valid = entry_second[update_entry] == SECOND_EMPTY;
   end
 
   // entry state
@@ -189,10 +213,15 @@ module lm_level_table (
   logic [ENTRIES-1:0] open_next;
   logic [ENTRIES-1:0] empty_next;
   logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] second_mask;
+  logic [ENTRIES-1:0] done_mask;
+  logic [ENTRIES-1:0][1:0] second_next;
+  logic [ENTRIES-1:0][15:0] ahead_next;
+  logic [ENTRIES-1:0] updating_next;
   logic [13:0] completion_size;
 
-  // a refund enters the returned sum negated, so each entry needs one adder
-  assign completion_size = completion.refund ? 14'd0 - completion.subtract : completion.subtract;
+  // a refund enters the returned sum negated, less any excess that the fill took
+  assign completion_size = completion.refund ? completion.excess - completion.subtract : completion.subtract;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -203,6 +232,24 @@ module lm_level_table (
       sent_mask[entry] = sent_valid && sent_entry == 3'(entry);
       completion_mask[entry] = completion_valid && completion.entry == 3'(entry);
       taken_mask[entry] = update_taken && update_entry == 3'(entry);
+      second_mask[entry] = second_write && second_entry == 3'(entry);
+      done_mask[entry] = update_done && update_done_entry == 3'(entry);
+
+      // The second H lasts from an insert of open emptiness to the update
+      // that writes the right value into the word, so that T stays a bound
+      // while a fill of two shares may still return its excess.
+      second_next[entry] = entry_second[entry];
+      if (completion_mask[entry] && completion.resolved) begin
+        second_next[entry] = completion.found_empty ? SECOND_EMPTY : SECOND_FULL;
+      end
+      if (second_mask[entry] && second_open) begin
+        second_next[entry] = SECOND_PENDING;
+      end
+      if (done_mask[entry] || (settle_mask[entry] && settle_empty)) begin
+        second_next[entry] = SECOND_NONE;
+      end
+      ahead_next[entry] = second_mask[entry] ? second_ahead : entry_ahead[entry];
+      updating_next[entry] = (entry_updating[entry] || taken_mask[entry]) && !done_mask[entry];
 
       // a cancel that is not alone, or a step against a bound T, may empty the level unseen
       opens[entry] = claim_mask[entry] && ((claim_cancel && !claim_alone) || (claim_step && bound[entry]));
@@ -212,9 +259,9 @@ module lm_level_table (
       // a settled cancel that leaves the level empty makes T exact at zero
       subtract_next[entry] = (taken_mask[entry] || (settle_mask[entry] && settle_empty) ? 14'd0 : entry_subtract[entry]) + (completion_mask[entry] ? completion_size : 14'd0);
       changed_next[entry] = (entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed);
-      open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
+      open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0 || second_next[entry] != SECOND_NONE) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
       empty_next[entry] = completion_mask[entry] ? completion.empty : entry_empty[entry];
-      valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry]));
+      valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry]) || second_next[entry] != SECOND_NONE || updating_next[entry]);
     end
   end
 
@@ -226,6 +273,8 @@ module lm_level_table (
       entry_subtract <= '0;
       entry_changed <= '0;
       entry_open <= '0;
+      entry_second <= '0;
+      entry_updating <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_count <= count_next;
@@ -233,8 +282,19 @@ module lm_level_table (
       entry_subtract <= subtract_next;
       entry_changed <= changed_next;
       entry_open <= open_next;
+      entry_second <= second_next;
+      entry_updating <= updating_next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    entry_ahead <= ahead_next;
+  end
+
+  // second H for the event in the read stage, as the entry will hold it
+  // after this edge
+  assign load_state = entry_valid[load_entry] && entry_level[load_entry] == load_level ? second_next[load_entry] : SECOND_NONE;
+  assign load_ahead = ahead_next[load_entry];
 
   // Free entries take the offered level in every cycle, so the late claim
   // only sets a valid bit.

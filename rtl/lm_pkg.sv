@@ -95,20 +95,37 @@ package lm_pkg;
     logic           settled;
     logic [2:0]     entry;
     logic           fresh;
+    logic           open;
+    logic [13:0]    open_size;
   } queue_command_t;
 
   // Sequencer to lane, one for each insert, fill and cancel command. The
   // size is a cancelled open size, or a fill's refund where refund is set.
+  // A fill of two shares returns the larger share less the smaller as
+  // excess where it takes the larger, and an insert of open emptiness
+  // returns whether it found the level empty.
   typedef struct packed {
     logic [2:0]     entry;
     logic           cancel;
     logic           refund;
     logic [13:0]    subtract;
+    logic [13:0]    excess;
+    logic           resolved;
+    logic           found_empty;
     logic           changed;
     logic           empty;
     logic [8:0]     head;
     logic [8:0]     tail;
   } completion_t;
+
+  // H of a level behind an insert whose emptiness was open: the lane keeps
+  // a second value, taken if the level was empty at that insert
+  typedef enum logic [1:0] {
+    SECOND_NONE    = 2'd0,
+    SECOND_PENDING = 2'd1,
+    SECOND_EMPTY   = 2'd2,
+    SECOND_FULL    = 2'd3
+  } second_state_t;
 
   // level table to lane issue
   typedef struct packed {
@@ -118,6 +135,7 @@ package lm_pkg;
     logic [8:0]     head;
     logic           tail_valid;
     logic [8:0]     tail;
+    logic           ahead_valid;
   } level_update_t;
 
   // sequencer to fill merge

@@ -47,6 +47,8 @@ module lm_sequencer (
     logic           settled;
     logic [2:0]     entry;
     logic           fresh;
+    logic           open;
+    logic [13:0]    open_size;
   } stored_command_t;
 
   typedef enum logic [3:0] {
@@ -79,6 +81,8 @@ module lm_sequencer (
     result.settled = incoming.settled;
     result.entry = incoming.entry;
     result.fresh = incoming.fresh;
+    result.open = incoming.open;
+    result.open_size = incoming.open_size;
     case (incoming.kind)
       COMMAND_FILL: begin
         result.flag = incoming.drain;
@@ -418,7 +422,7 @@ module lm_sequencer (
             final_head = current.slot;
             final_tail = current.slot;
             final_empty = 1'b0;
-            final_changed = 1'b1;
+            final_changed = !current.flag;
           end else if (pool_granted) begin
             step_continue = STEP_INSERT_TAIL_WRITE;
             slot_continue = work_tail;
@@ -435,11 +439,11 @@ module lm_sequencer (
           end
         end
 
+        // the lane has written the new tail into the level word itself
         STEP_INSERT_TAIL_WRITE: begin
           record_push = pool_granted;
           done = pool_granted;
           final_tail = current.slot;
-          final_changed = 1'b1;
         end
 
         // the held head order, written without a read
@@ -529,6 +533,28 @@ module lm_sequencer (
 
   assign cache_valid_after = cache_valid && !cache_drop;
 
+  // A fill sent behind an insert of open emptiness carries two shares, and
+  // the sequencer takes the one for what that insert found. The lane took
+  // the smaller from T, so the larger returns its excess.
+  logic [7:0]  open_empty;
+  logic [13:0] share;
+  logic [13:0] excess;
+  logic [13:0] excess_next;
+  logic        share_second;
+
+  assign share_second = next_command.kind == COMMAND_FILL && next_command.open && open_empty[next_command.entry];
+  assign share = share_second ? next_command.open_size : next_command.size;
+  assign excess_next = next_command.kind == COMMAND_FILL && next_command.open && !share_second ? next_command.size - next_command.open_size : 14'd0;
+
+  always_ff @(posedge clk) begin
+    if (advance && next_command.kind == COMMAND_INSERT && next_command.open) begin
+      open_empty[next_command.entry] <= start_empty;
+    end
+    if (advance) begin
+      excess <= excess_next;
+    end
+  end
+
   // the first step of the next command
   logic [8:0] work_head_next;
   logic [8:0] work_tail_next;
@@ -553,7 +579,7 @@ module lm_sequencer (
     if (advance) begin
       reading_next = 1'b0;
       first_next = 1'b1;
-      left_next = next_command.size;
+      left_next = share;
       slot_next = next_command.slot;
       bank_next = bank_select(next_command.slot);
       at_slot_next = start_head == next_command.slot;
@@ -579,9 +605,9 @@ module lm_sequencer (
         // write a cycle later, from its own registers, since the command
         // arrives late from the lane.
         COMMAND_FILL: begin
-          if (start_empty) begin
+          if (start_empty || share == '0) begin
             step_next = STEP_FINISH;
-            work_subtract_next = next_command.size;
+            work_subtract_next = share;
           end else if (cache_valid_after && cache_slot == start_head) begin
             step_next = queue_empty ? STEP_FILL_PREPARE : STEP_FILL_HIT;
           end else begin
@@ -684,6 +710,9 @@ module lm_sequencer (
       completion.cancel <= current.kind == COMMAND_CANCEL && !current.settled;
       completion.refund <= current.kind == COMMAND_FILL;
       completion.subtract <= current.settled ? 14'd0 : final_subtract;
+      completion.excess <= excess;
+      completion.resolved <= current.kind == COMMAND_INSERT && current.open;
+      completion.found_empty <= current.open && open_empty[current.entry];
       completion.changed <= final_changed;
       completion.empty <= final_empty;
       completion.head <= final_head;
@@ -726,7 +755,7 @@ module lm_sequencer (
   assign hit_load = (advance && step_next == STEP_FILL_HIT) || preparing;
   assign held_size = active && step == STEP_FILL_HIT && pool_granted && hit_partial ? cache_entry.size - left : cache_entry.size;
   assign held_next = active && step == STEP_INSERT_TAIL_WRITE && pool_granted && cache_slot == work_tail ? current.slot : cache_entry.next;
-  assign hit_share = preparing ? left : next_command.size;
+  assign hit_share = preparing ? left : share;
 
   always_comb begin
     hit_entry = cache_entry;
