@@ -766,13 +766,14 @@ module lm_lane (
     command_next.entry = modify.entry;
     command_next.fresh = !sent_before;
     command_next.open = 1'b0;
-    command_next.open_size = second_fill;
     case (modify.kind)
       STAGE_STEP: begin
         command_next.kind = COMMAND_FILL;
         command_next.size = fill_size;
         command_next.drain = step_drain;
+        // a fill takes its orders' IDs from the pool, so the ID field carries the second share
         command_next.open = second_step;
+        command_next.order_high = 23'(second_fill);
       end
       STAGE_INSERT: begin
         if (insert_full) begin

@@ -96,7 +96,6 @@ package lm_pkg;
     logic [2:0]     entry;
     logic           fresh;
     logic           open;
-    logic [13:0]    open_size;
   } queue_command_t;
 
   // Sequencer to lane, one for each insert, fill and cancel command. The

@@ -48,7 +48,6 @@ module lm_sequencer (
     logic [2:0]     entry;
     logic           fresh;
     logic           open;
-    logic [13:0]    open_size;
   } stored_command_t;
 
   typedef enum logic [3:0] {
@@ -82,7 +81,6 @@ module lm_sequencer (
     result.entry = incoming.entry;
     result.fresh = incoming.fresh;
     result.open = incoming.open;
-    result.open_size = incoming.open_size;
     case (incoming.kind)
       COMMAND_FILL: begin
         result.flag = incoming.drain;
@@ -543,8 +541,8 @@ module lm_sequencer (
   logic        share_second;
 
   assign share_second = next_command.kind == COMMAND_FILL && next_command.open && open_empty[next_command.entry];
-  assign share = share_second ? next_command.open_size : next_command.size;
-  assign excess_next = next_command.kind == COMMAND_FILL && next_command.open && !share_second ? next_command.size - next_command.open_size : 14'd0;
+  assign share = share_second ? next_command.order_high[13:0] : next_command.size;
+  assign excess_next = next_command.kind == COMMAND_FILL && next_command.open && !share_second ? next_command.size - next_command.order_high[13:0] : 14'd0;
 
   always_ff @(posedge clk) begin
     if (advance && next_command.kind == COMMAND_INSERT && next_command.open) begin
