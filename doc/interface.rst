@@ -218,6 +218,13 @@ cancel, then an insert or a trade at the same       applied in event order: the 
 level                                               cancel leaves, and the trade fills from it. Either may wait in
                                                     the lane (specification, Cancels in flight), which changes only
                                                     timing
+cancel, then an insert at the same price (an        applied in event order, also with a trade or a delta on that
+amend)                                              level still in flight: where the cancel and the fills before it
+                                                    leave the level empty, the new order queues behind A as it
+                                                    stands at the insert, otherwise behind the orders that remain.
+                                                    A second amend of one level waits in the lane until the
+                                                    sequencer has executed the first insert, which changes only
+                                                    timing
 insert for a slot whose closing record (last fill,  rejected as busy or accepted, depending on timing. A strategy
 cancelled, or reject of its insert) has not left    reuses a slot only after its closing record
 the block

@@ -212,12 +212,14 @@ register only when each lane that it names has room for its events.
 Level lane
 ~~~~~~~~~~
 
-Issue takes one event a cycle, from the FIFO or, in a cycle that the FIFO
-head leaves free, an internal update from the level table. Issue holds an
-event while:
+Issue takes one event a cycle from the FIFO. In a cycle in which no event
+enters the issue register, because the FIFO is empty, its head waits or its
+head is a trade that finds no shadow level, issue takes an internal update
+from the level table instead. Issue holds an event while:
 
 * the sequencer queue may not have room for the command that it could send,
-* an insert names a level whose emptiness is open, or a level whose T is a
+* an insert names a level whose emptiness is open while an earlier insert of
+  open emptiness on that level has not completed, or a level whose T is a
   bound while T plus the insert's size could pass 16,383 (see Cancels in
   flight),
 * a level of the trade's book that its walk reaches before P has a bound T,
@@ -249,16 +251,21 @@ Event        Modify
 delta        the delta rule. No command
 trade step   the walk rule for one level. A fill command with the share F, the
              head and a drain flag when F equals T, if F is above zero. Where T
-             is a bound, so is F
+             is a bound, so is F. At P on a level with a second H (see Cancels
+             in flight), the command also carries the share F2 that the second
+             H gives, and T falls by F2
 insert       the insert rule, or a reject command with reason total full and
-             the release flag set. An insert command with the tail and an
-             empty flag otherwise. Head and tail are not written
+             the release flag set. Otherwise the order is written as the tail,
+             and as the head where T is zero, and an insert command is sent
+             with the tail and an empty flag. Where the level's emptiness is
+             open, H keeps its value and the entry takes A as its second H
 cancel       no change to the word, except that a settled cancel that leaves the
              level empty sets T to zero. A cancel command with head, tail, an
              empty flag and the settled flag
 reject       no change. A reject command
 update       T falls by the update's subtract field. Head and tail are replaced
-             where the update marks them valid
+             where the update marks them valid, and H by the entry's second H
+             where the sequencer found the level empty
 ============ ===================================================================
 
 Every fill, insert and cancel command also carries its level's table entry
@@ -285,8 +292,9 @@ one cycle later.
 The lane keeps an eight-entry level table. An entry holds a level, the count
 of its commands in flight, the count of its cancels in flight, the sum of the
 open sizes that its cancels have returned less the refunds of its fills, an
-open flag for the level's emptiness, and the newest head, tail, empty and
-changed flags that the sequencer has reported. Changed flags are
+open flag for the level's emptiness, the newest head, tail, empty and
+changed flags that the sequencer has reported, and a second H with its state
+(see Cancels in flight). Changed flags are
 OR-ed until an update writes head and tail into the word. An insert, cancel or trade
 step claims the entry of its level, or a free entry if the level has none,
 and adds one to the count. The claim is made one cycle after issue, from the
@@ -308,21 +316,25 @@ their count at modify.
 Every fill, insert and cancel returns exactly one completion, in command
 order, with the entry, the head, tail and empty flag after the command, a
 changed flag, for a cancel that is not settled the open size of the cancelled
-order, and for a fill its refund. The lane subtracts one from the entry's
-counts, adds the open size to the returned sum, takes the refund from it and
-stores the rest. Each count
+order, and for a fill its refund and its excess. The lane subtracts one from
+the entry's counts, adds the open size and the excess to the returned sum,
+takes the refund from it and stores the rest. An insert changes no head or
+tail that the lane has not written itself, so its changed flag is set only
+where an insert of open emptiness found the level empty. Each count
 moves by the net of its claims, returns and completions in a cycle. An update
 clears only the subtract and changed flags that it carried, so a completion
 that arrives in the cycle of the update counts towards the next one, and an
 entry claimed in the cycle in which it would go free stays allocated. An entry
-that has no command in flight and no claim in the issue register asks for an
-update when it holds a returned size or a changed, non-empty head or tail. The update takes an issue cycle
-that the FIFO head leaves free and carries the subtract and, where changed,
-head and tail into the level word. While the FIFO supplies an event every
-cycle, an update waits. An entry that only has head and tail to write stays
-until its level is used again or until issue holds an event for want of a
-free entry, and the update then takes that cycle. An entry is free once it
-has no command in flight and nothing to write. A later event on the level then allocates a new
+that has no command in flight, no claim in the issue register and no update
+in flight asks for an update when it holds a returned size, a changed,
+non-empty head or tail, or a second H. The update takes an issue cycle in
+which no event enters and carries the subtract and, where changed, head and
+tail into the level word, and the second H where the sequencer found the level
+empty. While an event enters issue every cycle, an update waits. A trade that
+finds no shadow level leaves its cycle to an update, so behind a full input
+queue the updates take the cycles of such trades, and where issue holds an
+event for want of a free entry, the update takes that cycle. An entry is free
+once it has no command in flight and nothing to write. A later event on the level then allocates a new
 entry, and its fresh command reads the written word through the bypass.
 
 Cancels in flight
@@ -332,8 +344,8 @@ A cancel's open size is known only once the sequencer has found the order.
 Until the cancel has completed and the entry's update has subtracted the size,
 T in the level word still counts the cancelled order and is an upper bound of
 the level's total. A level's T is a bound while its table entry has a cancel
-in flight or a returned size not yet subtracted. Events on the level go on at
-one a cycle meanwhile:
+in flight, a returned size not yet subtracted or a second H. Events on the
+level go on at one a cycle meanwhile:
 
 * a delta and a further cancel do not read T.
 * a trade whose walk ends at the level fills there against the bound, so its
@@ -343,9 +355,10 @@ one a cycle meanwhile:
   share that the queue can't cover comes back with the fill's completion as
   a refund. The carry past the last level of a walk is never used.
 * an insert adds its size to T and joins the queue behind the cancel in the
-  sequencer. It needs two facts that depend on the cancel: whether the level
-  is empty, since an insert into an empty level sets H to A, and whether T
-  plus its size can pass 16,383.
+  sequencer. Two facts depend on the cancel: whether the level is empty,
+  since an insert into an empty level sets H to A, and whether T plus its
+  size can pass 16,383. The first is needed only for H, and the sequencer
+  learns it when it executes the insert (see Second H below).
 
 A cancel is alone when, at its claim, no other command of its level is in
 flight. The head, tail and empty flag that the sequencer will use are then
@@ -380,9 +393,8 @@ level's emptiness is open. The entry sets its open flag at such a claim and
 clears it once T is exact. Issue treats a cancel or a trade step in the issue
 register as claimed.
 
-An insert waits at issue while its level's emptiness is open. While its
-level's T is a bound, it also waits unless T plus its size is sure to stay
-within 16,383. For this the lane counts, for each side of each instrument, the
+While its level's T is a bound, an insert waits unless T plus its size is
+sure to stay within 16,383. For this the lane counts, for each side of each instrument, the
 levels whose T is 2,048 or more. Where that count is zero, the insert's size
 is below 2,048 and no insert in the issue, read or modify register has a size
 of 2,048 or more, T plus the size stays below 5 x 2,048 = 10,240, because only
@@ -395,23 +407,54 @@ test takes every such level whether or not a shadow order lies between it and
 P, so a trade priced beyond a bound level waits even where that level would be
 the last that it fills.
 
-T is exact once the entry has no cancel in flight and its returned sum is
-zero. The update that subtracts the sum clears it as the update enters issue,
-and a sum that the refunds bring back to zero needs no update. That update is
+T is exact once the entry has no cancel in flight, no second H and a returned
+sum of zero. The update that subtracts the sum clears it as the update enters
+issue, and a sum that the refunds bring back to zero needs no update. That update is
 taken only while the entry has no command in flight and no claim in the issue
 register. Every fill sent against the bound has then returned its refund, so
 T never falls below the level's true total. A core reset clears every entry
-with its counts, returned sum and open flag, and the count of levels at 2,048
-or more in each book.
+with its counts, returned sum, open flag and second H, and the count of
+levels at 2,048 or more in each book.
 
-These waits are contention. Each ends once T is exact: at most two cycles
-after the last completion of the level's commands in flight where an update
-is needed, or at the modify of a settled cancel that leaves the level empty:
+Second H
+^^^^^^^^
+
+An insert whose level's emptiness is open at its claim, and whose level's T
+in the word is above zero, goes on with two values of H. The word keeps H as
+it would be if the level still held orders. The entry takes A as its second
+H, the value if the cancels and fills ahead of the insert have emptied the
+level. From then on every delta on the level applies the delta rule to both,
+and a trade step at P applies the walk rule to both. Its fill command carries
+both shares, F from H and F2 from the second H. The second H is never below
+H, so F2 is never above F, and T falls by F2, which keeps T an upper bound.
+
+The insert command is marked open. The sequencer records, in a bit for the
+entry, whether the insert found the level empty, and returns it with the
+insert's completion. A fill marked with two shares takes F2 where that bit is
+set and F otherwise, and its completion returns F minus F2 as excess where it
+takes F, which the entry adds to its returned sum. The completion resolves the
+entry's second H as empty or full. The entry keeps the second H, and T stays
+a bound, until the update that follows its last completion. That update
+writes the second H into the word as H where the level was found empty.
+
+Only one open insert per level can be unresolved, since a second would need a
+third value of H. An insert whose level's emptiness is open therefore waits
+while an earlier open insert of the level has not completed. An open insert
+on a level whose second H is resolved as empty first writes the second H into
+the word as H. An insert on a level whose T is zero is no open insert, since
+the level is known to be empty, and sets both values to A.
+
+These waits are contention. The wait of a second open insert ends with the
+completion of the first. Each other wait ends once T is exact: at most two
+cycles after the last completion of the level's commands in flight where an
+update is needed and no event enters issue, or at the modify of a settled
+cancel that leaves the level empty:
 
 ============================================== ==============================================
 Event                                          Waits while
 ============================================== ==============================================
-insert                                         its level's emptiness is open
+insert                                         its level's emptiness is open and an earlier
+                                               open insert of the level has not completed
 insert of 2,048 lots or more, or behind such   its level's T is a bound
 an insert, or in a book that holds a level
 with a T of 2,048 or more
@@ -458,18 +501,22 @@ read.
 =========================== =========================================================
 Command                     Pool accesses and results
 =========================== =========================================================
-insert into an empty level  write the new entry. Acknowledge record
+insert into an empty level  write the new entry. Acknowledge record. An open insert
+                            sets the entry's bit for a level found empty, and any
+                            other open insert clears it
 insert behind a tail        read the tail, write the new entry as the tail's data
                             returns, then write the tail with the new next slot.
                             Acknowledge record
-fill                        from the head, read each order, fill min(share left, open
+fill                        take F2 where the fill carries two shares and the entry's
+                            open insert found the level empty, F otherwise. From the
+                            head, read each order, fill min(share left, open
                             size), write the order back if partly filled. A fill record
                             for each order, busy cleared for each order used up. The
                             head moves on past each order used up, and the level is
                             empty once its tail order is used up. Share left at the
                             tail, or the whole share on an empty level, is returned
-                            as the refund. A fill of the held head order writes it
-                            without a read
+                            as the refund. A share of zero ends at once. A fill of
+                            the held head order writes it without a read
 cancel                      on an empty level, a reject with reason no order without a
                             pool access, and releasing cleared. Otherwise
                             from the head, read each order until the slot or the tail.
@@ -484,7 +531,9 @@ cancel                      on an empty level, a reject with reason no order wit
 reject                      reject record. Busy cleared if the release flag is set
 =========================== =========================================================
 
-Every command but a reject ends with a completion to the lane. A fill that
+Every command but a reject ends with a completion to the lane. The share of
+a fill is chosen as the sequencer loads the command (E7), so the choice adds
+no edge. A fill that
 takes part of the held head order takes one cycle and one pool access, so a
 run of trades that each fill part of the head order runs at one a cycle. The
 first fill of a head order takes a read and a write, an order used up costs
