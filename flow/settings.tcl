@@ -30,10 +30,11 @@ set pair_edges north
 # share the rest of the width in proportion to their logic at
 # region_utilization. The lanes take the higher density because their
 # columns ended near 60% while the pool column, which holds the sequencers,
-# the port buffers and most repair cells, ended above 90%. At 68% the pool
-# column is wide enough for its macros to stand in two facing stacks.
+# the port buffers and most repair cells, ended above 90%. The second H of
+# the level table added about 10% to each lane, and at 73% the pool column
+# stays wide enough for its macros to stand in two facing stacks.
 set region_utilization 0.62
-set lane_utilization 0.68
+set lane_utilization 0.73
 set hold_buffers_per_input 5
 set hold_buffer BUFx2_ASAP7_75t_R
 set pool_units {u_shadow u_merge}
@@ -60,9 +61,9 @@ set supply_pin_layer M9
 # placement
 set place_density 0.68
 # The level table raised the placed utilization in the frozen outline from
-# 64% to about 74%, so the floorplan check's ceiling sits just above that, to
-# show any further growth.
-set place_utilization_limit 0.76
+# 64% to about 74%, and the second H to about 79%, so the floorplan check's
+# ceiling sits just above that, to show any further growth.
+set place_utilization_limit 0.80
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
 set scan_flop_master {SDFHx%s_ASAP7_75t_%s}
 set scan_clocks {clk_core clk_fabric}
