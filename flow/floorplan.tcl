@@ -343,18 +343,63 @@ dict for {lane boxes} $regions {
 }
 
 # pins
-set die_width [expr {$right + $core_margin}]
-set south_from [expr {$die_width * [lindex $south_middle 0]}]
-set south_to [expr {$die_width * [lindex $south_middle 1]}]
-set_io_pin_constraint -region left:* -pin_names [port_names $pins_west]
-# The fill pins keep below the outer lane pair, in front of the east strip.
-set outer_edge [lindex $pair_edges [expr {($lane_count - 1) % [llength $pair_edges]}]]
-set fill_span [expr {$outer_edge eq "north" ? "$bottom-[expr {$top - $stack}]" : "[expr {$bottom + $stack}]-$top"}]
-set_io_pin_constraint -region right:$fill_span -pin_names [port_names $pins_east]
-set_io_pin_constraint -region top:0-[expr {$die_width / 2}] -pin_names [port_names $pins_north_west]
-set_io_pin_constraint -region bottom:0-$south_from -pin_names [port_names $pins_south_west]
-set_io_pin_constraint -region bottom:$south_from-$south_to -pin_names [port_names $pins_south_middle]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Every port stands where the release 1.1 abstract has it, so that a chip
+# built on that abstract can take later releases unchanged. A port that the
+# table lacks stops the floorplan, because it would change the abstract.
+set pin_boxes [dict create]
+set file [open $pin_table]
+foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string match #* $line] || [string match port,* $line]} continue
+    lassign [split $line ,] name layer edge x0 y0 x1 y1
+    dict set pin_boxes $name [list $layer $edge $x0 $y0 $x1 $y1]
+}
+close $file
+set ports {}
+set unknown {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    lappend ports [$bterm getName]
+    if {![dict exists $pin_boxes [$bterm getName]]} {
+        lappend unknown [$bterm getName]
+    }
+}
+set absent [lmap name [dict keys $pin_boxes] { if {$name in $ports} continue; set name }]
+if {[llength $unknown] || [llength $absent]} {
+    error "pin table $pin_table lacks [llength $unknown] ports ([lrange $unknown 0 9]),\
+and [llength $absent] of its ports are not in the netlist ([lrange $absent 0 9])"
+}
+dict for {name box} $pin_boxes {
+    lassign $box layer edge x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+
+# every pin on its edge of this die and as the table has it, to one database unit
+set die [$block getDieArea]
+set moved {}
+dict for {name box} $pin_boxes {
+    lassign $box layer edge x0 y0 x1 y1
+    set shapes {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        lappend shapes {*}[$bpin getBoxes]
+    }
+    if {[llength $shapes] != 1} {
+        lappend moved $name
+        continue
+    }
+    set shape [lindex $shapes 0]
+    set offset [tcl::mathfunc::max {*}[lmap side {xMin yMin xMax yMax} value [list $x0 $y0 $x1 $y1] {
+        expr {abs([$shape $side] - [ord::microns_to_dbu $value])}
+    }]]
+    set flush [dict get {west xMin east xMax south yMin north yMax} $edge]
+    if {[[$shape getTechLayer] getName] ne $layer || $offset > 1 || [$shape $flush] != [$die $flush]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "[llength $moved] pins are not where the pin table puts them: [lrange $moved 0 9]"
+}
+puts "floorplan: [dict size $pin_boxes] pins placed from $pin_table"
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

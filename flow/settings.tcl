@@ -48,8 +48,8 @@ set pins_east {fill_*}
 set pins_south_west {ahb_*}
 set pins_south_middle {clk_* rst_* scan_*}
 set south_middle {0.42 0.62}
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
+# each pin's layer and shape, from the release 1.1 abstract
+set pin_table flow/pin_table.csv
 
 # routing
 set top_signal_layer M7

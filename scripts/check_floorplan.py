@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from pin_table import order, read_table
+
 
 def tcl_words(text):
     words, depth, word = [], 0, ""
@@ -84,6 +86,18 @@ def sections(text):
     return found
 
 
+# a pin shape in database units, turned by the pin's orientation and moved to its place
+PIN_TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+             "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
+def pin_box(box, orient, x, y):
+    a, b, c, d = PIN_TURNS[orient]
+    corners = [(a * px + b * py + x, c * px + d * py + y) for px, py in ((box[0], box[1]), (box[2], box[3]))]
+    return (min(p[0] for p in corners), min(p[1] for p in corners),
+            max(p[0] for p in corners), max(p[1] for p in corners))
+
+
 def read_def(path):
     with open(path) as file:
         text = file.read()
@@ -118,13 +132,19 @@ def read_def(path):
         if not match:
             continue
         layer = re.search(r"\+ LAYER (\S+)", entry)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
         special = "+ SPECIAL" in entry or re.search(r"\+ USE (POWER|GROUND)", entry)
+        shapes = []
+        if place:
+            for shape in re.finditer(r"\+ LAYER (\S+)[^(;]*\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
+                shapes.append((shape.group(1), pin_box(tuple(map(int, shape.groups()[1:])), place.group(3),
+                                                      int(place.group(1)), int(place.group(2)))))
         pins.append({
             "name": match.group(1).replace("\\", ""),
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(1)) / units if place else None,
             "y": int(place.group(2)) / units if place else None,
+            "shapes": shapes,
             "supply": bool(special),
         })
 
@@ -148,7 +168,7 @@ def read_def(path):
         if match:
             nets[match.group(1)] = [(owner.replace("\\", ""), pin)
                                     for owner, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
-    return {"die": die, "rows": rows, "components": components, "pins": pins,
+    return {"die": die, "units": units, "rows": rows, "components": components, "pins": pins,
             "regions": regions, "groups": groups, "nets": nets}
 
 
@@ -410,6 +430,46 @@ def main():
         else:
             placed_pins += 1
     print(f"pins: {placed_pins} of {len(signal_pins)} signal pins on their edges")
+
+    # every pin on the layer and at the shape that the pin table holds, to one database unit
+    table = {}
+    if "pin_table" not in settings:
+        misses.append("the settings name no pin table")
+    else:
+        try:
+            table = read_table(settings["pin_table"])
+        except (OSError, ValueError) as error:
+            misses.append(f"pin table {settings['pin_table']} cannot be read: {error}")
+    if table:
+        units = design["units"]
+        off, matched = [], 0
+        for pin in signal_pins:
+            if pin["name"] not in table:
+                off.append(f"pin {pin['name']} is not in the pin table")
+                continue
+            layer, _, box = table[pin["name"]]
+            wanted = tuple(round(value * units) for value in box)
+            if len(pin["shapes"]) != 1:
+                off.append(f"pin {pin['name']} has {len(pin['shapes'])} shapes, the pin table one")
+                continue
+            found_layer, found = pin["shapes"][0]
+            if found_layer != layer:
+                off.append(f"pin {pin['name']} is on {found_layer}, the pin table has {layer}")
+            elif max(abs(a - b) for a, b in zip(found, wanted)) > 1:
+                off.append(f"pin {pin['name']} at {' '.join(f'{v / units:.3f}' for v in found)} is off "
+                           f"its table position {' '.join(f'{v:.3f}' for v in box)}")
+            else:
+                matched += 1
+        absent = sorted(set(table) - {pin["name"] for pin in signal_pins}, key=order)
+        for name in absent[:10]:
+            off.append(f"port {name} of the pin table has no pin in the layout")
+        if len(absent) > 10:
+            off.append(f"{len(absent) - 10} more ports of the pin table have no pin in the layout")
+        misses += off[:20]
+        if len(off) > 20:
+            misses.append(f"{len(off) - 20} more pin table misses")
+        print(f"pin table: {matched} of {len(signal_pins)} signal pins as {settings['pin_table']} "
+              f"has them, {len(absent)} of its {len(table)} ports missing")
 
     # scan flops in, plain flops out
     scan = [cell for cell in cells if re.match(settings["scan_flop_master"].replace("%s", r"\w+") + "$", cell["master"])]
