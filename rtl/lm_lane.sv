@@ -70,6 +70,7 @@ module lm_lane (
   logic                     walk_found;
   logic [5:0]               walk_position;
   logic                     walk_more;
+  logic                     walk_before;
   level_address_t           step_level;
   logic [2:0]               walk_own;
   logic                     walk_carried;
@@ -246,7 +247,8 @@ module lm_lane (
     .last(head_position),
     .found(walk_found),
     .position(walk_position),
-    .more(walk_more)
+    .more(walk_more),
+    .before_last(walk_before)
   );
 
   assign step_level = '{instrument: head.level.instrument, side: head.level.side, offset: walk_position ^ {6{~head.level.side}}};
@@ -334,7 +336,9 @@ module lm_lane (
   assign insert_bound = table_level_bound || issue_cancel_level;
   assign insert_large = head.size[15:11] != '0 || large_levels[head_book] != '0 || large_ahead;
 
-  assign trade_bound = table_range_bound || issue_cancel_range;
+  // A bound level before P matters only where the walk finds a shadow level
+  // short of P, since a level without its shadow bit holds no order.
+  assign trade_bound = (table_range_bound || issue_cancel_range) && walk_before;
 
   assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !(insert_open && (table_level_pending || pending_ahead)) && !(insert_bound && insert_large) && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !trade_bound && entry_room)));
 

@@ -5,7 +5,8 @@ module lm_walk_search (
   input  logic [5:0]  last,
   output logic        found,
   output logic [5:0]  position,
-  output logic        more
+  output logic        more,
+  output logic        before_last
 );
 
   logic [63:0] candidates;
@@ -42,6 +43,14 @@ module lm_walk_search (
         assign many[node] = tree[level-1].many[2*node] || tree[level-1].many[2*node+1] || (lower_any && upper_any);
         assign lowest[node] = lower_any ? tree[level-1].lowest[2*node] : tree[level-1].lowest[2*node+1];
       end
+    end
+  end
+
+  // a shadow level in range short of the last position, reduced beside the tree
+  always_comb begin
+    before_last = 1'b0;
+    for (int index = 0; index < 64; index++) begin
+      before_last = before_last || (candidates[index] && 6'(index) != last);
     end
   end
 
