@@ -162,6 +162,9 @@ module lamegor_me_tb;
   int window_figure;
   longint window_edge;
   longint window_records;
+  // pool accesses and events of the window as the model counts them, printed only
+  longint window_accesses;
+  longint window_events;
   longint figure_value [FIGURES];
   logic probe_armed;
   int probe_instrument;
@@ -732,6 +735,9 @@ module lamegor_me_tb;
       longint value;
       value = (accepted_records - window_records) * 1000 / (core_cycle - window_edge);
       $display("window of %0d cycles, %0d records", core_cycle - window_edge, accepted_records - window_records);
+      if (window_events != 0)
+        $display("window pool accesses %0d for %0d events, %0d per kevent, from the model", window_accesses,
+                 window_events, window_accesses * 1000 / window_events);
       if (figure_value[window_figure] < 0 || value < figure_value[window_figure])
         figure_value[window_figure] = value;
       window_end_armed = 1'b0;
@@ -853,6 +859,8 @@ module lamegor_me_tb;
     window_figure = 0;
     window_edge = 0;
     window_records = 0;
+    window_accesses = 0;
+    window_events = 0;
     probe_armed = 1'b0;
     probe_instrument = 0;
     probe_index = 0;
@@ -987,8 +995,13 @@ module lamegor_me_tb;
         end
         OP_WINDOW: begin
           window_figure = operand(command, 1);
-          if (operand(command, 0) == 0) window_begin_armed = 1'b1;
-          else window_end_armed = 1'b1;
+          if (operand(command, 0) == 0) begin
+            window_begin_armed = 1'b1;
+          end else begin
+            window_end_armed = 1'b1;
+            window_accesses = operand(command, 2);
+            window_events = operand(command, 3);
+          end
         end
         OP_FIGURE: begin
           int figure;

@@ -216,8 +216,9 @@ class Run:
     def idle(self, cycles):
         self.body.append(operands(OP_IDLE, cycles))
 
-    def window(self, end, figure):
-        self.body.append(operands(OP_WINDOW, int(end), figure))
+    def window(self, end, figure, accesses=0, events=0):
+        """accesses and events give the bench the model's pool accesses over the window, to print."""
+        self.body.append(operands(OP_WINDOW, int(end), figure, accesses, events))
 
     def figure(self, figure):
         self.body.append(operands(OP_FIGURE, figure))
@@ -346,8 +347,9 @@ def base_of(slot):
 
 class Traffic:
     def __init__(self, run, instruments, slots, seed, spread=(8, 56), depth=3,
-                 gap_rate=0.0, replay_rate=0.9, order_rate=0.8, weird_rate=0.04):
+                 gap_rate=0.0, replay_rate=0.9, order_rate=0.8, weird_rate=0.04, large=False):
         self.run = run
+        self.large = large
         self.instruments = instruments
         self.slots = list(slots)
         self.random = random.Random(seed)
@@ -391,8 +393,21 @@ class Traffic:
         offset = self.offset()
         if self.random.random() < 0.05:
             offset = self.random.choice([-2, -70, 66, 90])
-        return run.trade(instrument, side, offset, self.random.choice(
-            [self.random.randint(1, 40), self.random.randint(20, 300)]))
+        size = self.random.choice([self.random.randint(1, 40), self.random.randint(20, 300)])
+        if self.large and self.random.random() < 0.12:
+            size = self.random.randint(2000, 40000)
+        return run.trade(instrument, side, offset, size)
+
+    def insert_size(self):
+        """Sizes up to 16,383, some near it, so that totals fill and levels pass 2,048."""
+        roll = self.random.random()
+        if roll < 0.35:
+            return self.random.randint(1, 90)
+        if roll < 0.6:
+            return self.random.randint(500, 4000)
+        if roll < 0.85:
+            return self.random.randint(8000, lm.TOTAL_MAX)
+        return lm.TOTAL_MAX - self.random.randint(0, 40)
 
     def order_record(self):
         run = self.run
@@ -414,7 +429,7 @@ class Traffic:
             offset = self.offset()
             if roll < 0.09:
                 offset = self.random.choice([-1, 64, 100])
-            size = self.random.randint(1, 90)
+            size = self.insert_size() if self.large else self.random.randint(1, 90)
             if roll > 0.97:
                 size = 0
             level = engine.peek(instrument, side, offset)
@@ -630,6 +645,7 @@ class LevelState:
         self.ends = []
         self.bound = []
         self.open = []
+        self.open_insert = -1
 
     def returned(self):
         return any(end == FOREVER for _, end in self.bound)
@@ -645,10 +661,14 @@ class LaneWork:
     Issue is taken at one event a cycle with no update in between, as it runs
     behind a full input queue, so a cancel's open size stays in T until the
     window ends. An event that the specification lets wait at issue raises
-    HazardError.
+    HazardError. With waits False, an insert on a level whose emptiness is
+    open and an event that finds no free table entry are let through, since
+    the mixed window must hold them, but a second open insert on a level
+    before the first has completed is not.
     """
 
-    def __init__(self, run):
+    def __init__(self, run, waits=True):
+        self.waits = waits
         self.engine = copy.deepcopy(run.engine)
         self.held = None
         self.accesses = 0
@@ -659,6 +679,7 @@ class LaneWork:
         self.levels = {}
         self.entries = set()
         self.large = []
+        self.opening = False
 
     def level(self, key):
         if key not in self.levels:
@@ -677,7 +698,7 @@ class LaneWork:
         return self.cycle + ISSUE_TO_POOL + self.backlog + CYCLES_PER_ACCESS * max(accesses, 1)
 
     def room(self, key, what):
-        if len(self.entries) > ENTRIES_HELD_MAX:
+        if self.waits and len(self.entries) > ENTRIES_HELD_MAX:
             raise HazardError("%s on %s waits for a free level table entry" % (what, key))
 
     def claim(self, key, what):
@@ -694,10 +715,19 @@ class LaneWork:
         return (size >= LARGE_INSERT or max(book, default=0) >= LARGE_INSERT
                 or any(self.cycle - INSERTS_UNCOUNTED <= cycle < self.cycle for cycle in self.large))
 
+    def insert_waits(self, key):
+        """Whether an insert would follow an open insert of its level before that one completes."""
+        state = self.levels.get(key)
+        return (state is not None and during(state.open, self.cycle) and state.total > 0
+                and self.cycle <= state.open_insert)
+
     def insert(self, key, size):
         state = self.level(key)
-        if during(state.open, self.cycle):
+        if self.waits and during(state.open, self.cycle):
             raise HazardError("insert on %s waits while its level's emptiness is open" % (key,))
+        if self.insert_waits(key):
+            raise HazardError("insert on %s waits for the open insert of its level" % (key,))
+        self.opening = during(state.open, self.cycle) and state.total > 0
         if during(state.bound, self.cycle) and self.large_near(key, size):
             raise HazardError("insert of %d lots on %s waits while T is a bound" % (size, key))
         self.claim(key, "insert")
@@ -767,6 +797,7 @@ class LaneWork:
         queue = engine.peek(*key).queue if inside else []
         empty = not queue
         position = queue.index(slot) + 1 if order and slot in queue else 0
+        self.opening = False
         commands = []
         result = None
         cycles = 1
@@ -818,6 +849,8 @@ class LaneWork:
             state.ends.append(self.completion(cost) if sent else self.cycle + ISSUE_TO_MODIFY)
             if kind == lm.ORDER_INSERT and order and sent:
                 state.total += size
+                if self.opening:
+                    state.open_insert = state.ends[-1]
         for level_key, state in self.levels.items():
             if not state.returned():
                 state.total = engine.peek(*level_key).total
@@ -829,8 +862,8 @@ class LaneWork:
         self.cycle += cycles
         return result
 
-    def check(self, name):
-        if self.accesses > POOL_SHARE * self.events or self.peak > POOL_BACKLOG:
+    def check(self, name, share=POOL_SHARE):
+        if self.accesses > share * self.events or self.peak > POOL_BACKLOG:
             raise HazardError("%s takes %d pool accesses for %d events, backlog up to %d cycles"
                               % (name, self.accesses, self.events, self.peak))
 
@@ -1113,6 +1146,354 @@ def same_level_trades(run, slots, instrument, side, level, prices, seed, beats=2
     run.drain()
 
 
+# Both instruments of one lane with both streams, every beat two replay
+# records and a strategy record. Inserts, cancels and amends go to the levels
+# that the trades reach. Only the contention that the specification lists is
+# kept out. The window holds its pool work to MIXED_SHARE accesses an event,
+# within the sequencer's one a cycle, keeps every level's T far below 2,048,
+# and prices each trade so that its walk meets at most one shadow level and
+# passes no level whose T is a bound. Trades reach walk position MIXED_REACH at
+# most, short of the resting orders at 48.
+MIXED_REACH = 44
+MIXED_DEPTH = 3
+MIXED_TOTAL = 1000
+MIXED_SHARE = 0.75
+MIXED_SHARE_MAX = 0.8
+MIXED_BURST = 4
+
+
+class MixedWindow:
+    def __init__(self, run, lane, seed):
+        self.run = run
+        self.lane = lane
+        self.random = random.Random(seed)
+        first, second = lane_instruments(lane)
+        self.books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
+        self.free = [slot for slot in range(64, lm.SLOTS) if not run.engine.busy(slot)]
+        self.mine = []
+        self.amend = None
+        self.cancelled = None
+        self.reserve = 0
+        self.later = 0
+        self.work = None
+        self.counting = False
+        self.counts = {}
+
+    def count(self, name, amount=1):
+        if self.counting and amount:
+            self.counts[name] = self.counts.get(name, 0) + amount
+
+    # the book as the lane sees it
+
+    def key(self, book, position):
+        instrument, side = book
+        return instrument, side, walk_level(side, position)
+
+    def word_total(self, key):
+        if self.work.bound(key):
+            return self.work.levels[key].total
+        return self.work.engine.peek(*key).total
+
+    def front(self, book):
+        """Walk positions of the first two levels that hold shadow orders or a bound T."""
+        found = []
+        for position in range(64):
+            key = self.key(book, position)
+            if self.work.bound(key) or self.word_total(key):
+                found.append(position)
+                if len(found) == 2:
+                    break
+        return found + [None] * (2 - len(found))
+
+    def first(self, key):
+        instrument, side, offset = key
+        return self.front((instrument, side))[0] == walk_position(side, offset)
+
+    def ahead(self, key):
+        level = self.work.engine.peek(*key)
+        return level.ahead if level.total else 0
+
+    def sizes(self, key):
+        engine = self.work.engine
+        return [engine.pool[slot].size for slot in engine.peek(*key).queue]
+
+    def live(self):
+        """(slot, key, position in the queue, queue length) of the window's own orders."""
+        engine = self.work.engine
+        found = []
+        for slot in self.mine:
+            order = engine.pool[slot]
+            if order is not None:
+                key = (order.instrument, order.side, order.offset)
+                queue = engine.peek(*key).queue
+                found.append((slot, key, queue.index(slot) + 1, len(queue)))
+        return found
+
+    def affordable(self, cost, before=0):
+        """Whether the pool backlog stays below POOL_BACKLOG and the accesses near MIXED_SHARE.
+
+        before counts the events ahead of this one, and later those between it
+        and the beat's strategy record, whose accesses reserve holds.
+        """
+        work = self.work
+        backlog = max(work.backlog - before, 0) + cost - 1
+        if backlog >= POOL_BACKLOG:
+            return False
+        if self.reserve and max(backlog - self.later, 0) + self.reserve - 1 >= POOL_BACKLOG:
+            return False
+        return work.accesses + cost + self.reserve <= MIXED_SHARE * (work.events + 1) + MIXED_BURST
+
+    # replay records
+
+    def delta(self, key=None):
+        if key is None:
+            book = self.random.choice(self.books)
+            levels = self.work.engine.shadow_levels(*book)
+            offset = self.random.choice(levels) if levels and self.random.random() < 0.5 else self.random.randrange(64)
+            key = (book[0], book[1], offset)
+        self.count("delta on a level with shadow orders" if self.work.engine.peek(*key).total
+                   else "delta on a level without")
+        return self.run.delta(*key, self.random.choice([self.random.randint(0, 12), self.random.randint(0, 400)]))
+
+    def share(self, key, partial=False):
+        """Lots past the size ahead for a trade that fills at the level, or None when the pool can't take it."""
+        sizes = self.sizes(key)
+        if not sizes:
+            lots, cost = self.random.randint(1, 20), 1
+        elif partial:
+            if sizes[0] == 1:
+                return None
+            lots, cost = self.random.randint(1, sizes[0] - 1), 2
+        else:
+            roll = self.random.random()
+            if roll < 0.45 and sizes[0] > 1:
+                lots, cost = self.random.randint(1, sizes[0] - 1), 2
+            elif roll < 0.8 or len(sizes) == 1:
+                lots, cost = sizes[0], 1
+            else:
+                lots, cost = sizes[0] + self.random.randint(1, sizes[1]), 3
+        return lots if self.affordable(cost) else None
+
+    def trade(self):
+        instrument, side = book = self.random.choice(self.books)
+        first, second = self.front(book)
+        if first is None or first > MIXED_REACH:
+            top = MIXED_REACH
+        elif first and self.random.random() < 0.6:
+            top = first - 1
+        else:
+            key = self.key(book, first)
+            lots = self.share(key)
+            top = first - 1
+            if lots is not None:
+                last = MIXED_REACH if second is None else min(second - 1, MIXED_REACH)
+                ahead = self.ahead(key)
+                if last > first and not self.work.bound(key) and self.random.random() < 0.6:
+                    return self.run.trade(instrument, side, walk_level(side, self.random.randint(first + 1, last)),
+                                          lots)
+                if ahead and self.random.random() < 0.15:
+                    lots = self.random.randint(1 - ahead, 0)
+                return self.run.trade(instrument, side, walk_level(side, first), ahead + lots)
+        if top < 0:
+            return self.delta()
+        return self.run.trade(instrument, side, walk_level(side, self.random.randint(0, top)),
+                              self.random.randint(1, 300))
+
+    def lead(self, key):
+        """A trade or a delta on the level of a coming cancel, so that it is still in flight there."""
+        if self.first(key) and self.random.random() < 0.6:
+            lots = self.share(key, partial=True)
+            if lots is not None:
+                self.count("amend behind a trade on its level")
+                return self.run.trade(*key, self.ahead(key) + lots)
+        self.count("amend behind a delta on its level")
+        return self.delta(key)
+
+    def crossing(self, key):
+        """A trade at the level of the cancel in flight, where the walk can end there."""
+        lots = self.share(key) if self.first(key) else None
+        if lots is None:
+            return None
+        self.count("trade in the beat after a cancel on its level")
+        return self.run.trade(*key, self.ahead(key) + lots)
+
+    # strategy records
+
+    def plan(self):
+        """Pick the beat's strategy record, and reserve its pool accesses."""
+        if self.amend is not None:
+            key, self.amend = self.amend, None
+            self.reserve = 3 if self.sizes(key) else 1
+            return "amended", key
+        roll = self.random.random()
+        amend = roll < 0.18
+        kinds = {}
+        for slot, key, position, length in self.live() if roll < 0.42 else []:
+            kind = "only" if length == 1 else "head" if position == 1 else "tail" if position == length else "middle"
+            cost = position + (position > 1)
+            if amend and (self.word_total(key) >= MIXED_TOTAL or self.insert_follows(key)):
+                continue
+            if self.affordable(cost + (3 if amend and length > 1 else int(amend)), before=2):
+                kinds.setdefault(kind, []).append((slot, key, cost))
+        if not kinds:
+            self.reserve = 1
+            return "insert", None
+        weights = {"only": 1, "head": 2, "tail": 4, "middle": 8}
+        names = sorted(kinds)
+        kind = self.random.choices(names, [weights[name] for name in names])[0]
+        targets = kinds[kind]
+        fronts = [target for target in targets if self.first(target[1])]
+        if fronts and self.random.random() < 0.7:
+            targets = fronts
+        slot, key, self.reserve = self.random.choice(targets)
+        return "amend" if amend else "cancel", (slot, key, kind)
+
+    def insert_follows(self, key):
+        """Whether an open insert of the level may still be in flight when an amend's insert reaches issue.
+
+        That insert comes five events after the beat's plan at the earliest.
+        """
+        state = self.work.levels.get(key)
+        return state is not None and state.open_insert >= self.work.cycle + 5
+
+    def insert_key(self):
+        for book in self.random.sample(self.books, len(self.books)):
+            first, _ = self.front(book)
+            if first is None or first > MIXED_REACH:
+                return self.key(book, self.random.randint(8, 30))
+
+            # join the first level, open a better one or join a deeper one, and any empty level near them
+            options = []
+            for weight, position in ((8, first), (2, first - self.random.randint(1, 3)),
+                                     (3, min(first + self.random.randint(1, 4), MIXED_REACH - 2))):
+                key = self.key(book, position)
+                if position < 3 < first or len(self.sizes(key)) >= MIXED_DEPTH:
+                    continue
+                options.append((weight, 3 if self.sizes(key) else 1, key))
+            for position in range(max(first - 3, 0), min(first + 5, MIXED_REACH - 1)):
+                key = self.key(book, position)
+                if not self.sizes(key) and (position >= 3 or first < 3):
+                    options.append((0.2, 1, key))
+            options = [option for option in options
+                       if self.word_total(option[2]) < MIXED_TOTAL and not self.work.insert_waits(option[2])]
+            if options:
+                _, cost, key = self.random.choices(options, [option[0] for option in options])[0]
+                if not self.affordable(cost):
+                    cost, key = min((cost, key) for _, cost, key in options)
+                return key
+        raise HazardError("mixed window on lane %d finds no level for an insert" % self.lane)
+
+    def insert(self, key):
+        slot = self.free.pop(0)
+        self.mine.append(slot)
+        state = self.work.levels.get(key)
+        if state is not None and during(state.open, self.work.cycle):
+            self.count("insert while its level's emptiness is open")
+        elif self.work.bound(key):
+            self.count("insert on a level whose T is a bound")
+        self.count("insert behind a tail" if self.sizes(key) else "insert into an empty level")
+        return self.run.insert(*key, self.random.randint(5, 60), slot)
+
+    # beats
+
+    def add(self, record, order):
+        """Apply a record in lane order, and count what it did."""
+        engine = self.work.engine
+        instrument = engine.lookup(lm.field(record, 8, 16))
+        side = lm.field(record, 24, 1)
+        key = (instrument, side, lm.field(record, 32, 32) - engine.base[instrument])
+        trade = not order and lm.field(record, 0, 4) == lm.REPLAY_TRADE
+        bound = trade and self.work.bound(key)
+        if trade:
+            first = self.front((instrument, side))[0]
+            position = walk_position(side, key[2])
+            if first is None or position < first:
+                self.count("trade short of every shadow level")
+            elif position > first:
+                self.count("trade past one shadow level")
+            elif bound:
+                self.count("trade at a level whose T is a bound")
+            else:
+                self.count("trade at a shadow level")
+        start = len(engine.records[instrument])
+        effect = self.work.add(record, order)
+        fills = [lm.decode_fill(made)["order_id"] & (lm.SLOTS - 1) for made in engine.records[instrument][start:]
+                 if lm.field(made, 0, 4) == lm.OUT_FILL]
+        used = sum(1 for slot in fills if engine.pool[slot] is None)
+        if fills:
+            self.count("trade that fills")
+        if fills and bound:
+            self.count("trade that fills at a level whose T is a bound")
+        self.count("order filled wholly", used)
+        self.count("order filled partly", len(fills) - used)
+        if effect:
+            self.count("cancel %s" % effect)
+        return record
+
+    def beat(self):
+        action, target = self.plan()
+        place = self.random.randrange(2)
+        cancelled, self.cancelled = self.cancelled, None
+        replay = []
+        for index in range(2):
+            self.later = 1 - index
+            record = None
+            if index == place and action == "amend":
+                record = self.lead(target[1])
+            elif index == place and cancelled is not None and self.random.random() < 0.5:
+                record = self.crossing(cancelled)
+            if record is None:
+                record = self.delta() if self.random.random() < 0.4 else self.trade()
+            replay.append(self.add(record, False))
+
+        self.reserve = 0
+        if action == "insert":
+            order = self.insert(self.insert_key())
+        elif action == "amended":
+            self.count("amend")
+            order = self.insert(target)
+        else:
+            slot, key, kind = target
+            self.count("cancel of the %s order" % kind if self.work.engine.busy(slot)
+                       else "cancel of an order that a trade has filled")
+            order = self.run.cancel(*key, slot, self.random.randint(1, lm.TOTAL_MAX))
+            self.cancelled = key
+            if action == "amend":
+                self.amend = key
+        self.run.step(*replay, self.add(order, True))
+
+    def window(self, beats, figure=None, warm=24):
+        """The window opens and closes with the lane's input queue full, and cancels its orders once drained."""
+        run = self.run
+        self.work = LaneWork(run, waits=False)
+        for _ in range(warm):
+            self.beat()
+        if figure is not None:
+            run.window(False, figure)
+        accesses, events = self.work.accesses, self.work.events
+        self.counting = True
+        for _ in range(beats):
+            self.beat()
+        self.counting = False
+        accesses, events = self.work.accesses - accesses, self.work.events - events
+        if figure is not None:
+            run.window(True, figure, accesses, events)
+        self.beat()
+        while self.amend is not None:
+            self.beat()
+        run.drain()
+        self.work.check("mixed window on lane %d" % self.lane, MIXED_SHARE_MAX)
+        self.counts["pool accesses"] = accesses
+        self.counts["events"] = events
+
+        for slot in self.mine:
+            order = run.engine.pool[slot]
+            if order is not None:
+                run.step(order=run.cancel(order.instrument, order.side, order.offset, slot))
+        run.drain()
+        return self.counts
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -1165,36 +1546,10 @@ def build_single_lane():
     same_level_trades(run, slots, north_pair[0], ASK, 30, (30, 31, 39, 47), 24)
     same_level_trades(run, slots, south_pair[1], BID, 33, (33, 32, 24, 16), 25)
 
-    # both far lanes with both streams (DR-15), inserts and aged cancels outside the trades' reach
-    for pair, figure in ((south_pair, FIGURE_MIXED), (north_pair, None)):
-        placed = []
-        free = list(range(64, 512))
-        cancelled = {}
-        beats = 364 if figure is not None else 120
-        for beat in range(beats):
-            if beat == 24 and figure is not None:
-                run.window(False, figure)
-            instrument = pair[beat % 2]
-            if placed and beat - placed[0][4] > 40 and beat % 3 == 0:
-                slot, owner, side, offset, _ = placed.pop(0)
-                cancelled[(owner, side, offset)] = beat
-                order = run.cancel(owner, side, offset, slot)
-            else:
-                side = generator.randrange(2)
-                zone = range(0, 16) if side == BID else range(48, 64)
-                offset = generator.choice([offset for offset in zone
-                                           if beat - cancelled.get((instrument, side, offset), -99) > 20])
-                slot = free.pop(0)
-                placed.append((slot, instrument, side, offset, beat))
-                order = run.insert(instrument, side, offset, generator.randint(1, 20), slot)
-            run.step(lane_replay(pair, False), lane_replay(pair, False), order)
-        if figure is not None:
-            run.window(True, figure)
-            run.step(lane_replay(pair, False))
-        run.drain()
-        for slot, owner, side, offset, _ in placed:
-            run.step(order=run.cancel(owner, side, offset, slot))
-        run.drain()
+    # both far lanes with both streams (DR-15), the south one measured
+    mixed = MixedWindow(run, south_far, 27).window(400, FIGURE_MIXED)
+    print("mixed window on lane %d:" % south_far, ", ".join("%s %d" % item for item in sorted(mixed.items())))
+    MixedWindow(run, north_far, 28).window(160)
 
     # every lane, stations over its four books
     for lane in range(LANES):
@@ -2219,6 +2574,43 @@ def build_hazards():
     return run
 
 
+def completion_race_case(run, slots, instrument, side, level, shape, distance):
+    """A completion on a level reaches the lane while a cancel of its only order sits in issue (DR-39).
+
+    The completion is that of the order's insert into the empty level, or of
+    a trade that fills part of it. Counted from the edge that accepts that
+    insert or trade, the cancel is accepted at edge distance and sits in the
+    issue register in the cycle that ends at edge distance + 4, while the
+    insert accepted right behind it waits to issue. A delta in between raises
+    A to 500 over an H of 10 or 0, so the last trade fills 7 lots of the new
+    order only where the insert found the level empty and set H to A.
+    """
+    first, fresh = slots.take(), slots.take()
+    run.step(run.delta(instrument, side, level, 10))
+    if shape == "fill":
+        run.step(order=run.insert(instrument, side, level, 20, first))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    if shape == "insert":
+        run.step(order=run.insert(instrument, side, level, 20, first))
+        run.step(run.delta(instrument, side, level, 500))
+        gap = distance - 2
+        wanted = [(ACK, first, 20), (CANCELLED, first, 20)]
+    else:
+        run.step(run.trade(instrument, side, level, 15), run.delta(instrument, side, level, 500))
+        gap = distance - 1
+        wanted = [(FILL, first, 5), (CANCELLED, first, 15)]
+    run.step(order=run.cancel(instrument, side, level, first), gap=gap)
+    run.step(order=run.insert(instrument, side, level, 20, fresh))
+    run.step(run.trade(instrument, side, level, 507))
+    wanted += [(ACK, fresh, 20), (FILL, fresh, 7)]
+    expect(run, instrument, start, wanted, "DR-39 %s, cancel %d edges later" % (shape, distance))
+    run.step(order=run.cancel(instrument, side, level, fresh))
+    run.step(run.delta(instrument, side, level, 0))
+    run.barrier()
+
+
 def build_orders():
     run = Run("orders", seed=51)
     run.begin()
@@ -2351,6 +2743,14 @@ def build_orders():
     expect(run, instrument, start, [(ACK, first, 100), (CANCELLED, first, 100), (ACK, second, 50),
                                     (FILL, second, 50)], "DR-20")
     run.barrier()
+
+    # DR-39 a cancel accepted 3 to 10 edges after an insert or a fill on its level, an insert right behind it
+    instrument = role(run, 6)
+    for index, shape in enumerate(("insert", "fill")):
+        for distance in range(3, 11):
+            side = (ASK, BID)[distance % 2]
+            completion_race_case(run, slots, instrument, side, walk_level(side, 20 + distance + 10 * index),
+                                 shape, distance)
 
     # DR-21 a total-full reject leaves its slot free
     instrument = role(run, 5)
@@ -3096,6 +3496,10 @@ def build_registers():
     return run
 
 
+LARGE_STEPS = 600
+LARGE_SEEN = 20
+
+
 def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=range(0, 48), depth=3):
     run = Run(name, seed=seed)
     run.begin(ready=ready, seed=seed)
@@ -3105,6 +3509,24 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
     traffic.steps(steps)
     run.drain()
     run.counters()
+    if name == "random":
+        # large inserts on one instrument, then on both instruments of the last lane
+        for index, group in enumerate(([0], list(lane_instruments(LANES - 1)))):
+            start = [mark(run, instrument) for instrument in group]
+            large = Traffic(run, group, range(96 + 64 * index, 160 + 64 * index), seed + 2 + index,
+                            spread=(24, 31), depth=4, large=True)
+            large.steps(LARGE_STEPS)
+            run.drain()
+            run.counters()
+            made = [lm.decode_fill(record) for instrument, first in zip(group, start)
+                    for record in run.engine.records[instrument][first:]]
+            full = sum(1 for record in made if record["type"] == REJECT and record["reason"] == lm.REASON_TOTAL_FULL)
+            big = sum(1 for record in made if record["type"] == ACK and record["size"] >= LARGE_INSERT)
+            if full < LARGE_SEEN or big < LARGE_SEEN:
+                raise HazardError("large traffic on %s gives %d total-full rejects and %d inserts of %d lots or more"
+                                  % (group, full, big, LARGE_INSERT))
+            print("large traffic on %s: %d total-full rejects, %d inserts of %d lots or more"
+                  % (group, full, big, LARGE_INSERT))
     if name == "stalls":
         # a long stop of the fill stream with full input traffic behind it
         run.set_ready(2, 200, 255, seed)
