@@ -13,7 +13,11 @@ Findings DR-33 to DR-39 come from a review, read the same way, of the change
 that lets an event follow a cancel on its level at the next edge (the
 section Cancels in flight). DR-34 had already failed the ``single_lane`` run
 on the first RTL of the change, and the fix was in the RTL before the review
-reported it.
+reported it. Findings DR-40 to DR-44 come from a review, read the same way,
+of the second H, the inserts that write their own tail and the updates that
+take the cycles of trades that find no shadow level. Each was a fault of the
+text. The RTL already followed a safe reading in all five, and only DR-40
+showed in the design, as a wait three cycles longer than the text gave.
 
 Bench runs are named by their ``+test`` plusarg.
 
@@ -333,5 +337,69 @@ Bench runs are named by their ``+test`` plusarg.
      - minor
      - Issue and the claim read the same registered count, before that
        cycle's completions.
-     - no directed run. The ``random`` and ``single_lane`` runs pass, which
-       does not show that they meet this cycle
+     - ``orders`` (a completion landing in the cycle in which the cancel
+       sits in the issue register, swept over eight cycles). The run fails
+       on a copy of the release 1.1 RTL whose issue counts that completion
+       as done while the claim counts it in flight. On the 1.2 RTL such a
+       copy passes, since an insert no longer decides anything from the
+       count at issue (DR-41)
+   * - DR-40
+     - o1 (10) alone at P, A 50, H 5. A trade of 8 at P, a cancel of o1 (not
+       alone) and an insert o4 that takes a second H of 50. The sequencer
+       finds the level empty. A delta sets A to 20 one cycle before the
+       entry's update enters issue. Read as carrying the second H from issue,
+       the update writes H = 50 over the delta's 20, and a trade of 25 at P
+       then fills nothing where the function fills 5.
+     - minor (serious as the text read)
+     - The update reads the second H as it moves from the read register to
+       modify, and the entry keeps its second H, and T stays a bound, until
+       the update's modify. The wait for T to become exact is five cycles
+       after the last completion for such a level, not two.
+     - ``hazards`` (a delta one, two and three cycles before the update,
+       then a trade at P)
+   * - DR-41
+     - o2 (3, head) and o1 (10, tail) at P. A trade uses up o2, a cancel of
+       o1 is not alone, insert o4 is open, a cancel of o2 follows and insert
+       o5 is selected before o4 has reached modify. The text made o5 wait
+       only on an entry whose second H was pending, so o5 would set a third
+       value of H and the sequencer's bit would take o5's outcome for fills
+       that needed o4's.
+     - text (serious as the text read)
+     - Issue counts as an earlier open insert every insert of the level in
+       the issue register whose claim finds the emptiness open, every insert
+       in the read or modify register whose claim found it open, and an
+       entry whose second H is not yet resolved. T above zero is tested at
+       modify.
+     - ``hazards`` (cancel, insert, insert and cancel, insert, cancel,
+       insert, with the first insert finding the level empty and the second
+       full)
+   * - DR-42
+     - A level with a resolved second H, then a settled cancel of its only
+       order, which empties it. The text dropped the returned sum there but
+       kept the second H, so T stayed a bound and a trade beyond the level
+       waited, against the wait table.
+     - text
+     - A settled cancel that leaves the level empty drops the second H with
+       the returned sum.
+     - ``hazards`` (an amend resolved empty, then a settled cancel of the new
+       order and a trade beyond the level)
+   * - DR-43
+     - An insert writes its own order as the tail into the level word while a
+       fill of the level is in flight, against the sentence that only the
+       sequencer holds head and tail while a command is in flight.
+     - text
+     - The word's head and tail are written only at modify, in event order,
+       by an insert (its own order as the tail, and as the head where T is
+       zero) and by an update. Fills and cancels change them only in the
+       sequencer.
+     - every bench run, whose records follow from head and tail
+   * - DR-44
+     - A trade whose walk range holds a bound level without its shadow bit,
+       and no shadow level short of P. The hold list made it wait, where the
+       lane's first paragraph let it leave at once.
+     - text
+     - A trade that finds no shadow level waits for nothing and gives its
+       cycle to an update. A bound level before P holds a trade only where
+       the walk finds a shadow level short of P.
+     - ``single_lane`` (the mixed window's trades short of every shadow
+       level)

@@ -223,8 +223,12 @@ from the level table instead. Issue holds an event while:
   bound while T plus the insert's size could pass 16,383 (see Cancels in
   flight),
 * a level of the trade's book that its walk reaches before P has a bound T,
+  where the walk finds a shadow level short of P,
 * an insert or cancel names a level without an entry and no entry is free,
-  or a trade finds no free entry.
+  or a trade that finds a shadow level finds no free entry.
+
+A trade that finds no shadow level waits for nothing. It leaves issue at once
+and gives its cycle to an update.
 
 A trade stays in issue for one cycle for each shadow level that it visits.
 Each cycle it issues the next level with its shadow bit set, found by a
@@ -285,7 +289,10 @@ The level table
 
 Head and tail have one writer at a time. While a level has a fill, insert or
 cancel in flight, its sequencer holds the level's head, tail and empty flag,
-and the copy in the level word is stale. The lane owns A, H and T throughout,
+and the copy in the level word is stale. The word's head and tail are written
+only at modify, in event order, by an insert (its own order as the tail, and
+as the head where T is zero) and by an update (the sequencer's newest
+values). Fills and cancels change them only in the sequencer. The lane owns A, H and T throughout,
 so an event on the same level as its predecessor reads them from the bypass
 one cycle later.
 
@@ -329,8 +336,11 @@ that has no command in flight, no claim in the issue register and no update
 in flight asks for an update when it holds a returned size, a changed,
 non-empty head or tail, or a second H. The update takes an issue cycle in
 which no event enters and carries the subtract and, where changed, head and
-tail into the level word, and the second H where the sequencer found the level
-empty. While an event enters issue every cycle, an update waits. A trade that
+tail into the level word. Where the sequencer found the level empty, the
+update also writes the second H as H. It reads the second H as it moves from
+the read register to modify, so that the deltas and trade steps ahead of it
+are counted, and the entry keeps its second H, and stays allocated, until the
+update's modify. While an event enters issue every cycle, an update waits. A trade that
 finds no shadow level leaves its cycle to an update, so behind a full input
 queue the updates take the cycles of such trades, and where issue holds an
 event for want of a free entry, the update takes that cycle. An entry is free
@@ -403,9 +413,12 @@ insert's modify.
 
 A trade waits while a level of its book that its walk reaches before P has a
 bound T, because its carry past that level depends on the cancelled size. The
-test takes every such level whether or not a shadow order lies between it and
-P, so a trade priced beyond a bound level waits even where that level would be
-the last that it fills.
+wait applies only where the walk search finds a shadow level in its range
+short of P. A level whose shadow bit is clear has T at zero in the word, so
+its true total is zero too and the carry past it cannot change. The test
+takes every bound level in the range whether or not it is the shadow level
+found, so a trade priced beyond a bound level waits even where that level
+would be the last that it fills.
 
 T is exact once the entry has no cancel in flight, no second H and a returned
 sum of zero. The update that subtracts the sum clears it as the update enters
@@ -434,12 +447,19 @@ insert's completion. A fill marked with two shares takes F2 where that bit is
 set and F otherwise, and its completion returns F minus F2 as excess where it
 takes F, which the entry adds to its returned sum. The completion resolves the
 entry's second H as empty or full. The entry keeps the second H, and T stays
-a bound, until the update that follows its last completion. That update
-writes the second H into the word as H where the level was found empty.
+a bound, until the modify of the update that follows its last completion.
+That update writes the second H into the word as H where the level was found
+empty. A settled cancel that leaves the level empty drops the second H with
+the returned sum, since T is then exact.
 
 Only one open insert per level can be unresolved, since a second would need a
 third value of H. An insert whose level's emptiness is open therefore waits
-while an earlier open insert of the level has not completed. An open insert
+while an earlier open insert of the level has not completed. Issue counts as
+such an earlier insert an insert of the level in the issue register whose
+claim finds the emptiness open in that cycle, an insert in the read or modify
+register whose claim found it open, and an entry whose second H is not yet
+resolved. Whether T is above zero is tested at modify, so an insert counted
+here that finds T at zero only adds a cycle of waiting. An open insert
 on a level whose second H is resolved as empty first writes the second H into
 the word as H. An insert on a level whose T is zero is no open insert, since
 the level is known to be empty, and sets both values to A.
@@ -447,7 +467,8 @@ the level is known to be empty, and sets both values to A.
 These waits are contention. The wait of a second open insert ends with the
 completion of the first. Each other wait ends once T is exact: at most two
 cycles after the last completion of the level's commands in flight where an
-update is needed and no event enters issue, or at the modify of a settled
+update is needed and no event enters issue, five for a level with a second H,
+whose bound ends with the update's modify, or at the modify of a settled
 cancel that leaves the level empty:
 
 ============================================== ==============================================
@@ -538,8 +559,14 @@ takes part of the held head order takes one cycle and one pool access, so a
 run of trades that each fill part of the head order runs at one a cycle. The
 first fill of a head order takes a read and a write, an order used up costs
 its read or, for the held order, a write that clears its busy mark, and
-inserts and cancels take the accesses in the table. The four banks give four
-accesses a cycle. A pattern that needs more, such as inserts behind tails at
+inserts and cancels take the accesses in the table. A read takes two cycles,
+since the step after it depends on its data, and a write or a mark takes
+one, so the sequencer's rate is one access a cycle only for writes: an
+insert into an empty level takes one cycle, an insert behind a tail three, a
+fill two for each order that it reads, one for a write of a partly filled
+order and one more where it ends on an order used up, and a cancel two for
+each order that it reads and one for the write or the end. The four banks
+give four accesses a cycle. A pattern that needs more, such as inserts behind tails at
 every event, cancels deep in long queues or slots that favour one bank, is
 contention. It fills the sequencer queue, which holds issue, and lowers
 throughput without changing results.
