@@ -536,22 +536,24 @@ module lm_sequencer (
   // the smaller from T, so the larger returns its excess.
   logic [7:0]  open_empty;
   logic [13:0] share;
-  logic [13:0] excess;
-  logic [13:0] excess_next;
   logic        share_second;
+  logic        took_second;
+  logic [13:0] excess;
 
   assign share_second = next_command.kind == COMMAND_FILL && next_command.open && open_empty[next_command.entry];
   assign share = share_second ? next_command.order_high[13:0] : next_command.size;
-  assign excess_next = next_command.kind == COMMAND_FILL && next_command.open && !share_second ? next_command.size - next_command.order_high[13:0] : 14'd0;
 
   always_ff @(posedge clk) begin
     if (advance && next_command.kind == COMMAND_INSERT && next_command.open) begin
       open_empty[next_command.entry] <= start_empty;
     end
     if (advance) begin
-      excess <= excess_next;
+      took_second <= share_second;
     end
   end
+
+  // formed from the current command's own registers as it ends
+  assign excess = current.kind == COMMAND_FILL && current.open && !took_second ? current.size - current.order_high[13:0] : 14'd0;
 
   // the first step of the next command
   logic [8:0] work_head_next;
@@ -607,7 +609,9 @@ module lm_sequencer (
             step_next = STEP_FINISH;
             work_subtract_next = share;
           end else if (cache_valid_after && cache_slot == start_head) begin
-            step_next = queue_empty ? STEP_FILL_PREPARE : STEP_FILL_HIT;
+            // a fill of two shares also prepares, so that the held order's
+            // write is formed from the share that it took
+            step_next = queue_empty || next_command.open ? STEP_FILL_PREPARE : STEP_FILL_HIT;
           end else begin
             step_next = STEP_FILL_READ;
           end
@@ -753,7 +757,7 @@ module lm_sequencer (
   assign hit_load = (advance && step_next == STEP_FILL_HIT) || preparing;
   assign held_size = active && step == STEP_FILL_HIT && pool_granted && hit_partial ? cache_entry.size - left : cache_entry.size;
   assign held_next = active && step == STEP_INSERT_TAIL_WRITE && pool_granted && cache_slot == work_tail ? current.slot : cache_entry.next;
-  assign hit_share = preparing ? left : share;
+  assign hit_share = preparing ? left : next_command.size;
 
   always_comb begin
     hit_entry = cache_entry;
