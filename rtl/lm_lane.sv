@@ -775,9 +775,10 @@ module lm_lane (
         command_next.kind = COMMAND_FILL;
         command_next.size = fill_size;
         command_next.drain = step_drain;
-        // a fill takes its orders' IDs from the pool, so the ID field carries the second share
+        // A fill takes its orders' IDs from the pool, so the ID field carries
+        // the second share, and in its top bit whether that share is zero.
         command_next.open = second_step;
-        command_next.order_high = 23'(second_fill);
+        command_next.order_high = {second_fill == '0, 8'd0, second_fill};
       end
       STAGE_INSERT: begin
         if (insert_full) begin

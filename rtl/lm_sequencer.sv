@@ -605,7 +605,7 @@ module lm_sequencer (
         // write a cycle later, from its own registers, since the command
         // arrives late from the lane.
         COMMAND_FILL: begin
-          if (start_empty || share == '0) begin
+          if (start_empty || (share_second && next_command.order_high[22])) begin
             step_next = STEP_FINISH;
             work_subtract_next = share;
           end else if (cache_valid_after && cache_slot == start_head) begin
