@@ -205,6 +205,84 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     puts "timing repair: round $round, [llength $touched] nets routed again"
     reroute $touched
 }
+
+# Scan stitches get more hold margin than the rest. Shift runs at 100 MHz, so
+# a buffer on a stitch costs no setup that sign-off times, and in release 1.1
+# the worst hold at the fast corner was a stitch (+4.0 ps). A stitch below
+# the margin that has setup to spare gets one buffer beside the driver of
+# its stitch, which also takes the stitch's wire off the driver's other
+# loads. Every other cell keeps its site while the buffers are legalized. In
+# the packed west strip the legalizer put one 69 um from its driver, which
+# left a dispatch register driving the distance and cost 26 ps of setup, so a
+# buffer that lands more than stitch_reach from its driver is taken out again.
+set stitch_margin 12.0
+set stitch_setup 100.0
+set stitch_reach 3.0
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $out/stitches.spef
+read_spef $out/stitches.spef
+set stitches {}
+foreach pin [get_pins -hierarchical */SI] {
+    if {[get_property $pin slack_min] < $stitch_margin && [get_property $pin slack_max] > $stitch_setup} {
+        lappend stitches $pin
+    }
+}
+puts [format "scan stitches: %d below %.1f ps of hold, worst hold %.1f ps" [llength $stitches] $stitch_margin [worst_slack -min]]
+if {[llength $stitches]} {
+    remove_fillers
+    note_layout
+    global_route -start_incremental
+    set buffers {}
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    foreach pin $stitches {
+        set iterm [$block findITerm [get_full_name $pin]]
+        set driver [$iterm getInst]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        lassign [$driver getLocation] x y
+        set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -buffer_name stitch_hold \
+            -net_name stitch_hold -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        lappend buffers [list [$block findInst [get_full_name $buffer]] $x $y $iterm]
+    }
+    join_lane_groups
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    set kept 0
+    foreach entry $buffers {
+        lassign $entry inst x y iterm
+        lassign [$inst getLocation] buffer_x buffer_y
+        if {abs($buffer_x - $x) + abs($buffer_y - $y) <= $stitch_reach * $dbu} {
+            incr kept
+            continue
+        }
+        set stitch [[$inst findITerm A] getNet]
+        set padded [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $stitch
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $padded
+    }
+    check_placement -verbose
+    set touched [touched_nets SIGNAL]
+    puts "scan stitches: $kept of [llength $stitches] buffers kept within $stitch_reach um, [llength $touched] nets routed again"
+    reroute $touched
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $out/stitches.spef
+    read_spef $out/stitches.spef
+    puts [format "scan stitches: routed setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
+
 if {![file exists $out/drc.rpt]} {
     file copy -force $::env(FLOW_ROUTE_DRC) $out/drc.rpt
 }
