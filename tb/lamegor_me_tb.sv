@@ -2,7 +2,7 @@
 
 module lamegor_me_tb;
 
-  localparam int COMMANDS = 8192;
+  localparam int COMMANDS = 16384;
   localparam int RECORDS = 8192;
   localparam int SLOTS = 16;
   localparam int STALL_LIMIT = 20000;
@@ -162,8 +162,9 @@ module lamegor_me_tb;
   int window_figure;
   longint window_edge;
   longint window_records;
-  // pool accesses and events of the window as the model counts them, printed only
+  // pool accesses, sequencer cycles and events of the window as the model counts them, printed only
   longint window_accesses;
+  longint window_cycles;
   longint window_events;
   longint figure_value [FIGURES];
   logic probe_armed;
@@ -735,9 +736,12 @@ module lamegor_me_tb;
       longint value;
       value = (accepted_records - window_records) * 1000 / (core_cycle - window_edge);
       $display("window of %0d cycles, %0d records", core_cycle - window_edge, accepted_records - window_records);
-      if (window_events != 0)
+      if (window_events != 0) begin
         $display("window pool accesses %0d for %0d events, %0d per kevent, from the model", window_accesses,
                  window_events, window_accesses * 1000 / window_events);
+        $display("window sequencer cycles %0d for %0d events, %0d per kevent, from the model", window_cycles,
+                 window_events, window_cycles * 1000 / window_events);
+      end
       if (figure_value[window_figure] < 0 || value < figure_value[window_figure])
         figure_value[window_figure] = value;
       window_end_armed = 1'b0;
@@ -860,6 +864,7 @@ module lamegor_me_tb;
     window_edge = 0;
     window_records = 0;
     window_accesses = 0;
+    window_cycles = 0;
     window_events = 0;
     probe_armed = 1'b0;
     probe_instrument = 0;
@@ -1001,6 +1006,7 @@ module lamegor_me_tb;
             window_end_armed = 1'b1;
             window_accesses = operand(command, 2);
             window_events = operand(command, 3);
+            window_cycles = operand(command, 4);
           end
         end
         OP_FIGURE: begin
