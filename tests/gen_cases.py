@@ -860,6 +860,9 @@ class LaneWork:
         commands = []
         result = None
         steps = 1
+
+        # taken before the event, since a level that it empties keeps its shadow bit until modify
+        shadows = {key} if inside and self.word_total(key) > 0 else set()
         cancel = order and kind == lm.ORDER_CANCEL and inside and self.lane_cancel(slot)
         if order and kind == lm.ORDER_INSERT and inside and size and not engine.busy(slot):
             commands = self.insert(key, size)
@@ -873,8 +876,8 @@ class LaneWork:
             edge = lm.LEVELS - 1 if side == ASK else 0
             commands = self.trade((instrument, side, edge), size, True)
             steps = max(len(commands), 1)
-        touched = [key] + [level_key for level_key, _ in commands]
-        shadows = {level_key for level_key in touched if self.word_total(level_key) > 0}
+        if not order:
+            shadows |= {level_key for level_key, _ in commands}
 
         start = len(engine.records[instrument])
         if order:
@@ -1226,14 +1229,16 @@ def same_level_trades(run, slots, instrument, side, level, prices, seed, beats=2
 
 
 # Both instruments of one lane with both streams, every beat two replay
-# records and, where the sequencer has room for its work, a strategy record.
-# Inserts, cancels and amends go to the levels that the trades reach. Only the
-# contention that the specification lists is kept out. The window holds its
-# pool work near MIXED_SHARE sequencer cycles an event, and below
-# MIXED_SHARE_MAX, with a backlog of MIXED_BACKLOG cycles at most. Amends,
-# cancels behind the head and some inserts behind a tail take their cycles
-# first, and fills and the other strategy records give way, so that a beat can
-# go without a strategy record. The window keeps every level's T far below
+# records and a strategy record. Inserts, cancels and amends go to the levels
+# that the trades reach. Only the contention that the specification lists is
+# kept out. The window holds its pool work near MIXED_SHARE sequencer cycles an
+# event, and below MIXED_SHARE_MAX, with a backlog of MIXED_BACKLOG cycles at
+# most. Amends, cancels behind the head and some inserts behind a tail take
+# their cycles first, and fills and the other strategy records give way. A beat
+# that has no room for any of them carries a record that dispatch turns into a
+# reject, one sequencer cycle: a cancel of an order that a trade has used up,
+# once dispatch sees its slot free, or an insert or cancel priced beyond the
+# window, MIXED_BEYOND ticks at most. The window keeps every level's T far below
 # 2,048, and prices each trade so that its walk meets at most one shadow level
 # and passes a level whose T is a bound only where no shadow level lies short
 # of its price. Trades reach walk position MIXED_REACH at most, short of the
@@ -1250,6 +1255,21 @@ MIXED_CROWDED = 0.55
 MIXED_SHORT = 0.3
 MIXED_TAIL = 0.7
 MIXED_BURST = 8
+MIXED_BEYOND = 8
+CANCEL_EFFECTS = {"open": "cancel not alone", "empties": "cancel alone that empties its level",
+                  "misses": "cancel alone that finds nothing", "returns": "cancel alone that leaves orders"}
+REASONS = {lm.REASON_WINDOW: "window", lm.REASON_BUSY: "busy", lm.REASON_NO_ORDER: "no order",
+           lm.REASON_ZERO_SIZE: "zero size", lm.REASON_TOTAL_FULL: "total full"}
+
+
+def full_beats(commands, name):
+    """Raise unless every step among the commands carries two replay records and a strategy record."""
+    for number, word in enumerate(word for word in commands if word is not None and word & 0xFF == OP_STEP):
+        replay = [lm.field(word, 128 + 128 * half, 4) for half in range(2)]
+        order = lm.field(word, 384, 4) if lm.field(word, 9, 1) else None
+        if (not lm.field(word, 8, 1) or any(kind not in (lm.REPLAY_DELTA, lm.REPLAY_TRADE) for kind in replay)
+                or order not in (lm.ORDER_INSERT, lm.ORDER_CANCEL)):
+            raise HazardError("%s beat %d lacks a replay record or its strategy record" % (name, number))
 
 
 class MixedWindow:
@@ -1261,6 +1281,9 @@ class MixedWindow:
         self.books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
         self.free = [slot for slot in range(64, lm.SLOTS) if not run.engine.busy(slot)]
         self.mine = []
+        self.placed = {}
+        self.filled = []
+        self.outside = []
         self.amend = None
         self.cancelled = None
         self.reserve = 0
@@ -1529,7 +1552,35 @@ class MixedWindow:
         elif self.work.bound(key):
             self.count("insert on a level whose T is a bound")
         self.count("insert behind a tail" if self.sizes(key) else "insert into an empty level")
+        self.placed[slot] = key
         return self.run.insert(*key, self.random.randint(5, 60), slot)
+
+    def spare(self):
+        """A strategy record that dispatch rejects, for a beat whose budget has no room for any other.
+
+        A cancel of a used-up order waits until dispatch is sure to find its
+        slot free. Before that, dispatch sends it on to the lane, where it
+        searches the level and leaves the level's T a bound.
+        """
+        run = self.run
+        ready = [slot for slot in self.filled if not self.work.lane_cancel(slot)]
+        if ready:
+            slot = ready[0]
+            self.filled.remove(slot)
+            self.count("cancel of an order that a trade has used up")
+            return run.cancel(*self.placed[slot], slot, self.random.randint(1, lm.TOTAL_MAX))
+        if self.outside and self.random.random() < 0.5:
+            slot, key = self.outside.pop(0)
+            self.free.append(slot)
+            self.count("cancel beyond the window")
+            return run.cancel(*key, slot, self.random.randint(1, lm.TOTAL_MAX))
+        instrument, side = self.random.choice(self.books)
+        beyond = self.random.randint(1, MIXED_BEYOND)
+        key = (instrument, side, -beyond if side == BID else lm.LEVELS - 1 + beyond)
+        slot = self.free.pop(0)
+        self.outside.append((slot, key))
+        self.count("insert beyond the window")
+        return run.insert(*key, self.random.randint(5, 60), slot)
 
     # beats
 
@@ -1541,6 +1592,7 @@ class MixedWindow:
         key = (instrument, side, lm.field(record, 32, 32) - engine.base[instrument])
         trade = not order and lm.field(record, 0, 4) == lm.REPLAY_TRADE
         bound = trade and self.work.bound(key)
+        busy = order and engine.busy(lm.field(record, 80, 9))
         if trade and self.passed:
             self.passed = False
         elif trade:
@@ -1565,8 +1617,12 @@ class MixedWindow:
             self.count("trade that fills at a level whose T is a bound")
         self.count("order filled wholly", used)
         self.count("order filled partly", len(fills) - used)
-        if effect:
-            self.count("cancel %s" % effect)
+        self.filled += [slot for slot in fills if engine.pool[slot] is None and slot in self.placed]
+        for made in engine.records[instrument][start:]:
+            if lm.field(made, 0, 4) == lm.OUT_REJECT:
+                self.count("reject %s" % REASONS[lm.field(made, 4, 4)])
+        if effect and busy:
+            self.count(CANCEL_EFFECTS[effect])
         return record
 
     def beat(self):
@@ -1597,18 +1653,19 @@ class MixedWindow:
             if not self.affordable(cost, planned=action == "amend" or deep):
                 action = "idle"
         if action == "idle" or (action == "insert" and key is None):
-            self.count("beat without a strategy record")
-            self.run.step(*replay)
-            return
-        if action == "insert":
+            order = self.spare()
+        elif action == "insert":
             order = self.insert(key)
         elif action == "amended":
             self.count("amend")
             order = self.insert(target)
         else:
             slot, key, kind = target
-            self.count("cancel of the %s order" % kind if self.work.engine.busy(slot)
-                       else "cancel of an order that a trade has filled")
+            if self.work.engine.busy(slot):
+                self.count("cancel of the %s order" % kind)
+            else:
+                self.count("cancel of an order that a trade has just used up")
+                self.filled.remove(slot)
             order = self.run.cancel(*key, slot, self.random.randint(1, lm.TOTAL_MAX))
             self.cancelled = key
             if action == "amend":
@@ -1624,6 +1681,7 @@ class MixedWindow:
             self.beat()
         if figure is not None:
             run.window(False, figure)
+        opened = len(run.body)
         work = self.work
         accesses, cycles, events, work.peak = work.accesses, work.sequencer, work.events, 0
         self.counting = True
@@ -1631,6 +1689,7 @@ class MixedWindow:
             self.beat()
         self.counting = False
         accesses, cycles, events = work.accesses - accesses, work.sequencer - cycles, work.events - events
+        full_beats(run.body[opened:], "mixed window on lane %d" % self.lane)
         if figure is not None:
             run.window(True, figure, accesses, events, cycles)
         self.counts["pool accesses"] = accesses
