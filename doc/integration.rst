@@ -91,8 +91,13 @@ layout (black boxes), and any chip-level run of the views.
 
 The abstract of release 1.1 has the outline, pin names, edges and layers of
 release 1.0, but 669 of its 781 pins stand at other places along their edges,
-because the floorplan places the pins anew on every run. A chip built on the
-1.0 abstract must take the 1.1 abstract and route to its pins.
+because the floorplan then placed the pins anew on every run. A chip built on
+the 1.0 abstract must take the 1.1 abstract and route to its pins. From
+release 1.2 on the floorplan places every signal pin where the 1.1 abstract
+has it (specification, Pins), and ``make handoff`` compares the new
+abstract's pins with that table name by name (``build/handoff/pins.txt``),
+so a chip built on the 1.1 abstract takes later releases without moving a
+wire at the block's edge.
 
 Power
 -----

@@ -160,7 +160,9 @@ sequencer idle when the beat is accepted. A trade that follows pool work of
 its own lane, such as an insert behind a tail one beat before, waits for that
 work in the sequencer queue. An event that follows a cancel on its level
 issues at the next edge, apart from the waits listed under Cancels in flight,
-so a cancel adds no edge to the events behind it.
+so a cancel adds no edge to the events behind it. A second H adds no edge
+either: both shares of a fill are formed at modify (E6), and the sequencer
+chooses between them as it loads the command (E7).
 
 ====== ==============================================================
 Edge   Register loaded
@@ -809,10 +811,13 @@ Ports                               Edge   Span (um)       Layer
 ``clk_*``, ``rst_*``, ``scan_*``    south  78.61 to 116.04 M5
 =================================== ====== =============== =====
 
-The placer places each pin inside its span on every run, so the positions
-follow the floorplan. In release 1.1 ``clk_core`` stands at x = 86.41 um and
-``clk_fabric`` at 89.00 um, and 669 of the 781 pins stand at other places
-along their edges than in release 1.0 (``runs/handoff_views.rst``).
+From release 1.2 on every signal pin stands where the release 1.1 abstract
+puts it. The table ``flow/pin_table.csv``, generated from that abstract by
+``scripts/pin_table.py``, gives each of the 779 signal ports its layer and
+rectangle, and the floorplan places each port there and stops on a port that
+the table lacks. The spans above are those of the 1.1 placement, which the
+table keeps. ``clk_core`` stands at x = 86.41 um and ``clk_fabric`` at
+89.00 um.
 
 Routing layers
 ~~~~~~~~~~~~~~

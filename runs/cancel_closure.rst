@@ -43,7 +43,10 @@ of an earlier cancel, and the update then took T to 16,378. A settled cancel
 that empties its level now also drops the returned sum (DR-34). A further
 set of constrained random runs, on one or two instruments with two to five
 levels per book and insert sizes scaled up to 16,583 lots, passed, and failed when either insert
-rule or the trade rule was taken out.
+rule or the trade rule was taken out. Those runs were not committed. In
+release 1.2 the ``random`` run gained two segments of this kind with fixed
+seeds, on instrument 0 and on instruments 8 and 9, with insert sizes up to
+16,383 lots (``second_h_closure``).
 
 Synthesis
 ---------
