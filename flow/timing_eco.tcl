@@ -168,10 +168,14 @@ puts "timing repair: [llength $port_nets] port nets held"
 # wires. Only the nets that the repair touched lose their routes and are
 # routed again. The setup margin covers what the routes of the touched nets
 # add: a path repaired to +4.1 ps on estimates read -2.6 ps once routed.
+# Sign-off read hold 1 to 4 ps below this stage's extraction (+3.7 ps on a
+# dispatch skid register against +5.9), so a round also runs while hold is
+# below hold_goal.
 # Where no site is free near a new hold buffer, the legalizer
 # puts it up to 44 um away, and the wire to it undoes its repair: a second
 # round, on the extraction of the first round's routes, mends those.
 set repair_rounds 2
+set hold_goal 8.0
 for {set round 1} {$round <= $repair_rounds} {incr round} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
     write_spef $out/routed_$round.spef
@@ -183,17 +187,17 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
         report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1
         report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1
     }
-    if {$setup >= 0 && $hold >= 0} break
+    if {$setup >= 0 && $hold >= $hold_goal} break
 
     remove_fillers
     note_layout
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin 10 -hold_margin 8
+    repair_timing -setup -hold -setup_margin 10 -hold_margin 10
     # Hold buffers are weak, and some land on wires too long for the slew
     # limit. The electrical repair that mends them moves hold again, so hold
     # is repaired once more.
     repair_design
-    repair_timing -hold -hold_margin 8
+    repair_timing -hold -hold_margin 10
     join_lane_groups
     hold_clock_cells
     detailed_placement
