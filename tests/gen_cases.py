@@ -3837,6 +3837,204 @@ def write_back_hold_cases(run, slots, limit):
         write_back_hold_case(run, slots, [(first, ASK), (first, BID), (second, ASK), (second, BID)], limit)
 
 
+# Entry 7 must count down and free. Inserts behind the occupant's seven tails
+# hold entries 0 to 6, so a cancel that leaves a queue of one takes entry 7
+# with a returned size. Once the lane has drained, a trade past that level to
+# one beyond must not wait for it.
+ENTRY_SEVEN_BOUND_LIMIT = 17
+
+
+def entry_seven_bound_case(run, slots, occupant, victim, side, tails):
+    near, level, far, price = (walk_level(side, position) for position in (20, 30, 40, 45))
+    short, head, tail, beyond = (slots.take() for _ in range(4))
+    run.step(order=run.insert(victim, side, near, 5, short))
+    run.step(order=run.insert(victim, side, level, 10, head))
+    run.step(order=run.insert(victim, side, level, 10, tail))
+    run.step(order=run.insert(victim, side, far, 10, beyond))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    for level_behind in tails:
+        run.step(order=run.insert(occupant, ASK, level_behind, 1, slots.take()))
+    run.step(order=run.cancel(victim, side, level, tail))
+    run.barrier(idle=24)
+    place = run.span_open()
+    run.step(run.trade(victim, side, price, 20), span=True)
+    run.span_close(place, FIGURE_LATENCY, victim, ENTRY_SEVEN_BOUND_LIMIT)
+    expect(run, victim, start, [(CANCELLED, tail, 10), (FILL, short, 5), (FILL, head, 10), (FILL, beyond, 5)],
+           "trade past the level of entry 7 after its update")
+    run.step(order=run.cancel(victim, side, far, beyond))
+    run.barrier()
+
+
+def stale_head_case(run, slots, instrument, side):
+    """A trade uses up the head of a queue of two, and the entry must write the new head back.
+
+    The used-up slot is then reused on another level, so that a head left
+    stale in the word points at that order.
+    """
+    level, other = walk_level(side, 12), walk_level(side, 40)
+    head, second = slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 5, head))
+    run.step(order=run.insert(instrument, side, level, 10, second))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    run.step(run.trade(instrument, side, level, 5))
+    run.barrier(idle=24)
+    run.step(order=run.insert(instrument, side, other, 7, head))
+    run.barrier(idle=24)
+    run.step(run.trade(instrument, side, level, 4))
+    expect(run, instrument, start, [(FILL, head, 5), (ACK, head, 7), (FILL, second, 4)],
+           "head moved on by a fill that uses up the head order")
+    run.step(order=run.cancel(instrument, side, level, second))
+    run.step(order=run.cancel(instrument, side, other, head))
+    run.barrier()
+
+
+def empty_cancel_case(run, slots, instrument, side):
+    """An alone cancel on a level that a fill has just emptied, while the entry still holds a returned size.
+
+    The cancel names the level but its slot rests elsewhere, so it finds
+    nothing and, being settled on an empty level, makes T exact at once. A
+    trade past the level then does not wait for an update, which the busy
+    input queue holds off.
+    """
+    level, far, price = (walk_level(side, position) for position in (20, 30, 32))
+    head, tail, beyond, elsewhere = (slots.take() for _ in range(4))
+    run.step(order=run.insert(instrument, side, level, 5, head))
+    run.step(order=run.insert(instrument, side, level, 10, tail))
+    run.step(order=run.insert(instrument, side, far, 10, beyond))
+    run.step(order=run.insert(instrument ^ 1, BID, 40, 3, elsewhere))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    run.step(*busy_deltas(run, instrument, 0), order=run.cancel(instrument, side, level, tail))
+    run.step(*busy_deltas(run, instrument, 1))
+    run.step(run.trade(instrument, side, level, 5), busy_deltas(run, instrument, 2)[1])
+    lane_beats(run, busy_records(run, instrument, 24))
+    run.step(*busy_deltas(run, instrument, 3), order=run.cancel(instrument, side, level, elsewhere))
+    place = run.span_open()
+    run.step(run.trade(instrument, side, price, 8), busy_deltas(run, instrument, 4)[1], span=True)
+    run.span_close(place, FIGURE_LATENCY, instrument, EMPTY_CANCEL_LIMIT)
+    lane_beats(run, busy_records(run, instrument, 6))
+    quiet_deltas(run, instrument)
+    expect(run, instrument, start, [(CANCELLED, tail, 10), (FILL, head, 5), (REJECT, elsewhere, lm.REASON_NO_ORDER),
+                                    (FILL, beyond, 8)],
+           "cancel that finds a level just emptied")
+    run.barrier(idle=24)
+    run.step(order=run.cancel(instrument, side, far, beyond))
+    run.step(order=run.cancel(instrument ^ 1, BID, 40, elsewhere))
+    run.barrier()
+
+
+EMPTY_CANCEL_LIMIT = 19
+
+
+def bound_sweep_case(run, slots, instrument, side, position):
+    """A trade priced 16 positions past a level whose T is a bound must wait for it.
+
+    A trade takes 3 lots of the level's head and a cancel of its second order
+    follows in the same beat, so the cancel is not alone. The trade behind
+    them fills the 7 lots left and 8 of the level at its price, where a
+    trade that did not wait would take its whole size at the bound level.
+    """
+    level, price = walk_level(side, position), walk_level(side, position + 16)
+    head, second, far = slots.take(), slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 10, head))
+    run.step(order=run.insert(instrument, side, level, 10, second))
+    run.step(order=run.insert(instrument, side, price, 20, far))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    run.step(run.trade(instrument, side, level, 3), order=run.cancel(instrument, side, level, second))
+    run.step(run.trade(instrument, side, price, 15))
+    expect(run, instrument, start, [(FILL, head, 3), (CANCELLED, second, 10), (FILL, head, 7), (FILL, far, 8)],
+           "trade 16 positions past a bound level at %d" % position)
+    run.step(order=run.cancel(instrument, side, price, far))
+    run.barrier()
+
+
+def large_beside_bound_case(run, slots, occupant, victim, side):
+    """An insert of 3,000 lots on an exact level while entry 7 keeps a returned size behind a full input queue.
+
+    Inserts into seven empty levels take entries 0 to 6, a cancel of the tail
+    of a queue of three takes entry 7, and busy deltas hold off its update
+    long after the cancel has completed.
+    """
+    holder, target = walk_level(side, 30), walk_level(side, 40)
+    queue = [slots.take() for _ in range(3)]
+    for slot in queue:
+        run.step(order=run.insert(victim, side, holder, 5, slot))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    fresh = [slots.take() for _ in range(7)]
+    for index, slot in enumerate(fresh):
+        run.step(order=run.insert(occupant, BID, 10 + index, 1, slot))
+    run.step(*busy_deltas(run, victim, 0), order=run.cancel(victim, side, holder, queue[2]))
+    lane_beats(run, busy_records(run, victim, 40))
+    large = slots.take()
+    place = run.span_open()
+    run.step(*busy_deltas(run, victim, 1), order=run.insert(victim, side, target, 3000, large), span=True)
+    run.span_close(place, FIGURE_LATENCY, victim, LARGE_BESIDE_BOUND_LIMIT)
+    lane_beats(run, busy_records(run, victim, 8))
+    quiet_deltas(run, victim)
+    expect(run, victim, start, [(CANCELLED, queue[2], 5), (ACK, large, 3000)],
+           "large insert beside a held bound in entry 7")
+    run.barrier(idle=24)
+    for index, slot in enumerate(fresh):
+        run.step(order=run.cancel(occupant, BID, 10 + index, slot))
+    for slot in queue[:2]:
+        run.step(order=run.cancel(victim, side, holder, slot))
+    run.step(order=run.cancel(victim, side, target, large))
+    run.barrier()
+
+
+LARGE_BESIDE_BOUND_LIMIT = 16
+
+
+def lane_fault_cases(run, slots):
+    # entry 7 and the entry flags on lane 1
+    lane = 1 % LANES
+    first, second = lane_instruments(lane)
+    for instrument in (first, second):
+        tidy(run, instrument)
+    tails = [20 + index for index in range(7)]
+    for level in tails:
+        run.step(order=run.insert(second, ASK, level, 1, slots.take()))
+    run.barrier()
+    for side in (ASK, BID):
+        entry_seven_bound_case(run, slots, second, first, side, tails)
+    tidy(run, second)
+    books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
+    for instrument, side in books:
+        stale_head_case(run, slots, instrument, side)
+        empty_cancel_case(run, slots, instrument, side)
+
+    # walk bound sweep on lane 1
+    positions = [position for position in range(48) if not position & 16]
+    for index, position in enumerate(positions):
+        bound_sweep_case(run, slots, *books[index % 4], position)
+
+    # second open insert behind pool work on lane 0
+    first, second = lane_instruments(0)
+    for instrument in (first, second):
+        tidy(run, instrument)
+    books = [(first, ASK), (second, BID), (first, BID), (second, ASK)]
+    for index, (between, gap) in enumerate(((False, 1), (False, 2), (True, 0), (True, 1))):
+        open_inserts_case(run, slots, *books[index], 24, between, gap, True)
+
+    # entry 7 bound and walk carry on lane 4
+    lane = 4 % LANES
+    occupant, victim = lane_instruments(lane)
+    for instrument in (occupant, victim):
+        tidy(run, instrument)
+    for side in (BID, ASK):
+        large_beside_bound_case(run, slots, occupant, victim, side)
+    run.barrier()
+
+
 def build_registers():
     run = Run("registers", seed=61)
     run.begin()
@@ -3947,6 +4145,9 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
 
         # cancels beside trades in every table entry, and entry 7 timed, on every lane
         table_entry_cases(run, spare)
+
+        # faults that only these cases reach, on lanes 0, 1 and 4
+        lane_fault_cases(run, spare)
         run.drain()
         run.counters()
     run.finish()
