@@ -4035,6 +4035,103 @@ def lane_fault_cases(run, slots):
     run.barrier()
 
 
+def head_entry_case(run, slots, occupant, victim, side, tails, cancel):
+    """A new head in table entry len(tails), made by a fill that uses up the head or by a cancel of the head.
+
+    Inserts behind the occupant's tails hold the entries below it. Once the
+    lane has drained, the old head slot is reused on another level, so a
+    head left stale in the word points at that order.
+    """
+    level, other = walk_level(side, 12), walk_level(side, 40)
+    sizes = (10, 10, 10) if cancel else (5, 10)
+    queue = [slots.take() for _ in sizes]
+    for slot, size in zip(queue, sizes):
+        run.step(order=run.insert(victim, side, level, size, slot))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    for level_behind in tails:
+        run.step(order=run.insert(occupant, ASK, level_behind, 1, slots.take()))
+    if cancel:
+        run.step(order=run.cancel(victim, side, level, queue[0]))
+        wanted = [(CANCELLED, queue[0], 10)]
+    else:
+        run.step(run.trade(victim, side, level, 5))
+        wanted = [(FILL, queue[0], 5)]
+    run.barrier(idle=24)
+    run.step(order=run.insert(victim, side, other, 7, queue[0]))
+    run.barrier(idle=24)
+    run.step(run.trade(victim, side, level, 4))
+    wanted += [(ACK, queue[0], 7), (FILL, queue[1], 4)]
+    expect(run, victim, start, wanted, "%s of the head in table entry %d" % ("cancel" if cancel else "fill", len(tails)))
+    for slot in queue[1:]:
+        run.step(order=run.cancel(victim, side, level, slot))
+    run.step(order=run.cancel(victim, side, other, queue[0]))
+    run.barrier()
+
+
+# Entry 7's count must reach zero in the cycle of the completion, whatever its
+# parity. A cancel of the tail of a queue of two takes entry 7 behind inserts
+# that hold entries 0 to 6, and the event that follows it waits for the
+# entry's update. Both limits are the design's own figure, so an update one
+# cycle late fails, and gaps of 0, 1 and 2 put the completion on both parities.
+ENTRY_SEVEN_PARITY_GAPS = (0, 1, 2)
+BOUND_TRADE_LIMIT = 39
+BOUND_INSERT_LIMIT = 37
+
+
+def entry_seven_wait_case(run, slots, occupant, victim, side, tails, gap, large):
+    level, far, price = (walk_level(side, position) for position in (30, 40, 45))
+    head, tail, beyond, fresh = (slots.take() for _ in range(4))
+    run.step(order=run.insert(victim, side, level, 10, head))
+    run.step(order=run.insert(victim, side, level, 10, tail))
+    run.step(order=run.insert(victim, side, far, 10, beyond))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    for index, level_behind in enumerate(tails):
+        run.step(order=run.insert(occupant, ASK, level_behind, 1, slots.take()), gap=gap if index == 0 else 0)
+    run.step(order=run.cancel(victim, side, level, tail))
+    place = run.span_open()
+    if large:
+        run.step(order=run.insert(victim, side, level, 3000, fresh), span=True)
+        run.span_close(place, FIGURE_LATENCY, victim, BOUND_INSERT_LIMIT)
+        wanted = [(CANCELLED, tail, 10), (ACK, fresh, 3000)]
+    else:
+        run.step(run.trade(victim, side, price, 15), span=True)
+        run.span_close(place, FIGURE_LATENCY, victim, BOUND_TRADE_LIMIT)
+        wanted = [(CANCELLED, tail, 10), (FILL, head, 10), (FILL, beyond, 5)]
+    expect(run, victim, start, wanted,
+           "%s behind a bound T in entry 7, gap %d" % ("large insert" if large else "trade", gap))
+    run.barrier(idle=24)
+    if large:
+        run.step(order=run.cancel(victim, side, level, head))
+        run.step(order=run.cancel(victim, side, level, fresh))
+        run.step(order=run.cancel(victim, side, far, beyond))
+    else:
+        run.step(order=run.cancel(victim, side, far, beyond))
+    run.barrier()
+
+
+def entry_state_cases(run, slots):
+    # each table entry's flags and entry 7's count on lane 1
+    lane = 1 % LANES
+    victim, occupant = lane_instruments(lane)
+    for instrument in (victim, occupant):
+        tidy(run, instrument)
+    tails = [20 + index for index in range(7)]
+    for level in tails:
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+    run.barrier()
+    for occupied in range(8):
+        for cancel in (False, True):
+            head_entry_case(run, slots, occupant, victim, (ASK, BID)[(occupied + cancel) % 2], tails[:occupied], cancel)
+    for large in (False, True):
+        for gap in ENTRY_SEVEN_PARITY_GAPS:
+            entry_seven_wait_case(run, slots, occupant, victim, (BID, ASK)[gap % 2], tails, gap, large)
+    tidy(run, occupant)
+
+
 def build_registers():
     run = Run("registers", seed=61)
     run.begin()
@@ -4148,6 +4245,9 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
 
         # faults that only these cases reach, on lanes 0, 1 and 4
         lane_fault_cases(run, spare)
+
+        # table entry flags and entry 7's count parity, on lane 1
+        entry_state_cases(run, spare)
         run.drain()
         run.counters()
     run.finish()
