@@ -2607,7 +2607,7 @@ def stale_second_h_case(run, slots, instrument, side, position, before, idle):
     run.barrier()
 
 
-def open_inserts_case(run, slots, instrument, side, position, between, gap, slow):
+def open_inserts_case(run, slots, instrument, side, position, between, gap, slow, held=0):
     """DR-41: cancel, insert, insert (or cancel, insert, cancel, insert) on one level, the first insert open and
     finding the level empty, the second finding it full.
 
@@ -2621,7 +2621,8 @@ def open_inserts_case(run, slots, instrument, side, position, between, gap, slow
     o5 waits for it. Once the lane is idle a trade of 45 at the level shows H
     of 40 by filling 5 lots of o4. H left at 5 would fill o4 and o5 in full,
     and H taken from the second insert's A would fill nothing where gap is
-    above zero.
+    above zero. held inserts of the other instrument into empty levels follow
+    that cancel, so that the level takes table entry held + 1.
     """
     level = walk_level(side, position)
     head, tail, fourth, fifth = slots.take(), slots.take(), slots.take(), slots.take()
@@ -2639,6 +2640,9 @@ def open_inserts_case(run, slots, instrument, side, position, between, gap, slow
     start = mark(run, instrument)
     if slow:
         run.step(order=run.cancel(partner, ASK, 40, queue[2]))
+    holders = [slots.take() for _ in range(held)]
+    for index, slot in enumerate(holders):
+        run.step(order=run.insert(partner, BID, 20 + index, 1, slot))
     run.step(run.trade(instrument, side, level, 8), order=run.cancel(instrument, side, level, tail))
     run.step(order=run.insert(instrument, side, level, 10, fourth))
     wanted = [(FILL, head if between else tail, 3), (CANCELLED, tail, 10 if between else 7), (ACK, fourth, 10)]
@@ -2651,13 +2655,16 @@ def open_inserts_case(run, slots, instrument, side, position, between, gap, slow
     run.barrier(idle=24)
     run.step(run.trade(instrument, side, level, 45))
     wanted.append((FILL, fourth, 5))
-    expect(run, instrument, start, wanted, "DR-41 %s, gap %d%s" % ("C1 I1 C2 I2" if between else "C1 I1 I2", gap,
-                                                                   ", behind pool work" if slow else ""))
+    expect(run, instrument, start, wanted, "DR-41 %s, gap %d%s%s" % ("C1 I1 C2 I2" if between else "C1 I1 I2", gap,
+                                                                     ", behind pool work" if slow else "",
+                                                                     ", entry %d" % (held + 1) if held else ""))
     run.step(order=run.cancel(instrument, side, level, fourth))
     run.step(order=run.cancel(instrument, side, level, fifth))
     run.step(run.delta(instrument, side, level, 0))
     for slot in queue[:2]:
         run.step(order=run.cancel(partner, ASK, 40, slot))
+    for index, slot in enumerate(holders):
+        run.step(order=run.cancel(partner, BID, 20 + index, slot))
     run.barrier()
 
 
@@ -4132,6 +4139,56 @@ def entry_state_cases(run, slots):
     tidy(run, occupant)
 
 
+# A trade priced at walk position 59 whose only shadow level in range is P
+# goes on at once beside a level of its book whose T is a bound with the
+# shadow bit clear. That level's order is used up by a trade, and a cancel of
+# it in the same beat still reaches the lane because dispatch sees the slot
+# busy, so the cancel keeps the level bound until it completes. The limits
+# are the design's own figures, since waiting for the bound only delays the
+# fill. The fill queues behind the first trade's fill and the cancel in the
+# sequencer, so each cycle of gap takes a cycle off the span.
+WALK_END_POSITION = 59
+WALK_END_LIMITS = {0: 15, 1: 14, 2: 13}
+
+
+def walk_end_case(run, slots, instrument, side, gap):
+    level, price = walk_level(side, 20), walk_level(side, WALK_END_POSITION)
+    used, resting = slots.take(), slots.take()
+    run.step(order=run.insert(instrument, side, level, 5, used))
+    run.step(order=run.insert(instrument, side, price, 10, resting))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    run.step(run.trade(instrument, side, level, 5), order=run.cancel(instrument, side, level, used))
+    place = run.span_open()
+    run.step(run.trade(instrument, side, price, 4), gap=gap, span=True)
+    run.span_close(place, FIGURE_LATENCY, instrument, WALK_END_LIMITS[gap])
+    expect(run, instrument, start, [(FILL, used, 5), (REJECT, used, lm.REASON_NO_ORDER), (FILL, resting, 4)],
+           "trade at walk position %d beside a used-up order's cancel, gap %d" % (WALK_END_POSITION, gap))
+    run.barrier(idle=24)
+    run.step(order=run.cancel(instrument, side, price, resting))
+    run.barrier()
+
+
+def walk_end_pending_cases(run, slots):
+    # trade at walk position 59 beside a bound level, on lane 1
+    first, second = lane_instruments(1 % LANES)
+    for instrument in (first, second):
+        tidy(run, instrument)
+    for gap in sorted(WALK_END_LIMITS):
+        for instrument, side in ((first, ASK), (first, BID), (second, ASK), (second, BID)):
+            walk_end_case(run, slots, instrument, side, gap)
+
+    # second open insert behind pool work in table entry 3, on lane 0
+    first, second = lane_instruments(0)
+    for instrument in (first, second):
+        tidy(run, instrument)
+    books = [(first, ASK), (second, BID), (first, BID), (second, ASK)]
+    for index, (between, gap) in enumerate(((False, 1), (False, 2), (True, 0), (True, 1))):
+        open_inserts_case(run, slots, *books[index], 24, between, gap, True, held=2)
+    run.barrier()
+
+
 def build_registers():
     run = Run("registers", seed=61)
     run.begin()
@@ -4248,6 +4305,9 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
 
         # table entry flags and entry 7's count parity, on lane 1
         entry_state_cases(run, spare)
+
+        # walk end beside a bound on lane 1, second H pending in entry 3 on lane 0
+        walk_end_pending_cases(run, spare)
         run.drain()
         run.counters()
     run.finish()
