@@ -700,7 +700,7 @@ lane's region when every cell and macro that it connects to belongs to that
 lane.
 
 The column width is set by the largest lane and room for five
-``BUFx2_ASAP7_75t_R`` hold buffers on every macro input (105 um2), at 68%.
+``BUFx2_ASAP7_75t_R`` hold buffers on every macro input (105 um2), at 73%.
 Rows shorter than about 14 um beside a macro get no taps, so the columns
 alternate the side of their pair from the pool outward. Pairs then stand back
 to back, and the logic beside two neighbouring pairs forms one band. The west
@@ -712,31 +712,33 @@ the inverters behind them.
 The lanes are sized at a higher density than the strips because, in the
 placements of release 1.0, the lane regions ended near 60% while the pool
 column, which holds the sequencers, the port buffers and most cells that the
-repairs add, ended above 90%. At 68% the pool column is wide enough for its
-four macros to stand in two facing stacks. At 62% for every region the
-placement of the cancel change needed 104% of the rows outside the lanes,
-and at 66% the pool column was too narrow for two stacks and the global
-route missed setup by 26 ps in the sequencers.
+repairs add, ended above 90%. At 62% for every region the placement of the
+cancel change needed 104% of the rows outside the lanes, and at 66% the pool
+column was too narrow for two stacks and the global route missed setup by
+26 ps in the sequencers, so release 1.1 sized the lanes at 68%. The second H
+of release 1.2 added about 10% to each lane. At 68% the pool column then fell
+to one stack and the rows outside the lanes ran 297 um2 short, and at 73% the
+pool column keeps its two facing stacks.
 
 =========== ====== ===== ===== ================================ ========
 Region      West   Width Area  Placed logic                     Placed
             edge   (um)  (um2)                                  density
             (um)
 =========== ====== ===== ===== ================================ ========
-west strip  1.08   16.04 2,234 dispatch, slot marks, input port 86%
+west strip  1.08   16.04 2,235 dispatch, slot marks, input port 92%
                                registers
-lane 0      17.12  21.82 2,264 lane 0                           67%
-lane 1      38.93  21.82 2,264 lane 1                           67%
-lane 2      60.75  21.82 2,264 lane 2                           67%
-pool column 82.57  57.83 6,306 sequencers, bank arbiters, fill  88%
+lane 0      17.12  22.09 2,301 lane 0                           72%
+lane 1      39.20  22.09 2,301 lane 1                           72%
+lane 2      61.29  22.09 2,301 lane 2                           71%
+pool column 83.38  56.48 6,118 sequencers, bank arbiters, fill  91%
                                merge, register block, bridge
-lane 3      140.40 21.82 2,264 lane 3                           67%
-lane 4      162.22 21.82 2,506 lane 4                           60%
-east strip  184.03 2.05  146   fill port registers              87%
+lane 3      139.86 22.09 2,301 lane 3                           72%
+lane 4      161.95 22.09 2,544 lane 4                           65%
+east strip  184.03 2.05  146   fill port registers              99%
 =========== ====== ===== ===== ================================ ========
 
 Each area is what the region leaves to cells once its macros and their halo
-are taken out. The densities are those of the placement of release 1.1, taps
+are taken out. The densities are those of the placement of release 1.2, taps
 included, with the port buffers and the cells that the placement's repairs
 add. The floorplan sizes the west strip from dispatch and the register block,
 and the pool column from the shadow order unit and the fill merge. Only the
@@ -761,13 +763,13 @@ upper one. The pins of every pair face its own lane's logic.
 Macros               x (um)  y of the lower left Orientation Pins face
                              corner (um)
 ==================== ======= =================== =========== =========
-lane 0, bank 0 and 1 29.074  106.800 and 73.176  R0 and MX   west
-lane 1, bank 0 and 1 40.434  106.800 and 73.176  MY and R180 east
-lane 2, bank 0 and 1 72.706  106.800 and 73.176  R0 and MX   west
-lane 3, bank 0 and 1 141.900 106.800 and 73.176  MY and R180 east
+lane 0, bank 0 and 1 29.344  106.800 and 73.176  R0 and MX   west
+lane 1, bank 0 and 1 40.704  106.800 and 73.176  MY and R180 east
+lane 2, bank 0 and 1 73.516  106.800 and 73.176  R0 and MX   west
+lane 3, bank 0 and 1 141.360 106.800 and 73.176  MY and R180 east
 lane 4, bank 0 and 1 177.724 106.800 and 73.176  R0 and MX   west
-pool banks 0 and 1   84.066  118.800 and 97.080  MY and R180 east
-pool banks 2 and 3   122.180 118.800 and 97.080  R0 and MX   west
+pool banks 0 and 1   84.876  118.800 and 97.080  MY and R180 east
+pool banks 2 and 3   121.640 118.800 and 97.080  R0 and MX   west
 ==================== ======= =================== =========== =========
 
 Lane 2's pair stands back to back with pool banks 0 and 1, lane 3's with

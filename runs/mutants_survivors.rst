@@ -1,5 +1,97 @@
-Mutants: the survivors on the lane with settled cancels
-=======================================================
+Mutants: the survivors on the lane with the second H
+====================================================
+
+The second H changed the level table, the lane's issue and modify stages,
+the walk search and the sequencer's fill, so the sign-off's draw moved
+again. The mutant check (``signoff run --only mutants``, default seed) was
+run on the 1.2 RTL with the testbench as it stood after the new mixed window
+and the directed cases for DR-40 to DR-42, and again after each round of
+cases written for the survivors. The drawn text names a line and a net; the
+notes of the check's mutated netlist gave the exact place where the text
+left it open (one position of the walk search, one table entry).
+
+========================= =========== =========== ======================================
+Testbench                 All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ======================================
+as it stood               24 of 30    15 of 20    0, 3, 5, 13, 20, 28, 94, 98, 99, 101, 102
+cases for lane faults     24 of 30    15 of 20    the same
+cases in every entry      26 of 30    15 of 20    3, 5, 13, 20, 94, 98, 99, 101, 102
+position 59 and entry 3   27 of 30    16 of 20    5, 13, 20, 98, 99, 101, 102
+========================= =========== =========== ======================================
+
+Caught by the new cases
+-----------------------
+
+All of them are in the ``stalls`` run.
+
+====== ====================================== ======================================================
+Mutant Change                                 Test
+====== ====================================== ======================================================
+0      bit 4 of lane 1's count for entry 7    entry 7 holds a level whose T is a bound, and a trade
+       inverted at the register, so that the  past it and an insert of 3,000 lots on it are timed
+       count seen alternates between the      to the cycle, each at three start parities: 40 cycles
+       true count and 16 more                 against 39 and 38 against 37 on a copy with the fault
+3      lane 1's walk search counts the level  a trade priced at position 59 whose only shadow level
+       at walk position 59 as short of P      in range is P, beside a bound level before P whose
+                                              shadow bit is clear (a cancel in flight of an order
+                                              that a trade has just used up), timed on both sides
+                                              of both instruments at three gaps: 21 cycles against
+                                              15 on the copy
+28     lane 1's entry 7 takes the inverse of  for every entry of lane 1, a trade that uses up the
+       the next empty flag                    head order of two and a cancel of the head of three,
+                                              then, once the lane is idle, a trade that must fill
+                                              the next order, which a stale head misses
+94     lane 0's entry 3 never reports an      the slow second open insert cases on lane 0 with the
+       unresolved second H to issue (control) level in entry 3: the trade afterwards fills 10 lots
+                                              of two orders where the function fills 5 of one
+====== ====================================== ======================================================
+
+Survivors
+---------
+
+None of these was proved unobservable by a formal tool.
+
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+5      bank 1's macro enable stays on for     Only the macro's enable changes, as for release
+       sequencer 3's bit                      1.1's mutant 4. The extra accesses are reads, of
+                                              row 0 or of the row of a mark grant, which change no
+                                              word, and the read data is taken only in the cycle
+                                              after the sequencer's own read or mark grant.
+13     bit 4 of the clear row that bank 3's   As release 1.1's mutant 13 below.
+       mark clear gathers from the earlier
+       sequencers, forced to 0
+20     a reject in lane 2 gets a real read    As release 1.1's mutant 20 below.
+       select
+98     lane 4's read_valid loses its reset    As release 1.1's mutant 97 below.
+       (control)
+99     lane 4's bound lookup matches entry 7  Only a delay: an insert that must wait while its
+       for every level (control)              level's T is a bound and the total could overflow
+                                              also waits while entry 7 holds another bound level.
+                                              A 3,000-lot insert beside a bound entry 7, timed
+                                              with a span of 16 cycles, passes on a copy with the
+                                              fault. Why the wait does not show there was not
+                                              established.
+101    lane 4's walk carry is loaded in every Between two steps of one trade only an update can
+       modify cycle, not only by walk steps   pass modify, and only where the trade waits for a
+       (control)                              free entry or for command room. The update then
+                                              loads the carry with a value of its own. No case
+                                              yet makes such an update land between two steps of
+                                              a trade that still carries lots, with its level
+                                              above zero; the existing case passes on a copy with
+                                              the fault.
+102    sequencer 3 takes the fill read's      As release 1.1's mutant 101 below.
+       next empty flag in every read cycle
+       (control)
+====== ====================================== ==================================================
+
+Not done: a formal proof of any survivor, a case for mutant 101, and runs of
+the drawn mutants under other seeds.
+
+Release 1.1
+-----------
 
 The lane that issues events behind a cancel at the next edge changed the
 level table, the lane's issue rules and the sequencer's fill, so the sign-off
@@ -24,7 +116,7 @@ every run the bridge's accept match stuck at 0 was proved equivalent and
 replaced (104, then 105 once the renamed text had moved the draw).
 
 Caught by the new cases
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ====== ====================================== ========== ======================================
 Mutant Change                                 Caught by  Test
@@ -57,7 +149,7 @@ each of the eight cases ran 7 cycles over its limit. The cases of mutant 24
 contention run.
 
 Survivors
----------
+~~~~~~~~~
 
 None of these was proved unobservable by a formal tool.
 
