@@ -1,6 +1,83 @@
 Hand-off views, read as the chip would read them
 ================================================
 
+Release 1.2
+-----------
+
+``make handoff`` was run on the 1.2 database (the design and flow of commit
+cc7c4e0, unchanged since 1e78a4a), and each view was read once
+against the routed block in the same way as the views of release 1.1 below:
+the abstract against the floorplan, the 1.1 abstract and the pin table, and
+each corner's timing model against the block's per-port reports
+(``build/handoff/work/CORNER.ports.txt``) for the 17 ports that
+``flow/views_handoff.tcl`` lists, with the figures of the 1.1 tables. The
+scripts that read the 1.1 views reproduced every figure of the 1.1 record
+first. The views read were those of a layout run whose final DEF is byte
+for byte that of the eleventh whole sign-off run (``signoff_whole``), and
+whose views have the same sums as that run's, but for the GDS, whose 1,640
+differing bytes of 182,457,310 start in the stream's date fields; the GDS
+was not read further.
+
+The netlist and the SPEF have the same SHA-256 sums as the final stage's own
+files, and both SDCs equal the checkout's constraints and those of 1.1.
+
+The abstract gives ``SIZE 187.164 BY 141.48`` and is the 1.1 abstract byte
+for byte (``3736acc9f22e...``), so no pin moved. Every pin rectangle equals
+the final DEF's, and the hand-off's own comparison with the pin table
+(``build/handoff/pins.txt``) reads::
+
+    table flow/pin_table.csv: 779 ports
+    differences: 0
+    pins: the abstract's pins stand where the table puts them
+
+All times in ps, read as for 1.1 below:
+
+======================================= ========= ======== ========= ======== =========
+Figure                                  SS layout SS model FF layout FF model SS in 1.1
+======================================= ========= ======== ========= ======== =========
+``fill_tdata[0]``, late clock-to-output 490.67    491.26   265.32    265.75   490.89
+``fill_tdata[0]``, early                409.54    409.20   226.96    226.78   426.23
+``ord_tready``, early                   470.87    470.82   259.15    259.00   511.02
+``ahb_hrdata[0]``, late                 321.36    321.74   147.58    147.70   350.90
+``ahb_hreadyout``, late                 295.15    295.41   139.00    139.04   313.37
+``rpl_tdata[0]``, setup                 -22.07    -22.07   -38.09    -38.09   -33.85
+``rpl_tdata[0]``, hold                  107.67    107.68   81.99     81.98    121.34
+``ord_tdata[127]``, setup               -11.69    -11.70   -31.54    -31.54   -43.83
+``ord_tdata[127]``, hold                92.86     92.87    75.15     75.15    127.10
+``ahb_hwdata[31]``, setup               82.49     82.48    33.54     33.54    99.01
+``ahb_hwdata[31]``, hold                -25.96    -25.96   -4.07     -4.07    -25.71
+======================================= ========= ======== ========= ======== =========
+
+Over the 17 ports at SS, TT and FF the clock-to-output tables agree with the
+reports within 0.61 ps (``rpl_tready`` late at SS) and the setup and hold
+checks within 0.13 ps (``ahb_hsize[0]`` setup at SS). Every late table is
+later than the report and every early table earlier, the closest by
+0.001 ps (``fill_tvalid`` at FF), below the reports' resolution. The 1.1
+exception of ``ord_tready`` does not return: its reported path now starts at
+the register of the earliest arrival. The same 153 pins as in 1.1 have no
+arcs, and the 1.1 and 1.2 models have the same pins and kinds of arc.
+
+=========================================== ===== ===== ===== ======
+Figure, from the models                     SS    TT    FF    SS 1.1
+=========================================== ===== ===== ===== ======
+``clk_core`` minimum period                 938.8 752.0 657.6 945.9
+``clk_core`` insertion, longest (rise)      241.3 182.6 151.3 281.9
+``clk_core`` insertion, shortest (rise)     145.5 110.1 90.0  185.2
+``clk_fabric`` minimum period               707.5 483.8 359.2 570.5
+=========================================== ===== ===== ===== ======
+
+The insertion is about 40 ps shorter than in 1.1, as in the final stage's
+tree report. The ``clk_fabric`` minimum period rose by 137 ps at SS: the
+worst fabric register path now runs from ``u_bridge.state[0]`` to
+``u_bridge.hrdata[28]`` through two repair buffers and keeps 2,149 ps of
+slack on the 2,857 ps period. At TT and FF the ``clk_core`` minimum period
+of the models lies 2.2 and 3.3 ps above the period less the worst register
+slack that the timer found; that gap was not traced. Not read: shift mode,
+the GDS's contents, and any chip-level run of the views.
+
+Release 1.1
+-----------
+
 ``make handoff`` was run on the routed block of the eighth whole sign-off
 run, a clean checkout of commit c3fb5cf (``cancel_closure``,
 ``signoff_whole``), and each view of release 1.1 was read once against the
@@ -19,7 +96,7 @@ written from is the final stage's. These three views were not read further.
 Both SDCs are the checkout's constraints and are unchanged from release 1.0.
 
 Abstract
---------
+~~~~~~~~
 
 The LEF gives ``SIZE 187.164 BY 141.48``, the die of the frozen outline, as
 in release 1.0. Its SHA-256 sum (``3736acc9f22e...``) differs from that of
@@ -62,7 +139,7 @@ error, and a count on the final DEF found 18 M9 straps and 126 M8 to M9 vias,
 all inside the 18 pin rectangles.
 
 Timing models
--------------
+~~~~~~~~~~~~~
 
 Each model's table was read at zero slew on the input or clock pin and, for
 outputs, at the output pin's own capacitance plus the 5 fF that the
@@ -151,7 +228,7 @@ the tree itself.
 The Liberty area is 20,456.0 um2, the area of the cells.
 
 Estimates
----------
+~~~~~~~~~
 
 Every arc through an SRAM macro rests on the macros' typical-only Liberty,
 which stands in at SS and FF: the level read into the lanes, the pool read
@@ -160,7 +237,7 @@ of the paths in the ports reports passes through a macro, but the minimum
 period of ``clk_core`` covers the macro paths too.
 
 Shift mode
-----------
+~~~~~~~~~~
 
 The models cover the functional mode only. Scan shift is given by its SDC
 (``lamegor_me_shift.sdc``, both clocks at 10 ns, scan ports at 40% of the
@@ -169,7 +246,7 @@ netlist and SPEF, or from the block's own sign-off, which times the shift
 mode at both corners.
 
 Not read
---------
+~~~~~~~~
 
 The GDS, the netlist and the SPEF were compared by their sums only. The TT
 figures were compared but are not shown in the first table. The views have

@@ -63,6 +63,13 @@ cancel change, lanes at 62%   ``cancel_closure``        placement stopped   not 
 lanes at 66%                  ``cancel_closure``        GR        -26.0     -988      +7.3      0        not run not kept
 lanes at 68%, two pool stacks ``cancel_closure``        route     +16.5     0         +7.6      0        0       20,752
 leaf cap on moved registers   ``cancel_closure``        route     +6.1      0         +7.9      0        0       20,689
+second H, lanes at 68%        ``second_h_closure``      placement stopped   not timed not timed not run  not run not kept
+lanes at 73%, gate at -30 ps  ``second_h_closure``      route     +2.1      0         +8.1      not read 0       21,072
+pins from the 1.1 table       ``second_h_closure``      route     -11.0     not kept  +7.8      not read 0       21,051
+excess as the fill ends       ``second_h_closure``      route     +0.3      0         +8.1      not read 0       21,277
+stitch buffers within 3 um    ``second_h_closure``      route     +0.3      0         +8.4      not read 0       not kept
+zero share from the lane      ``second_h_closure``      route     +13.1     0         +5.9      not read 0       21,122
+hold goal 8 ps                ``second_h_closure``      route     +13.3     0         +10.0     1        0       21,150
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -89,7 +96,8 @@ committed. The row "macro grid" is the database of the second whole
 sign-off run, "port registers on all paths" that of the third, "slew repair
 after hold repair" that of the fourth, "clock buffers join lanes" that of
 the fifth, "timing repair stage" that of the sixth, "port nets held"
-that of the seventh and "leaf cap on moved registers" that of the eighth,
-release 1.1 (the ninth and tenth runs wrote the same DEF). The run with scan enable
+that of the seventh, "leaf cap on moved registers" that of the eighth,
+release 1.1 (the ninth and tenth runs wrote the same DEF), and "hold goal
+8 ps" that of the eleventh, release 1.2. The run with scan enable
 timed stopped at global route, 725.6 ps short of setup. The last run is
 drawn in ``lamegor_me_routed.png``.

@@ -4,20 +4,20 @@ lamegor_me,bench_fill_latency_cycles,11
 lamegor_me,bench_multi_lane_events_per_kcycle,3000
 lamegor_me,bench_same_level_trades_per_kcycle,1000
 lamegor_me,bench_single_lane_events_per_kcycle,1000
-lamegor_me,bench_single_lane_mixed_events_per_kcycle,921
+lamegor_me,bench_single_lane_mixed_events_per_kcycle,1000
 lamegor_me,bench_spent_trade_burst_cycles,92
 lamegor_me,bench_walk_position_spread_cycles,2
 lamegor_me,bench_walk_trade_burst_cycles,204
-lamegor_me,cell_area_um2,16328.2
+lamegor_me,cell_area_um2,16788.5
 lamegor_me,core_area_um2,25774.8
 lamegor_me,die_area_um2,26480
 lamegor_me,excepted_endpoints,328
 lamegor_me,exceptions,22
-lamegor_me,hold_slack_ns,0.004046
+lamegor_me,hold_slack_ns,0.006931
 lamegor_me,max_delays_ns,0.952
 lamegor_me,period_ns,0.952
-lamegor_me,power_mw,113.688
-lamegor_me,setup_slack_ns,0.02061
-lamegor_me,synth_cells,95328
-lamegor_me,timed_endpoints,95032
-lamegor_me,wire_length_um,794743
+lamegor_me,power_mw,114.589
+lamegor_me,setup_slack_ns,0.02319
+lamegor_me,synth_cells,101961
+lamegor_me,timed_endpoints,99252
+lamegor_me,wire_length_um,801534
