@@ -22,10 +22,10 @@ The block's core clock tree starts at the ``clk_core`` pin in the middle of
 the south edge. Its insertion delay is held to 380 ps or less at the slow
 corner, and the port registers of the three streams sit within 30 ps of the
 mean arrival, so the neighbours can be balanced to that mean. On the
-routed block of release 1.1 the latest register clock pin is 320.7 ps after
-the pin at the slow corner with the 5% late derate, and the timing models
-give 281.9 ps at zero slew on the pin, without the derate
-(``runs/handoff_views.rst``).
+routed block of release 1.2 the latest clock pin is 277.2 ps after the pin
+at the slow corner with the 5% late derate (``make check-clock-insertion``,
+320.7 ps in 1.1), and the timing models give 241.3 ps at zero slew on the
+pin, without the derate (``runs/handoff_views.rst``).
 
 Port timing
 -----------
@@ -64,25 +64,26 @@ and how transfers around it end.
 Sign-off results
 ----------------
 
-The last whole sign-off run (the tenth, ``make signoff`` on a clean
-checkout of commit 5d258d1, which holds the design and flow of release 1.1,
-commit c3fb5cf, with its record) passed all 29 checks that apply, and every
+The last whole sign-off run (the twelfth, ``make signoff`` on a clean checkout
+of commit a3e841a, the release commit of 1.2, which holds the design and flow of
+commit cc7c4e0 with its record) passed all 29 checks that apply, and every
 own check passed after it, so the block is signed off. Its figures equal
-those of the eighth run, which signed 1.1 off first. Lines from its
+those of the eleventh run, which signed 1.2 off first. Lines from its
 report::
 
     SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  slack        42 of 42 items passed
     PASS  clocks       16 of 16 items passed
-            slew/func/TT 47.728 ps (at most 60), lane[4].u_lane.u_table.entry_head[56]$_DFFE_PP_/CLK; 0 of 23023 pins over
+            slew/func/TT 52.813 ps (at most 60), lane[4].u_lane.u_table.entry_ahead[5]$_DFF_P_/CLK; 0 of 24078 pins over
     PASS  ir           2 of 2 items passed
-            drop/VDD 1.4314 % (at most 2), 10 mV at lane[1].u_lane.u_memory.bank[1].u_regfile
+            drop/VDD 1.4229 % (at most 2), 9.96 mV at lane[0].u_lane.u_memory.bank[1].u_regfile
     PASS  drc          3 of 3 items passed
     PASS  lvs          7 of 7 items passed
     PASS  gatesim      24 of 24 items passed
+    PASS  record       24 of 24 items passed
 
-Setup slack was +20.6 ps and hold +4.0 ps at the worst of both modes and
-corners, and the sign-off's port skew 28.1 ps against its bar of 47.6 ps
+Setup slack was +23.2 ps and hold +6.9 ps at the worst of both modes and
+corners, and the sign-off's port skew 17.4 ps against its bar of 47.6 ps
 (``runs/signoff_whole.rst``); ``runs/signoff_release.rst`` records the
 release runs. Estimates, and what was not checked: every arc and power
 figure through an SRAM macro (typical Liberty only, with 1.0 mW a macro

@@ -1,6 +1,77 @@
 Lamegor-ME release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the routed Lamegor-ME block at ``LANES = 5`` with a lane that
+takes both streams of one instrument at one event a cycle. It keeps the ten
+instrument slots, the ten two-port and four single-port 128x64 SRAM macros,
+the ports, records and registers, the outline fixed at RTL freeze (die
+187.164 x 141.480 um) and, from this release on, the pin positions of the
+1.1 abstract, on ASAP7 at 1.05 GHz. The eleventh whole sign-off
+run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+cc7c4e0, ended SIGNOFF PASS with every locked goal met and every own check
+passing, and its record is committed in the release commit a3e841a. The
+release run on that commit passed its 29 checks, and the twelfth whole run,
+a plain ``make signoff`` on a clean checkout of a3e841a, passed its 29
+checks, the record check among them, and every own check, with the same
+figures. The README names the release commit and the sign-off run behind
+every figure.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An insert behind a cancel that was not alone, or behind a fill sent while
+  T was a bound, no longer waits for the level's emptiness. The lane keeps a
+  second value of H in the level table entry, a trade at P sends both fill
+  shares, and the sequencer takes the one that matches what the insert found
+  (specification, Cancels in flight, part Second H). A second such insert on
+  one level waits until the sequencer has executed the first.
+* Updates of the level word take every issue cycle in which no event
+  enters, the cycles of trades that find no shadow level among them, and an
+  insert writes its own order into the level word as the tail. A trade
+  waits for a bound level before its price only where its walk finds a
+  shadow level short of P.
+* No record, outcome or port changes; the interface description gains the
+  amend under Requests that meet. The single-lane run's mixed window now
+  holds both streams of lane 4's two instruments in every beat, with
+  inserts at levels the trades reach, cancels of every queue position,
+  amends behind trades and deltas in flight and fills of shadow orders, and
+  measures ``single_lane_mixed_events_per_kcycle`` at 1000 (921 in 1.1, on a
+  window that kept its orders out of the trades' reach).
+* The design review findings DR-40 to DR-44 came from a review of that
+  change. The hazards run has directed cases for DR-40 to DR-42, the orders
+  run one for DR-39, and the random run two segments of large inserts.
+* The floorplan places every signal pin where the 1.1 abstract has it, from
+  a committed table, and the hand-off compares the new abstract's pins with
+  it. The 1.2 abstract equals the 1.1 abstract byte for byte.
+* The lane regions are sized at 73% instead of 68%, the timing repair stage
+  repairs to a hold goal of 8 ps and pads scan stitches below 12 ps of hold
+  where a buffer fits beside the stitch's driver (``runs/second_h_closure.rst``).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Events still wait in the cases that the specification lists as
+  contention: pool work beyond the sequencer's rate (a read takes the
+  sequencer two cycles), an insert whose total could pass 16,383 while T is
+  a bound, a trade whose walk passes a bound level to a shadow level beyond
+  it, and a second amend of one level before the first insert has
+  completed. The mixed window stays within the sequencer's rate and leaves
+  these out, and a trade visits one shadow level a cycle.
+* Every timing and power figure through an SRAM macro rests on the macros'
+  typical-only Liberty, and their power adds the specification's 1.0 mW per
+  macro. These figures are estimates.
+* The timing models cover the functional mode only.
+* The sign-off's DRC deck samples windows of the die; the 1.2 database
+  passed the default draw only.
+* The seven mutants that survive the bench, three of the 30 drawn over all
+  modules and four of the 20 in control logic, are listed with their
+  argument in ``runs/mutants_survivors.rst``. None was proved unobservable
+  by a formal tool.
+* The views have not been used in a chip-level run.
+
 Release 1.1
 -----------
 

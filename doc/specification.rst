@@ -626,7 +626,7 @@ the north core edge, so the southern half of the core holds no macro, and the
 buses between dispatch, the lanes, the pool and the east edge cross the block
 there.
 
-The region and macro tables below are those of release 1.1, whose floorplan
+The region and macro tables below are those of release 1.2, whose floorplan
 differs from the earlier runs in the lane density and in the two facing
 stacks of pool macros. The other measured figures here and in the section
 Power come from the routed run "macro grid, sinks at 84 ps" of the run table, from the synthesis, floorplan
@@ -941,9 +941,10 @@ measures it at the typical corner, 0.7 V, so the budget is 14 mV on VDD and
 a drop of its own that adds to this and must be budgeted at the chip level.
 The current is that of the testbench's workload run on the final netlist.
 The sign-off takes each SRAM macro's power from its typical Liberty and adds
-the specification's 1.0 mW for one access per cycle on top. The second whole
-sign-off run put the block at 106.6 mW at the typical corner, of which
-83.7 mW is the macros'. Each two-port macro counts 5.8 mW from its Liberty
+the specification's 1.0 mW for one access per cycle on top. The eleventh
+whole sign-off run, of release 1.2, put the block at 114.6 mW at the typical
+corner, of which 83.7 mW is the macros', 8.5 mW the clock's and 2.0 mW
+leakage. Each two-port macro counts 5.8 mW from its Liberty
 and 1.0 mW added, and each pool macro 3.0 mW and 1.0 mW. The specification's
 figure alone would put the 14 macros at 14 mW. Neither figure rests on a
 model of the SRAMs' own current, so the drops below are estimates.
@@ -951,17 +952,18 @@ model of the SRAMs' own current, so the drops below are estimates.
 ==== ============== ======================================== ============
 Rail Worst drop     Where                                    Average drop
 ==== ============== ======================================== ============
-VDD  9.8 mV, 1.40%  lane 0, lower macro (``bank[1]``)        1.9 mV
-VSS  9.4 mV, 1.34%  lane 0, lower macro (``bank[1]``)        1.7 mV
+VDD  10.0 mV, 1.42% lane 0, lower macro (``bank[1]``)        2.3 mV
+VSS  9.8 mV, 1.40%  lane 0, lower macro (``bank[1]``)        2.0 mV
 ==== ============== ======================================== ============
 
-Both rails meet the budget, VDD with 4.2 mV to spare. The drop is largest at
+Both rails meet the budget, VDD with 4.0 mV to spare. The drop is largest at
 the lane macros, which at 6.8 mW each are the largest loads of the block.
 A lower lane macro has one M8 strap of each net above it and an upper one
-two, and the lower macros reach 6.4 to 9.8 mV on VDD and 7.3 to 9.4 mV on
-VSS, against 4.4 to 6.4 mV and 4.5 to 6.3 mV at the upper ones. The pool
-macros reach 3.9 to 4.4 mV on either rail, and no standard cell more than
-7.3 mV on VDD or 7.7 mV on VSS.
+two, and the lower macros reach 6.7 to 10.0 mV on VDD and 7.9 to 9.8 mV on
+VSS, against 4.3 to 6.3 mV and 5.0 to 6.5 mV at the upper ones. The pool
+macros reach 4.0 to 5.2 mV on VDD and 4.2 to 4.4 mV on VSS, and no standard
+cell more than 9.5 mV on VDD or 8.7 mV on VSS. These figures are those of
+the eleventh run's drop maps, read per instance at the worst terminal.
 
 Clocking
 --------

@@ -1,6 +1,35 @@
 Release runs
 ============
 
+Release 1.2: the release run
+----------------------------
+
+``signoff run signoff/lamegor_me.toml -j 3 --release --out build/signoff/release``
+ran on the checkout of the eleventh whole run, moved to the release commit
+a3e841a once that run's record had been committed there, with signoff/pending
+empty. It ended::
+
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  record       24 of 24 items passed
+
+It took 67 minutes at three jobs, beside the twelfth whole run at three
+jobs. Its 29 checks are the whole run's 28 and the record check, which
+compared its figures with those that the eleventh run had written, the
+mixed single-lane figure among them, and passed. Every figure of its report
+equals the eleventh run's but the RTL simulation's run time (setup
++23.2 ps, hold +6.9 ps, port skew 17.4 ps, clock-pin slew 52.8 ps, drop
+1.42%, 114.6 mW, mutants 27 of 30 and 16 of 20). Release 1.2 is signed off
+under the release bars, with nothing open. No further DRC ``--seed`` draw
+was run on the 1.2 database.
+
 Release 1.1: the release run
 ----------------------------
 

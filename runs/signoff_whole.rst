@@ -374,6 +374,94 @@ and own checks, figure by figure (the bench figures 3000, 1000, 921, 1000,
 outline, Vt mix, clock-pin slew and the 95,085 logic cells of the size
 check), and all agree.
 
+The eleventh whole run
+----------------------
+
+The eleventh run, ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit cc7c4e0 (release 1.2's design and flow, with the second
+H, the pins of the 1.1 abstract and the timing repair stage's hold goal)
+with an empty build folder, built the block from synthesis to GDS and the
+hand-off views, ran the whole sign-off in both modes at four jobs and then
+every own check and its bad cases, in 66 minutes in all. Its routed DEF
+equals that of the layout run "hold goal 8 ps" of the run table byte for
+byte. It ended::
+
+    SIGNOFF PASS lamegor_me: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lines from its report::
+
+    PASS  slack        42 of 42 items passed
+            setup/func/SS 0.02319 ns (at least 0), u_shadow.banks[0].u_memory.u_macro/rd_out[0] to u_shadow.sequencers[4].u_sequencer.left[13]$_DFFE_PP_/D
+            hold/func/FF 0.006931 ns (at least 0), u_dispatch.skid[14]$_DFF_P_/QN to u_dispatch.skid[305]$_DFF_P_/SI
+    PASS  clocks       16 of 16 items passed
+            port_skew/func/SS/clk_core 0.01738 ns (at most 0.0476), 0 of 537 port registers over
+            slew/func/TT 52.813 ps (at most 60), lane[4].u_lane.u_table.entry_ahead[5]$_DFF_P_/CLK; 0 of 24078 pins over
+    PASS  ir           2 of 2 items passed
+            drop/VDD 1.4229 % (at most 2), 9.96 mV at lane[0].u_lane.u_memory.bank[1].u_regfile (33.524, 89.832)
+            drop/VSS 1.402 % (at most 2), 9.81 mV at lane[0].u_lane.u_memory.bank[1].u_regfile (33.524, 90.216)
+    PASS  mutants      2 of 2 items passed
+            all 90 % (at least 85), 27 of 30 caught
+            control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+    PASS  goals        8 of 8 items passed
+            bench_single_lane_mixed_events_per_kcycle 1000 (at least 1000)
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 57 of the die's 285 windows; --seed draws others
+
+Against the tenth run's, setup rose from +20.6 to +23.2 ps, hold from +4.0
+to +6.9 ps and the port skew at the slow corner fell from 28.1 to 17.4 ps,
+while the clock-pin slew at the typical corner rose from 47.7 to 52.8 ps
+against the limit of 60. The worst hold is still a scan stitch, now in
+dispatch: the timing repair stage had padded 49 of the 84 stitches below
+12 ps in its own extraction and taken out the other 35 buffers, which the
+legalizer had put more than 3 um from their drivers. The cells took 16,789
+um2 instead of 16,328, the wire 801,534 um instead of 794,743, the workload
+114.6 mW instead of 113.7, and synthesis gave 101,961 cells instead of
+95,328. The own checks passed: clock insertion at most 277.2 ps with the
+port registers within 13.3 ps of the mean, SLVT 14.4% of 124,666 cells,
+utilization 75.50% in the frozen outline, the one-cycle level read, an
+event-to-fill latency of 11 cycles, no unknown control output after reset,
+and scan shift through all 17 chains; each bad case failed as it should.
+Its figures were written to ``runs/signoff.csv`` and committed as the 1.2
+record in the release commit a3e841a.
+
+The twelfth whole run
+---------------------
+
+The twelfth run, ``make signoff SIGNOFF_JOBS=3`` without ``--record`` on a
+clean checkout of the release commit a3e841a (the design and flow of
+cc7c4e0 with the eleventh run's record) with an empty build folder, built
+the block, ran the whole sign-off at three jobs beside the release run and
+then every own check, in 81 minutes in all, and ended::
+
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its 29 checks are the eleventh run's 28 and the record check, which passed
+(24 of 24 items). Its routed DEF equals the eleventh run's byte for byte,
+every hand-off view but the GDS has the eleventh run's SHA-256 sum, the
+hand-off's pin comparison found no difference, and every figure of its
+report equals the eleventh run's but the RTL simulation's run time. Every
+own check and its bad cases then passed, with the eleventh run's figures
+(clock insertion at most 277.2 ps, port registers within 13.3 ps, SLVT
+14.4% of 124,666 cells, utilization 75.50%, latency 11 cycles, scan shift
+through all 17 chains). Each row of the README's targets table was compared
+with this run's report and own checks, figure by figure (the bench figures
+3000, 1000, 1000, 1000, 1000 and 11; slack, insertion and port skew; drop
+and power; utilization, outline, Vt mix, clock-pin slew and the 101,707
+logic cells of the size check), and all agree.
+
+============================= ============ ============
+Figure                        Eleventh     Twelfth
+============================= ============ ============
+verdict                       PASS, 28     PASS, 29
+setup (ps)                    +23.2        +23.2
+hold (ps)                     +6.9         +6.9
+IR drop, VDD                  1.42%        1.42%
+clock-pin slew, TT            52.8 ps      52.8 ps
+port skew                     17.4 ps      17.4 ps
+placed cells                  124,666      124,666
+============================= ============ ============
+
+
 ===================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
 Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh      Eighth       Ninth        Tenth
 ===================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============

@@ -10,46 +10,44 @@ macros of the current memory release.
 ![routed layout](runs/lamegor_me_routed.png)
 
 The block is routed, streamed to GDS and signed off in both modes. Release
-1.1 is the design and flow of commit c3fb5cf. `make signoff` on a clean
-checkout of commit 5d258d1, which holds that design and flow with the 1.1
-sign-off record, ended **SIGNOFF PASS** with 29 checks passing, the record
-check among them, every locked goal met
-(`bench_cancel_successor_events_per_kcycle` at 1000 among them) and
+1.2 is the design and flow of commit a3e841a, which holds its own sign-off
+record. `make signoff` on a clean checkout of that commit ended **SIGNOFF
+PASS** with 29 checks passing, the record check among them, every locked goal
+met (`bench_single_lane_mixed_events_per_kcycle` at 1000 among them) and
 signoff/pending empty, and every own check passed after it
-([runs/signoff_whole.rst](runs/signoff_whole.rst), the tenth whole run). The
-eighth whole run (`--record`, clean checkout of c3fb5cf) and the release run
-on its checkout passed with the same figures
-([runs/signoff_release.rst](runs/signoff_release.rst)). In 1.1 an insert, a trade, a delta or a further cancel that follows a cancel
-on its level issues at the next edge
-([runs/cancel_closure.rst](runs/cancel_closure.rst)).
+([runs/signoff_whole.rst](runs/signoff_whole.rst), the twelfth whole run). In
+1.2 both streams of one instrument on one lane run at one event a cycle, and
+the pins stand where the 1.1 abstract has them
+([runs/second_h_closure.rst](runs/second_h_closure.rst)).
 
 ## Targets
 
-Measured on the routed block of the tenth whole sign-off run, from a clean
-checkout of commit 5d258d1 with the design and flow of c3fb5cf
+Measured on the routed block of the twelfth whole sign-off run, `make signoff`
+on a clean checkout of the release commit a3e841a
 ([runs/signoff_whole.rst](runs/signoff_whole.rst)), by the sign-off or by the
-own checks that `make signoff` ran after it. The eighth and ninth runs, from
-clean checkouts of c3fb5cf, gave the same figures.
+own checks that `make signoff` ran after it. The eleventh run (`--record`,
+clean checkout of commit cc7c4e0, the same design and flow) gave the same
+figures.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000 | 3000 | bench `test=workload` |
-| single-lane events per kcycle, at least 1000 | 1000, in windows of trades, inserts and cancels that follow each other on one level, the successors of a cancel included. The windows leave out the waits that the specification lists under Cancels in flight (an insert on a level whose emptiness is open or whose total could overflow, a trade past a bound level) and the case of both streams on one lane (next row) | bench `test=single_lane` |
-| single-lane events per kcycle with both streams on one lane (no goal) | 921, short of 1000: a trade claims a level table entry even where its walk finds no level, and issue waits for a free entry | bench `test=single_lane` |
+| single-lane events per kcycle, at least 1000 | 1000, in windows of trades, inserts and cancels that follow each other on one level, the successors of a cancel included, and in the window with both streams on one lane (next row). A trade visits one shadow level a cycle, and the windows leave out the waits that the specification lists as contention | bench `test=single_lane` |
+| single-lane events per kcycle with both streams on one lane, at least 1000 (the sign-off's goal) | 1000: 400 beats on lane 4's two instruments, each with two replay records and a strategy record; inserts at levels the trades reach, cancels of the head, a middle order, the tail and the only order, amends behind trades and deltas in flight, trades that fill shadow orders partly and wholly (71 of 97 at a level whose T is a bound), deltas on levels with and without shadow orders, and rejects where no order fits the sequencer's rate (107 of the 400 strategy records). The window keeps the lane's pool work within the sequencer's rate (0.56 accesses and 0.88 sequencer cycles an event, as the model counts them, which the run prints), and leaves out the other contention that the specification lists: a trade that passes a bound level to a shadow level beyond it, an insert whose total could pass 16,383 while T is a bound, and a second amend of one level before the first insert has completed | bench `test=single_lane` |
 | events that follow a cancel on its level, at least 1000 (the sign-off's goal) | 1000: cancels of the head, a middle order, the tail and the only order, each followed at once by an insert or a trade at that level | bench `test=single_lane` |
 | same-level trades per kcycle, at least 1000 (the sign-off's goal) | 1000 | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, structural check | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | setup +20.6 ps, hold +4.0 ps, extracted, 5% OCV | sign-off `slack` |
-| core clock insertion at most 380 ps, SRAM clock pins included | at most 320.6 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | within 16.0 ps (stream ports); 28.1 ps over all 537 port registers at SS against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail | VDD 1.43% (10.0 mV), VSS 1.43% (10.0 mV) at 113.7 mW | sign-off `ir` |
-| starting utilization 62% | 62% at RTL freeze; 72.18% in the frozen outline with the level table and the cancel change | `make check-utilization` |
+| setup and hold, both modes, slow and fast corner | setup +23.2 ps, hold +6.9 ps, extracted, 5% OCV | sign-off `slack` |
+| core clock insertion at most 380 ps, SRAM clock pins included | at most 277.2 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | within 13.3 ps (stream ports); 17.4 ps over all 537 port registers at SS against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail | VDD 1.42% (9.96 mV), VSS 1.40% (9.81 mV) at 114.6 mW | sign-off `ir` |
+| starting utilization 62% | 62% at RTL freeze; 75.50% in the frozen outline with the level table, the cancel change and the second H | `make check-utilization` |
 | outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze, sign-off goal `die_area_um2` |
-| SLVT at most 35% of cells | 11.1% of 124,245 cells after routing | `make check-vt-mix` |
+| SLVT at most 35% of cells | 14.4% of 124,666 cells after routing | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | as routed, no router violation | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 47.7 ps | sign-off `clocks` |
-| about 77,000 instances | 95,085 after synthesis (75,097 before the level table) | sign-off `size` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 52.8 ps | sign-off `clocks` |
+| about 77,000 instances | 101,707 after synthesis (75,097 before the level table) | sign-off `size` |
 
 ## Building and testing
 
@@ -64,8 +62,8 @@ through detailed routing and the route and timing repair stages, the floorplan r
 block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
 unconnected supply, misplaced macro, router violation, slew or capacitance
 violation, or unlisted negative slack) and the equivalence of the final netlist with the RTL. Each own check
-also runs on a bad input that it must fail. On this machine it took 16.7
-minutes on a clean clone of commit 9563b57 with an empty HOME.
+also runs on a bad input that it must fail. On this machine it took 17.0
+minutes on a clean clone of commit b256fe0 with an empty HOME.
 
 Outside CI:
 
@@ -93,62 +91,69 @@ with its reason from a failing check or a review: the level table that
 replaced the pending table, from the same-level rate of 125 per kcycle
 against 1000 (design review DR-24 to DR-32); the registered AHB-Lite
 response flags, from the unbounded path from `rst_fabric_n` to
-`ahb_hreadyout` and `ahb_hresp`; and in release 1.1 the lane's handling of
+`ahb_hreadyout` and `ahb_hresp`; in release 1.1 the lane's handling of
 events behind a cancel, from the single-lane figure of 895 per kcycle with
 both streams on one lane and the goal for events that follow a cancel on its
-level (DR-33 to DR-39). The outline did not move. For 1.1 the lane regions
-are sized at 68% instead of 62%, so that the pool macros stand in two facing
-stacks ([runs/cancel_closure.rst](runs/cancel_closure.rst)).
+level (DR-33 to DR-39); and in release 1.2 the second H, the inserts that
+write their own tail and the updates in the cycles of trades that find no
+shadow level, from the figure of 921 per kcycle with both streams on one
+lane, a probe that found every lost cycle with the level table full, and the
+goal for that figure (DR-40 to DR-44). The outline did not move. For 1.1 the
+lane regions are sized at 68% instead of 62%, so that the pool macros stand
+in two facing stacks ([runs/cancel_closure.rst](runs/cancel_closure.rst)),
+and for 1.2 at 73%, since the second H added about 10% to each lane
+([runs/second_h_closure.rst](runs/second_h_closure.rst)).
 
 ## Releases
 
-Release 1.1 is the design and flow of commit c3fb5cf, which the eighth whole
-run signed off from a clean checkout with `--record`; the commits after it
-change documents and run records only, among them `runs/signoff.csv`, which
-that run re-recorded. A plain `make signoff` of c3fb5cf itself fails only the
-record check, since that commit still holds release 1.0's record (the ninth
-whole run); to sign 1.1 off again, check out 5d258d1 or a later commit, as
-the tenth whole run did. Release 1.0, the design and flow of commit 2bf3a5e, stays
-buildable from that commit, and its records stay as they are. `make handoff`
-builds every hand-off view of the checkout, and
+Release 1.2 is commit a3e841a: the design and flow of commit cc7c4e0, which the
+eleventh whole run signed off from a clean checkout with `--record`, and the
+record that run wrote, so that a plain `make signoff` of the release commit
+passes the record check, as the twelfth whole run did. The commits after it
+change documents only. Release 1.1 is the design and flow of commit c3fb5cf,
+signed off again from 5d258d1 (a plain `make signoff` of c3fb5cf itself
+fails only the record check, since that commit holds release 1.0's record),
+and release 1.0 that of commit 2bf3a5e. Both stay buildable from their
+commits, and their records stay as they are. `make handoff` builds every
+hand-off view of the checkout, and
 [doc/release_notes.rst](doc/release_notes.rst) lists each release's
 contents, changes and limitations.
 
-| Item | Release 1.1 (c3fb5cf) | Release 1.0 (2bf3a5e) |
-|---|---|---|
-| `make signoff`, clean checkout | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the tenth whole run at 5d258d1; 28 passed in the eighth (`--record`) at c3fb5cf ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
-| function, bench, coverage, mutants, gate simulation | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
-| equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed |
-| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps at its worst corner | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps at its worst corner |
-| `signoff run --release`, same checkout after that run | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them |
-| DRC, four further `--seed` draws | passed, on the tenth whole run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
-| hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract's pins moved along their edges | read, models within 0.8 ps |
+| Item | Release 1.2 (a3e841a) | Release 1.1 (c3fb5cf) | Release 1.0 (2bf3a5e) |
+|---|---|---|---|
+| `make signoff`, clean checkout | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the twelfth whole run at a3e841a; 28 passed in the eleventh (`--record`) at cc7c4e0 ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the tenth whole run at 5d258d1; 28 passed in the eighth (`--record`) at c3fb5cf | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
+| function, bench, coverage, mutants, gate simulation | passed; mutants 27 of 30 and 16 of 20, gate simulation 24 of 24 | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
+| equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed | passed |
+| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +23.2 ps, hold +6.9 ps, port skew 17.4 ps at its worst corner | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps at its worst corner | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps at its worst corner |
+| `signoff run --release` on the release commit | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them |
+| DRC, further `--seed` draws | not run; the default draw passed | passed, four draws on the tenth whole run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract is the 1.1 abstract byte for byte, models within 0.61 ps | read; the abstract's pins moved along their edges | read, models within 0.8 ps |
 
 ## Open items
 
-- Events behind a cancel still wait in the cases that the specification
-  lists under Cancels in flight: an insert whose level's emptiness is open
-  (after a cancel that was not alone at its claim, or a fill sent while T
-  was a bound), an insert that could overflow the total, and a trade whose
-  walk reaches a bound level before its price. The single-lane windows keep
-  their cancels alone, and the mixed single-lane figure is 921 per kcycle.
-- Mutants: 27 of 30 and 18 of 20 caught. The five survivors are argued in
+- Events still wait in the cases that the specification lists as
+  contention: pool work beyond the sequencer's rate (a read takes the
+  sequencer two cycles), an insert whose total could pass 16,383 while its
+  level's T is a bound, a trade whose walk passes a bound level to a shadow
+  level beyond it, and a second amend of one level before the sequencer has
+  executed the first insert. The last is new in 1.2, since a second open
+  insert would need a third value of H. The single-lane windows stay within
+  the sequencer's rate and leave these out, and a trade visits one shadow
+  level a cycle.
+- Mutants: 27 of 30 and 16 of 20 caught. The seven survivors are argued in
   [runs/mutants_survivors.rst](runs/mutants_survivors.rst), with no formal
-  proof.
-- The abstract's pins are placed anew on every run inside their spans, so
-  669 of the 781 pins of 1.1 stand at other places along their edges than in
-  1.0, and a chip built on the 1.0 abstract must take the 1.1 one
-  ([runs/handoff_views.rst](runs/handoff_views.rst)). The pin positions are
-  not frozen between releases.
+  proof; for control mutants 99 and 101 no case yet shows the fault.
 - The equivalence check's bad case changes a gate near a port. A change
   deep in the data path leaves the check without an answer at the end of its
   budget, which fails it, but with no location.
-- Hold is +4.0 ps at the fast corner, and the routed database reaches it
-  only through the timing repair stage's two rounds.
+- Hold is +6.9 ps at the fast corner, reached through the timing repair
+  stage's rounds on the routed database, with a hold goal of 8 ps in that
+  stage's own extraction.
 - The project's own clock check measures clock-tree slew only where the
   constraints set a clock-path slew limit, and they set none; the 60 ps at
-  the typical corner is the sign-off's own check. The flow's tree reports
-  give the worst clock-pin slew at the slow corner.
+  the typical corner is the sign-off's own check (52.8 ps in 1.2, 47.7 ps in
+  1.1). The flow's tree reports give the worst clock-pin slew at the slow
+  corner.
 - Every timing figure through an SRAM rests on its typical-only Liberty,
   and the SRAM power is that Liberty's plus the specification's 1.0 mW per
   macro, which the sign-off adds. Both are estimates.
