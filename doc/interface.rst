@@ -176,13 +176,26 @@ Records of different instruments may leave in any order.
 Registers
 ---------
 
-Transfers are 32-bit words at word-aligned addresses. A transfer of another
-size, or to an address whose bits 1:0 are not zero, ends with ERROR. IDLE and
-BUSY transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and
-``ahb_hmastlock`` are ignored. Every other transfer is passed to the core
-clock and takes several fabric cycles, during which ``ahb_hreadyout`` is low.
-A read of an address that holds no register returns zero with OKAY, and a
-write there or to a read-only register is ignored with OKAY.
+Transfers are 32-bit words at word-aligned addresses. IDLE and BUSY
+transfers get a zero-wait OKAY. ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_hmastlock`` are ignored, and SEQ is taken as NONSEQ. A NONSEQ or SEQ
+transfer ends with the two-cycle ERROR response, and has no effect, when any
+of these holds:
+
+- its size is not a word, or bits 1:0 of its address are not zero
+- its word address holds no register at the built ``LANES``
+- it writes a read-only register
+
+The address test is made on the fabric side from the address phase, so a
+refused transfer never reaches the core clock. Its ERROR response begins in
+the first cycle of the data phase, with no wait state: ``ahb_hreadyout`` is
+low and ``ahb_hresp`` high in that cycle, and both are high in the second. Every other transfer
+is passed to the core clock and takes several fabric cycles, during which
+``ahb_hreadyout`` is low.
+
+Release 1.2 and earlier answer a read of an address that holds no register
+with zero and OKAY, and ignore a write there or to a read-only register with
+OKAY. Release 1.3 refuses both with ERROR, and changes nothing else.
 
 ============= ========== ====== ===================================================
 Address       Name       Access Content
@@ -198,6 +211,9 @@ Address       Name       Access Content
 ============= ========== ====== ===================================================
 
 ``i`` runs from 0 to ``2 * LANES - 1``. Counters are 32 bits wide and wrap.
+Every other word address holds no register. At ``LANES = 5`` these are the
+words from 0x010 to 0x0FC, from 0x128 (MAP[10]) to 0x17C, from 0x1A8 to 0x1FC,
+from 0x228 to 0x27C, and from 0x2A8 to 0xFFC.
 A symbol that several valid entries hold maps to the lowest slot. Slot ``i``
 is served by lane ``i / 2``.
 
@@ -234,6 +250,9 @@ second cancel of one slot                           reject, reason no order
 cancel at a price other than the order's            reject, reason no order
 cancel of a slot whose earlier cancel has not yet   reject, reason no order, whatever its price, since the slot
 been answered                                       is releasing. A strategy waits for the first cancel's record
+read or write of a word address that holds no       ERROR, and nothing changes. The response is the same with
+register, or write to a read-only register          the core side busy, slow or in reset, and before or after
+                                                    an OKAY transfer
 AHB-Lite transfer while rst_core_n is low, or       ERROR
 meeting its assertion
 AHB-Lite transfer in its data phase when            abandoned. ``ahb_hreadyout`` is high from the next fabric edge,

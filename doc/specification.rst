@@ -4,10 +4,18 @@ Lamegor-ME specification
 Lamegor-ME replays recorded order-book deltas for up to ``2 * LANES``
 instruments, inserts a strategy's shadow orders into the simulated book and
 matches historical trades against that book under price-time priority. It is
-one flat block, closed on ASAP7 at 1.05 GHz. ``LANES`` is 5, the lane count
-whose synthesis comes nearest the planned 77,000 instances, which gives 10
-two-port and 4 single-port 128x64 SRAM macros (16 and 4 at ``LANES = 8``). Ports, record formats and
-registers are in the interface description.
+one flat block, closed on ASAP7 at 1.05 GHz. ``LANES`` is 5, which gives 10
+two-port and 4 single-port 128x64 SRAM macros (16 and 4 at ``LANES = 8``).
+Ports, record formats and registers are in the interface description.
+
+The planned size is about 102,000 instances at ``LANES = 5``. Five lanes were
+chosen at RTL freeze as the count whose synthesis came nearest the first
+estimate of 77,000 instances (75,111 instances). The level table added
+15,071 (90,182 in release 1.0), the cancel change 5,160 (95,342 in release
+1.1) and the second H 6,633 (101,975 in release 1.2). The lane count stays
+at 5, since the sign-off fits this machine up to about 110,000 synthesized
+cells. The counts are those of the synthesis reports named in the run
+records.
 
 Function
 --------
@@ -597,6 +605,14 @@ through a register. ``ahb_hreadyout`` stays low until the acknowledge
 returns. A transfer that meets a core reset, or that the fabric side samples
 while its own reset is in effect, ends with a two-cycle ERROR response. Each
 side returns its handshake signal to zero before a new transfer starts.
+
+From release 1.3 the fabric side also decodes the word address of the
+address phase against the register map at the built ``LANES``, beside the
+size and alignment test. A transfer to an address that holds no register, or
+a write to a read-only register, is refused there with the two-cycle ERROR
+response and never raises the request, so the core side and its register
+decode are unchanged. The change was made as an ECO on the release 1.2
+database (runs/eco1_bus_error.rst).
 
 Memories
 --------
