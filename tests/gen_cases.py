@@ -3490,7 +3490,7 @@ def table_entry_cases(run, slots):
             beside_cancel_case(run, slots, victim, (BID, ASK)[occupied % 2], 1, occupant, tails[:occupied])
         walk_hold_case(run, slots, occupant, victim, (ASK, BID)[lane % 2], tails)
         for gap in ENTRY_SEVEN_GAPS:
-            large_insert_case(run, slots, occupant, victim, (BID, ASK)[gap], gap)
+            large_insert_case(run, slots, occupant, victim, (BID, ASK)[gap], tails, gap)
         for gap in ENTRY_SEVEN_GAPS:
             entry_free_case(run, slots, occupant, victim, (ASK, BID)[gap], tails, gap)
         run.step(run.trade(occupant, ASK, 63, 1000))
@@ -3508,13 +3508,15 @@ LATENCY_BUDGET = 11
 BESIDE_CANCEL_MARGIN = 3
 OCCUPANT_CYCLES = 2
 
-# On the design the insert of 3,000 lots beside entry 7 is acknowledged 15 or
-# 16 cycles after its beat, behind the cancel's search, and the insert behind
-# the open level of entry 7 after 39 cycles. That limit adds no cycle, since an
-# entry freed one cycle late must show there. Three cases a lane, the last one
-# cycle later, put the completion on both an odd and an even core cycle.
+# On the design the insert of 3,000 lots beside entry 7 is acknowledged 30
+# cycles after its beat, behind the seven inserts and the cancel's search in
+# the sequencer. That limit adds no cycle, since a wait for entry 7's update
+# must show there. The insert behind the open level of entry 7 goes on with a
+# second H and is acknowledged after 32 cycles, so its limit of 39, kept from
+# release 1.1, leaves 7 to spare. Three cases a lane, the last one cycle later,
+# put the completion on both an odd and an even core cycle.
 ENTRY_SEVEN_GAPS = (0, 0, 1)
-LARGE_INSERT_LIMIT = 16
+LARGE_INSERT_LIMIT = 30
 ENTRY_FREE_LIMIT = 39
 
 
@@ -3546,9 +3548,10 @@ def walk_hold_case(run, slots, occupant, walker, side, tails):
     """A trade over four levels that runs out of table entries before its third step.
 
     Inserts behind the tails of six of the occupant's levels hold six
-    entries, so the walk waits until an update has freed one, and the update
-    passes through modify between two steps of the walk. The last step fills
-    only the carry that the first three leave.
+    entries, so the walk waits until the first of them completes and frees
+    one. An insert behind a tail leaves nothing to write back, so no update
+    passes modify here. The last step fills only the carry that the first
+    three leave.
     """
     levels = [walk_level(side, 30 + index) for index in range(4)]
     placed = [slots.take() for _ in levels]
@@ -3567,13 +3570,15 @@ def walk_hold_case(run, slots, occupant, walker, side, tails):
     run.barrier()
 
 
-def large_insert_case(run, slots, occupant, victim, side, gap):
+def large_insert_case(run, slots, occupant, victim, side, tails, gap):
     """An insert of 3,000 lots on an exact level while table entry 7 holds a level whose T is a bound.
 
-    Inserts into seven empty levels of the occupant take entries 0 to 6 and a
-    cancel of the tail of a queue of three takes entry 7. The inserts complete
-    within a few cycles and the lane is idle, so their entries go free, while
-    the cancel's search of its queue keeps its own level's T a bound.
+    Inserts behind the occupant's seven tails take entries 0 to 6, and a
+    cancel of the tail of a queue of three takes entry 7. The insert then waits
+    only for a free entry, which the first of the inserts gives back long
+    before the cancel completes, and it queues behind the cancel in the
+    sequencer. Waiting for entry 7's update as well would add the update and
+    the insert's pipeline to the span.
     """
     holder, target = walk_level(side, 30), walk_level(side, 40)
     queue = [slots.take() for _ in range(3)]
@@ -3582,19 +3587,16 @@ def large_insert_case(run, slots, occupant, victim, side, gap):
     run.barrier(idle=24)
 
     start = mark(run, victim)
-    fresh = [slots.take() for _ in range(7)]
-    for index, slot in enumerate(fresh):
-        run.step(order=run.insert(occupant, BID, 10 + index, 1, slot))
+    for index, level in enumerate(tails):
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()), gap=gap if index == 0 else 0)
     run.step(order=run.cancel(victim, side, holder, queue[2]))
     large = slots.take()
     place = run.span_open()
-    run.step(order=run.insert(victim, side, target, 3000, large), gap=gap, span=True)
+    run.step(order=run.insert(victim, side, target, 3000, large), span=True)
     run.span_close(place, FIGURE_LATENCY, victim, LARGE_INSERT_LIMIT)
     expect(run, victim, start, [(CANCELLED, queue[2], 5), (ACK, large, 3000)],
            "large insert beside a bound T in entry 7, gap %d" % gap)
     run.barrier(idle=24)
-    for index, slot in enumerate(fresh):
-        run.step(order=run.cancel(occupant, BID, 10 + index, slot))
     for slot in queue[:2]:
         run.step(order=run.cancel(victim, side, holder, slot))
     run.step(order=run.cancel(victim, side, target, large))
@@ -3963,11 +3965,11 @@ def bound_sweep_case(run, slots, instrument, side, position):
 
 
 def large_beside_bound_case(run, slots, occupant, victim, side):
-    """An insert of 3,000 lots on an exact level while entry 7 keeps a returned size behind a full input queue.
+    """An insert of 3,000 lots on an exact level while table entry 1 keeps a returned size behind a full input queue.
 
-    Inserts into seven empty levels take entries 0 to 6, a cancel of the tail
-    of a queue of three takes entry 7, and busy deltas hold off its update
-    long after the cancel has completed.
+    The occupant's inserts into seven empty levels complete before the cancel
+    of the tail of a queue of three is claimed, so the cancel takes entry 1.
+    Busy deltas hold off its update long after the cancel has completed.
     """
     holder, target = walk_level(side, 30), walk_level(side, 40)
     queue = [slots.take() for _ in range(3)]
@@ -3988,7 +3990,7 @@ def large_beside_bound_case(run, slots, occupant, victim, side):
     lane_beats(run, busy_records(run, victim, 8))
     quiet_deltas(run, victim)
     expect(run, victim, start, [(CANCELLED, queue[2], 5), (ACK, large, 3000)],
-           "large insert beside a held bound in entry 7")
+           "large insert beside a held bound in entry 1")
     run.barrier(idle=24)
     for index, slot in enumerate(fresh):
         run.step(order=run.cancel(occupant, BID, 10 + index, slot))
@@ -3999,6 +4001,41 @@ def large_beside_bound_case(run, slots, occupant, victim, side):
 
 
 LARGE_BESIDE_BOUND_LIMIT = 16
+
+
+def walk_update_case(run, slots, occupant, walker, side, tails):
+    """An update passes modify between two steps of a trade that still carries lots.
+
+    A cancel of the tail of a queue of three on the occupant's bid side takes
+    entry 0 and returns its size, and inserts behind the occupant's five tails
+    take entries 1 to 5. The trade's first two steps take entries 6 and 7, so
+    its third step waits for a free entry. The cancel completes ahead of the
+    inserts, and its update takes that cycle and frees entry 0. The update's
+    level holds 15 lots in the word, more than the 8 that the trade still
+    carries, and the last two steps must fill exactly that carry.
+    """
+    levels = [walk_level(side, 30 + index) for index in range(4)]
+    placed = [slots.take() for _ in levels]
+    for level, slot in zip(levels, placed):
+        run.step(order=run.insert(walker, side, level, 5, slot))
+    holder = 40
+    queue = [slots.take() for _ in range(3)]
+    for slot in queue:
+        run.step(order=run.insert(occupant, BID, holder, 5, slot))
+    run.barrier(idle=24)
+
+    start = mark(run, walker)
+    run.step(order=run.cancel(occupant, BID, holder, queue[2]))
+    for level in tails:
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+    run.step(run.trade(walker, side, levels[-1], 18))
+    expect(run, walker, start, [(FILL, slot, 5) for slot in placed[:3]] + [(FILL, placed[3], 3)],
+           "update between two steps of a walk that carries lots")
+    run.barrier(idle=24)
+    run.step(order=run.cancel(walker, side, levels[-1], placed[3]))
+    for slot in queue[:2]:
+        run.step(order=run.cancel(occupant, BID, holder, slot))
+    run.barrier()
 
 
 def lane_fault_cases(run, slots):
@@ -4039,6 +4076,13 @@ def lane_fault_cases(run, slots):
         tidy(run, instrument)
     for side in (BID, ASK):
         large_beside_bound_case(run, slots, occupant, victim, side)
+    tails = [20 + index for index in range(5)]
+    for level in tails:
+        run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+    run.barrier()
+    for side in (ASK, BID):
+        walk_update_case(run, slots, occupant, victim, side, tails)
+    run.step(run.trade(occupant, ASK, 63, 1000))
     run.barrier()
 
 
