@@ -18,6 +18,7 @@ as it stood               24 of 30    15 of 20    0, 3, 5, 13, 20, 28, 94, 98, 9
 cases for lane faults     24 of 30    15 of 20    the same
 cases in every entry      26 of 30    15 of 20    3, 5, 13, 20, 94, 98, 99, 101, 102
 position 59 and entry 3   27 of 30    16 of 20    5, 13, 20, 98, 99, 101, 102
+entry 7 and walk carry    27 of 30    18 of 20    5, 13, 20, 98, 102
 ========================= =========== =========== ======================================
 
 Caught by the new cases
@@ -45,6 +46,17 @@ Mutant Change                                 Test
 94     lane 0's entry 3 never reports an      the slow second open insert cases on lane 0 with the
        unresolved second H to issue (control) level in entry 3: the trade afterwards fills 10 lots
                                               of two orders where the function fills 5 of one
+99     lane 4's bound lookup matches entry 7  inserts behind seven tails hold entries 0 to 6, so the
+       for every level (control)              cancel of the tail of a queue of three takes entry 7,
+                                              and an insert of 3,000 lots on another level is timed
+                                              to the design's 30 cycles on every lane: 37 cycles on
+                                              the copy
+101    lane 4's walk carry is loaded in every a cancel that returns its size and inserts behind
+       modify cycle, not only by walk steps   five tails hold entries 0 to 5, so a trade over four
+       (control)                              levels waits for an entry before its third step and
+                                              the cancel's update passes modify there, with 15 lots
+                                              in its word and 8 still carried: the copy loses the
+                                              trade's last two fills
 ====== ====================================== ======================================================
 
 Survivors
@@ -67,28 +79,95 @@ Mutant Change                                 Why no port sees it, as read from 
        select
 98     lane 4's read_valid loses its reset    As release 1.1's mutant 97 below.
        (control)
-99     lane 4's bound lookup matches entry 7  Only a delay: an insert that must wait while its
-       for every level (control)              level's T is a bound and the total could overflow
-                                              also waits while entry 7 holds another bound level.
-                                              A 3,000-lot insert beside a bound entry 7, timed
-                                              with a span of 16 cycles, passes on a copy with the
-                                              fault. Why the wait does not show there was not
-                                              established.
-101    lane 4's walk carry is loaded in every Between two steps of one trade only an update can
-       modify cycle, not only by walk steps   pass modify, and only where the trade waits for a
-       (control)                              free entry or for command room. The update then
-                                              loads the carry with a value of its own. No case
-                                              yet makes such an update land between two steps of
-                                              a trade that still carries lots, with its level
-                                              above zero; the existing case passes on a copy with
-                                              the fault.
 102    sequencer 3 takes the fill read's      As release 1.1's mutant 101 below.
        next empty flag in every read cycle
        (control)
 ====== ====================================== ==================================================
 
-Not done: a formal proof of any survivor, a case for mutant 101, and runs of
-the drawn mutants under other seeds.
+Entry 7 and the walk carry on lane 4
+------------------------------------
+
+Mutant 99 holds an insert of 2,048 lots or more whenever entry 7 of lane 4's
+level table has a bound T, whatever its level. A trace of lane 4 through the
+stalls run showed that no case put a bound level in entry 7. The occupant's
+seven inserts went into empty levels, one pool write each, and the first had
+completed and freed entry 0 before the cancel's claim, so the cancel took
+entry 1 and entry 7 was never allocated. The case with busy deltas is built
+the same way and also leaves the cancel in entry 1. The 3,000-lot insert
+issued at once on the RTL and on the copy with the fault, and both gave the
+span of 16 cycles (15 at a gap of one cycle).
+
+The occupant's inserts now go behind its seven tails, which take three pool
+accesses each and so hold entries 0 to 6 until the cancel's claim. The cancel
+takes entry 7, and the insert takes entry 0 as the first insert completes.
+It is acknowledged behind the cancel in the sequencer, 30 cycles after its
+beat on every lane. With the fault the insert stays at the head of the FIFO
+26 cycles longer, until entry 7's update has entered issue, and is
+acknowledged after 37. The limit is now 30.
+
+Mutant 101 reloads lane 4's carry from whatever event is in modify. The walk
+case that runs out of entries has no update between its steps, because its
+entries are freed by inserts behind tails, which leave nothing to write back.
+The new case puts a cancel of the tail of a queue of three ahead of five such
+inserts. The cancel is executed first, so its entry asks for its update just
+as the trade's third step waits for a free entry. In core cycles from the
+first step's issue, on the RTL and on the copy:
+
+===== ========================================= ========= =========
+Cycle Lane 4                                    Carry     Carry on
+                                                          the copy
+===== ========================================= ========= =========
+0     step 1 (position 30) in issue
+1     step 2 (position 31) in issue, and step 3
+      finds no free entry
+2     step 1 in modify
+3     step 2 in modify                          13        13
+6     the cancel's entry asks for its update    8         8
+7     update of the cancel's level in issue     8         8
+9     update in modify, 15 lots in the word     8         8
+10    step 3 (position 32) in issue             8         0
+11    step 4 (position 33) in issue             8         0
+12    step 3 in modify                          8         0
+13    step 4 in modify                          3         0
+===== ========================================= ========= =========
+
+The copy's trade counts as spent in cycle 10 and leaves, and its last two
+steps find nothing to carry. The design fills 5, 5, 5 and 3 lots, and the
+copy stops after two fills:
+
+::
+
+  ERROR stalls at 44771.142 ns: instrument 9 stopped at record 244 of 246, next expected type 1 ...
+
+Both cases failed on hand-made copies of the RTL with the fault on lane 4
+alone (a lane index parameter added to the copy) and on the mutant check's
+own netlist with ``+signoff_mutant=99`` and ``101``, and passed on the RTL.
+A copy that delays entry 7's update on lane 4 by one cycle passed the whole
+stalls run. The insert behind the open level of entry 7 goes on at once with
+a second H since this release and is acknowledged after 32 cycles, so the
+limit of 39 kept from release 1.1 no longer sees an entry freed late. That
+limit was left as it stands.
+
+==================================== ========== ==========
+Run                                  Before     After
+==================================== ========== ==========
+mutant check, all modules            27 of 30   27 of 30
+mutant check, control                16 of 20   18 of 20
+mutant check, run time               489 s      445 s
+twelve bench runs in the simulator              3.3 s
+sign-off design, bench and coverage             PASS, 39 s
+coverage, lines                                 99.84%
+coverage, branches                              99.78%
+==================================== ========== ==========
+
+Both mutant checks used the default seed. In the second, the bridge's accept
+match stuck at 0 (106) was proved equivalent and replaced. The model's unit
+tests pass.
+Gate-level simulation of the new cases, the full sign-off and the mutants of
+other seeds were not run.
+
+Not done: a formal proof of any survivor, and runs of the drawn mutants under
+other seeds.
 
 Release 1.1
 -----------
