@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/lamegor_me.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test model-test signoff-function signoff-early checks-landing signoff clean
+.PHONY: all test eco-test model-test signoff-function signoff-early checks-landing signoff signoff-release clean
 
 all: place
 
@@ -20,6 +20,7 @@ include tools/eqcheck.mk
 include Makefile.checks
 include tools/sim.mk
 include Makefile.bench
+include Makefile.eco
 
 # the bench logs of the sign-off run hold the latency figure
 CHECK_BENCH_LOGS = $(firstword $(wildcard $(SIGNOFF_OUT)/full/bench/run.test=latency.log \
@@ -29,7 +30,12 @@ CHECK_BENCH_LOGS = $(firstword $(wildcard $(SIGNOFF_OUT)/full/bench/run.test=lat
 # detailed routing, the floorplan rules, the constraints on the placed design,
 # the quick checks, the routed block's gate and equivalence with the RTL
 test: model-test signoff-function place check-floorplan check-floorplan-bad signoff-early checks-landing \
-    routed route-gate check-route-bad eqcheck eqcheck-bad
+    routed route-gate check-route-bad eqcheck eqcheck-bad eco-test
+
+# the ECO on the routed release database: the patched copy's model tests,
+# bench, mutants and coverage, the ECO stage itself, its landing gate and
+# the proof of its final netlist against the patched RTL
+eco-test: eco-model-test eco-function eco eco-route-gate eco-eqcheck
 
 model-test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -43,10 +49,14 @@ signoff-early: $(FLOW_PLACE)/$(FLOW_TOP).def
 checks-landing: check-utilization check-utilization-bad check-vt-mix check-vt-mix-bad \
     check-level-read check-level-read-bad check-fill-latency check-fill-latency-bad
 
-# the block to GDS, the whole sign-off and every own check, outside CI
-signoff: final handoff
+# the block to GDS, the whole sign-off and every own check, then the ECO on
+# that database with its own sign-off and checks, outside CI; with make -j 2
+# the two sign-off runs go side by side
+signoff: signoff-release eco-signoff
+
+signoff-release: final handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks checks-bad
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/checks $(BUILD)/eqcheck $(BUILD)/handoff
+	rm -rf $(BUILD)/flow $(BUILD)/bench $(BUILD)/signoff $(BUILD)/checks $(BUILD)/eqcheck $(BUILD)/handoff $(BUILD)/eco1
