@@ -18,6 +18,9 @@ of the second H, the inserts that write their own tail and the updates that
 take the cycles of trades that find no shadow level. Each was a fault of the
 text. The RTL already followed a safe reading in all five, and only DR-40
 showed in the design, as a wait three cycles longer than the text gave.
+Findings DR-45 to DR-48 come from a review, read the same way, of release
+1.3's bus errors: the interface and specification text, the two patches and
+the ECO's run record. None found a fault in the patched RTL or its timing.
 
 Bench runs are named by their ``+test`` plusarg.
 
@@ -403,3 +406,36 @@ Bench runs are named by their ``+test`` plusarg.
        the walk finds a shadow level short of P.
      - ``single_lane`` (the mixed window's trades short of every shadow
        level)
+   * - DR-45
+     - A transfer to a mapped register that meets a core reset. Registers
+       said that every transfer other than a refused one is passed to the
+       core clock and ends with OKAY after several cycles, which left out
+       the ERROR that Clocks and resets gives it.
+     - text
+     - Registers says that every other transfer is passed to the core clock,
+       unless a reset ends it with ERROR as Clocks and resets gives, and
+       takes several fabric cycles.
+     - ``reset_core`` (transfers to registers that meet a core reset). No
+       run sends a refused transfer while the core side is in reset
+   * - DR-46
+     - The list of holes at ``LANES = 5`` named 0x128 as MAP[10], a register
+       that does not exist at five lanes.
+     - text
+     - The list gives 0x128 as the word where MAP[10] would stand at six
+       lanes or more.
+     - ``registers`` (the first word past each group)
+   * - DR-47
+     - The specification cited the ECO's run record, runs/eco1_bus_error.rst,
+       which was not yet committed, and runs.rst had no row for it.
+     - minor
+     - The record is committed with its row in runs.rst.
+     - none, a document fix
+   * - DR-48
+     - The register block's read branches for the words 0x010 to 0x03C and
+       the default of its group case cannot be reached from release 1.3 on,
+       because the bridge refuses those addresses. They are the only
+       uncovered lines of the coverage run.
+     - minor
+     - The specification states that both are unreachable and that they
+       go at the next RTL release. The ECO leaves the core side unchanged.
+     - coverage run of the patched sources (the two lines listed uncovered)

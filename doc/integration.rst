@@ -61,6 +61,24 @@ drive them. The bus master must present IDLE while ``rst_fabric_n`` is low,
 as AHB-Lite requires. The interface description says what each reset clears
 and how transfers around it end.
 
+Register bus
+------------
+
+From release 1.3 a NONSEQ or SEQ transfer to a word address that holds no
+register at the built ``LANES``, and a write to a read-only register, end
+with the two-cycle AHB-Lite ERROR response and change nothing. Release 1.2
+and earlier answered them with OKAY (a read of zero, a write ignored).
+Firmware that scans the map, or writes ID, CONFIG, DROPPED, UNMAPPED or a
+counter, must expect the error, and the bus fabric must route ERROR from the
+block to the master. The decision is made on the fabric side from the
+address phase, so a refused transfer takes two ``clk_fabric`` cycles whether
+the core side is busy, slow or in reset. The interface description
+(Registers, Requests that meet) lists every address and outcome. The pins,
+the outline and the abstract are those of release 1.2, so a chip built on
+the 1.2 abstract takes 1.3 without moving a wire; the timing models of 1.3
+carry the new decode in the setup arcs of ``ahb_haddr``, ``ahb_hwrite``,
+``ahb_hsize``, ``ahb_htrans``, ``ahb_hsel`` and ``ahb_hready``.
+
 Sign-off results
 ----------------
 
@@ -206,7 +224,7 @@ derates (10% on the SRAM macros), because they are differences of delays
 inside the block. Clock uncertainty is not in the models. The output tables
 are indexed by the total load, which starts at the output pin's own
 capacitance (the wire inside the block). The Liberty area is the area of the
-cells (20,456 um2), not the outline.
+cells (20,917.5 um2 in release 1.3, 20,916.4 um2 in 1.2), not the outline.
 
 Special cases:
 

@@ -189,9 +189,10 @@ of these holds:
 The address test is made on the fabric side from the address phase, so a
 refused transfer never reaches the core clock. Its ERROR response begins in
 the first cycle of the data phase, with no wait state: ``ahb_hreadyout`` is
-low and ``ahb_hresp`` high in that cycle, and both are high in the second. Every other transfer
-is passed to the core clock and takes several fabric cycles, during which
-``ahb_hreadyout`` is low.
+low and ``ahb_hresp`` high in that cycle, and both are high in the second.
+Every other transfer is passed to the core clock, unless a reset ends it with
+ERROR as Clocks and resets gives, and takes several fabric cycles, during
+which ``ahb_hreadyout`` is low.
 
 Release 1.2 and earlier answer a read of an address that holds no register
 with zero and OKAY, and ignore a write there or to a read-only register with
@@ -212,8 +213,9 @@ Address       Name       Access Content
 
 ``i`` runs from 0 to ``2 * LANES - 1``. Counters are 32 bits wide and wrap.
 Every other word address holds no register. At ``LANES = 5`` these are the
-words from 0x010 to 0x0FC, from 0x128 (MAP[10]) to 0x17C, from 0x1A8 to 0x1FC,
-from 0x228 to 0x27C, and from 0x2A8 to 0xFFC.
+words from 0x010 to 0x0FC, from 0x128 to 0x17C, from 0x1A8 to 0x1FC, from
+0x228 to 0x27C, and from 0x2A8 to 0xFFC. The word 0x128 is where MAP[10]
+would stand at six lanes or more.
 A symbol that several valid entries hold maps to the lowest slot. Slot ``i``
 is served by lane ``i / 2``.
 

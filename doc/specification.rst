@@ -612,7 +612,10 @@ size and alignment test. A transfer to an address that holds no register, or
 a write to a read-only register, is refused there with the two-cycle ERROR
 response and never raises the request, so the core side and its register
 decode are unchanged. The change was made as an ECO on the release 1.2
-database (runs/eco1_bus_error.rst).
+database (runs/eco1_bus_error.rst). The register block's read branches for
+the words 0x010 to 0x03C, and the default of its group case, can no longer
+be reached, so they are the coverage run's only uncovered lines. They go at
+the next RTL release.
 
 Memories
 --------

@@ -70,6 +70,7 @@ excess as the fill ends       ``second_h_closure``      route     +0.3      0   
 stitch buffers within 3 um    ``second_h_closure``      route     +0.3      0         +8.4      not read 0       not kept
 zero share from the lane      ``second_h_closure``      route     +13.1     0         +5.9      not read 0       21,122
 hold goal 8 ps                ``second_h_closure``      route     +13.3     0         +10.0     1        0       21,150
+ECO 1, bus errors             ``eco1_bus_error``        route     +13.3     0         +10.0     not read 0       21,151
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -98,6 +99,8 @@ after hold repair" that of the fourth, "clock buffers join lanes" that of
 the fifth, "timing repair stage" that of the sixth, "port nets held"
 that of the seventh, "leaf cap on moved registers" that of the eighth,
 release 1.1 (the ninth and tenth runs wrote the same DEF), and "hold goal
-8 ps" that of the eleventh, release 1.2. The run with scan enable
-timed stopped at global route, 725.6 ps short of setup. The last run is
-drawn in ``lamegor_me_routed.png``.
+8 ps" that of the eleventh, release 1.2. The row "ECO 1, bus errors" is
+the release 1.2 database with the ECO of release 1.3 applied by its own
+stage, and its new cells are drawn in ``lamegor_me_eco1.png``. The run with
+scan enable timed stopped at global route, 725.6 ps short of setup. The
+release 1.2 run is drawn in ``lamegor_me_routed.png``.
