@@ -164,7 +164,13 @@ Both mutant checks used the default seed. In the second, the bridge's accept
 match stuck at 0 (106) was proved equivalent and replaced. The model's unit
 tests pass.
 Gate-level simulation of the new cases, the full sign-off and the mutants of
-other seeds were not run.
+other seeds were not run at that point.
+
+The bench takes no part in the flow, so the cases leave the release's
+layout as it was. The release 1.2 flow, rebuilt from an empty build folder
+on commit 2daaa83, which holds the new cases, wrote the final DEF
+``e16b5cf50701...``, the release's own, and the release's record row was
+left as it stands.
 
 Not done: a formal proof of any survivor, and runs of the drawn mutants under
 other seeds.
