@@ -21,3 +21,25 @@ lamegor_me,setup_slack_ns,0.02319
 lamegor_me,synth_cells,101961
 lamegor_me,timed_endpoints,99252
 lamegor_me,wire_length_um,801534
+lamegor_me_eco1,bench_cancel_successor_events_per_kcycle,1000
+lamegor_me_eco1,bench_fill_latency_cycles,11
+lamegor_me_eco1,bench_multi_lane_events_per_kcycle,3000
+lamegor_me_eco1,bench_same_level_trades_per_kcycle,1000
+lamegor_me_eco1,bench_single_lane_events_per_kcycle,1000
+lamegor_me_eco1,bench_single_lane_mixed_events_per_kcycle,1000
+lamegor_me_eco1,bench_spent_trade_burst_cycles,92
+lamegor_me_eco1,bench_walk_position_spread_cycles,2
+lamegor_me_eco1,bench_walk_trade_burst_cycles,204
+lamegor_me_eco1,cell_area_um2,16789.7
+lamegor_me_eco1,core_area_um2,25774.8
+lamegor_me_eco1,die_area_um2,26480
+lamegor_me_eco1,excepted_endpoints,328
+lamegor_me_eco1,exceptions,22
+lamegor_me_eco1,hold_slack_ns,0.006931
+lamegor_me_eco1,max_delays_ns,0.952
+lamegor_me_eco1,period_ns,0.952
+lamegor_me_eco1,power_mw,114.59
+lamegor_me_eco1,setup_slack_ns,0.02319
+lamegor_me_eco1,synth_cells,101798
+lamegor_me_eco1,timed_endpoints,99252
+lamegor_me_eco1,wire_length_um,801951
