@@ -12,7 +12,9 @@ The planned size is about 102,000 instances at ``LANES = 5``. Five lanes were
 chosen at RTL freeze as the count whose synthesis came nearest the first
 estimate of 77,000 instances (75,111 instances). The level table added
 15,071 (90,182 in release 1.0), the cancel change 5,160 (95,342 in release
-1.1) and the second H 6,633 (101,975 in release 1.2). The lane count stays
+1.1) and the second H 6,633 (101,975 in release 1.2). Release 1.3 is the
+1.2 layout with an ECO that adds 19 cells and removes 5, and its patched
+RTL alone synthesizes to 101,812 instances. The lane count stays
 at 5, since the sign-off fits this machine up to about 110,000 synthesized
 cells. The counts are those of the synthesis reports named in the run
 records.

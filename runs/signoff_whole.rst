@@ -461,6 +461,32 @@ port skew                     17.4 ps      17.4 ps
 placed cells                  124,666      124,666
 ============================= ============ ============
 
+The thirteenth whole run
+------------------------
+
+The thirteenth run is the first half of ``make signoff SIGNOFF_JOBS=4`` on
+a clean checkout of the release 1.3 commit 9af8599 with an empty build
+folder, beside the ECO's release run at three jobs and two DRC draws. It
+rebuilt the release 1.2 database from the release's unchanged sources, with
+the stalls cases of control mutants 99 and 101 in the bench, ran the whole
+sign-off of ``signoff/lamegor_me.toml`` and every own check on it, and
+ended::
+
+    SIGNOFF PASS lamegor_me: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The routed DEF is the release's byte for byte (``e16b5cf50701...``) and the
+abstract has the 1.1 and 1.2 sum (``3736acc9f22e...``). The record check
+passed (24 of 24 items), so the release's row in ``runs/signoff.csv`` stays
+as it is. Every figure equals the twelfth run's but the mutants, where the
+new cases catch 18 of the 20 control mutants (16 in the twelfth): setup
++23.2 ps, hold +6.9 ps, port skew 17.4 ps, clock-pin slew 52.8 ps, drop
+1.42%, 114.6 mW, 101,707 logic cells in the size check.
+Every own check and its bad cases then passed with the twelfth run's
+figures (clock insertion at most 277.2 ps, port registers within 13.3 ps,
+SLVT 14.4% of 124,666 cells, utilization 75.50%, latency 11 cycles, scan
+shift through all 17 chains). The second half of the same ``make signoff``
+is the ECO's second whole run (``runs/eco1_bus_error.rst``).
+
 
 ===================== ============ ============ ============ ============ ============ ============ ============ ============ ============ ============
 Figure                First        Second       Third        Fourth       Fifth        Sixth        Seventh      Eighth       Ninth        Tenth
