@@ -1,6 +1,66 @@
 Release runs
 ============
 
+Release 1.3: the release run
+----------------------------
+
+``signoff run signoff/lamegor_me_eco1.toml -j 3 --release --out
+build/signoff/eco1/release`` ran on the checkout of the ECO's record run,
+moved to the release commit 9af8599 once that run's record had been
+committed there, with signoff/pending empty. It ended::
+
+    SIGNOFF PASS lamegor_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        12 of 12 items passed
+    PASS  record       24 of 24 items passed
+
+It took 92 minutes at three jobs, beside the thirteenth whole run at four
+jobs and two DRC draws. Its 30 checks are the record run's 29 and the
+record check, which compared its figures with those that the record run had
+written and passed. Every figure of its report equals the record run's but
+the RTL simulation's run time: setup +23.2 ps, hold +6.9 ps, port skew
+17.4 ps, clock-pin slew 52.8 ps, drop 1.42%, 114.6 mW, mutants 27 of 30 and
+18 of 20, and the ECO's goals (19 cells added, 5 removed, none moved, 71
+nets rerouted against a bound of 84). Release 1.3 is signed off under the
+release bars, with nothing open.
+
+Release 1.3 and 1.2: DRC draws
+------------------------------
+
+The deck samples 57 of the die's 285 windows, and ``--seed`` draws others.
+Each draw ran as ``signoff run CONFIG -j 2 --only drc --seed N --out
+build/signoff/NAME`` on a database rebuilt from the release commit's
+sources, the 1.2 database with the final DEF ``e16b5cf50701...`` and the
+ECO's with ``6008e5c3731b...``:
+
+================ ==== ====== ============ =========== ======
+Database         Seed Result Violations   Stock marks Time
+================ ==== ====== ============ =========== ======
+1.2              2    PASS   0            57,186      28 min
+1.2              3    PASS   0            53,626      28 min
+1.2              4    PASS   0            55,142      24 min
+1.2              5    PASS   0            57,658      24 min
+1.3 (ECO)        2    PASS   0            57,230      24 min
+1.3 (ECO)        3    PASS   0            53,631      26 min
+1.3 (ECO)        4    PASS   0            55,181      27 min
+1.3 (ECO)        5    PASS   0            57,658      28 min
+================ ==== ====== ============ =========== ======
+
+Stock marks are the markers in the 13 rules that the stock blocks break
+too, which the sign-off does not judge. They differ between the two
+databases in seeds 2, 3 and 4, so those draws held windows whose layout
+the ECO changed. Which window holds which new cell was not determined. The
+default draw passed in every whole run of both databases (56,033 stock
+marks on each). The draws ran two to four at a time beside the whole runs,
+so their times are not those of a draw alone.
+
 Release 1.2: the release run
 ----------------------------
 
