@@ -82,6 +82,16 @@ carry the new decode in the setup arcs of ``ahb_haddr``, ``ahb_hwrite``,
 Sign-off results
 ----------------
 
+Release 1.3 is signed off by its own configuration,
+``signoff/lamegor_me_eco1.toml``, which freezes the 1.2 ports, pins, pin
+order, outline, clock tree and placement. Its record run (the ECO's first
+whole run) passed 29 checks, ``frozen``, ``equiv`` and ``rtl`` among them,
+with every own check after it, and its release run on commit 9af8599 passed
+30 (``runs/eco1_bus_error.rst``, ``runs/signoff_release.rst``). Its timing,
+drop and power figures equal those of 1.2 below to the reported precision,
+but for 0.8 ps more setup slack at FF on a port path and 0.03 ps more
+``clk_fabric`` port skew. The 1.2 figures follow.
+
 The last whole sign-off run (the twelfth, ``make signoff`` on a clean checkout
 of commit a3e841a, the release commit of 1.2, which holds the design and flow of
 commit cc7c4e0 with its record) passed all 29 checks that apply, and every
@@ -161,10 +171,11 @@ and the block gives the same outputs whatever the macros hold at power-up.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed block in
-``build/handoff``. The layout, netlist and parasitics are copied from the
-final stage of the flow, and the abstract and the timing models are written
-from its database. Every view follows the final stage, and the abstract and
+``make handoff`` collects the views of the routed release 1.2 block in
+``build/handoff``, and ``make eco-handoff`` those of release 1.3, written
+the same way from the ECO's database, in ``build/eco1/handoff``. The layout,
+netlist and parasitics are copied from the final stage of the flow, and the
+abstract and the timing models are written from its database. Every view follows the final stage, and the abstract and
 the models are also rebuilt when the functional constraints or the flow
 settings change.
 

@@ -148,9 +148,10 @@ sources. Every own check then passed on the ECO's database::
 Before and after
 ----------------
 
-Before is the sign-off of the release 1.2 database in the thirteenth whole run (``make signoff`` on a clean checkout of
-the release commit 9af8599, whose 1.2 DEF is ``e16b5cf50701...``), after
-is the ECO's record run. Slacks and skews in ps:
+Before is the sign-off of the release 1.2 database in the thirteenth whole
+run (``make signoff`` on a clean checkout of the release commit 9af8599,
+whose 1.2 DEF is ``e16b5cf50701...``), after is the ECO's record run.
+Slacks and skews in ps:
 
 ==================================== ======== ======== ========
 Figure                               Before   After    Change
@@ -167,32 +168,34 @@ setup, shift, TT                     819.30   819.30   +0.00
 hold, shift, TT                      14.44    14.44    +0.00
 setup, shift, FF                     856.81   856.81   +0.00
 hold, shift, FF                      6.93     6.93     +0.00
-port skew, func, SS, ``clk_core``    17.38    17.38    -0.00
+port skew, func, SS, ``clk_core``    17.38    17.38    +0.00
 port skew, func, SS, ``clk_fabric``  0.77     0.80     +0.03
-port skew, func, TT, ``clk_core``    12.97    12.97    -0.00
+port skew, func, TT, ``clk_core``    12.97    12.97    +0.00
 port skew, func, TT, ``clk_fabric``  0.79     0.82     +0.03
-port skew, func, FF, ``clk_core``    9.82     9.82     -0.00
+port skew, func, FF, ``clk_core``    9.82     9.82     +0.00
 port skew, func, FF, ``clk_fabric``  0.89     0.89     +0.01
-port skew, shift, SS, ``clk_core``   17.38    17.38    -0.00
+port skew, shift, SS, ``clk_core``   17.38    17.38    +0.00
 port skew, shift, SS, ``clk_fabric`` 0.77     0.80     +0.03
-port skew, shift, TT, ``clk_core``   12.97    12.97    -0.00
+port skew, shift, TT, ``clk_core``   12.97    12.97    +0.00
 port skew, shift, TT, ``clk_fabric`` 0.79     0.82     +0.03
-port skew, shift, FF, ``clk_core``   9.82     9.82     -0.00
+port skew, shift, FF, ``clk_core``   9.82     9.82     +0.00
 port skew, shift, FF, ``clk_fabric`` 0.89     0.89     +0.01
 ==================================== ======== ======== ========
 
 Setup and hold in both modes and the ``clk_core`` port skew at every corner
 keep the 1.2 margins: setup +23.2 ps, hold +6.9 ps and port skew 17.4 ps at
-their worst. Two figures moved by more than 0.01 ps. The functional setup
-at FF gained 0.8 ps on its worst path, from ``fill_tready`` to the enable
-of the fill merge's output clock gate. The port budgets take their
-reference from the extracted ``clk_core`` arrivals at the port registers,
-and the new wires beside the bridge changed the coupling of a few
-``clk_core`` clock nets by up to 0.1 fF, which moved that reference. The
-``clk_fabric`` arrivals at the bridge's port registers rose by about
-0.1 ps for the same reason, and their spread by 0.03 ps, against a bar of
-142.9 ps. No clock net was routed again, and ``frozen`` found the clock
-tree unchanged.
+their worst. Two kinds of figure moved by more than 0.01 ps. The functional
+setup at FF gained 0.8 ps on its worst path, from ``fill_tready`` to the
+enable of the fill merge's output clock gate, which the ECO does not touch.
+That path starts at a port, whose budget takes its reference from the
+extracted ``clk_core`` arrivals at the port registers, and the reading of
+the 1.3 views (``runs/handoff_views.rst``) found that the ECO's wires
+changed the coupling of 15 ``clk_core`` clock nets by 0.1 fF or less and
+moved the latency of that reference by up to 1.9 ps. The ``clk_fabric``
+arrivals at the bridge's port registers rose by about 0.1 ps and their
+spread by 0.03 ps, against a bar of 142.9 ps, which fits the same cause.
+Neither was traced path by path. No clock net was routed again, and
+``frozen`` found the clock tree unchanged.
 
 The new cells add 1.2 um2 of cell area on the routed database (16,789.7
 against 16,788.5 um2, 82.06% of the core either way, as the utilization
