@@ -1,6 +1,74 @@
 Lamegor-ME release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the routed release 1.2 block with one functional ECO: an
+AHB-Lite transfer to a word address that holds no register, and a write to
+a read-only register, now end with the two-cycle ERROR response and change
+nothing. Everything else, the pins, the outline, the abstract, the core
+clock's logic and tree and every register's content, is that of 1.2. The
+ECO is ``eco/bus_error_rtl.patch`` and ``eco/bus_error_tests.patch``, which
+``make`` applies to a copy of the sources in the build folder, and a
+scripted stage (``flow/eco.tcl``) on the routed 1.2 database, which
+``make`` still rebuilds byte for byte. Its own sign-off configuration,
+``signoff/lamegor_me_eco1.toml``, freezes the 1.2 ports, pins, pin order,
+outline, clock tree and placement. The ECO's
+first whole sign-off run, ``make eco-signoff ECO_SIGNOFF_FLAGS=--record``
+on a clean checkout of commit 4166865, ended SIGNOFF PASS with its goals
+met and every own check passing, and its record is committed in the release
+commit 9af8599. The release run on that commit passed its 30 checks, and a
+plain ``make signoff`` on a clean checkout of 9af8599 passed both
+configurations, the 1.2 database's 29 checks and the ECO's 30, with the
+same figures. ``make eco-handoff`` writes the 1.3 views to
+``build/eco1/handoff``. The README names the release commit and the
+sign-off run behind every figure.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A NONSEQ or SEQ transfer to a word address outside ID, CONFIG, DROPPED,
+  UNMAPPED, MAP, BASE, EVENTS and FILLS at the built ``LANES``, read or
+  write, and a write to ID, CONFIG, DROPPED, UNMAPPED, EVENTS or FILLS, end
+  with ERROR, with no wait state before it (interface description,
+  Registers and Requests that meet). Release 1.2 answered them with OKAY.
+* The bridge decodes the address phase on ``clk_fabric``, beside the size
+  and alignment test, so a refused transfer never reaches the core clock. No
+  register, crossing or scan cell was added.
+* The ECO added 19 cells and removed 5 gates of the bridge. No start cell
+  moved, the core clock's tree is unchanged, and the router moved the wires
+  of 15 nets beside the new cells, none of them a clock net
+  (``runs/eco1_bus_error.rst``).
+* The AHB-Lite input arcs of the timing models carry the decode: the setup
+  of the 18 decoded inputs rose by up to 589 ps at SS, and the ``clk_fabric``
+  minimum period from 707.5 to 800.1 ps at SS, against a period of
+  2,857 ps. Every other arc moved by 7.3 ps or less
+  (``runs/handoff_views.rst``).
+* The reference model, its unit tests and the bench's register run check
+  every word of the map, the holes between the groups, the first and last
+  word past each group, an address above the map, ERROR after OKAY and the
+  reverse, and a window of these with the core clock slow.
+* The stalls run has cases that catch control mutants 99 and 101, which
+  release 1.2 left as survivors with no case (``runs/mutants_survivors.rst``).
+  The release's bench gets them too, and its layout is unchanged.
+* Design review findings DR-45 to DR-48 came from a review of this change.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Those of release 1.2, but that five mutants survive, 5, 13, 20, 98 and
+  102 (27 of 30 and 18 of 20 caught).
+* No run sends a refused transfer while the core side is in reset. The
+  response then rests on the decode standing on the fabric side.
+* The register block's read branches for the words 0x010 to 0x03C, and the
+  default of its group case, can no longer be reached. They are the coverage
+  run's only uncovered lines and go at the next RTL release.
+* The router moved 15 neighbouring nets, of which several are ``clk_core``
+  data nets of the register read path and the dispatch. The worst setup
+  and hold paths of the block moved by 0.01 ps at most, but the moves were
+  not compared net by net.
+
 Release 1.2
 -----------
 

@@ -145,6 +145,21 @@ sources. Every own check then passed on the ECO's database::
     PASS scan_shift: 17 chains of 95 to 1499 flops (24074 of 24078 flops), 3585 bits compared after 1627 shifts
     check_floorplan: all targets met
 
+The ECO's second whole run is the second half of ``make signoff
+SIGNOFF_JOBS=4`` on a clean checkout of the release commit 9af8599 with an
+empty build folder, after the thirteenth whole run of the 1.2 database. It
+rebuilt the ECO from the patches, wrote the same final DEF
+(``6008e5c3731b...``) and the same hand-off views but the GDS, and ended::
+
+    SIGNOFF PASS lamegor_me_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its 30 checks are the record run's 29 and the record check, which passed
+(24 of 24 items). Every figure equals the record run's but the RTL
+simulation's run time, and every own check passed again with the same
+figures. The whole ``make signoff``, both databases from an empty build
+folder with both sign-offs and every own check, took 153 minutes at four
+jobs, beside the ECO's release run and two DRC draws.
+
 Before and after
 ----------------
 

@@ -10,24 +10,34 @@ macros of the current memory release.
 ![routed layout](runs/lamegor_me_routed.png)
 
 The block is routed, streamed to GDS and signed off in both modes. Release
-1.2 is the design and flow of commit a3e841a, which holds its own sign-off
-record. `make signoff` on a clean checkout of that commit ended **SIGNOFF
-PASS** with 29 checks passing, the record check among them, every locked goal
-met (`bench_single_lane_mixed_events_per_kcycle` at 1000 among them) and
-signoff/pending empty, and every own check passed after it
-([runs/signoff_whole.rst](runs/signoff_whole.rst), the twelfth whole run). In
-1.2 both streams of one instrument on one lane run at one event a cycle, and
-the pins stand where the 1.1 abstract has them
-([runs/second_h_closure.rst](runs/second_h_closure.rst)).
+1.3 is commit 9af8599: the release 1.2 database with one functional ECO, in
+which a transfer on the register bus to an address that holds no register,
+or a write to a read-only register, ends with the AHB-Lite ERROR response
+([runs/eco1_bus_error.rst](runs/eco1_bus_error.rst)). The ECO is a pair of
+patches in `eco/` and a scripted stage on the routed 1.2 database, which
+`make` still rebuilds byte for byte. Its own sign-off configuration,
+`signoff/lamegor_me_eco1.toml`, freezes the 1.2 ports, pins, outline, clock
+tree and placement. `make signoff` on a clean checkout of the release
+commit ended **SIGNOFF PASS** for `lamegor_me` (29 checks, the record check
+among them) and for `lamegor_me_eco1` (30 checks, `frozen`, `equiv`, `rtl`
+and the record check among them, every goal met), with signoff/pending empty
+and every own check passed on both databases (the thirteenth whole run and
+the ECO's second, [runs/signoff_whole.rst](runs/signoff_whole.rst) and
+[runs/eco1_bus_error.rst](runs/eco1_bus_error.rst)).
+The new cells are drawn in [runs/lamegor_me_eco1.png](runs/lamegor_me_eco1.png).
 
 ## Targets
 
-Measured on the routed block of the twelfth whole sign-off run, `make signoff`
-on a clean checkout of the release commit a3e841a
-([runs/signoff_whole.rst](runs/signoff_whole.rst)), by the sign-off or by the
-own checks that `make signoff` ran after it. The eleventh run (`--record`,
-clean checkout of commit cc7c4e0, the same design and flow) gave the same
-figures.
+Measured on the ECO's routed block of release 1.3 by its record run, the
+ECO's first whole sign-off run (`make eco-signoff
+ECO_SIGNOFF_FLAGS=--record` on a clean checkout of commit 4166865,
+[runs/eco1_bus_error.rst](runs/eco1_bus_error.rst)), by the sign-off or by
+the own checks that ran after it. The ECO's second whole run, the second half of `make
+signoff` on a clean checkout of the release commit 9af8599, wrote the same
+final DEF and gave the same figures. Where a row reads the
+floorplan or the synthesis, the release 1.2 figure stands beside it, from
+the thirteenth whole run ([runs/signoff_whole.rst](runs/signoff_whole.rst)).
+Every figure of release 1.2 stands in the releases table below.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
@@ -39,15 +49,15 @@ figures.
 | event-to-fill latency, at most 12 cycles | 11 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, structural check | `make check-level-read` |
 | setup and hold, both modes, slow and fast corner | setup +23.2 ps, hold +6.9 ps, extracted, 5% OCV | sign-off `slack` |
-| core clock insertion at most 380 ps, SRAM clock pins included | at most 277.2 ps at the slow corner, late arrival with derate, both modes | `make check-clock-insertion` |
+| core clock insertion at most 380 ps, SRAM clock pins included | at most 277.3 ps at the slow corner, late arrival with derate, both modes (277.2 ps in 1.2) | `make check-clock-insertion` |
 | port registers within 30 ps of the mean arrival | within 13.3 ps (stream ports); 17.4 ps over all 537 port registers at SS against the sign-off's bar of 47.6 | `make check-clock-insertion`, sign-off `clocks` |
 | static IR drop at most 2% per rail | VDD 1.42% (9.96 mV), VSS 1.40% (9.81 mV) at 114.6 mW | sign-off `ir` |
-| starting utilization 62% | 62% at RTL freeze; 75.50% in the frozen outline with the level table, the cancel change and the second H | `make check-utilization` |
+| starting utilization 62% | 62% at RTL freeze; 75.50% on the 1.2 floorplan in the frozen outline, with the level table, the cancel change and the second H. The ECO has no floorplan of its own: on its routed database the check reads 82.06%, as on the routed 1.2 database (16,789.7 against 16,788.5 um2 of cells, the 1.2 figure read with the same script on the rebuilt 1.2 DEF) | `make check-utilization` |
 | outline about 1.3:1 | core 185.004 x 139.320 um (1.33:1, 25,775 um2), die 187.164 x 141.480 um (26,480 um2) | frozen at RTL freeze, sign-off goal `die_area_um2` |
-| SLVT at most 35% of cells | 14.4% of 124,666 cells after routing | `make check-vt-mix` |
+| SLVT at most 35% of cells | 14.4% of 124,680 cells after routing (124,666 in 1.2) | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | as routed, no router violation | sign-off `routing`, `make check-floorplan` |
 | clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 52.8 ps | sign-off `clocks` |
-| about 77,000 instances | 101,707 after synthesis (75,097 before the level table) | sign-off `size` |
+| about 77,000 instances | 101,511 logic cells in the patched synthesis, 101,707 in 1.2 (75,097 before the level table). The ECO's layout holds the 1.2 cells with 19 added and 5 removed | sign-off `size`, `frozen` |
 
 ## Building and testing
 
@@ -61,14 +71,28 @@ through detailed routing and the route and timing repair stages, the floorplan r
 `signoff run --early` on the placed DEF, the quick own checks, the routed
 block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
 unconnected supply, misplaced macro, router violation, slew or capacitance
-violation, or unlisted negative slack) and the equivalence of the final netlist with the RTL. Each own check
-also runs on a bad input that it must fail. On this machine it took 17.0
-minutes on a clean clone of commit b256fe0 with an empty HOME.
+violation, or unlisted negative slack) and the equivalence of the final
+netlist with the RTL. It then runs the ECO of release 1.3 (`make eco-test`):
+the patched copy's model tests, `signoff run
+signoff/lamegor_me_eco1.toml --only lock,design,bench,mutants,coverage` on
+the patched sources, the ECO stage on the routed database, the same routed
+gate on its result and the equivalence of its final netlist with the
+patched RTL. Each own check also runs on a bad input that it must fail. On
+this machine it took 31.3 minutes on a clean clone of commit 4ed33dd with an
+empty HOME, beside a whole sign-off run and three DRC draws (17.0 minutes
+without the ECO, at b256fe0). CI leaves out only what `make signoff` adds:
+the GDS, the hand-off views and the whole sign-off runs.
 
 Outside CI:
 
-    make signoff     # the block to GDS, the hand-off views, the whole sign-off and every own check
-    make handoff     # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs in build/handoff
+    make signoff      # release 1.2 and the ECO of 1.3, each to GDS with its hand-off views, whole sign-off and every own check
+    make handoff      # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of 1.2 in build/handoff
+    make eco-handoff  # the same views of release 1.3, from the ECO's database, in build/eco1/handoff
+
+`make signoff` runs `signoff run signoff/lamegor_me.toml` on the 1.2
+database and then `signoff run signoff/lamegor_me_eco1.toml` on the ECO's,
+each followed by the own checks on its database; `make -j2 signoff` runs the
+two side by side once the flow is built.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS is signed off. The team's synthesis, layout, simulation and
@@ -106,28 +130,32 @@ and for 1.2 at 73%, since the second H added about 10% to each lane
 
 ## Releases
 
-Release 1.2 is commit a3e841a: the design and flow of commit cc7c4e0, which the
-eleventh whole run signed off from a clean checkout with `--record`, and the
-record that run wrote, so that a plain `make signoff` of the release commit
-passes the record check, as the twelfth whole run did. The commits after it
-change documents only. Release 1.1 is the design and flow of commit c3fb5cf,
-signed off again from 5d258d1 (a plain `make signoff` of c3fb5cf itself
-fails only the record check, since that commit holds release 1.0's record),
-and release 1.0 that of commit 2bf3a5e. Both stay buildable from their
-commits, and their records stay as they are. `make handoff` builds every
-hand-off view of the checkout, and
+Release 1.3 is commit 9af8599: the ECO of release 1.3 on the release 1.2
+database, with the record that the ECO's first whole run (`--record`,
+commit 4166865) wrote beside the release 1.2 record, so that a plain `make
+signoff` of the release commit passes both record checks. The commits after
+it change documents only. Release 1.2 is the design and flow of commit
+cc7c4e0, released as a3e841a. Its sources are unchanged in 1.3 but for the
+bench's new stalls cases, and `make` rebuilds its database byte for byte,
+which the thirteenth whole run signed off again. Release 1.1 is the design
+and flow of commit c3fb5cf, signed off again from 5d258d1 (a plain `make
+signoff` of c3fb5cf itself fails only the record check, since that commit
+holds release 1.0's record), and release 1.0 that of commit 2bf3a5e. Each
+stays buildable from its commit, and its record stays as it is. `make
+handoff` builds the 1.2 views and `make eco-handoff` those of 1.3, and
 [doc/release_notes.rst](doc/release_notes.rst) lists each release's
 contents, changes and limitations.
 
-| Item | Release 1.2 (a3e841a) | Release 1.1 (c3fb5cf) | Release 1.0 (2bf3a5e) |
-|---|---|---|---|
-| `make signoff`, clean checkout | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the twelfth whole run at a3e841a; 28 passed in the eleventh (`--record`) at cc7c4e0 ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the tenth whole run at 5d258d1; 28 passed in the eighth (`--record`) at c3fb5cf | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
-| function, bench, coverage, mutants, gate simulation | passed; mutants 27 of 30 and 16 of 20, gate simulation 24 of 24 | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
-| equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed | passed |
-| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +23.2 ps, hold +6.9 ps, port skew 17.4 ps at its worst corner | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps at its worst corner | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps at its worst corner |
-| `signoff run --release` on the release commit | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them |
-| DRC, further `--seed` draws | not run; the default draw passed | passed, four draws on the tenth whole run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
-| hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract is the 1.1 abstract byte for byte, models within 0.61 ps | read; the abstract's pins moved along their edges | read, models within 0.8 ps |
+| Item | Release 1.3 (9af8599) | Release 1.2 (a3e841a) | Release 1.1 (c3fb5cf) | Release 1.0 (2bf3a5e) |
+|---|---|---|---|---|
+| `make signoff`, clean checkout | SIGNOFF PASS for both at 9af8599: `lamegor_me` with 29 checks (the thirteenth whole run) and `lamegor_me_eco1` with 30, the record check among them (the ECO's second whole run), every own check passed on both databases; 29 passed in the ECO's first (`--record`) at 4166865 ([runs/eco1_bus_error.rst](runs/eco1_bus_error.rst)) | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the twelfth whole run at a3e841a, and again in the thirteenth at 9af8599; 28 passed in the eleventh (`--record`) at cc7c4e0 ([runs/signoff_whole.rst](runs/signoff_whole.rst)) | SIGNOFF PASS, 29 checks passed with the record check, every own check passed, the tenth whole run at 5d258d1; 28 passed in the eighth (`--record`) at c3fb5cf | SIGNOFF PASS, 28 checks passed, every own check passed, the seventh whole run |
+| the ECO's own goals and checks | `frozen`, `equiv` and `rtl` passed; 19 cells added (at most 19), 5 removed (5), none moved (0), 71 nets rerouted (84); the final netlist proved equal to the patched RTL by the equivalence tool in CI too | none | none | none |
+| function, bench, coverage, mutants, gate simulation | passed on the patched sources; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 27 of 30 and 16 of 20 (18 of 20 with the new stalls cases in the thirteenth run), gate simulation 24 of 24 | passed; mutants 27 of 30 and 18 of 20, gate simulation 24 of 24 | passed; mutants 26 of 30 and 17 of 20, gate simulation 24 of 24 |
+| equivalence, RTL, structure, crossings, constraints, exceptions | passed | passed | passed | passed |
+| slack, clocks, electrical, IR drop, power, routing, DRC, LVS, placement, grid, goals | passed; setup +23.2 ps, hold +6.9 ps, port skew 17.4 ps at its worst corner, as in 1.2 | passed; setup +23.2 ps, hold +6.9 ps, port skew 17.4 ps at its worst corner | passed; setup +20.6 ps, hold +4.0 ps, port skew 28.1 ps at its worst corner | passed; setup +12.0 ps, hold +2.0 ps, port skew 46.9 ps at its worst corner |
+| `signoff run --release` on the release commit | SIGNOFF PASS, 30 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them ([runs/signoff_release.rst](runs/signoff_release.rst)) | SIGNOFF PASS, 29 checks passed, the record check among them |
+| DRC, further `--seed` draws | passed, seeds 2 to 5 ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed, seeds 2 to 5 on the database of the thirteenth whole run ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed, four draws on the tenth whole run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
+| hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract is the 1.2 abstract byte for byte, the AHB-Lite arcs within 0.39 ps of the block's reports, the decode's setup arcs up to 589 ps longer at SS | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract is the 1.1 abstract byte for byte, models within 0.61 ps | read; the abstract's pins moved along their edges | read, models within 0.8 ps |
 
 ## Open items
 
@@ -140,9 +168,23 @@ contents, changes and limitations.
   insert would need a third value of H. The single-lane windows stay within
   the sequencer's rate and leave these out, and a trade visits one shadow
   level a cycle.
-- Mutants: 27 of 30 and 16 of 20 caught. The seven survivors are argued in
-  [runs/mutants_survivors.rst](runs/mutants_survivors.rst), with no formal
-  proof; for control mutants 99 and 101 no case yet shows the fault.
+- Mutants: 27 of 30 and 18 of 20 caught, on the release's sources and on
+  the ECO's patched copy alike. The five survivors (5, 13, 20, 98 and 102)
+  are argued in [runs/mutants_survivors.rst](runs/mutants_survivors.rst),
+  with no formal proof. Control mutants 99 and 101 are now caught by stalls
+  cases.
+- No bench run sends a refused register transfer while the core side is in
+  reset. The interface gives it the same two-cycle ERROR, which rests on the
+  decode standing on the fabric side (design review DR-45).
+- The register block's read branches for the words 0x010 to 0x03C, and the
+  default of its group case, can no longer be reached in 1.3. They are the
+  only uncovered line and branches of the coverage run, and go at the next
+  RTL release (DR-48).
+- The ECO's detailed route moved the wires of 15 signal nets beside its new
+  cells, several of them `clk_core` data nets of the register read path and
+  the dispatch. No clock net was routed again and no slack of the block
+  moved at the reported precision, but the moves were measured by the
+  sign-off's `frozen` check and the timing reports only.
 - The equivalence check's bad case changes a gate near a port. A change
   deep in the data path leaves the check without an answer at the end of its
   budget, which fails it, but with no location.
@@ -158,7 +200,8 @@ contents, changes and limitations.
   and the SRAM power is that Liberty's plus the specification's 1.0 mW per
   macro, which the sign-off adds. Both are estimates.
 - The sign-off limits set `cells = 154000`, twice the specification's
-  77,000, so the size check is looser than the specification's plan.
+  77,000, so the size check is looser than the specification's plan, which
+  now stands at about 102,000 instances (specification, first section).
 
 ## Documents
 
