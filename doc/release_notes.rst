@@ -65,9 +65,10 @@ Known limitations
   default of its group case, can no longer be reached. They are the coverage
   run's only uncovered lines and go at the next RTL release.
 * The router moved 15 neighbouring nets, of which several are ``clk_core``
-  data nets of the register read path and the dispatch. The worst setup
-  and hold paths of the block moved by 0.01 ps at most, but the moves were
-  not compared net by net.
+  data nets of the register read path and the dispatch. The block's worst
+  slacks per mode and corner moved by 0.8 ps at most
+  (``runs/eco1_bus_error.rst``), but the moved nets were not timed one by
+  one.
 
 Release 1.2
 -----------

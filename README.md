@@ -182,9 +182,9 @@ contents, changes and limitations.
   RTL release (DR-48).
 - The ECO's detailed route moved the wires of 15 signal nets beside its new
   cells, several of them `clk_core` data nets of the register read path and
-  the dispatch. No clock net was routed again and no slack of the block
-  moved at the reported precision, but the moves were measured by the
-  sign-off's `frozen` check and the timing reports only.
+  the dispatch. No clock net was routed again, and the block's worst slacks
+  per mode and corner moved by 0.8 ps at most (a port path at FF that the
+  ECO does not touch), but the moved nets were not timed one by one.
 - The equivalence check's bad case changes a gate near a port. A change
   deep in the data path leaves the check without an answer at the end of its
   budget, which fails it, but with no location.
