@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/lamegor_me.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all test eco-test model-test signoff-function signoff-early checks-landing signoff signoff-release clean
+.PHONY: all test eco-test model-test signoff-function signoff-early checks-landing signoff signoff-release handoff clean
 
 all: place
 
@@ -49,12 +49,16 @@ signoff-early: $(FLOW_PLACE)/$(FLOW_TOP).def
 checks-landing: check-utilization check-utilization-bad check-vt-mix check-vt-mix-bad \
     check-level-read check-level-read-bad check-fill-latency check-fill-latency-bad
 
+# the views of release 1.3 from the ECO's database in build/eco1/handoff,
+# and those of release 1.2 in build/handoff
+handoff: eco-handoff handoff-views
+
 # the block to GDS, the whole sign-off and every own check, then the ECO on
 # that database with its own sign-off and checks, outside CI; with make -j 2
 # the two sign-off runs go side by side
 signoff: signoff-release eco-signoff
 
-signoff-release: final handoff
+signoff-release: final handoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 	$(MAKE) checks checks-bad
 
