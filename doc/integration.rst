@@ -171,9 +171,9 @@ and the block gives the same outputs whatever the macros hold at power-up.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed release 1.2 block in
-``build/handoff``, and ``make eco-handoff`` those of release 1.3, written
-the same way from the ECO's database, in ``build/eco1/handoff``. The layout,
+``make handoff`` collects the views of release 1.3, written from the
+ECO's routed database, in ``build/eco1/handoff``, and those of the routed
+release 1.2 block, written the same way, in ``build/handoff``. The layout,
 netlist and parasitics are copied from the final stage of the flow, and the
 abstract and the timing models are written from its database. Every view follows the final stage, and the abstract and
 the models are also rebuilt when the functional constraints or the flow

@@ -21,8 +21,8 @@ met and every own check passing, and its record is committed in the release
 commit 9af8599. The release run on that commit passed its 30 checks, and a
 plain ``make signoff`` on a clean checkout of 9af8599 passed both
 configurations, the 1.2 database's 29 checks and the ECO's 30, with the
-same figures. ``make eco-handoff`` writes the 1.3 views to
-``build/eco1/handoff``. The README names the release commit and the
+same figures. ``make handoff`` writes the 1.3 views to
+``build/eco1/handoff``, and those of 1.2 to ``build/handoff``. The README names the release commit and the
 sign-off run behind every figure.
 
 Changes since release 1.2

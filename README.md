@@ -86,8 +86,8 @@ the GDS, the hand-off views and the whole sign-off runs.
 Outside CI:
 
     make signoff      # release 1.2 and the ECO of 1.3, each to GDS with its hand-off views, whole sign-off and every own check
-    make handoff      # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs of 1.2 in build/handoff
-    make eco-handoff  # the same views of release 1.3, from the ECO's database, in build/eco1/handoff
+    make handoff      # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs and a manifest:
+                      # release 1.3's from the ECO's database in build/eco1/handoff, release 1.2's in build/handoff
 
 `make signoff` runs `signoff run signoff/lamegor_me.toml` on the 1.2
 database and then `signoff run signoff/lamegor_me_eco1.toml` on the ECO's,
@@ -142,7 +142,8 @@ and flow of commit c3fb5cf, signed off again from 5d258d1 (a plain `make
 signoff` of c3fb5cf itself fails only the record check, since that commit
 holds release 1.0's record), and release 1.0 that of commit 2bf3a5e. Each
 stays buildable from its commit, and its record stays as it is. `make
-handoff` builds the 1.2 views and `make eco-handoff` those of 1.3, and
+handoff` builds the 1.3 views from the ECO's database and the 1.2 views
+beside them, and
 [doc/release_notes.rst](doc/release_notes.rst) lists each release's
 contents, changes and limitations.
 
