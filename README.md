@@ -138,7 +138,7 @@ it change documents, and in b625c5c the make targets of the views: `make
 handoff` now writes the 1.3 views too, which `make eco-handoff` writes at
 9af8599, with the same files (every view of a later `make handoff` has the
 sum of the ECO's second whole run but the GDS, whose library and cell headers
-of writing). Release 1.2 is the design and flow of commit
+hold the time of writing and differ in nothing else). Release 1.2 is the design and flow of commit
 cc7c4e0, released as a3e841a. Its sources are unchanged in 1.3 but for the
 bench's new stalls cases, and `make` rebuilds its database byte for byte,
 which the thirteenth whole run signed off again. Release 1.1 is the design
