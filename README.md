@@ -78,9 +78,10 @@ signoff/lamegor_me_eco1.toml --only lock,design,bench,mutants,coverage` on
 the patched sources, the ECO stage on the routed database, the same routed
 gate on its result and the equivalence of its final netlist with the
 patched RTL. Each own check also runs on a bad input that it must fail. On
-this machine it took 31.3 minutes on a clean clone of commit 4ed33dd with an
-empty HOME, beside a whole sign-off run and three DRC draws (17.0 minutes
-without the ECO, at b256fe0). CI leaves out only what `make signoff` adds:
+this machine it took 28.6 minutes on a clean clone of commit 3ede198 with an
+empty HOME, with no other run beside it but a minute of `make handoff`
+(31.3 minutes at 4ed33dd beside a whole sign-off run and three DRC draws,
+and 17.0 without the ECO, at b256fe0). CI leaves out only what `make signoff` adds:
 the GDS, the hand-off views and the whole sign-off runs.
 
 Outside CI:
