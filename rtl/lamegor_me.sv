@@ -1,5 +1,5 @@
 module lamegor_me #(
-  parameter int LANES = 5
+  parameter int LANES = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_fabric,
@@ -66,7 +66,9 @@ module lamegor_me #(
   logic        acknowledge;
   logic [31:0] response_data;
 
-  lm_ahb_bridge u_bridge (
+  lm_ahb_bridge #(
+    .LANES (LANES)
+  ) u_bridge (
     .clk             (clk_fabric),
     .reset_n         (fabric_reset_n),
     .core_reset_n    (core_reset_n),
@@ -174,11 +176,16 @@ module lamegor_me #(
   logic [LANES-1:0]                 completion_valid;
   completion_t [LANES-1:0]          completion;
 
+  // each lane carries two core chains, in chain order
+  logic [LANES-1:0][1:0] lane_scan_out;
+
   for (genvar index = 0; index < LANES; index++) begin : lane
     lm_lane u_lane (
       .clk           (clk_core),
       .rst           (rst),
       .scan_en       (scan_en),
+      .scan_in       (scan_in[2 * index +: 2]),
+      .scan_out      (lane_scan_out[index]),
       .event_valid   (event_valid[index]),
       .event_data    (event_data),
       .event_taken   (event_taken[index]),
@@ -237,7 +244,12 @@ module lamegor_me #(
 
   assign fill_tvalid = fill_valid && core_reset_n;
 
-  // chains are stitched in the layout flow
-  assign scan_out = '0;
+  // The chains are stitched in the layout flow, which puts the top's own
+  // registers behind each lane's segments.
+  always_comb begin
+    scan_out = '0;
+    for (int index = 0; index < LANES; index++)
+      scan_out[2 * index +: 2] = lane_scan_out[index];
+  end
 
 endmodule

@@ -2,6 +2,8 @@ module lm_lane (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
+  input  logic [1:0]                scan_in,
+  output logic [1:0]                scan_out,
   input  logic [2:0]                event_valid,
   input  lm_pkg::lane_event_t [2:0] event_data,
   output logic                      event_taken,
@@ -818,5 +820,8 @@ module lm_lane (
       command_valid <= command_send;
     end
   end
+
+  // the chains are stitched in the layout flow
+  assign scan_out = '0;
 
 endmodule

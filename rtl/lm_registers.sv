@@ -202,15 +202,14 @@ module lm_registers #(
   always_comb begin
     read_word = '0;
     case (region)
+      // the bridge refuses the other words of the region
       REGION_CONTROL: begin
-        if (access_address[5:4] == 2'b00) begin
-          case (access_address[3:2])
-            2'd0: read_word = IDENTITY;
-            2'd1: read_word = CONFIGURATION;
-            2'd2: read_word = dropped;
-            default: read_word = unmapped;
-          endcase
-        end
+        case (access_address[3:2])
+          2'd0: read_word = IDENTITY;
+          2'd1: read_word = CONFIGURATION;
+          2'd2: read_word = dropped;
+          default: read_word = unmapped;
+        endcase
       end
       REGION_MAP: begin
         read_word = {map_valid[index], 15'd0, map_symbol[index]};
@@ -223,8 +222,6 @@ module lm_registers #(
       end
       REGION_FILLS: begin
         read_word = fill_view[index];
-      end
-      default: begin
       end
     endcase
   end
