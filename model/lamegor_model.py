@@ -33,7 +33,18 @@ ADDRESS_MAP = 0x100
 ADDRESS_BASE = 0x180
 ADDRESS_EVENTS = 0x200
 ADDRESS_FILLS = 0x280
+ADDRESS_LAST = 0xFFC
 ID_VALUE = 0x4C4D4531
+WRITABLE = (ADDRESS_MAP, ADDRESS_BASE)
+
+# bus responses, transfer types (htrans) and the one legal size (hsize)
+OKAY = 0
+ERROR = 1
+TRANS_IDLE = 0
+TRANS_BUSY = 1
+TRANS_NONSEQ = 2
+TRANS_SEQ = 3
+SIZE_WORD = 2
 
 
 def field(value, low, width):
@@ -130,39 +141,71 @@ class Engine:
 
     # registers
 
-    def write(self, address, data):
-        data &= WORD
+    def register(self, address):
+        """The register at a byte address as (group, slot), or None where the map has a hole."""
+        if not 0 <= address <= ADDRESS_LAST + 3:
+            raise ValueError("address 0x%x does not fit the 12-bit port" % address)
+        if address & 3:
+            return None
+        if address in (ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_DROPPED, ADDRESS_UNMAPPED):
+            return address, 0
+        group = address & ~0x7F
         slot = (address & 0x7F) >> 2
-        if address & 3 or slot >= self.instruments:
-            return
-        if address & ~0x7F == ADDRESS_MAP:
+        if group in (ADDRESS_MAP, ADDRESS_BASE, ADDRESS_EVENTS, ADDRESS_FILLS) and slot < self.instruments:
+            return group, slot
+        return None
+
+    def response(self, address, write=False, size=SIZE_WORD, trans=TRANS_NONSEQ):
+        """A refused transfer (ERROR) has no effect, and IDLE and BUSY do nothing with OKAY."""
+        if trans in (TRANS_IDLE, TRANS_BUSY):
+            return OKAY
+        register = self.register(address)
+        if size != SIZE_WORD or register is None:
+            return ERROR
+        if write and register[0] not in WRITABLE:
+            return ERROR
+        return OKAY
+
+    def write(self, address, data, size=SIZE_WORD):
+        response = self.response(address, True, size)
+        if response == ERROR:
+            return response
+        data &= WORD
+        group, slot = self.register(address)
+        if group == ADDRESS_MAP:
             self.symbol[slot] = data & 0xFFFF
             self.valid[slot] = bool(data >> 31)
-        elif address & ~0x7F == ADDRESS_BASE:
+        else:
             self.base[slot] = data
+        return response
 
     def read(self, address):
-        if address == ADDRESS_ID:
-            return ID_VALUE
-        if address == ADDRESS_CONFIG:
-            return self.lanes | (2 * self.lanes) << 8
-        if address == ADDRESS_DROPPED:
-            return self.dropped & WORD
-        if address == ADDRESS_UNMAPPED:
-            return self.unmapped & WORD
-        slot = (address & 0x7F) >> 2
-        if address & 3 or slot >= self.instruments:
+        """Read data of an OKAY read. The bus gives no data with ERROR, and this returns zero then."""
+        register = self.register(address)
+        if register is None:
             return 0
-        group = address & ~0x7F
+        group, slot = register
+        if group == ADDRESS_ID:
+            return ID_VALUE
+        if group == ADDRESS_CONFIG:
+            return self.lanes | (2 * self.lanes) << 8
+        if group == ADDRESS_DROPPED:
+            return self.dropped & WORD
+        if group == ADDRESS_UNMAPPED:
+            return self.unmapped & WORD
         if group == ADDRESS_MAP:
             return self.symbol[slot] | int(self.valid[slot]) << 31
         if group == ADDRESS_BASE:
             return self.base[slot]
         if group == ADDRESS_EVENTS:
             return self.events[slot] & WORD
-        if group == ADDRESS_FILLS:
-            return self.fills[slot] & WORD
-        return 0
+        return self.fills[slot] & WORD
+
+    def register_addresses(self):
+        return [address for address in range(0, ADDRESS_LAST + 4, 4) if self.register(address) is not None]
+
+    def hole_addresses(self):
+        return [address for address in range(0, ADDRESS_LAST + 4, 4) if self.register(address) is None]
 
     def counter_addresses(self):
         addresses = [ADDRESS_DROPPED, ADDRESS_UNMAPPED]

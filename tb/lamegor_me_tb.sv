@@ -34,6 +34,7 @@ module lamegor_me_tb;
   localparam logic [7:0] OP_END = 8'd15;
   localparam logic [7:0] OP_SPAN = 8'd16;
   localparam logic [7:0] OP_PACE = 8'd17;
+  localparam logic [7:0] OP_CLOCK = 8'd18;
 
   localparam int FIGURE_MULTI = 0;
   localparam int FIGURE_SINGLE = 1;
@@ -61,6 +62,7 @@ module lamegor_me_tb;
   localparam logic [31:0] ID_VALUE = 32'h4C4D4531;
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam int CHAIN_MAX = 8;
 
   logic clk_core;
   logic clk_fabric;
@@ -131,11 +133,15 @@ module lamegor_me_tb;
   event core_sample;
   event fabric_sample;
   real core_period;
+  // The registers run stretches the core clock for a window to make the
+  // crossing answer late. The clocks are asynchronous, so any ratio is legal.
+  int core_stretch_ps;
   real core_drive_time;
   real fabric_drive_time;
   logic ahb_now;
   real fabric_period;
   logic [511:0] commands [0:COMMANDS-1];
+  logic [511:0] chain [CHAIN_MAX];
   logic [127:0] expected [0:RECORDS-1];
 
   int errors;
@@ -258,6 +264,7 @@ module lamegor_me_tb;
 
   initial begin
     int core_ps;
+    int cycle_ps;
     int fabric_ps;
     core_period = 0.952;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -268,12 +275,14 @@ module lamegor_me_tb;
     clk_fabric = 1'b0;
     fork
       forever begin
-        #(real'(core_ps / 2) / 1000.0 - SKEW_NS);
+        // a stretched period starts with a whole cycle, so the clock never glitches
+        cycle_ps = core_stretch_ps != 0 ? core_stretch_ps : core_ps;
+        #(real'(cycle_ps / 2) / 1000.0 - SKEW_NS);
         core_cycle++;
         -> core_sample;
         #(SKEW_NS);
         clk_core = 1'b1;
-        #(real'(core_ps - core_ps / 2) / 1000.0);
+        #(real'(cycle_ps - cycle_ps / 2) / 1000.0);
         clk_core = 1'b0;
       end
       begin
@@ -813,15 +822,80 @@ module lamegor_me_tb;
     end
   endtask
 
-  task automatic raw_transfer(input logic [511:0] command);
-    logic [31:0] data;
+  // bus chains
+
+  function automatic string transfer_name(input logic [511:0] command);
+    return $sformatf("%s of 0x%h (htrans %0d, hsize %0d)", command[40] ? "write" : "read", command[19:8],
+                     command[49:48], command[46:44]);
+  endfunction
+
+  task automatic ahb_address(input logic [511:0] command);
+    ahb_hsel = 1'b1;
+    ahb_haddr = command[19:8];
+    ahb_hwrite = command[40];
+    ahb_hsize = command[46:44];
+    ahb_htrans = command[49:48];
+    ahb_hburst = command[58:56];
+  endtask
+
+  // Each transfer after the first drives its address phase during the data
+  // phase before it, so that the slave samples it at the edge that ends that
+  // data phase, as with a master that issues back to back. A refused transfer
+  // must show ERROR from its first data cycle, since it never crosses.
+  task automatic ahb_chain(input int count);
+    int waited;
+    int cycles;
     int result;
     int wanted;
-    wanted = command[104] ? RESULT_OKAY : RESULT_ERROR;
-    ahb_transfer(command[19:8], command[40], command[103:72], command[46:44], command[49:48], data, result);
-    if (result != wanted)
-      fail($sformatf("transfer to 0x%h (control 0x%h) ended with %0d, expected %0d", command[19:8],
-                     command[71:40], result, wanted));
+    logic error_first;
+    logic error_second;
+    logic [511:0] command;
+    fabric_align();
+    ahb_address(chain[0]);
+    waited = 0;
+    do begin
+      @(fabric_sample);
+      waited++;
+    end while (ahb_hready !== 1'b1 && waited < STALL_LIMIT);
+    fabric_edge();
+
+    for (int index = 0; index < count; index++) begin
+      command = chain[index];
+      ahb_hwdata = command[103:72];
+      if (index + 1 < count) begin
+        ahb_address(chain[index + 1]);
+      end else begin
+        ahb_idle();
+        ahb_hburst = 3'd0;
+      end
+
+      cycles = 0;
+      error_first = 1'b0;
+      do begin
+        @(fabric_sample);
+        cycles++;
+        error_second = error_first;
+        if (error_second && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1))
+          fail($sformatf("%s: hreadyout %b hresp %b after the first ERROR cycle", transfer_name(command),
+                         ahb_hreadyout, ahb_hresp));
+        error_first = !error_second && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1;
+      end while (ahb_hreadyout !== 1'b1 && cycles < STALL_LIMIT);
+
+      result = ahb_hresp === 1'b1 ? RESULT_ERROR : RESULT_OKAY;
+      wanted = command[104] ? RESULT_OKAY : RESULT_ERROR;
+      if (cycles >= STALL_LIMIT)
+        fail($sformatf("%s never ended", transfer_name(command)));
+      else if (result != wanted)
+        fail($sformatf("%s, transfer %0d of %0d, ended with %s, expected %s", transfer_name(command), index + 1,
+                       count, result_name(result), result_name(wanted)));
+      else if (result == RESULT_ERROR && cycles != 2)
+        fail($sformatf("%s ended with ERROR after %0d data cycles, not 2", transfer_name(command), cycles));
+      else if (command[49] == 1'b0 && cycles != 1)
+        fail("IDLE or BUSY transfer was not answered at once");
+      else if (command[53] && ahb_hrdata !== command[167:136])
+        fail($sformatf("%s gave 0x%h, expected 0x%h", transfer_name(command), ahb_hrdata, command[167:136]));
+      fabric_edge();
+    end
   endtask
 
   task automatic set_ready(input logic [511:0] command);
@@ -846,6 +920,7 @@ module lamegor_me_tb;
     errors = 0;
     records_checked = 0;
     core_drive_time = -1.0;
+    core_stretch_ps = 0;
     fabric_drive_time = -1.0;
     ahb_now = 1'b0;
     finished = 1'b0;
@@ -928,8 +1003,9 @@ module lamegor_me_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     for (int index = 0; index < COMMANDS; index++) commands[index] = {504'h0, OP_END};
-    $readmemh({"tests/cases/", test_name, ".hex"}, commands);
-    $readmemh({"tests/cases/", test_name, "_expect.hex"}, expected);
+    // the ECO's runs read the cases of its patched copy of the tests
+    $readmemh({"build/eco1/src/tests/cases/", test_name, ".hex"}, commands);
+    $readmemh({"build/eco1/src/tests/cases/", test_name, "_expect.hex"}, expected);
     if (commands[0][7:0] != OP_CONFIG) begin
       fail($sformatf("no case file for test %s", test_name));
       finish_run();
@@ -964,7 +1040,27 @@ module lamegor_me_tb;
           if ((data & operand(command, 2)) !== (operand(command, 1) & operand(command, 2)))
             fail($sformatf("register 0x%h reads 0x%h, expected 0x%h", address[11:0], data, operand(command, 1)));
         end
-        OP_AHB: raw_transfer(command);
+        OP_AHB: begin
+          int count;
+          // bit 12 of the control operand pipelines the next command behind this one
+          chain[0] = command;
+          count = 1;
+          while (chain[count - 1][52] && count < CHAIN_MAX) begin
+            chain[count] = commands[position];
+            position++;
+            if (chain[count][7:0] != OP_AHB) begin
+              fail($sformatf("chained command 0x%h at line %0d is no transfer", chain[count][7:0], position));
+              finish_run();
+            end
+            count++;
+          end
+          if (chain[count - 1][52]) begin
+            fail($sformatf("chain at line %0d is longer than %0d", position, CHAIN_MAX));
+            finish_run();
+          end
+          ahb_chain(count);
+        end
+        OP_CLOCK: core_stretch_ps = operand(command, 0);
         OP_CONFIG: check_config(operand(command, 0));
         OP_SEGMENT: begin
           close_segment();
