@@ -13,6 +13,17 @@ foreach vt $env(FLOW_SYNTH_VTS) {
 # the macros come last, as their Liberty is in ns and the first file sets the units
 read_liberty $platform/lib/fakeregfile_128x64.lib
 read_liberty $platform/lib/fakeram7_128x64.lib
+# hardened blocks of the level below, by their slow views
+set blocks {}
+if {[info exists env(FLOW_BLOCKS)]} {
+    set blocks $env(FLOW_BLOCKS)
+}
+# a trial before the block has views takes it without timing
+foreach {block lib lef} $blocks {
+    if {$lib ne ""} {
+        read_liberty $lib
+    }
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $env(FLOW_SYNTH_VTS) {
@@ -20,6 +31,11 @@ foreach vt $env(FLOW_SYNTH_VTS) {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
+foreach {block lib lef} $blocks {
+    if {$lef ne ""} {
+        read_lef $lef
+    }
+}
 flow_source $platform/setRC.tcl
 
 # cells
@@ -38,7 +54,14 @@ if {[info exists env(FLOW_KEEP_MODULES)] && $env(FLOW_KEEP_MODULES) ne ""} {
     set_keep_hierarchy -in_place $env(FLOW_KEEP_MODULES)
 }
 
-read_rtl -top $top -parameter LANES=$env(FLOW_LANES) {*}$env(FLOW_SOURCES)
+set options {}
+if {[info exists env(FLOW_LANES)] && $env(FLOW_LANES) ne ""} {
+    lappend options -parameter LANES=$env(FLOW_LANES)
+}
+foreach {block lib lef} $blocks {
+    lappend options -blackbox $block
+}
+read_rtl -top $top {*}$options {*}$env(FLOW_SOURCES)
 set_thread_count $env(FLOW_THREADS)
 read_sdc -read_dir /opt/signoff $env(FLOW_SDC)
 # Port budgets count from the mean clock arrival at the registers, so the
@@ -59,12 +82,19 @@ set buffers [llength [get_cells * -filter "is_buffer == true"]]
 set ties [llength [get_cells * -filter "ref_name =~ TIE*"]]
 set registers [llength [all_registers -cells]]
 set macros [llength [get_cells * -filter "is_macro == true"]]
+set block_count 0
+foreach {block lib lef} $blocks {
+    incr block_count [llength [get_cells * -filter "ref_name == $block"]]
+}
 set file [open $out/counts.txt w]
-puts $file "lanes $env(FLOW_LANES)"
+if {[info exists env(FLOW_LANES)]} {
+    puts $file "lanes $env(FLOW_LANES)"
+}
 puts $file "instances $instances"
 puts $file "buffers $buffers"
 puts $file "ties $ties"
 puts $file "logic_cells [expr {$instances - $buffers - $ties}]"
 puts $file "registers $registers"
 puts $file "macros $macros"
+puts $file "blocks $block_count"
 close $file
