@@ -13,7 +13,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 all: place
 
+include Makefile.platform
 include Makefile.flow
+-include Makefile.lane
+-include Makefile.top
 include Makefile.backend
 include Makefile.handoff
 include tools/eqcheck.mk
