@@ -12,8 +12,10 @@ Function.
 Ports
 -----
 
-``LANES`` (default 5, legal 4 to 8) sets the number of instrument slots,
-``2 * LANES``.
+``LANES`` (default 8, legal 4 to 8) sets the number of instrument slots,
+``2 * LANES``. The sixteen-instrument derivative is built at the default,
+and release 1.3, the ten-instrument block, at ``LANES = 5``. The ports are
+the same in both.
 
 ================== ===== ======= ============ ==============================================
 Port               Dir   Width   Clock        Use
@@ -212,10 +214,14 @@ Address       Name       Access Content
 ============= ========== ====== ===================================================
 
 ``i`` runs from 0 to ``2 * LANES - 1``. Counters are 32 bits wide and wrap.
-Every other word address holds no register. At ``LANES = 5`` these are the
-words from 0x010 to 0x0FC, from 0x128 to 0x17C, from 0x1A8 to 0x1FC, from
-0x228 to 0x27C, and from 0x2A8 to 0xFFC. The word 0x128 is where MAP[10]
-would stand at six lanes or more.
+Every other word address holds no register. Each group has a region of 64
+bytes, which its 16 words fill at ``LANES = 8``. In the sixteen-instrument
+derivative the words that hold no register are therefore those from 0x010 to
+0x0FC, from 0x140 to 0x17C, from 0x1C0 to 0x1FC, from 0x240 to 0x27C, and from
+0x2C0 to 0xFFC, and no word inside a group is refused. In the ten-instrument
+release (``LANES = 5``) the words from 0x128 to 0x13C, 0x1A8 to 0x1BC, 0x228
+to 0x23C and 0x2A8 to 0x2BC are refused as well, which are where slots 10 to
+15 stand at eight lanes.
 A symbol that several valid entries hold maps to the lowest slot. Slot ``i``
 is served by lane ``i / 2``.
 
