@@ -32,33 +32,43 @@ module lm_fill_merge #(
     logic [15:0] time_stamp;
   } fill_half_t;
 
+  // a record before its base is added
+  typedef struct packed {
+    logic [3:0]  kind;
+    logic [2:0]  reason;
+    logic [3:0]  instrument;
+    logic        side;
+    logic [5:0]  offset;
+    logic [13:0] size;
+    logic [31:0] order_id;
+    logic [15:0] time_stamp;
+  } merge_half_t;
+
   function automatic logic [127:0] format(input fill_half_t half);
     return {half.time_stamp, half.order_id, 2'b00, half.size, half.price, 7'd0, half.side, 8'd0, 4'd0, half.instrument, 1'b0, half.reason, half.kind};
   endfunction
 
-  // records with their prices, one for each lane
-  fill_half_t [LANES-1:0] candidate;
+  // records of each lane
+  merge_half_t [LANES-1:0] candidate;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    logic [31:0] lane_base;
-    logic [31:0] price;
-
-    assign lane_base = base[2 * lane + int'(record[lane].level.instrument)];
-    assign price = lane_base + 32'(record[lane].level.offset);
-
     assign candidate[lane].kind = record[lane].kind;
     assign candidate[lane].reason = record[lane].reason;
     assign candidate[lane].instrument = {3'(lane), record[lane].level.instrument};
     assign candidate[lane].side = record[lane].level.side;
-    assign candidate[lane].price = record[lane].kind == OUT_REJECT ? 32'd0 : price;
+    assign candidate[lane].offset = record[lane].level.offset;
     assign candidate[lane].size = record[lane].size;
     assign candidate[lane].order_id = record[lane].order_id;
     assign candidate[lane].time_stamp = record[lane].time_stamp;
   end
 
   // merge, output and skid registers
-  fill_half_t [1:0] merged;
-  fill_half_t [1:0] skid;
+  // The base is added on the way into the output register, since the pick
+  // among sixteen instruments leaves no room for the adder in its own cycle.
+  merge_half_t [1:0] merged;
+  merge_half_t [1:0] skid;
+  merge_half_t [1:0] leaving;
+  fill_half_t [1:0] priced;
   fill_half_t [1:0] out;
   logic merged_valid;
   logic skid_valid;
@@ -109,7 +119,7 @@ module lm_fill_merge #(
       mask_next[lane] = mask_next[lane-1] | last_pick[lane-1];
   end
 
-  fill_half_t [1:0] merge_in;
+  merge_half_t [1:0] merge_in;
 
   always_comb begin
     merge_in = '0;
@@ -152,8 +162,25 @@ module lm_fill_merge #(
   always_ff @(posedge skid_clock)
     skid <= merged;
 
+  assign leaving = skid_valid ? skid : merged;
+
+  for (genvar half = 0; half < 2; half++) begin : pricing
+    logic [31:0] price;
+
+    assign price = base[leaving[half].instrument] + 32'(leaving[half].offset);
+
+    assign priced[half].kind = leaving[half].kind;
+    assign priced[half].reason = leaving[half].reason;
+    assign priced[half].instrument = leaving[half].instrument;
+    assign priced[half].side = leaving[half].side;
+    assign priced[half].price = leaving[half].kind == OUT_REJECT || leaving[half].kind == OUT_IDLE ? 32'd0 : price;
+    assign priced[half].size = leaving[half].size;
+    assign priced[half].order_id = leaving[half].order_id;
+    assign priced[half].time_stamp = leaving[half].time_stamp;
+  end
+
   always_ff @(posedge out_clock)
-    out <= skid_valid ? skid : merged;
+    out <= priced;
 
   always_ff @(posedge clk) begin
     if (rst) begin
