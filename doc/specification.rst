@@ -4,20 +4,24 @@ Lamegor-ME specification
 Lamegor-ME replays recorded order-book deltas for up to ``2 * LANES``
 instruments, inserts a strategy's shadow orders into the simulated book and
 matches historical trades against that book under price-time priority. It is
-one flat block, closed on ASAP7 at 1.05 GHz. ``LANES`` is 5, which gives 10
-two-port and 4 single-port 128x64 SRAM macros (16 and 4 at ``LANES = 8``).
-Ports, record formats and registers are in the interface description.
+closed on ASAP7 at 1.05 GHz. The sources build the sixteen-instrument
+derivative at ``LANES = 8``, with 16 two-port and 4 single-port 128x64 SRAM
+macros, in two levels: the lane block ``lm_lane`` is hardened once and placed
+eight times in the top. Ports, record formats and registers are in the
+interface description.
 
-The planned size is about 102,000 instances at ``LANES = 5``. Five lanes were
-chosen at RTL freeze as the count whose synthesis came nearest the first
-estimate of 77,000 instances (75,111 instances). The level table added
-15,071 (90,182 in release 1.0), the cancel change 5,160 (95,342 in release
-1.1) and the second H 6,633 (101,975 in release 1.2). Release 1.3 is the
-1.2 layout with an ECO that adds 19 cells and removes 5, and its patched
-RTL alone synthesizes to 101,812 instances. The lane count stays
-at 5, since the sign-off fits this machine up to about 110,000 synthesized
-cells. The counts are those of the synthesis reports named in the run
-records.
+Release 1.3 is the ten-instrument block at ``LANES = 5``, one flat level with
+10 two-port and 4 single-port macros, built from its own commit. Its
+planned size is about 102,000 instances. Five lanes were chosen at its RTL
+freeze as the count whose synthesis came nearest the first estimate of
+77,000 instances (75,111 instances). The level table added 15,071 (90,182 in
+release 1.0), the cancel change 5,160 (95,342 in release 1.1) and the second
+H 6,633 (101,975 in release 1.2). Release 1.3 is the 1.2 layout with an ECO
+that adds 19 cells and removes 5, and its patched RTL alone synthesizes to
+101,812 instances. The counts are those of the synthesis reports named in
+the run records. The sections Floorplan, Power and Clocking describe release
+1.3. Where the derivative differs, the section Sixteen-instrument derivative
+gives its figures.
 
 Function
 --------
@@ -634,6 +638,127 @@ No memory is cleared at reset. The written bitmap masks level words, and a
 pool entry is read only through a busy slot's queue. The memory map gives the
 instance of every macro, the address bits that select it and the bit ranges
 of each word.
+
+Sixteen-instrument derivative
+-----------------------------
+
+The derivative is the block at ``LANES = 8`` with the function of release
+1.3, its bus errors now decoded in the RTL, and the same ports, clocks,
+modes, port budgets and targets. At eight lanes the flat synthesis comes to
+158,403 instances, past the 110,000 cells that the sign-off fits in one
+level, so the derivative is built in two levels. The lane block ``lm_lane``
+holds one lane with its two level macros and is hardened once. The top,
+sign-off level ``lamegor_me_l8``, holds dispatch, the shadow order unit with
+the four pool macros, the fill merge, the registers and the bridge, and
+places the lane block eight times.
+
+Planned size
+~~~~~~~~~~~~
+
+The trial synthesis of both levels gives the planned size. The top is
+synthesized with the lanes as black boxes.
+
+===================================== ========== ========= ============ ==========
+Level                                 Instances  Registers Cells (um2), Macros
+                                                           with scan
+                                                           flops
+===================================== ========== ========= ============ ==========
+lane block ``lm_lane``, each          10,776     2,279     1,515.6      2
+top, lanes as black boxes             67,959     18,347    10,644.0     4 and 8
+                                                                        lane blocks
+flat at ``LANES = 8``                 158,403    36,579
+===================================== ========== ========= ============ ==========
+
+The instance counts include the macros and, at the top, the eight lane
+blocks. Both levels stay under their ceilings of 22,000 and 134,000 cells,
+twice the plan's estimates of 11,000 and 67,000. The lane count of the flat
+release was chosen so that one level fits, and here the partition lets all
+eight lanes stand.
+
+Partition
+~~~~~~~~~
+
+The lane's interface is narrow: three event slots and their valid flags from
+dispatch's route register, the taken flag back to dispatch's credits, the
+queue command and its valid flag to the lane's sequencer in the shadow order
+unit, the one-cycle-old space count from that sequencer, and the completion
+from it. The level read, the bypass and the level table stay inside the
+block with the two macros. The sequencers stay beside the pool banks, for
+which they arbitrate.
+
+The partition adds no pipeline edge. The lane's outputs are registers, and
+its inputs are driven by registers of the top across the boundary, so the
+cycle table below, the credit loop of six cycles and the space count are
+those of the release. One more edge between the route register and the
+lane's issue register would make the credit loop cover seven cycles, so
+that three events a beat on one lane would run at 857 per kcycle, and it
+would take the latency to 12. The boundary splits each path between the
+levels by the lane's own port budgets, which its constraints give with
+their reasons, and the project's flat timing of the top with the eight lane
+netlists checks the whole path.
+
+The lane carries two scan chains, whose ports ``scan_in[1:0]`` and
+``scan_out[1:0]`` its RTL declares, tied low until the layout stitches
+them, so that the block's RTL, abstract and timing model have the same pins.
+The top wires ``scan_in[2k + j]`` to lane k's ``scan_in[j]`` and lane k's
+``scan_out[j]`` to ``scan_out[2k + j]``. The layout puts the top's own
+core registers behind each lane segment, so each of the 16 core chains
+passes through one lane. Chain 16 holds the fabric registers, as released.
+
+Cycle table at eight lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The event-to-fill latency at eight lanes is counted by the same edges as in
+the section Latency, E0 to E11, for every lane, the lanes farthest from
+dispatch included. The boundary of the lane block falls between E2 (the
+route register, in the top) and E3 (the lane's issue register), and between
+E6 (the lane's queue command) and E7 (the sequencer's command register). The
+fill merge picks among the records of 16 instruments at E10 and adds the
+base on the way into the output register at E11, so that the base adder is
+not in the same cycle as the pick. The limit stays 12 and the budget 11.
+
+Outline
+~~~~~~~
+
+The outline is fixed from the trial synthesis at the starting utilization
+of 62%, counted as at the release's freeze over all levels: the standard
+cells of the top and of eight lane blocks with their scan flops, the tap
+cells and the 20 macros, over the top's core. The areas are summed from the
+LEF outlines of the netlists' cells, each flop taken as its scan flop, by
+``scripts/outline.py``.
+
+=================================== ============
+Part                                Area (um2)
+=================================== ============
+eight lane blocks' cells            12,125.2
+top's cells                         10,644.0
+20 macros (16 two-port, 4 pool)     5,938.9
+tap cells, estimate                 245.6
+core at 62%                         46,713.3
+=================================== ============
+
+At the aimed aspect of 1.3 to 1 the height is rounded up to pairs of rows
+(0.54 um) and the width then follows from the area, rounded to two sites
+(0.108 um).
+
+======================================== ====================== ==========
+Outline                                  Size (um)              Aspect
+======================================== ====================== ==========
+core, 702 rows                           246.456 x 189.540      1.30 to 1
+die, with a margin of 1.08 um all round  248.616 x 191.700      1.30 to 1
+======================================== ====================== ==========
+
+The outline does not move after this. It joins the top's limits as a goal
+on ``die_area_um2`` (47,659.7 um2).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the limit of 2% is shared out: 1.2% for
+the top, from its supply pins to its own cells and to the lane blocks'
+supply pins, and 0.8% for the lane, from its supply pins to its cells and
+macros. The lane's supply pins are M7 straps, below M8, so the top's M8 and
+M9 straps land on them and the M8 path counts in the top's share.
 
 Floorplan
 ---------
