@@ -28,10 +28,11 @@ set lane [at_mean_arrival clk]
 # events from dispatch
 # The route register stands in the top's west strip and its bus reaches all
 # eight lanes, the farthest one across the pool column, about 220 um away.
-# The top takes 300 ps for the register and that bus. The lane keeps 652 ps
+# In the flat release at five lanes the register and its bus driver took
+# 93 ps, and the top gets 250 ps for them at eight. The lane keeps 702 ps
 # for the FIFO bypass, the find-first, the issue select and the level table
-# claim, which placed at about 620 ps, since no register may be added there.
-set_input_delay {*}$lane -max 300 [get_ports {event_valid[*] event_data[*]}]
+# claim, which need about 660 ps once routed, since no register may be added.
+set_input_delay {*}$lane -max 250 [get_ports {event_valid[*] event_data[*]}]
 set_input_delay {*}$lane -min 0 [get_ports {event_valid[*] event_data[*]}]
 # the taken flag is a lane register read by the credit counters in dispatch
 set_output_delay {*}$lane -max 420 [get_ports event_taken]

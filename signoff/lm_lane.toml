@@ -37,7 +37,7 @@ against = "mean"
 
 [[timing.port]]
 name = ["event_valid*", "event_data*"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["rst"]

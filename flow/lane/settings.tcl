@@ -55,6 +55,6 @@ set block_hold_margin 6
 # hold margins of the repairs after the tree, on global routes and on the
 # extracted routes, with the block's own margin on top of the release's
 set cts_hold_margin [expr {10 + $block_hold_margin}]
-set route_hold_margin [expr {20 + $block_hold_margin}]
+set route_hold_margin [expr {10 + $block_hold_margin}]
 set routed_hold_margin [expr {10 + $block_hold_margin}]
 set routed_hold_goal [expr {8 + $block_hold_margin}]

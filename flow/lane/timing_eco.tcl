@@ -78,7 +78,7 @@ proc reroute {touched} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::out/drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
+    detailed_route -output_drc $::out/drc.rpt -bottom_routing_layer M2 -top_routing_layer $::top_signal_layer -verbose 1
     filler_placement $::fillers
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -130,6 +130,13 @@ if {$routed} {
 
 write_timing_model -library_name ${top}_$view $out/${top}_$view.lib
 
+# clock insertion at this corner, which the top's tree allows for at the clk pin
+with_output_to_variable latency { report_clock_latency -digits 1 }
+set file [open $out/work/$view.latency.txt w]
+puts $file [format "mean register arrival %.1f ps" [mean_clock_arrival clk]]
+puts $file $latency
+close $file
+
 # paths of a few ports, to compare with the model
 set report [open $out/work/$view.ports.txt w]
 foreach port {event_valid[0] event_data[0] completion_valid command_space[0] rst scan_in[0] event_taken command_valid scan_out[0]} {
