@@ -24,6 +24,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
+# the pool macro of the top's bench, which needs only its model here
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
 # Port budgets, split against the top as the functional constraints give them.
 # The first entry holds every port, and the later ones raise the bound for
 # the groups that the top needs more of the period for.
