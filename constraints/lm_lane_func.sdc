@@ -31,7 +31,8 @@ set lane [at_mean_arrival clk]
 # In the flat release at five lanes the register and its bus driver took
 # 93 ps, and the top gets 250 ps for them at eight. The lane keeps 702 ps
 # for the FIFO bypass, the find-first, the issue select and the level table
-# claim, which need about 660 ps once routed, since no register may be added.
+# claim, whose logic took about 620 ps at placement, since no register may be
+# added there.
 set_input_delay {*}$lane -max 250 [get_ports {event_valid[*] event_data[*]}]
 set_input_delay {*}$lane -min 0 [get_ports {event_valid[*] event_data[*]}]
 # the taken flag is a lane register read by the credit counters in dispatch
