@@ -93,5 +93,31 @@ The whole sign-off of the routed facing block passed 21 checks, among them
 ``drc``, ``lvs``, ``equiv``, ``rtl``, ``grid`` and ``macros``. On this branch
 the bench still reads the case files of the ECO's copy, written for five
 lanes, so ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power`` and
-``ir`` could not run. The ``record`` check fails until a run is recorded in
-``runs/signoff.csv``.
+``ir`` could not run. These six were run once more on a scratch merge of this
+branch with the bench's eight-lane cases, on the same netlists and layout:
+
+=========== ======= ==================================================
+Check       Verdict Figures
+=========== ======= ==================================================
+bench       PASS    15 of 15 items, every copy of the lane tested
+gatesim     PASS    24 of 24 items
+coverage    PASS
+power       PASS    16.46 mW
+ir          PASS    0.40% on VDD (2.82 mV), 0.41% on VSS (2.85 mV),
+                    against the lane's 0.8%
+mutants     FAIL    25 of 30 caught (83.3%, at least 85%)
+=========== ======= ==================================================
+
+The worst drop lies beside the upper macro's clock buffer at the north edge
+of the logic, 2.8 mV below the M7 pins. The five surviving mutants all lie in
+the level table's update, claim and open logic (``rtl/lm_level_table.sv``,
+lines 95, 252, 262 and 264), which the bench reaches but does not check. The
+``record`` check fails until a run is recorded in ``runs/signoff.csv``. Each
+of these misses stands in ``signoff/pending``.
+
+``make lane-scan-shift`` shifted 1,268 bits through the routed netlist's two
+chains of 1,140 and 1,139 flops and compared 257 at the outputs, which all
+came out as the chains predict.
+
+Not run: the columns outline past placement, and a flat timing run of the top
+with the lane's netlist and parasitics.
