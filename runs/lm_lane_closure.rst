@@ -90,10 +90,10 @@ Sign-off
 
 The whole sign-off of the routed facing block passed 21 checks, among them
 ``slack`` (setup +34.9 ps, hold +15.8 ps), ``clocks``, ``electrical``,
-``drc``, ``lvs``, ``equiv``, ``rtl``, ``grid`` and ``macros``. On this branch
-the bench still reads the case files of the ECO's copy, written for five
-lanes, so ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``power`` and
-``ir`` could not run. These six were run once more on a scratch merge of this
+``drc``, ``lvs``, ``equiv``, ``rtl``, ``grid`` and ``macros``, and its
+verdict was SIGNOFF OPEN. On this branch the bench still reads its cases from
+the ECO's copy, which holds five-lane cases where it exists, so ``bench``,
+``gatesim``, ``coverage``, ``mutants``, ``power`` and ``ir`` could not run. These six were run once more on a scratch merge of this
 branch with the bench's eight-lane cases, on the same netlists and layout:
 
 =========== ======= ==================================================

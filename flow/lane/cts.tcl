@@ -181,7 +181,7 @@ dict for {name pins} $macro_clocks {
     foreach pin $pins {
         $pin connect $net
     }
-    # the buffer stands beside the macro's clock pins, so the long wire hangs on the stronger leaf's driver
+    # at the macro's clock pins, so the long wire hangs on the leaf's stronger driver
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     puts [format "clock tree: %s fed beside %s, %.1f um away, at %.1f ps against %.1f ps" $name \

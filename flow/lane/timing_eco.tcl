@@ -12,9 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# Notes the place of every cell and the pin count of every net, and after a
-# change gives the nets of the given kinds whose pins changed or whose cells
-# moved. Those lose their wires and are routed again.
+# nets whose pins changed or whose cells moved since note_layout
 proc note_layout {} {
     set ::placed [dict create]
     set ::pins [dict create]
@@ -49,9 +47,8 @@ proc touched_nets {kinds} {
 }
 
 # The cells of the clock tree keep their sites while the legalizer makes
-# room: a trunk buffer shifted by 0.27 um had its trunk net routed again,
-# 85 um longer, and the registers behind it were clocked 32 ps late, which
-# missed hold by 24.7 ps.
+# room. In the flat release a trunk buffer shifted by 0.27 um had its net
+# routed 85 um longer, and its registers missed hold by 24.7 ps.
 proc hold_clock_cells {} {
     set ::clock_cells [dict create]
     foreach inst [$::block getInsts] {
@@ -87,15 +84,10 @@ proc reroute {touched} {
 }
 
 # registers far from their clock leaf
-# The tree builder moves registers to make room for its buffers, after it
-# has hung them on leaves where they stood. It left three registers of
-# sequencer 1 97 to 130 um from their leaf buffers, and one of them, which
-# the repair after the tree sized to x4, hung 130 um from its leaf: its clock pin read
-# 83 ps of slew at the typical corner against the limit of 60. Each register
-# further than the reach from
-# the buffer that clocks it is moved beside that buffer, the legalizer finds
-# it a site, and its nets are routed again before the extraction, so that
-# the repair below sees its new wires and mends its paths.
+# The tree builder hangs registers on leaves before it moves them to make
+# room for its buffers, which can leave a register far from its leaf and its
+# clock pin over the slew limit. Such a register is moved beside its leaf
+# buffer and its nets are routed again before the extraction.
 set far {}
 foreach inst [$block getInsts] {
     if {![is_register $inst]} continue
@@ -147,10 +139,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
-# The nets between the ports and their buffers stay as they are. The hold
-# repair here had put buffers on three input ports' nets, 70 to 95 um from
-# the pin and its input buffer, and their wires broke the 320 ps slew limit;
-# it pads after the input buffer instead.
+# The nets between the ports and their buffers stay as they are, so that
+# hold buffers go after the input buffer and no port wire grows past the
+# slew limit.
 set port_nets {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "SIGNAL"} {
@@ -161,19 +152,12 @@ set port_nets [lsort -unique $port_nets]
 set_dont_touch [get_nets $port_nets]
 puts "timing repair: [llength $port_nets] port nets held"
 
-# The last misses are mended on the routed database. The resizer sees the
-# extracted wires of every net that it leaves alone, and an estimate for the
-# short nets of the buffers that it adds, so the hold margin covers their
-# wires. Only the nets that the repair touched lose their routes and are
-# routed again. The setup margin covers what the routes of the touched nets
-# add: a path repaired to +4.1 ps on estimates read -2.6 ps once routed.
-# Sign-off read hold 1 to 4 ps below this stage's extraction (+3.7 ps on a
-# dispatch skid register against +5.9), so a round also runs while hold is
-# below hold_goal.
-# Where no site is free near a new hold buffer, the legalizer
-# puts it up to 44 um away, and the wire to it undoes its repair: a second
-# round, on the extraction of the first round's routes, mends those.
-# The lane keeps its own margin on top, since hold inside it reads worse flat.
+# The last misses are mended on the routed database, and only the nets that
+# the repair touched are routed again. The margins cover the wires of the new
+# buffers, which the repair only estimates. Sign-off reads hold 1 to 4 ps
+# below this stage, so a round also runs while hold is below the goal, which
+# holds the lane's own margin over the top. A second round mends buffers that
+# the legalizer put far from where the repair wanted them.
 set repair_rounds 2
 set hold_goal $routed_hold_goal
 for {set round 1} {$round <= $repair_rounds} {incr round} {
@@ -209,15 +193,11 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
     reroute $touched
 }
 
-# Scan stitches get more hold margin than the rest. Shift runs at 100 MHz, so
-# a buffer on a stitch costs no setup that sign-off times, and in release 1.1
-# the worst hold at the fast corner was a stitch (+4.0 ps). A stitch below
-# the margin that has setup to spare gets one buffer beside the driver of
-# its stitch, which also takes the stitch's wire off the driver's other
-# loads. Every other cell keeps its site while the buffers are legalized. In
-# the packed west strip the legalizer put one 69 um from its driver, which
-# left a dispatch register driving the distance and cost 26 ps of setup, so a
-# buffer that lands more than stitch_reach from its driver is taken out again.
+# Scan stitches get more hold margin than the rest, since a buffer on a
+# stitch costs no setup at the shift rate. A stitch below the margin with
+# setup to spare gets one buffer beside its driver while every other cell
+# keeps its site. A buffer that lands more than stitch_reach from its driver
+# is taken out again, because its wire would cost the driver's other paths.
 set stitch_margin [expr {12.0 + $block_hold_margin}]
 set stitch_setup 100.0
 set stitch_reach 3.0
