@@ -1003,9 +1003,8 @@ module lamegor_me_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     for (int index = 0; index < COMMANDS; index++) commands[index] = {504'h0, OP_END};
-    // the ECO's runs read the cases of its patched copy of the tests
-    $readmemh({"build/eco1/src/tests/cases/", test_name, ".hex"}, commands);
-    $readmemh({"build/eco1/src/tests/cases/", test_name, "_expect.hex"}, expected);
+    $readmemh({"tests/cases/", test_name, ".hex"}, commands);
+    $readmemh({"tests/cases/", test_name, "_expect.hex"}, expected);
     if (commands[0][7:0] != OP_CONFIG) begin
       fail($sformatf("no case file for test %s", test_name));
       finish_run();

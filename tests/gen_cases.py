@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import lamegor_model as lm  # noqa: E402
 
 # set from the command line before any run is built
-LANES = 5
+LANES = 8
 INSTRUMENTS = 2 * LANES
 WORD = 0xFFFFFFFF
 BID = lm.BID
@@ -4353,7 +4353,7 @@ def build_registers():
     # the next transfer arrives. A refused transfer must not wait for either.
     run.core_clock(SLOW_CORE_PS)
     edge_chains(run, map_edges(engine))
-    for address in (0x128, 0x2A8, 0xFFC):
+    for address in (lm.ADDRESS_MAP + 4 * INSTRUMENTS, lm.ADDRESS_FILLS + 4 * INSTRUMENTS, lm.ADDRESS_LAST):
         run.chain([(lm.ADDRESS_MAP, 1, marker(address)), (address, 1, marker(address) ^ 0xF00), (address, 0, 0),
                    (lm.ADDRESS_MAP, 0, 0)])
     run.core_clock(0)
@@ -4547,7 +4547,7 @@ BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description="write the bench case files from the reference model")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=5, choices=range(4, 9),
+    parser.add_argument("--lanes", type=int, default=8, choices=range(4, 9),
                         help="the design's LANES, 4 to 8")
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
     arguments = parser.parse_args()

@@ -214,17 +214,24 @@ def state(engine):
 
 class RegisterMap(unittest.TestCase):
     def setUp(self):
-        self.engine = lm.Engine(5)
+        self.engine = lm.Engine()
+
+    def test_holes_at_eight_lanes(self):
+        holes = (words(0x010, 0x0FC) + words(0x140, 0x17C) + words(0x1C0, 0x1FC)
+                 + words(0x240, 0x27C) + words(0x2C0, 0xFFC))
+        self.assertEqual(self.engine.hole_addresses(), holes)
+        self.assertEqual(len(self.engine.register_addresses()), 4 + 4 * 16)
 
     def test_holes_at_five_lanes(self):
+        narrow = lm.Engine(5)
         holes = (words(0x010, 0x0FC) + words(0x128, 0x17C) + words(0x1A8, 0x1FC)
                  + words(0x228, 0x27C) + words(0x2A8, 0xFFC))
-        self.assertEqual(self.engine.hole_addresses(), holes)
-        self.assertEqual(len(self.engine.register_addresses()), 4 + 4 * 10)
+        self.assertEqual(narrow.hole_addresses(), holes)
+        self.assertEqual(len(narrow.register_addresses()), 4 + 4 * 10)
 
     def test_response_by_direction(self):
-        writable = words(0x100, 0x124) + words(0x180, 0x1A4)
-        read_only = words(0x000, 0x00C) + words(0x200, 0x224) + words(0x280, 0x2A4)
+        writable = words(0x100, 0x13C) + words(0x180, 0x1BC)
+        read_only = words(0x000, 0x00C) + words(0x200, 0x23C) + words(0x280, 0x2BC)
         for address in range(0, 0x1000, 4):
             read = lm.OKAY if address in writable + read_only else lm.ERROR
             write = lm.OKAY if address in writable else lm.ERROR
@@ -235,28 +242,28 @@ class RegisterMap(unittest.TestCase):
         self.assertEqual(self.engine.response(0x180, True, size=1), lm.ERROR)
         self.assertEqual(self.engine.response(0x004, size=3), lm.ERROR)
         self.assertEqual(self.engine.response(0x102), lm.ERROR)
-        self.assertEqual(self.engine.response(0x128, True, trans=lm.TRANS_IDLE), lm.OKAY)
+        self.assertEqual(self.engine.response(0x140, True, trans=lm.TRANS_IDLE), lm.OKAY)
         self.assertEqual(self.engine.response(0x000, True, trans=lm.TRANS_BUSY), lm.OKAY)
-        self.assertEqual(self.engine.response(0x128, trans=lm.TRANS_SEQ), lm.ERROR)
+        self.assertEqual(self.engine.response(0x140, trans=lm.TRANS_SEQ), lm.ERROR)
         with self.assertRaises(ValueError):
             self.engine.register(0x1000)
 
     def test_slots_follow_lanes(self):
-        wide = lm.Engine(8)
-        self.assertEqual(wide.response(0x13C, write=True), lm.OKAY)
-        self.assertEqual(wide.response(0x140), lm.ERROR)
-        self.assertEqual(self.engine.response(0x128), lm.ERROR)
-        self.assertEqual(self.engine.response(0x124, write=True), lm.OKAY)
+        narrow = lm.Engine(5)
+        self.assertEqual(self.engine.response(0x13C, write=True), lm.OKAY)
+        self.assertEqual(self.engine.response(0x140), lm.ERROR)
+        self.assertEqual(narrow.response(0x128), lm.ERROR)
+        self.assertEqual(narrow.response(0x124, write=True), lm.OKAY)
 
     def test_refused_write_changes_nothing(self):
-        for slot in range(10):
+        for slot in range(16):
             self.engine.write(lm.ADDRESS_MAP + 4 * slot, 1 << 31 | 0x100 + slot)
             self.engine.write(lm.ADDRESS_BASE + 4 * slot, 5000 + slot)
         self.engine.step(replay=lm.replay_record(lm.REPLAY_DELTA, 0x100, lm.BID, 5010, 3))
         self.engine.step(replay=lm.replay_record(lm.REPLAY_DELTA, 0x7777, lm.BID, 5010, 3))
         before = state(self.engine)
         values = [self.engine.read(address) for address in self.engine.register_addresses()]
-        refused = self.engine.hole_addresses() + words(0x000, 0x00C) + words(0x200, 0x224) + words(0x280, 0x2A4)
+        refused = self.engine.hole_addresses() + words(0x000, 0x00C) + words(0x200, 0x23C) + words(0x280, 0x2BC)
         for address in refused:
             self.assertEqual(self.engine.write(address, 0x80000000 | address), lm.ERROR, hex(address))
         self.assertEqual(self.engine.write(0x182, 1), lm.ERROR)
@@ -265,10 +272,10 @@ class RegisterMap(unittest.TestCase):
         self.assertEqual([self.engine.read(address) for address in self.engine.register_addresses()], values)
 
     def test_accepted_write(self):
-        self.assertEqual(self.engine.write(0x124, 0xFFFF1234), lm.OKAY)
-        self.assertEqual(self.engine.read(0x124), 0x80001234)
-        self.assertEqual(self.engine.write(0x1A4, 0xFFFFFFFF), lm.OKAY)
-        self.assertEqual(self.engine.read(0x1A4), 0xFFFFFFFF)
+        self.assertEqual(self.engine.write(0x13C, 0xFFFF1234), lm.OKAY)
+        self.assertEqual(self.engine.read(0x13C), 0x80001234)
+        self.assertEqual(self.engine.write(0x1BC, 0xFFFFFFFF), lm.OKAY)
+        self.assertEqual(self.engine.read(0x1BC), 0xFFFFFFFF)
 
 
 if __name__ == "__main__":
