@@ -1132,6 +1132,12 @@ module lamegor_me_tb;
           else if (figure == FIGURE_SAME_LEVEL && figure_value[figure] < SINGLE_LANE_MIN)
             fail($sformatf("same-level rate %0d trades per kcycle, below %0d", figure_value[figure],
                            SINGLE_LANE_MIN));
+          else if (figure == FIGURE_MIXED && figure_value[figure] < SINGLE_LANE_MIN)
+            fail($sformatf("mixed single-lane rate %0d events per kcycle, below %0d", figure_value[figure],
+                           SINGLE_LANE_MIN));
+          else if (figure == FIGURE_CANCEL_SUCCESSOR && figure_value[figure] < SINGLE_LANE_MIN)
+            fail($sformatf("rate after cancels %0d events per kcycle, below %0d", figure_value[figure],
+                           SINGLE_LANE_MIN));
           else if (figure == FIGURE_LATENCY && figure_value[figure] > LATENCY_MAX)
             fail($sformatf("fill latency %0d cycles, above %0d", figure_value[figure], LATENCY_MAX));
         end

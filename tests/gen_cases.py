@@ -46,6 +46,7 @@ FIGURE_SPENT_BURST = 5
 FIGURE_WALK_BURST = 6
 FIGURE_WALK_SPREAD = 7
 FIGURE_CANCEL_SUCCESSOR = 8
+SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR)
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -127,6 +128,9 @@ class Run:
         self.steps = 0
         # instrument -> the number that it plays in the directed cases
         self.roles = {}
+        # figure -> lanes that its measured windows ran on
+        self.measured = {}
+        self.opened = None
         self.commands.append(operands(OP_CONFIG, LANES))
 
     # segments
@@ -248,7 +252,51 @@ class Run:
 
     def window(self, end, figure, accesses=0, events=0, cycles=0):
         """accesses, cycles and events give the bench the model's pool accesses and sequencer cycles, to print."""
+        if end:
+            self.window_lanes(figure)
+        else:
+            self.opened = len(self.body)
         self.body.append(operands(OP_WINDOW, int(end), figure, accesses, events, cycles))
+
+    def step_lanes(self, word):
+        """Lanes of the live records of a step, in record order."""
+        owner = {}
+        for instrument, symbol in sorted(self.symbols.items(), reverse=True):
+            owner[symbol] = instrument
+        records = []
+        if lm.field(word, 8, 1):
+            records += [lm.field(word, 128, 128), lm.field(word, 256, 128)]
+        if lm.field(word, 9, 1):
+            records.append(lm.field(word, 384, 128))
+        lanes = []
+        for record in records:
+            if lm.field(record, 0, 4) in (1, 2):
+                instrument = owner.get(lm.field(record, 8, 16))
+                if instrument is None:
+                    raise HazardError("%s: a measured window carries a record of an unmapped symbol" % self.name)
+                lanes.append(instrument // 2)
+        return lanes
+
+    def window_lanes(self, figure):
+        """Hold each window to its figure's meaning: one lane, or three events a beat on three lanes."""
+        lanes = set()
+        for word in self.body[self.opened:]:
+            if word is None or word & 0xFF != OP_STEP:
+                continue
+            beat = self.step_lanes(word)
+            if figure == FIGURE_MULTI and len(beat) == 3 and len(set(beat)) != 3:
+                raise HazardError("%s: multi-lane beat on lanes %s" % (self.name, beat))
+            lanes.update(beat)
+        if figure in SINGLE_LANE_FIGURES and len(lanes) != 1:
+            raise HazardError("%s: single-lane window on lanes %s" % (self.name, sorted(lanes)))
+        self.measured.setdefault(figure, set()).update(lanes)
+
+    def require_lanes(self, figure, wanted):
+        missing = sorted(set(wanted) - self.measured.get(figure, set()))
+        if missing:
+            raise HazardError("%s: no window of figure %d runs on lanes %s" % (self.name, figure, missing))
+        print("%s: figure %d measured on lanes %s" % (self.name, figure,
+                                                      " ".join(map(str, sorted(self.measured[figure])))))
 
     def figure(self, figure):
         self.body.append(operands(OP_FIGURE, figure))
@@ -632,6 +680,7 @@ def build_workload():
     run.counters()
     run.figure(FIGURE_MULTI)
     run.finish()
+    run.require_lanes(FIGURE_MULTI, range(LANES))
     print("workload mix", traffic.counts)
     return run
 
@@ -1338,11 +1387,11 @@ class MixedWindow:
         return self.work.word_total(key)
 
     def front(self, book):
-        """Walk positions of the first two levels that hold shadow orders or a bound T."""
+        """Walk positions of the first two levels that hold shadow orders, a bound T or a shadow bit not yet cleared."""
         found = []
         for position in range(64):
             key = self.key(book, position)
-            if self.work.bound(key) or self.word_total(key):
+            if self.work.bound(key) or self.word_total(key) or self.work.shadow(key):
                 found.append(position)
                 if len(found) == 2:
                     break
@@ -1781,23 +1830,24 @@ def build_single_lane():
     for _ in range(2):
         stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
 
-    # far south lane, trades only, whose walk search is bounded at P (DR-16)
-    for beat in range(544):
-        if beat == 24:
-            run.window(False, FIGURE_SINGLE)
-        run.step(lane_replay(south_pair, True), lane_replay(south_pair, True))
-    run.window(True, FIGURE_SINGLE)
-    run.step(lane_replay(south_pair, True), lane_replay(south_pair, True))
-    run.drain()
+    # both far lanes, trades only, whose walk search is bounded at P (DR-16)
+    for pair in (south_pair, north_pair):
+        for beat in range(544):
+            if beat == 24:
+                run.window(False, FIGURE_SINGLE)
+            run.step(lane_replay(pair, True), lane_replay(pair, True))
+        run.window(True, FIGURE_SINGLE)
+        run.step(lane_replay(pair, True), lane_replay(pair, True))
+        run.drain()
 
     # both far lanes, trades that each fill part of the head order of one level
     same_level_trades(run, slots, north_pair[0], ASK, 30, (30, 31, 39, 47), 24)
     same_level_trades(run, slots, south_pair[1], BID, 33, (33, 32, 24, 16), 25)
 
-    # both far lanes with both streams (DR-15), the south one measured
+    # both far lanes with both streams (DR-15)
     mixed = MixedWindow(run, south_far, 27).window(400, FIGURE_MIXED)
     print("mixed window on lane %d:" % south_far, ", ".join("%s %d" % item for item in sorted(mixed.items())))
-    MixedWindow(run, north_far, 28).window(160)
+    MixedWindow(run, north_far, 28).window(160, FIGURE_MIXED)
 
     # every lane, stations over its four books
     for lane in range(LANES):
@@ -1810,6 +1860,10 @@ def build_single_lane():
     run.figure(FIGURE_SAME_LEVEL)
     run.figure(FIGURE_CANCEL_SUCCESSOR)
     run.finish()
+    run.require_lanes(FIGURE_SINGLE, range(LANES))
+    run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
+    run.require_lanes(FIGURE_SAME_LEVEL, far_lanes())
+    run.require_lanes(FIGURE_MIXED, far_lanes())
     return run
 
 
