@@ -609,8 +609,21 @@ module lamegor_me_tb;
     inflight_busy = 1'b0;
   endtask
 
+  // refused transfers sent as one chain while the core side is in reset, from a
+  // given fabric cycle after the assertion, which may run past the release
+  task automatic refused_chain(input int count, input int start, input real assert_time);
+    inflight_busy = 1'b1;
+    repeat (start) fabric_edge();
+    fabric_align();
+    $display("reset 1: %0d refused transfers driven from %.3f ns, %.1f fabric cycles after the assertion", count,
+             $realtime, ($realtime - assert_time) / fabric_period);
+    ahb_chain(count);
+    inflight_busy = 1'b0;
+  endtask
+
   task automatic reset_sequence(input int kind, input int delay, input int milli, input int transfer,
-                                input int write, input int after, input logic [31:0] marker);
+                                input int write, input int after, input logic [31:0] marker,
+                                input int refused, input int refused_start);
     real hold;
     real assert_time;
     real release_time;
@@ -623,6 +636,10 @@ module lamegor_me_tb;
       #(core_period * milli / 1000.0);
       assert_resets(kind);
       assert_time = $realtime;
+      if (refused != 0) begin
+        fork refused_chain(refused, refused_start, assert_time); join_none
+        #0;
+      end
     end else if (kind == RESET_CORE && transfer < 4) begin
       // the core release must fall in cycle `transfer` of a transfer started during the reset
       #(core_period * milli / 1000.0);
@@ -898,6 +915,29 @@ module lamegor_me_tb;
     end
   endtask
 
+  // bit 12 of the control operand pipelines the next command behind this one
+  task automatic load_chain(input logic [511:0] first, inout int position, output int count);
+    if (first[7:0] != OP_AHB) begin
+      fail($sformatf("command 0x%h at line %0d is no transfer", first[7:0], position));
+      finish_run();
+    end
+    chain[0] = first;
+    count = 1;
+    while (chain[count - 1][52] && count < CHAIN_MAX) begin
+      chain[count] = commands[position];
+      position++;
+      if (chain[count][7:0] != OP_AHB) begin
+        fail($sformatf("chained command 0x%h at line %0d is no transfer", chain[count][7:0], position));
+        finish_run();
+      end
+      count++;
+    end
+    if (chain[count - 1][52]) begin
+      fail($sformatf("chain at line %0d is longer than %0d", position, CHAIN_MAX));
+      finish_run();
+    end
+  endtask
+
   task automatic set_ready(input logic [511:0] command);
     ready_mode = command[47:40];
     ready_high = command[55:48];
@@ -1041,22 +1081,7 @@ module lamegor_me_tb;
         end
         OP_AHB: begin
           int count;
-          // bit 12 of the control operand pipelines the next command behind this one
-          chain[0] = command;
-          count = 1;
-          while (chain[count - 1][52] && count < CHAIN_MAX) begin
-            chain[count] = commands[position];
-            position++;
-            if (chain[count][7:0] != OP_AHB) begin
-              fail($sformatf("chained command 0x%h at line %0d is no transfer", chain[count][7:0], position));
-              finish_run();
-            end
-            count++;
-          end
-          if (chain[count - 1][52]) begin
-            fail($sformatf("chain at line %0d is longer than %0d", position, CHAIN_MAX));
-            finish_run();
-          end
+          load_chain(command, position, count);
           ahb_chain(count);
         end
         OP_CLOCK: core_stretch_ps = operand(command, 0);
@@ -1078,12 +1103,24 @@ module lamegor_me_tb;
         end
         OP_BARRIER: barrier(command);
         OP_RESET: begin
+          int count;
           reset_busy = 1'b1;
           reset_command = command;
+          count = 0;
+          // the transfers that the reset sequence sends itself follow the command
+          if (operand(command, 7) != 0) begin
+            position++;
+            load_chain(commands[position - 1], position, count);
+            if (count != operand(command, 7)) begin
+              fail($sformatf("reset at line %0d names %0d refused transfers, the chain holds %0d", position,
+                             operand(command, 7), count));
+              finish_run();
+            end
+          end
           fork
             reset_sequence(operand(reset_command, 0), operand(reset_command, 1), operand(reset_command, 2),
                            operand(reset_command, 3), operand(reset_command, 4), operand(reset_command, 5),
-                           operand(reset_command, 6));
+                           operand(reset_command, 6), count, operand(reset_command, 8));
           join_none
         end
         OP_RESET_WAIT: begin

@@ -320,8 +320,19 @@ class Run:
     def set_ready(self, mode, high=0, period=0, seed=1):
         self.body.append(operands(OP_READY, 0, mode | high << 8 | period << 16, seed))
 
-    def reset(self, kind, delay, phase, transfer=NO_TRANSFER, write=0, after=1, marker=0):
-        self.body.append(operands(OP_RESET, kind, delay, phase, transfer, write, after, marker))
+    def reset(self, kind, delay, phase, transfer=NO_TRANSFER, write=0, after=1, marker=0, refused=(), start=0):
+        """refused lists transfers that the address test refuses, which the bench sends as one chain
+        from fabric cycle start after a core reset is asserted."""
+        if refused and (kind != RESET_CORE or transfer != NO_TRANSFER):
+            raise HazardError("refused transfers go with a core reset alone, with no transfer in flight")
+        for address, write_refused, _ in refused:
+            if self.engine.response(address, write_refused) != lm.ERROR:
+                raise HazardError("%s of 0x%03x is not refused" % ("write" if write_refused else "read", address))
+        self.body.append(operands(OP_RESET, kind, delay, phase, transfer, write, after, marker, len(refused), start))
+        if len(refused) == 1:
+            self.transfer(*refused[0])
+        elif refused:
+            self.chain(refused)
 
     def reset_wait(self):
         self.body.append(operands(OP_RESET_WAIT))
@@ -4549,10 +4560,13 @@ def build_reset(name, kind, plan, seed):
         run.counters()
         run.finish()
         return run
-    for index, (milli, transfer, write, after) in enumerate(plan):
+    entries = [(milli, transfer, write, after, (), 0) for milli, transfer, write, after in plan]
+    if kind == RESET_CORE:
+        entries += [(milli, NO_TRANSFER, 0, after, refused, start) for milli, start, after, refused in refused_plan()]
+    for index, (milli, transfer, write, after, refused, start) in enumerate(entries):
         run.begin(prefix=True, reset=index == 0)
         run.configure(range(SCRATCH))
-        run.reset(kind, 40 + 13 * index, milli, transfer, write, after, 0x5CA70000 + index)
+        run.reset(kind, 40 + 13 * index, milli, transfer, write, after, 0x5CA70000 + index, refused, start)
         stale_levels(run, 400)
         reset_traffic(run, seed + index, 200)
         run.reset_wait()
@@ -4560,6 +4574,11 @@ def build_reset(name, kind, plan, seed):
         for address in (lm.ADDRESS_MAP, lm.ADDRESS_BASE + 4, lm.ADDRESS_EVENTS, lm.ADDRESS_FILLS + 4,
                         lm.ADDRESS_DROPPED, lm.ADDRESS_UNMAPPED):
             run.read(address)
+        if refused:
+            # every register but the scratch base, which the bench tracks, holds its reset value
+            for address in run.engine.register_addresses():
+                if address != lm.ADDRESS_BASE + 4 * SCRATCH:
+                    run.read(address)
         run.configure(range(SCRATCH))
         fresh_levels(run, 440)
         reset_traffic(run, seed + 50 + index, 50)
@@ -4580,6 +4599,27 @@ CORE_PLAN = [(20, NO_TRANSFER, 0, 1), (300, 0, 0, 2), (550, 1, 1, 3), (970, 2, 0
 FABRIC_PLAN = [(20, NO_TRANSFER, 0, 1), (310, 1, 1, 2), (560, 2, 1, 3), (960, 3, 0, 4),
                (420, 4, 1, 1), (800, 5, 1, 1), (150, 1, 0, 1), (690, NO_TRANSFER, 0, 2)]
 BOTH_PLAN = [(20, NO_TRANSFER, 0, 1), (450, 1, 1, 2), (900, 3, 0, 3), (300, 5, 1, 4)]
+
+
+# Refused transfers while the core side is in reset (DR-45): phase of the
+# assertion, the fabric cycle after it in which the chain starts, the fabric
+# cycle after the release of the next access, and the chain. The first meets
+# the assertion before it has crossed to the fabric side, the second lies
+# inside the reset, and the third runs from inside it past the release until
+# the core side is ready again, with writes to the holes beside MAP and BASE
+# that a wrong region decode would let through.
+def refused_plan():
+    past_map = lm.ADDRESS_MAP + 4 * INSTRUMENTS
+    past_base = lm.ADDRESS_BASE + 4 * INSTRUMENTS
+    past_events = lm.ADDRESS_EVENTS + 4 * INSTRUMENTS
+    past_fills = lm.ADDRESS_FILLS + 4 * INSTRUMENTS
+    return [
+        (250, 0, 1, [(past_map, 1, 1 << 31 | symbol_of(0))]),
+        (600, 2, 2, [(lm.ADDRESS_EVENTS + 4 * (INSTRUMENTS - 1), 1, 0x5A5A5A5A), (past_fills, 0, 0)]),
+        (900, 3, 1, [(lm.ADDRESS_CONFIG, 1, 0x0000FFFF), (0x010, 0, 0), (lm.ADDRESS_LAST, 1, 0xFFFFFFFF),
+                     (lm.ADDRESS_FILLS, 1, 0x11111111), (past_events, 1, 0x22222222), (lm.ADDRESS_UNMAPPED, 1, 0x33333333),
+                     (past_base, 1, base_of(0)), (past_map, 1, 1 << 31 | symbol_of(1))]),
+    ]
 
 
 BUILDERS = {
