@@ -3346,6 +3346,24 @@ def build_orders():
             expect(run, instrument, start, [(FILL, near, 3), (FILL, near, 7), (FILL, far, 10)],
                    "trade spent at its first level")
         run.barrier()
+
+        # The held head order is used up by the next trade, which fills part
+        # of the order behind it. The third trade comes once the level's table
+        # entry has gone, so it must find the new head in the level word.
+        for instrument, side, offset in ((asks, ASK, 30), (bids, BID, 33)):
+            queue = [slots.take() for _ in range(3)]
+            for slot in queue:
+                run.step(order=run.insert(instrument, side, offset, 10, slot))
+            run.barrier()
+            start = mark(run, instrument)
+            run.step(run.trade(instrument, side, offset, 3))
+            run.step(run.trade(instrument, side, offset, 11))
+            run.barrier()
+            run.step(run.trade(instrument, side, offset, 8))
+            expect(run, instrument, start, [(FILL, queue[0], 3), (FILL, queue[0], 7), (FILL, queue[1], 4),
+                                            (FILL, queue[1], 6), (FILL, queue[2], 2)], "held head used up")
+            run.step(order=run.cancel(instrument, side, offset, queue[2]))
+        run.barrier()
     early_stop(run, slots)
     run.counters()
     run.finish()
