@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import lamegor_model as lm  # noqa: E402
 
 # set from the command line before any run is built
-LANES = 5
+LANES = 8
 INSTRUMENTS = 2 * LANES
 WORD = 0xFFFFFFFF
 BID = lm.BID
@@ -46,6 +46,7 @@ FIGURE_SPENT_BURST = 5
 FIGURE_WALK_BURST = 6
 FIGURE_WALK_SPREAD = 7
 FIGURE_CANCEL_SUCCESSOR = 8
+SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR)
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -127,6 +128,9 @@ class Run:
         self.steps = 0
         # instrument -> the number that it plays in the directed cases
         self.roles = {}
+        # figure -> lanes that its measured windows ran on
+        self.measured = {}
+        self.opened = None
         self.commands.append(operands(OP_CONFIG, LANES))
 
     # segments
@@ -248,7 +252,51 @@ class Run:
 
     def window(self, end, figure, accesses=0, events=0, cycles=0):
         """accesses, cycles and events give the bench the model's pool accesses and sequencer cycles, to print."""
+        if end:
+            self.window_lanes(figure)
+        else:
+            self.opened = len(self.body)
         self.body.append(operands(OP_WINDOW, int(end), figure, accesses, events, cycles))
+
+    def step_lanes(self, word):
+        """Lanes of the live records of a step, in record order."""
+        owner = {}
+        for instrument, symbol in sorted(self.symbols.items(), reverse=True):
+            owner[symbol] = instrument
+        records = []
+        if lm.field(word, 8, 1):
+            records += [lm.field(word, 128, 128), lm.field(word, 256, 128)]
+        if lm.field(word, 9, 1):
+            records.append(lm.field(word, 384, 128))
+        lanes = []
+        for record in records:
+            if lm.field(record, 0, 4) in (1, 2):
+                instrument = owner.get(lm.field(record, 8, 16))
+                if instrument is None:
+                    raise HazardError("%s: a measured window carries a record of an unmapped symbol" % self.name)
+                lanes.append(instrument // 2)
+        return lanes
+
+    def window_lanes(self, figure):
+        """Hold each window to its figure's meaning: one lane, or three events a beat on three lanes."""
+        lanes = set()
+        for word in self.body[self.opened:]:
+            if word is None or word & 0xFF != OP_STEP:
+                continue
+            beat = self.step_lanes(word)
+            if figure == FIGURE_MULTI and len(beat) == 3 and len(set(beat)) != 3:
+                raise HazardError("%s: multi-lane beat on lanes %s" % (self.name, beat))
+            lanes.update(beat)
+        if figure in SINGLE_LANE_FIGURES and len(lanes) != 1:
+            raise HazardError("%s: single-lane window on lanes %s" % (self.name, sorted(lanes)))
+        self.measured.setdefault(figure, set()).update(lanes)
+
+    def require_lanes(self, figure, wanted):
+        missing = sorted(set(wanted) - self.measured.get(figure, set()))
+        if missing:
+            raise HazardError("%s: no window of figure %d runs on lanes %s" % (self.name, figure, missing))
+        print("%s: figure %d measured on lanes %s" % (self.name, figure,
+                                                      " ".join(map(str, sorted(self.measured[figure])))))
 
     def figure(self, figure):
         self.body.append(operands(OP_FIGURE, figure))
@@ -272,8 +320,19 @@ class Run:
     def set_ready(self, mode, high=0, period=0, seed=1):
         self.body.append(operands(OP_READY, 0, mode | high << 8 | period << 16, seed))
 
-    def reset(self, kind, delay, phase, transfer=NO_TRANSFER, write=0, after=1, marker=0):
-        self.body.append(operands(OP_RESET, kind, delay, phase, transfer, write, after, marker))
+    def reset(self, kind, delay, phase, transfer=NO_TRANSFER, write=0, after=1, marker=0, refused=(), start=0):
+        """refused lists transfers that the address test refuses, which the bench sends as one chain
+        from fabric cycle start after a core reset is asserted."""
+        if refused and (kind != RESET_CORE or transfer != NO_TRANSFER):
+            raise HazardError("refused transfers go with a core reset alone, with no transfer in flight")
+        for address, write_refused, _ in refused:
+            if self.engine.response(address, write_refused) != lm.ERROR:
+                raise HazardError("%s of 0x%03x is not refused" % ("write" if write_refused else "read", address))
+        self.body.append(operands(OP_RESET, kind, delay, phase, transfer, write, after, marker, len(refused), start))
+        if len(refused) == 1:
+            self.transfer(*refused[0])
+        elif refused:
+            self.chain(refused)
 
     def reset_wait(self):
         self.body.append(operands(OP_RESET_WAIT))
@@ -632,6 +691,7 @@ def build_workload():
     run.counters()
     run.figure(FIGURE_MULTI)
     run.finish()
+    run.require_lanes(FIGURE_MULTI, range(LANES))
     print("workload mix", traffic.counts)
     return run
 
@@ -1338,11 +1398,11 @@ class MixedWindow:
         return self.work.word_total(key)
 
     def front(self, book):
-        """Walk positions of the first two levels that hold shadow orders or a bound T."""
+        """Walk positions of the first two levels that hold shadow orders, a bound T or a shadow bit not yet cleared."""
         found = []
         for position in range(64):
             key = self.key(book, position)
-            if self.work.bound(key) or self.word_total(key):
+            if self.work.bound(key) or self.word_total(key) or self.work.shadow(key):
                 found.append(position)
                 if len(found) == 2:
                     break
@@ -1781,23 +1841,24 @@ def build_single_lane():
     for _ in range(2):
         stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
 
-    # far south lane, trades only, whose walk search is bounded at P (DR-16)
-    for beat in range(544):
-        if beat == 24:
-            run.window(False, FIGURE_SINGLE)
-        run.step(lane_replay(south_pair, True), lane_replay(south_pair, True))
-    run.window(True, FIGURE_SINGLE)
-    run.step(lane_replay(south_pair, True), lane_replay(south_pair, True))
-    run.drain()
+    # both far lanes, trades only, whose walk search is bounded at P (DR-16)
+    for pair in (south_pair, north_pair):
+        for beat in range(544):
+            if beat == 24:
+                run.window(False, FIGURE_SINGLE)
+            run.step(lane_replay(pair, True), lane_replay(pair, True))
+        run.window(True, FIGURE_SINGLE)
+        run.step(lane_replay(pair, True), lane_replay(pair, True))
+        run.drain()
 
     # both far lanes, trades that each fill part of the head order of one level
     same_level_trades(run, slots, north_pair[0], ASK, 30, (30, 31, 39, 47), 24)
     same_level_trades(run, slots, south_pair[1], BID, 33, (33, 32, 24, 16), 25)
 
-    # both far lanes with both streams (DR-15), the south one measured
+    # both far lanes with both streams (DR-15)
     mixed = MixedWindow(run, south_far, 27).window(400, FIGURE_MIXED)
     print("mixed window on lane %d:" % south_far, ", ".join("%s %d" % item for item in sorted(mixed.items())))
-    MixedWindow(run, north_far, 28).window(160)
+    MixedWindow(run, north_far, 28).window(160, FIGURE_MIXED)
 
     # every lane, stations over its four books
     for lane in range(LANES):
@@ -1810,6 +1871,10 @@ def build_single_lane():
     run.figure(FIGURE_SAME_LEVEL)
     run.figure(FIGURE_CANCEL_SUCCESSOR)
     run.finish()
+    run.require_lanes(FIGURE_SINGLE, range(LANES))
+    run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
+    run.require_lanes(FIGURE_SAME_LEVEL, far_lanes())
+    run.require_lanes(FIGURE_MIXED, far_lanes())
     return run
 
 
@@ -3281,6 +3346,24 @@ def build_orders():
             expect(run, instrument, start, [(FILL, near, 3), (FILL, near, 7), (FILL, far, 10)],
                    "trade spent at its first level")
         run.barrier()
+
+        # The held head order is used up by the next trade, which fills part
+        # of the order behind it. The third trade comes once the level's table
+        # entry has gone, so it must find the new head in the level word.
+        for instrument, side, offset in ((asks, ASK, 30), (bids, BID, 33)):
+            queue = [slots.take() for _ in range(3)]
+            for slot in queue:
+                run.step(order=run.insert(instrument, side, offset, 10, slot))
+            run.barrier()
+            start = mark(run, instrument)
+            run.step(run.trade(instrument, side, offset, 3))
+            run.step(run.trade(instrument, side, offset, 11))
+            run.barrier()
+            run.step(run.trade(instrument, side, offset, 8))
+            expect(run, instrument, start, [(FILL, queue[0], 3), (FILL, queue[0], 7), (FILL, queue[1], 4),
+                                            (FILL, queue[1], 6), (FILL, queue[2], 2)], "held head used up")
+            run.step(order=run.cancel(instrument, side, offset, queue[2]))
+        run.barrier()
     early_stop(run, slots)
     run.counters()
     run.finish()
@@ -4353,7 +4436,7 @@ def build_registers():
     # the next transfer arrives. A refused transfer must not wait for either.
     run.core_clock(SLOW_CORE_PS)
     edge_chains(run, map_edges(engine))
-    for address in (0x128, 0x2A8, 0xFFC):
+    for address in (lm.ADDRESS_MAP + 4 * INSTRUMENTS, lm.ADDRESS_FILLS + 4 * INSTRUMENTS, lm.ADDRESS_LAST):
         run.chain([(lm.ADDRESS_MAP, 1, marker(address)), (address, 1, marker(address) ^ 0xF00), (address, 0, 0),
                    (lm.ADDRESS_MAP, 0, 0)])
     run.core_clock(0)
@@ -4495,10 +4578,13 @@ def build_reset(name, kind, plan, seed):
         run.counters()
         run.finish()
         return run
-    for index, (milli, transfer, write, after) in enumerate(plan):
+    entries = [(milli, transfer, write, after, (), 0) for milli, transfer, write, after in plan]
+    if kind == RESET_CORE:
+        entries += [(milli, NO_TRANSFER, 0, after, refused, start) for milli, start, after, refused in refused_plan()]
+    for index, (milli, transfer, write, after, refused, start) in enumerate(entries):
         run.begin(prefix=True, reset=index == 0)
         run.configure(range(SCRATCH))
-        run.reset(kind, 40 + 13 * index, milli, transfer, write, after, 0x5CA70000 + index)
+        run.reset(kind, 40 + 13 * index, milli, transfer, write, after, 0x5CA70000 + index, refused, start)
         stale_levels(run, 400)
         reset_traffic(run, seed + index, 200)
         run.reset_wait()
@@ -4506,6 +4592,11 @@ def build_reset(name, kind, plan, seed):
         for address in (lm.ADDRESS_MAP, lm.ADDRESS_BASE + 4, lm.ADDRESS_EVENTS, lm.ADDRESS_FILLS + 4,
                         lm.ADDRESS_DROPPED, lm.ADDRESS_UNMAPPED):
             run.read(address)
+        if refused:
+            # every register but the scratch base, which the bench tracks, holds its reset value
+            for address in run.engine.register_addresses():
+                if address != lm.ADDRESS_BASE + 4 * SCRATCH:
+                    run.read(address)
         run.configure(range(SCRATCH))
         fresh_levels(run, 440)
         reset_traffic(run, seed + 50 + index, 50)
@@ -4528,6 +4619,27 @@ FABRIC_PLAN = [(20, NO_TRANSFER, 0, 1), (310, 1, 1, 2), (560, 2, 1, 3), (960, 3,
 BOTH_PLAN = [(20, NO_TRANSFER, 0, 1), (450, 1, 1, 2), (900, 3, 0, 3), (300, 5, 1, 4)]
 
 
+# Refused transfers while the core side is in reset (DR-45): phase of the
+# assertion, the fabric cycle after it in which the chain starts, the fabric
+# cycle after the release of the next access, and the chain. The first meets
+# the assertion before it has crossed to the fabric side, the second lies
+# inside the reset, and the third runs from inside it past the release until
+# the core side is ready again, with writes to the holes beside MAP and BASE
+# that a wrong region decode would let through.
+def refused_plan():
+    past_map = lm.ADDRESS_MAP + 4 * INSTRUMENTS
+    past_base = lm.ADDRESS_BASE + 4 * INSTRUMENTS
+    past_events = lm.ADDRESS_EVENTS + 4 * INSTRUMENTS
+    past_fills = lm.ADDRESS_FILLS + 4 * INSTRUMENTS
+    return [
+        (250, 0, 1, [(past_map, 1, 1 << 31 | symbol_of(0))]),
+        (600, 2, 2, [(lm.ADDRESS_EVENTS + 4 * (INSTRUMENTS - 1), 1, 0x5A5A5A5A), (past_fills, 0, 0)]),
+        (900, 3, 1, [(lm.ADDRESS_CONFIG, 1, 0x0000FFFF), (0x010, 0, 0), (lm.ADDRESS_LAST, 1, 0xFFFFFFFF),
+                     (lm.ADDRESS_FILLS, 1, 0x11111111), (past_events, 1, 0x22222222), (lm.ADDRESS_UNMAPPED, 1, 0x33333333),
+                     (past_base, 1, base_of(0)), (past_map, 1, 1 << 31 | symbol_of(1))]),
+    ]
+
+
 BUILDERS = {
     "workload": build_workload,
     "single_lane": build_single_lane,
@@ -4547,7 +4659,7 @@ BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description="write the bench case files from the reference model")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("--lanes", type=int, default=5, choices=range(4, 9),
+    parser.add_argument("--lanes", type=int, default=8, choices=range(4, 9),
                         help="the design's LANES, 4 to 8")
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
     arguments = parser.parse_args()
