@@ -1,93 +1,94 @@
-EQCHECK_TOP := lamegor_me
 EQCHECK_BUILD := $(if $(BUILD),$(BUILD),build)/eqcheck
-EQCHECK_NETLIST ?= $(if $(BUILD),$(BUILD),build)/flow/final/$(EQCHECK_TOP).v
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET_S ?= 1200
 EQCHECK_MEMORY_GB ?= 16
-EQCHECK_LANES ?= $(if $(FLOW_LANES),$(FLOW_LANES),5)
-EQCHECK_PLATFORM ?= $(if $(FLOW_PLATFORM),$(FLOW_PLATFORM),$(if $(BUILD),$(BUILD),build)/flow/platform)
+EQCHECK_PLATFORM ?= $(FLOW_PLATFORM)
 EQCHECK_JOB := python3 $(CURDIR)/tools/eqcheck_job.py
-
-# sources, clocks and macros as the design description lists them
-eqcheck_design = $(shell python3 -c 'import json; print(" ".join($(1) for item in json.load(open("design.json"))["$(2)"]))')
-EQCHECK_SOURCES = $(call eqcheck_design,item,files)
-EQCHECK_CLOCKS = $(call eqcheck_design,item["port"],clocks)
-EQCHECK_MACROS = $(call eqcheck_design,item,macros)
 
 # Every threshold flavour at the slow corner, since layout repair mixes them.
 # The macros come last because the first library sets the units.
-EQCHECK_LIBERTY = $(sort $(wildcard $(EQCHECK_PLATFORM)/lib/asap7sc7p5t_*_SS_*)) \
-    $(EQCHECK_MACROS:%=$(EQCHECK_PLATFORM)/lib/%.lib)
+EQCHECK_CELL_LIBERTY = $(sort $(wildcard $(EQCHECK_PLATFORM)/lib/asap7sc7p5t_*_SS_*))
 
 # The chains are stitched in layout and the RTL ties scan_out low, so the
 # outputs are left out of both designs and scan_en is held low.
 EQCHECK_SCAN_OUTPUTS := scan_out
 EQCHECK_CONSTANTS := scan_en=0
 
-# A change on the data input of this register reaches ord_tready within a few
-# cycles, which the search finds. A change deep in the data path leaves the
-# check without an answer (exit 2) at the end of its budget instead.
-EQCHECK_BAD_REGISTER ?= u_dispatch\.ord_ready
+.PHONY: eqcheck eqcheck-bad
 
+# $(1) level, $(2) top module, $(3) final netlist, $(4) the flow's synthesized
+# netlist, $(5) environment of the flow's synthesis, $(6) RTL files, $(7)
+# clock ports, $(8) macros and blocks with their Liberty, $(9) blocks kept as
+# black boxes, $(10) register whose data input the bad case changes
+#
 # eqcheck refuses a path through a symbolic link (build/ is one on the
 # development machines) and inputs in its own folder, so it runs in the real
-# folder with its inputs in in/
-EQCHECK_REAL = $(shell realpath -m $(EQCHECK_BUILD))
+# folder with its inputs in in/.
+define eqcheck_level
+EQCHECK_DIR_$(1) := $(EQCHECK_BUILD)/$(1)
+EQCHECK_REAL_$(1) = $$(shell realpath -m $$(EQCHECK_DIR_$(1)))
+EQCHECK_LIBERTY_$(1) = $$(EQCHECK_CELL_LIBERTY) $(8)
 
-.PHONY: eqcheck eqcheck-bad eqcheck-inputs
+.PHONY: eqcheck-$(1) eqcheck-$(1)-bad eqcheck-$(1)-inputs
 
-eqcheck-inputs:
-	@test -f $(EQCHECK_NETLIST) || { echo "eqcheck: $(EQCHECK_NETLIST) is missing, run the flow first"; exit 1; }
-	rm -rf $(EQCHECK_BUILD)/in $(EQCHECK_BUILD)/synth
-	mkdir -p $(EQCHECK_BUILD)/in $(EQCHECK_BUILD)/synth
-
-# inner stages of the flow's synthesis, as hints
-	FLOW_THREADS=$(EQCHECK_THREADS) FLOW_SYNTH_DIR=$(EQCHECK_BUILD)/synth FLOW_SOURCES="$(FLOW_SOURCES)" \
-	  EQCHECK_STAGES=$(EQCHECK_BUILD)/in/stages gatesyn tools/eqcheck_synth.tcl > $(EQCHECK_BUILD)/synth/synth.log 2>&1 \
-	  || { tail -20 $(EQCHECK_BUILD)/synth/synth.log; exit 1; }
-	if cmp -s $(EQCHECK_BUILD)/synth/$(EQCHECK_TOP).v $(FLOW_SYNTH)/$(EQCHECK_TOP).v; then \
-	  echo "hints from a synthesis identical to the flow's" > $(EQCHECK_BUILD)/stages.txt; \
+eqcheck-$(1)-inputs:
+	@test -f $(3) || { echo "eqcheck: $(3) is missing, run the flow first"; exit 1; }
+	rm -rf $$(EQCHECK_DIR_$(1))/in $$(EQCHECK_DIR_$(1))/synth
+	mkdir -p $$(EQCHECK_DIR_$(1))/in $$(EQCHECK_DIR_$(1))/synth
+	$(5) FLOW_THREADS=$(EQCHECK_THREADS) FLOW_SYNTH_DIR=$$(EQCHECK_DIR_$(1))/synth \
+	  EQCHECK_STAGES=$$(EQCHECK_DIR_$(1))/in/stages gatesyn tools/eqcheck_synth.tcl \
+	  > $$(EQCHECK_DIR_$(1))/synth/synth.log 2>&1 || { tail -20 $$(EQCHECK_DIR_$(1))/synth/synth.log; exit 1; }
+	if cmp -s $$(EQCHECK_DIR_$(1))/synth/$(2).v $(4); then \
+	  echo "hints from a synthesis identical to the flow's" > $$(EQCHECK_DIR_$(1))/stages.txt; \
 	else \
-	  echo "hints from a synthesis that differs from the flow's, which can leave the proof open" > $(EQCHECK_BUILD)/stages.txt; \
+	  echo "hints from a synthesis that differs from the flow's, which can leave the proof open" \
+	    > $$(EQCHECK_DIR_$(1))/stages.txt; \
 	fi
-
-# reference
-	gatesyn ref --top $(EQCHECK_TOP) $(EQCHECK_LIBERTY:%=--lib %) -G LANES=$(EQCHECK_LANES) \
+	gatesyn ref --top $(2) $$(EQCHECK_LIBERTY_$(1):%=--lib %) $(9:%=--blackbox %) \
 	  $(EQCHECK_SCAN_OUTPUTS:%=--remove-port %) --threads $(EQCHECK_THREADS) \
-	  --findings $(EQCHECK_BUILD)/ref.findings -o $(EQCHECK_BUILD)/in/ref.v $(EQCHECK_SOURCES) \
-	  > $(EQCHECK_BUILD)/ref.log 2>&1 || { tail -20 $(EQCHECK_BUILD)/ref.log; exit 1; }
-
-# $(1) candidate netlist under in/, $(2) prefix of the run's files
-define eqcheck_run
-	liberty=$$(realpath -e $(EQCHECK_LIBERTY)) || exit 1; \
-	$(EQCHECK_JOB) job $(EQCHECK_BUILD)/$(2)job.yaml --top $(EQCHECK_TOP) \
-	  --golden in/ref.v --candidate in/$(1) --boxes in/ref.v.boxes \
-	  $$(printf ' --liberty %s' $$liberty) $(EQCHECK_CLOCKS:%=--clock %) $(EQCHECK_CONSTANTS:%=--constant %) \
-	  --hints in/stages --threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) --memory $(EQCHECK_MEMORY_GB) \
-	  --report $(2)report.json --log $(2)eqcheck.log
-	cd $(EQCHECK_REAL) || exit 1; rm -f $(2)report.json $(2)eqcheck.log; start=$$(date +%s); \
-	timeout --kill-after=60 $$(($(EQCHECK_BUDGET_S) + 300)) eqcheck --config $(2)job.yaml > $(2)run.log 2>&1; \
-	echo $$? > $(2)exit.txt; \
-	$(EQCHECK_JOB) summary $(2)summary.txt --report $(2)report.json --netlist $(EQCHECK_NETLIST) \
-	  --command "eqcheck --config $(2)job.yaml, in $(EQCHECK_REAL)" --exit $$(cat $(2)exit.txt) \
-	  --elapsed $$(($$(date +%s) - start)) --note "$$(cat stages.txt)" $(3); \
-	cat $(2)summary.txt
-endef
+	  --findings $$(EQCHECK_DIR_$(1))/ref.findings -o $$(EQCHECK_DIR_$(1))/in/ref.v $(6) \
+	  > $$(EQCHECK_DIR_$(1))/ref.log 2>&1 || { tail -20 $$(EQCHECK_DIR_$(1))/ref.log; exit 1; }
 
 # only exit 0 is a proof; 2 is no answer and fails like a difference
-eqcheck: eqcheck-inputs
-	$(EQCHECK_JOB) netlist $(EQCHECK_NETLIST) $(EQCHECK_BUILD)/in/net.v $(EQCHECK_SCAN_OUTPUTS:%=--remove-port %)
-	$(call eqcheck_run,net.v,)
-	test "$$(cat $(EQCHECK_BUILD)/exit.txt)" = 0
-	grep -q "Verdict: EQUIVALENT (exit 0)" $(EQCHECK_BUILD)/run.log
-	@echo "eqcheck: $(EQCHECK_NETLIST) is equivalent to the RTL"
+eqcheck-$(1): eqcheck-$(1)-inputs
+	$(EQCHECK_JOB) netlist $(3) $$(EQCHECK_DIR_$(1))/in/net.v $(EQCHECK_SCAN_OUTPUTS:%=--remove-port %)
+	$$(call eqcheck_run,$(1),$(2),$(3),$(7),net.v,)
+	test "$$$$(cat $$(EQCHECK_DIR_$(1))/exit.txt)" = 0
+	grep -q "Verdict: EQUIVALENT (exit 0)" $$(EQCHECK_DIR_$(1))/run.log
+	@echo "eqcheck-$(1): $(3) is equivalent to the RTL"
 
 # one gate on a register's data input turned to its opposite function, which
 # the check must report as a difference
-eqcheck-bad: eqcheck-inputs
-	$(EQCHECK_JOB) netlist $(EQCHECK_NETLIST) $(EQCHECK_BUILD)/in/bad.v $(EQCHECK_SCAN_OUTPUTS:%=--remove-port %) \
-	  --swap-register '$(EQCHECK_BAD_REGISTER)' $(EQCHECK_LIBERTY:%=--liberty %) > $(EQCHECK_BUILD)/bad_change.txt
-	$(call eqcheck_run,bad.v,bad_,--note "$$(cat bad_change.txt)")
-	test "$$(cat $(EQCHECK_BUILD)/bad_exit.txt)" = 1
-	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQCHECK_BUILD)/bad_run.log
-	@echo "eqcheck-bad: the changed netlist failed as it should"
+eqcheck-$(1)-bad: eqcheck-$(1)-inputs
+	$(EQCHECK_JOB) netlist $(3) $$(EQCHECK_DIR_$(1))/in/bad.v $(EQCHECK_SCAN_OUTPUTS:%=--remove-port %) \
+	  --swap-register '$(10)' $$(EQCHECK_LIBERTY_$(1):%=--liberty %) > $$(EQCHECK_DIR_$(1))/bad_change.txt
+	$$(call eqcheck_run,$(1),$(2),$(3),$(7),bad.v,bad_,--note "$$$$(cat bad_change.txt)")
+	test "$$$$(cat $$(EQCHECK_DIR_$(1))/bad_exit.txt)" = 1
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $$(EQCHECK_DIR_$(1))/bad_run.log
+	@echo "eqcheck-$(1)-bad: the changed netlist failed as it should"
+
+eqcheck: eqcheck-$(1)
+eqcheck-bad: eqcheck-$(1)-bad
+endef
+
+# $(1) level, $(2) top module, $(3) final netlist, $(4) clock ports, $(5)
+# candidate under in/, $(6) prefix of the run's files, $(7) more summary notes
+define eqcheck_run
+	liberty=$$(realpath -e $(EQCHECK_LIBERTY_$(1))) || exit 1; \
+	$(EQCHECK_JOB) job $(EQCHECK_DIR_$(1))/$(6)job.yaml --top $(2) \
+	  --golden in/ref.v --candidate in/$(5) --boxes in/ref.v.boxes \
+	  $$(printf ' --liberty %s' $$liberty) $(4:%=--clock %) $(EQCHECK_CONSTANTS:%=--constant %) \
+	  --hints in/stages --threads $(EQCHECK_THREADS) --budget $(EQCHECK_BUDGET_S) --memory $(EQCHECK_MEMORY_GB) \
+	  --report $(6)report.json --log $(6)eqcheck.log
+	cd $(EQCHECK_REAL_$(1)) || exit 1; rm -f $(6)report.json $(6)eqcheck.log; start=$$(date +%s); \
+	timeout --kill-after=60 $$(($(EQCHECK_BUDGET_S) + 300)) eqcheck --config $(6)job.yaml > $(6)run.log 2>&1; \
+	echo $$? > $(6)exit.txt; \
+	$(EQCHECK_JOB) summary $(6)summary.txt --report $(6)report.json --netlist $(3) \
+	  --command "eqcheck --config $(6)job.yaml, in $(EQCHECK_REAL_$(1))" --exit $$(cat $(6)exit.txt) \
+	  --elapsed $$(($$(date +%s) - start)) --note "$$(cat stages.txt)" $(7); \
+	cat $(6)summary.txt
+endef
+
+# the lane block, with its two level macros
+EQCHECK_LANE_SYNTH_ENV = $(LANE_ENV) FLOW_SOURCES="$(LANE_RTL)" FLOW_KEEP_MODULES= FLOW_LANES= FLOW_BLOCKS=
+$(eval $(call eqcheck_level,lane,$(LANE_TOP),$(LANE_FINAL)/$(LANE_TOP).v,$(LANE_SYNTH)/$(LANE_TOP).v,$(EQCHECK_LANE_SYNTH_ENV),$(LANE_RTL),clk,$(FLOW_PLATFORM)/lib/fakeregfile_128x64.lib,,event_taken))
