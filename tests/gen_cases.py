@@ -4635,8 +4635,9 @@ def refused_plan():
         (250, 0, 1, [(past_map, 1, 1 << 31 | symbol_of(0))]),
         (600, 2, 2, [(lm.ADDRESS_EVENTS + 4 * (INSTRUMENTS - 1), 1, 0x5A5A5A5A), (past_fills, 0, 0)]),
         (900, 3, 1, [(lm.ADDRESS_CONFIG, 1, 0x0000FFFF), (0x010, 0, 0), (lm.ADDRESS_LAST, 1, 0xFFFFFFFF),
-                     (lm.ADDRESS_FILLS, 1, 0x11111111), (past_events, 1, 0x22222222), (lm.ADDRESS_UNMAPPED, 1, 0x33333333),
-                     (past_base, 1, base_of(0)), (past_map, 1, 1 << 31 | symbol_of(1))]),
+                     (lm.ADDRESS_FILLS, 1, 0x11111111), (past_events, 1, 0x22222222),
+                     (lm.ADDRESS_UNMAPPED, 1, 0x33333333), (past_base, 1, base_of(0)),
+                     (past_map, 1, 1 << 31 | symbol_of(1))]),
     ]
 
 
