@@ -220,6 +220,7 @@ class Netlist:
         self.port_bits = {}
         self.vectors = {}
         self.instances = {}
+        self.blocks = {}
         self.alias = {}
 
     def net(self, bit):
@@ -318,7 +319,7 @@ class Expression:
         return bits
 
 
-def read_netlist(path, top=None):
+def read_netlist(path, top=None, blocks=None):
     modules = {}
     current = None
     for statement in statements(read_text(path)):
@@ -409,8 +410,8 @@ def read_netlist(path, top=None):
                     if netlist.net(target) != source:
                         netlist.alias[netlist.net(target)] = source
             continue
-        if head in modules:
-            raise ValueError(f"{path}: instance of module {head} inside {top}; hierarchical netlists are not read")
+        if head in modules and head not in (blocks or {}):
+            raise ValueError(f"{path}: instance of module {head} inside {top}, whose netlist was not given as a block")
         position = 1
         if statement[position] == "#":
             depth = 0
@@ -443,8 +444,50 @@ def read_netlist(path, top=None):
             else:
                 for index, bit in enumerate(bits):
                     connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
-        netlist.instances[name] = (head, connections)
+        if blocks and head in blocks:
+            flatten(netlist, name, blocks[head], connections)
+        else:
+            netlist.instances[name] = (head, connections)
     return netlist
+
+
+def flatten(netlist, instance, block, connections):
+    """Puts the cells of a block instance into the netlist, named by the instance path and a slash."""
+    netlist.blocks[instance] = (block.name, connections)
+
+    def outer(bit):
+        net = block.net(bit)
+        if net.startswith("'"):
+            return net
+        if net in block.port_bits:
+            return connections.get(net, f"{instance}/{net}")
+        return f"{instance}/{net}"
+
+    # ports that the block ties off or joins to other nets inside
+    for bit in block.port_bits:
+        if block.net(bit) == bit or bit not in connections:
+            continue
+        here, there = netlist.net(connections[bit]), netlist.net(outer(bit))
+        if here == there:
+            continue
+        if here.startswith("'"):
+            here, there = there, here
+        if not here.startswith("'"):
+            netlist.alias[here] = there
+
+    for name, (master, pins) in block.instances.items():
+        netlist.instances[f"{instance}/{name}"] = (master, {pin: outer(bit) for pin, bit in pins.items()})
+    for name, (module, pins) in block.blocks.items():
+        netlist.blocks[f"{instance}/{name}"] = (module, {pin: outer(bit) for pin, bit in pins.items()})
+
+
+def read_design(path, block_paths=(), top=None):
+    """A top netlist with the netlists of its hardened blocks read in place."""
+    blocks = {}
+    for block_path in block_paths:
+        block = read_netlist(block_path, blocks=blocks)
+        blocks[block.name] = block
+    return read_netlist(path, top, blocks)
 
 
 class Graph:
@@ -533,6 +576,45 @@ def read_def(path):
     if len(components) != int(section.group(1)):
         raise ValueError(f"{path}: COMPONENTS declares {section.group(1)} entries, {len(components)} were read")
     return {"rows": rows, "components": components}
+
+
+# timing views
+
+CELL_FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)\b")
+LIBRARY_FLAVOUR = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+def netlist_flavours(paths):
+    """Threshold flavours of the kit's cells that the netlists use."""
+    found = set()
+    for path in paths:
+        found.update(CELL_FLAVOUR.findall(read_text(path)))
+    return sorted(found)
+
+
+def kit_liberty(platform, corner, flavours, macros):
+    """The kit's Liberty of one corner for the flavours used, then the macros' views, which are in ns."""
+    files = []
+    for flavour in flavours:
+        pattern = os.path.join(platform, "lib", f"asap7sc7p5t_*_{LIBRARY_FLAVOUR[flavour]}_{corner}_*")
+        files.extend(sorted(glob.glob(pattern)))
+    return files + [os.path.join(platform, "lib", f"{macro}.lib") for macro in macros]
+
+
+def session_files(spef, blocks, corner):
+    """Pairs of instance path and parasitics for a timing session, '.' for the top."""
+    pairs = []
+    if spef:
+        pairs += [".", spef.replace("{corner}", corner.lower())]
+    for entry in blocks:
+        instance, _, path = entry.partition("=")
+        if path:
+            pairs += [instance, path.replace("{corner}", corner.lower())]
+    return pairs
+
+
+def tcl_list(items):
+    return " ".join("{" + item + "}" for item in items)
 
 
 # simulation inputs
