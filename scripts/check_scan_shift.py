@@ -27,6 +27,7 @@ class Chains:
         self.scan_out = scan_out
         self.scan_data, self.scan_select = scan_pins
         self.polarity = {}
+        self.walked = set()
 
     def scan_flop(self, cell):
         return cell.kind == "flop" and {self.scan_data, self.scan_select} <= set(cell.pins)
@@ -58,6 +59,7 @@ class Chains:
         found = []
         frontier = [(net, 0)]
         seen = {net}
+        self.walked.add(net)
         while frontier:
             net, parity = frontier.pop()
             for instance, pin in self.graph.loads.get(net, []):
@@ -74,6 +76,7 @@ class Chains:
                     output = self.graph.pin_net(instance, cell.outputs()[0])
                     if output is not None and output not in seen:
                         seen.add(output)
+                        self.walked.add(output)
                         frontier.append((output, parity ^ (step or 0)))
         return found
 
@@ -98,6 +101,8 @@ class Chains:
 
     def trace(self, chain, scan_in, scan_out, clock):
         """Length, inversion and faults of one chain."""
+        self.walked = set()
+        self.members = []
         start = self.graph.netlist.net(f"{scan_in}[{chain}]")
         net, parity, length, faults, members = start, 0, 0, [], set()
         where = f"{scan_in}[{chain}]"
@@ -122,6 +127,7 @@ class Chains:
                 faults.append(f"chain {chain} loops back to {instance}")
                 return length, parity, faults
             members.add(instance)
+            self.members.append(instance)
             cell = self.graph.master(instance)
             length += 1
             parity ^= self.stage_inversion(cell)
@@ -130,6 +136,28 @@ class Chains:
                 faults.append(f"{instance} is clocked from {port or 'no single port'}, chain {chain} runs on {clock}")
             where = instance
             net = self.graph.pin_net(instance, cell.outputs()[0])
+
+
+def segment_faults(tracer, netlist, chain, segments, per_block, scan_in, scan_out):
+    """Faults of a chain that must pass its own segment of a hardened block, in at its scan input and out at its scan output."""
+    block = segments.format(block=chain // per_block)
+    pin = chain % per_block
+    if block not in netlist.blocks:
+        return [f"chain {chain} has no block {block} to pass"]
+    faults = []
+    inside = [member for member in tracer.members if member.startswith(block + "/")]
+    others = sorted({member.rsplit("/", 1)[0] for member in tracer.members
+                     if "/" in member and not member.startswith(block + "/")})
+    if not inside:
+        faults.append(f"chain {chain} passes no flop of {block}")
+    if others:
+        faults.append(f"chain {chain} passes flops of {others[0]}, not only of {block}")
+    _, connections = netlist.blocks[block]
+    for port in (scan_in, scan_out):
+        net = connections.get(f"{port}[{pin}]")
+        if net is None or netlist.net(net) not in tracer.walked:
+            faults.append(f"chain {chain} does not pass {block} {port}[{pin}]")
+    return faults
 
 
 def bench(netlist, chains, clocks, scan_enable, scan_in, scan_out, cycles, period, seed):
@@ -196,6 +224,11 @@ def bench(netlist, chains, clocks, scan_enable, scan_in, scan_out, cycles, perio
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--block-netlist", action="append", default=[], help="netlist of a hardened block")
+    parser.add_argument("--segments", help="block instance that chain c passes, with {block} for c divided by "
+                                           "--segment-chains")
+    parser.add_argument("--segment-chains", type=int, default=2, help="chains through each block")
+    parser.add_argument("--segment-count", type=int, default=0, help="chains that pass a block")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--top")
     parser.add_argument("--chains", type=int, default=17)
@@ -215,10 +248,10 @@ def main():
     args = parser.parse_args()
 
     liberty = common.expand(args.liberty)
-    common.require(NAME, [args.netlist] + liberty + args.models)
+    common.require(NAME, [args.netlist] + args.block_netlist + liberty + args.models)
     clocks = parse_clocks(args.clocks)
     try:
-        netlist = common.read_netlist(args.netlist, args.top)
+        netlist = common.read_design(args.netlist, args.block_netlist, args.top)
         graph = common.Graph(netlist, common.read_liberty(liberty))
     except ValueError as error:
         return common.report(NAME, False, str(error))
@@ -234,6 +267,9 @@ def main():
     chains, faults, broken = [], [], 0
     for chain in range(args.chains):
         length, parity, found = tracer.trace(chain, args.scan_in, args.scan_out, clocks.get(chain))
+        if args.segments and chain < args.segment_count and not found:
+            found = segment_faults(tracer, netlist, chain, args.segments, args.segment_chains, args.scan_in,
+                                   args.scan_out)
         chains.append((length, parity))
         faults.extend(found)
         broken += bool(found)
@@ -261,7 +297,7 @@ def main():
         return common.report(NAME, False, str(error))
     files = os.path.join(args.out, "files.f")
     with open(files, "w") as file:
-        for path in cells + args.models + [args.netlist, bench_path]:
+        for path in cells + args.models + args.block_netlist + [args.netlist, bench_path]:
             file.write(os.path.abspath(path) + "\n")
     log = os.path.join(args.out, "simulation.log")
     status = common.run_logged(args.simulator.format(top="scan_shift_tb", files=files), log, args.timeout)
@@ -278,6 +314,8 @@ def main():
     compared, mismatches = int(result.group(1)), int(result.group(2))
     figure = (f"{args.chains} chains of {min(length for length, _ in chains)} to {cycles - args.extra} flops "
               f"({on_chains} of {flops} flops), {compared} bits compared after {cycles} shifts")
+    if args.segments and args.segment_count:
+        figure += f", chains 0 to {args.segment_count - 1} each through its own segment of {args.segments}"
     if compared != expected:
         return common.report(NAME, False, f"{compared} bits compared, {expected} expected; {figure}")
     if mismatches:
