@@ -13,7 +13,7 @@ NAME = "xprop"
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", action="append", required=True, help="the top's netlist, then each block's")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--top", default="xprop_tb")
     parser.add_argument("--models", nargs="+", required=True, help="macro models")
@@ -23,7 +23,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    common.require(NAME, [args.netlist, args.bench] + args.models)
+    common.require(NAME, args.netlist + [args.bench] + args.models)
     os.makedirs(args.out, exist_ok=True)
     try:
         cells = common.kit_cell_models(args.cells, os.path.join(args.out, "cells"))
@@ -32,7 +32,7 @@ def main():
 
     files = os.path.join(args.out, "files.f")
     with open(files, "w") as file:
-        for path in cells + args.models + [args.netlist, args.bench]:
+        for path in cells + args.models + args.netlist + [args.bench]:
             file.write(os.path.abspath(path) + "\n")
     log = os.path.join(args.out, "simulation.log")
     status = common.run_logged(args.simulator.format(top=args.top, files=files), log, args.timeout)
@@ -49,7 +49,7 @@ def main():
     verdict, figure = verdicts[-1]
     if verdict == "PASS" and status != 0:
         return common.report(NAME, False, f"{figure}, but the simulator exited with {status}, see {log}")
-    return common.report(NAME, verdict == "PASS", f"{figure} ({args.netlist})")
+    return common.report(NAME, verdict == "PASS", f"{figure} ({', '.join(args.netlist)})")
 
 
 if __name__ == "__main__":
