@@ -24,7 +24,7 @@ def rails(folder):
     logs = sorted(glob.glob(os.path.join(folder, "ir", "*.log")))
     if not logs:
         raise ValueError(f"no ir report in {os.path.join(folder, 'ir')}")
-    found = {}
+    reports = {}
     for path in logs:
         text = common.read_text(path)
         values = {}
@@ -34,12 +34,17 @@ def rails(folder):
                 raise ValueError(f"{path} has no line for {key}, so the run did not finish")
             values[key] = match.group(1)
         try:
-            # the percentage is printed to two decimals, so it is taken from the drop and the supply
-            float(values["percent"])
-            found[values["net"]] = (100.0 * float(values["drop"]) / float(values["volts"]), 1000.0 * float(values["drop"]))
+            reports[values["net"]] = tuple(float(values[key]) for key in ("volts", "drop", "percent"))
         except ValueError:
-            raise ValueError(f"{path} gives the drop as {values['percent']!r} %, not a number") from None
-    return found
+            raise ValueError(f"{path} gives a figure that is not a number") from None
+
+    # The percentage is printed to two decimals, so it is taken from the drop
+    # and the supply. A ground rail reports a supply of zero and is taken
+    # against the power rail's.
+    supply = max(volts for volts, _, _ in reports.values())
+    if supply <= 0:
+        raise ValueError(f"no rail in {os.path.join(folder, 'ir')} reports a supply voltage")
+    return {net: (100.0 * drop / supply, 1000.0 * drop) for net, (_, drop, _) in reports.items()}
 
 
 def verdict(folder):
