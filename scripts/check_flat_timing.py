@@ -170,6 +170,7 @@ def main():
                 print(f"  {mode} {corner} {words[0][9:]:5} {float(words[1]):8.1f} ps  {words[4]} -> {words[5]}")
 
     # hold inside each block, flat and alone
+    losses = []
     if flat and blocks:
         print("block hold inside (ps): mode corner block flat alone loss")
     for (mode, corner), facts in flat.items():
@@ -188,6 +189,8 @@ def main():
             if words[0] == "inner_hold":
                 inner = float(words[1])
                 loss = f"{alone_hold - inner:5.1f}" if alone_hold is not None else "    -"
+                if alone_hold is not None:
+                    losses.append(alone_hold - inner)
                 shown_alone = f"{alone_hold:6.1f}" if alone_hold is not None else "     -"
                 print(f"  {mode:6} {corner:3} {words[-1]:20} {inner:6.1f} {shown_alone} {loss}")
             elif words[0] == "inner_none" and blocks:
@@ -205,8 +208,9 @@ def main():
         print(f"PROOF {NAME}: no block was timed alone, so the inner hold margin is unchecked")
         return common.report(NAME, True, figure)
     margins = [float(first(facts, "inner_hold")[0]) for facts in alone.values()]
+    loss = f", largest loss flat {max(losses):.1f} ps" if losses else ""
     return common.report(NAME, True, f"{figure}; inner hold alone at least {min(margins):.1f} ps "
-                                     f"(at least {args.margin:g})")
+                                     f"(at least {args.margin:g}){loss}")
 
 
 if __name__ == "__main__":
