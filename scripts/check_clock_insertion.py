@@ -13,14 +13,20 @@ NAME = "clock_insertion"
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def session(args, mode, sdc, corner):
+def session(args, mode, sdc, corner, used):
     folder = os.path.join(args.out, f"{mode}_{corner}")
     os.makedirs(folder, exist_ok=True)
     result = os.path.join(folder, "result.txt")
     if os.path.exists(result):
         os.remove(result)
-    environment = dict(os.environ, CHECK_PLATFORM=args.platform, CHECK_DEF=args.design, CHECK_SDC=sdc,
-                       CHECK_CORNER=corner, CHECK_SPEF=args.spef or "", CHECK_CLOCK=args.clock,
+    liberty = common.kit_liberty(args.platform, corner, used, args.macros)
+    parasitics = common.session_files(args.spef, args.block, corner)
+    missing = [path for path in liberty + parasitics[1::2] if not os.path.isfile(path)]
+    if missing:
+        return mode, corner, None, f"missing input {', '.join(missing[:3])}"
+    environment = dict(os.environ, CHECK_LIBERTY=" ".join(liberty), CHECK_NETLISTS=" ".join(args.netlists),
+                       CHECK_TOP=args.top, CHECK_PARASITICS=common.tcl_list(parasitics), CHECK_SDC=sdc,
+                       CHECK_CORNER=corner, CHECK_CLOCK=args.clock,
                        CHECK_PROPAGATE="0" if args.ideal else "1", CHECK_MACROS=" ".join(args.macros),
                        CHECK_INPUT_PORTS=" ".join(args.input_ports), CHECK_OUTPUT_PORTS=" ".join(args.output_ports),
                        CHECK_RESET_PORTS=" ".join(args.reset_ports), CHECK_THREADS=str(args.threads),
@@ -29,7 +35,7 @@ def session(args, mode, sdc, corner):
     log = os.path.join(folder, "session.log")
     with open(log, "w") as file:
         try:
-            subprocess.run([args.timer, "-no_splash", "-exit", os.path.join(HERE, "check_clock_insertion.tcl")],
+            subprocess.run(args.timer.split() + [os.path.join(HERE, "check_clock_insertion.tcl")],
                            stdout=file, stderr=subprocess.STDOUT, env=environment, timeout=args.timeout)
         except subprocess.TimeoutExpired:
             return mode, corner, None, f"no result after {args.timeout} s, see {log}"
@@ -94,10 +100,14 @@ def judge(args, mode, corner, facts):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="design", required=True)
+    parser.add_argument("--netlist", required=True, help="the top's netlist")
+    parser.add_argument("--block-netlist", action="append", default=[], help="netlist of a hardened block")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--mode", action="append", required=True, metavar="NAME=SDC")
-    parser.add_argument("--spef")
-    parser.add_argument("--platform", required=True, help="folder with lef/, lib/ and setRC.tcl")
+    parser.add_argument("--spef", help="the top's parasitics; {corner} stands for ss, tt or ff")
+    parser.add_argument("--block", action="append", default=[], metavar="INSTANCE=SPEF",
+                        help="a block instance and its parasitics")
+    parser.add_argument("--platform", required=True, help="folder with the views in lib/")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--insertion-corners", nargs="+", default=["SS"])
     parser.add_argument("--clock", default="clk_core")
@@ -110,7 +120,7 @@ def main():
     parser.add_argument("--port-limit", type=float, default=30.0, help="ps")
     parser.add_argument("--ideal", action="store_true",
                         help="ideal clocks on a database without a tree, to prove the script only")
-    parser.add_argument("--timer", default="openroad")
+    parser.add_argument("--timer", default="sta -no_splash -exit")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=900)
@@ -118,12 +128,14 @@ def main():
     args = parser.parse_args()
 
     modes = [entry.split("=", 1) for entry in args.mode]
-    inputs = [args.design] + [sdc for _, sdc in modes] + ([args.spef] if args.spef else [])
-    inputs.append(os.path.join(args.platform, "setRC.tcl"))
-    common.require(NAME, inputs)
+    args.netlists = args.block_netlist + [args.netlist]
+    common.require(NAME, args.netlists + [sdc for _, sdc in modes])
+    used = common.netlist_flavours(args.netlists)
+    if not used:
+        return common.report(NAME, False, "no ASAP7 standard cell in the netlists")
 
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        runs = list(pool.map(lambda job: session(args, *job),
+        runs = list(pool.map(lambda job: session(args, *job, used),
                              [(mode, sdc, corner) for mode, sdc in modes for corner in args.corners]))
 
     misses = []
@@ -149,7 +161,7 @@ def main():
     if args.ideal:
         if misses:
             return common.report(NAME, False, f"ideal-clock proof run: {misses[0]}")
-        print(f"PROOF {NAME}: the script ran through {sessions} with ideal clocks on a database without a "
+        print(f"PROOF {NAME}: the script ran through {sessions} with ideal clocks on a netlist without a "
               "clock tree; its figures are the unbuffered nets' and do not measure the target")
         return 0
     if misses:

@@ -1,14 +1,11 @@
-set platform $::env(CHECK_PLATFORM)
 set corner $::env(CHECK_CORNER)
 set clock_name $::env(CHECK_CLOCK)
 set propagate $::env(CHECK_PROPAGATE)
 set result [open $::env(CHECK_RESULT) w]
-set_thread_count $::env(CHECK_THREADS)
+sta::set_thread_count $::env(CHECK_THREADS)
 
-# top-level port pins carry no net in the timer's view of the database
 proc port_net {port} {
-    set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-    return [get_nets [$net getName]]
+    return [get_nets [get_full_name $port]]
 }
 
 proc is_block {cell} {
@@ -29,31 +26,22 @@ proc note {args} {
     flush $::result
 }
 
-# views of the corner
-read_lef [lindex [glob $platform/lef/*_tech_*.lef] 0]
-foreach lef [lsort [glob $platform/lef/asap7sc7p5t_*.lef]] {
-    read_lef $lef
-}
-foreach macro $::env(CHECK_MACROS) {
-    read_lef $platform/lef/$macro.lef
-}
-foreach lib [lsort [glob $platform/lib/asap7sc7p5t_*VT_${corner}_*.lib*]] {
+# views of the corner, netlists and parasitics
+foreach lib $::env(CHECK_LIBERTY) {
     read_liberty $lib
 }
-foreach macro $::env(CHECK_MACROS) {
-    read_liberty $platform/lib/$macro.lib
+foreach netlist $::env(CHECK_NETLISTS) {
+    read_verilog $netlist
 }
-read_def $::env(CHECK_DEF)
-
-# parasitics
-if {$::env(CHECK_SPEF) ne ""} {
-    read_spef $::env(CHECK_SPEF)
-    note parasitics spef
-} else {
-    source $platform/setRC.tcl
-    estimate_parasitics -placement
-    note parasitics placement
+link_design $::env(CHECK_TOP)
+foreach {instance spef} $::env(CHECK_PARASITICS) {
+    if {$instance eq "."} {
+        read_spef $spef
+    } else {
+        read_spef -path $instance $spef
+    }
 }
+note parasitics [expr {[llength $::env(CHECK_PARASITICS)] ? "spef" : "none"}]
 
 # Clock-path slew limits are taken as the constraints set them. The command
 # applies -clock_path, or no path flag at all, to the clocks among its objects.
@@ -91,7 +79,7 @@ read_sdc $::env(CHECK_SDC)
 # are lifted, since an enabled gate has the same delay as a gate in use.
 proc held_gates {} {
     set held 0
-    foreach cell [get_cells -quiet -filter "is_clock_gate == 1" *] {
+    foreach cell [get_cells -quiet -hierarchical -filter "is_clock_gate == 1" *] {
         foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
             if {![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
                 incr held
@@ -151,6 +139,8 @@ while {[llength $frontier]} {
 }
 
 # insertion at every sink, and the mean over the flops as the port budgets use it
+# arrivals read as pin properties crash the timer until a search has run
+sta::worst_slack_cmd max
 set flops 0
 set macros 0
 set unbuffered 0
