@@ -12,6 +12,13 @@ import check_common as common
 
 NAME = "flat_timing"
 HERE = os.path.dirname(os.path.abspath(__file__))
+
+
+def macros_in(args, paths):
+    text = "".join(common.read_text(path) for path in paths)
+    return [macro for macro in args.macros if re.search(rf"^\s*{macro}\s", text, re.M)]
+
+
 def session(args, label, corner, netlists, top, parasitics, sdc, blocks, separator, used):
     folder = os.path.join(args.out, label)
     os.makedirs(folder, exist_ok=True)
@@ -116,8 +123,8 @@ def main():
     used = common.netlist_flavours(args.netlist)
     if not used:
         return common.report(NAME, False, "no ASAP7 standard cell in the netlists")
-    text = "".join(common.read_text(path) for path in args.netlist)
-    macros_present = [macro for macro in args.macros if re.search(rf"^\s*{macro}\s", text, re.M)]
+    macros_present = {"flat": macros_in(args, args.netlist),
+                      "alone": macros_in(args, [args.alone_netlist] if args.alone_netlist else [])}
 
     # sessions, one a mode and corner
     jobs = []
@@ -149,7 +156,7 @@ def main():
         elif int(annotation[0]):
             misses.append(f"{kind} {mode} {corner}: {annotation[0]} drivers of loaded nets without parasitics, "
                           f"for example {annotation[2]}")
-        misses.extend(f"{kind} {mode} {corner}: {miss}" for miss in derate_misses(facts, macros_present))
+        misses.extend(f"{kind} {mode} {corner}: {miss}" for miss in derate_misses(facts, macros_present[kind]))
 
     # whole design, and the worst paths across a block edge
     print("mode   corner  setup_ps  fails   hold_ps  fails  crossing_setup_ps  crossing_hold_ps")
