@@ -1,0 +1,422 @@
+source flow/settings.tcl
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+source flow/reports.tcl
+source flow/top/reports.tcl
+
+set top $::env(FLOW_TOP)
+read_db $::env(FLOW_PLACE)/$top.odb
+read_sdc $::env(FLOW_SDC)
+# scan enable stays free in the layout, as at placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
+
+# The trunk keeps to M5 and above, and clock wires are estimated at M5's
+# resistance, since the platform's 51 ohm/um clock value would size the tree
+# for wires almost three times as resistive as the ones it gets.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+
+if {[info exists ::env(FLOW_PLACE_HOOK)]} {
+    source $::env(FLOW_PLACE_HOOK)
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# macro and block clock pins
+# The tree builder would put the pool macros and the lane blocks on a tree
+# of their own, so their clock pins are taken off the clock net here. The
+# macros hang on leaves of the register tree once it stands, and each block
+# on a branch that reaches it early by the block's own insertion.
+set core_net [[$block findBTerm clk_core] getNet]
+set macro_pins {}
+set lane_pins {}
+foreach iterm [$core_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $lane_block} {
+        lappend lane_pins $iterm
+    } elseif {[$master isBlock]} {
+        lappend macro_pins $iterm
+    }
+}
+foreach iterm [concat $macro_pins $lane_pins] {
+    $iterm disconnect
+}
+puts "clock tree: [llength $macro_pins] macro and [llength $lane_pins] block clock pins taken off [$core_net getName]"
+
+# clock gates among their registers
+# The placer pulls a clock gate toward the logic of its enable, up to 87 um
+# from its registers, and the gated branch then runs back across the die
+# behind it. Each gate far from its registers is moved onto the register
+# nearest their middle, so that the branch is short and the gate stays in
+# its registers' region. The enable path takes the longer wire instead.
+set gate_reach 10.0
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    if {![llength $sinks]} continue
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 0 }]] / [llength $sinks]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 1 }]] / [llength $sinks]}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) < $gate_reach * $dbu} continue
+    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
+        lassign [$sink getLocation] sink_x sink_y
+        list [expr {round(abs($sink_x - $middle_x) + abs($sink_y - $middle_y))}] $sink
+    }]] 0 1]
+    $inst setLocation {*}[$nearest getLocation]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+}
+puts "clock tree: $gates_moved clock gates moved among their registers"
+detailed_placement
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner.
+# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32.
+# Typical slew is about two thirds of the slow corner's, and sinks held to
+# 90 ps there still left eight pins at 60.3 ps, so they are held to 84 ps.
+set tree_skew 40
+set sink_slew 84
+set leaf_size 32
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
+    -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
+
+# Walks the ungated part of a tree from its root net through buffers only.
+# Nets that feed only buffers are the trunk, nets that reach a register or a
+# clock gate are leaves.
+proc tree_nets {root} {
+    set trunk {}
+    set leaves {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        set buffers 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^BUFx} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend frontier [$output getNet]
+                    }
+                }
+                incr buffers
+            } else {
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            lappend leaves $net
+        } elseif {$buffers} {
+            lappend trunk $net
+        }
+    }
+    return [list $trunk $leaves]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+lassign [tree_nets $core_net] trunk leaves
+
+# Each SRAM gets a clock buffer of its own, fed from the same net as a buffer
+# at the foot of the ungated tree, so it is clocked with that buffer's
+# registers or clock gates while that buffer keeps its load. Near a macro
+# most registers sit behind clock gates, so the buffers that feed the gates
+# are candidates too. Of those within reach, the one taken brings the
+# arrival, with the wire to the macro at about 1 ps a micron, nearest the
+# mean arrival of all candidates.
+estimate_parasitics -placement
+set candidates {}
+foreach net $leaves {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+    set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk_core slow]
+    if {$arrival ne ""} {
+        lappend candidates [list $driver $arrival]
+    }
+}
+set target [expr {[tcl::mathop::+ {*}[lmap candidate $candidates { lindex $candidate 1 }]] / [llength $candidates]}]
+set wire_delay 1.0
+set reach 30.0
+set near 20.0
+# two SRAM clock pins load a buffer like a dozen flops, so the strongest clock buffer drives them
+set macro_buffer BUFx12f_ASAP7_75t_L
+
+set macro_clocks [dict create]
+foreach iterm $macro_pins {
+    dict lappend macro_clocks [[$iterm getInst] getName] $iterm
+}
+set count 0
+dict for {name pins} $macro_clocks {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set chosen {}
+    set best 1e30
+    set nearest {}
+    set nearest_distance 1e30
+    foreach candidate $candidates {
+        lassign $candidate driver arrival
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $candidate
+        }
+        if {$distance > $reach} continue
+        set miss [expr {abs($arrival + $wire_delay * $distance - $target)}]
+        if {$miss < $best} {
+            set best $miss
+            set chosen [list $driver $distance $arrival]
+        }
+    }
+    if {![llength $chosen]} {
+        set chosen [list [lindex $nearest 0] $nearest_distance [lindex $nearest 1]]
+    }
+    lassign $chosen neighbour distance arrival
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clock_macro_buffer_$count]
+    set net [odb::dbNet_create $block clock_macro_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [input_net $neighbour]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+
+    # a buffer for a far macro stands at the macro, so the long wire hangs on the stronger trunk buffer
+    if {$distance > $near} {
+        $buffer setLocation $x $y
+    } else {
+        $buffer setLocation {*}[$neighbour getLocation]
+    }
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s fed beside %s, %.1f um away, at %.1f ps against %.1f ps" $name \
+        [$neighbour getName] $distance $arrival $target]
+    incr count
+    lappend leaves $net
+}
+
+# lane blocks
+# The block's own tree takes its insertion from its clk pin to its registers
+# and macro pins, which its slow Liberty gives as max_clock_tree_path. A view
+# written before the block's tree has none, and the block's tree report
+# stands in. Each block gets a buffer of its own at its clk pin, fed from the
+# tree net whose arrival, with the wire at about 1 ps a micron and the
+# buffer, comes nearest the mean arrival less that insertion.
+proc lane_insertion {} {
+    set insertion 0.0
+    if {$::env(TOP_LANE_LIB_SLOW) ne ""} {
+        set file [open $::env(TOP_LANE_LIB_SLOW)]
+        set text [read $file]
+        close $file
+        regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion
+    }
+    if {$insertion == 0.0 && [info exists ::env(TOP_LANE_TREE)] && [file exists $::env(TOP_LANE_TREE)]} {
+        set file [open $::env(TOP_LANE_TREE)]
+        set text [read $file]
+        close $file
+        regexp {slow: registers [0-9]+, insertion [0-9.]+ to [0-9.]+ ps, mean ([0-9.]+) ps} $text -> insertion
+    }
+    return $insertion
+}
+set insertion [lane_insertion]
+estimate_parasitics -placement
+set register_times {}
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set time [clock_arrival [get_pins [$inst getName]/CLK] clk_core slow]
+    if {$time ne ""} {
+        lappend register_times $time
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+set lane_buffer BUFx12f_ASAP7_75t_L
+set lane_buffer_delay 20.0
+set nodes {}
+foreach net [concat $trunk $leaves] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+    set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk_core slow]
+    if {$arrival ne ""} {
+        lappend nodes [list $net $driver $arrival]
+    }
+}
+puts [format "clock tree: register mean %.1f ps, lane insertion %.1f ps, so the lane pins aim at %.1f ps" \
+    $register_mean $insertion [expr {$register_mean - $insertion}]]
+set count 0
+foreach pin $lane_pins {
+    lassign [$pin getAvgXY] found x y
+    set target [expr {$register_mean - $insertion - $lane_buffer_delay}]
+    set best 1e30
+    set chosen {}
+    foreach node $nodes {
+        lassign $node net driver arrival
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        set miss [expr {abs($arrival + $wire_delay * $distance - $target)}]
+        if {$miss < $best} {
+            set best $miss
+            set chosen [list $net $driver $distance $arrival]
+        }
+    }
+    lassign $chosen net driver distance arrival
+    set buffer [odb::dbInst_create $block [$db findMaster $lane_buffer] clock_lane_buffer_$count]
+    set lane_net [odb::dbNet_create $block clock_lane_net_$count]
+    $lane_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $lane_net
+    $pin connect $lane_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s fed from %s, %.1f um away, at %.1f ps against %.1f ps" \
+        [[$pin getInst] getName] [$driver getName] $distance $arrival $target]
+    incr count
+}
+
+# port registers near the mean arrival
+# The tree builder clusters leaves by place alone, so a port register at the
+# edge of a late leaf arrived 28 ps after the mean here and 45 ps once
+# extracted. Each register on a timed path of a stream port more than 15 ps
+# from the mean moves to the leaf of its own gate's branch, within reach,
+# whose arrival brings it nearest the mean. The ends of the scan chains are
+# on the timed paths of the scan ports, so they are held there too. A leaf
+# takes moved registers only up to the leaf size: with the pool macros in two
+# stacks, 170 input registers of dispatch were 17 ps early, and two late
+# leaves took 85 and 65 registers, which put 120 ps of slew on their clock
+# pins at the slow corner.
+proc clock_root {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [input_net $driver]
+    }
+}
+
+proc leaf_arrival {net} {
+    set driver [net_driver $net]
+    set pin [get_pins "[$driver getName]/Y"]
+    return [clock_arrival $pin clk_core slow]
+}
+
+estimate_parasitics -placement
+set arrivals [dict create]
+foreach inst [$block getInsts] {
+    if {![is_register $inst]} continue
+    set time [clock_arrival [get_pins [$inst getName]/CLK] clk_core slow]
+    if {$time ne ""} {
+        dict set arrivals [$inst getName] $time
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set port_aim 15.0
+set port_reach 20.0
+set moved 0
+foreach inst [port_registers {rpl_* ord_* fill_* scan_in* scan_out*}] {
+    if {![dict exists $arrivals [$inst getName]]} continue
+    set offset [expr {[dict get $arrivals [$inst getName]] - $mean}]
+    if {abs($offset) <= $port_aim} continue
+    set clock_pin [$inst findITerm CLK]
+    lassign [tree_nets [clock_root [$clock_pin getNet]]] branch_trunk branch_leaves
+    lassign [$inst getLocation] x y
+    set best [list [expr {abs($offset)}] NULL $offset]
+    foreach net $branch_leaves {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+        set load [llength [lmap iterm [$net getITerms] { if {[is_register [$iterm getInst]]} { set iterm } else continue }]]
+        if {$load == 0 || $load >= $leaf_size} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > $port_reach} continue
+        set arrival [leaf_arrival $net]
+        if {$arrival eq ""} continue
+        set predicted [expr {$arrival + $wire_delay * $distance - $mean}]
+        if {abs($predicted) < [lindex $best 0] - 5.0} {
+            set best [list [expr {abs($predicted)}] $net $predicted]
+        }
+    }
+    if {[lindex $best 1] eq "NULL"} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    puts [format "clock tree: port register %s moved from %+.1f ps to about %+.1f ps on %s" [$inst getName] $offset \
+        [lindex $best 2] [[lindex $best 1] getName]]
+    incr moved
+}
+puts "clock tree: $moved port registers moved to another leaf"
+
+# The trunk gets double width and spacing on its own layers, so that its
+# delay and coupling stay low over the long runs between the lanes.
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock tree: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
+
+detailed_placement
+
+# The port budgets follow the tree, so the constraints are read again now
+# that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set out $::env(FLOW_OUT)
+report_tree $out clk_core $macro_pins
+report_lanes $out $lane_pins $insertion
+file rename -force $out/tree.txt $out/tree_before_repair.txt
+file rename -force $out/lanes.txt $out/lanes_before_repair.txt
+with_file $out/before_repair.txt {
+    report_clock_latency -digits 1
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
+    }
+    report_tns -min -digits 1
+    report_checks -path_delay min -group_path_count 30 -digits 1
+}
+
+# timing repair with both corners
+# The hold margin covers the extraction after routing, which the placement
+# estimate does not see.
+set hold_margin 10
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out/$top.odb
+write_def $out/$top.def
+
+report_stage $out
+report_tree $out clk_core $macro_pins
+report_lanes $out $lane_pins $insertion

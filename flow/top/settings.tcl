@@ -1,0 +1,41 @@
+# outline, fixed from the trial netlists at 62% over all levels
+set core_width 246.456
+set core_height 189.540
+set core_margin 1.08
+set aspect_ratio 1.30
+
+# lane blocks
+set lane_block lm_lane
+set lane_pattern {lane\[([0-9]+)\]\.u_lane}
+# Neighbours whose pins meet stand this gap apart. Its middle 2.4 um keeps
+# rows between the macro halos, because the block's outputs drive at most
+# 23 fF and need a buffer beside the pin: in a gap of two halos the nearest
+# site was 23 to 47 um down the gap, and the lane's command pins reached
+# 350 ps and 567 ps of slew there.
+set lane_gap 5.400
+# orientations of the copies in columns, alternating so that pairs share a gap
+set columns_orients {R0 MY}
+
+# regions
+# The west strip holds dispatch, the register block, the bridge and the input
+# registers of the replay, order and register ports. Their 2,240 um2 of
+# cells at 62% need 3,600 um2, which is 19 um of the core height. The
+# order and register pins stand above and below it.
+set west_strip 21.600
+set east_strip 5.400
+set pool_macro fakeram7_128x64
+set macro_halo_x 1.5
+set macro_halo_y 1.08
+set pool_gap 0.120
+
+# pins by edge
+set pins_west {rpl_*}
+set pins_north_west {ord_*}
+set pins_east {fill_*}
+set pins_south_west {ahb_*}
+set pins_south_middle {clk_* rst_* scan_*}
+set south_middle {0.42 0.62}
+set pin_table flow/top/pin_table.csv
+
+# power grid
+set supply_pin_layer M9
