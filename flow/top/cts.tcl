@@ -258,7 +258,6 @@ foreach inst [$block getInsts] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
 set lane_buffer BUFx12f_ASAP7_75t_L
-set lane_buffer_delay 20.0
 set nodes {}
 foreach net [concat $trunk $leaves] {
     set driver [net_driver $net]
@@ -268,25 +267,32 @@ foreach net [concat $trunk $leaves] {
         lappend nodes [list $net $driver $arrival]
     }
 }
-puts [format "clock tree: register mean %.1f ps, lane insertion %.1f ps, so the lane pins aim at %.1f ps" \
-    $register_mean $insertion [expr {$register_mean - $insertion}]]
-set count 0
-foreach pin $lane_pins {
-    lassign [$pin getAvgXY] found x y
-    set target [expr {$register_mean - $insertion - $lane_buffer_delay}]
+
+# the tree net whose arrival, with the wire and the block's own buffer, comes nearest the target
+proc choose_node {x y target buffer_delay} {
     set best 1e30
     set chosen {}
-    foreach node $nodes {
+    foreach node $::nodes {
         lassign $node net driver arrival
         lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        set miss [expr {abs($arrival + $wire_delay * $distance - $target)}]
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
+        set miss [expr {abs($arrival + $::wire_delay * $distance + $buffer_delay - $target)}]
         if {$miss < $best} {
             set best $miss
             set chosen [list $net $driver $distance $arrival]
         }
     }
-    lassign $chosen net driver distance arrival
+    return $chosen
+}
+
+set target [expr {$register_mean - $insertion}]
+puts [format "clock tree: register mean %.1f ps, lane insertion %.1f ps, so the lane pins aim at %.1f ps" \
+    $register_mean $insertion $target]
+set count 0
+set lane_feeds {}
+foreach pin $lane_pins {
+    lassign [$pin getAvgXY] found x y
+    lassign [choose_node $x $y $target 20.0] net driver distance arrival
     set buffer [odb::dbInst_create $block [$db findMaster $lane_buffer] clock_lane_buffer_$count]
     set lane_net [odb::dbNet_create $block clock_lane_net_$count]
     $lane_net setSigType CLOCK
@@ -295,9 +301,26 @@ foreach pin $lane_pins {
     $pin connect $lane_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "clock tree: %s fed from %s, %.1f um away, at %.1f ps against %.1f ps" \
-        [[$pin getInst] getName] [$driver getName] $distance $arrival $target]
+    lappend lane_feeds [list $pin $buffer $x $y $distance $arrival]
     incr count
+}
+
+# The first choice takes a buffer delay of 20 ps and the wire at 1 ps a
+# micron. Each block is then fed again from the node that its measured
+# buffer delay points to.
+estimate_parasitics -placement
+foreach feed $lane_feeds {
+    lassign $feed pin buffer x y distance arrival
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set reached [clock_arrival [get_pins $name] clk_core slow]
+    set buffer_delay [expr {$reached - $arrival - $wire_delay * $distance}]
+    lassign [choose_node $x $y $target $buffer_delay] net driver new_distance new_arrival
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    puts [format "clock tree: %s fed from %s, %.1f um away, at %.1f ps, predicted %.1f ps against %.1f ps" \
+        [[$pin getInst] getName] [$driver getName] $new_distance $new_arrival \
+        [expr {$new_arrival + $wire_delay * $new_distance + $buffer_delay}] $target]
 }
 
 # port registers near the mean arrival
