@@ -76,7 +76,8 @@
   "model": "model/lamegor_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "lm_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -143,10 +143,6 @@ foreach row $rows index [lsort -integer [dict keys $row_y]] {
 }
 
 # pool macros
-# The four stand in one stack against the west side of the pool column, with
-# their pins facing east to the sequencers, centred on the core. Every second
-# macro is flipped and the stack stands 2.5 tracks apart, so that every pin
-# lies on the M4 track grid as in the released floorplan.
 set pool [lmap name [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $pool_macro} continue
     $inst getName
@@ -157,12 +153,30 @@ if {[llength $pool] != 4} {
 set pool_master [$db findMaster $pool_macro]
 set pool_width [microns [$pool_master getWidth]]
 set pool_height [microns [$pool_master getHeight]]
-set stack [expr {4 * $pool_height + 3 * $pool_gap}]
-set base [expr {ceil((($bottom + $top) / 2 + $stack / 2 - $pool_height) / $track) * $track}]
-set x [snap [expr {$pool_west + $macro_halo_x}] $site_width]
-foreach inst $pool level {0 1 2 3} {
-    set y [expr {$base - $level * ($pool_height + $pool_gap)}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex {MY R180} [expr {$level % 2}]]
+set x [snap [expr {$pool_east - $macro_halo_x - $pool_width}] $site_width]
+if {$arrangement eq "facing"} {
+    # A stack in the middle of the pool column closed the channel to M2 and
+    # M4 and overflowed the global route at its west edge. The four macros
+    # stand instead against the east side of the pool column, one above and
+    # one below each row of blocks' command pins, and face west to the
+    # sequencers, so the channel stays open.
+    set channel_bottom [expr {$south_y + $block_height}]
+    set levels [list $north_y [expr {floor(($top - $pool_height) / $track) * $track}] \
+                    [expr {floor(($channel_bottom - $pool_height) / $track) * $track}] $south_y]
+    foreach inst $pool y $levels {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    }
+} else {
+    # In columns the four stand in one stack against the west side of the
+    # pool column, centred on the core, with every second one flipped and
+    # 2.5 tracks apart, so that every pin lies on the M4 track grid.
+    set stack [expr {4 * $pool_height + 3 * $pool_gap}]
+    set base [expr {ceil((($bottom + $top) / 2 + $stack / 2 - $pool_height) / $track) * $track}]
+    set x [snap [expr {$pool_west + $macro_halo_x}] $site_width]
+    foreach inst $pool level {0 1 2 3} {
+        set y [expr {$base - $level * ($pool_height + $pool_gap)}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex {MY R180} [expr {$level % 2}]]
+    }
 }
 
 foreach inst [$block getInsts] {

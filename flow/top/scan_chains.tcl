@@ -57,29 +57,6 @@ proc remove_dead {net} {
     }
 }
 
-# the output pin behind a net, through the buffers that placement put on it
-proc source_pin {net} {
-    while {$net ne "NULL"} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isCore] \
-                || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return $driver
-        }
-        set net NULL
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-            }
-        }
-    }
-    return NULL
-}
-
 # the top's own scan flops by clock domain
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -142,15 +119,17 @@ proc stitch {first members port_name} {
 # its scan_out[j]. The top's core flops follow each lane's segment, in equal
 # shares, and the chains are taken west to east by where their lane's
 # scan_out pin stands, so that each takes the share of the sweep nearest it.
+# The placement may have buffered the nets between the lanes' chain outputs
+# and the ports, so the chains start at the lanes' own pins.
 set lane_outputs {}
-for {set chain 0} {$chain < 16} {incr chain} {
-    set driver [source_pin [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $lane_block} {
-        error "scan_out\[$chain\] is driven by [expr {$driver eq "NULL" ? "nothing" : [[[$driver getInst] getMaster] getName]}], not by a lane block"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_block} continue
+    regexp $lane_pattern [string map {\\ {}} [$inst getName]] -> lane
+    foreach segment {0 1} {
+        set pin [$inst findITerm "scan_out\[$segment\]"]
+        lassign [$pin getAvgXY] found x y
+        lappend lane_outputs [list [expr {2 * $lane + $segment}] $x [$pin getNet]]
     }
-    set net [$driver getNet]
-    lassign [$driver getAvgXY] found x y
-    lappend lane_outputs [list $chain $x $net]
 }
 if {[llength $lane_outputs] != 16} {
     error "found [llength $lane_outputs] lane chain outputs"
