@@ -122,5 +122,5 @@ names = [
     "fill_tdata[147]", "fill_tdata[148]", "fill_tdata[149]", "fill_tdata[150]", "fill_tdata[151]", "fill_tdata[153]", "fill_tdata[154]", "fill_tdata[155]",
     "fill_tdata[156]", "fill_tdata[157]", "fill_tdata[158]", "fill_tdata[159]", "fill_tdata[206]", "fill_tdata[207]",
 ]
-reason = "zero fields of both fill records (bits 23:16, 31:25 and 79:78) and the bits that no reason or instrument slot at five lanes sets (bit 3 of the reason, bits 15:12 of the slot)"
+reason = "zero fields of both fill records (bits 23:16, 31:25 and 79:78) and the bits that no reason or instrument slot sets (bit 3 of the reason, and bits 15:12 of the slot, as 16 instruments need four bits)"
 

@@ -224,28 +224,11 @@ dict for {name pins} $macro_clocks {
 }
 
 # lane blocks
-# The block's own tree takes its insertion from its clk pin to its registers
-# and macro pins, which its slow Liberty gives as max_clock_tree_path. A view
-# written before the block's tree has none, and the block's tree report
-# stands in. Each block gets a buffer of its own at its clk pin, fed from the
-# tree net whose arrival, with the wire at about 1 ps a micron and the
-# buffer, comes nearest the mean arrival less that insertion.
-proc lane_insertion {} {
-    set insertion 0.0
-    if {$::env(TOP_LANE_LIB_SLOW) ne ""} {
-        set file [open $::env(TOP_LANE_LIB_SLOW)]
-        set text [read $file]
-        close $file
-        regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion
-    }
-    if {$insertion == 0.0 && [info exists ::env(TOP_LANE_TREE)] && [file exists $::env(TOP_LANE_TREE)]} {
-        set file [open $::env(TOP_LANE_TREE)]
-        set text [read $file]
-        close $file
-        regexp {slow: registers [0-9]+, insertion [0-9.]+ to [0-9.]+ ps, mean ([0-9.]+) ps} $text -> insertion
-    }
-    return $insertion
-}
+# The blocks hang on a small tree of their own, so that their pins arrive
+# together and early by the blocks' own insertion: a root, and a buffer at
+# the middle of each side's four clk pins that drives them. Fed from one net of the register tree, it adds a single load
+# there. Hung on the root one by one, the eight long wires had made the
+# whole tree 58 ps later.
 set insertion [lane_insertion]
 estimate_parasitics -placement
 set register_times {}
@@ -257,71 +240,90 @@ foreach inst [$block getInsts] {
     }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set lane_buffer BUFx12f_ASAP7_75t_L
-set nodes {}
+set target [expr {$register_mean - $insertion}]
+puts [format "clock tree: register mean %.1f ps, lane insertion %.1f ps, so the lane pins aim at %.1f ps" \
+    $register_mean $insertion $target]
+
+# The blocks' tree has three stages where the register tree has eight, and
+# its wires run 60 to 100 um, so it takes strong SLVT buffers to reach early.
+set lane_buffer BUFx16f_ASAP7_75t_SL
+proc add_clock_buffer {name x y} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::lane_buffer] $name]
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc middle {points} {
+    set count [llength $points]
+    return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+                 [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]]
+}
+
+set points {}
+foreach pin $lane_pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+}
+lassign [middle $points] root_x root_y
+set lane_root [add_clock_buffer clock_lane_root $root_x $root_y]
+foreach side {west east} {
+    set group [lmap point $points {
+        if {($side eq "west") != ([lindex $point 0] < $root_x)} continue
+        set point
+    }]
+    lassign [middle $group] side_x side_y
+    set branch [add_clock_buffer clock_lane_$side $side_x $side_y]
+    [$branch findITerm A] connect [[$lane_root findITerm Y] getNet]
+    foreach point $group {
+        lassign $point x y pin
+        $pin connect [[$branch findITerm Y] getNet]
+    }
+}
+
+# The feed of the blocks' tree is chosen by measurement: of the eight nets
+# of the register tree, and the clock port's own, whose arrival with a wire
+# at half a picosecond a micron and 40 ps for the two buffers comes
+# nearest the target, the one that brings the blocks' mean arrival nearest.
+# The root of the blocks' tree stands beside the driver of its feed, so
+# that the long wire to the middle of the pins hangs on the root's own
+# output rather than on the feed.
+lassign [[[ord::get_db_block] findBTerm clk_core] getFirstPinLocation] found port_x port_y
+set candidates [list [list 0.0 $core_net clk_core $port_x $port_y]]
 foreach net [concat $trunk $leaves] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
     set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk_core slow]
-    if {$arrival ne ""} {
-        lappend nodes [list $net $driver $arrival]
-    }
+    if {$arrival eq ""} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - $root_x) + abs($driver_y - $root_y)) / double($dbu)}]
+    lappend candidates [list [expr {abs($arrival + 0.5 * $distance + 40.0 - $target)}] $net [$driver getName] \
+        $driver_x $driver_y]
 }
-
-# the tree net whose arrival, with the wire and the block's own buffer, comes nearest the target
-proc choose_node {x y target buffer_delay} {
-    set best 1e30
-    set chosen {}
-    foreach node $::nodes {
-        lassign $node net driver arrival
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($::dbu)}]
-        set miss [expr {abs($arrival + $::wire_delay * $distance + $buffer_delay - $target)}]
-        if {$miss < $best} {
-            set best $miss
-            set chosen [list $net $driver $distance $arrival]
-        }
-    }
-    return $chosen
-}
-
-set target [expr {$register_mean - $insertion}]
-puts [format "clock tree: register mean %.1f ps, lane insertion %.1f ps, so the lane pins aim at %.1f ps" \
-    $register_mean $insertion $target]
-set count 0
-set lane_feeds {}
-foreach pin $lane_pins {
-    lassign [$pin getAvgXY] found x y
-    lassign [choose_node $x $y $target 20.0] net driver distance arrival
-    set buffer [odb::dbInst_create $block [$db findMaster $lane_buffer] clock_lane_buffer_$count]
-    set lane_net [odb::dbNet_create $block clock_lane_net_$count]
-    $lane_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $lane_net
-    $pin connect $lane_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend lane_feeds [list $pin $buffer $x $y $distance $arrival]
-    incr count
-}
-
-# The first choice takes a buffer delay of 20 ps and the wire at 1 ps a
-# micron. Each block is then fed again from the node that its measured
-# buffer delay points to.
-estimate_parasitics -placement
-foreach feed $lane_feeds {
-    lassign $feed pin buffer x y distance arrival
-    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    set reached [clock_arrival [get_pins $name] clk_core slow]
-    set buffer_delay [expr {$reached - $arrival - $wire_delay * $distance}]
-    lassign [choose_node $x $y $target $buffer_delay] net driver new_distance new_arrival
-    set input [$buffer findITerm A]
+set input [$lane_root findITerm A]
+set best [list 1e30]
+foreach entry [lrange [lsort -real -index 0 $candidates] 0 8] {
+    lassign $entry rank net name feed_x feed_y
     $input disconnect
     $input connect $net
-    puts [format "clock tree: %s fed from %s, %.1f um away, at %.1f ps, predicted %.1f ps against %.1f ps" \
-        [[$pin getInst] getName] [$driver getName] $new_distance $new_arrival \
-        [expr {$new_arrival + $wire_delay * $new_distance + $buffer_delay}] $target]
+    $lane_root setLocation $feed_x $feed_y
+    estimate_parasitics -placement
+    set times [lmap pin $lane_pins { clock_arrival [get_pins "[[$pin getInst] getName]/clk"] clk_core slow }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {abs($mean - $target) < [lindex $best 0]} {
+        set best [list [expr {abs($mean - $target)}] $net $name $mean [tcl::mathfunc::min {*}$times] \
+            [tcl::mathfunc::max {*}$times] $feed_x $feed_y]
+    }
 }
+lassign $best miss net name mean earliest latest feed_x feed_y
+$input disconnect
+$input connect $net
+$lane_root setLocation $feed_x $feed_y
+puts [format "clock tree: the lane blocks' tree fed from %s, their pins at %.1f to %.1f ps, mean %.1f ps against %.1f ps" \
+    $name $earliest $latest $mean $target]
 
 # port registers near the mean arrival
 # The tree builder clusters leaves by place alone, so a port register at the
@@ -443,3 +445,4 @@ write_def $out/$top.def
 report_stage $out
 report_tree $out clk_core $macro_pins
 report_lanes $out $lane_pins $insertion
+source flow/top/paths.tcl

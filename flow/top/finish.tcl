@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/reports.tcl
+source flow/top/reports.tcl
 
 set top $::env(FLOW_TOP)
 set out $::env(FLOW_OUT)
@@ -31,20 +32,27 @@ with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
 puts -nonewline $sdc_messages
 set_propagated_clock [all_clocks]
 
-# macro clock pins, found by the timer's view of the macros' Liberty
+# pool macro and lane block clock pins, found by the timer's view of their Liberty
 set macro_pins {}
+set lane_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL"} continue
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin ne "" && [sta::is_clock $pin]} {
-            lappend macro_pins $iterm
+            if {[[$inst getMaster] getName] eq $lane_block} {
+                lappend lane_pins $iterm
+            } else {
+                lappend macro_pins $iterm
+            }
         }
     }
 }
 report_stage $out
 report_tree $out clk_core $macro_pins
+report_lanes $out $lane_pins [lane_insertion]
+source flow/top/paths.tcl
 
 # landing gate
 # What the routed block must not carry, counted for the gate check: the

@@ -14,7 +14,7 @@ with_file $out/paths.txt {
     report_worst_slack -min -digits 1
     foreach {name arguments} $groups {
         puts "group $name"
-        report_checks -path_delay max {*}$arguments -fields {fanout cap slew} -digits 1
+        report_checks -path_delay max {*}$arguments -fields {input_pin fanout cap slew} -digits 1
     }
 }
 puts $::report_text

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
+source flow/reports.tcl
 
 read_db $::env(FLOW_FLOORPLAN)/$::env(FLOW_TOP).odb
 
@@ -62,6 +63,8 @@ puts $summary
 set file [open $out/summary.txt w]
 puts $file $summary
 close $file
+
+source flow/top/paths.tcl
 
 write_db $out/$::env(FLOW_TOP).odb
 write_def $out/$::env(FLOW_TOP).def

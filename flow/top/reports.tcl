@@ -1,3 +1,23 @@
+# The lane's insertion from its clk pin to its registers and macro pins,
+# which its slow Liberty gives as max_clock_tree_path. A view written before
+# the lane's tree has none, and the lane's tree report stands in.
+proc lane_insertion {} {
+    set insertion 0.0
+    if {$::env(TOP_LANE_LIB_SLOW) ne ""} {
+        set file [open $::env(TOP_LANE_LIB_SLOW)]
+        set text [read $file]
+        close $file
+        regexp {pin\("?clk"?\)\s*\{.*?max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion
+    }
+    if {$insertion == 0.0 && [info exists ::env(TOP_LANE_TREE)] && [file exists $::env(TOP_LANE_TREE)]} {
+        set file [open $::env(TOP_LANE_TREE)]
+        set text [read $file]
+        close $file
+        regexp {slow: registers [0-9]+, insertion [0-9.]+ to [0-9.]+ ps, mean ([0-9.]+) ps} $text -> insertion
+    }
+    return $insertion
+}
+
 # Arrival at each lane block's clk pin at the slow corner, and with the
 # block's own insertion added, against the mean of the top's registers.
 proc report_lanes {out pins insertion} {
