@@ -1,0 +1,63 @@
+source flow/settings.tcl
+source flow/top/settings.tcl
+source flow/reports.tcl
+set platform $::env(FLOW_PLATFORM)
+
+# both levels flat: the top's routed netlist with every lane copy as the
+# lane's own routed netlist, each with its extracted parasitics
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach vt {R L SL} {
+        foreach group {INVBUF_%sVT_%s_nldm_220122.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                       AO_%sVT_%s_nldm_211120.lib.gz OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
+            read_liberty -corner $corner $platform/lib/asap7sc7p5t_[format $group $vt $kit_corner]
+        }
+    }
+    read_liberty -corner $corner $platform/lib/$pool_macro.lib
+    read_liberty -corner $corner $platform/lib/fakeregfile_128x64.lib
+}
+read_verilog $::env(TOP_LANE_NETLIST)
+read_verilog $::env(FLOW_FINAL)/$::env(FLOW_TOP).v
+link_design $::env(FLOW_TOP)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_FINAL)/$::env(FLOW_TOP).spef
+    foreach cell [get_cells {lane[*].u_lane}] {
+        read_spef -corner $corner -path [get_full_name $cell] $::env(TOP_LANE_SPEF)
+    }
+}
+
+# insertion at every register, clock gate and macro clock pin of both levels
+set out $::env(FLOW_OUT)
+set file [open $out/clock.txt w]
+foreach corner {slow fast} {
+    set groups [dict create]
+    foreach pin [get_pins -hierarchical -filter "is_register_clock == 1 || is_clock == 1"] {
+        set cell [get_property [get_property $pin instance] ref_name]
+        if {[string match *_ASAP7_75t_* $cell] && ![regexp {^(SDF|DFF|ICG)} $cell]} continue
+        set time [clock_arrival $pin clk_core $corner]
+        if {$time eq ""} continue
+        set level [expr {[string match lane* [get_full_name $pin]] ? "lane" : "top"}]
+        set kind [expr {[string match fake* $cell] ? "macro" : [string match ICG* $cell] ? "gate" : "register"}]
+        dict lappend groups "$level $kind" [list $time [get_full_name $pin]]
+    }
+    set all {}
+    dict for {key entries} $groups {
+        set sorted [lsort -real -index 0 $entries]
+        set times [lmap entry $entries { lindex $entry 0 }]
+        if {![string match *gate $key]} {
+            lappend all {*}$sorted
+        }
+        puts $file [format "%s %-14s %5d pins, %.1f to %.1f ps, mean %.1f ps, latest %s" $corner $key [llength $entries] \
+            [lindex $sorted 0 0] [lindex $sorted end 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [lindex $sorted end 1]]
+    }
+    set all [lsort -real -index 0 $all]
+    puts $file [format "%s sinks          %5d pins, insertion %.1f to %.1f ps, at %s" $corner [llength $all] \
+        [lindex $all 0 0] [lindex $all end 0] [lindex $all end 1]]
+}
+close $file
+puts [exec cat $out/clock.txt]
