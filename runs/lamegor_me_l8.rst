@@ -1,0 +1,187 @@
+Top level lamegor_me_l8: floorplan, tree and routed block
+=========================================================
+
+The top of the sixteen-instrument derivative holds dispatch, the register
+block and bridge, the shadow order unit with its four pool macros, the fill
+merge and the eight lane blocks ``lane[k].u_lane`` (hardened ``lm_lane``, in
+the ``facing`` shape, see floorplan_arrangement.rst). Synthesis takes the
+lanes as black boxes timed by the lane's slow Liberty. The die is 248.616 x
+191.700 um with a core margin of 1.08 um.
+
+.. image:: lamegor_me_l8_placed.png
+   :width: 60%
+
+Regions
+-------
+
+================== ====================== ======================== =====================================
+Region             x (um)                 y (um)                   Contents
+================== ====================== ======================== =====================================
+west strip         1.080 to 22.680        whole core               replay, order and register port
+                                                                   registers, dispatch, registers, bridge
+lanes 0 and 4      22.704 to 64.608       north and south rows     R0 (north), MX (south)
+gap                64.608 to 70.032       north and south rows     lane 0 and 4 command pins, buffers
+lanes 1 and 5      70.032 to 111.936      north and south rows     R0, MX
+pool column        111.936 to 152.904     whole core               sequencers, bank logic, merge;
+                                                                   pool macros at x 134.676 to 151.396
+lanes 2 and 6      152.904 to 194.808     north and south rows     MY, R180
+gap                194.808 to 200.232     north and south rows     lane 3 and 7 command pins, buffers
+lanes 3 and 7      200.232 to 242.136     north and south rows     MY, R180
+east strip         242.136 to 247.536     whole core               fill port registers
+channel            22.680 to 242.136      71.304 to 120.384        event buses to every lane, commands
+                                                                   to the pool, merge output east
+================== ====================== ======================== =====================================
+
+The north row stands at y 120.384 to 190.584 and the south row at 1.104 to
+71.304, both on the M4 pitch so that the blocks' M4 pins lie on the tracks.
+The pool macros (banks 0 to 3) stand at y 120.384, 169.008, 49.680 and 1.104,
+one above and one below each row's command pins, facing west. The top's own
+cells, taps and pool macros take 12,248 um2 of the 23,180 um2 beside the lanes
+(52.8%) at the floorplan and 81% of the core, lanes included, once routed.
+
+Pins follow flow/top/pin_table.csv, which flow/top/pin_table.py writes from
+the released ports: ``rpl_`` along the whole west edge and ``fill_`` along the
+whole east edge at 15 M4 tracks, ``ord_`` above and ``ahb_`` below the west
+strip at 3 M5 tracks, and clocks, resets and scan within 10 um of the middle
+of the south edge.
+
+The grid keeps the released M1/M2 followpins, M5, M6 and M7 straps over the
+top's own rows and the released macro grid over the pool macros. M8 and M9
+straps run over the whole core, and over each lane block a grid with only
+M7 to M8 vias lands the M8 straps on the block's M7 supply pins (33 via
+arrays a block).
+
+Placement and timing by group
+-----------------------------
+
+Scan flops are swapped in at the floorplan, and the 17 chains are stitched
+after a first global placement: each lane's two chains run on into 1,141 of
+the top's core flops, taken along a sweep of 10 um columns and handed to the
+chains by their lane's place from west to east, and chain 16 holds the 95
+fabric flops. Placement at the slow corner, with ideal clocks, scan flops,
+clock gates, 5% derates and 30 ps of uncertainty, met with +21.6 ps
+(``u_shadow.sequencers[6].u_sequencer.left[1]`` to ``write_entry[6]``) and no
+negative total. The worst path of each group, with the delay of its wires and
+of its cells (a lane's output includes the block's clock to output):
+
+============ ========= ====== ======= ========================================================================
+Group        Slack     Wires  Cells   Start to end
+============ ========= ====== ======= ========================================================================
+merge        +50.6 ps  30.2   800.2   ``u_shadow.sequencers[6].u_sequencer.record_read_index[1]`` to
+                                      ``u_merge.merged[93]``
+pool banks   +92.7 ps  40.2   739.1   ``u_shadow.sequencers[3].u_sequencer.writing_new`` to
+                                      ``u_shadow.banks[0].u_memory.u_macro``
+bank reads   +31.6 ps  30.2   830.8   ``u_shadow.banks[3].u_memory.u_macro`` to
+                                      ``u_shadow.sequencers[1].u_sequencer.left[13]``
+lane inputs  +32.5 ps  17.7   247.3   ``u_dispatch.routed_order[71]`` to ``lane[5].u_lane``
+far lanes    +44.9 ps  32.2   261.2   ``u_dispatch.routed_order[70]`` to ``lane[3].u_lane``
+lane outputs +21.8 ps  11.1   974.8   ``lane[0].u_lane`` (command) to
+                                      ``u_shadow.sequencers[0].u_sequencer.write_entry[13]``
+============ ========= ====== ======= ========================================================================
+
+Every group is set by logic depth, not by wire: the merge takes 800 ps of
+cells across the 16 instruments' records, the bank reads 831 ps behind the
+macro's clock to output, and a lane's command 975 ps from the lane's clock
+pin to the sequencer's entry. The synthesis estimate of -164 ps on the merge
+did not come about. On the global route of the same placement the worst was
+-36.2 ps, the merge at -17.4 ps and the farthest lane at -11.4 ps, which the
+repairs after the tree closed.
+
+Clock tree
+----------
+
+The pool macros' and lane blocks' clock pins are taken off ``clk_core``
+before the tree is built. The pool macros are hung on leaves of the register
+tree as in the released flow. The lane blocks hang on a tree of their own: a
+root beside the clock port, and one strong buffer at the middle of each
+side's four clk pins that drives them. The lane's slow Liberty gives its
+insertion as 128.3 ps (max_clock_tree_path), so the blocks' pins aim at the
+registers' mean less that. Of nine feeds the port's own net brought them
+nearest. Fed one by one from the nearest nodes of the register tree, the
+blocks had come out -27 to +58 ps from the mean, and hung on the tree's root
+they made the whole tree 58 ps later.
+
+At the slow corner, once routed and extracted:
+
+======================================= ========================== ==========================
+Sinks                                   Top's own run              Flat, both levels
+======================================= ========================== ==========================
+top registers (18,250)                  237.4 to 280.6, mean 254.4 237.4 to 280.6, mean 254.4
+pool macro clock pins (4)               220.7 to 223.7             220.7 to 223.7
+lane clk pins (8)                       117.8 to 122.7
+lane registers (18,232), by its insert. -8.2 to -3.4 from the mean 234.9 to 254.0, mean 243.4
+lane macro clock pins (32)                                         224.5 to 260.1
+port registers (506)                    -9.9 to +20.2 from mean
+all registers and macro pins (36,518)                              220.7 to 280.6
+======================================= ========================== ==========================
+
+All figures are in ps. The flat column comes from ``make top-flat-clock``,
+which links the top's final netlist with the lane's routed netlist and reads
+each copy's parasitics. At the fast corner every sink lies at 128.6 to
+175.9 ps.
+
+Routed block
+------------
+
+================================ =========================
+Figure                           Result
+================================ =========================
+setup, slow corner, extracted    +31.0 ps (sequencer 2)
+hold, fast corner, extracted     +14.0 ps (``ord_tdata[92]``)
+router violations                0
+global route overflow            0
+unrouted nets, electrical misses 0, 0
+cells (no taps or fill)          93,098: RVT 77.1%, LVT 12.8%, SLVT 10.1%
+signal wire                      717,217 um
+landing gate                     PASS
+GDS                              build/top/final/lamegor_me.gds, 8 lm_lane placements
+================================ =========================
+
+The GDS is merged with the lane's own GDS; the pool and lane macros stay
+empty cells, as the kit has no layout for them. The early sign-off on the
+placed DEF passed lock, placement, constrained, exceptions and sdc in both
+modes.
+
+.. image:: lamegor_me_l8_routed.png
+   :width: 60%
+
+Run time
+--------
+
+On 8 threads, from a clean build folder with the lane's views in place:
+
+=========================================== ==========
+Stage                                       Wall time
+=========================================== ==========
+synthesis                                   9.6 s
+floorplan, scan flops, pins, grid           1.7 s
+placement, chains, repair                   52.8 s
+global route check of the placement         13.8 s
+clock tree and repair                       46.6 s
+global route, repair, detailed route        83.7 s
+route repair, timing repair, final stage    32.9 s
+GDS                                         16.4 s
+picture                                     9.1 s
+flat clock insertion                        11 s
+early sign-off (4 jobs)                     about 2.5 min
+=========================================== ==========
+
+Open points
+-----------
+
+The hold repair on the global routes added 9,362 buffers (a margin of 20 ps,
+as released), about a tenth of the cells. Detailed routing stayed clean, but
+the margin was not tried lower.
+
+The pool macros are hung 31 to 34 ps before the mean, as in the released
+flow, so their paths carry that skew.
+
+The runs used the lane's views, final netlist, parasitics and GDS of its
+commit d185089 from a copy outside the lane's build folder
+(``LANE_BUILD=build/lane_snapshot/lane``). The top's whole sign-off was not
+run. Its ``levels`` check fails until the lane's own run has judged the same
+GDS, and the static drop at the lane blocks' supply pins, the shift mode's
+timing after routing, DRC and LVS were not measured here. The released
+scripts/check_floorplan.py holds lane macro pairs and lane regions that the
+top no longer has, so the top's floorplan is held only by the floorplan
+stage's own pin check and the early sign-off.
