@@ -214,6 +214,32 @@ dict for {name box} $pin_boxes {
     place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
         -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
+
+# every pin on its edge of this die and as the table has it, to one database unit
+set die [$block getDieArea]
+set moved {}
+dict for {name box} $pin_boxes {
+    lassign $box layer edge x0 y0 x1 y1
+    set shapes {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        lappend shapes {*}[$bpin getBoxes]
+    }
+    if {[llength $shapes] != 1} {
+        lappend moved $name
+        continue
+    }
+    set shape [lindex $shapes 0]
+    set offset [tcl::mathfunc::max {*}[lmap side {xMin yMin xMax yMax} value [list $x0 $y0 $x1 $y1] {
+        expr {abs([$shape $side] - [ord::microns_to_dbu $value])}
+    }]]
+    set flush [dict get {west xMin east xMax south yMin north yMax} $edge]
+    if {[[$shape getTechLayer] getName] ne $layer || $offset > 1 || [$shape $flush] != [$die $flush]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "[llength $moved] pins are not where the pin table puts them: [lrange $moved 0 9]"
+}
 puts "floorplan: [dict size $pin_boxes] pins placed from $pin_table"
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
