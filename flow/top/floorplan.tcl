@@ -191,6 +191,9 @@ puts [format "floorplan: %s, west strip %.2f um, %d gaps of %.3f um, pool column
     $arrangement $west_strip $gaps $lane_gap $pool_west $pool_east $east_strip]
 
 # pins, from the pin table
+if {[info exists ::env(TOP_PIN_TABLE)]} {
+    set pin_table $::env(TOP_PIN_TABLE)
+}
 set pin_boxes [dict create]
 set file [open $pin_table]
 foreach line [split [read $file] "\n"] {
