@@ -170,8 +170,10 @@ Open points
 -----------
 
 The hold repair on the global routes added 9,362 buffers (a margin of 20 ps,
-as released), about a tenth of the cells. Detailed routing stayed clean, but
-the margin was not tried lower.
+as released), about a tenth of the cells. One run with 10 ps added 4,351
+there, but the timing repair on the extracted routes then routed 10,671 nets
+again and the block ended only 1,632 cells smaller, at +31.4 ps of setup and
++12.4 ps of hold, so the released margin stays.
 
 The pool macros are hung 31 to 34 ps before the mean, as in the released
 flow, so their paths carry that skew.

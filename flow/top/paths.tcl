@@ -6,6 +6,7 @@ set groups [list \
     pool_banks [list -from [get_cells u_shadow.sequencers*] -to [get_cells u_shadow.banks*]] \
     bank_reads [list -from [get_cells u_shadow.banks*] -to [get_cells u_shadow.sequencers*]] \
     lane_inputs [list -from [get_cells u_dispatch.*] -to $lanes] \
+    far_lanes [list -from [get_cells u_dispatch.*] -to [get_cells -quiet {lane[3].u_lane lane[7].u_lane}]] \
     lane_outputs [list -from $lanes] \
 ]
 with_file $out/paths.txt {
