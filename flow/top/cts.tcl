@@ -30,8 +30,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # macro and block clock pins
 # The tree builder would put the pool macros and the lane blocks on a tree
 # of their own, so their clock pins are taken off the clock net here. The
-# macros hang on leaves of the register tree once it stands, and each block
-# on a branch that reaches it early by the block's own insertion.
+# macros hang on leaves of the register tree once it stands, and the blocks
+# on a small tree of their own that reaches them early by their insertion.
 set core_net [[$block findBTerm clk_core] getNet]
 set macro_pins {}
 set lane_pins {}
@@ -49,11 +49,10 @@ foreach iterm [concat $macro_pins $lane_pins] {
 puts "clock tree: [llength $macro_pins] macro and [llength $lane_pins] block clock pins taken off [$core_net getName]"
 
 # clock gates among their registers
-# The placer pulls a clock gate toward the logic of its enable, up to 87 um
-# from its registers, and the gated branch then runs back across the die
-# behind it. Each gate far from its registers is moved onto the register
-# nearest their middle, so that the branch is short and the gate stays in
-# its registers' region. The enable path takes the longer wire instead.
+# The placer pulls a clock gate toward the logic of its enable, and the
+# gated branch then runs back behind it. Each gate far from its registers is
+# moved onto the register nearest their middle, so that the branch is short.
+# The enable path takes the longer wire instead.
 set gate_reach 10.0
 set gates_moved 0
 foreach inst [$block getInsts] {
@@ -147,7 +146,7 @@ proc input_net {inst} {
 
 lassign [tree_nets $core_net] trunk leaves
 
-# Each SRAM gets a clock buffer of its own, fed from the same net as a buffer
+# Each pool macro gets a clock buffer of its own, fed from the same net as a buffer
 # at the foot of the ungated tree, so it is clocked with that buffer's
 # registers or clock gates while that buffer keeps its load. Near a macro
 # most registers sit behind clock gates, so the buffers that feed the gates
@@ -168,7 +167,6 @@ set target [expr {[tcl::mathop::+ {*}[lmap candidate $candidates { lindex $candi
 set wire_delay 1.0
 set reach 30.0
 set near 20.0
-# two SRAM clock pins load a buffer like a dozen flops, so the strongest clock buffer drives them
 set macro_buffer BUFx12f_ASAP7_75t_L
 
 set macro_clocks [dict create]
