@@ -2,7 +2,6 @@
 set core_width 246.456
 set core_height 189.540
 set core_margin 1.08
-set aspect_ratio 1.30
 
 # lane blocks
 set lane_block lm_lane
@@ -11,7 +10,7 @@ set lane_pattern {lane\[([0-9]+)\]\.u_lane}
 # rows between the macro halos, because the block's outputs drive at most
 # 23 fF and need a buffer beside the pin: in a gap of two halos the nearest
 # site was 23 to 47 um down the gap, and the lane's command pins reached
-# 350 ps and 567 ps of slew there.
+# 350 ps of delay and 567 ps of slew.
 set lane_gap 5.400
 # orientations of the copies in columns, alternating so that pairs share a gap
 set columns_orients {R0 MY}
@@ -19,7 +18,7 @@ set columns_orients {R0 MY}
 # regions
 # The west strip holds dispatch, the register block, the bridge and the input
 # registers of the replay, order and register ports. Their 2,240 um2 of
-# cells at 62% need 3,600 um2, which is 19 um of the core height. The
+# cells at 62% need 3,600 um2, a strip 19 um wide over the core height. The
 # order and register pins stand above and below it.
 set west_strip 21.600
 set east_strip 5.400
@@ -28,13 +27,7 @@ set macro_halo_x 1.5
 set macro_halo_y 1.08
 set pool_gap 0.120
 
-# pins by edge
-set pins_west {rpl_*}
-set pins_north_west {ord_*}
-set pins_east {fill_*}
-set pins_south_west {ahb_*}
-set pins_south_middle {clk_* rst_* scan_*}
-set south_middle {0.42 0.62}
+# pins, from flow/top/pin_table.py
 set pin_table flow/top/pin_table.csv
 
 # power grid
