@@ -135,15 +135,26 @@ if {[llength $lane_outputs] != 16} {
     error "found [llength $lane_outputs] lane chain outputs"
 }
 set order [sweep [dict get $domains clk_core]]
+
+# shares of the sweep, none ending on a synchronizer's first stage
+set bounds [list 0]
+for {set part 1} {$part < 16} {incr part} {
+    set bound [expr {$part * [llength $order] / 16}]
+    while {[regexp $sync_first_stage [[lindex $order [expr {$bound - 1}]] getName]]} {
+        incr bound
+    }
+    lappend bounds $bound
+}
+lappend bounds [llength $order]
+
 set lengths {}
 set part 0
 foreach entry [lsort -integer -index 1 $lane_outputs] {
     lassign $entry chain x net
     # the lane's output keeps its net, which loses the port's name
     $net rename "lane_scan_out_$chain"
-    set first [expr {$part * [llength $order] / 16}]
-    set last [expr {($part + 1) * [llength $order] / 16 - 1}]
-    lappend lengths [stitch $net [lrange $order $first $last] "scan_out\[$chain\]"]
+    set members [lrange $order [lindex $bounds $part] [expr {[lindex $bounds [expr {$part + 1}]] - 1}]]
+    lappend lengths [stitch $net $members "scan_out\[$chain\]"]
     incr part
 }
 
