@@ -140,7 +140,25 @@ GDS                              build/top/final/lamegor_me.gds, 8 lm_lane place
 The GDS is merged with the lane's own GDS; the pool and lane macros stay
 empty cells, as the kit has no layout for them. The early sign-off on the
 placed DEF passed lock, placement, constrained, exceptions and sdc in both
-modes.
+modes. On the routed block the sign-off's own extraction and timing, with the
+lanes by their Liberty, passed slack and electrical in both modes at SS, TT
+and FF:
+
+===================== ============ ============ ============
+Mode, check           SS           TT           FF
+===================== ============ ============ ============
+func setup            +38.6 ps     +174.8 ps    +234.1 ps
+func hold             +39.1 ps     +26.4 ps     +12.6 ps
+shift setup           +630.1 ps    +725.4 ps    +776.2 ps
+shift hold            +39.1 ps     +26.4 ps     +12.6 ps
+===================== ============ ============ ============
+
+The worst setup runs from ``u_shadow.sequencers[3].u_sequencer.record_count[2]``
+to ``sequencers[2].u_sequencer.write_entry[41]``, and the worst hold from
+``ord_tdata[92]`` to ``u_dispatch.arrival_order[28]``. Its clocks check passed
+too: port registers within 23.1 ps of the mean at SS (``u_merge.out[73]``,
+against 47.6 ps), 27.9 ps of clock-pin slew at TT (against 60 ps) and a mean
+core clock arrival of 256.8 ps at SS. These checks took 24 minutes on 4 jobs.
 
 .. image:: lamegor_me_l8_routed.png
    :width: 60%
@@ -182,8 +200,8 @@ The runs used the lane's views, final netlist, parasitics and GDS of its
 commit d185089 from a copy outside the lane's build folder
 (``LANE_BUILD=build/lane_snapshot/lane``). The top's whole sign-off was not
 run. Its ``levels`` check fails until the lane's own run has judged the same
-GDS, and the static drop at the lane blocks' supply pins, the shift mode's
-timing after routing, DRC and LVS were not measured here. The released
+GDS, and the power, the static drop at the lane blocks' supply pins, DRC and
+LVS were not measured here. The released
 scripts/check_floorplan.py holds lane macro pairs and lane regions that the
 top no longer has, so the top's floorplan is held only by the floorplan
 stage's own pin check and the early sign-off.
