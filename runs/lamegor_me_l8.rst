@@ -118,7 +118,9 @@ all registers and macro pins (36,518)                              220.7 to 280.
 All figures are in ps. The flat column comes from ``make top-flat-clock``,
 which links the top's final netlist with the lane's routed netlist and reads
 each copy's parasitics. At the fast corner every sink lies at 128.6 to
-175.9 ps.
+175.9 ps. The same flat session reads setup +31.0 ps at the slow corner and
+hold +16.4 ps at the fast one for ``clk_core``, where the top alone, with the
+lanes by their Liberty, reads +31.0 and +14.0 ps.
 
 Routed block
 ------------

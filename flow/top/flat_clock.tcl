@@ -59,5 +59,15 @@ foreach corner {slow fast} {
     puts $file [format "%s sinks          %5d pins, insertion %.1f to %.1f ps, at %s" $corner [llength $all] \
         [lindex $all 0 0] [lindex $all end 0] [lindex $all end 1]]
 }
+
+# worst slack of both levels together, for the record beside the insertion
+foreach corner {slow fast} {
+    with_output_to_variable text {
+        report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+        report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+    }
+    puts $file "$corner flat slack by group (setup, then hold):"
+    puts $file [string trim $text]
+}
 close $file
 puts [exec cat $out/clock.txt]
