@@ -109,13 +109,14 @@ Sinks                                   Top's own run              Flat, both le
 top registers (18,250)                  237.4 to 280.6, mean 254.4 237.4 to 280.6, mean 254.4
 pool macro clock pins (4)               220.7 to 223.7             220.7 to 223.7
 lane clk pins (8)                       117.8 to 122.7
-lane registers (18,232), by its insert. -8.2 to -3.4 from the mean 234.9 to 254.0, mean 243.4
+lane registers (18,232)                 -8.2 to -3.4 from the mean 234.9 to 254.0, mean 243.4
 lane macro clock pins (32)                                         224.5 to 260.1
 port registers (506)                    -9.9 to +20.2 from mean
 all registers and macro pins (36,518)                              220.7 to 280.6
 ======================================= ========================== ==========================
 
-All figures are in ps. The flat column comes from ``make top-flat-clock``,
+All figures are in ps. The top's own run places the lane registers at the
+clk pin's arrival plus the lane's 128.3 ps. The flat column comes from ``make top-flat-clock``,
 which links the top's final netlist with the lane's routed netlist and reads
 each copy's parasitics. At the fast corner every sink lies at 128.6 to
 175.9 ps. The same flat session reads setup +31.0 ps at the slow corner and
