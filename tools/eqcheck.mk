@@ -92,3 +92,8 @@ endef
 # the lane block, with its two level macros
 EQCHECK_LANE_SYNTH_ENV = $(LANE_ENV) FLOW_SOURCES="$(LANE_RTL)" FLOW_KEEP_MODULES= FLOW_LANES= FLOW_BLOCKS=
 $(eval $(call eqcheck_level,lane,$(LANE_TOP),$(LANE_FINAL)/$(LANE_TOP).v,$(LANE_SYNTH)/$(LANE_TOP).v,$(EQCHECK_LANE_SYNTH_ENV),$(LANE_RTL),clk,$(FLOW_PLATFORM)/lib/fakeregfile_128x64.lib,,event_taken))
+
+# the top, with the lane blocks compared at their pins
+EQCHECK_TOP_SYNTH_ENV = FLOW_SOURCES="$(FLOW_SOURCES)" FLOW_LANES= FLOW_BLOCKS="$(TOP_BLOCKS)" \
+    FLOW_KEEP_MODULES="$(TOP_KEEP_MODULES)"
+$(eval $(call eqcheck_level,top,$(FLOW_TOP),$(TOP_FINAL)/$(FLOW_TOP).v,$(TOP_SYNTH)/$(FLOW_TOP).v,$(EQCHECK_TOP_SYNTH_ENV),$(FLOW_SOURCES),clk_core clk_fabric,$(FLOW_PLATFORM)/lib/fakeram7_128x64.lib $(TOP_LANE_LIB_SLOW),lm_lane,u_dispatch\.ord_ready))
