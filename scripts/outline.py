@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--tap-distance", type=float, default=25.0)
     parser.add_argument("--tap-master", default="TAPCELL_ASAP7_75t_R")
     parser.add_argument("--margin", type=float, default=1.08)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a fixed core, in which the starting utilization is reported too")
     arguments = parser.parse_args()
 
     sizes = lef_sizes(arguments.lef_dir)
@@ -120,6 +122,12 @@ def main():
     print(f"die {width + 2 * arguments.margin:.3f} x {height + 2 * arguments.margin:.3f} um, "
           f"{(width + 2 * arguments.margin) * (height + 2 * arguments.margin):.1f} um2")
     print(f"starting utilization {(cell_area + macro_area + taps * tap_area) / (width * height) * 100:.2f}%")
+    if arguments.core:
+        fixed_width, fixed_height = arguments.core
+        fixed_taps = math.ceil(fixed_height / arguments.row_height) * (math.ceil(fixed_width / arguments.tap_distance) + 2)
+        used = cell_area + macro_area + fixed_taps * tap_area
+        print(f"in the fixed core {fixed_width:.3f} x {fixed_height:.3f} um: starting utilization "
+              f"{used / (fixed_width * fixed_height) * 100:.2f}%")
 
 
 if __name__ == "__main__":

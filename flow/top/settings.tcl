@@ -1,6 +1,6 @@
 # outline, fixed from the trial netlists at 62% over all levels
-set core_width 246.456
-set core_height 189.540
+set frozen_core {246.456 189.540}
+lassign $frozen_core core_width core_height
 set core_margin 1.08
 
 # lane blocks
