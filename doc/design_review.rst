@@ -21,6 +21,9 @@ showed in the design, as a wait three cycles longer than the text gave.
 Findings DR-45 to DR-48 come from a review, read the same way, of release
 1.3's bus errors: the interface and specification text, the two patches and
 the ECO's run record. None found a fault in the patched RTL or its timing.
+Findings DR-49 to DR-52 come from a review of the sixteen-instrument
+derivative's plan in two levels, read against the requirements and its
+budgets.
 
 Bench runs are named by their ``+test`` plusarg.
 
@@ -415,8 +418,9 @@ Bench runs are named by their ``+test`` plusarg.
      - Registers says that every other transfer is passed to the core clock,
        unless a reset ends it with ERROR as Clocks and resets gives, and
        takes several fabric cycles.
-     - ``reset_core`` (transfers to registers that meet a core reset). No
-       run sends a refused transfer while the core side is in reset
+     - ``reset_core`` (transfers to registers that meet a core reset, and
+       in the derivative refused transfers sent before a core reset has
+       crossed, inside it and past its release)
    * - DR-46
      - The list of holes at ``LANES = 5`` named 0x128 as MAP[10], a register
        that does not exist at five lanes.
@@ -436,6 +440,51 @@ Bench runs are named by their ``+test`` plusarg.
        because the bridge refuses those addresses. They are the only
        uncovered lines of the coverage run.
      - minor
-     - The specification states that both are unreachable and that they
-       go at the next RTL release. The ECO leaves the core side unchanged.
-     - coverage run of the patched sources (the two lines listed uncovered)
+     - The specification states that both are unreachable. The ECO leaves
+       the core side unchanged, and the derivative's RTL no longer has
+       them.
+     - coverage run of the patched sources (the two lines listed uncovered);
+       in the derivative, the coverage run at 100% of lines and branches
+   * - DR-49
+     - A boundary register on the lane's inputs adds one edge between
+       dispatch's route register and the lane's issue, so the credit loop
+       of six covers seven cycles: three events a beat on one lane run at
+       857 per kcycle against at least 1000, and the latency goes from 11
+       to 12.
+     - serious
+     - The partition adds no pipeline edge. The lane's outputs are
+       registers and its inputs are driven by the top's registers across
+       the boundary, under the lane's own input budgets. The cycle table,
+       the credit loop and the space count stay as released.
+     - ``single_lane`` (the mixed window on lanes 3 and 7 at 1000 per
+       kcycle) and ``latency`` (11 on lanes 0, 3, 4 and 7) on the
+       derivative; the specification's cycle table at eight lanes
+   * - DR-50
+     - The lane had no chain ports, so a LEF and Liberty with scan pins
+       would not match its RTL, the top's gate simulation would not
+       elaborate the block, and the macros check fails.
+     - serious
+     - The lane's RTL declares ``scan_in[1:0]`` and ``scan_out[1:0]``,
+       outputs tied low until stitched, and the top wires them in chain
+       order. The lane's configuration lists them as inserted at layout.
+     - the top's macros and gatesim checks in its whole run, and the scan
+       shift through every chain of the two levels' final netlists
+       (``make check-scan-shift``)
+   * - DR-51
+     - The lane's share of 0.8% at 0.7 V is 5.6 mV, and the release's lower
+       lane macros under one M8 strap of each net dropped 6.7 to 10.0 mV
+       from M9.
+     - serious
+     - The lane's supply pins are M7 straps, below M8, so the M8 path
+       counts in the top's share, and both levels carry straps over the
+       macros as dense as the release's two-strap macros. The split is
+       measured on the first layouts of each level.
+     - the sign-off's ir check of each level, and the top's drop at each
+       lane block's supply pins (``make check-ir-split``)
+   * - DR-52
+     - The size check allows 1.5 times ``cells``, so the top's 134,000
+       allowed 201,000 cells, past what one level of the sign-off fits.
+     - medium
+     - Both derivative limits set a size ratio of 1.0, so that ``cells``
+       (twice each level's estimate) is the ceiling.
+     - the sign-off's size check of each level
