@@ -1,16 +1,66 @@
 Lamegor-ME memory map
 =====================
 
+The sixteen-instrument derivative (``LANES = 8``) holds its level arrays in
+16 two-port ``fakeregfile_128x64``, two inside each lane block, and its
+shadow order pool in four single-port ``fakeram7_128x64`` in the top. The
+ten-instrument release 1.3 (``LANES = 5``) has ten level macros and the same
+pool. Every macro has 128 words of 64 bits and a 7-bit word address, and no
+macro is cleared at reset. The mapping of addresses and bits is the same in
+both. The first section gives the derivative's instances and places, and
+the sections after it the release's and the bit mapping of both.
+
+Sixteen-instrument derivative
+-----------------------------
+
+Lane ``k`` serves instrument slots ``2k`` and ``2k + 1``. Inside the lane
+block ``lm_lane`` the macro of the even slot is ``u_memory.bank[0].u_regfile``
+and that of the odd slot ``u_memory.bank[1].u_regfile``, so that in the top
+the level array of slot ``i`` is ``lane[i / 2].u_lane`` and its
+``u_memory.bank[i % 2].u_regfile``. The block places both macros against its
+west core edge, ``bank[0]`` at (0.540, 36.048) um in orientation FN and
+``bank[1]`` at (0.540, 2.424) um in orientation S, both facing east to the
+lane's logic, in the block's coordinates of its routed layout.
+
+===== ============= ======================= ===========
+Lane  Slots         Block origin in the top Orientation
+                    (um)
+===== ============= ======================= ===========
+0     0 and 1       (22.704, 120.384)       N
+1     2 and 3       (70.032, 120.384)       N
+2     4 and 5       (152.904, 120.384)      FN
+3     6 and 7       (200.232, 120.384)      FN
+4     8 and 9       (22.704, 1.104)         FS
+5     10 and 11     (70.032, 1.104)         FS
+6     12 and 13     (152.904, 1.104)        S
+7     14 and 15     (200.232, 1.104)        S
+===== ============= ======================= ===========
+
+The four pool macros stand in the top's pool column, one above and one
+below each row of lane blocks' command pins, facing west to the sequencers.
+
+========================================= ===================== ===========
+Pool macro (``fakeram7_128x64``)          Origin (um)           Orientation
+========================================= ===================== ===========
+``u_shadow.banks[0].u_memory.u_macro``    (134.676, 120.384)    N
+``u_shadow.banks[1].u_memory.u_macro``    (134.676, 169.008)    N
+``u_shadow.banks[2].u_memory.u_macro``    (134.676, 49.680)     N
+``u_shadow.banks[3].u_memory.u_macro``    (134.676, 1.104)      N
+========================================= ===================== ===========
+
+The places are those of the routed layouts of both levels built by the
+first full pass (``runs/lamegor_me_l8.rst``).
+
+Release 1.3
+-----------
+
 At ``LANES = 5`` the block holds its level arrays and its shadow order pool
-in 14 SRAM macros of the current memory release. Ten two-port
-``fakeregfile_128x64`` hold the level arrays, two for each lane, and four
-single-port ``fakeram7_128x64`` hold the pool. Every macro has 128 words of 64 bits and a
-7-bit word address. Instance paths below are those of the synthesized and
+in 14 SRAM macros. Instance paths below are those of the synthesized and
 the routed netlist, which is written flat with the module path in every
-name. No macro is cleared at reset.
+name.
 
 Level arrays
-------------
+~~~~~~~~~~~~
 
 Each lane holds a 256 x 64 level array for its two instruments, split into
 two 128-word halves, one macro for each instrument. Lane ``k`` serves
