@@ -374,6 +374,7 @@ def main():
 
     # every component placed, with a known master
     macros, cells = [], []
+    outline_misses = len(misses)
     for component in design["components"]:
         master = masters.get(component["master"])
         if master is None:
@@ -389,7 +390,7 @@ def main():
         component["area"] = master["width"] * master["height"]
         component["fixed"] = component["status"] in ("FIXED", "FIRM", "COVER")
         (macros if master["class"].startswith("BLOCK") else cells).append(component)
-    if misses:
+    if len(misses) > outline_misses:
         return report(misses)
 
     # utilization: the placer's density over the free core, and all instances over the core
@@ -416,7 +417,8 @@ def main():
     # the placer's target density is the ceiling over the free core, and a level
     # that sets place_utilization_limit is also held to it over the whole core
     limit = float(settings.get("place_utilization_limit", 1.0))
-    print(f"utilization placed: {100 * overall:.1f}% of the core (limit {100 * limit:.0f}%), "
+    shown = f" (limit {100 * limit:.0f}%)" if "place_utilization_limit" in settings else ""
+    print(f"utilization placed: {100 * overall:.1f}% of the core{shown}, "
           f"{100 * density:.1f}% of the free core (ceiling {100 * ceiling:.0f}%)")
     if density > ceiling + EPSILON:
         misses.append(f"placed density {100 * density:.1f}% is over the ceiling of {100 * ceiling:.0f}%")
@@ -533,17 +535,18 @@ def main():
                       ("south", "west"): "MX", ("south", "east"): "R180"}[(row, side)]
             orient = ORIENTS[block["orient"]]
             x0, y0, x1, y1 = block["box"]
-            found_row = "north" if 0.0 <= core[3] - y1 < track else "south" if 0.0 <= y0 - core[1] < track else "no"
-            found_side = "west" if x1 <= pool_west + EPSILON else "east" if x0 >= pool_east - EPSILON else "over"
-            if (found_row, found_side) != (row, side):
-                misses.append(f"lane block {block['name']} stands in {found_row} row {found_side} of the pool, "
+            found_row = "the north row" if 0.0 <= core[3] - y1 < track else \
+                "the south row" if 0.0 <= y0 - core[1] < track else "neither row"
+            found_side = "west of" if x1 <= pool_west + EPSILON else "east of" if x0 >= pool_east - EPSILON else "over"
+            if (found_row, found_side) != (f"the {row} row", f"{side} of"):
+                misses.append(f"lane block {block['name']} stands in {found_row} {found_side} the pool, "
                               f"lane {lane} belongs in the {row} row {side} of the pool")
             if orient != wanted:
                 misses.append(f"lane block {block['name']} is {orient}, not {wanted}")
             offset = 0.5 * track if orient in ("MY", "R180") else 0.0
             if not on_grid(x0, track, offset):
-                misses.append(f"lane block {block['name']} origin x {x0:.3f} is not {offset:.3f} um past "
-                              f"a multiple of {track:.3f} um")
+                wanted_x = f"{offset:.3f} um past a multiple" if offset else "a multiple"
+                misses.append(f"lane block {block['name']} origin x {x0:.3f} is not {wanted_x} of {track:.3f} um")
             if not on_grid(y0, track):
                 misses.append(f"lane block {block['name']} origin y {y0:.3f} is not a multiple of {track:.3f} um")
         print(f"lane blocks: {len(blocks)}, " + ", ".join(
