@@ -1,1 +1,0 @@
-set signal_layers M2-M8
