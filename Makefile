@@ -31,7 +31,7 @@ include Makefile.bench
 test: model-test signoff-function lane-function \
     lane lane-route-gate lane-early lane-scan-shift eqcheck-lane eqcheck-lane-bad \
     top top-route-gate top-early top-floorplan-bad eqcheck-top eqcheck-top-bad check-route-bad \
-    checks-landing checks-landing-bad
+    check-floorplan check-floorplan-bad checks-landing checks-landing-bad
 
 model-test:
 	python3 -m unittest discover -s tests -p 'test_*.py'
