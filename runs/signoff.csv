@@ -43,3 +43,24 @@ lamegor_me_eco1,setup_slack_ns,0.02319
 lamegor_me_eco1,synth_cells,101798
 lamegor_me_eco1,timed_endpoints,99252
 lamegor_me_eco1,wire_length_um,801951
+lm_lane,bench_cancel_successor_events_per_kcycle,1000
+lm_lane,bench_fill_latency_cycles,11
+lm_lane,bench_multi_lane_events_per_kcycle,3000
+lm_lane,bench_same_level_trades_per_kcycle,1000
+lm_lane,bench_single_lane_events_per_kcycle,1000
+lm_lane,bench_single_lane_mixed_events_per_kcycle,1000
+lm_lane,bench_spent_trade_burst_cycles,92
+lm_lane,bench_walk_position_spread_cycles,2
+lm_lane,bench_walk_trade_burst_cycles,204
+lm_lane,cell_area_um2,1770.73
+lm_lane,core_area_um2,2138.71
+lm_lane,die_area_um2,2941.66
+lm_lane,excepted_endpoints,0
+lm_lane,exceptions,2
+lm_lane,hold_slack_ns,0.015811
+lm_lane,period_ns,0.952
+lm_lane,power_mw,16.4597
+lm_lane,setup_slack_ns,0.034859
+lm_lane,synth_cells,11403
+lm_lane,timed_endpoints,9670
+lm_lane,wire_length_um,65439
