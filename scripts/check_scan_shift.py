@@ -315,7 +315,7 @@ def main():
     figure = (f"{args.chains} chains of {min(length for length, _ in chains)} to {cycles - args.extra} flops "
               f"({on_chains} of {flops} flops), {compared} bits compared after {cycles} shifts")
     if args.segments and args.segment_count:
-        figure += f", chains 0 to {args.segment_count - 1} each through its own segment of {args.segments}"
+        figure += f", chains 0 to {args.segment_count - 1} each through its own segment of {args.segments.replace('{block}', 'k')}, k = chain / {args.segment_chains}"
     if compared != expected:
         return common.report(NAME, False, f"{compared} bits compared, {expected} expected; {figure}")
     if mismatches:
