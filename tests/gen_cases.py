@@ -4296,6 +4296,102 @@ def entry_state_cases(run, slots):
     tidy(run, occupant)
 
 
+def held_amend(run, slots, occupant, victim, side, level, tails, gap):
+    """o1 (10) alone at the level with A 50 and H 5, then inserts behind the occupant's tails and an amend of o1.
+
+    The inserts take the table entries below the level's, one a beat. A trade
+    then takes H and 3 lots of o1 with the cancel of o1 in its beat, so that
+    the cancel is not alone, and the insert of 6 lots in the next beat is open
+    on a T of 7. The sequencer finds the level empty.
+    """
+    first, fresh = slots.take(), slots.take()
+    run.step(run.delta(victim, side, level, 5))
+    run.step(order=run.insert(victim, side, level, 10, first))
+    run.step(run.delta(victim, side, level, 50))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    for index, level_behind in enumerate(tails):
+        run.step(order=run.insert(occupant, ASK, level_behind, 1, slots.take()), gap=gap if index == 0 else 0)
+    run.step(run.trade(victim, side, level, 8), busy_deltas(run, victim, 0)[1],
+             order=run.cancel(victim, side, level, first))
+    run.step(*busy_deltas(run, victim, 1), order=run.insert(victim, side, level, 6, fresh))
+    return first, fresh, start
+
+
+def amend_entry_case(run, slots, occupant, victim, side, tails):
+    """An amend on the level of table entry len(tails), whose new order finds the level empty.
+
+    With seven entries held the trade takes entry 7, and the cancel waits for
+    the first insert to complete. The fill is still queued behind the inserts
+    in the sequencer, so the cancel is claimed beside it and the level's
+    emptiness stays open until the insert has claimed the entry. Once the lane
+    is idle, a trade of 55 consumes the H of 50 that the new order took from A
+    and fills 5 lots of it. An insert that missed the open flag would keep the
+    H of zero that the first trade left and fill all 6 lots.
+    """
+    level = walk_level(side, 24)
+    first, fresh, start = held_amend(run, slots, occupant, victim, side, level, tails, 0)
+    run.barrier(idle=24)
+    run.step(run.trade(victim, side, level, 55))
+    expect(run, victim, start, [(FILL, first, 3), (CANCELLED, first, 7), (ACK, fresh, 6), (FILL, fresh, 5)],
+           "amend on the level of table entry %d" % len(tails))
+    run.step(order=run.cancel(victim, side, level, fresh))
+    run.step(run.delta(victim, side, level, 0))
+    run.barrier()
+
+
+# The entry's commands complete within 40 busy records of the amend, behind
+# the inserts that hold the entries below it, so the trade that follows them
+# finds the update waiting.
+LATE_DELTA_BUSY = 40
+
+
+def late_delta_case(run, slots, occupant, victim, side, tails, gap):
+    """A delta on an amended level in the cycle after the entry's update, with the input queue empty behind it.
+
+    Busy deltas on other levels keep issue taken until the amend's commands
+    have completed. A trade that finds no shadow level then gives the update
+    its cycle, and a delta that sets A to 20 issues in the next. The update
+    writes the second H of 50 as H and the delta lowers it to 20, so a trade
+    of 25 fills 5 lots. A second update of the entry, taken in the idle cycle
+    after the delta, would write 50 back and the trade would fill nothing.
+    gap moves the case by whole cycles, so that the update falls on an odd
+    and on an even core cycle.
+    """
+    level = walk_level(side, 24)
+    first, fresh, start = held_amend(run, slots, occupant, victim, side, level, tails, gap)
+    records = busy_records(run, victim, LATE_DELTA_BUSY)
+    lane_beats(run, records + [free_trade(run, victim), run.delta(victim, side, level, 20)])
+    run.barrier(idle=24)
+    run.step(run.trade(victim, side, level, 25))
+    quiet_deltas(run, victim)
+    expect(run, victim, start, [(FILL, first, 3), (CANCELLED, first, 7), (ACK, fresh, 6), (FILL, fresh, 5)],
+           "delta after the update of table entry %d, gap %d" % (len(tails), gap))
+    run.step(order=run.cancel(victim, side, level, fresh))
+    run.step(run.delta(victim, side, level, 0))
+    run.barrier()
+
+
+def amend_entry_cases(run, slots):
+    # amends on the levels of entries 5 and 7, on every lane
+    for lane in range(LANES):
+        occupant, victim = lane_instruments(lane)
+        if lane % 2:
+            occupant, victim = victim, occupant
+        for instrument in (occupant, victim):
+            tidy(run, instrument)
+        tails = [20 + index for index in range(7)]
+        for level in tails:
+            run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
+        run.barrier()
+        for side in (ASK, BID):
+            amend_entry_case(run, slots, occupant, victim, side, tails)
+        for gap in ENTRY_SEVEN_GAPS:
+            late_delta_case(run, slots, occupant, victim, (ASK, BID)[gap], tails[:5], gap)
+        tidy(run, occupant)
+
+
 # A trade priced at walk position 59 whose only shadow level in range is P
 # goes on at once beside a level of its book whose T is a bound with the
 # shadow bit clear. That level's order is used up by a trade, and a cancel of
@@ -4538,6 +4634,9 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
 
         # walk end beside a bound on lane 1, second H pending in entry 3 on lane 0
         walk_end_pending_cases(run, spare)
+
+        # amends on the levels of table entries 5 and 7, on every lane
+        amend_entry_cases(run, spare)
         run.drain()
         run.counters()
     run.finish()
