@@ -3,7 +3,7 @@
 module lamegor_me_tb;
 
   localparam int COMMANDS = 16384;
-  localparam int RECORDS = 8192;
+  localparam int RECORDS = 16384;
   localparam int SLOTS = 16;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 4;
