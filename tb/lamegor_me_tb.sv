@@ -2,7 +2,7 @@
 
 module lamegor_me_tb;
 
-  localparam int COMMANDS = 16384;
+  localparam int COMMANDS = 32768;
   localparam int RECORDS = 16384;
   localparam int SLOTS = 16;
   localparam int STALL_LIMIT = 20000;

@@ -62,7 +62,7 @@ SLOW_CORE_PS = 40000
 SCRATCH = INSTRUMENTS - 1
 
 # the bench holds this many commands and expected records, and pipelines this many transfers
-COMMANDS_MAX = 16384
+COMMANDS_MAX = 32768
 RECORDS_MAX = 16384
 CHAIN_MAX = 8
 
@@ -4384,7 +4384,7 @@ def late_delta_case(run, slots, occupant, victim, side, tails, gap):
 
 
 def amend_entry_cases(run, slots):
-    # amends on the levels of entries 5 and 7, on every lane
+    # amends on the level of each table entry, on every lane
     for lane in range(LANES):
         occupant, victim = lane_instruments(lane)
         if lane % 2:
@@ -4395,10 +4395,13 @@ def amend_entry_cases(run, slots):
         for level in tails:
             run.step(order=run.insert(occupant, ASK, level, 1, slots.take()))
         run.barrier()
+        for occupied in range(7):
+            amend_entry_case(run, slots, occupant, victim, (ASK, BID)[occupied % 2], tails[:occupied])
         for side in (ASK, BID):
             amend_entry_case(run, slots, occupant, victim, side, tails)
-        for gap in ENTRY_SEVEN_GAPS:
-            late_delta_case(run, slots, occupant, victim, (ASK, BID)[gap], tails[:5], gap)
+        for occupied in range(8):
+            for gap in ENTRY_SEVEN_GAPS:
+                late_delta_case(run, slots, occupant, victim, (ASK, BID)[gap], tails[:occupied], gap)
         tidy(run, occupant)
 
 
@@ -4645,7 +4648,7 @@ def build_traffic(name, seed, steps, ready, gap_rate, instruments=None, slots=ra
         # walk end beside a bound, and second H pending in entry 3, on every lane
         walk_end_pending_cases(run, spare)
 
-        # amends on the levels of table entries 5 and 7, on every lane
+        # amends on the level of each table entry, on every lane
         amend_entry_cases(run, spare)
         run.drain()
         run.counters()
