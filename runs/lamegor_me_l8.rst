@@ -207,14 +207,9 @@ flow, so their paths carry that skew.
 
 The runs used the lane's views, final netlist, parasitics and GDS of its
 commit d185089 from a copy outside the lane's build folder
-(``LANE_BUILD=build/lane_snapshot/lane``). The top's whole sign-off was not
-run. Its ``levels`` check fails until the lane's own run has judged the same
-GDS. The sign-off's grid check passed (every supply pin of the top, the pool
-macros and the lane blocks reaches the grid), but its power and drop checks
-stopped because the workload run on the final netlist found no
-``workload_expect.hex`` where the bench reads its cases, so the static drop
-at the lane blocks' supply pins is not measured yet. DRC and LVS were not
-run. The released
-scripts/check_floorplan.py holds lane macro pairs and lane regions that the
-top no longer has, so the top's floorplan is held only by the floorplan
-stage's own pin check and the early sign-off.
+(``LANE_BUILD=build/lane_snapshot/lane``), and the RTL before the fill
+merge's change of commit 6ea73e1. The same flow on the merged sources, with
+the lane built beside it, gives setup +27.7 ps and hold +12.4 ps at the
+landing gate. The first whole sign-off of both levels is in
+``derivative_first_signoff.rst``, and the floorplan of both levels is held
+by ``make check-floorplan`` (``scripts/check_floorplan.py``).

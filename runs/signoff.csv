@@ -43,6 +43,27 @@ lamegor_me_eco1,setup_slack_ns,0.02319
 lamegor_me_eco1,synth_cells,101798
 lamegor_me_eco1,timed_endpoints,99252
 lamegor_me_eco1,wire_length_um,801951
+lamegor_me_l8,bench_cancel_successor_events_per_kcycle,1000
+lamegor_me_l8,bench_fill_latency_cycles,11
+lamegor_me_l8,bench_multi_lane_events_per_kcycle,3000
+lamegor_me_l8,bench_same_level_trades_per_kcycle,1000
+lamegor_me_l8,bench_single_lane_events_per_kcycle,1000
+lamegor_me_l8,bench_single_lane_mixed_events_per_kcycle,1000
+lamegor_me_l8,bench_spent_trade_burst_cycles,92
+lamegor_me_l8,bench_walk_position_spread_cycles,2
+lamegor_me_l8,bench_walk_trade_burst_cycles,204
+lamegor_me_l8,cell_area_um2,12224.2
+lamegor_me_l8,core_area_um2,46713.3
+lamegor_me_l8,die_area_um2,47659.7
+lamegor_me_l8,excepted_endpoints,328
+lamegor_me_l8,exceptions,22
+lamegor_me_l8,hold_slack_ns,0.010961
+lamegor_me_l8,max_delays_ns,0.952
+lamegor_me_l8,period_ns,0.952
+lamegor_me_l8,setup_slack_ns,0.031247
+lamegor_me_l8,synth_cells,67049
+lamegor_me_l8,timed_endpoints,77878
+lamegor_me_l8,wire_length_um,700439
 lm_lane,bench_cancel_successor_events_per_kcycle,1000
 lm_lane,bench_fill_latency_cycles,11
 lm_lane,bench_multi_lane_events_per_kcycle,3000

@@ -124,3 +124,8 @@ names = [
 ]
 reason = "zero fields of both fill records (bits 23:16, 31:25 and 79:78) and the bits that no reason or instrument slot sets (bit 3 of the reason, and bits 15:12 of the slot, as 16 instruments need four bits)"
 
+
+# the outline fixed from the trial netlists at 62% over all levels
+[[goal]]
+figure = "die_area_um2"
+max = 47659.7
