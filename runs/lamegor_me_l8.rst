@@ -211,5 +211,5 @@ commit d185089 from a copy outside the lane's build folder
 merge's change of commit 6ea73e1. The same flow on the merged sources, with
 the lane built beside it, gives setup +27.7 ps and hold +12.4 ps at the
 landing gate. The first whole sign-off of both levels is in
-``derivative_first_signoff.rst``, and the floorplan of both levels is held
+``derivative_signoff.rst``, and the floorplan of both levels is held
 by ``make check-floorplan`` (``scripts/check_floorplan.py``).

@@ -71,6 +71,13 @@ stitch buffers within 3 um    ``second_h_closure``      route     +0.3      0   
 zero share from the lane      ``second_h_closure``      route     +13.1     0         +5.9      not read 0       21,122
 hold goal 8 ps                ``second_h_closure``      route     +13.3     0         +10.0     1        0       21,150
 ECO 1, bus errors             ``eco1_bus_error``        route     +13.3     0         +10.0     not read 0       21,151
+derivative trial synthesis    ``derivative_synthesis``  synthesis not timed not timed not timed not run  not run 28,708
+lane, events at 380 ps        ``lm_lane_closure``       placement -120.5    not kept  +18.6     not run  not run not read
+lane, events at 250 ps        ``lm_lane_closure``       route     +25.0     0         +16.4     not read 0       not read
+top, facing                   ``floorplan_arrangement`` GR        -8.5      -9.6      not kept  1,834    not run not read
+top, columns                  ``floorplan_arrangement`` GR        -146.5    -31,650.7 not kept  53,668   not run not read
+top, pool macros flank        ``lamegor_me_l8``         route     +31.0     0         +14.0     0        0       not read
+derivative, merged sources    ``derivative_signoff``    route     +27.7     0         +12.4     0        0       not read
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -104,3 +111,13 @@ the release 1.2 database with the ECO of release 1.3 applied by its own
 stage, and its new cells are drawn in ``lamegor_me_eco1.png``. The run with
 scan enable timed stopped at global route, 725.6 ps short of setup. The
 release 1.2 run is drawn in ``lamegor_me_routed.png``.
+
+The derivative's rows run at ``LANES = 8`` in two levels. The trial
+synthesis is the three netlists of ``derivative_synthesis`` (its area is that
+of the flat netlist's cells and macros by Liberty). The lane rows are the lane
+block alone in its facing outline, and the top rows are the top with the
+lane blocks by their views, the arrangements compared on the lane's placed
+views and the routed rows on its routed views. The row "derivative, merged
+sources" (record ``derivative_signoff``) is the flow of both levels on
+the merged sources, whose database the first whole sign-off judged, and it is
+drawn in ``lamegor_me_l8_routed.png`` and ``lm_lane_facing.png``.

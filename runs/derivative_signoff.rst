@@ -1,0 +1,135 @@
+Derivative: first whole sign-off of both levels
+===============================================
+
+The first full pass of the sixteen-instrument derivative ran ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit 635e1c5 with an empty
+build folder: both levels from synthesis to GDS, the lane's views, and
+``signoff run signoff/lm_lane.toml``. The lane's run ended FAIL, which
+stopped make, and the top's run followed by hand on a clean clone of
+5d1aa1b (``make top-gds`` and ``signoff run signoff/lamegor_me_l8.toml
+--record``), whose sources differ from 635e1c5 only in the make rule that
+builds the lane's fast view before the top's tree. Both runs recorded their
+figures in ``runs/signoff.csv``. The own checks ran on a build of the same
+sources, whose top DEF is the same file (sha256 e86010adc7e9...).
+
+Results
+-------
+
+========== ===================================== =============================================
+Level      Verdict                               Checks not passed
+========== ===================================== =============================================
+lm_lane    FAIL, 26 passed                       ``record`` failed, ``mutants`` open
+lamegor_me FAIL, 26 passed                       ``power`` and ``ir`` stopped, ``levels`` open
+_l8
+========== ===================================== =============================================
+
+======================= ================== ================== =========================
+Figure                  lm_lane            lamegor_me_l8      Limit or goal
+======================= ================== ================== =========================
+setup slack, extracted  +34.9 ps           +31.2 ps           0
+hold slack, extracted   +15.8 ps           +11.0 ps           0
+port-register skew      8.5 ps at SS       24.3 ps at SS      47.6 ps (the sign-off's)
+clock-pin slew at TT    26.7 ps            29.3 ps            60 ps
+cells                   11,399             66,463             22,000 and 134,000
+power at TT             16.46 mW a copy    not measured
+static drop             VDD 0.40%, VSS     not measured       0.8% and 1.2%
+                        0.41%
+DRC, LVS                passed             passed
+mutants                 25 of 30, 17 of 20 27 of 30, 19 of 20 26 of 30, 14 of 20
+coverage                passed             100% lines,
+                                           100% branches
+======================= ================== ================== =========================
+
+The top's worst setup path runs from ``u_dispatch.match_replay[32]`` to
+``u_dispatch.credit[4]``, and its worst hold from
+``u_dispatch.routed_replay[37]`` to a slot mark's scan input. The lane's
+drop is worst at its clock buffer beside the macro pair, 2.82 mV on VDD and
+2.85 mV on VSS.
+
+Failures by class
+-----------------
+
+Limit. The top's ``power`` and ``ir`` checks stopped with
+``power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a
+power above zero``. The top's locked limits give the level macros a power,
+but the 16 macros stand inside the lane blocks, which are the top's macros,
+so the top's layout has none of them. The lane's own run counts them with
+their 1.0 mW each, and the top's drop with the lanes as loads stands in the
+own check ``check-top-ir`` below. Both are listed in signoff/pending.
+
+Configuration. The lane's ``record`` failed because signoff/pending still
+held the row ``lm_lane:record`` for the missing record, under which nothing
+failed once ``--record`` had written it. The row was removed with the
+records.
+
+Bench. The lane's own mutant draw caught 25 of 30, under the 26 that it
+needs. Its survivors were in the level table's update, claim and open logic.
+Cases on an amend that leaves the level empty, on every lane and every
+table entry, now catch 27 of 30 (commits 71f6037 to 01bdcf7), and three of
+the survivors are argued to change no output.
+
+Levels. The top's ``levels`` check is open until the lane's own run passes on
+the same GDS and RTL.
+
+Own checks
+----------
+
+The own checks ran on the routed databases of both levels (``make checks``).
+
+=================== ===================================================================== ======
+Check               Figure                                                                Result
+=================== ===================================================================== ======
+flat timing         worst setup +27.8 ps, worst hold +12.3 ps over func and shift at SS,  pass
+                    TT and FF; hold inside a lane alone at least 16.4 ps, none lost flat
+clock insertion     at most 305.8 ps over every register and macro clock pin of both      pass
+                    levels (380), port registers within 22.9 ps of the mean (30)
+scan shift          17 chains of 95 to 2,274 flops, 36,471 of 36,475 flops, chains 0 to   pass
+                    15 each through its lane's segment
+four-state run      no unknown control output after 419 core cycles                       pass
+utilization         63.39% over all levels in the fixed core (62% at the trial netlist)   pass
+Vt mix              SLVT 14.9% of 201,498 cells, eight lane copies counted (35%)          pass
+level read          two macros, read data through at most 2 gates to the read register    pass
+latency             11 cycles (12)                                                        pass
+floorplan and scan  lane and top, pins, macros, keep-outs, layers, chains                 pass
+top drop            VDD 11.40 mV (1.63%), VSS 23.99 mV (3.43%) against 1.2%               miss
+=================== ===================================================================== ======
+
+The flat timing reads the top's final netlist and SPEF with each lane
+instance's netlist and SPEF in place, one corner a session, and matches the
+top's own run with the lanes by their Liberty to within 3.4 ps of setup and
+1.3 ps of hold.
+
+Static drop split
+-----------------
+
+The lane alone drops 0.40% on VDD and 0.41% on VSS, within its 0.8%. The
+top's own check takes each lane block as a load of its run's 16.46 mW at its
+supply pins, the pool macros at 4.0 mW (the release's workload figure with
+the specification's 1.0 mW) and the top's cells at a uniform activity of 0.1,
+195 mW in all. It is an estimate, since the top's cells do not switch as the
+workload makes them.
+
+========= ====================== ====================== ========================
+Rail      Top's worst            At the lane blocks'    Lane's own, at its worst
+                                 supply pins            cell
+========= ====================== ====================== ========================
+VDD       11.40 mV, 1.63%        6.50 to 11.40 mV       2.82 mV, 0.40%
+VSS       23.99 mV, 3.43%        4.05 to 14.27 mV       2.85 mV, 0.41%
+========= ====================== ====================== ========================
+
+The top misses its share of 1.2% on both rails. At the lane blocks the drop
+is largest in the south row on VSS (lanes 4 to 7, 10.9 to 14.3 mV) and east
+of the pool on VDD (lanes 2, 3, 6 and 7), so the lanes' share and the top's
+together pass 2% at lane 6 (2.04% and 0.41% on VSS). The top's worst VSS
+drop lies in the rows between pool banks 0 and 1 beside lane 2, where the
+pool macros' halos leave the rows short strap contact. The closure of the
+grid over the lane rows and the pool column follows.
+
+Not run or not judged
+---------------------
+
+Placed timing was measured at each level (lane +37.1 ps, top +21.6 ps at SS,
+``lm_lane_closure.rst`` and ``lamegor_me_l8.rst``), and flat only on the
+routed databases. The top's drop is the project's estimate alone, since the
+sign-off's power and drop checks stopped. Every timing figure through an
+SRAM rests on its typical-only Liberty.
