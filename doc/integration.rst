@@ -1,9 +1,15 @@
 Lamegor-ME integration notes
 ============================
 
-Lamegor-ME is delivered as one flat hard block. Four copies share the
+Lamegor-ME is delivered as one hard block. Four copies share the
 accelerator die. This page lists what the chip has to provide around each
 copy. Ports, record formats and registers are in the interface description.
+It describes release 1.3, the ten-instrument block, which is one flat level.
+The sixteen-instrument derivative has the same ports, clocks, resets,
+budgets and register protocol, and holds the lane block ``lm_lane`` eight
+times inside it, so the chip sees one block in either case. Its outline is
+248.616 x 191.700 um, its pins follow its own pin table
+(``flow/top/pin_table.csv``), and its hand-off views are not yet built.
 
 Clocks
 ------

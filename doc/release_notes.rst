@@ -1,6 +1,16 @@
 Lamegor-ME release notes
 ========================
 
+Sixteen-instrument derivative, not released
+-------------------------------------------
+
+The sources now build the block at ``LANES = 8`` in two levels, with the
+lane block ``lm_lane`` hardened once and placed eight times. Its function is
+that of release 1.3, with the bus-error decode in the bridge's RTL, the
+register block's unreachable read branches removed and the fill merge's
+base added on the way into its output register. It has had its first full
+pass and is not signed off. Release 1.3 is built from commit 9af8599.
+
 Release 1.3
 -----------
 

@@ -3,13 +3,144 @@
 Lamegor-ME is the matching engine of a backtest replay accelerator. It replays
 recorded order-book deltas for up to `2 * LANES` instruments, inserts a
 strategy's shadow orders into the simulated book and matches historical trades
-against it under price-time priority. It is one flat block on ASAP7 at
-1.05 GHz, built at `LANES = 5` with 10 two-port and 4 single-port 128x64 SRAM
+against it under price-time priority, on ASAP7 at 1.05 GHz with 128x64 SRAM
 macros of the current memory release.
 
-![routed layout](runs/lamegor_me_routed.png)
+The head builds the sixteen-instrument derivative: `LANES = 8`, with 16
+two-port macros for the level arrays and 4 single-port macros for the pool,
+in two levels. The lane block `lm_lane`, one lane with its two level macros,
+is hardened once and placed eight times in the top, sign-off level
+`lamegor_me_l8`. It has the function of release 1.3, whose bus-error decode
+is now in the RTL. Release 1.3, the ten-instrument block signed off as one
+flat level, is commit 9af8599 and is built from that commit (section Release
+1.3 below).
 
-The block is routed, streamed to GDS and signed off in both modes. Release
+![routed top of the derivative](runs/lamegor_me_l8_routed.png)
+
+The derivative has had its trial netlist and its first full pass: both
+levels are synthesized, placed, routed and streamed to GDS, the top with the
+lane's GDS merged, and `signoff run` has run whole at `lm_lane` and then at
+`lamegor_me_l8`. It is **not signed off**. Its closure and release follow.
+
+## Derivative targets
+
+Measured by the first whole sign-off of both levels (`lm_lane` on a clean
+clone of commit 635e1c5, `lamegor_me_l8` on a clean clone of 5d1aa1b, both
+`--record`) and by the own checks on the same databases
+([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). Placed timing
+comes from each level's flow
+([runs/lm_lane_closure.rst](runs/lm_lane_closure.rst),
+[runs/lamegor_me_l8.rst](runs/lamegor_me_l8.rst)).
+
+| Target (the specification's) | Measured | Run or check |
+|---|---|---|
+| multi-lane events per kcycle, at least 3000 | 3000, windows on every lane | bench `test=workload`, at both levels |
+| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them | bench `test=single_lane` |
+| event-to-fill latency, at most 12 cycles | 11 on lanes 0, 3, 4 and 7 | bench `test=latency`, `make check-fill-latency` |
+| level read, one cycle | one cycle, in the lane's netlist | `make check-level-read` |
+| setup and hold, both modes, slow and fast corner | lane +34.9 / +15.8 ps, top +31.2 / +11.0 ps (lanes by their Liberty), flat over both levels +27.8 / +12.3 ps | sign-off `slack` at each level, `make check-flat-timing` |
+| placed timing at SS within about 5% of the period | lane +37.1 ps, top +21.6 ps; flat not measured at placement | each level's placement stage |
+| core clock insertion at most 380 ps, every macro clock pin included | at most 305.8 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | 22.9 ps (own check); 24.3 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.40%, VSS 0.41%; top not met: VDD 1.63%, VSS 3.43% (an estimate, since the sign-off's top check stops on its limits) | sign-off `ir` at `lm_lane`, `make check-top-ir` |
+| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 63.39% over all levels in the fixed outline | `scripts/outline.py`, `make check-utilization` |
+| outline about 1.3:1, wider east-west | core 246.456 x 189.540 um (1.30:1), die 248.616 x 191.700 um (47,659.7 um2), fixed from the trial netlist | sign-off goal `die_area_um2`, `make check-floorplan` |
+| SLVT at most 35% of cells | 14.9% of 201,498 cells over all levels | `make check-vt-mix` |
+| signals on M1 to M7, M8 and M9 for power | lane signals M2 to M6 with its supply pins on M7, top signals M2 to M7 | sign-off `routing`, `make check-floorplan` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 26.7 ps, top 29.3 ps | sign-off `clocks` |
+| cells, at most 22,000 for the lane and 134,000 for the top | 11,399 and 66,463 (buffers and ties aside) | sign-off `size` |
+
+Closed at both levels: function (bench, gate simulation, coverage at 100%
+of lines and branches, mutants 27 of 30 and 19 of 20 at the top), equivalence,
+RTL, structure, crossings, constraints, slack, clocks, electrical, routing,
+DRC and LVS. Open, each listed in `signoff/pending`:
+
+- The top's `power` and `ir` checks stop on the top's locked limits, which
+  give the level macros a power although they stand inside the lane
+  blocks. The lane's own run counts them. This is a fault of the limits,
+  which the project does not change.
+- The top's own static drop, estimated with the lanes as loads, misses its
+  share of 1.2% (VDD 1.63%, VSS 3.43%), worst in the south row of lanes on
+  VSS and between pool banks 0 and 1. The grid's closure follows.
+- The lane's first whole run failed `record` on a stale pending row and left
+  `mutants` open at 25 of 30, so the top's `levels` check was open. Both are
+  mended in the sources (the row is gone and the bench catches 27 of the
+  lane's 30), and the next whole run judges them.
+
+## Building and testing
+
+The landing test command, which `.ci/run` calls:
+
+    make test
+
+It runs the model's unit checks, `signoff run --only
+lock,design,bench,mutants,coverage` at `lamegor_me_l8` and at `lm_lane`, both
+levels at full size through synthesis, placement, the clock tree, detailed
+routing and the route and timing repair stages, each level's routed gate (no
+unmatched constraint, unconstrained endpoint, unrouted net, unconnected
+supply, misplaced macro, router violation, slew or capacitance violation, or
+unlisted negative slack), `signoff run --early` on each placed level, the
+scan shift through the lane's chains, the equivalence of each level's final
+netlist with its RTL, the floorplan and scan check of both levels and the
+quick own checks. Each own check also runs on a bad input that it must fail.
+On this machine it took 22.8 minutes on a clean clone of commit 77394b3 with
+an empty HOME, beside a whole sign-off run. CI leaves out only what `make
+signoff` adds: the GDS of both levels, the whole sign-off runs and the own
+checks that read their results or take several minutes (flat timing, clock
+insertion, the four-state run, the drop split and the top's drop).
+
+Outside CI:
+
+    make signoff      # both levels to GDS, the lane's whole sign-off, the top's whole sign-off, and every own check
+    make lane-views   # the lane block's abstract LEF and Liberty at SS, TT and FF
+    make top-outline  # the outline's derivation from both levels' synthesis
+
+`make signoff` runs `signoff run signoff/lm_lane.toml` and then `signoff
+run signoff/lamegor_me_l8.toml`, whose `levels` check reads the lane's
+result, and then `make checks checks-bad`. The arrangement that the top did
+not keep is built with `TOP_ARRANGEMENT=columns LANE_ARRANGEMENT=columns`.
+
+Release 1.3 is built from its commit: `git checkout 9af8599 && make
+signoff` builds release 1.2's database, the ECO of release 1.3 and their
+hand-off views, and runs both sign-off configurations with every own check.
+The head holds neither the flat flow nor the ECO, and builds no hand-off
+views of the top yet; the lane's views are its abstract and timing models.
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS is signed off. The team's synthesis, layout, simulation and
+equivalence tools are named, with their versions and the steps they run, in
+[tools/README.rst](tools/README.rst).
+
+The own checks cover what the sign-off does not measure: flat timing of the
+top with the eight lane netlists and their parasitics at every corner and
+mode, clock insertion and port-register skew over both levels, scan shift
+through every chain of the flat netlist, a four-state run in which no
+control output is unknown after reset, starting utilization and the Vt mix
+over all levels, the one-cycle level read, the event-to-fill latency, the
+floorplan and scan targets of both levels, the drop split between the
+levels and the top's drop with the lanes as loads.
+
+## Derivative RTL freeze
+
+The derivative's RTL is frozen at commit 6ea73e1, whose RTL the first full
+pass built: `LANES = 8`, the bus-error decode in the bridge, the register
+block without its unreachable read branches, the lane's chain ports and the
+fill merge that adds the base on the way into its output register. The
+first full pass called for no further RTL change: placed timing met at both
+levels, and every own check but the top's drop passed. Later RTL changes
+need a reason from a report, a review or a failing test. The outline was
+fixed from the trial netlist before it and does not move
+([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)).
+
+## Release 1.3, ten instruments
+
+Release 1.3 is one flat block built at `LANES = 5`, with 10 two-port and 4 single-port 128x64 SRAM macros. It is built and signed off from its own commit (`git checkout 9af8599 && make
+signoff`). The head no longer holds its flat flow, its ECO or their sign-off
+configurations, so the make targets, scripts and files that this section
+names are those of commit 9af8599. Its picture is
+[runs/lamegor_me_routed.png](runs/lamegor_me_routed.png).
+
+The block was routed, streamed to GDS and signed off in both modes. Release
 1.3 is commit 9af8599: the release 1.2 database with one functional ECO, in
 which a transfer on the register bus to an address that holds no register,
 or a write to a read-only register, ends with the AHB-Lite ERROR response
@@ -26,7 +157,8 @@ the ECO's second, [runs/signoff_whole.rst](runs/signoff_whole.rst) and
 [runs/eco1_bus_error.rst](runs/eco1_bus_error.rst)).
 The new cells are drawn in [runs/lamegor_me_eco1.png](runs/lamegor_me_eco1.png).
 
-## Targets
+
+### Release 1.3 targets
 
 Measured on the ECO's routed block of release 1.3 by its record run, the
 ECO's first whole sign-off run (`make eco-signoff
@@ -59,55 +191,7 @@ Every figure of release 1.2 stands in the releases table below.
 | clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | 52.8 ps | sign-off `clocks` |
 | about 77,000 instances | 101,511 logic cells in the patched synthesis, 101,707 in 1.2 (75,097 before the level table). The ECO's layout holds the 1.2 cells with 19 added and 5 removed | sign-off `size`, `frozen` |
 
-## Building and testing
-
-The landing test command, which `.ci/run` calls:
-
-    make test
-
-It runs the model's unit checks, `signoff run signoff/lamegor_me.toml --only
-lock,design,bench,mutants,coverage`, the flow at full size from synthesis
-through detailed routing and the route and timing repair stages, the floorplan rules,
-`signoff run --early` on the placed DEF, the quick own checks, the routed
-block's gate (no unmatched constraint, unconstrained endpoint, unrouted net,
-unconnected supply, misplaced macro, router violation, slew or capacitance
-violation, or unlisted negative slack) and the equivalence of the final
-netlist with the RTL. It then runs the ECO of release 1.3 (`make eco-test`):
-the patched copy's model tests, `signoff run
-signoff/lamegor_me_eco1.toml --only lock,design,bench,mutants,coverage` on
-the patched sources, the ECO stage on the routed database, the same routed
-gate on its result and the equivalence of its final netlist with the
-patched RTL. Each own check also runs on a bad input that it must fail. On
-this machine it took 28.6 minutes on a clean clone of commit 3ede198 with an
-empty HOME, with no other run beside it but a minute of `make handoff`
-(31.3 minutes at 4ed33dd beside a whole sign-off run and three DRC draws,
-and 17.0 without the ECO, at b256fe0). CI leaves out only what `make signoff` adds:
-the GDS, the hand-off views and the whole sign-off runs.
-
-Outside CI:
-
-    make signoff      # release 1.2 and the ECO of 1.3, each to GDS with its hand-off views, whole sign-off and every own check
-    make handoff      # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, both SDCs and a manifest:
-                      # release 1.3's from the ECO's database in build/eco1/handoff, release 1.2's in build/handoff
-
-`make signoff` runs `signoff run signoff/lamegor_me.toml` on the 1.2
-database and then `signoff run signoff/lamegor_me_eco1.toml` on the ECO's,
-each followed by the own checks on its database; `make -j2 signoff` runs the
-two side by side once the flow is built.
-
-The project needs the installed `signoff` command, which is its sign-off:
-only SIGNOFF PASS is signed off. The team's synthesis, layout, simulation and
-equivalence tools are named, with their versions and the steps they run, in
-[tools/README.rst](tools/README.rst).
-
-The block is one flat level, so no flat timing across a hierarchy applies.
-The own checks cover what the sign-off does not measure: scan shift through
-every chain of the final netlist, a four-state run in which no control output
-is unknown after reset, clock insertion and port-register skew at each corner
-and mode, starting utilization, the Vt mix, the one-cycle level read and the
-event-to-fill latency.
-
-## RTL freeze
+### Release 1.3 RTL freeze
 
 The RTL was frozen at commit 5c65f60, and the outline was fixed from that
 synthesis at 62% starting utilization: core 185.004 x 139.320 um, die
@@ -129,7 +213,7 @@ in two facing stacks ([runs/cancel_closure.rst](runs/cancel_closure.rst)),
 and for 1.2 at 73%, since the second H added about 10% to each lane
 ([runs/second_h_closure.rst](runs/second_h_closure.rst)).
 
-## Releases
+### Releases
 
 Release 1.3 is commit 9af8599: the ECO of release 1.3 on the release 1.2
 database, with the record that the ECO's first whole run (`--record`,
@@ -163,7 +247,7 @@ contents, changes and limitations.
 | DRC, further `--seed` draws | passed, seeds 2 to 5 ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed, seeds 2 to 5 on the database of the thirteenth whole run ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed, four draws on the tenth whole run's database ([runs/signoff_release.rst](runs/signoff_release.rst)) | passed ([runs/signoff_release.rst](runs/signoff_release.rst)) |
 | hand-off views read against the routed block | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract is the 1.2 abstract byte for byte, the AHB-Lite arcs within 0.39 ps of the block's reports, the decode's setup arcs up to 589 ps longer at SS | [runs/handoff_views.rst](runs/handoff_views.rst); the abstract is the 1.1 abstract byte for byte, models within 0.61 ps | read; the abstract's pins moved along their edges | read, models within 0.8 ps |
 
-## Open items
+### Release 1.3 open items
 
 - Events still wait in the cases that the specification lists as
   contention: pool work beyond the sequencer's rate (a read takes the
@@ -181,11 +265,12 @@ contents, changes and limitations.
   cases.
 - No bench run sends a refused register transfer while the core side is in
   reset. The interface gives it the same two-cycle ERROR, which rests on the
-  decode standing on the fabric side (design review DR-45).
+  decode standing on the fabric side (design review DR-45). The
+  derivative's `reset_core` run sends them.
 - The register block's read branches for the words 0x010 to 0x03C, and the
   default of its group case, can no longer be reached in 1.3. They are the
-  only uncovered line and branches of the coverage run, and go at the next
-  RTL release (DR-48).
+  only uncovered line and branches of the coverage run, and the derivative's
+  RTL no longer has them (DR-48).
 - The ECO's detailed route moved the wires of 15 signal nets beside its new
   cells, several of them `clk_core` data nets of the register read path and
   the dispatch. No clock net was routed again, and the block's worst slacks
