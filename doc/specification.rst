@@ -751,6 +751,45 @@ die, with a margin of 1.08 um all round  248.616 x 191.700      1.30 to 1
 The outline does not move after this. It joins the top's limits as a goal
 on ``die_area_um2`` (47,659.7 um2).
 
+Lane block
+~~~~~~~~~~
+
+The lane block is 41.904 x 70.200 um with a core margin of 0.54 um. Its two
+macros stand against the block's west and north core edges, ``bank[0]``
+mirrored about the y axis above ``bank[1]`` turned by 180 degrees, so that
+both face east to the lane's logic and both read-data groups meet at the
+seam. The event, taken, clock, reset and scan pins (248) are on M5 along the
+south edge and the command, space count and completion pins (163) on M4
+along the east edge. The lane's signals use M2 to M6, and its grid has M1
+and M2 rails, M5 and M6 straps and M7 straps, which are its supply pins, so
+the top's M8 straps land on them. Its clock tree reaches its registers at a
+mean of 111.4 ps from the clock pin at the slow corner, and its macro clock
+pins at 88.1 to 134.7 ps.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The lane blocks stand four north and four south of a channel 49.1 um high
+that runs the length of the die, two west and two east of the pool column
+in each row. Dispatch, the register block, the bridge and the input port
+registers fill a west strip of 21.6 um, and the fill port registers an east
+strip of 5.4 um. The pool column, 41.0 um wide, holds the sequencers, the
+bank logic and the fill merge, and the four pool macros against its east
+side, one above and one below each row's command pins, facing west. The
+blocks west of the pool are placed upright in the north row and mirrored
+about the x axis in the south row, and those east of it mirrored about the
+y axis in the north row and turned by 180 degrees in the south row, so that
+every block's event pins face the channel and its command pins face the
+pool. Where two blocks' pins meet, they stand 5.4 um apart, which leaves
+rows for a buffer beside each pin.
+
+Eight columns against the north edge were tried too. They take 72% of the
+core height and leave every horizontal bus one band of 53.5 um, and at
+global route they overflowed on 53,668 gcell edges at -146.5 ps, against
+1,834 at -8.5 ps for the rows about the channel, which were kept. The top's
+tree hangs the eight blocks' clock pins on a tree of their own, fed where it
+brings them the register tree's mean arrival less the lane's own insertion.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
