@@ -51,9 +51,9 @@ checks-landing-bad: check-utilization-bad check-vt-mix-bad check-level-read-bad 
     check-scan-shift-case check-scan-shift-bad
 
 # both levels to GDS, the whole sign-off of the lane and then of the top, and
-# every own check, outside CI
+# every own check, outside CI; the own checks all run, and any miss fails the target
 signoff: signoff-top
-	$(MAKE) checks checks-bad
+	$(MAKE) -k checks checks-bad
 
 signoff-lane: lane-gds lane-views
 	signoff run $(SIGNOFF_LANE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/lm_lane
