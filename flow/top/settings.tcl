@@ -32,3 +32,8 @@ set pin_table flow/top/pin_table.csv
 
 # power grid
 set supply_pin_layer M9
+
+# hold margins of the repairs on the extracted routes
+set routed_hold_margin 10
+set routed_hold_goal 8.0
+set stitch_hold_margin 12.0
