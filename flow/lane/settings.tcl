@@ -34,6 +34,7 @@ set signal_layers M2-M6
 set top_signal_layer M6
 set clock_layers M4-M6
 set supply_pin_layer M7
+set pin_access_macros [list $lane_macro]
 
 # placement
 set place_density 0.80

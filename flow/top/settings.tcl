@@ -33,7 +33,11 @@ set pin_table flow/top/pin_table.csv
 # power grid
 set supply_pin_layer M9
 
-# hold margins of the repairs on the extracted routes
+# routing
+set pin_access_macros [list $pool_macro]
+
+# hold margins of the repairs on the global and the extracted routes
+set route_hold_margin 20
 set routed_hold_margin 10
 set routed_hold_goal 8.0
 set stitch_hold_margin 12.0
