@@ -1,6 +1,7 @@
 source flow/lane/settings.tcl
 source flow/corners.tcl
 source flow/lane/reports.tcl
+source flow/clock_tree.tcl
 
 set top $::env(FLOW_TOP)
 set out $::env(FLOW_OUT)
@@ -43,33 +44,7 @@ foreach iterm $macro_pins {
 puts "clock tree: [llength $macro_pins] macro clock pins taken off [$clock_net getName]"
 
 # clock gates among their registers
-# A gate that the placer pulled toward the logic of its enable is moved onto
-# the register nearest the middle of its own registers, so that its gated
-# branch stays short. The enable path takes the longer wire instead.
-set gate_reach 8.0
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sinks {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks [$iterm getInst]
-        }
-    }
-    if {![llength $sinks]} continue
-    set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 0 }]] / [llength $sinks]}]
-    set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 1 }]] / [llength $sinks]}]
-    lassign [$inst getLocation] x y
-    if {abs($x - $middle_x) + abs($y - $middle_y) < $gate_reach * $dbu} continue
-    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
-        lassign [$sink getLocation] sink_x sink_y
-        list [expr {round(abs($sink_x - $middle_x) + abs($sink_y - $middle_y))}] $sink
-    }]] 0 1]
-    $inst setLocation {*}[$nearest getLocation]
-    $inst setPlacementStatus PLACED
-    incr gates_moved
-}
-puts "clock tree: $gates_moved clock gates moved among their registers"
+move_clock_gates $gate_reach
 detailed_placement
 
 # clock tree
@@ -81,56 +56,6 @@ set sink_slew 84
 set leaf_size 32
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
     -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-# the ungated nets of the tree below a root, through buffers only
-proc tree_nets {root} {
-    set trunk {}
-    set leaves {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set net [lindex $frontier 0]
-        set frontier [lrange $frontier 1 end]
-        set buffers 0
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend frontier [$output getNet]
-                    }
-                }
-                incr buffers
-            } else {
-                incr sinks
-            }
-        }
-        if {$sinks} {
-            lappend leaves $net
-        } elseif {$buffers} {
-            lappend trunk $net
-        }
-    }
-    return [list $trunk $leaves]
-}
 
 lassign [tree_nets $clock_net] trunk leaves
 
@@ -191,70 +116,9 @@ dict for {name pins} $macro_clocks {
 }
 
 # port registers near the mean arrival
-# Each register on a timed path of a port more than 15 ps from the mean moves
-# to the leaf, within reach, whose arrival brings it nearest the mean. A leaf
-# takes moved registers only up to the leaf size.
-proc clock_root {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [input_net $driver]
-    }
-}
+move_port_registers clk {event_* command* completion* scan_in* scan_out*}
 
-estimate_parasitics -placement
-set arrivals [dict create]
-foreach inst [$block getInsts] {
-    if {![is_register $inst]} continue
-    set time [clock_arrival [get_pins [$inst getName]/CLK] clk slow]
-    if {$time ne ""} {
-        dict set arrivals [$inst getName] $time
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set port_aim 15.0
-set port_reach 20.0
-set moved 0
-foreach inst [port_registers {event_* command* completion* scan_in* scan_out*}] {
-    if {![dict exists $arrivals [$inst getName]]} continue
-    set offset [expr {[dict get $arrivals [$inst getName]] - $mean}]
-    if {abs($offset) <= $port_aim} continue
-    set clock_pin [$inst findITerm CLK]
-    lassign [tree_nets [clock_root [$clock_pin getNet]]] branch_trunk branch_leaves
-    lassign [$inst getLocation] x y
-    set best [list [expr {abs($offset)}] NULL $offset]
-    foreach net $branch_leaves {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
-        set load [llength [lmap iterm [$net getITerms] { if {[is_register [$iterm getInst]]} { set iterm } else continue }]]
-        if {$load == 0 || $load >= $leaf_size} continue
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        if {$distance > $port_reach} continue
-        set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk slow]
-        if {$arrival eq ""} continue
-        set predicted [expr {$arrival + $wire_delay * $distance - $mean}]
-        if {abs($predicted) < [lindex $best 0] - 5.0} {
-            set best [list [expr {abs($predicted)}] $net $predicted]
-        }
-    }
-    if {[lindex $best 1] eq "NULL"} continue
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
-    puts [format "clock tree: port register %s moved from %+.1f ps to about %+.1f ps on %s" [$inst getName] $offset \
-        [lindex $best 2] [[lindex $best 1] getName]]
-    incr moved
-}
-puts "clock tree: $moved port registers moved to another leaf"
-
-# The trunk gets double width and spacing, to keep its delay and coupling low.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock tree: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
+apply_trunk_rule $trunk $leaves
 detailed_placement
 
 # The port budgets follow the tree, so the constraints are read again now

@@ -47,6 +47,7 @@ set scan_band 6.0
 set sync_first_stage {^(.*_sync)\.first_stage\$}
 
 # clock tree
+set gate_reach 8.0
 set leaf_reach 40.0
 
 # hold margin kept inside the block over what the top needs, since hold

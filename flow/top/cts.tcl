@@ -3,6 +3,7 @@ source flow/top/settings.tcl
 source flow/top/corners.tcl
 source flow/reports.tcl
 source flow/top/reports.tcl
+source flow/clock_tree.tcl
 
 set top $::env(FLOW_TOP)
 read_db $::env(FLOW_PLACE)/$top.odb
@@ -49,34 +50,7 @@ foreach iterm [concat $macro_pins $lane_pins] {
 puts "clock tree: [llength $macro_pins] macro and [llength $lane_pins] block clock pins taken off [$core_net getName]"
 
 # clock gates among their registers
-# The placer pulls a clock gate toward the logic of its enable, and the
-# gated branch then runs back behind it. Each gate far from its registers is
-# moved onto the register nearest their middle, so that the branch is short.
-# The enable path takes the longer wire instead.
-set gate_reach 10.0
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sinks {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend sinks [$iterm getInst]
-        }
-    }
-    if {![llength $sinks]} continue
-    set middle_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 0 }]] / [llength $sinks]}]
-    set middle_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex [$sink getLocation] 1 }]] / [llength $sinks]}]
-    lassign [$inst getLocation] x y
-    if {abs($x - $middle_x) + abs($y - $middle_y) < $gate_reach * $dbu} continue
-    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
-        lassign [$sink getLocation] sink_x sink_y
-        list [expr {round(abs($sink_x - $middle_x) + abs($sink_y - $middle_y))}] $sink
-    }]] 0 1]
-    $inst setLocation {*}[$nearest getLocation]
-    $inst setPlacementStatus PLACED
-    incr gates_moved
-}
-puts "clock tree: $gates_moved clock gates moved among their registers"
+move_clock_gates $gate_reach
 detailed_placement
 
 # clock tree
@@ -90,59 +64,6 @@ set sink_slew 84
 set leaf_size 32
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
     -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
-
-# Walks the ungated part of a tree from its root net through buffers only.
-# Nets that feed only buffers are the trunk, nets that reach a register or a
-# clock gate are leaves.
-proc tree_nets {root} {
-    set trunk {}
-    set leaves {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set net [lindex $frontier 0]
-        set frontier [lrange $frontier 1 end]
-        set buffers 0
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^BUFx} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend frontier [$output getNet]
-                    }
-                }
-                incr buffers
-            } else {
-                incr sinks
-            }
-        }
-        if {$sinks} {
-            lappend leaves $net
-        } elseif {$buffers} {
-            lappend trunk $net
-        }
-    }
-    return [list $trunk $leaves]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
 
 lassign [tree_nets $core_net] trunk leaves
 
@@ -324,85 +245,11 @@ puts [format "clock tree: the lane blocks' tree fed from %s, their pins at %.1f 
     $name $earliest $latest $mean $target]
 
 # port registers near the mean arrival
-# The tree builder clusters leaves by place alone, so a port register at the
-# edge of a late leaf arrived 28 ps after the mean here and 45 ps once
-# extracted. Each register on a timed path of a stream port more than 15 ps
-# from the mean moves to the leaf of its own gate's branch, within reach,
-# whose arrival brings it nearest the mean. The ends of the scan chains are
-# on the timed paths of the scan ports, so they are held there too. A leaf
-# takes moved registers only up to the leaf size: with the pool macros in two
-# stacks, 170 input registers of dispatch were 17 ps early, and two late
-# leaves took 85 and 65 registers, which put 120 ps of slew on their clock
-# pins at the slow corner.
-proc clock_root {net} {
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [input_net $driver]
-    }
-}
+# The ends of the scan chains are on the timed paths of the scan ports, so
+# they are held near the mean too.
+move_port_registers clk_core {rpl_* ord_* fill_* scan_in* scan_out*}
 
-proc leaf_arrival {net} {
-    set driver [net_driver $net]
-    set pin [get_pins "[$driver getName]/Y"]
-    return [clock_arrival $pin clk_core slow]
-}
-
-estimate_parasitics -placement
-set arrivals [dict create]
-foreach inst [$block getInsts] {
-    if {![is_register $inst]} continue
-    set time [clock_arrival [get_pins [$inst getName]/CLK] clk_core slow]
-    if {$time ne ""} {
-        dict set arrivals [$inst getName] $time
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set port_aim 15.0
-set port_reach 20.0
-set moved 0
-foreach inst [port_registers {rpl_* ord_* fill_* scan_in* scan_out*}] {
-    if {![dict exists $arrivals [$inst getName]]} continue
-    set offset [expr {[dict get $arrivals [$inst getName]] - $mean}]
-    if {abs($offset) <= $port_aim} continue
-    set clock_pin [$inst findITerm CLK]
-    lassign [tree_nets [clock_root [$clock_pin getNet]]] branch_trunk branch_leaves
-    lassign [$inst getLocation] x y
-    set best [list [expr {abs($offset)}] NULL $offset]
-    foreach net $branch_leaves {
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
-        set load [llength [lmap iterm [$net getITerms] { if {[is_register [$iterm getInst]]} { set iterm } else continue }]]
-        if {$load == 0 || $load >= $leaf_size} continue
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        if {$distance > $port_reach} continue
-        set arrival [leaf_arrival $net]
-        if {$arrival eq ""} continue
-        set predicted [expr {$arrival + $wire_delay * $distance - $mean}]
-        if {abs($predicted) < [lindex $best 0] - 5.0} {
-            set best [list [expr {abs($predicted)}] $net $predicted]
-        }
-    }
-    if {[lindex $best 1] eq "NULL"} continue
-    $clock_pin disconnect
-    $clock_pin connect [lindex $best 1]
-    puts [format "clock tree: port register %s moved from %+.1f ps to about %+.1f ps on %s" [$inst getName] $offset \
-        [lindex $best 2] [[lindex $best 1] getName]]
-    incr moved
-}
-puts "clock tree: $moved port registers moved to another leaf"
-
-# The trunk gets double width and spacing on its own layers, so that its
-# delay and coupling stay low over the long runs between the lanes.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-foreach net $trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "clock tree: [llength $trunk] trunk nets with the double rule, [llength $leaves] leaf nets"
-
+apply_trunk_rule $trunk $leaves
 detailed_placement
 
 # The port budgets follow the tree, so the constraints are read again now
@@ -431,8 +278,7 @@ with_file $out/before_repair.txt {
 # timing repair with both corners
 # The hold margin covers the extraction after routing, which the placement
 # estimate does not see.
-set hold_margin 10
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,10 +33,15 @@ set pin_table flow/top/pin_table.csv
 # power grid
 set supply_pin_layer M9
 
+# clock tree
+set gate_reach 10.0
+
 # routing
 set pin_access_macros [list $pool_macro]
 
-# hold margins of the repairs on the global and the extracted routes
+# hold margins of the repairs after the tree, on the global routes and on
+# the extracted routes
+set cts_hold_margin 10
 set route_hold_margin 20
 set routed_hold_margin 10
 set routed_hold_goal 8.0
