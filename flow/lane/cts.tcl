@@ -118,6 +118,7 @@ dict for {name pins} $macro_clocks {
 # port registers near the mean arrival
 move_port_registers clk {event_* command* completion* scan_in* scan_out*}
 
+# trunk at double width and spacing
 apply_trunk_rule $trunk $leaves
 detailed_placement
 

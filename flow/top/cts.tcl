@@ -249,6 +249,7 @@ puts [format "clock tree: the lane blocks' tree fed from %s, their pins at %.1f 
 # they are held near the mean too.
 move_port_registers clk_core {rpl_* ord_* fill_* scan_in* scan_out*}
 
+# trunk at double width and spacing
 apply_trunk_rule $trunk $leaves
 detailed_placement
 
