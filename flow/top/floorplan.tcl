@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
+source flow/pins.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
@@ -194,56 +195,7 @@ puts [format "floorplan: %s, west strip %.2f um, %d gaps of %.3f um, pool column
 if {[info exists ::env(TOP_PIN_TABLE)]} {
     set pin_table $::env(TOP_PIN_TABLE)
 }
-set pin_boxes [dict create]
-set file [open $pin_table]
-foreach line [split [read $file] "\n"] {
-    if {$line eq "" || [string match #* $line] || [string match port,* $line]} continue
-    lassign [split $line ,] name layer edge x0 y0 x1 y1
-    dict set pin_boxes $name [list $layer $edge $x0 $y0 $x1 $y1]
-}
-close $file
-set unknown {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {![dict exists $pin_boxes [$bterm getName]]} {
-        lappend unknown [$bterm getName]
-    }
-}
-if {[llength $unknown] || [dict size $pin_boxes] != [llength [$block getBTerms]]} {
-    error "pin table $pin_table and the netlist differ: [lrange $unknown 0 9]"
-}
-dict for {name box} $pin_boxes {
-    lassign $box layer edge x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-}
-
-# every pin on its edge of this die and as the table has it, to one database unit
-set die [$block getDieArea]
-set moved {}
-dict for {name box} $pin_boxes {
-    lassign $box layer edge x0 y0 x1 y1
-    set shapes {}
-    foreach bpin [[$block findBTerm $name] getBPins] {
-        lappend shapes {*}[$bpin getBoxes]
-    }
-    if {[llength $shapes] != 1} {
-        lappend moved $name
-        continue
-    }
-    set shape [lindex $shapes 0]
-    set offset [tcl::mathfunc::max {*}[lmap side {xMin yMin xMax yMax} value [list $x0 $y0 $x1 $y1] {
-        expr {abs([$shape $side] - [ord::microns_to_dbu $value])}
-    }]]
-    set flush [dict get {west xMin east xMax south yMin north yMax} $edge]
-    if {[[$shape getTechLayer] getName] ne $layer || $offset > 1 || [$shape $flush] != [$die $flush]} {
-        lappend moved $name
-    }
-}
-if {[llength $moved]} {
-    error "[llength $moved] pins are not where the pin table puts them: [lrange $moved 0 9]"
-}
-puts "floorplan: [dict size $pin_boxes] pins placed from $pin_table"
+place_table_pins $pin_table
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
