@@ -38,6 +38,7 @@ set pin_access_macros [list $lane_macro]
 
 # placement
 set place_density 0.80
+set scan_chains flow/scan_chains.tcl
 set hold_buffer BUFx2_ASAP7_75t_R
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
 set scan_flop_master {SDFHx%s_ASAP7_75t_%s}

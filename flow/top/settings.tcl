@@ -33,6 +33,9 @@ set pin_table flow/top/pin_table.csv
 # power grid
 set supply_pin_layer M9
 
+# placement
+set scan_chains flow/top/scan_chains.tcl
+
 # clock tree
 set gate_reach 10.0
 

@@ -1,0 +1,38 @@
+read_db $::env(FLOW_FLOORPLAN)/$::env(FLOW_TOP).odb
+
+read_sdc $::env(FLOW_SDC)
+# Scan enable is left free in the layout, so that the shift paths get hold
+# repair and its net a buffer tree from the electrical repair. It changes only
+# while the clocks are stopped between shift and capture, so its own paths are
+# not timed here. The modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+if {[info exists ::env(FLOW_PLACE_HOOK)]} {
+    source $::env(FLOW_PLACE_HOOK)
+}
+
+# global placement, timing driven with ideal clocks
+global_placement -timing_driven -density $place_density
+
+# chains stitched by place, then the placement refined for the new wires
+source $scan_chains
+global_placement -timing_driven -density $place_density -incremental
+
+# every port meets a buffer of its own, as the top expects of a hardened block
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
+# electrical repair, then setup repair on the legal placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# the setup repair can leave slews over the limit on the nets it has changed
+repair_design
+detailed_placement
+check_placement -verbose
