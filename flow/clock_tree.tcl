@@ -50,6 +50,33 @@ proc tree_nets {root} {
     return [list $trunk $leaves]
 }
 
+# leaf buffers of a tree, each with its arrival at the slow corner
+proc leaf_arrivals {leaves clock} {
+    set candidates {}
+    foreach net $leaves {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
+        set arrival [clock_arrival [get_pins "[$driver getName]/Y"] $clock slow]
+        if {$arrival ne ""} {
+            lappend candidates [list $driver $arrival]
+        }
+    }
+    return $candidates
+}
+
+# a clock buffer of its own for one macro's clock pins, on the feed's input net
+proc macro_clock_buffer {master index feed pins} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] clock_macro_buffer_$index]
+    set net [odb::dbNet_create $::block clock_macro_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [input_net $feed]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    return $buffer
+}
+
 proc clock_root {net} {
     while {1} {
         set driver [net_driver $net]

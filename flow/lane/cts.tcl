@@ -48,12 +48,6 @@ move_clock_gates $gate_reach
 detailed_placement
 
 # clock tree
-# Sign-off holds every clock pin to 60 ps of slew at the typical corner, and
-# the release's leaves of 32 registers held to 84 ps at the slow corner met it.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set tree_skew 25
-set sink_slew 84
-set leaf_size 32
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
     -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
 
@@ -64,15 +58,7 @@ lassign [tree_nets $clock_net] trunk leaves
 # the leaf buffers within reach of the macro's clock pins, the one taken
 # brings the arrival, with about 1 ps a micron of wire, nearest the mean.
 estimate_parasitics -placement
-set candidates {}
-foreach net $leaves {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
-    set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk slow]
-    if {$arrival ne ""} {
-        lappend candidates [list $driver $arrival]
-    }
-}
+set candidates [leaf_arrivals $leaves clk]
 set target [expr {[tcl::mathop::+ {*}[lmap candidate $candidates { lindex $candidate 1 }]] / [llength $candidates]}]
 set wire_delay 1.0
 set reach 20.0
@@ -98,21 +84,14 @@ dict for {name pins} $macro_clocks {
         }
     }
     lassign $chosen neighbour distance arrival
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clock_macro_buffer_$count]
-    set net [odb::dbNet_create $block clock_macro_net_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [input_net $neighbour]
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        $pin connect $net
-    }
+    set buffer [macro_clock_buffer $macro_buffer $count $neighbour $pins]
     # at the macro's clock pins, so the long wire hangs on the leaf's stronger driver
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     puts [format "clock tree: %s fed beside %s, %.1f um away, at %.1f ps against %.1f ps" $name \
         [$neighbour getName] $distance $arrival $target]
     incr count
-    lappend leaves $net
+    lappend leaves [[$buffer findITerm Y] getNet]
 }
 
 # port registers near the mean arrival
@@ -133,24 +112,8 @@ estimate_parasitics -placement
 
 report_lane_tree $out clk
 file rename -force $out/tree.txt $out/tree_before_repair.txt
-with_file $out/before_repair.txt {
-    report_clock_latency -digits 1
-    foreach corner {slow fast} {
-        report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
-    }
-    report_tns -min -digits 1
-    report_checks -path_delay min -group_path_count 30 -digits 1
-}
 
-# timing repair with both corners loaded
-repair_timing -setup -hold -hold_margin $cts_hold_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+source flow/tree_repair.tcl
 
-write_db $out/$top.odb
-write_def $out/$top.def
-
-report_stage $out
 report_lane_tree $out clk
 report_lane_paths $out slow

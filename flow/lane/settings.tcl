@@ -48,6 +48,12 @@ set scan_band 6.0
 set sync_first_stage {^(.*_sync)\.first_stage\$}
 
 # clock tree
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner, and
+# the release's leaves of 32 registers held to 84 ps at the slow corner met it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_skew 25
+set sink_slew 84
+set leaf_size 32
 set gate_reach 8.0
 set leaf_reach 40.0
 

@@ -54,14 +54,6 @@ move_clock_gates $gate_reach
 detailed_placement
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Sign-off holds every clock pin to 60 ps of slew at the typical corner.
-# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32.
-# Typical slew is about two thirds of the slow corner's, and sinks held to
-# 90 ps there still left eight pins at 60.3 ps, so they are held to 84 ps.
-set tree_skew 40
-set sink_slew 84
-set leaf_size 32
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_inverters \
     -max_skew $tree_skew -max_sink_slew $sink_slew -sink_clustering_size $leaf_size -apply_ndr none
 
@@ -75,15 +67,7 @@ lassign [tree_nets $core_net] trunk leaves
 # arrival, with the wire to the macro at about 1 ps a micron, nearest the
 # mean arrival of all candidates.
 estimate_parasitics -placement
-set candidates {}
-foreach net $leaves {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} continue
-    set arrival [clock_arrival [get_pins "[$driver getName]/Y"] clk_core slow]
-    if {$arrival ne ""} {
-        lappend candidates [list $driver $arrival]
-    }
-}
+set candidates [leaf_arrivals $leaves clk_core]
 set target [expr {[tcl::mathop::+ {*}[lmap candidate $candidates { lindex $candidate 1 }]] / [llength $candidates]}]
 set wire_delay 1.0
 set reach 30.0
@@ -120,14 +104,7 @@ dict for {name pins} $macro_clocks {
         set chosen [list [lindex $nearest 0] $nearest_distance [lindex $nearest 1]]
     }
     lassign $chosen neighbour distance arrival
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clock_macro_buffer_$count]
-    set net [odb::dbNet_create $block clock_macro_net_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [input_net $neighbour]
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        $pin connect $net
-    }
+    set buffer [macro_clock_buffer $macro_buffer $count $neighbour $pins]
 
     # a buffer for a far macro stands at the macro, so the long wire hangs on the stronger trunk buffer
     if {$distance > $near} {
@@ -139,7 +116,7 @@ dict for {name pins} $macro_clocks {
     puts [format "clock tree: %s fed beside %s, %.1f um away, at %.1f ps against %.1f ps" $name \
         [$neighbour getName] $distance $arrival $target]
     incr count
-    lappend leaves $net
+    lappend leaves [[$buffer findITerm Y] getNet]
 }
 
 # lane blocks
@@ -267,27 +244,9 @@ report_tree $out clk_core $macro_pins
 report_lanes $out $lane_pins $insertion
 file rename -force $out/tree.txt $out/tree_before_repair.txt
 file rename -force $out/lanes.txt $out/lanes_before_repair.txt
-with_file $out/before_repair.txt {
-    report_clock_latency -digits 1
-    foreach corner {slow fast} {
-        report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
-    }
-    report_tns -min -digits 1
-    report_checks -path_delay min -group_path_count 30 -digits 1
-}
 
-# timing repair with both corners
-# The hold margin covers the extraction after routing, which the placement
-# estimate does not see.
-repair_timing -setup -hold -hold_margin $cts_hold_margin
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
+source flow/tree_repair.tcl
 
-write_db $out/$top.odb
-write_def $out/$top.def
-
-report_stage $out
 report_tree $out clk_core $macro_pins
 report_lanes $out $lane_pins $insertion
 source flow/top/paths.tcl

@@ -37,6 +37,14 @@ set supply_pin_layer M9
 set scan_chains flow/top/scan_chains.tcl
 
 # clock tree
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner.
+# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32.
+# Typical slew is about two thirds of the slow corner's, and sinks held to
+# 90 ps there still left eight pins at 60.3 ps, so they are held to 84 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_skew 40
+set sink_slew 84
+set leaf_size 32
 set gate_reach 10.0
 
 # routing
