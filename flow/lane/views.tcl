@@ -1,4 +1,5 @@
 source flow/lane/settings.tcl
+source flow/libraries.tcl
 
 set top $::env(FLOW_TOP)
 set platform $::env(FLOW_PLATFORM)
@@ -13,10 +14,7 @@ set routed [file exists $stage/$top.spef]
 # no blockage, and each shape there must be part of a supply pin, so the top
 # can route M7 between the straps.
 if {$view eq "abstract"} {
-    read_lef $platform/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
+    read_cell_lefs
     read_lef $platform/lef/$lane_macro.lef
     read_db $stage/$top.odb
     set block [ord::get_db_block]
@@ -99,17 +97,9 @@ if {$view eq "abstract"} {
 # Each corner has a session of its own with only its own libraries, so that
 # no arc of a model comes from another corner.
 set corner [string toupper $view]
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
+read_cell_lefs
 read_lef $platform/lef/$lane_macro.lef
-foreach vt {R L SL} {
-    foreach group {INVBUF_%sVT_%s_nldm_220122.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                   AO_%sVT_%s_nldm_211120.lib.gz OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
-        read_liberty $platform/lib/asap7sc7p5t_[format $group $vt $corner]
-    }
-}
+read_cell_liberty $corner
 # the level macro has a typical view only, which stands in at every corner
 read_liberty $platform/lib/$lane_macro.lib
 read_db $stage/$top.odb

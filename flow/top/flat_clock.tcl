@@ -1,18 +1,14 @@
 source flow/settings.tcl
 source flow/top/settings.tcl
 source flow/reports.tcl
+source flow/libraries.tcl
 set platform $::env(FLOW_PLATFORM)
 
 # both levels flat: the top's routed netlist with every lane copy as the
 # lane's own routed netlist, each with its extracted parasitics
 define_corners slow fast
 foreach {corner kit_corner} {slow SS fast FF} {
-    foreach vt {R L SL} {
-        foreach group {INVBUF_%sVT_%s_nldm_220122.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                       AO_%sVT_%s_nldm_211120.lib.gz OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $platform/lib/asap7sc7p5t_[format $group $vt $kit_corner]
-        }
-    }
+    read_cell_liberty $kit_corner $corner
     read_liberty -corner $corner $platform/lib/$pool_macro.lib
     read_liberty -corner $corner $platform/lib/fakeregfile_128x64.lib
 }
