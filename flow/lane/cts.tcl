@@ -2,30 +2,7 @@ source flow/lane/settings.tcl
 source flow/corners.tcl
 source flow/lane/reports.tcl
 source flow/clock_tree.tcl
-
-set top $::env(FLOW_TOP)
-set out $::env(FLOW_OUT)
-read_db $::env(FLOW_PLACE)/$top.odb
-read_sdc $::env(FLOW_SDC)
-# scan enable stays free in the layout, as in placement
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-source $platform/setRC.tcl
-set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
-
-# The tree keeps to M4 to M6, and clock wires are estimated at M5's
-# resistance, since the platform's 51 ohm/um clock value would size the tree
-# for wires almost three times as resistive as the ones it gets.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
-
-if {[info exists ::env(FLOW_PLACE_HOOK)]} {
-    source $::env(FLOW_PLACE_HOOK)
-}
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/tree_setup.tcl
 
 # macro clock pins
 # The tree builder would put the macros on a tree of their own, clocked well

@@ -4,29 +4,7 @@ source flow/top/corners.tcl
 source flow/reports.tcl
 source flow/top/reports.tcl
 source flow/clock_tree.tcl
-
-set top $::env(FLOW_TOP)
-read_db $::env(FLOW_PLACE)/$top.odb
-read_sdc $::env(FLOW_SDC)
-# scan enable stays free in the layout, as at placement
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-source $platform/setRC.tcl
-set_dont_use [split [string trim [read [open $platform/dont_use.txt]]] "\n"]
-
-# The trunk keeps to M5 and above, and clock wires are estimated at M5's
-# resistance, since the platform's 51 ohm/um clock value would size the tree
-# for wires almost three times as resistive as the ones it gets.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
-
-if {[info exists ::env(FLOW_PLACE_HOOK)]} {
-    source $::env(FLOW_PLACE_HOOK)
-}
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/tree_setup.tcl
 
 # macro and block clock pins
 # The tree builder would put the pool macros and the lane blocks on a tree
@@ -239,7 +217,6 @@ set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set out $::env(FLOW_OUT)
 report_tree $out clk_core $macro_pins
 report_lanes $out $lane_pins $insertion
 file rename -force $out/tree.txt $out/tree_before_repair.txt
