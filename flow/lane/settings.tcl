@@ -34,9 +34,11 @@ set signal_layers M2-M6
 set top_signal_layer M6
 set clock_layers M4-M6
 set supply_pin_layer M7
+set pin_access_macros [list $lane_macro]
 
 # placement
 set place_density 0.80
+set scan_chains flow/scan_chains.tcl
 set hold_buffer BUFx2_ASAP7_75t_R
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
 set scan_flop_master {SDFHx%s_ASAP7_75t_%s}
@@ -46,6 +48,13 @@ set scan_band 6.0
 set sync_first_stage {^(.*_sync)\.first_stage\$}
 
 # clock tree
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner, and
+# the release's leaves of 32 registers held to 84 ps at the slow corner met it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_skew 25
+set sink_slew 84
+set leaf_size 32
+set gate_reach 8.0
 set leaf_reach 40.0
 
 # hold margin kept inside the block over what the top needs, since hold
@@ -58,3 +67,4 @@ set cts_hold_margin [expr {10 + $block_hold_margin}]
 set route_hold_margin [expr {10 + $block_hold_margin}]
 set routed_hold_margin [expr {10 + $block_hold_margin}]
 set routed_hold_goal [expr {8 + $block_hold_margin}]
+set stitch_hold_margin [expr {12.0 + $block_hold_margin}]

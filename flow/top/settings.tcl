@@ -32,3 +32,28 @@ set pin_table flow/top/pin_table.csv
 
 # power grid
 set supply_pin_layer M9
+
+# placement
+set scan_chains flow/top/scan_chains.tcl
+
+# clock tree
+# Sign-off holds every clock pin to 60 ps of slew at the typical corner.
+# Leaves of 64 registers reached 62 ps there, so a leaf drives at most 32.
+# Typical slew is about two thirds of the slow corner's, and sinks held to
+# 90 ps there still left eight pins at 60.3 ps, so they are held to 84 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_skew 40
+set sink_slew 84
+set leaf_size 32
+set gate_reach 10.0
+
+# routing
+set pin_access_macros [list $pool_macro]
+
+# hold margins of the repairs after the tree, on the global routes and on
+# the extracted routes
+set cts_hold_margin 10
+set route_hold_margin 20
+set routed_hold_margin 10
+set routed_hold_goal 8.0
+set stitch_hold_margin 12.0
