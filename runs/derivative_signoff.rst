@@ -71,6 +71,33 @@ the survivors are argued to change no output.
 Levels. The top's ``levels`` check is open until the lane's own run passes on
 the same GDS and RTL.
 
+Second whole run
+----------------
+
+``make -k signoff`` on a clean clone of commit 1495844, with the stale row
+gone, the stalls cases of every lane and table entry, and the top's first
+record, built both levels again from an empty build folder. The lane's
+DEF and the top's DEF came out the same files as in the first pass.
+
+========== ===================================== =============================================
+Level      Verdict                               Checks not passed
+========== ===================================== =============================================
+lm_lane    **SIGNOFF PASS**, 28 passed           none; mutants 27 of 30 and 17 of 20, the
+                                                 record within its bounds
+lamegor_me OPEN, 28 passed                       ``power`` and ``ir``, both on the pending list
+_l8                                              with the limit as their cause; ``levels``,
+                                                 ``goals`` (the outline among them) and
+                                                 ``record`` passed
+========== ===================================== =============================================
+
+The top's figures are those of its first run: setup +31.2 ps, hold +11.0
+ps, 66,463 cells, mutants 27 of 30 and 19 of 20. The lane took 16 minutes
+and the top 75 minutes at four jobs, beside a CI run. The sources of that
+commit and of the head build the same databases: after the stage scripts of
+both levels were shared (commits fcfd6a8 to 0d4447c), every stage's DEF, the
+lane's views, both SPEF files and both final netlists came out byte for byte
+the same.
+
 Own checks
 ----------
 

@@ -20,14 +20,20 @@ flat level, is commit 9af8599 and is built from that commit (section Release
 The derivative has had its trial netlist and its first full pass: both
 levels are synthesized, placed, routed and streamed to GDS, the top with the
 lane's GDS merged, and `signoff run` has run whole at `lm_lane` and then at
-`lamegor_me_l8`. It is **not signed off**. Its closure and release follow.
+`lamegor_me_l8`. In the second whole run, `make -k signoff` on a clean clone
+of commit 1495844, the lane gave **SIGNOFF PASS** (28 checks) and the top
+**SIGNOFF OPEN** (28 checks passed, `power` and `ir` open on the pending
+list). The derivative is **not signed off**. Its closure and release
+follow.
 
 ## Derivative targets
 
 Measured by the first whole sign-off of both levels (`lm_lane` on a clean
 clone of commit 635e1c5, `lamegor_me_l8` on a clean clone of 5d1aa1b, both
 `--record`) and by the own checks on the same databases
-([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). Placed timing
+([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). The second
+whole run, on a clean clone of 1495844, built the same DEF files and gave
+the same figures but for the lane's mutants, and the head builds them too. Placed timing
 comes from each level's flow
 ([runs/lm_lane_closure.rst](runs/lm_lane_closure.rst),
 [runs/lamegor_me_l8.rst](runs/lamegor_me_l8.rst)).
@@ -51,9 +57,10 @@ comes from each level's flow
 | cells, at most 22,000 for the lane and 134,000 for the top | 11,399 and 66,463 (buffers and ties aside) | sign-off `size` |
 
 Closed at both levels: function (bench, gate simulation, coverage at 100%
-of lines and branches, mutants 27 of 30 and 19 of 20 at the top), equivalence,
-RTL, structure, crossings, constraints, slack, clocks, electrical, routing,
-DRC and LVS. Open, each listed in `signoff/pending`:
+of lines and branches, mutants 27 of 30 at each level), equivalence, RTL,
+structure, crossings, constraints, slack, clocks, electrical, routing, DRC,
+LVS, the top's `levels` check and its goals, the outline among them. Open,
+each listed in `signoff/pending`:
 
 - The top's `power` and `ir` checks stop on the top's locked limits, which
   give the level macros a power although they stand inside the lane
@@ -63,9 +70,9 @@ DRC and LVS. Open, each listed in `signoff/pending`:
   share of 1.2% (VDD 1.63%, VSS 3.43%), worst in the south row of lanes on
   VSS and between pool banks 0 and 1. The grid's closure follows.
 - The lane's first whole run failed `record` on a stale pending row and left
-  `mutants` open at 25 of 30, so the top's `levels` check was open. Both are
-  mended in the sources (the row is gone and the bench catches 27 of the
-  lane's 30), and the next whole run judges them.
+  `mutants` open at 25 of 30, so the top's `levels` check was open. The row
+  went, and cases on every lane and table entry catch 27 of the lane's 30;
+  the second whole run passed all three.
 
 ## Building and testing
 
