@@ -166,6 +166,9 @@ core clock arrival of 256.8 ps at SS. These checks took 24 minutes on 4 jobs.
 .. image:: lamegor_me_l8_routed.png
    :width: 60%
 
+The picture is the routed top of the merged sources, which the first whole
+sign-off judged (``derivative_signoff.rst``), with the same floorplan.
+
 ``make top-scan-shift`` links the top's final netlist with the lane's into
 one flat netlist and shifts every chain with the release's scan shift check.
 It passed in 26 s: 17 chains of 2,279 to 2,281 flops on the core clock and
