@@ -119,7 +119,16 @@ level read          two macros, read data through at most 2 gates to the read re
 latency             11 cycles (12)                                                        pass
 floorplan and scan  lane and top, pins, macros, keep-outs, layers, chains                 pass
 top drop            VDD 11.40 mV (1.63%), VSS 23.99 mV (3.43%) against 1.2%               miss
+drop split          the lane's 0.40% and 0.41% of 0.8%; no report of the top, whose        miss
+                    sign-off drop check stopped
 =================== ===================================================================== ======
+
+The second whole run's ``make -k checks checks-bad`` gave the same figures.
+Two of its bad cases failed for a fault of their own: the clock insertion
+case read release 1.2's flat netlist, which a clean build of the head does
+not have, and the four-state case edited the final netlist, whose cells
+list their output last, so the edit broke the next cell. Both now take the
+synthesized netlists of the two levels, and both fail as they should.
 
 The flat timing reads the top's final netlist and SPEF with each lane
 instance's netlist and SPEF in place, one corner a session, and matches the
