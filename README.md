@@ -68,7 +68,9 @@ each listed in `signoff/pending`:
   which the project does not change.
 - The top's own static drop, estimated with the lanes as loads, misses its
   share of 1.2% (VDD 1.63%, VSS 3.43%), worst in the south row of lanes on
-  VSS and between pool banks 0 and 1. The grid's closure follows.
+  VSS and between pool banks 0 and 1. The grid's closure follows. The own
+  check of the drop split has no report of the top to read while the top's
+  drop check stops.
 - The lane's first whole run failed `record` on a stale pending row and left
   `mutants` open at 25 of 30, so the top's `levels` check was open. The row
   went, and cases on every lane and table entry catch 27 of the lane's 30;
