@@ -92,9 +92,9 @@ unlisted negative slack), `signoff run --early` on each placed level, the
 scan shift through the lane's chains, the equivalence of each level's final
 netlist with its RTL, the floorplan and scan check of both levels and the
 quick own checks. Each own check also runs on a bad input that it must fail.
-On this machine it took 27.2 minutes on a clean clone of commit 6643719 with
-an empty HOME, beside the top's whole sign-off run (23.3 minutes at 1495844
-beside the lane's). CI leaves out only what `make
+On this machine it took 24.1 minutes on a clean clone of commit d98809b with
+an empty HOME (27.2 minutes at 6643719 beside the top's whole sign-off
+run). CI leaves out only what `make
 signoff` adds: the GDS of both levels, the whole sign-off runs and the own
 checks that read their results or take several minutes (flat timing, clock
 insertion, the four-state run, the drop split and the top's drop).
