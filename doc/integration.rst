@@ -60,10 +60,11 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time. Each must stay low
-for at least four clk_fabric periods (11.43 ns). The block synchronizes the
-release in each domain itself, and the fabric reset reaches ``ahb_hreadyout``
-and ``ahb_hresp`` only through its synchronizer and the two registers that
-drive them. The bus master must present IDLE while ``rst_fabric_n`` is low,
+for at least four clk_fabric periods and eleven clk_core periods, which is
+11.43 ns at the rated clocks. The block synchronizes the release in each
+domain itself, and the fabric reset reaches ``ahb_hreadyout`` and
+``ahb_hresp`` only through its synchronizer and the two registers that drive
+them. The bus master must present IDLE while ``rst_fabric_n`` is low,
 as AHB-Lite requires. The interface description says what each reset clears
 and how transfers around it end.
 

@@ -59,29 +59,35 @@ at the same edge.
 Clocks and resets
 -----------------
 
+clk_core is rated at 1.05 GHz and clk_fabric at 350 MHz. Either clock may
+run below its rated frequency, in any phase relation to the other.
+
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain.
 
 =============== ============================ ================================================
 Reset           Minimum low time             What it clears
 =============== ============================ ================================================
-rst_core_n      4 clk_fabric periods (11.43  every book, the pool, busy and releasing marks,
-                ns), which is also 11 or     queues, the symbol map (all entries invalid),
-                more clk_core periods        the bases, the counters and the core side of
-                                             the bridge
-rst_fabric_n    4 clk_fabric periods         the AHB-Lite side of the bridge only
+rst_core_n      4 clk_fabric periods and 11  every book, the pool, busy and releasing marks,
+                clk_core periods             queues, the symbol map, the bases, the counters
+                                             and the core side of the bridge. Every MAP,
+                                             BASE and counter word then reads zero
+rst_fabric_n    4 clk_fabric periods and 11  the AHB-Lite side of the bridge only
+                clk_core periods
 =============== ============================ ================================================
 
-The core reset must reach the fabric side through its synchronizer so that a
-register transfer in flight ends with ERROR, which sets its minimum length.
-The fabric reset only has to clear the fabric flops, and the core side sees
-the request fall through its own synchronizer.
+At the rated clocks the 4 clk_fabric periods (11.43 ns) are the longer. The
+core reset must reach the fabric side through its synchronizer so that a
+register transfer in flight ends with ERROR. The fabric reset must hold the
+request low until the core side has seen it fall through its own
+synchronizer and dropped its acknowledge.
 
 While ``rst_core_n`` is low, ``rpl_tready`` and ``ord_tready`` are low,
-``fill_tvalid`` is low and every AHB-Lite transfer ends with ERROR. These
-flags fall within the cycle in which the reset pin falls, because each is
-gated by the asynchronously asserted reset. Records accepted before the reset
-and not yet answered are lost, and so are fill records not yet taken.
+``fill_tvalid`` is low and AHB-Lite transfers end with ERROR, apart from the
+late OKAY that Requests that meet gives. The stream flags fall within the
+cycle in which the reset pin falls, because each is gated by the
+asynchronously asserted reset. Records accepted before the reset and not yet
+answered are lost, and so are fill records not yet taken.
 
 ``ahb_hreadyout`` and ``ahb_hresp`` are registers on clk_fabric, and the
 fabric reset reaches them only through its synchronizer, whose output falls
