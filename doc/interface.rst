@@ -145,8 +145,9 @@ Bits      Field    Meaning
 Fill records
 ------------
 
-A fill beat holds two records. A beat with one record has it in bits 127:0
-and an idle record in bits 255:128.
+A fill beat holds two records, and every beat carries at least one. A beat
+with one record has it in bits 127:0 and an idle record in bits 255:128. An
+idle record is all zero.
 
 ========= ========== ==========================================================
 Bits      Field      Meaning
@@ -179,7 +180,9 @@ Reason  Name           Cause
 ======= ============== ===============================================================
 
 Records of one instrument leave in the order of the events that caused them.
-Records of different instruments may leave in any order.
+The fill records of one trade leave in walk order, and those of each level in
+queue order from the head. Records of different instruments may leave in any
+order.
 
 Registers
 ---------
@@ -255,20 +258,26 @@ amend)                                              level still in flight: where
                                                     A second amend of one level waits in the lane until the
                                                     sequencer has executed the first insert, which changes only
                                                     timing
-insert for a slot whose closing record (last fill,  rejected as busy or accepted, depending on timing. A strategy
-cancelled, or reject of its insert) has not left    reuses a slot only after its closing record
+insert for a slot whose closing record (last fill   rejected as busy or accepted, depending on timing. A strategy
+or total-full reject of its insert) has not left    reuses a slot only after its closing record
 the block
 cancel of an order that a trade accepted earlier    partly filled: cancelled with the remaining size. Completely
 has filled                                          filled: reject, reason no order
 second cancel of one slot                           reject, reason no order
 cancel at a price other than the order's            reject, reason no order
-cancel of a slot whose earlier cancel has not yet   reject, reason no order, whatever its price, since the slot
-been answered                                       is releasing. A strategy waits for the first cancel's record
+cancel of a slot whose earlier cancel has not yet   reject, reason no order, whatever its price, while the first
+been answered                                       cancel has not been executed, since the slot is releasing.
+                                                    Once the first has been executed, the second is taken as any
+                                                    other cancel, and applies to the new order where an insert
+                                                    of the slot was accepted in between. A strategy waits for
+                                                    the first cancel's record
 read or write of a word address that holds no       ERROR, and nothing changes. The response is the same with
 register, or write to a read-only register          the core side busy, slow or in reset, and before or after
                                                     an OKAY transfer
-AHB-Lite transfer while rst_core_n is low, or       ERROR
-meeting its assertion
+AHB-Lite transfer while rst_core_n is low, or       ERROR, except that a transfer that the core side executed
+meeting its assertion                               before the pin fell may end with OKAY, with its read data
+                                                    from before the reset, at one of the first three clk_fabric
+                                                    edges after the fall
 AHB-Lite transfer in its data phase when            abandoned. ``ahb_hreadyout`` is high from the next fabric edge,
 rst_fabric_n falls                                  or ends an ERROR response already begun, and a write may or
                                                     may not take effect
@@ -277,14 +286,21 @@ AHB-Lite transfer while rst_fabric_n is low         not taken. The master must p
 AHB-Lite transfer in the cycles after               ERROR for a transfer sampled at the first or second fabric
 rst_fabric_n rises                                  edge after the rise, normal from the third. Never an OKAY
                                                     that was not executed
-AHB-Lite transfer in the cycles after               ERROR until the core reset has passed both
-rst_core_n rises                                    synchronizers, normal after it
+AHB-Lite transfer in the cycles after               ERROR for a transfer sampled up to the second clk_fabric edge
+rst_core_n rises                                    after the second clk_core edge after the rise, normal after
+                                                    it. Either count may be one edge more where the change comes
+                                                    too close to an edge of its domain to be sampled
 write to MAP[i] or BASE[i] during traffic           takes effect at one core edge. Records that reach symbol
                                                     matching after it use the new entry. The book holds offsets,
                                                     so a new base moves the whole book of that slot, and records
                                                     in flight may report prices from either base. Change an
                                                     entry only while its slot is idle
-read of a counter during traffic                    the value at the core edge at which the read executes
+read of a counter during traffic                    the value that the counter holds as the read executes at a
+                                                    core edge, before that edge updates it. A record counts in
+                                                    EVENTS from the fourth core edge after the edge that accepts
+                                                    it, and in DROPPED and UNMAPPED from the third, later while
+                                                    dispatch stalls. A fill record counts in FILLS from the
+                                                    second core edge after the edge at which it leaves
 two lanes using one pool bank                       served round robin, which changes only timing
 fills of different lanes                            leave in any order
 =================================================== ==============================================================

@@ -121,7 +121,7 @@ queue of the named level. If it is there, the order leaves the queue, T falls
 by its open size, the slot is freed and a cancelled record carries that open
 size. Otherwise the result is a reject with reason no order. This covers a
 free slot, an order at another level and an order that has already been
-filled. A cancel of a slot whose earlier cancel has not yet been answered is
+filled. A cancel of a slot whose earlier cancel has not yet been executed is
 rejected with reason no order whatever its price, as the interface
 description states under Requests that meet, so the model applies a cancel
 only after the record of the one before it on the same slot.
