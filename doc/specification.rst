@@ -199,6 +199,17 @@ The lane FIFO and the sequencer queue fall through when empty. The level
 read is one cycle from the address sampled by the macro (E4) to the
 registered data (E5).
 
+Throughput
+~~~~~~~~~~
+
+With the two replay records and the strategy record of each beat on three
+different lanes, the block takes three events a cycle (3000 per kcycle).
+This rate holds while the events make at most two records on the fill
+stream a cycle on average and ``fill_tready`` stays high, because a fill
+beat carries two records. A trade makes one fill record for each order that
+it touches, and a strategy record of a mapped symbol makes one acknowledge,
+cancelled or reject record.
+
 Dispatch
 ~~~~~~~~
 

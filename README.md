@@ -40,7 +40,7 @@ comes from each level's flow
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
-| multi-lane events per kcycle, at least 3000 | 3000, windows on every lane | bench `test=workload`, at both levels |
+| multi-lane events per kcycle, at least 3000, while the events make at most two records on the fill stream a cycle | 3000, windows on every lane | bench `test=workload`, at both levels |
 | single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 on lanes 0, 3, 4 and 7 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, in the lane's netlist | `make check-level-read` |
@@ -183,7 +183,7 @@ Every figure of release 1.2 stands in the releases table below.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
-| multi-lane events per kcycle, at least 3000 | 3000 | bench `test=workload` |
+| multi-lane events per kcycle, at least 3000, while the events make at most two records on the fill stream a cycle | 3000 | bench `test=workload` |
 | single-lane events per kcycle, at least 1000 | 1000, in windows of trades, inserts and cancels that follow each other on one level, the successors of a cancel included, and in the window with both streams on one lane (next row). A trade visits one shadow level a cycle, and the windows leave out the waits that the specification lists as contention | bench `test=single_lane` |
 | single-lane events per kcycle with both streams on one lane, at least 1000 (the sign-off's goal) | 1000: 400 beats on lane 4's two instruments, each with two replay records and a strategy record; inserts at levels the trades reach, cancels of the head, a middle order, the tail and the only order, amends behind trades and deltas in flight, trades that fill shadow orders partly and wholly (71 of 97 at a level whose T is a bound), deltas on levels with and without shadow orders, and rejects where no order fits the sequencer's rate (107 of the 400 strategy records). The window keeps the lane's pool work within the sequencer's rate (0.56 accesses and 0.88 sequencer cycles an event, as the model counts them, which the run prints), and leaves out the other contention that the specification lists: a trade that passes a bound level to a shadow level beyond it, an insert whose total could pass 16,383 while T is a bound, and a second amend of one level before the first insert has completed | bench `test=single_lane` |
 | events that follow a cancel on its level, at least 1000 (the sign-off's goal) | 1000: cancels of the head, a middle order, the tail and the only order, each followed at once by an insert or a trade at that level | bench `test=single_lane` |
