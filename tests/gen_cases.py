@@ -1398,11 +1398,11 @@ class MixedWindow:
         return self.work.word_total(key)
 
     def front(self, book):
-        """Walk positions of the first two levels that hold shadow orders, a bound T or a shadow bit not yet cleared."""
+        """Walk positions of the first two levels that hold shadow orders or a bound T."""
         found = []
         for position in range(64):
             key = self.key(book, position)
-            if self.work.bound(key) or self.word_total(key) or self.work.shadow(key):
+            if self.work.bound(key) or self.word_total(key):
                 found.append(position)
                 if len(found) == 2:
                     break
