@@ -752,6 +752,7 @@ module lamegor_me_tb;
         return;
       end
     end
+    if (command[12] && waited != 0) fail($sformatf("timed beat accepted %0d cycles late", waited));
     // accepted at the coming edge
     if (window_begin_armed) begin
       window_edge = core_cycle;

@@ -369,8 +369,9 @@ class Run:
                                self.bases[instrument] + offset, ignored, identity, self.stamp())
 
     def step(self, first=None, second=None, order=None, replay=None, gap=0, probe=False,
-             wait=True, valid=None, span=False):
-        """One accepting edge. replay forces a beat even when both halves are idle."""
+             wait=True, valid=None, span=False, prompt=False):
+        """One accepting edge. replay forces a beat even when both halves are idle, and prompt
+        fails the bench unless the beat is accepted at the first edge that sees it."""
         replay_valid = replay if replay is not None else (first is not None or second is not None)
         beat = (first or 0) | (second or 0) << 128
         before = [len(records) for records in self.engine.records]
@@ -412,6 +413,7 @@ class Run:
                 | int(order is not None) << 9
                 | int(probe) << 10
                 | int(span) << 11
+                | int(prompt) << 12
                 | gap << 16
                 | wait_instrument << 24
                 | wait_count << 32
@@ -2829,6 +2831,81 @@ def second_h_cases(run, slots):
     run.barrier()
 
 
+# Beats of a case timed edge by edge on one bid book, each as (edge, replay
+# record 0, replay record 1, strategy record), a record as ("delta", offset,
+# size), ("trade", offset, size), ("insert", offset, size, slot) or ("cancel",
+# offset, slot). The level at 16 empties at edge 34 and again at edge 64.
+EMPTIED_BEATS = (
+    (0, None, None, ("insert", 16, 43, 10)),
+    (2, None, None, ("insert", 16, 19, 146)),
+    (5, None, None, ("insert", 16, 45, 352)),
+    (8, None, None, ("insert", 16, 35, 23)),
+    (24, None, None, ("cancel", 16, 23)),
+    (26, ("delta", 16, 1159), None, ("insert", 16, 4938, 428)),
+    (28, None, None, ("insert", 19, 34, 391)),
+    (34, None, ("trade", 16, 2032), ("cancel", 16, 428)),
+    (36, ("trade", 16, 1682), ("trade", 16, 4098), ("insert", 16, 38, 392)),
+    (38, None, None, ("insert", 19, 35, 427)),
+    (61, ("trade", 16, 604), ("trade", 16, 71), ("insert", 16, 37, 411)),
+)
+EMPTIED_LAST = {"a": (64, ("trade", 16, 1145), None, ("insert", 16, 16345, 145)),
+                "b": (64, ("trade", 16, 1145), None, ("insert", 16, 14, 145))}
+EMPTIED_AFTER = {"a": (), "b": ((100, ("trade", 16, 100), None, None),)}
+
+
+def emptied_record(run, instrument, entry):
+    if entry is None:
+        return None
+    kind, offset = entry[:2]
+    if kind == "delta":
+        return run.delta(instrument, BID, offset, entry[2])
+    if kind == "trade":
+        return run.trade(instrument, BID, offset, entry[2])
+    if kind == "insert":
+        return run.insert(instrument, BID, offset, entry[2], entry[3])
+    return run.cancel(instrument, BID, offset, entry[2])
+
+
+def emptied_level_case(run, instrument, case):
+    """An insert right behind the trade that empties a level, after a core reset with A zero on every level.
+
+    The cancel of slot 428 at edge 34 empties level 16, and slot 392 joins it
+    with H = A = 1,159. At edge 64 the trade takes the 519 lots of H left and
+    fills slots 392 and 411, so the insert of slot 145 finds T at zero and is
+    acknowledged with H = 1,159: its 16,345 lots fit (case a), and a trade of
+    100 at edge 100 only consumes H (case b). Every beat must be accepted at
+    its edge, counted from the first.
+    """
+    run.begin(prefix=True, reset=False)
+    run.reset(RESET_CORE, 4, 300, marker=0x5CA7E000 + instrument)
+    run.reset_wait()
+    run.begin()
+    run.configure([instrument])
+    start = mark(run, instrument)
+    previous = None
+    for edge, first, second, order in EMPTIED_BEATS + (EMPTIED_LAST[case],) + EMPTIED_AFTER[case]:
+        gap = 0 if previous is None else edge - previous - 1
+        word = run.step(emptied_record(run, instrument, first), emptied_record(run, instrument, second),
+                        emptied_record(run, instrument, order), gap=gap, prompt=True)
+        if lm.field(word, 32, 16):
+            raise HazardError("beat at edge %d waits for a closing record" % edge)
+        previous = edge
+    wanted = [(ACK, 10, 43), (ACK, 146, 19), (ACK, 352, 45), (ACK, 23, 35), (CANCELLED, 23, 35), (ACK, 428, 4938),
+              (ACK, 391, 34), (FILL, 391, 34), (FILL, 10, 43), (FILL, 146, 19), (FILL, 352, 45), (FILL, 428, 1891),
+              (CANCELLED, 428, 3047), (ACK, 392, 38), (ACK, 427, 35), (FILL, 427, 35), (ACK, 411, 37),
+              (FILL, 392, 38), (FILL, 411, 37), (ACK, 145, 16345 if case == "a" else 14)]
+    expect(run, instrument, start, wanted, "insert behind the trade that empties its level, case %s" % case)
+    level = run.engine.peek(instrument, BID, 16)
+    if (level.aggregate, level.ahead) != (1159, 1159 if case == "a" else 1059):
+        raise HazardError("case %s leaves A %d and H %d" % (case, level.aggregate, level.ahead))
+    run.drain()
+
+
+def emptied_level_cases(run, instrument):
+    for case in "ab":
+        emptied_level_case(run, instrument, case)
+
+
 def build_hazards():
     run = Run("hazards", seed=41)
     run.begin()
@@ -3085,6 +3162,9 @@ def build_hazards():
     second_h_cases(run, slots)
     run.drain()
     run.counters()
+
+    # an insert behind the trade that empties its level, each case after a core reset
+    emptied_level_cases(run, 2)
     run.finish()
     return run
 
@@ -3899,6 +3979,9 @@ def build_contention():
     beside_cancel_cases(run, slots)
     run.drain()
     run.counters()
+
+    # an insert behind the trade that empties its level, on the far south lane
+    emptied_level_cases(run, 2 * far_lanes()[1])
     run.finish()
     return run
 
