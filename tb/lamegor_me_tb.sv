@@ -45,7 +45,8 @@ module lamegor_me_tb;
   localparam int FIGURE_WALK_BURST = 6;
   localparam int FIGURE_WALK_SPREAD = 7;
   localparam int FIGURE_CANCEL_SUCCESSOR = 8;
-  localparam int FIGURES = 9;
+  localparam int FIGURE_SPENT_SHORT = 9;
+  localparam int FIGURES = 10;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
@@ -1155,6 +1156,7 @@ module lamegor_me_tb;
             FIGURE_WALK_BURST: $display("FIGURE walk_trade_burst_cycles %0d", figure_value[figure]);
             FIGURE_WALK_SPREAD: $display("FIGURE walk_position_spread_cycles %0d", figure_value[figure]);
             FIGURE_CANCEL_SUCCESSOR: $display("FIGURE cancel_successor_events_per_kcycle %0d", figure_value[figure]);
+            FIGURE_SPENT_SHORT: $display("FIGURE spent_short_events_per_kcycle %0d", figure_value[figure]);
             default: begin
               fail($sformatf("unknown figure %0d", figure));
               finish_run();
@@ -1176,6 +1178,9 @@ module lamegor_me_tb;
           else if (figure == FIGURE_CANCEL_SUCCESSOR && figure_value[figure] < SINGLE_LANE_MIN)
             fail($sformatf("rate after cancels %0d events per kcycle, below %0d", figure_value[figure],
                            SINGLE_LANE_MIN));
+          else if (figure == FIGURE_SPENT_SHORT && figure_value[figure] < SINGLE_LANE_MIN)
+            fail($sformatf("rate behind trades spent short of their price %0d events per kcycle, below %0d",
+                           figure_value[figure], SINGLE_LANE_MIN));
           else if (figure == FIGURE_LATENCY && figure_value[figure] > LATENCY_MAX)
             fail($sformatf("fill latency %0d cycles, above %0d", figure_value[figure], LATENCY_MAX));
         end

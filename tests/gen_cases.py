@@ -46,7 +46,9 @@ FIGURE_SPENT_BURST = 5
 FIGURE_WALK_BURST = 6
 FIGURE_WALK_SPREAD = 7
 FIGURE_CANCEL_SUCCESSOR = 8
-SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR)
+FIGURE_SPENT_SHORT = 9
+SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR,
+                       FIGURE_SPENT_SHORT)
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -1804,6 +1806,102 @@ class MixedWindow:
         return self.counts
 
 
+class LaneRounds:
+    """Rounds of beats on the two instruments of one lane, measured over all but the first and last few.
+
+    LaneWork follows every record, so a round that the specification lets
+    wait, or pool work past the sequencer's rate, stops the generator. Table
+    entries are let run out, since issue then only waits for an update. A
+    slot is used once a window, so that no beat waits for a closing record.
+    """
+
+    WARM = 4
+    TAIL = 4
+
+    def __init__(self, run, slots, lane, seed):
+        self.run = run
+        self.slots = slots
+        self.lane = lane
+        self.random = random.Random(seed)
+        self.first, self.second = lane_instruments(lane)
+        self.used = set()
+        self.work = None
+
+    def take(self):
+        slot = self.slots.take()
+        while slot in self.used or self.run.engine.busy(slot):
+            slot = self.slots.take()
+        self.used.add(slot)
+        return slot
+
+    def delta(self, instrument, side=None):
+        side = self.random.randrange(2) if side is None else side
+        return self.run.delta(instrument, side, self.random.randrange(64), self.random.randint(0, 900))
+
+    def deltas(self, instrument, count=2):
+        return tuple(self.delta(instrument) for _ in range(count))
+
+    def clear(self):
+        for instrument in (self.first, self.second):
+            tidy(self.run, instrument)
+        self.used = set()
+
+    def setup(self, orders):
+        """Inserts given as (instrument, side, offset, size), one a beat, then a drained lane."""
+        placed = []
+        for instrument, side, offset, size in orders:
+            slot = self.take()
+            self.run.step(order=self.run.insert(instrument, side, offset, size, slot))
+            placed.append(slot)
+        self.run.drain()
+        return placed
+
+    def measure(self, figure, rounds, name):
+        """rounds yields each round as a list of beats, a beat as (replay records, strategy record or None)."""
+        run = self.run
+        self.work = LaneWork(run, waits=False)
+        beats = [list(round_beats) for round_beats in rounds]
+        for index, round_beats in enumerate(beats):
+            if index == self.WARM:
+                run.window(False, figure)
+            if index == len(beats) - self.TAIL:
+                run.window(True, figure)
+            for replay, order in round_beats:
+                for record in replay:
+                    self.work.add(record, False)
+                if order is not None:
+                    self.work.add(order, True)
+                run.step(*replay, order=order)
+        run.drain()
+        self.work.check("%s on lane %d" % (name, self.lane))
+
+
+def spent_short_window(run, slots, lane, seed):
+    """Trades of 1 lot priced at ask 50 over shadow levels at 10 and 20 to 40, each spent at 10 on a held head.
+
+    The first instrument's ask side holds 16,000 lots at 10, which a trade of
+    1 has filled once, and 9 lots at each of 20 to 40, all with A and H zero.
+    Each round is a beat of such a trade and a delta of the second
+    instrument, then a beat of two of its deltas.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    rounds.clear()
+    rounds.setup([(first, ASK, 10, 16000)] + [(first, ASK, offset, 9) for offset in range(20, 41)])
+    run.step(run.trade(first, ASK, 10, 1))
+    run.drain()
+
+    def round_beats():
+        for _ in range(200):
+            yield [((run.trade(first, ASK, 50, 1), rounds.delta(second)), None), (rounds.deltas(second), None)]
+
+    start = mark(run, first)
+    rounds.measure(FIGURE_SPENT_SHORT, round_beats(), "trades spent short of their price")
+    if len(outcome(run, first, start)) != 200 or run.engine.peek(first, ASK, 10).total != 16000 - 201:
+        raise HazardError("trades spent short of their price on lane %d fill more than the held head" % lane)
+    rounds.clear()
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -1867,16 +1965,21 @@ def build_single_lane():
         lane_stations = Stations(run, slots, lane, 26 + lane)
         lane_stations.window()
         lane_stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
+
+    # both far lanes, trades spent short of their price
+    for lane in far_lanes():
+        spent_short_window(run, slots, lane, 60 + lane)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
     run.figure(FIGURE_SAME_LEVEL)
     run.figure(FIGURE_CANCEL_SUCCESSOR)
+    run.figure(FIGURE_SPENT_SHORT)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
-    run.require_lanes(FIGURE_SAME_LEVEL, far_lanes())
-    run.require_lanes(FIGURE_MIXED, far_lanes())
+    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT):
+        run.require_lanes(figure, far_lanes())
     return run
 
 
