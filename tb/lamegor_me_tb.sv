@@ -46,7 +46,8 @@ module lamegor_me_tb;
   localparam int FIGURE_WALK_SPREAD = 7;
   localparam int FIGURE_CANCEL_SUCCESSOR = 8;
   localparam int FIGURE_SPENT_SHORT = 9;
-  localparam int FIGURES = 10;
+  localparam int FIGURE_LEVEL_UPDATE = 10;
+  localparam int FIGURES = 11;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
@@ -1157,6 +1158,7 @@ module lamegor_me_tb;
             FIGURE_WALK_SPREAD: $display("FIGURE walk_position_spread_cycles %0d", figure_value[figure]);
             FIGURE_CANCEL_SUCCESSOR: $display("FIGURE cancel_successor_events_per_kcycle %0d", figure_value[figure]);
             FIGURE_SPENT_SHORT: $display("FIGURE spent_short_events_per_kcycle %0d", figure_value[figure]);
+            FIGURE_LEVEL_UPDATE: $display("FIGURE level_update_events_per_kcycle %0d", figure_value[figure]);
             default: begin
               fail($sformatf("unknown figure %0d", figure));
               finish_run();
@@ -1181,6 +1183,9 @@ module lamegor_me_tb;
           else if (figure == FIGURE_SPENT_SHORT && figure_value[figure] < SINGLE_LANE_MIN)
             fail($sformatf("rate behind trades spent short of their price %0d events per kcycle, below %0d",
                            figure_value[figure], SINGLE_LANE_MIN));
+          else if (figure == FIGURE_LEVEL_UPDATE && figure_value[figure] < SINGLE_LANE_MIN)
+            fail($sformatf("rate with level word updates %0d events per kcycle, below %0d", figure_value[figure],
+                           SINGLE_LANE_MIN));
           else if (figure == FIGURE_LATENCY && figure_value[figure] > LATENCY_MAX)
             fail($sformatf("fill latency %0d cycles, above %0d", figure_value[figure], LATENCY_MAX));
         end

@@ -47,8 +47,9 @@ FIGURE_WALK_BURST = 6
 FIGURE_WALK_SPREAD = 7
 FIGURE_CANCEL_SUCCESSOR = 8
 FIGURE_SPENT_SHORT = 9
+FIGURE_LEVEL_UPDATE = 10
 SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR,
-                       FIGURE_SPENT_SHORT)
+                       FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE)
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -1902,6 +1903,73 @@ def spent_short_window(run, slots, lane, seed):
     rounds.clear()
 
 
+def level_update_windows(run, slots, lane, seed):
+    """Cancels and inserts of the second instrument between deltas of the first, whose level words need updates.
+
+    Four windows, each over all 64 levels of one book of the second
+    instrument with A zero: a cancel of one of three orders at each ask
+    level, then at each ask level from 63 down an insert, an insert behind it,
+    a cancel of one of the two and a trade that uses up the other, then at
+    each ask level an insert into the empty level and its cancel, and at last
+    a cancel of the only order at each bid level and an insert there with a
+    new slot.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+
+    # a cancel of the head, the middle or the tail of three orders
+    rounds.clear()
+    placed = rounds.setup([(second, ASK, offset, 9) for offset in range(64) for _ in range(3)])
+
+    def three_orders():
+        for offset in range(64):
+            slot = placed[3 * offset + offset % 3]
+            yield [(rounds.deltas(first), run.cancel(second, ASK, offset, slot))] \
+                + [(rounds.deltas(first), None) for _ in range(3)]
+
+    rounds.measure(FIGURE_LEVEL_UPDATE, three_orders(), "cancels of one of three orders")
+
+    # two inserts, a cancel of either and a trade that uses up the other
+    rounds.clear()
+
+    def two_orders():
+        for offset in range(63, -1, -1):
+            head, tail = rounds.take(), rounds.take()
+            yield [(rounds.deltas(first), run.insert(second, ASK, offset, 9, head)),
+                   (rounds.deltas(first), run.insert(second, ASK, offset, 9, tail)),
+                   (rounds.deltas(first), run.cancel(second, ASK, offset, (head, tail)[offset % 2])),
+                   ((run.trade(second, ASK, offset, 9), rounds.delta(first)), None),
+                   (rounds.deltas(first), None),
+                   (rounds.deltas(first), None)]
+
+    rounds.measure(FIGURE_LEVEL_UPDATE, two_orders(), "amends behind a second order")
+
+    # an insert into an empty level and its cancel
+    rounds.clear()
+
+    def one_order():
+        for offset in range(64):
+            slot = rounds.take()
+            yield [(rounds.deltas(first), run.insert(second, ASK, offset, 9, slot)),
+                   (rounds.deltas(first), run.cancel(second, ASK, offset, slot)),
+                   (rounds.deltas(first), None)]
+
+    rounds.measure(FIGURE_LEVEL_UPDATE, one_order(), "inserts and their cancels")
+
+    # a cancel of the only order and an insert at its level with a new slot
+    rounds.clear()
+    placed = rounds.setup([(second, BID, offset, 9) for offset in range(64)])
+
+    def amends():
+        for offset in range(64):
+            yield [(rounds.deltas(first), run.cancel(second, BID, offset, placed[offset])),
+                   (rounds.deltas(first), run.insert(second, BID, offset, 9, rounds.take())),
+                   (rounds.deltas(first), None)]
+
+    rounds.measure(FIGURE_LEVEL_UPDATE, amends(), "amends of the only order")
+    rounds.clear()
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -1966,19 +2034,21 @@ def build_single_lane():
         lane_stations.window()
         lane_stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
 
-    # both far lanes, trades spent short of their price
+    # both far lanes, trades spent short of their price and level word updates
     for lane in far_lanes():
         spent_short_window(run, slots, lane, 60 + lane)
+        level_update_windows(run, slots, lane, 70 + lane)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
     run.figure(FIGURE_SAME_LEVEL)
     run.figure(FIGURE_CANCEL_SUCCESSOR)
     run.figure(FIGURE_SPENT_SHORT)
+    run.figure(FIGURE_LEVEL_UPDATE)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
-    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT):
+    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE):
         run.require_lanes(figure, far_lanes())
     return run
 
