@@ -48,8 +48,9 @@ FIGURE_WALK_SPREAD = 7
 FIGURE_CANCEL_SUCCESSOR = 8
 FIGURE_SPENT_SHORT = 9
 FIGURE_LEVEL_UPDATE = 10
+FIGURE_EMPTIED_LEVEL = 11
 SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR,
-                       FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE)
+                       FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE, FIGURE_EMPTIED_LEVEL)
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -1970,6 +1971,29 @@ def level_update_windows(run, slots, lane, seed):
     rounds.clear()
 
 
+def emptied_level_window(run, slots, lane, seed):
+    """Trades of 1 lot, each priced at the next bid level in walk order, which it empties, each followed by two deltas.
+
+    The first instrument's bid side holds one order of 1 lot at each of
+    offsets 63 to 4, with A and H zero, and the deltas are on its ask side.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first = rounds.first
+    rounds.clear()
+    rounds.setup([(first, BID, offset, 1) for offset in range(63, 3, -1)])
+
+    def pairs():
+        for offset in range(63, 3, -2):
+            records = [run.trade(first, BID, offset, 1), rounds.delta(first, ASK), rounds.delta(first, ASK),
+                       run.trade(first, BID, offset - 1, 1), rounds.delta(first, ASK), rounds.delta(first, ASK)]
+            yield [(tuple(records[index:index + 2]), None) for index in range(0, 6, 2)]
+
+    rounds.measure(FIGURE_EMPTIED_LEVEL, pairs(), "trades behind the trade that emptied a level")
+    if run.engine.shadow_levels(first, BID):
+        raise HazardError("trades on lane %d leave shadow orders" % lane)
+    rounds.clear()
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -2034,10 +2058,11 @@ def build_single_lane():
         lane_stations.window()
         lane_stations.window(CANCEL_STATIONS, FIGURE_CANCEL_SUCCESSOR)
 
-    # both far lanes, trades spent short of their price and level word updates
+    # both far lanes, trades spent short of their price, level word updates, and trades behind an emptied level
     for lane in far_lanes():
         spent_short_window(run, slots, lane, 60 + lane)
         level_update_windows(run, slots, lane, 70 + lane)
+        emptied_level_window(run, slots, lane, 80 + lane)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
@@ -2045,10 +2070,11 @@ def build_single_lane():
     run.figure(FIGURE_CANCEL_SUCCESSOR)
     run.figure(FIGURE_SPENT_SHORT)
     run.figure(FIGURE_LEVEL_UPDATE)
+    run.figure(FIGURE_EMPTIED_LEVEL)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
-    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE):
+    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE, FIGURE_EMPTIED_LEVEL):
         run.require_lanes(figure, far_lanes())
     return run
 
