@@ -22,8 +22,7 @@ module lm_lane (
     STAGE_STEP   = 3'd1,
     STAGE_INSERT = 3'd2,
     STAGE_CANCEL = 3'd3,
-    STAGE_REJECT = 3'd4,
-    STAGE_UPDATE = 3'd5
+    STAGE_REJECT = 3'd4
   } stage_kind_t;
 
   typedef struct packed {
@@ -33,17 +32,30 @@ module lm_lane (
     logic           at_price;
     logic           alone;
     logic           open;
-    logic           ahead_valid;
     logic [2:0]     entry;
     logic [15:0]    size;
     logic [8:0]     slot;
-    logic           head_valid;
-    logic           tail_valid;
-    logic [8:0]     tail;
     logic [22:0]    order_high;
     logic [15:0]    time_stamp;
     logic [2:0]     reason;
   } stage_t;
+
+  // a trade's fields that its later walk steps need, since dispatch sends
+  // trades with slot, order and reason at zero
+  typedef struct packed {
+    level_address_t level;
+    logic           clamped;
+    logic [15:0]    size;
+    logic [15:0]    time_stamp;
+  } walk_event_t;
+
+  typedef struct packed {
+    level_address_t level;
+    logic [13:0]    subtract;
+    logic           head_valid;
+    logic           tail_valid;
+    logic           ahead_valid;
+  } update_stage_t;
 
   function automatic logic sends_command(input stage_kind_t kind);
     return kind == STAGE_STEP || kind == STAGE_INSERT || kind == STAGE_CANCEL || kind == STAGE_REJECT;
@@ -59,24 +71,43 @@ module lm_lane (
   logic                     head_ready;
   logic                     head_go;
   logic                     head_done;
+  logic                     head_passes;
   logic [5:0]               head_position;
+  logic [1:0]               head_book;
 
   logic [255:0]             written;
   logic [255:0]             shadow;
   logic [3:0][63:0]         walk_rows;
   logic [63:0]              issue_insert_row;
   logic                     issue_insert_here;
-  logic [63:0]              walk_levels;
-  logic                     walk_started;
+  logic [5:0]               modify_position;
+  logic                     emptied_here;
+  logic [5:0]               update_position;
+  logic                     update_emptied_here;
+  logic [63:0]              head_levels;
+  logic                     head_found;
+  logic [5:0]               head_step;
+  logic                     head_more;
+  logic                     head_before;
+  level_address_t           head_step_level;
+
+  logic                     walk_valid;
+  walk_event_t              walk_event;
+  logic [1:0]               walk_book;
+  logic [5:0]               walk_last;
   logic [5:0]               walk_previous;
   logic                     walk_found;
   logic [5:0]               walk_position;
-  logic                     walk_more;
-  logic                     walk_before;
-  level_address_t           step_level;
+  level_address_t           walk_level;
+  logic                     walk_start;
+  logic                     walk_known;
+  logic                     walk_spent;
+  logic                     walk_finish;
+  logic                     walk_busy;
+  logic                     walk_ready;
+  logic                     walk_go;
   logic [2:0]               walk_own;
   logic                     walk_carried;
-  logic                     walk_spent;
 
   logic                     table_level_bound;
   logic                     table_level_open;
@@ -106,7 +137,6 @@ module lm_lane (
   logic                     insert_large;
   logic                     large_ahead;
   logic [3:0][6:0]          large_levels;
-  logic [1:0]               head_book;
   logic                     trade_bound;
   logic                     entry_room;
   logic                     table_release;
@@ -121,6 +151,29 @@ module lm_lane (
   logic [2:0]               update_entry;
   level_update_t            update;
   logic                     update_load;
+  logic                     update_blocked;
+  logic                     update_read_clock;
+  logic                     update_read_valid;
+  update_stage_t            update_read;
+  logic [2:0]               update_read_entry;
+  logic [1:0]               update_select;
+  level_word_t              update_word;
+  logic                     update_modify_clock;
+  logic                     update_modify_valid;
+  update_stage_t            update_modify;
+  logic [8:0]               update_head;
+  logic [8:0]               update_tail;
+  logic [15:0]              update_ahead;
+  logic [2:0]               update_modify_entry;
+  level_word_t              update_current;
+  level_word_t              update_result;
+  logic                     update_write_clock;
+  logic                     update_write_valid;
+  level_address_t           update_write_level;
+  level_word_t              update_write_word;
+  logic [1:0]               update_book;
+  logic                     update_large_before;
+  logic                     update_large_after;
   logic [2:0]               commands_in_flight;
   logic                     command_room;
 
@@ -137,8 +190,11 @@ module lm_lane (
   level_word_t              memory_word;
   logic                     live_hit;
   logic [1:0]               chain_hit;
-  logic [3:0]               bypass_next;
-  logic [3:0]               bypass_select;
+  logic [2:0]               update_hit;
+  logic [6:0]               bypass_next;
+  logic [6:0]               bypass_select;
+  logic                     update_last_clock;
+  level_word_t              update_last_word;
   level_word_t              bypass_word;
 
   logic                     modify_clock;
@@ -178,10 +234,11 @@ module lm_lane (
   logic                     insert_open_here;
   logic [13:0]              insert_total;
   logic                     insert_full;
-  logic [13:0]              update_total;
   logic                     update_empty;
   logic                     insert_behind;
   logic                     shadow_clear;
+  logic                     update_clear;
+  logic                     update_behind;
   logic [8:0]               known_head;
   logic [8:0]               known_tail;
   logic                     known_empty;
@@ -197,6 +254,8 @@ module lm_lane (
   logic                     chain_clock;
   logic [1:0]               chain_valid;
   level_address_t [1:0]     chain_level;
+  logic [1:0]               chain_valid_next;
+  level_address_t [1:0]     chain_level_next;
   level_word_t [1:0]        chain_word;
   logic                     write_valid;
 
@@ -235,25 +294,53 @@ module lm_lane (
     end
   end
 
-  // an insert in the issue register sets its bit only as it leaves, so the walk sees it here
-  assign issue_insert_row = 64'(1) << (issue.level.offset ^ {6{~issue.level.side}});
-  assign issue_insert_here = issue_valid && issue.kind == STAGE_INSERT && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side;
-  assign walk_levels = walk_rows[{head.level.instrument, head.level.side}] | (issue_insert_row & {64{issue_insert_here}});
-
+  // A trade at the head searches from the start of its walk. An insert in
+  // the issue register sets its bit only as it leaves, so the search sees it
+  // here, and a level that the step in modify empties is left out, since its
+  // bit clears only at the next edge.
+  assign head_book = {head.level.instrument, head.level.side};
   assign head_position = head.level.offset ^ {6{~head.level.side}};
+  assign issue_position = issue.level.offset ^ {6{~issue.level.side}};
+  assign modify_position = modify.level.offset ^ {6{~modify.level.side}};
+  assign issue_insert_row = 64'(1) << issue_position;
+  assign issue_insert_here = issue_valid && issue.kind == STAGE_INSERT && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side;
+  assign update_position = update_modify.level.offset ^ {6{~update_modify.level.side}};
+  assign emptied_here = shadow_clear && modify.level.instrument == head.level.instrument && modify.level.side == head.level.side;
+  assign update_emptied_here = update_clear && update_modify.level.instrument == head.level.instrument && update_modify.level.side == head.level.side;
+  assign head_levels = (walk_rows[head_book] | (issue_insert_row & {64{issue_insert_here}})) & ~((64'(1) << modify_position) & {64{emptied_here}})
+      & ~((64'(1) << update_position) & {64{update_emptied_here}});
 
-  lm_walk_search u_search (
-    .levels(walk_levels),
-    .started(walk_started),
-    .previous(walk_previous),
+  lm_walk_search u_head_search (
+    .levels(head_levels),
+    .started(1'b0),
+    .previous(6'd0),
     .last(head_position),
-    .found(walk_found),
-    .position(walk_position),
-    .more(walk_more),
-    .before_last(walk_before)
+    .found(head_found),
+    .position(head_step),
+    .more(head_more),
+    .before_last(head_before)
   );
 
-  assign step_level = '{instrument: head.level.instrument, side: head.level.side, offset: walk_position ^ {6{~head.level.side}}};
+  assign head_step_level = '{instrument: head.level.instrument, side: head.level.side, offset: head_step ^ {6{~head.level.side}}};
+
+  // A trade with levels left after its first step leaves the FIFO and goes
+  // on from here, so that the events behind it that it cannot affect issue
+  // while its carry comes back from modify.
+  assign walk_book = {walk_event.level.instrument, walk_event.level.side};
+  assign walk_last = walk_event.level.offset ^ {6{~walk_event.level.side}};
+
+  lm_walk_search u_walk_search (
+    .levels(walk_rows[walk_book]),
+    .started(1'b1),
+    .previous(walk_previous),
+    .last(walk_last),
+    .found(walk_found),
+    .position(walk_position),
+    .more(),
+    .before_last()
+  );
+
+  assign walk_level = '{instrument: walk_event.level.instrument, side: walk_event.level.side, offset: walk_position ^ {6{~walk_event.level.side}}};
 
   // level table
   lm_level_table u_table (
@@ -271,9 +358,12 @@ module lm_lane (
     .claim_level      (issue.level),
     .claim_cancel     (issue.kind == STAGE_CANCEL),
     .claim_step       (issue.kind == STAGE_STEP),
+    .claim_insert     (issue.kind == STAGE_INSERT),
     .claim_entry      (claim_entry),
     .claim_alone      (claim_alone),
     .claim_open       (claim_open),
+    .opening_valid    ({modify_valid && modify.kind == STAGE_INSERT && modify.open, read_valid && read_stage.kind == STAGE_INSERT && read_stage.open}),
+    .opening_entry    ({modify.entry, read_stage.entry}),
     .release_valid    (table_release),
     .release_entry    (modify.entry),
     .settle_valid     (table_settle),
@@ -295,7 +385,10 @@ module lm_lane (
     .second_entry     (modify.entry),
     .second_ahead     (second_value),
     .update_done      (update_done),
-    .update_done_entry (modify.entry),
+    .update_done_entry (update_modify_entry),
+    .done_head        (update_head),
+    .done_tail        (update_tail),
+    .done_ahead       (update_ahead),
     .update_valid     (update_valid),
     .update_entry     (update_entry),
     .update           (update),
@@ -317,7 +410,6 @@ module lm_lane (
   // ahead of it, even where its level already holds an entry. The claim in
   // the issue register has not been counted yet, so it is checked here.
   assign issue_claims = issue_valid && (issue.kind == STAGE_STEP || issue.kind == STAGE_INSERT || issue.kind == STAGE_CANCEL);
-  assign issue_position = issue.level.offset ^ {6{~issue.level.side}};
   assign issue_here = issue_valid && issue.level == head.level;
   assign issue_cancel_level = issue_here && issue.kind == STAGE_CANCEL;
   assign issue_cancel_range = issue_valid && issue.kind == STAGE_CANCEL && issue.level.instrument == head.level.instrument && issue.level.side == head.level.side && issue_position < head_position;
@@ -333,88 +425,97 @@ module lm_lane (
   // While T is a bound an insert goes ahead only where the total cannot
   // overflow: every level of the book below 2,048, and this insert and the
   // three that the count may not have seen yet below 2,048 each.
-  assign head_book = {head.level.instrument, head.level.side};
   assign large_ahead = (issue_valid && issue.kind == STAGE_INSERT && issue.size[15:11] != '0) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.size[15:11] != '0) || (modify_valid && modify.kind == STAGE_INSERT && modify.size[15:11] != '0);
   assign insert_bound = table_level_bound || issue_cancel_level;
   assign insert_large = head.size[15:11] != '0 || large_levels[head_book] != '0 || large_ahead;
 
   // A bound level before P matters only where the walk finds a shadow level
-  // short of P, since a level without its shadow bit holds no order.
-  assign trade_bound = (table_range_bound || issue_cancel_range) && walk_before;
+  // short of P, since a level without its shadow bit holds no order. Levels
+  // of the book take no new bound while the trade's walk goes on.
+  assign trade_bound = (table_range_bound || issue_cancel_range) && head_before;
 
   assign head_ready = head_is_delta || (command_room && (head_is_reject || (head_is_insert && !(insert_open && (table_level_pending || pending_ahead)) && !(insert_bound && insert_large) && entry_room) || (head_is_cancel && entry_room) || (head_is_trade && !trade_bound && entry_room)));
 
-  // updates take the cycles that the FIFO head leaves free, those of trades
-  // that find no shadow level among them
-  assign head_go = head_valid && head_ready && (!head_is_trade || walk_found);
-  assign update_load = update_valid && !head_go;
+  // The walk goes on while its carry is unknown or above zero. Its steps
+  // take the cycles that events of the other instrument, deltas away from P
+  // and trades that find no level leave, and every cycle once modify has
+  // reported the carry of each step issued. A step issued before the carry
+  // was known is cancelled at modify where the trade is spent.
+  assign walk_known = walk_carried && walk_own == '0;
+  assign walk_spent = walk_carried && carry == '0;
+  assign walk_finish = walk_valid && (walk_spent || !walk_found);
+  assign walk_busy = walk_valid && !walk_finish;
+  assign walk_ready = command_room && entry_room;
 
-  // A trade leaves with its last walk step, at once when it finds no level,
-  // or once modify reports its size spent. The step issued in that last cycle
-  // is cancelled like the ones before it, which keeps the flag off the issue
-  // clock gate.
-  assign head_done = head_valid && (head_is_trade ? (!walk_found || walk_spent || (head_ready && !walk_more)) : head_ready);
+  assign head_passes = head_is_delta ? head.level != walk_event.level : head_is_trade ? !head_found : head.level.instrument != walk_event.level.instrument;
+  assign walk_go = walk_busy && walk_ready && (walk_known || !(head_valid && head_passes && head_ready));
+  assign head_go = head_valid && head_ready && (head_is_trade ? head_found && !walk_busy : !walk_busy || (head_passes && !walk_go));
+
+  // a trade that finds no shadow level has no effect and leaves at once
+  assign head_done = head_go || (head_valid && head_is_trade && !head_found);
+  assign walk_start = head_go && head_is_trade && head_more;
 
   always_ff @(posedge clk) begin
-    if (rst || head_done) begin
-      walk_started <= 1'b0;
-    end else if (head_go) begin
-      walk_started <= 1'b1;
+    if (rst) begin
+      walk_valid <= 1'b0;
+    end else if (walk_start) begin
+      walk_valid <= 1'b1;
+    end else if (walk_finish) begin
+      walk_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_go) begin
+    if (walk_start) begin
+      walk_event <= '{level: head.level, clamped: head.clamped, size: head.size, time_stamp: head.time_stamp};
+      walk_previous <= head_step;
+    end else if (walk_go) begin
       walk_previous <= walk_position;
     end
   end
 
-  // Steps of the trade at the head are marked through issue, read and modify,
-  // and the walk stops once modify has left nothing to carry. At most four
-  // more steps are then issued and cancelled. Marks made before a trade left
-  // are dropped in the cycle after, while event_taken is high, so that a step
-  // of an earlier trade never stops the next one. event_taken is used rather
-  // than head_done to keep these flops off the find-first path.
+  // Steps of the walk are marked through issue, read and modify. Marks of a
+  // walk that ends are dropped at once, so a step in flight never stops the
+  // walk that follows it.
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_own <= '0;
       walk_carried <= 1'b0;
     end else begin
-      walk_own <= {walk_own[1:0] & {2{!event_taken}}, head_go && head_is_trade};
-      walk_carried <= !event_taken && (walk_carried || walk_own[2]);
+      walk_own <= {walk_own[1:0] & {2{!walk_finish}}, walk_start || walk_go};
+      walk_carried <= !walk_finish && (walk_carried || walk_own[2]);
     end
   end
-
-  assign walk_spent = walk_carried && !event_taken && carry == '0;
 
   assign table_claim = issue_claims;
 
   always_comb begin
     issue_next.kind = stage_kind_t'(head.kind);
-    issue_next.level = head_is_trade ? step_level : head.level;
-    issue_next.first = !walk_started;
-    issue_next.at_price = !head.clamped && walk_position == head_position;
+    issue_next.level = head_is_trade ? head_step_level : head.level;
+    issue_next.first = 1'b1;
+    issue_next.at_price = !head.clamped && head_step == head_position;
     issue_next.alone = 1'b0;
     issue_next.open = 1'b0;
-    issue_next.ahead_valid = update.ahead_valid;
     issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
-    issue_next.head_valid = update.head_valid;
-    issue_next.tail_valid = update.tail_valid;
-    issue_next.tail = update.tail;
     issue_next.order_high = head.order_high;
     issue_next.time_stamp = head.time_stamp;
     issue_next.reason = head.reason;
-    if (update_load) begin
-      issue_next.kind = STAGE_UPDATE;
-      issue_next.level = update.level;
-      issue_next.size = 16'(update.subtract);
-      issue_next.slot = update.head;
+    if (walk_go) begin
+      issue_next.kind = STAGE_STEP;
+      issue_next.level = walk_level;
+      issue_next.first = 1'b0;
+      issue_next.at_price = !walk_event.clamped && walk_position == walk_last;
+      issue_next.size = walk_event.size;
+      issue_next.slot = '0;
+      issue_next.order_high = '0;
+      issue_next.time_stamp = walk_event.time_stamp;
+      issue_next.reason = '0;
     end
   end
 
-  assign issue_load = update_load || head_go;
+  assign issue_load = head_go || walk_go;
 
   lm_clock_gate u_issue_gate (
     .clk(clk),
@@ -435,6 +536,98 @@ module lm_lane (
     end
   end
 
+  // An update reads its word at the edge that loads it, beside an event in
+  // the issue register of the other instrument, so each macro serves one of
+  // the two. It waits while an event of its level that read the word before
+  // it still has to write it.
+  assign update_blocked = (issue_valid && issue.kind != STAGE_REJECT && issue.level.instrument == update.level.instrument)
+      || (read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == update.level)
+      || (modify_valid && modify.kind != STAGE_REJECT && modify.level == update.level)
+      || (write_valid && chain_level[0] == update.level);
+  assign update_load = update_valid && !update_blocked;
+
+  lm_clock_gate u_update_read_gate (
+    .clk(clk),
+    .enable(update_load),
+    .test_enable(scan_en),
+    .gated_clk(update_read_clock)
+  );
+
+  always_ff @(posedge update_read_clock) begin
+    update_read <= '{level: update.level, subtract: update.subtract, head_valid: update.head_valid, tail_valid: update.tail_valid, ahead_valid: update.ahead_valid};
+    update_read_entry <= update_entry;
+    update_select <= {2{written[8'(update.level)]}} & {update.level.instrument, !update.level.instrument};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_read_valid <= 1'b0;
+      update_modify_valid <= 1'b0;
+      update_write_valid <= 1'b0;
+    end else begin
+      update_read_valid <= update_load;
+      update_modify_valid <= update_read_valid;
+      update_write_valid <= update_modify_valid;
+    end
+  end
+
+  lm_clock_gate u_update_modify_gate (
+    .clk(clk),
+    .enable(update_read_valid),
+    .test_enable(scan_en),
+    .gated_clk(update_modify_clock)
+  );
+
+  always_ff @(posedge update_modify_clock) begin
+    update_modify <= update_read;
+    update_modify_entry <= update_read_entry;
+    update_current <= update_word;
+  end
+
+  // T falls by the returned sum, head and tail take the sequencer's newest
+  // values, and H the second H where the sequencer found the level empty
+  always_comb begin
+    update_result = update_current;
+    update_result.total = update_current.total - update_modify.subtract;
+    if (update_modify.ahead_valid) begin
+      update_result.ahead = update_ahead;
+    end
+    if (update_modify.head_valid) begin
+      update_result.head = update_head;
+    end
+    if (update_modify.tail_valid) begin
+      update_result.tail = update_tail;
+    end
+  end
+
+  assign update_empty = update_current.total == update_modify.subtract;
+  assign update_done = update_modify_valid;
+  assign update_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == update_modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == update_modify.level);
+  assign update_clear = update_modify_valid && update_empty && !update_behind;
+
+  lm_clock_gate u_update_write_gate (
+    .clk(clk),
+    .enable(update_modify_valid),
+    .test_enable(scan_en),
+    .gated_clk(update_write_clock)
+  );
+
+  always_ff @(posedge update_write_clock) begin
+    update_write_level <= update_modify.level;
+    update_write_word <= update_result;
+  end
+
+  lm_clock_gate u_update_last_gate (
+    .clk(clk),
+    .enable(update_write_valid),
+    .test_enable(scan_en),
+    .gated_clk(update_last_clock)
+  );
+
+  always_ff @(posedge update_last_clock) begin
+    update_last_word <= update_write_word;
+  end
+
   // read
   lm_level_memory u_memory (
     .clk(clk),
@@ -442,9 +635,16 @@ module lm_lane (
     .read_level(issue.level),
     .read_select(read_select),
     .read_word(memory_word),
+    .update_read_enable(update_load),
+    .update_read_level(update.level),
+    .update_select(update_select),
+    .update_word(update_word),
     .write_enable(write_valid),
     .write_level(chain_level[0]),
-    .write_word(chain_word[0])
+    .write_word(chain_word[0]),
+    .update_write_enable(update_write_valid),
+    .update_write_level(update_write_level),
+    .update_write_word(update_write_word)
   );
 
   lm_clock_gate u_read_gate (
@@ -476,16 +676,39 @@ module lm_lane (
   // Older results have reached the macro by the edge at which it was read. The
   // choice is made while the event is in issue, against the stages and the
   // chain as they will stand a cycle later.
+  // Updates take part too: the one in modify, the one writing, and the one
+  // that wrote at the edge of the read. An update and an event of one level
+  // are never in the same stage, and the chain drops its older copies as an
+  // update writes, so the order below is by age.
   assign live_hit = read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == issue.level;
-  assign chain_hit[0] = chain_load ? modify.level == issue.level : chain_valid[0] && chain_level[0] == issue.level;
-  assign chain_hit[1] = chain_load ? chain_valid[0] && chain_level[0] == issue.level : chain_valid[1] && chain_level[1] == issue.level;
+  assign chain_hit[0] = chain_valid_next[0] && chain_level_next[0] == issue.level;
+  assign chain_hit[1] = chain_valid_next[1] && chain_level_next[1] == issue.level;
+  assign update_hit[0] = update_read_valid && update_read.level == issue.level;
+  assign update_hit[1] = update_modify_valid && update_modify.level == issue.level;
+  assign update_hit[2] = update_write_valid && update_write_level == issue.level;
 
-  assign bypass_next[0] = live_hit;
-  assign bypass_next[1] = chain_hit[0] && !live_hit;
-  assign bypass_next[2] = chain_hit[1] && !chain_hit[0] && !live_hit;
-  assign bypass_next[3] = !chain_hit[1] && !chain_hit[0] && !live_hit;
+  always_comb begin
+    bypass_next = '0;
+    if (live_hit) begin
+      bypass_next[0] = 1'b1;
+    end else if (update_hit[0]) begin
+      bypass_next[1] = 1'b1;
+    end else if (update_hit[1]) begin
+      bypass_next[2] = 1'b1;
+    end else if (chain_hit[0]) begin
+      bypass_next[3] = 1'b1;
+    end else if (update_hit[2]) begin
+      bypass_next[4] = 1'b1;
+    end else if (chain_hit[1]) begin
+      bypass_next[5] = 1'b1;
+    end else begin
+      bypass_next[6] = 1'b1;
+    end
+  end
 
-  assign bypass_word = (result & {64{bypass_select[0]}}) | (chain_word[0] & {64{bypass_select[1]}}) | (chain_word[1] & {64{bypass_select[2]}}) | (memory_word & {64{bypass_select[3]}});
+  assign bypass_word = (result & {64{bypass_select[0]}}) | (update_result & {64{bypass_select[1]}}) | (update_write_word & {64{bypass_select[2]}})
+      | (chain_word[0] & {64{bypass_select[3]}}) | (update_last_word & {64{bypass_select[4]}}) | (chain_word[1] & {64{bypass_select[5]}})
+      | (memory_word & {64{bypass_select[6]}});
 
   lm_clock_gate u_modify_gate (
     .clk(clk),
@@ -597,7 +820,7 @@ module lm_lane (
   assign table_settle = modify_valid && modify.kind == STAGE_CANCEL && cancel_settled;
   assign table_sent = modify_valid && ((modify.kind == STAGE_STEP && step_fill) || (modify.kind == STAGE_INSERT && !insert_full) || modify.kind == STAGE_CANCEL);
 
-  // Delta, insert and update. H is only read while T is above zero, and an
+  // Delta and insert. H is only read while T is above zero, and an
   // insert into an empty level sets H to A, so a delta needs no case for T of zero.
   // Head and tail belong to the sequencer while the level has commands in
   // flight. An insert writes its own order as the tail, and the head too
@@ -607,8 +830,6 @@ module lm_lane (
   assign insert_open_here = modify.open && !level_empty;
   assign insert_total = current.total + modify.size[13:0];
   assign insert_full = modify.size[15:14] != '0 || modify.size[13:0] > ~current.total;
-  assign update_total = current.total - modify.size[13:0];
-  assign update_empty = current.total == modify.size[13:0];
 
   // result is the word after the event, and equals the read word where nothing changes
   always_comb begin
@@ -637,18 +858,6 @@ module lm_lane (
       STAGE_CANCEL: begin
         if (cancel_empties) begin
           result.total = '0;
-        end
-      end
-      STAGE_UPDATE: begin
-        result.total = update_total;
-        if (modify.ahead_valid) begin
-          result.ahead = modify_second_ahead;
-        end
-        if (modify.head_valid) begin
-          result.head = modify.slot;
-        end
-        if (modify.tail_valid) begin
-          result.tail = modify.tail;
         end
       end
       default: begin
@@ -682,27 +891,34 @@ module lm_lane (
     end
   end
 
-  assign update_done = modify_valid && modify.kind == STAGE_UPDATE;
+  assign result_write = modify_valid && (modify.kind == STAGE_DELTA || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
-  assign result_write = modify_valid && (modify.kind == STAGE_DELTA || modify.kind == STAGE_UPDATE || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
-
-  // levels of each book whose T is 2,048 or more
+  // Levels of each book whose T is 2,048 or more. An update and an event
+  // in modify are of different instruments, so of different books.
   assign modify_book = {modify.level.instrument, modify.level.side};
   assign large_before = current.total[13:11] != '0;
   assign large_after = result.total[13:11] != '0;
+  assign update_book = {update_modify.level.instrument, update_modify.level.side};
+  assign update_large_before = update_current.total[13:11] != '0;
+  assign update_large_after = update_result.total[13:11] != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       large_levels <= '0;
-    end else if (result_write && large_before != large_after) begin
-      large_levels[modify_book] <= large_after ? large_levels[modify_book] + 7'd1 : large_levels[modify_book] - 7'd1;
+    end else begin
+      if (result_write && large_before != large_after) begin
+        large_levels[modify_book] <= large_after ? large_levels[modify_book] + 7'd1 : large_levels[modify_book] - 7'd1;
+      end
+      if (update_modify_valid && update_large_before != update_large_after) begin
+        large_levels[update_book] <= update_large_after ? large_levels[update_book] + 7'd1 : large_levels[update_book] - 7'd1;
+      end
     end
   end
 
   // An insert in issue or read has already set the bit for its own order, so
   // a level that empties ahead of it keeps its bit.
   assign insert_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == modify.level);
-  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && (second_step ? second_covers : step_drain)))) || (modify.kind == STAGE_UPDATE && update_empty) || (modify.kind == STAGE_CANCEL && cancel_empties));
+  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && (second_step ? second_covers : step_drain)))) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -710,6 +926,9 @@ module lm_lane (
     end else begin
       if (shadow_clear) begin
         shadow[8'(modify.level)] <= 1'b0;
+      end
+      if (update_clear) begin
+        shadow[8'(update_modify.level)] <= 1'b0;
       end
       if (issue_valid && issue.kind == STAGE_INSERT) begin
         shadow[8'(issue.level)] <= 1'b1;
@@ -730,8 +949,23 @@ module lm_lane (
   );
 
   always_ff @(posedge chain_clock) begin
-    chain_level <= {chain_level[0], modify.level};
+    chain_level <= chain_level_next;
     chain_word <= {chain_word[0], result};
+  end
+
+  // An update writes the macro without passing down the chain, so an older
+  // chain copy of its level, which the chain may hold for many cycles while
+  // no event reads a word, is dropped as the update writes. The result that
+  // enters from modify in that cycle is newer than the update.
+  assign chain_level_next = chain_load ? {chain_level[0], modify.level} : chain_level;
+
+  always_comb begin
+    chain_valid_next = chain_load ? {chain_valid[0], 1'b1} : chain_valid;
+    for (int position = 0; position < 2; position++) begin
+      if (update_write_valid && chain_level_next[position] == update_write_level && !(chain_load && position == 0)) begin
+        chain_valid_next[position] = 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -739,9 +973,7 @@ module lm_lane (
       chain_valid <= '0;
       write_valid <= 1'b0;
     end else begin
-      if (chain_load) begin
-        chain_valid <= {chain_valid[0], 1'b1};
-      end
+      chain_valid <= chain_valid_next;
       write_valid <= result_write;
     end
   end
@@ -749,8 +981,13 @@ module lm_lane (
   always_ff @(posedge clk) begin
     if (rst) begin
       written <= '0;
-    end else if (write_valid) begin
-      written[8'(chain_level[0])] <= 1'b1;
+    end else begin
+      if (write_valid) begin
+        written[8'(chain_level[0])] <= 1'b1;
+      end
+      if (update_write_valid) begin
+        written[8'(update_write_level)] <= 1'b1;
+      end
     end
   end
 

@@ -15,9 +15,13 @@ module lm_level_table (
   input  lm_pkg::level_address_t claim_level,
   input  logic                   claim_cancel,
   input  logic                   claim_step,
+  input  logic                   claim_insert,
   output logic [2:0]             claim_entry,
   output logic                   claim_alone,
   output logic                   claim_open,
+
+  input  logic [1:0]             opening_valid,
+  input  logic [1:0][2:0]        opening_entry,
 
   input  logic                   release_valid,
   input  logic [2:0]             release_entry,
@@ -43,6 +47,9 @@ module lm_level_table (
   input  logic [15:0]            second_ahead,
   input  logic                   update_done,
   input  logic [2:0]             update_done_entry,
+  output logic [8:0]             done_head,
+  output logic [8:0]             done_tail,
+  output logic [15:0]            done_ahead,
 
   output logic                   update_valid,
   output logic [2:0]             update_entry,
@@ -78,11 +85,22 @@ module lm_level_table (
   logic [ENTRIES-1:0][5:0]              entry_position;
   logic [5:0]                           probe_position;
   logic [ENTRIES-1:0]                   claim_mask;
+  logic [ENTRIES-1:0]                   opening;
+  logic [ENTRIES-1:0]                   opening_next;
+
+  // An insert of open emptiness writes its second H only at its modify, and
+  // the refunds ahead of it can make the sum exact in between. T stays a
+  // bound meanwhile, so that a step or insert behind it does not take T as exact.
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      opening[entry] = (opening_valid[0] && opening_entry[0] == 3'(entry)) || (opening_valid[1] && opening_entry[1] == 3'(entry));
+    end
+  end
 
   // T in the word is only an upper bound while a cancel's size is outstanding
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      bound[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0 || entry_second[entry] != SECOND_NONE);
+      bound[entry] = entry_valid[entry] && (entry_cancels[entry] != '0 || entry_subtract[entry] != '0 || entry_second[entry] != SECOND_NONE || opening[entry]);
       write_back[entry] = entry_changed[entry] && !entry_empty[entry];
     end
   end
@@ -198,6 +216,13 @@ module lm_level_table (
     update.ahead_valid = entry_second[update_entry] == SECOND_EMPTY;
   end
 
+  // An entry takes no completion and no second H from the update's take to
+  // its modify, since it has no command in flight at the take and the events
+  // behind the update reach modify after it. Its values are read again there.
+  assign done_head = entry_head[update_done_entry];
+  assign done_tail = entry_tail[update_done_entry];
+  assign done_ahead = entry_ahead[update_done_entry];
+
   // entry state
   logic [ENTRIES-1:0] allocate_mask;
   logic [ENTRIES-1:0] release_mask;
@@ -253,13 +278,16 @@ module lm_level_table (
 
       // a cancel that is not alone, or a step against a bound T, may empty the level unseen
       opens[entry] = claim_mask[entry] && ((claim_cancel && !claim_alone) || (claim_step && bound[entry]));
+      opening_next[entry] = (claim_mask[entry] && claim_insert && claim_open) || (opening_valid[0] && opening_entry[0] == 3'(entry));
 
       count_next[entry] = entry_count[entry] + 5'(claim_mask[entry]) - 5'(release_mask[entry]) - 5'(completion_mask[entry]);
       cancels_next[entry] = entry_cancels[entry] + 5'(claim_mask[entry] && claim_cancel) - 5'(settle_mask[entry]) - 5'(completion_mask[entry] && completion.cancel);
       // a settled cancel that leaves the level empty makes T exact at zero
       subtract_next[entry] = (taken_mask[entry] || (settle_mask[entry] && settle_empty) ? 14'd0 : entry_subtract[entry]) + (completion_mask[entry] ? completion_size : 14'd0);
-      changed_next[entry] = (entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed);
-      open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0 || second_next[entry] != SECOND_NONE) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
+      // head and tail of a level left empty have no meaning, and an insert
+      // that finds T at zero writes its own order as both
+      changed_next[entry] = ((entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed)) && !(completion_mask[entry] && completion.empty);
+      open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0 || second_next[entry] != SECOND_NONE || opening_next[entry]) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
       empty_next[entry] = completion_mask[entry] ? completion.empty : entry_empty[entry];
       valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry]) || second_next[entry] != SECOND_NONE || updating_next[entry]);
     end
