@@ -239,10 +239,9 @@ register only when each lane that it names has room for its events.
 Level lane
 ~~~~~~~~~~
 
-Issue takes one event a cycle from the FIFO. In a cycle in which no event
-enters the issue register, because the FIFO is empty, its head waits or its
-head is a trade that finds no shadow level, issue takes an internal update
-from the level table instead. Issue holds an event while:
+Issue takes one event or walk step a cycle from the FIFO head and the walk
+register. Internal updates from the level table run in a pipeline of their
+own beside it (see The level table). Issue holds an event while:
 
 * the sequencer queue may not have room for the command that it could send,
 * an insert names a level whose emptiness is open while an earlier insert of
@@ -254,25 +253,34 @@ from the level table instead. Issue holds an event while:
 * an insert or cancel names a level without an entry and no entry is free,
   or a trade that finds a shadow level finds no free entry.
 
-A trade that finds no shadow level waits for nothing. It leaves issue at once
-and gives its cycle to an update.
+A trade that finds no shadow level waits for nothing. It leaves the FIFO
+at once without a read.
 
-A trade stays in issue for one cycle for each shadow level that it visits.
-Each cycle it issues the next level with its shadow bit set, found by a
-find-first search of the shadow bitmap masked to the range between the last
-issued level and P. A trade with no such level leaves issue after one cycle
-without a read. Modify reports the step that spends S back to issue through
-a register, and the trade leaves issue at most four cycles later. Walk steps
-issued in between are cancelled at modify and leave no result.
+A trade at the FIFO head issues its first step to the first level of its
+walk with the shadow bit set, found by a find-first search of the shadow
+bitmap masked to the range up to P. The search leaves out a level that the
+step or update in modify empties, since its bit clears only at the next
+edge. A trade with levels left in its range after the first step leaves the
+FIFO and goes on from the walk register, which issues one step a cycle to
+the next shadow level between the last issued level and P. Modify reports
+each step's carry back through a register. While the carry of every step
+issued is not yet known, a walk step gives way to an event at the FIFO head
+that it cannot affect: a delta on another level, an event of the other
+instrument, or a trade that finds no shadow level. Other events and trades
+wait until the walk ends, which is once a reported carry is zero or no
+shadow level is left. A step issued after the one that spends S is cancelled
+at modify and leaves no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
 word whose written bit is clear reads as zero. An event on the same word as
-one of the three results ahead of it takes the newest of them in place of the
+one of the results ahead of it takes the newest of them in place of the
 macro data, since a read at the edge that writes the same word is undefined.
 The choice is made as the read register loads, from the result that modify
-forms in that cycle and the two results held behind it. Every event that
-read a word moves its result down the chain, and only changed words are
-written.
+forms in that cycle, the two results held behind it, and the results of the
+update in modify, the update that writes and the update that wrote at the
+edge of the read. Every event that read a word moves its result down the
+chain, and only changed words are written. An update drops an older copy of
+its word from the chain as it writes.
 
 Modify applies the event to A, H and T:
 
@@ -294,9 +302,6 @@ cancel       no change to the word, except that a settled cancel that leaves the
              level empty sets T to zero. A cancel command with head, tail, an
              empty flag and the settled flag
 reject       no change. A reject command
-update       T falls by the update's subtract field. Head and tail are replaced
-             where the update marks them valid, and H by the entry's second H
-             where the sequencer found the level empty
 ============ ===================================================================
 
 Every fill, insert and cancel command also carries its level's table entry
@@ -305,9 +310,9 @@ bit.
 
 An insert sets its level's shadow bit as it leaves the issue register, and
 the walk search already counts an insert in the issue register as set.
-Modify clears a shadow bit when T becomes zero, unless an insert on the same
-level is in the issue or read stage, since that insert has already set the
-bit for its own order. An insert selected in the cycle of the clear reaches
+Modify, or an update's modify, clears a shadow bit when T becomes zero, unless
+an insert on the same level is in the issue or read stage, since that insert
+has already set the bit for its own order. An insert selected in the cycle of the clear reaches
 the issue register at that edge and sets the bit at the next, so the set is
 never lost.
 
@@ -329,7 +334,10 @@ open sizes that its cancels have returned less the refunds of its fills, an
 open flag for the level's emptiness, the newest head, tail, empty and
 changed flags that the sequencer has reported, and a second H with its state
 (see Cancels in flight). Changed flags are
-OR-ed until an update writes head and tail into the word. An insert, cancel or trade
+OR-ed until an update writes head and tail into the word. A completion that
+leaves the level empty clears the changed flag, since head and tail of an
+empty level have no meaning and an insert that finds T at zero writes its
+own order as both. An insert, cancel or trade
 step claims the entry of its level, or a free entry if the level has none,
 and adds one to the count. The claim is made one cycle after issue, from the
 issue register, which keeps the table off the walk search. Issue therefore
@@ -361,16 +369,22 @@ that arrives in the cycle of the update counts towards the next one, and an
 entry claimed in the cycle in which it would go free stays allocated. An entry
 that has no command in flight, no claim in the issue register and no update
 in flight asks for an update when it holds a returned size, a changed,
-non-empty head or tail, or a second H. The update takes an issue cycle in
-which no event enters and carries the subtract and, where changed, head and
-tail into the level word. Where the sequencer found the level empty, the
-update also writes the second H as H. It reads the second H as it moves from
-the read register to modify, so that the deltas and trade steps ahead of it
-are counted, and the entry keeps its second H, and stays allocated, until the
-update's modify. While an event enters issue every cycle, an update waits. A trade that
-finds no shadow level leaves its cycle to an update, so behind a full input
-queue the updates take the cycles of such trades, and where issue holds an
-event for want of a free entry, the update takes that cycle. An entry is free
+non-empty head or tail, or a second H. The update carries the subtract and,
+where changed, head and tail into the level word. Where the sequencer found
+the level empty, the update also writes the second H as H, and the entry
+keeps its second H, and stays allocated, until the update's modify.
+
+An update reads its word at the edge that takes it from the table and then
+passes through read, modify and write registers of its own, one stage a
+cycle beside the events. It is taken in a cycle in which the issue register
+holds no event of its instrument that reads a word, so the update and the
+event beside it read and write different macros. It waits while an event of
+its level is in the read, modify or write register, since that event writes
+the word after the update's read. Events behind the update on its level
+read its result through the bypass. An update therefore costs an issue cycle
+only where events of its own instrument enter issue every cycle: it then
+waits, and where issue holds an event for want of a free entry, the update
+takes the cycle after. An entry is free
 once it has no command in flight and nothing to write. A later event on the level then allocates a new
 entry, and its fresh command reads the written word through the bypass.
 
@@ -381,7 +395,9 @@ A cancel's open size is known only once the sequencer has found the order.
 Until the cancel has completed and the entry's update has subtracted the size,
 T in the level word still counts the cancelled order and is an upper bound of
 the level's total. A level's T is a bound while its table entry has a cancel
-in flight, a returned size not yet subtracted or a second H. Events on the
+in flight, a returned size not yet subtracted or a second H, or while an
+insert of open emptiness on the level is in the read or modify register,
+since that insert writes its second H into the entry only at its modify. Events on the
 level go on at one a cycle meanwhile:
 
 * a delta and a further cancel do not read T.
@@ -494,7 +510,7 @@ the level is known to be empty, and sets both values to A.
 These waits are contention. The wait of a second open insert ends with the
 completion of the first. Each other wait ends once T is exact: at most two
 cycles after the last completion of the level's commands in flight where an
-update is needed and no event enters issue, five for a level with a second H,
+update is needed and no event of the level's instrument enters issue, five for a level with a second H,
 whose bound ends with the update's modify, or at the modify of a settled
 cancel that leaves the level empty:
 
