@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup and hold of the top with its hardened blocks read flat, and the hold inside a block against its own timing."""
+"""Setup and hold of the top with its hardened blocks read flat, a clock at every register, and the hold inside a block against its own timing."""
 
 import argparse
 import concurrent.futures
@@ -83,6 +83,21 @@ def derate_misses(facts, macros_present):
     return misses
 
 
+def clock_misses(facts):
+    """Misses of the register clock pins that no active clock edge reaches."""
+    misses = [f"unread line of check_setup: {' '.join(words[1:])}" for words in facts
+              if words[0] == "unclocked_unread"]
+    listed, unclocked = first(facts, "unclocked_listed"), first(facts, "unclocked")
+    if listed is None or unclocked is None:
+        return misses + ["no count of unclocked register clock pins"]
+    if listed[0] != listed[1]:
+        misses.append(f"check_setup counts {listed[0]} unclocked register pins and lists {listed[1]}")
+    if int(unclocked[0]):
+        misses.append(f"{unclocked[0]} register clock pins see no active clock edge, for example "
+                      f"{', '.join(unclocked[1:3])}")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -157,17 +172,19 @@ def main():
             misses.append(f"{kind} {mode} {corner}: {annotation[0]} drivers of loaded nets without parasitics, "
                           f"for example {annotation[2]}")
         misses.extend(f"{kind} {mode} {corner}: {miss}" for miss in derate_misses(facts, macros_present[kind]))
+        misses.extend(f"{kind} {mode} {corner}: {miss}" for miss in clock_misses(facts))
 
     # whole design, and the worst paths across a block edge
-    print("mode   corner  setup_ps  fails   hold_ps  fails  crossing_setup_ps  crossing_hold_ps")
+    print("mode   corner  setup_ps  fails   hold_ps  fails  crossing_setup_ps  crossing_hold_ps  unclocked")
     for (mode, corner), facts in flat.items():
         setup, hold = first(facts, "setup"), first(facts, "hold")
         crossing = {}
         for name in ("setup", "hold"):
             paths = [words for words in facts if words[0] == f"crossing_{name}"]
             crossing[name] = f"{float(paths[0][1]):.1f}" if paths else "none"
+        unclocked = (first(facts, "unclocked") or ["none"])[0]
         print(f"{mode:6} {corner:6} {float(setup[0]):9.1f} {setup[1]:>5} {float(hold[0]):9.1f} {hold[1]:>5} "
-              f"{crossing['setup']:>18} {crossing['hold']:>17}")
+              f"{crossing['setup']:>18} {crossing['hold']:>17} {unclocked:>10}")
         for name, words in (("setup", setup), ("hold", hold)):
             if float(words[0]) < 0:
                 misses.append(f"{mode} {corner}: {name} slack {float(words[0]):.1f} ps at {words[1]} endpoints")
@@ -210,7 +227,7 @@ def main():
         return common.report(NAME, False, f"{len(misses)} misses in {sessions}; {misses[0]}")
     setup = min(float(first(facts, "setup")[0]) for facts in flat.values())
     hold = min(float(first(facts, "hold")[0]) for facts in flat.values())
-    figure = f"worst setup {setup:.1f} ps, worst hold {hold:.1f} ps, {sessions}"
+    figure = f"worst setup {setup:.1f} ps, worst hold {hold:.1f} ps, every register clocked, {sessions}"
     if args.proof:
         print(f"PROOF {NAME}: no block was timed alone, so the inner hold margin is unchecked")
         return common.report(NAME, True, figure)

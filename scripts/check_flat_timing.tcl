@@ -74,6 +74,54 @@ foreach {delay name} {max setup min hold} {
     note $name [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::endpoint_violation_count $delay]
 }
 
+# registers without a clock
+with_output_to_variable setup_report { check_setup -verbose -no_clock }
+set listed 0
+set unclocked {}
+foreach line [split $setup_report "\n"] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^Warning: There (is|are) (\d+) unclocked register/latch pins?\.$} $line -> verb count]} {
+        incr listed $count
+    } elseif {[get_pins -quiet $line] ne ""} {
+        dict set unclocked $line 1
+    } else {
+        note unclocked_unread $line
+    }
+}
+note unclocked_listed $listed [dict size $unclocked]
+
+# A register behind a clock gate whose enable or test enable is held at one
+# keeps its clock in check_setup, but the timer passes only the falling edge
+# through the gate, so each register's active edge is looked up and its
+# arrival read.
+proc active_edges {pin} {
+    set edges {}
+    foreach edge [get_timing_edges -from $pin] {
+        foreach arc [$edge timing_arcs] {
+            if {[$arc role] in {"Reg Clk to Q" "Latch En to Q"}} {
+                lappend edges [$arc from_edge_name]
+            }
+        }
+    }
+    return [lsort -unique $edges]
+}
+set edge_of {}
+foreach pin [all_registers -clock_pins] {
+    set master "[get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]"
+    if {![dict exists $edge_of $master]} {
+        set edges [active_edges $pin]
+        dict set edge_of $master [expr {[llength $edges] ? $edges : {rise fall}}]
+    }
+    set clocked 0
+    foreach edge [dict get $edge_of $master] {
+        set arrival [get_property $pin arrival_max_$edge]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} { set clocked 1 }
+    }
+    if {!$clocked} { dict set unclocked [get_full_name $pin] 1 }
+}
+note unclocked [dict size $unclocked] {*}[lrange [lsort -dictionary [dict keys $unclocked]] 0 4]
+
 # The worst path to every endpoint is classed by the partitions of its two
 # ends. An end belongs to a block when its instance name starts with the
 # block's instance path and the separator.

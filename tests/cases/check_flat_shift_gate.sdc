@@ -1,0 +1,20 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan flops select their scan input
+# The constant stands on the scan flops' own SE pins and scan_en is left free,
+# as in the shift constraints, so the gate is timed as in use.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_input_delay -clock clk -max 4000 [get_ports {scan_en scan_in enable data_in}]
+set_input_delay -clock clk -min 100 [get_ports {scan_en scan_in enable data_in}]
+set_output_delay -clock clk -max 4000 [get_ports scan_out]
+set_output_delay -clock clk -min 0 [get_ports scan_out]
