@@ -6,8 +6,12 @@ create_clock -name clk -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# every flop shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan flops select their scan input
+# The constant stands on the scan flops' own SE pins and scan_en is left free.
+# scan_en also drives the test enable of every clock gate, and the timer passes
+# no rising edge through a gate whose test enable is held at one, which would
+# leave every register behind a gate unclocked. The gates are timed as in use.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
