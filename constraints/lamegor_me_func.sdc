@@ -104,3 +104,12 @@ set_false_path -hold -from [get_cells u_registers.response_data*] -to [get_clock
 set_max_delay 952 -from [get_ports {rst_core_n rst_fabric_n}] -to [get_cells {u_core_reset_sync.* u_fabric_reset_sync.*}]
 # removal is left to the synchronizers' second stages
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}] -to [get_cells {u_core_reset_sync.* u_fabric_reset_sync.*}]
+
+# reset to the stream flags
+# rpl_tready, ord_tready and fill_tvalid are gated by the core reset
+# synchronizer's output, which rst_core_n clears without a clock, so each flag
+# must reach its port within one core period of the pin, less the neighbour's
+# share that the output delay gives. The timer follows a register's
+# asynchronous clear to its output only with preset and clear arcs enabled.
+set ::sta_preset_clear_arcs_enabled 1
+set_max_delay 952 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports {rpl_tready ord_tready fill_tvalid}]
