@@ -68,6 +68,27 @@ them. The bus master must present IDLE while ``rst_fabric_n`` is low,
 as AHB-Lite requires. The interface description says what each reset clears
 and how transfers around it end.
 
+While ``rst_core_n`` is low, ``rpl_tready``, ``ord_tready`` and
+``fill_tvalid`` are held low by the output of the core reset synchronizer,
+which the pin clears without a clock. The functional constraints bound the
+path from the pin to the three ports with a ``set_max_delay`` of 952 ps, from
+which the timer takes each port's output budget, so that a flag reaches the
+neighbour's register within one core period of the pin. OpenSTA follows a
+register's asynchronous clear to its output only with
+``sta_preset_clear_arcs_enabled`` set, which the functional SDC does. The
+timing models of release 1.3 carry no arc for this path, so the chip adds its own delay up
+to the pin to the figures below. They were read at SS with the 5% late
+derate in the final report of the routed sixteen-instrument block (``make
+lane top`` on commit add07dc).
+
+============= ============= =============== ==========
+Port          Bound (ps)    Arrival (ps)    Slack (ps)
+============= ============= =============== ==========
+rpl_tready    522           339.1           182.9
+ord_tready    572           370.2           201.8
+fill_tvalid   477           368.4           108.6
+============= ============= =============== ==========
+
 Register bus
 ------------
 
@@ -161,6 +182,16 @@ scan_in[15:0] chains 0 to 15, clocked by clk_core
 scan_in[16]   chain 16, clocked by clk_fabric
 scan_out      chain outputs, in the same order
 ============= ==========================================================
+
+The shift constraints hold the SE pin of every scan flop at one and leave
+``scan_en`` a timed input with 40% of the period outside. The port itself is
+not held, because ``scan_en`` is also the test enable of every clock gate, and
+OpenSTA passes no rising edge through a gate whose test enable is held at
+one. Held on the port, it left 20,443 of the 36,475 register clock pins of
+the routed sixteen-instrument block without a clock in shift, all behind its
+209 gates. With the scan flops held, every register is clocked, and the
+path from ``scan_en`` to each gate is timed against the clock. A chip that writes
+its own shift constraints must hold the scan flops and not the port.
 
 The reset synchronizers are not on a chain. Scan flops have no asynchronous
 reset, so a pattern can set every state flop. ASAP7's scan flops give only
