@@ -78,6 +78,7 @@ top, facing                   ``floorplan_arrangement`` GR        -8.5      -9.6
 top, columns                  ``floorplan_arrangement`` GR        -146.5    -31,650.7 not kept  53,668   not run not read
 top, pool macros flank        ``lamegor_me_l8``         route     +31.0     0         +14.0     0        0       not read
 derivative, merged sources    ``derivative_signoff``    route     +27.7     0         +12.4     0        0       not read
+reset bound, shift gates      ``shift_gates_reset``     route     +30.7     0         +11.0     not read 0       not read
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
