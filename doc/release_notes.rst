@@ -8,8 +8,36 @@ The sources now build the block at ``LANES = 8`` in two levels, with the
 lane block ``lm_lane`` hardened once and placed eight times. Its function is
 that of release 1.3, with the bus-error decode in the bridge's RTL, the
 register block's unreachable read branches removed and the fill merge's
-base added on the way into its output register. It has had its first full
-pass and is not signed off. Release 1.3 is built from commit 9af8599.
+base added on the way into its output register. Release 1.3 is built from
+commit 9af8599.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An insert of open emptiness that is still in the read or modify register
+  keeps its level's T a bound, for the waits of the inserts behind it and
+  for the claim of a trade step. An insert behind a trade that emptied its
+  level while such an insert was in flight now finds T at zero and sets H to
+  A, where the lane of releases 1.2 and 1.3 kept a stale H or refused the
+  insert as total full.
+* A trade with levels left after its first step leaves the FIFO and goes on
+  from a walk register, so that deltas away from P, events of the other
+  instrument and trades that find no shadow level issue while its carry comes
+  back from modify. A trade at the FIFO head leaves out a level that the
+  step or update in modify empties.
+* Updates of the level word run in a pipeline of their own beside the events
+  and read and write the other instrument's macro, so they take no issue
+  cycle while an event of the other instrument, or none, enters issue. A
+  completion that leaves its level empty clears the entry's changed flag.
+* Shift mode keeps the clock gates' test enable free in the constraints, so
+  that every register is timed, and a maximum delay bounds the path from
+  ``rst_core_n`` to ``rpl_tready``, ``ord_tready`` and ``fill_tvalid``.
+* The single-lane run measures four more figures, each at 1000 per kcycle:
+  trades spent short of their price on a held head, cancels and inserts whose
+  level words need updates, trades right behind the trade that emptied a
+  level, and the mixed window with trades on levels that the trade before
+  them has just emptied. The hazards and contention runs time the insert
+  behind the emptying trade edge by edge after a core reset.
 
 Release 1.3
 -----------
@@ -67,7 +95,8 @@ Changes since release 1.2
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-* Those of release 1.2, but that five mutants survive, 5, 13, 20, 98 and
+* Those of release 1.2, including the wrong H or false total-full reject
+  behind an open insert, but that five mutants survive, 5, 13, 20, 98 and
   102 (27 of 30 and 18 of 20 caught).
 * No run sends a refused transfer while the core side is in reset. The
   response then rests on the decode standing on the fabric side.
@@ -132,6 +161,11 @@ Changes since release 1.1
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
+* An insert right behind a trade step that empties a level, while an insert
+  of open emptiness on that level is between its claim and its modify, can
+  find T above zero: it then keeps the old H and joins behind orders that no
+  longer exist, or is refused as total full. The sixteen-instrument
+  derivative mends it.
 * Events still wait in the cases that the specification lists as
   contention: pool work beyond the sequencer's rate (a read takes the
   sequencer two cycles), an insert whose total could pass 16,383 while T is
