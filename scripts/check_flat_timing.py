@@ -19,7 +19,7 @@ def macros_in(args, paths):
     return [macro for macro in args.macros if re.search(rf"^\s*{macro}\s", text, re.M)]
 
 
-def session(args, label, corner, netlists, top, parasitics, sdc, blocks, separator, used):
+def session(args, label, corner, netlists, top, parasitics, sdc, blocks, separator, used, flags):
     folder = os.path.join(args.out, label)
     os.makedirs(folder, exist_ok=True)
     result = os.path.join(folder, "result.txt")
@@ -33,7 +33,8 @@ def session(args, label, corner, netlists, top, parasitics, sdc, blocks, separat
                        CHECK_PARASITICS=common.tcl_list(parasitics), CHECK_SDC=sdc,
                        CHECK_BLOCKS=common.tcl_list(blocks), CHECK_SEPARATOR=separator,
                        CHECK_MACROS=" ".join(args.macros), CHECK_SHOWN=str(args.shown),
-                       CHECK_THREADS=str(args.threads), CHECK_RESULT=result)
+                       CHECK_THREADS=str(args.threads), CHECK_RESULT=result,
+                       CHECK_RESET=args.reset_port or "", CHECK_FLAGS=" ".join(flags))
     log = os.path.join(folder, "session.log")
     with open(log, "w") as file:
         try:
@@ -98,6 +99,34 @@ def clock_misses(facts):
     return misses
 
 
+def flag_readings(facts, reset, flags):
+    """Arrival, required time and slack from the reset pin to each flag, and the misses."""
+    readings, misses, told = {}, [], set()
+    for words in facts:
+        if words[0] == "reset_missing":
+            misses.append(f"no port {words[1]}")
+        elif words[0] == "flag_missing":
+            misses.append(f"no port {words[1]}, or no reset port to time it from")
+            told.add(words[1])
+        elif words[0] == "flag_none":
+            misses.append(f"no timed path from {reset} to {words[1]}")
+            told.add(words[1])
+        elif words[0] == "flag":
+            try:
+                readings[words[1]] = [float(value) for value in words[2:5]] + [words[5]]
+            except (IndexError, ValueError):
+                misses.append(f"unread line of the reset path: {' '.join(words)}")
+    for flag in flags:
+        reading = readings.get(flag)
+        if reading is None:
+            if flag not in told:
+                misses.append(f"no reading of the path from {reset} to {flag}")
+        elif reading[2] < 0:
+            misses.append(f"{reset} reaches {flag} in {reading[0]:.1f} ps, {-reading[2]:.1f} ps after its "
+                          f"required time of {reading[1]:.1f} ps")
+    return readings, misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -111,6 +140,9 @@ def main():
     parser.add_argument("--alone-top")
     parser.add_argument("--alone-spef")
     parser.add_argument("--alone-mode", action="append", default=[], metavar="NAME=SDC")
+    parser.add_argument("--reset-port", help="an asynchronous reset that must reach each --flag-port in time")
+    parser.add_argument("--flag-port", action="append", default=[])
+    parser.add_argument("--flag-mode", action="append", default=[], help="a mode in which the flags are timed")
     parser.add_argument("--margin", type=float, default=4.0, help="least inner hold slack alone, ps")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--macros", nargs="+", default=["fakeregfile_128x64", "fakeram7_128x64"])
@@ -132,6 +164,13 @@ def main():
         return common.report(NAME, False, "no block netlist to time alone (--alone-netlist), and not a proof run")
     if args.alone_netlist and set(alone_modes) != set(modes):
         return common.report(NAME, False, f"the block's modes {sorted(alone_modes)} are not the top's {sorted(modes)}")
+    if args.flag_port and not (args.reset_port and args.flag_mode):
+        return common.report(NAME, False, "flag ports given without --reset-port and --flag-mode")
+    absent = [mode for mode in args.flag_mode if mode not in modes]
+    if absent:
+        return common.report(NAME, False, f"the flag modes {absent} are not among the modes {sorted(modes)}")
+    if args.flag_mode and not args.flag_port:
+        return common.report(NAME, False, "flag modes given without --flag-port")
     inputs = args.netlist + list(modes.values()) + list(alone_modes.values())
     inputs += [args.alone_netlist] if args.alone_netlist else []
     common.require(NAME, inputs)
@@ -147,18 +186,20 @@ def main():
         parasitics = common.session_files(args.spef, args.block, corner)
         for mode, sdc in modes.items():
             jobs.append(("flat", mode, corner, (f"{mode}_{corner}", corner, args.netlist, args.top, parasitics, sdc,
-                                                [block[0] for block in blocks], args.separator, used)))
+                                                [block[0] for block in blocks], args.separator, used,
+                                                args.flag_port if mode in args.flag_mode else [])))
         if args.alone_netlist:
             alone_parasitics = common.session_files(args.alone_spef, [], corner)
             for mode, sdc in alone_modes.items():
                 jobs.append(("alone", mode, corner, (f"alone_{mode}_{corner}", corner, [args.alone_netlist],
-                                                     args.alone_top, alone_parasitics, sdc, [], "/", used)))
+                                                     args.alone_top, alone_parasitics, sdc, [], "/", used, [])))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         runs = list(pool.map(lambda job: (job[:3], session(args, *job[3])), jobs))
 
     misses = []
     flat = {}
     alone = {}
+    flag_slacks = {}
     for (kind, mode, corner), (facts, detail) in runs:
         if facts is None:
             misses.append(f"{kind} {mode} {corner}: {detail}")
@@ -173,6 +214,10 @@ def main():
                           f"for example {annotation[2]}")
         misses.extend(f"{kind} {mode} {corner}: {miss}" for miss in derate_misses(facts, macros_present[kind]))
         misses.extend(f"{kind} {mode} {corner}: {miss}" for miss in clock_misses(facts))
+        if kind == "flat" and mode in args.flag_mode:
+            readings, flag_misses = flag_readings(facts, args.reset_port, args.flag_port)
+            flag_slacks[(mode, corner)] = readings
+            misses.extend(f"{mode} {corner}: {miss}" for miss in flag_misses)
 
     # whole design, and the worst paths across a block edge
     print("mode   corner  setup_ps  fails   hold_ps  fails  crossing_setup_ps  crossing_hold_ps  unclocked")
@@ -192,6 +237,17 @@ def main():
         for words in facts:
             if words[0].startswith("crossing_") and words[0] != "crossing_count":
                 print(f"  {mode} {corner} {words[0][9:]:5} {float(words[1]):8.1f} ps  {words[4]} -> {words[5]}")
+
+    # reset pin to each flag
+    if flag_slacks:
+        print(f"{args.reset_port} to the flags (ps): mode corner port arrival required slack bound")
+    for (mode, corner), readings in flag_slacks.items():
+        for flag in args.flag_port:
+            if flag in readings:
+                arrival, required, slack, bound = readings[flag]
+                print(f"  {mode:6} {corner:3} {flag:20} {arrival:7.1f} {required:8.1f} {slack:7.1f}  {bound}")
+            else:
+                print(f"  {mode:6} {corner:3} {flag:20} {'none':>7} {'none':>8} {'none':>7}")
 
     # hold inside each block, flat and alone
     losses = []
@@ -228,6 +284,9 @@ def main():
     setup = min(float(first(facts, "setup")[0]) for facts in flat.values())
     hold = min(float(first(facts, "hold")[0]) for facts in flat.values())
     figure = f"worst setup {setup:.1f} ps, worst hold {hold:.1f} ps, every register clocked, {sessions}"
+    if flag_slacks:
+        flag_slack = min(reading[2] for readings in flag_slacks.values() for reading in readings.values())
+        figure += f", {args.reset_port} to {', '.join(args.flag_port)} at least {flag_slack:.1f} ps of slack"
     if args.proof:
         print(f"PROOF {NAME}: no block was timed alone, so the inner hold margin is unchecked")
         return common.report(NAME, True, figure)

@@ -74,6 +74,32 @@ foreach {delay name} {max setup min hold} {
     note $name [sta::time_sta_ui [sta::worst_slack_cmd $delay]] [sta::endpoint_violation_count $delay]
 }
 
+# reset pin to the flags that it clears
+# A flag without a timed path from the reset pin is noted, so that a mode
+# that leaves the path unconstrained fails rather than passes.
+if {[llength $::env(CHECK_FLAGS)]} {
+    set reset [get_ports -quiet $::env(CHECK_RESET)]
+    if {$reset eq ""} {
+        note reset_missing $::env(CHECK_RESET)
+    }
+    foreach flag $::env(CHECK_FLAGS) {
+        set port [get_ports -quiet $flag]
+        if {$reset eq "" || $port eq ""} {
+            note flag_missing $flag
+            continue
+        }
+        set paths [find_timing_paths -from $reset -to $port -path_delay max -group_path_count 1 \
+            -endpoint_path_count 1]
+        if {![llength $paths]} {
+            note flag_none $flag
+            continue
+        }
+        set path [lindex $paths 0]
+        note flag $flag [sta::time_sta_ui [$path data_arrival_time]] [sta::time_sta_ui [$path data_required_time]] \
+            [get_property $path slack] [expr {[$path is_path_delay] ? "max_delay" : "clocked"}]
+    }
+}
+
 # registers without a clock
 with_output_to_variable setup_report { check_setup -verbose -no_clock }
 set listed 0

@@ -123,7 +123,7 @@ equivalence tools are named, with their versions and the steps they run, in
 
 The own checks cover what the sign-off does not measure: flat timing of the
 top with the eight lane netlists and their parasitics at every corner and
-mode, clock insertion and port-register skew over both levels, scan shift
+mode, with the bound from `rst_core_n` to the stream flags, clock insertion and port-register skew over both levels, scan shift
 through every chain of the flat netlist, a four-state run in which no
 control output is unknown after reset, starting utilization and the Vt mix
 over all levels, the one-cycle level read, the event-to-fill latency, the
