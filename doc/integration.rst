@@ -89,6 +89,11 @@ ord_tready    572           370.2           201.8
 fill_tvalid   477           368.4           108.6
 ============= ============= =============== ==========
 
+The project's flat timing check (``make check-flat-timing``) reads the same
+three paths at SS, TT and FF with the lane netlists and their parasitics. It
+fails where the functional mode leaves a port without a timed path from
+``rst_core_n``, or where a path misses its bound.
+
 Register bus
 ------------
 

@@ -65,3 +65,20 @@ sign-off of both placed levels passed its ``exceptions``, ``constrained`` and
 routed levels was not run. At the top the lane blocks stand as their
 functional timing models in shift too, so the lanes' shift timing rests on
 their own sign-off and on the flat check.
+
+The flat timing check now also times the three paths in every functional
+session and fails where a port has no timed path from ``rst_core_n`` or
+misses its bound. On the same routed block it passed in all 12 sessions,
+with the flat figures at SS equal to the final report's to within 0.2 ps::
+
+    rst_core_n to the flags (ps): mode corner port arrival required slack bound
+      func   SS  rpl_tready             339.1    522.0   182.9  max_delay
+      func   SS  ord_tready             370.0    572.0   202.0  max_delay
+      func   SS  fill_tvalid            368.4    477.0   108.6  max_delay
+      func   FF  fill_tvalid            219.4    477.0   257.6  max_delay
+
+A small case with a reset synchronizer in front of one flag fails
+the check as it should without the bound (no timed path at any corner), with
+a bound that it misses at SS by 34.1 ps, and when a flag port is not in the
+design. The released flat block's run of the check
+(``check-flat-timing-release``) does not time the flags, and was not run.
