@@ -4408,6 +4408,40 @@ def large_beside_bound_case(run, slots, occupant, victim, side):
 LARGE_BESIDE_BOUND_LIMIT = 16
 
 
+def large_count_case(run, slots, instrument, side):
+    """An insert of 500 lots on a bound level waits while its book still holds four levels of 2,048 lots or more.
+
+    Five levels of the book hold 2,048 lots or more. A cancel of the tail of
+    2,000 lots on one of them returns its size, and the update that subtracts
+    it takes that level below 2,048, so the count moves from 5 to 4. A cancel
+    of the tail of 6,000 lots on the level of 16,000 follows, and the insert
+    behind it must wait until T is exact. Against the bound T it would pass
+    16,383 and be refused as total full.
+    """
+    falling, bound, others = 20, 26, (30, 34, 38)
+    falling_queue = [slots.take(), slots.take()]
+    bound_queue = [slots.take(), slots.take()]
+    for slot, size in zip(falling_queue, (100, 2000)):
+        run.step(order=run.insert(instrument, side, falling, size, slot))
+    for slot, size in zip(bound_queue, (10000, 6000)):
+        run.step(order=run.insert(instrument, side, bound, size, slot))
+    held = [slots.take() for _ in others]
+    for level, slot in zip(others, held):
+        run.step(order=run.insert(instrument, side, level, 3000, slot))
+    run.barrier(idle=24)
+
+    start = mark(run, instrument)
+    run.step(order=run.cancel(instrument, side, falling, falling_queue[1]))
+    run.barrier(idle=24)
+    fresh = slots.take()
+    run.step(order=run.cancel(instrument, side, bound, bound_queue[1]))
+    run.step(order=run.insert(instrument, side, bound, 500, fresh))
+    expect(run, instrument, start, [(CANCELLED, falling_queue[1], 2000), (CANCELLED, bound_queue[1], 6000),
+                                    (ACK, fresh, 500)],
+           "insert on a bound level beside four levels of 2,048 lots or more")
+    tidy(run, instrument)
+
+
 def walk_update_case(run, slots, occupant, walker, side, tails):
     """An update passes modify between two steps of a trade that still carries lots.
 
@@ -4488,6 +4522,12 @@ def lane_fault_cases(run, slots):
             walk_update_case(run, slots, occupant, victim, side, tails)
         run.step(run.trade(occupant, ASK, 63, 1000))
         run.barrier()
+
+        # count of large levels in each book, moved by an update
+        for instrument in (first, second):
+            tidy(run, instrument)
+            for side in (BID, ASK):
+                large_count_case(run, slots, instrument, side)
 
 
 def head_entry_case(run, slots, occupant, victim, side, tails, cancel):
