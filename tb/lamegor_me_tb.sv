@@ -48,7 +48,8 @@ module lamegor_me_tb;
   localparam int FIGURE_SPENT_SHORT = 9;
   localparam int FIGURE_LEVEL_UPDATE = 10;
   localparam int FIGURE_EMPTIED_LEVEL = 11;
-  localparam int FIGURES = 12;
+  localparam int FIGURE_TAIL_INSERT = 12;
+  localparam int FIGURES = 13;
 
   localparam int RESET_CORE = 1;
   localparam int RESET_FABRIC = 2;
@@ -1161,6 +1162,7 @@ module lamegor_me_tb;
             FIGURE_SPENT_SHORT: $display("FIGURE spent_short_events_per_kcycle %0d", figure_value[figure]);
             FIGURE_LEVEL_UPDATE: $display("FIGURE level_update_events_per_kcycle %0d", figure_value[figure]);
             FIGURE_EMPTIED_LEVEL: $display("FIGURE emptied_level_events_per_kcycle %0d", figure_value[figure]);
+            FIGURE_TAIL_INSERT: $display("FIGURE tail_insert_events_per_kcycle %0d", figure_value[figure]);
             default: begin
               fail($sformatf("unknown figure %0d", figure));
               finish_run();
@@ -1190,6 +1192,9 @@ module lamegor_me_tb;
                            SINGLE_LANE_MIN));
           else if (figure == FIGURE_EMPTIED_LEVEL && figure_value[figure] < SINGLE_LANE_MIN)
             fail($sformatf("rate behind trades that empty a level %0d events per kcycle, below %0d",
+                           figure_value[figure], SINGLE_LANE_MIN));
+          else if (figure == FIGURE_TAIL_INSERT && figure_value[figure] < SINGLE_LANE_MIN)
+            fail($sformatf("rate with inserts behind tails %0d events per kcycle, below %0d",
                            figure_value[figure], SINGLE_LANE_MIN));
           else if (figure == FIGURE_LATENCY && figure_value[figure] > LATENCY_MAX)
             fail($sformatf("fill latency %0d cycles, above %0d", figure_value[figure], LATENCY_MAX));

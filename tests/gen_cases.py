@@ -49,8 +49,9 @@ FIGURE_CANCEL_SUCCESSOR = 8
 FIGURE_SPENT_SHORT = 9
 FIGURE_LEVEL_UPDATE = 10
 FIGURE_EMPTIED_LEVEL = 11
+FIGURE_TAIL_INSERT = 12
 SINGLE_LANE_FIGURES = (FIGURE_SINGLE, FIGURE_MIXED, FIGURE_SAME_LEVEL, FIGURE_CANCEL_SUCCESSOR,
-                       FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE, FIGURE_EMPTIED_LEVEL)
+                       FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE, FIGURE_EMPTIED_LEVEL, FIGURE_TAIL_INSERT)
 
 READY_HIGH = (0, 0, 0)
 RESET_CORE = 1
@@ -1994,6 +1995,36 @@ def emptied_level_window(run, slots, lane, seed):
     rounds.clear()
 
 
+def tail_insert_window(run, slots, lane, seed):
+    """Beats of deltas with an insert behind a tail in every third, all of the first instrument.
+
+    Each of the 64 offsets holds one resting order of 9 lots, on the bid
+    side at odd offsets and the ask side at even ones, and each round
+    inserts behind one of them. An insert behind a tail writes the new tail
+    into the level word itself, so its completion reports no change and its
+    table entry goes free without an update. An update could not take an
+    issue cycle here, since every event is of the same instrument.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first = rounds.first
+    rounds.clear()
+    levels = [(BID if offset % 2 else ASK, offset) for offset in range(lm.LEVELS)]
+    rounds.setup([(first, side, offset, 9) for side, offset in levels])
+
+    def beats():
+        for side, offset in levels:
+            size = rounds.random.randint(1, 900)
+            yield [(rounds.deltas(first), run.insert(first, side, offset, size, rounds.take())),
+                   (rounds.deltas(first), None),
+                   (rounds.deltas(first), None)]
+
+    rounds.measure(FIGURE_TAIL_INSERT, beats(), "inserts behind tails")
+    for side, offset in levels:
+        if len(run.engine.peek(first, side, offset).queue) != 2:
+            raise HazardError("inserts on lane %d leave a level without two orders" % lane)
+    rounds.clear()
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -2063,6 +2094,10 @@ def build_single_lane():
         spent_short_window(run, slots, lane, 60 + lane)
         level_update_windows(run, slots, lane, 70 + lane)
         emptied_level_window(run, slots, lane, 80 + lane)
+
+    # every lane, inserts behind tails between deltas of their own instrument
+    for lane in range(LANES):
+        tail_insert_window(run, slots, lane, 90 + lane)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
@@ -2071,9 +2106,11 @@ def build_single_lane():
     run.figure(FIGURE_SPENT_SHORT)
     run.figure(FIGURE_LEVEL_UPDATE)
     run.figure(FIGURE_EMPTIED_LEVEL)
+    run.figure(FIGURE_TAIL_INSERT)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
+    run.require_lanes(FIGURE_TAIL_INSERT, range(LANES))
     for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE, FIGURE_EMPTIED_LEVEL):
         run.require_lanes(figure, far_lanes())
     return run
