@@ -175,6 +175,36 @@ left as it stands.
 Not done: a formal proof of any survivor, and runs of the drawn mutants under
 other seeds.
 
+The derivative at eight lanes
+-----------------------------
+
+The mutant check (``signoff run --only lock,design,bench,mutants``, default
+seed) on the derivative's RTL, before and after two new cases: inserts
+behind tails between deltas of their own instrument, held to 1000 events per
+kcycle on every lane in the ``single_lane`` run, and an insert on a bound
+level beside four levels of 2,048 lots or more in every book, in the
+``stalls`` run.
+
+========================= =========== =========== ======================================
+Testbench                 All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ======================================
+as it stood               24 of 30    18 of 20    5, 13, 21, 24, 25, 29, 96, 99
+with the two cases        25 of 30    18 of 20    5, 13, 24, 25, 29, 96, 99
+========================= =========== =========== ======================================
+
+Mutant 21 (lane 1's sequencer reports every completion as changed) is caught
+by the ``single_lane`` run, whose window on lane 1 falls to 882 events per
+kcycle. Mutant 29 survives. The check's netlist applies it to the read of
+book 0's count on the update's increment branch alone. As read from the
+design, an update never raises T, because it is taken only once the entry
+has no command in flight, and the returned sum is then never negative, so
+that branch is not reached. No formal proof of this was run. The stalls
+case fails a copy of the RTL that loses bit 2 on the decrement branch, for
+book 0 and for book 2 of lane 7, and passes the RTL. A copy with the fault
+on the increment branch alone, as the check applies it, passes the stalls
+run. The all-modules bar of 26 is not yet met.
+
 Release 1.1
 -----------
 
