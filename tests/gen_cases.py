@@ -3690,10 +3690,49 @@ def build_orders():
                                             (FILL, queue[1], 6), (FILL, queue[2], 2)], "held head used up")
             run.step(order=run.cancel(instrument, side, offset, queue[2]))
         run.barrier()
+        # one lane only, since the orders arrive one a beat and the sweep is long
+        if lane == 0:
+            adjacent_walks(run, slots, asks, bids)
     early_stop(run, slots)
     run.counters()
     run.finish()
     return run
+
+
+def adjacent_walks(run, slots, asks, bids):
+    """Walks of exactly two, and of three, shadow levels at every pair of adjacent positions.
+
+    Each walk ends with P on its last level and fills one lot at each level,
+    so the last level keeps one lot and starts the next walk. The head search
+    must report that levels remain after the first step, or the walk stops
+    short of P.
+    """
+    for count in (2, 3):
+        starts = list(range(0, 64 - count + 1, count - 1))
+        if starts[-1] != 64 - count:
+            starts.append(64 - count)
+        held = {ASK: {}, BID: {}}
+        for first in starts:
+            positions = range(first, first + count)
+            for instrument, side in ((asks, ASK), (bids, BID)):
+                for position in positions:
+                    if position not in held[side]:
+                        size = 2 if position == positions[-1] else 1
+                        held[side][position] = slots.take()
+                        run.step(order=run.insert(instrument, side, walk_level(side, position), size,
+                                                  held[side][position]))
+            start = [mark(run, asks), mark(run, bids)]
+            last = positions[-1]
+            run.step(run.trade(asks, ASK, walk_level(ASK, last), count),
+                     run.trade(bids, BID, walk_level(BID, last), count))
+            for instrument, side, begin in ((asks, ASK, start[0]), (bids, BID, start[1])):
+                filled = [held[side].pop(position) for position in positions[:-1]]
+                expect(run, instrument, begin, [(FILL, slot, 1) for slot in filled + [held[side][last]]],
+                       "walk of %d levels from position %d" % (count, first))
+        for instrument, side in ((asks, ASK), (bids, BID)):
+            for position, slot in held[side].items():
+                run.step(order=run.cancel(instrument, side, walk_level(side, position), slot))
+        run.barrier()
 
 
 # A trade leaves issue at most four cycles after the step that spends it,
