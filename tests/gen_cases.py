@@ -4357,6 +4357,33 @@ def entry_seven_bound_case(run, slots, occupant, victim, side, tails):
     run.barrier()
 
 
+# A trade behind a fresh insert on a level before its price goes on at once,
+# since an insert leaves T exact. Inserts behind six of the occupant's tails
+# hold entries 0 to 5, so the insert takes entry 6, and the trade follows one
+# or two cycles later, once the insert's claim has reached the table.
+ENTRY_SIX_INSERT_LIMIT = 29
+
+
+def entry_six_insert_case(run, slots, occupant, victim, side, tails, gap):
+    level, price = walk_level(side, 20), walk_level(side, 30)
+    head, beyond, fresh = (slots.take() for _ in range(3))
+    run.step(order=run.insert(victim, side, level, 5, head))
+    run.step(order=run.insert(victim, side, price, 10, beyond))
+    run.barrier(idle=24)
+
+    start = mark(run, victim)
+    for level_behind in tails[:6]:
+        run.step(order=run.insert(occupant, ASK, level_behind, 1, slots.take()))
+    run.step(order=run.insert(victim, side, level, 3, fresh))
+    place = run.span_open()
+    run.step(run.trade(victim, side, price, 10), gap=gap, span=True)
+    run.span_close(place, FIGURE_LATENCY, victim, ENTRY_SIX_INSERT_LIMIT)
+    expect(run, victim, start, [(ACK, fresh, 3), (FILL, head, 5), (FILL, fresh, 3), (FILL, beyond, 2)],
+           "trade behind an insert in entry 6 on a level before its price")
+    run.step(order=run.cancel(victim, side, price, beyond))
+    run.barrier()
+
+
 def stale_head_case(run, slots, instrument, side):
     """A trade uses up the head of a queue of two, and the entry must write the new head back.
 
@@ -4565,6 +4592,9 @@ def lane_fault_cases(run, slots):
         run.barrier()
         for side in (ASK, BID):
             entry_seven_bound_case(run, slots, second, first, side, tails)
+        for side in (ASK, BID):
+            for gap in (1, 2):
+                entry_six_insert_case(run, slots, second, first, side, tails, gap)
         tidy(run, second)
         books = [(first, ASK), (first, BID), (second, ASK), (second, BID)]
         for instrument, side in books:
