@@ -205,6 +205,97 @@ book 0 and for book 2 of lane 7, and passes the RTL. A copy with the fault
 on the increment branch alone, as the check applies it, passes the stalls
 run. The all-modules bar of 26 is not yet met.
 
+The lane level
+--------------
+
+The lane block's configuration tests ``lm_lane`` through the top's
+testbench and draws its mutants in lane 0 alone. Its mutant check
+(``signoff run signoff/lm_lane.toml --only lock,design,bench,mutants``,
+default seed) had caught 25 of 30 in the all-modules draw, with survivors 0,
+4, 7, 8 and 27, on a testbench without the derivative's two new cases. Copies
+of the RTL with these faults on lane 0 alone showed that the two cases catch
+none of them. The check's mutated netlist places each fault of the level
+table in one entry: 0 in entry 2, 7 in entry 4, 8 in entry 6 and 27 in
+entry 7.
+
+========================= =========== =========== ======================================
+Testbench                 All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ======================================
+before the two cases      25 of 30    not kept    0, 4, 7, 8, 27 (all modules)
+adjacent walks            26 of 30    17 of 20    0, 7, 8, 27, 95, 107, 109
+insert in entry 6         27 of 30    18 of 20    0, 7, 27, 107, 109
+========================= =========== =========== ======================================
+
+====== ====================================== ======================================================
+Mutant Change                                 Test
+====== ====================================== ======================================================
+4      the head search's node 4 of its first  ``orders``: walks of exactly two and of three shadow
+       tree level inverted where the second   levels at every pair of adjacent positions, on both
+       level counts levels, so a walk over    sides of lane 0, each trade priced at its last level.
+       positions 8 and 9 alone reports no     The copy stops after the fill at 8 and loses the one
+       level left after its first step        at 9 (``record 397 of instrument 0``)
+8      entry 6 counts as holding an open      ``stalls``: inserts behind six tails hold entries 0 to
+       insert whenever it is valid, so its T  5, an insert on a level before P takes entry 6, and a
+       is taken as a bound                    trade follows one and two cycles later, on both sides
+                                              of every lane. The design fills it 29 and 28 cycles
+                                              after its beat, and the copy holds it until entry 6
+                                              frees, 35 and 34. The limit is 29
+95     entry 6's returned-sum test stuck at 1 the same case
+       in the bound, with the same effect
+       (control)
+====== ====================================== ======================================================
+
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+0      entry 2's next valid bit ignores its   A free entry holds no count, returned sum, second
+       own valid bit and its allocation       H, update or changed head, and no completion,
+                                              settle, update or second H ever names it, so the
+                                              bit stays clear until the entry is allocated.
+7      entry 4's returned-sum test stuck at 1 An allocated entry with no command and no update
+       in its update request                  in flight always has something to write, or it
+                                              would have gone free at the edge before, so the
+                                              request does not change.
+27     entry 7's whole "something to write"   As mutant 7.
+       term stuck at 1 in its update request
+107    entry 7 never reports a command in     Not answered. It is seen only by an insert behind
+       flight to the insert-open test         a cancel of its level in the issue register while
+       (control)                              entry 7 holds that level with commands in flight,
+                                              and no case builds that.
+109    entry 4's level match stuck at 1 in    Not answered. A case built like the entry 1 case
+       the lookups, so its flags apply to     above, with four inserts behind tails ahead of the
+       every level (control)                  cancel, put the cancel in entry 4, but the entry
+                                              had gone free before the 3,000-lot insert reached
+                                              the head, and the case was not kept.
+====== ====================================== ==================================================
+
+The arguments for 0, 7 and 27 rest on two invariants of every entry, which
+follow from the rule that an entry is free once it has no command in flight
+and nothing to write (specification, The level table). A copy of the RTL
+asserted both in each cycle on lane 0. All twelve runs passed
+with no assertion failed, and with one condition negated the assertion fired
+in the ``single_lane`` run. No formal proof was run.
+
+==================================== ========== ==========
+Run                                  Before     After
+==================================== ========== ==========
+lane mutant check, all modules       25 of 30   27 of 30
+lane mutant check, control           not kept   18 of 20
+top mutant check, all modules        25 of 30   25 of 30
+top mutant check, control            18 of 20   19 of 20
+bench runs together, as the top's    37.3 s     32.0 s
+check measured them
+==================================== ========== ==========
+
+The top's survivors in the all-modules draw are still 5, 13, 24, 25 and 29,
+so its bar of 26 is still not met. Its control mutant 99, lane 0's walk search with the node over
+positions 18 and 19 stuck empty, is now caught by the adjacent walks of the
+``orders`` run, and 96 survives.
+
+Not done: a case for 107 and 109, and runs of the drawn mutants under other
+seeds.
+
 Release 1.1
 -----------
 
