@@ -203,7 +203,29 @@ that branch is not reached. No formal proof of this was run. The stalls
 case fails a copy of the RTL that loses bit 2 on the decrement branch, for
 book 0 and for book 2 of lane 7, and passes the RTL. A copy with the fault
 on the increment branch alone, as the check applies it, passes the stalls
-run. The all-modules bar of 26 is not yet met.
+run. The all-modules bar of 26 is not yet met, and the row
+``lamegor_me_l8:mutants`` of ``signoff/pending`` says so.
+
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+5      bank 1's macro enable stays on for     As release 1.2's mutant 5.
+       sequencer 3's bit
+13     bit 4 of the clear row that bank 3's   As release 1.2's mutant 13.
+       mark clear gathers, forced to 0
+24     lane 4's walk takes its carry as known The marks of a walk's steps are non-zero from the
+       whenever no step is marked, before any cycle after the walk starts until the edge at
+       carry has come back                    which its last marked step loads the carry, and the
+                                              carried flag rises at that same edge. While a walk
+                                              goes on, the marks are therefore never all clear
+                                              with the flag clear.
+25     a reject in lane 2 gets a real read    As release 1.2's mutant 20: a reject writes no
+       select                                 word, passes nothing down the chain, and the
+                                              sequencer reads no head or tail of it.
+29     lane 7's count of large levels in      As above: the increment branch of an update is
+       book 0 loses bit 2 where an update     never taken.
+       raises a level to 2,048 or more
+====== ====================================== ==================================================
 
 The lane level
 --------------
