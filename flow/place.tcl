@@ -24,6 +24,20 @@ global_placement -timing_driven -density $place_density -incremental
 
 # every port meets a buffer of its own, as the top expects of a hardened block
 buffer_ports -inputs -outputs
+# The later repairs may take a port buffer out where its path has slack to
+# spare (rst_fabric_n lost its own at the top), so the nets between the ports
+# and their buffers are held. The buffers can still be sized.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        if {[string match {input[0-9]*} [[$iterm getInst] getName]] || [string match {output[0-9]*} [[$iterm getInst] getName]]} {
+            lappend port_nets [$net getName]
+        }
+    }
+}
+set_dont_touch [get_nets [lsort -unique $port_nets]]
 estimate_parasitics -placement
 
 # electrical repair, then setup repair on the legal placement
