@@ -37,7 +37,7 @@ set supply_pin_layer M7
 set pin_access_macros [list $lane_macro]
 
 # placement
-set place_density 0.80
+set place_density 0.90
 set scan_chains flow/scan_chains.tcl
 set hold_buffer BUFx2_ASAP7_75t_R
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
