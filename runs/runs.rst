@@ -79,6 +79,10 @@ top, columns                  ``floorplan_arrangement`` GR        -146.5    -31,
 top, pool macros flank        ``lamegor_me_l8``         route     +31.0     0         +14.0     0        0       not read
 derivative, merged sources    ``derivative_signoff``    route     +27.7     0         +12.4     0        0       not read
 reset bound, shift gates      ``shift_gates_reset``     route     +30.7     0         +11.0     not read 0       not read
+lane, update at the issue     ``derivative_lane_rate``  placement -105.3    -9,991.1  +27.3     not run  not run not read
+lane, update read at its take ``derivative_lane_rate``  route     +8.9      0         +14.2     not read 0       not read
+lane, port nets held          ``derivative_signoff``    route     +21.4     0         +15.1     not read 0       not read
+top, port nets held           ``derivative_signoff``    route     +25.4     0         +12.5     not read 0       not read
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -120,5 +124,9 @@ block alone in its facing outline, and the top rows are the top with the
 lane blocks by their views, the arrangements compared on the lane's placed
 views and the routed rows on its routed views. The row "derivative, merged
 sources" (record ``derivative_signoff``) is the flow of both levels on
-the merged sources, whose database the first whole sign-off judged, and it is
-drawn in ``lamegor_me_l8_routed.png`` and ``lm_lane_facing.png``.
+the merged sources, whose database the first whole sign-off judged. The
+rows "port nets held" are the flow of commit 06b567d, with the lane's walk
+register and update stages, whose databases the third whole sign-off judged,
+and they are drawn in ``lamegor_me_l8_routed.png`` and ``lm_lane_facing.png``.
+The row "lane, update read at its take" ran at four threads, the others at
+eight.
