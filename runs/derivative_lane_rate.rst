@@ -82,8 +82,11 @@ placement on (``derivative_signoff.rst``).
 Top
 ---
 
-With the new lane views, ``make top`` routed the top at +30.2 ps setup and
-+12.3 ps hold, lane outputs into the sequencers setting the setup figure.
+With the new lane views and the constraints of release 1.3, ``make top``
+routed the top at +30.2 ps setup and +12.3 ps hold, lane outputs into the
+sequencers setting the setup figure. With the shift and reset constraints of
+the derivative and the port nets held (commit 06b567d) it routed at +25.4
+ps and +12.5 ps.
 
 Not checked here
 ----------------
