@@ -78,15 +78,15 @@ register's asynchronous clear to its output only with
 ``sta_preset_clear_arcs_enabled`` set, which the functional SDC does. The
 timing models of release 1.3 carry no arc for this path, so the chip adds its own delay up
 to the pin to the figures below. They were read at SS with the 5% late
-derate in the final report of the routed sixteen-instrument block (``make
-lane top`` on commit add07dc).
+derate by the flat timing check on the routed sixteen-instrument block of
+the third whole sign-off run (commit 06b567d).
 
 ============= ============= =============== ==========
 Port          Bound (ps)    Arrival (ps)    Slack (ps)
 ============= ============= =============== ==========
-rpl_tready    522           339.1           182.9
-ord_tready    572           370.2           201.8
-fill_tvalid   477           368.4           108.6
+rpl_tready    522           359.0           163.0
+ord_tready    572           401.5           170.5
+fill_tvalid   477           372.1           104.9
 ============= ============= =============== ==========
 
 The project's flat timing check (``make check-flat-timing``) reads the same
