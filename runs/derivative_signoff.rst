@@ -98,6 +98,81 @@ both levels were shared (commits fcfd6a8 to 0d4447c), every stage's DEF, the
 lane's views, both SPEF files and both final netlists came out byte for byte
 the same.
 
+Third whole run
+---------------
+
+After the lane's walk register and update stages (``derivative_lane_rate``)
+and the shift and reset constraints (``shift_gates_reset``), ``make -k
+signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 6c18837. The
+lane passed but for ``mutants`` (25 of 30), which stopped the top's run. The
+top's sign-off, run by hand on that clone's databases and stopped during
+DRC, failed ``electrical`` on one port, ``rst_fabric_n``, which met the reset synchronizers with no
+buffer between. The placement's setup repair had put a buffer of its own in
+place of the port buffer, and the tree's repair took that out::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_fabric_n
+
+Commit 06b567d holds the nets between the ports and their buffers from
+placement on, so the buffers can be sized but not taken out, and the lane's
+cases for its mutants 4 and 8 came in (``mutants_survivors.rst``). The same
+command on a clean clone of 06b567d then gave:
+
+========== ===================================== =============================================
+Level      Verdict                               Checks not passed
+========== ===================================== =============================================
+lm_lane    **SIGNOFF PASS**, 27 passed           none
+lamegor_me OPEN, 26 passed                       ``power`` and ``ir`` (the limit), ``mutants``
+_l8                                              (25 of 30), all on the pending list;
+                                                 ``levels`` and ``goals`` passed
+========== ===================================== =============================================
+
+======================= ================== ================== =========================
+Figure                  lm_lane            lamegor_me_l8      Limit or goal
+======================= ================== ================== =========================
+setup slack, extracted  +29.0 ps           +34.2 ps           0
+hold slack, extracted   +14.0 ps           +9.4 ps            0
+port-register skew      9.3 ps at SS       14.2 ps at SS      47.6 ps (the sign-off's)
+clock-pin slew at TT    28.8 ps            29.1 ps            60 ps
+cells                   14,171             65,574             22,000 and 134,000
+power at TT             16.60 mW a copy    not measured
+static drop             VDD 0.37%, VSS     not measured       0.8% and 1.2%
+                        0.35%
+DRC, LVS                passed             passed
+mutants                 27 of 30, 18 of 20 25 of 30, 19 of 20 26 of 30, 14 of 20
+coverage                100% lines, 99.47% 100% lines, 99.79%
+                        branches           branches
+======================= ================== ================== =========================
+
+The run took 154 minutes at four jobs, beside a CI run. Its record is
+``signoff.csv``. The lane's settings of the head give a placement density of
+0.90 where 06b567d gave 0.80, which the placer raised to 0.90 by itself, and
+build the same placed and final DEF files.
+
+The own checks ran on the same databases, rebuilt byte for byte in a
+working tree of the head (``make -k checks``). The lane's typical view and
+the top's latency run, which only a whole run builds, were taken from the
+whole run's folder for the top's drop and the latency check:
+
+=================== ===================================================================== ======
+Check               Figure                                                                Result
+=================== ===================================================================== ======
+flat timing         worst setup +26.1 ps, worst hold +12.4 ps over func and shift at SS,  pass
+                    TT and FF, every register clocked; rst_core_n to the stream flags at
+                    least 104.9 ps of slack; hold inside a lane alone at least 15.2 ps,
+                    none lost flat
+clock insertion     at most 286.6 ps over every register and macro clock pin of both      pass
+                    levels (380), port registers within 14.3 ps of the mean (30)
+scan shift          17 chains of 95 to 2,408 flops, 38,623 of 38,627 flops                pass
+four-state run      no unknown control output after 419 core cycles                       pass
+utilization         68.56% over all levels in the fixed core (62% at the trial netlist)   pass
+Vt mix              SLVT 16.4% of 223,240 cells, eight lane copies counted (35%)          pass
+level read          two macros, read data through at most 2 gates to the read register    pass
+latency             11 cycles (12)                                                        pass
+top drop            VDD 11.50 mV (1.64%), VSS 14.39 mV (2.06%) against 1.2%, both worst    miss
+                    at lane blocks' supply pins (lane 6)
+drop split          no report of the top, whose sign-off drop check stopped               miss
+=================== ===================================================================== ======
+
 Own checks
 ----------
 

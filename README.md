@@ -11,70 +11,70 @@ two-port macros for the level arrays and 4 single-port macros for the pool,
 in two levels. The lane block `lm_lane`, one lane with its two level macros,
 is hardened once and placed eight times in the top, sign-off level
 `lamegor_me_l8`. It has the function of release 1.3, whose bus-error decode
-is now in the RTL. Release 1.3, the ten-instrument block signed off as one
+is now in the RTL, with the lane's fault behind an open insert and three of
+its single-lane rate losses mended (see the release notes). Release 1.3, the ten-instrument block signed off as one
 flat level, is commit 9af8599 and is built from that commit (section Release
 1.3 below).
 
 ![routed top of the derivative](runs/lamegor_me_l8_routed.png)
 
-The derivative has had its trial netlist and its first full pass: both
-levels are synthesized, placed, routed and streamed to GDS, the top with the
-lane's GDS merged, and `signoff run` has run whole at `lm_lane` and then at
-`lamegor_me_l8`. In the second whole run, `make -k signoff` on a clean clone
-of commit 1495844, the lane gave **SIGNOFF PASS** (28 checks) and the top
-**SIGNOFF OPEN** (28 checks passed, `power` and `ir` open on the pending
-list). The derivative is **not signed off**. Its closure and release
-follow.
+Both levels are synthesized, placed, routed and streamed to GDS, the top
+with the lane's GDS merged, and `signoff run` has run whole at `lm_lane` and
+then at `lamegor_me_l8`. After the lane change and the new shift and reset
+constraints, both levels were laid out again. In the third whole run, `make
+-k signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 06b567d, the
+lane gave **SIGNOFF PASS** (27 checks) and the top **SIGNOFF OPEN** (26
+checks passed; `power`, `ir` and `mutants` open on the pending list). The
+derivative is **not signed off**.
 
 ## Derivative targets
 
-Measured by the first whole sign-off of both levels (`lm_lane` on a clean
-clone of commit 635e1c5, `lamegor_me_l8` on a clean clone of 5d1aa1b, both
-`--record`) and by the own checks on the same databases
-([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). The second
-whole run, on a clean clone of 1495844, built the same DEF files and gave
-the same figures but for the lane's mutants, and the head builds them too. Placed timing
-comes from each level's flow
-([runs/lm_lane_closure.rst](runs/lm_lane_closure.rst),
-[runs/lamegor_me_l8.rst](runs/lamegor_me_l8.rst)).
+Measured by the third whole sign-off of both levels (a clean clone of
+commit 06b567d, `--record`) and by the own checks on the same databases,
+which the head builds byte for byte
+([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). Placed timing
+comes from each level's flow in that run.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000, while the events make at most two records on the fill stream a cycle | 3000, windows on every lane | bench `test=workload`, at both levels |
-| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them | bench `test=single_lane` |
+| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them. The mixed window holds trades on levels that the trade before them has just emptied, and further windows hold trades spent short of their price, cancels and inserts whose level words need updates, trades right behind the trade that emptied a level and inserts behind tails between deltas of their own instrument | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 on lanes 0, 3, 4 and 7 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, in the lane's netlist | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | lane +34.9 / +15.8 ps, top +31.2 / +11.0 ps (lanes by their Liberty), flat over both levels +27.8 / +12.3 ps | sign-off `slack` at each level, `make check-flat-timing` |
-| placed timing at SS within about 5% of the period | lane +37.1 ps, top +21.6 ps; flat not measured at placement | each level's placement stage |
-| core clock insertion at most 380 ps, every macro clock pin included | at most 305.8 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | 22.9 ps (own check); 24.3 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.40%, VSS 0.41%; top not met: VDD 1.63%, VSS 3.43% (an estimate, since the sign-off's top check stops on its limits) | sign-off `ir` at `lm_lane`, `make check-top-ir` |
-| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 63.39% over all levels in the fixed outline | `scripts/outline.py`, `make check-utilization` |
+| setup and hold, both modes, slow and fast corner | lane +29.0 / +14.0 ps, top +34.2 / +9.4 ps (lanes by their Liberty), flat over both levels +26.1 / +12.4 ps, and rst_core_n reaches the three stream flags with at least 104.9 ps to spare | sign-off `slack` at each level, `make check-flat-timing` |
+| placed timing at SS within about 5% of the period | lane +43.8 ps, top +19.5 ps; flat not measured at placement | each level's placement stage |
+| core clock insertion at most 380 ps, every macro clock pin included | at most 286.6 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | 14.3 ps (own check); 14.2 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.37%, VSS 0.35%; top not met: VDD 1.64%, VSS 2.06% (an estimate, since the sign-off's top check stops on its limits) | sign-off `ir` at `lm_lane`, `make check-top-ir` |
+| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 68.56% over all levels in the fixed outline (63.39% before the lane's walk register and update stages) | `scripts/outline.py`, `make check-utilization` |
 | outline about 1.3:1, wider east-west | core 246.456 x 189.540 um (1.30:1), die 248.616 x 191.700 um (47,659.7 um2), fixed from the trial netlist | sign-off goal `die_area_um2`, `make check-floorplan` |
-| SLVT at most 35% of cells | 14.9% of 201,498 cells over all levels | `make check-vt-mix` |
+| SLVT at most 35% of cells | 16.4% of 223,240 cells over all levels | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | lane signals M2 to M6 with its supply pins on M7, top signals M2 to M7 | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 26.7 ps, top 29.3 ps | sign-off `clocks` |
-| cells, at most 22,000 for the lane and 134,000 for the top | 11,399 and 66,463 (buffers and ties aside) | sign-off `size` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 28.8 ps, top 29.1 ps | sign-off `clocks` |
+| cells, at most 22,000 for the lane and 134,000 for the top | 14,171 and 65,574 (buffers and ties aside) | sign-off `size` |
 
-Closed at both levels: function (bench, gate simulation, coverage at 100%
-of lines and branches, mutants 27 of 30 at each level), equivalence, RTL,
-structure, crossings, constraints, slack, clocks, electrical, routing, DRC,
-LVS, the top's `levels` check and its goals, the outline among them. Open,
-each listed in `signoff/pending`:
+Closed at both levels: function (bench, gate simulation, coverage, the
+lane's mutants at 27 of 30), equivalence, RTL, structure, crossings,
+constraints, slack, clocks, electrical, routing, DRC, LVS, the top's
+`levels` check and its goals, the outline among them. Coverage reaches 100%
+of lines at both levels and 99.47% and 99.79% of branches. Open, each listed
+in `signoff/pending`:
 
 - The top's `power` and `ir` checks stop on the top's locked limits, which
   give the level macros a power although they stand inside the lane
   blocks. The lane's own run counts them. This is a fault of the limits,
   which the project does not change.
 - The top's own static drop, estimated with the lanes as loads, misses its
-  share of 1.2% (VDD 1.63%, VSS 3.43%), worst in the south row of lanes on
-  VSS and between pool banks 0 and 1. The grid's closure follows. The own
-  check of the drop split has no report of the top to read while the top's
-  drop check stops.
-- The lane's first whole run failed `record` on a stale pending row and left
-  `mutants` open at 25 of 30, so the top's `levels` check was open. The row
-  went, and cases on every lane and table entry catch 27 of the lane's 30;
-  the second whole run passed all three.
+  share of 1.2% (VDD 1.64%, VSS 2.06%), worst at the supply pins of lanes 6
+  and 7 on VDD and of the south row of lanes on VSS. The grid's closure
+  follows. The own check of the drop
+  split has no report of the top to read while the top's drop check stops.
+- The top's mutant check catches 25 of 30 of its all-modules draw against
+  the bar of 26 (19 of 20 in control logic). The survivors 5, 13, 24, 25 and
+  29 change no output as read from the design, and the check's proof leaves
+  them undecided
+  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)). None was
+  proved unobservable by a formal tool.
 
 ## Building and testing
 
@@ -92,9 +92,9 @@ unlisted negative slack), `signoff run --early` on each placed level, the
 scan shift through the lane's chains, the equivalence of each level's final
 netlist with its RTL, the floorplan and scan check of both levels and the
 quick own checks. Each own check also runs on a bad input that it must fail.
-On this machine it took 24.1 minutes on a clean clone of commit d98809b with
-an empty HOME (27.2 minutes at 6643719 beside the top's whole sign-off
-run). CI leaves out only what `make
+On this machine it took 37.4 minutes on a clean clone of commit 5c14172
+with an empty HOME, beside the top's whole sign-off run (24.1 minutes alone
+at d98809b, before the lane's walk register and update stages). CI leaves out only what `make
 signoff` adds: the GDS of both levels, the whole sign-off runs and the own
 checks that read their results or take several minutes (flat timing, clock
 insertion, the four-state run, the drop split and the top's drop).
@@ -138,8 +138,12 @@ block without its unreachable read branches, the lane's chain ports and the
 fill merge that adds the base on the way into its output register. The
 first full pass called for no further RTL change: placed timing met at both
 levels, and every own check but the top's drop passed. Later RTL changes
-need a reason from a report, a review or a failing test. The outline was
-fixed from the trial netlist before it and does not move
+need a reason from a report, a review or a failing test. One followed: the
+lane of commit ee7d56f, for an insert behind an open insert that could get
+the wrong H or a false total-full reject, and for three single-lane rate
+losses, each shown by a case that failed on the frozen lane
+([runs/derivative_lane_rate.rst](runs/derivative_lane_rate.rst)). The
+outline was fixed from the trial netlist before it and does not move
 ([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)).
 
 ## Release 1.3, ten instruments
