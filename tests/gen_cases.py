@@ -1905,6 +1905,65 @@ def spent_short_window(run, slots, lane, seed):
     rounds.clear()
 
 
+def spent_short_own_windows(run, slots, lane, seed):
+    """Events of the first instrument behind trades of 1 lot priced at ask 50, each spent at 10 on a held head.
+
+    The ask side is that of spent_short_window, and the bid side holds 5
+    lots at 58 behind H and A of 16,000. Each round is a beat of such a trade
+    and a delta of the second instrument, then a second beat. In the first
+    window the first beat also carries an insert of 5 lots at an empty bid
+    level and the second beat two deltas of the second instrument. In the
+    other the second beat is a trade of 1 lot at bid 58, which takes only H,
+    and a delta of the second instrument.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+
+    def book():
+        rounds.clear()
+        run.step(run.delta(first, BID, 58, 16000))
+        placed = rounds.setup([(first, ASK, 10, 16000)] + [(first, ASK, offset, 9) for offset in range(20, 41)]
+                              + [(first, BID, 58, 5)])
+        run.step(run.trade(first, ASK, 10, 1))
+        run.drain()
+        return placed[0]
+
+    def spent(start, held, inserts, case):
+        fills = [entry for entry in outcome(run, first, start) if entry[0] == FILL]
+        level = run.engine.peek(first, BID, 58)
+        if (fills != [(FILL, held, 1, 0)] * 60 or run.engine.peek(first, ASK, 10).total != 16000 - 61
+                or level.total != 5 or level.ahead != 16000 - (0 if inserts else 60)
+                or len(run.engine.shadow_levels(first, BID)) != 1 + inserts):
+            raise HazardError("%s on lane %d do not fill only the held head" % (case, lane))
+
+    # an insert at an empty bid level behind each trade
+    held = book()
+    offsets = rounds.random.sample([offset for offset in range(lm.LEVELS) if offset != 58], 60)
+
+    def inserts():
+        for offset in offsets:
+            yield [((run.trade(first, ASK, 50, 1), rounds.delta(second)),
+                    run.insert(first, BID, offset, 5, rounds.take())),
+                   (rounds.deltas(second), None)]
+
+    start = mark(run, first)
+    rounds.measure(FIGURE_SPENT_SHORT, inserts(), "inserts behind trades spent short of their price")
+    spent(start, held, 60, "inserts behind trades spent short")
+
+    # a trade at bid 58 that takes only H behind each trade
+    held = book()
+
+    def trades():
+        for _ in range(60):
+            yield [((run.trade(first, ASK, 50, 1), rounds.delta(second)), None),
+                   ((run.trade(first, BID, 58, 1), rounds.delta(second)), None)]
+
+    start = mark(run, first)
+    rounds.measure(FIGURE_SPENT_SHORT, trades(), "trades at H behind trades spent short of their price")
+    spent(start, held, 0, "trades at H behind trades spent short")
+    rounds.clear()
+
+
 def level_update_windows(run, slots, lane, seed):
     """Cancels and inserts of the second instrument between deltas of the first, whose level words need updates.
 
@@ -1969,6 +2028,55 @@ def level_update_windows(run, slots, lane, seed):
                    (rounds.deltas(first), None)]
 
     rounds.measure(FIGURE_LEVEL_UPDATE, amends(), "amends of the only order")
+    rounds.clear()
+
+
+def own_update_windows(run, slots, lane, seed):
+    """Cancels and inserts at the ask levels of the second instrument between deltas on its own bid side.
+
+    Every event of a window is of the second instrument, so the level word
+    updates that the cancels need find no issue cycle free of it. Its ask
+    levels have A zero and its bid side holds no shadow orders. The first
+    window cancels one of three orders at each ask level, and the second
+    inserts into each empty ask level and cancels that order.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    second = rounds.second
+
+    def deltas():
+        return (rounds.delta(second, BID), rounds.delta(second, BID))
+
+    # a cancel of the head, the middle or the tail of three orders
+    rounds.clear()
+    placed = rounds.setup([(second, ASK, offset, 9) for offset in range(64) for _ in range(3)])
+
+    def three_orders():
+        for offset in range(64):
+            slot = placed[3 * offset + offset % 3]
+            yield [(deltas(), run.cancel(second, ASK, offset, slot))] + [(deltas(), None) for _ in range(3)]
+
+    start = mark(run, second)
+    rounds.measure(FIGURE_LEVEL_UPDATE, three_orders(), "cancels of one of three orders between own deltas")
+    if (run.engine.shadow_levels(second, BID)
+            or [entry[0] for entry in outcome(run, second, start)] != [CANCELLED] * 64
+            or any(run.engine.peek(second, ASK, offset).total != 18 for offset in range(64))):
+        raise HazardError("cancels of one of three orders on lane %d leave another book" % lane)
+
+    # an insert into an empty level and its cancel
+    rounds.clear()
+
+    def one_order():
+        for offset in range(64):
+            slot = rounds.take()
+            yield [(deltas(), run.insert(second, ASK, offset, 9, slot)),
+                   (deltas(), run.cancel(second, ASK, offset, slot)),
+                   (deltas(), None)]
+
+    start = mark(run, second)
+    rounds.measure(FIGURE_LEVEL_UPDATE, one_order(), "inserts and their cancels between own deltas")
+    if (run.engine.shadow_levels(second, BID) or run.engine.shadow_levels(second, ASK)
+            or [entry[0] for entry in outcome(run, second, start)] != [ACK, CANCELLED] * 64):
+        raise HazardError("inserts and their cancels on lane %d leave another book" % lane)
     rounds.clear()
 
 
@@ -2092,7 +2200,9 @@ def build_single_lane():
     # both far lanes, trades spent short of their price, level word updates, and trades behind an emptied level
     for lane in far_lanes():
         spent_short_window(run, slots, lane, 60 + lane)
+        spent_short_own_windows(run, slots, lane, 160 + lane)
         level_update_windows(run, slots, lane, 70 + lane)
+        own_update_windows(run, slots, lane, 170 + lane)
         emptied_level_window(run, slots, lane, 80 + lane)
 
     # every lane, inserts behind tails between deltas of their own instrument
