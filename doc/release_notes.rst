@@ -23,12 +23,16 @@ Changes since release 1.3
 * A trade with levels left after its first step leaves the FIFO and goes on
   from a walk register, so that deltas away from P, events of the other
   instrument and trades that find no shadow level issue while its carry comes
-  back from modify. A trade at the FIFO head leaves out a level that the
-  step or update in modify empties.
-* Updates of the level word run in a pipeline of their own beside the events
-  and read and write the other instrument's macro, so they take no issue
-  cycle while an event of the other instrument, or none, enters issue. A
-  completion that leaves its level empty clears the entry's changed flag.
+  back from modify. The walk ends as soon as a step in read is seen to spend
+  the trade, so a trade spent at its first level holds the events of its
+  instrument behind it for one cycle at most. A trade at the FIFO head leaves
+  out a level that the step or update in modify empties.
+* Updates of the level word run in a pipeline of their own beside the events,
+  so they take no issue cycle while the event in issue reads no word of the
+  update's macro. A delta on a level without shadow orders reads no word.
+  Beside such a delta of its own instrument an update holds its result until
+  the macro's write port is free. A completion that leaves its level empty
+  clears the entry's changed flag.
 * Shift mode keeps the clock gates' test enable free in the constraints, so
   that every register is timed, and a maximum delay bounds the path from
   ``rst_core_n`` to ``rpl_tready``, ``ord_tready`` and ``fill_tvalid``.

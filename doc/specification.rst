@@ -263,12 +263,19 @@ step or update in modify empties, since its bit clears only at the next
 edge. A trade with levels left in its range after the first step leaves the
 FIFO and goes on from the walk register, which issues one step a cycle to
 the next shadow level between the last issued level and P. Modify reports
-each step's carry back through a register. While the carry of every step
+each step's carry back through a register. A step in read whose trade size
+is held in a register, the trade's size for the first step or the reported
+carry once no earlier step is in modify, spends S where T of the word that
+it reads covers that size. The walk then ends in that cycle, unless the
+word comes from the result or update that modify forms in that cycle. While the carry of every step
 issued is not yet known, a walk step gives way to an event at the FIFO head
 that it cannot affect: a delta on another level, an event of the other
 instrument, or a trade that finds no shadow level. Other events and trades
-wait until the walk ends, which is once a reported carry is zero or no
-shadow level is left. A step issued after the one that spends S is cancelled
+wait until the walk ends, which is once a step in read spends S as above, a
+reported carry is zero or no shadow level is left. A trade whose first level
+spends it therefore holds the events behind it only in the cycle after its
+first step, and only where the event in that cycle is one that the walk
+could affect. A step issued after the one that spends S is cancelled
 at modify and leaves no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
@@ -280,7 +287,12 @@ forms in that cycle, the two results held behind it, and the results of the
 update in modify, the update that writes and the update that wrote at the
 edge of the read. Every event that read a word moves its result down the
 chain, and only changed words are written. An update drops an older copy of
-its word from the chain as it writes.
+its word from the chain as it enters its write register.
+
+A delta on a level whose shadow bit is clear, counting an insert in the
+issue register as set, reads no word. T of such a level is zero, and the
+delta sets A, so its word is formed from zero unless a result ahead of it
+holds the level. It still writes the word.
 
 Modify applies the event to A, H and T:
 
@@ -378,11 +390,20 @@ An update reads its word at the edge that takes it from the table and then
 passes through read, modify and write registers of its own, one stage a
 cycle beside the events. It is taken in a cycle in which the issue register
 holds no event of its instrument that reads a word, so the update and the
-event beside it read and write different macros. It waits while an event of
+event beside it read different macros, or the same macro where the event
+reads none. It waits while an event of
 its level is in the read, modify or write register, since that event writes
 the word after the update's read. Events behind the update on its level
-read its result through the bypass. An update therefore costs an issue cycle
-only where events of its own instrument enter issue every cycle: it then
+read its result through the bypass.
+
+Beside an event of the other instrument the update writes three cycles
+after its take. Beside a delta of its own instrument that reads no word,
+which writes the macro in that cycle, the update is deferred. It holds in
+its write register, and in the bypass, until an edge at which no event
+writes its macro, and no other update is taken meanwhile. An event of its
+level that writes first has read the update's result, so the update is then
+dropped. An update therefore costs an issue cycle only where events of its own
+instrument that read a word enter issue every cycle: it then
 waits, and where issue holds an event for want of a free entry, the update
 takes the cycle after. An entry is free
 once it has no command in flight and nothing to write. A later event on the level then allocates a new
@@ -510,7 +531,7 @@ the level is known to be empty, and sets both values to A.
 These waits are contention. The wait of a second open insert ends with the
 completion of the first. Each other wait ends once T is exact: at most two
 cycles after the last completion of the level's commands in flight where an
-update is needed and no event of the level's instrument enters issue, five for a level with a second H,
+update is needed and no event of the level's instrument that reads a word enters issue, five for a level with a second H,
 whose bound ends with the update's modify, or at the modify of a settled
 cancel that leaves the level empty:
 

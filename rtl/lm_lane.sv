@@ -32,6 +32,7 @@ module lm_lane (
     logic           at_price;
     logic           alone;
     logic           open;
+    logic           quiet;
     logic [2:0]     entry;
     logic [15:0]    size;
     logic [8:0]     slot;
@@ -55,6 +56,7 @@ module lm_lane (
     logic           head_valid;
     logic           tail_valid;
     logic           ahead_valid;
+    logic           defer;
   } update_stage_t;
 
   function automatic logic sends_command(input stage_kind_t kind);
@@ -108,6 +110,11 @@ module lm_lane (
   logic                     walk_go;
   logic [2:0]               walk_own;
   logic                     walk_carried;
+  logic                     early_valid;
+  logic                     early_known;
+  logic [15:0]              early_size;
+  logic [13:0]              early_total;
+  logic                     early_spent;
 
   logic                     table_level_bound;
   logic                     table_level_open;
@@ -152,6 +159,8 @@ module lm_lane (
   level_update_t            update;
   logic                     update_load;
   logic                     update_blocked;
+  logic                     update_defer;
+  logic                     defer_in_flight;
   logic                     update_read_clock;
   logic                     update_read_valid;
   update_stage_t            update_read;
@@ -169,6 +178,12 @@ module lm_lane (
   level_word_t              update_result;
   logic                     update_write_clock;
   logic                     update_write_valid;
+  logic                     update_write_fresh;
+  logic                     update_write_defer;
+  logic                     update_write_free;
+  logic                     update_write_drop;
+  logic                     update_write_hold;
+  logic                     update_write_go;
   level_address_t           update_write_level;
   level_word_t              update_write_word;
   logic [1:0]               update_book;
@@ -441,9 +456,22 @@ module lm_lane (
   // and trades that find no level leave, and every cycle once modify has
   // reported the carry of each step issued. A step issued before the carry
   // was known is cancelled at modify where the trade is spent.
-  assign walk_known = walk_carried && walk_own == '0;
+  assign walk_known = walk_own == '0;
   assign walk_spent = walk_carried && carry == '0;
-  assign walk_finish = walk_valid && (walk_spent || !walk_found);
+  assign walk_finish = walk_valid && (walk_spent || early_spent || !walk_found);
+
+  // A step in read whose trade size is held in a register (the trade's own
+  // for the first step, the carry once no earlier step is left in modify)
+  // spends the trade where T of the word it reads covers that size, so the
+  // walk ends a cycle before its carry is reported. Words that the bypass
+  // takes from modify are left out, since they come too late in the cycle.
+  assign early_valid = walk_valid && read_valid && read_stage.kind == STAGE_STEP && walk_own[1] && (read_stage.first || (walk_carried && !walk_own[2]));
+  assign early_known = !bypass_select[0] && !bypass_select[1];
+  assign early_size = read_stage.first ? read_stage.size : carry;
+  assign early_total = (update_write_word.total & {14{bypass_select[2]}}) | (chain_word[0].total & {14{bypass_select[3]}})
+      | (update_last_word.total & {14{bypass_select[4]}}) | (chain_word[1].total & {14{bypass_select[5]}})
+      | (memory_word.total & {14{bypass_select[6]}});
+  assign early_spent = early_valid && early_known && early_size[15:14] == '0 && early_size[13:0] <= early_total;
   assign walk_busy = walk_valid && !walk_finish;
   assign walk_ready = command_room && entry_room;
 
@@ -496,6 +524,7 @@ module lm_lane (
     issue_next.at_price = !head.clamped && head_step == head_position;
     issue_next.alone = 1'b0;
     issue_next.open = 1'b0;
+    issue_next.quiet = head_is_delta && !head_levels[head_position];
     issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
@@ -506,6 +535,7 @@ module lm_lane (
       issue_next.kind = STAGE_STEP;
       issue_next.level = walk_level;
       issue_next.first = 1'b0;
+      issue_next.quiet = 1'b0;
       issue_next.at_price = !walk_event.clamped && walk_position == walk_last;
       issue_next.size = walk_event.size;
       issue_next.slot = '0;
@@ -537,10 +567,17 @@ module lm_lane (
   end
 
   // An update reads its word at the edge that loads it, beside an event in
-  // the issue register of the other instrument, so each macro serves one of
-  // the two. It waits while an event of its level that read the word before
-  // it still has to write it.
-  assign update_blocked = (issue_valid && issue.kind != STAGE_REJECT && issue.level.instrument == update.level.instrument)
+  // the issue register that reads no word of the update's macro. It waits
+  // while an event of its level that read the word before it still has to
+  // write it. Beside a delta of its own instrument on a level without shadow
+  // orders, which writes the macro without reading it, the update is
+  // deferred: it holds in its write register until an edge at which no event
+  // writes its macro, and no other update is taken meanwhile.
+  assign update_defer = issue_valid && issue.quiet && issue.level.instrument == update.level.instrument;
+  assign defer_in_flight = (update_read_valid && update_read.defer) || (update_modify_valid && update_modify.defer) || (update_write_valid && update_write_defer);
+  assign update_blocked = (issue_valid && issue.kind != STAGE_REJECT && !issue.quiet && issue.level.instrument == update.level.instrument)
+      || (issue_valid && issue.quiet && issue.level == update.level)
+      || defer_in_flight
       || (read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == update.level)
       || (modify_valid && modify.kind != STAGE_REJECT && modify.level == update.level)
       || (write_valid && chain_level[0] == update.level);
@@ -554,7 +591,7 @@ module lm_lane (
   );
 
   always_ff @(posedge update_read_clock) begin
-    update_read <= '{level: update.level, subtract: update.subtract, head_valid: update.head_valid, tail_valid: update.tail_valid, ahead_valid: update.ahead_valid};
+    update_read <= '{level: update.level, subtract: update.subtract, head_valid: update.head_valid, tail_valid: update.tail_valid, ahead_valid: update.ahead_valid, defer: update_defer};
     update_read_entry <= update_entry;
     update_select <= {2{written[8'(update.level)]}} & {update.level.instrument, !update.level.instrument};
   end
@@ -564,10 +601,12 @@ module lm_lane (
       update_read_valid <= 1'b0;
       update_modify_valid <= 1'b0;
       update_write_valid <= 1'b0;
+      update_write_fresh <= 1'b0;
     end else begin
       update_read_valid <= update_load;
       update_modify_valid <= update_read_valid;
-      update_write_valid <= update_modify_valid;
+      update_write_valid <= update_modify_valid || update_write_hold;
+      update_write_fresh <= update_modify_valid;
     end
   end
 
@@ -615,7 +654,16 @@ module lm_lane (
   always_ff @(posedge update_write_clock) begin
     update_write_level <= update_modify.level;
     update_write_word <= update_result;
+    update_write_defer <= update_modify.defer;
   end
+
+  // A deferred update writes once no event writes its macro. An event of its
+  // level that writes first read the update's word through the bypass, so
+  // the update is then dropped.
+  assign update_write_free = !(write_valid && chain_level[0].instrument == update_write_level.instrument);
+  assign update_write_drop = update_write_defer && write_valid && chain_level[0] == update_write_level;
+  assign update_write_go = update_write_valid && (!update_write_defer || (update_write_free && !update_write_drop));
+  assign update_write_hold = update_write_valid && update_write_defer && !update_write_free && !update_write_drop;
 
   lm_clock_gate u_update_last_gate (
     .clk(clk),
@@ -631,7 +679,7 @@ module lm_lane (
   // read
   lm_level_memory u_memory (
     .clk(clk),
-    .read_enable(issue_valid && issue.kind != STAGE_REJECT),
+    .read_enable(issue_valid && issue.kind != STAGE_REJECT && !issue.quiet),
     .read_level(issue.level),
     .read_select(read_select),
     .read_word(memory_word),
@@ -642,7 +690,7 @@ module lm_lane (
     .write_enable(write_valid),
     .write_level(chain_level[0]),
     .write_word(chain_word[0]),
-    .update_write_enable(update_write_valid),
+    .update_write_enable(update_write_go),
     .update_write_level(update_write_level),
     .update_write_word(update_write_word)
   );
@@ -659,7 +707,7 @@ module lm_lane (
     read_stage.entry <= claim_entry;
     read_stage.alone <= claim_alone;
     read_stage.open <= claim_open;
-    read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT}} & {issue.level.instrument, !issue.level.instrument};
+    read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT && !issue.quiet}} & {issue.level.instrument, !issue.level.instrument};
     bypass_select <= bypass_next;
   end
 
@@ -679,13 +727,15 @@ module lm_lane (
   // Updates take part too: the one in modify, the one writing, and the one
   // that wrote at the edge of the read. An update and an event of one level
   // are never in the same stage, and the chain drops its older copies as an
-  // update writes, so the order below is by age.
+  // update enters its write register, so the order below is by age. A
+  // deferred update that waits there is newer than the macro and older than
+  // the chain's copies of its level, and leaves the bypass as it is dropped.
   assign live_hit = read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == issue.level;
   assign chain_hit[0] = chain_valid_next[0] && chain_level_next[0] == issue.level;
   assign chain_hit[1] = chain_valid_next[1] && chain_level_next[1] == issue.level;
   assign update_hit[0] = update_read_valid && update_read.level == issue.level;
   assign update_hit[1] = update_modify_valid && update_modify.level == issue.level;
-  assign update_hit[2] = update_write_valid && update_write_level == issue.level;
+  assign update_hit[2] = update_write_valid && !update_write_drop && update_write_level == issue.level;
 
   always_comb begin
     bypass_next = '0;
@@ -893,8 +943,9 @@ module lm_lane (
 
   assign result_write = modify_valid && (modify.kind == STAGE_DELTA || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
-  // Levels of each book whose T is 2,048 or more. An update and an event
-  // in modify are of different instruments, so of different books.
+  // Levels of each book whose T is 2,048 or more. An update in modify is
+  // beside an event of the other instrument or a delta on a level whose T
+  // is zero, which changes no count, and an update only lowers T.
   assign modify_book = {modify.level.instrument, modify.level.side};
   assign large_before = current.total[13:11] != '0;
   assign large_after = result.total[13:11] != '0;
@@ -909,8 +960,8 @@ module lm_lane (
       if (result_write && large_before != large_after) begin
         large_levels[modify_book] <= large_after ? large_levels[modify_book] + 7'd1 : large_levels[modify_book] - 7'd1;
       end
-      if (update_modify_valid && update_large_before != update_large_after) begin
-        large_levels[update_book] <= update_large_after ? large_levels[update_book] + 7'd1 : large_levels[update_book] - 7'd1;
+      if (update_modify_valid && update_large_before && !update_large_after) begin
+        large_levels[update_book] <= large_levels[update_book] - 7'd1;
       end
     end
   end
@@ -962,7 +1013,7 @@ module lm_lane (
   always_comb begin
     chain_valid_next = chain_load ? {chain_valid[0], 1'b1} : chain_valid;
     for (int position = 0; position < 2; position++) begin
-      if (update_write_valid && chain_level_next[position] == update_write_level && !(chain_load && position == 0)) begin
+      if (update_write_fresh && update_write_valid && chain_level_next[position] == update_write_level && !(chain_load && position == 0)) begin
         chain_valid_next[position] = 1'b0;
       end
     end
@@ -985,7 +1036,7 @@ module lm_lane (
       if (write_valid) begin
         written[8'(chain_level[0])] <= 1'b1;
       end
-      if (update_write_valid) begin
+      if (update_write_go) begin
         written[8'(update_write_level)] <= 1'b1;
       end
     end

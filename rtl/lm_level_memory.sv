@@ -18,8 +18,9 @@ module lm_level_memory (
 
   logic [1:0][63:0] read_data;
 
-  // The instrument bit picks the macro. An update only goes beside an event
-  // of the other instrument, so each macro serves one of the two at a time.
+  // The instrument bit picks the macro. An update reads beside an event that
+  // reads no word of its macro and writes at an edge at which no event
+  // writes it, so each port serves one of the two at a time.
   for (genvar instrument = 0; instrument < 2; instrument++) begin : bank
     logic event_read;
     logic event_write;
