@@ -1905,16 +1905,16 @@ def spent_short_window(run, slots, lane, seed):
     rounds.clear()
 
 
-def spent_short_own_windows(run, slots, lane, seed):
+def spent_short_own_windows(run, slots, lane, seed, count=60):
     """Events of the first instrument behind trades of 1 lot priced at ask 50, each spent at 10 on a held head.
 
     The ask side is that of spent_short_window, and the bid side holds 5
-    lots at 58 behind H and A of 16,000. Each round is a beat of such a trade
-    and a delta of the second instrument, then a second beat. In the first
-    window the first beat also carries an insert of 5 lots at an empty bid
-    level and the second beat two deltas of the second instrument. In the
-    other the second beat is a trade of 1 lot at bid 58, which takes only H,
-    and a delta of the second instrument.
+    lots at 58 behind H and A of 16,000. Each of the count rounds is a beat
+    of such a trade and a delta of the second instrument, then a second beat.
+    In the first window the first beat also carries an insert of 5 lots at an
+    empty bid level and the second beat two deltas of the second instrument.
+    In the other the second beat is a trade of 1 lot at bid 58, which takes
+    only H, and a delta of the second instrument.
     """
     rounds = LaneRounds(run, slots, lane, seed)
     first, second = rounds.first, rounds.second
@@ -1931,14 +1931,14 @@ def spent_short_own_windows(run, slots, lane, seed):
     def spent(start, held, inserts, case):
         fills = [entry for entry in outcome(run, first, start) if entry[0] == FILL]
         level = run.engine.peek(first, BID, 58)
-        if (fills != [(FILL, held, 1, 0)] * 60 or run.engine.peek(first, ASK, 10).total != 16000 - 61
-                or level.total != 5 or level.ahead != 16000 - (0 if inserts else 60)
+        if (fills != [(FILL, held, 1, 0)] * count or run.engine.peek(first, ASK, 10).total != 16000 - 1 - count
+                or level.total != 5 or level.ahead != 16000 - (0 if inserts else count)
                 or len(run.engine.shadow_levels(first, BID)) != 1 + inserts):
             raise HazardError("%s on lane %d do not fill only the held head" % (case, lane))
 
     # an insert at an empty bid level behind each trade
     held = book()
-    offsets = rounds.random.sample([offset for offset in range(lm.LEVELS) if offset != 58], 60)
+    offsets = rounds.random.sample([offset for offset in range(lm.LEVELS) if offset != 58], count)
 
     def inserts():
         for offset in offsets:
@@ -1948,13 +1948,13 @@ def spent_short_own_windows(run, slots, lane, seed):
 
     start = mark(run, first)
     rounds.measure(FIGURE_SPENT_SHORT, inserts(), "inserts behind trades spent short of their price")
-    spent(start, held, 60, "inserts behind trades spent short")
+    spent(start, held, count, "inserts behind trades spent short")
 
     # a trade at bid 58 that takes only H behind each trade
     held = book()
 
     def trades():
-        for _ in range(60):
+        for _ in range(count):
             yield [((run.trade(first, ASK, 50, 1), rounds.delta(second)), None),
                    ((run.trade(first, BID, 58, 1), rounds.delta(second)), None)]
 
@@ -2031,14 +2031,36 @@ def level_update_windows(run, slots, lane, seed):
     rounds.clear()
 
 
-def own_update_windows(run, slots, lane, seed):
+def spend_book(run, instrument, side, case):
+    """A trade sized at the true total of one book, priced at its last shadow level in walk order.
+
+    A level word that kept a cancelled size in T makes the walk fill too much
+    there, so the levels after it get less than the model gives them.
+    """
+    offsets = run.engine.shadow_levels(instrument, side)
+    if side == BID:
+        offsets.reverse()
+    levels = [run.engine.peek(instrument, side, offset) for offset in offsets]
+    if not offsets or any(level.ahead for level in levels):
+        raise HazardError("%s: the book to spend has no shadow level or has size ahead" % case)
+    orders = [slot for level in levels for slot in level.queue]
+    start = mark(run, instrument)
+    run.step(run.trade(instrument, side, offsets[-1], sum(level.total for level in levels)))
+    run.drain()
+    if ([entry[:2] for entry in outcome(run, instrument, start)] != [(FILL, slot) for slot in orders]
+            or run.engine.shadow_levels(instrument, side)):
+        raise HazardError("%s: the trade does not take every order of the book" % case)
+
+
+def own_update_windows(run, slots, lane, seed, levels=64):
     """Cancels and inserts at the ask levels of the second instrument between deltas on its own bid side.
 
     Every event of a window is of the second instrument, so the level word
     updates that the cancels need find no issue cycle free of it. Its ask
     levels have A zero and its bid side holds no shadow orders. The first
-    window cancels one of three orders at each ask level, and the second
-    inserts into each empty ask level and cancels that order.
+    window cancels one of three orders at each of the lowest ask levels, and
+    a trade then takes the two orders left at each. The second window inserts
+    into each of those levels while empty and cancels that order.
     """
     rounds = LaneRounds(run, slots, lane, seed)
     second = rounds.second
@@ -2048,25 +2070,26 @@ def own_update_windows(run, slots, lane, seed):
 
     # a cancel of the head, the middle or the tail of three orders
     rounds.clear()
-    placed = rounds.setup([(second, ASK, offset, 9) for offset in range(64) for _ in range(3)])
+    placed = rounds.setup([(second, ASK, offset, 9) for offset in range(levels) for _ in range(3)])
 
     def three_orders():
-        for offset in range(64):
+        for offset in range(levels):
             slot = placed[3 * offset + offset % 3]
             yield [(deltas(), run.cancel(second, ASK, offset, slot))] + [(deltas(), None) for _ in range(3)]
 
     start = mark(run, second)
     rounds.measure(FIGURE_LEVEL_UPDATE, three_orders(), "cancels of one of three orders between own deltas")
     if (run.engine.shadow_levels(second, BID)
-            or [entry[0] for entry in outcome(run, second, start)] != [CANCELLED] * 64
-            or any(run.engine.peek(second, ASK, offset).total != 18 for offset in range(64))):
+            or [entry[0] for entry in outcome(run, second, start)] != [CANCELLED] * levels
+            or any(run.engine.peek(second, ASK, offset).total != 18 for offset in range(levels))):
         raise HazardError("cancels of one of three orders on lane %d leave another book" % lane)
+    spend_book(run, second, ASK, "cancels of one of three orders on lane %d" % lane)
 
     # an insert into an empty level and its cancel
     rounds.clear()
 
     def one_order():
-        for offset in range(64):
+        for offset in range(levels):
             slot = rounds.take()
             yield [(deltas(), run.insert(second, ASK, offset, 9, slot)),
                    (deltas(), run.cancel(second, ASK, offset, slot)),
@@ -2075,8 +2098,58 @@ def own_update_windows(run, slots, lane, seed):
     start = mark(run, second)
     rounds.measure(FIGURE_LEVEL_UPDATE, one_order(), "inserts and their cancels between own deltas")
     if (run.engine.shadow_levels(second, BID) or run.engine.shadow_levels(second, ASK)
-            or [entry[0] for entry in outcome(run, second, start)] != [ACK, CANCELLED] * 64):
+            or [entry[0] for entry in outcome(run, second, start)] != [ACK, CANCELLED] * levels):
         raise HazardError("inserts and their cancels on lane %d leave another book" % lane)
+    rounds.clear()
+
+
+PAIRED_READ_BEATS = 8
+PAIRED_OTHER_BEATS = 4
+
+
+def paired_update_window(run, slots, lane, seed, count=4):
+    """Pairs of cancels at ask levels of the first instrument whose level word updates wait side by side.
+
+    The ask levels 0 to 2 * count - 1 hold three orders of 9 lots each with A
+    zero. The bid levels 40 to 47 hold one order of 5 lots each, so a delta
+    there reads its word, and the bid levels 0 to 31 hold none. A round
+    cancels one order at each of two ask levels and sends deltas that read a
+    word until both cancels have completed, so that both updates are wanted
+    at once. Two beats of deltas that read no word follow, and the first
+    update is taken and deferred beside them. Deltas of the second instrument
+    end the round, and both updates write there. A trade then takes the
+    orders left.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    rounds.clear()
+    placed = rounds.setup([(first, ASK, offset, 9) for offset in range(2 * count) for _ in range(3)]
+                          + [(first, BID, offset, 5) for offset in range(40, 48)])
+
+    def reading():
+        return tuple(run.delta(first, BID, rounds.random.randrange(40, 48), rounds.random.randint(0, 900))
+                     for _ in range(2))
+
+    def quiet():
+        return tuple(run.delta(first, BID, rounds.random.randrange(32), rounds.random.randint(0, 900))
+                     for _ in range(2))
+
+    start = mark(run, first)
+    for pair in range(count):
+        for offset in (2 * pair, 2 * pair + 1):
+            run.step(*reading(), order=run.cancel(first, ASK, offset, placed[3 * offset + (offset + pair) % 3]))
+        for _ in range(PAIRED_READ_BEATS):
+            run.step(*reading())
+        run.step(*quiet())
+        run.step(*quiet())
+        for _ in range(PAIRED_OTHER_BEATS):
+            run.step(*rounds.deltas(second))
+    run.drain()
+    if ([entry[0] for entry in outcome(run, first, start)] != [CANCELLED] * 2 * count
+            or run.engine.shadow_levels(first, BID) != list(range(40, 48))
+            or any(run.engine.peek(first, ASK, offset).total != 18 for offset in range(2 * count))):
+        raise HazardError("paired cancels on lane %d leave another book" % lane)
+    spend_book(run, first, ASK, "paired cancels on lane %d" % lane)
     rounds.clear()
 
 
@@ -2208,6 +2281,16 @@ def build_single_lane():
     # every lane, inserts behind tails between deltas of their own instrument
     for lane in range(LANES):
         tail_insert_window(run, slots, lane, 90 + lane)
+
+    # the other lanes, short windows of events behind trades spent short and of updates between own deltas
+    for lane in range(LANES):
+        if lane not in far_lanes():
+            spent_short_own_windows(run, slots, lane, 160 + lane, count=12)
+            own_update_windows(run, slots, lane, 170 + lane, levels=16)
+
+    # every lane, two level word updates wanted at once between own deltas
+    for lane in range(LANES):
+        paired_update_window(run, slots, lane, 190 + lane)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
@@ -2221,7 +2304,9 @@ def build_single_lane():
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
     run.require_lanes(FIGURE_TAIL_INSERT, range(LANES))
-    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_SPENT_SHORT, FIGURE_LEVEL_UPDATE, FIGURE_EMPTIED_LEVEL):
+    run.require_lanes(FIGURE_SPENT_SHORT, range(LANES))
+    run.require_lanes(FIGURE_LEVEL_UPDATE, range(LANES))
+    for figure in (FIGURE_SAME_LEVEL, FIGURE_MIXED, FIGURE_EMPTIED_LEVEL):
         run.require_lanes(figure, far_lanes())
     return run
 
