@@ -263,19 +263,20 @@ step or update in modify empties, since its bit clears only at the next
 edge. A trade with levels left in its range after the first step leaves the
 FIFO and goes on from the walk register, which issues one step a cycle to
 the next shadow level between the last issued level and P. Modify reports
-each step's carry back through a register. A step in read whose trade size
-is held in a register, the trade's size for the first step or the reported
-carry once no earlier step is in modify, spends S where T of the word that
-it reads covers that size. The walk then ends in that cycle, unless the
-word comes from the result or update that modify forms in that cycle. While the carry of every step
+each step's carry back through a register. A step in read spends S where T
+of the word that it reads covers its trade size, which is the trade's size
+for the first step and otherwise the carry of the step before it, as modify
+forms it in that cycle or as reported. The walk then ends in that cycle,
+unless the word comes from the result or update that modify forms in that
+cycle. While the carry of every step
 issued is not yet known, a walk step gives way to an event at the FIFO head
 that it cannot affect: a delta on another level, an event of the other
 instrument, or a trade that finds no shadow level. Other events and trades
 wait until the walk ends, which is once a step in read spends S as above, a
-reported carry is zero or no shadow level is left. A trade whose first level
-spends it therefore holds the events behind it only in the cycle after its
-first step, and only where the event in that cycle is one that the walk
-could affect. A step issued after the one that spends S is cancelled
+reported carry is zero or no shadow level is left. Beyond the steps to its
+levels, a walk therefore holds the events behind it only in the cycle after
+the step that spends S, and only where the event in that cycle is one that
+the walk could affect. A step issued after the one that spends S is cancelled
 at modify and leaves no result.
 
 Read loads the level word from the macro that the instrument bit selects. A

@@ -222,6 +222,7 @@ module lm_lane (
 
   logic [15:0]              trade_size;
   logic [15:0]              carry;
+  logic [15:0]              carry_next;
   logic [15:0]              price_ahead;
   logic [13:0]              size_less_ahead;
   logic [16:0]              ahead_less_size;
@@ -460,14 +461,14 @@ module lm_lane (
   assign walk_spent = walk_carried && carry == '0;
   assign walk_finish = walk_valid && (walk_spent || early_spent || !walk_found);
 
-  // A step in read whose trade size is held in a register (the trade's own
-  // for the first step, the carry once no earlier step is left in modify)
-  // spends the trade where T of the word it reads covers that size, so the
-  // walk ends a cycle before its carry is reported. Words that the bypass
-  // takes from modify are left out, since they come too late in the cycle.
-  assign early_valid = walk_valid && read_valid && read_stage.kind == STAGE_STEP && walk_own[1] && (read_stage.first || (walk_carried && !walk_own[2]));
+  // A step in read spends the trade where T of the word it reads covers its
+  // trade size (the trade's own for the first step, else the carry of the
+  // step before it, from modify or from the carry register), so the walk
+  // ends before its carry is reported. Words that the bypass takes from
+  // modify are left out, since they come too late in the cycle.
+  assign early_valid = walk_valid && read_valid && read_stage.kind == STAGE_STEP && walk_own[1];
   assign early_known = !bypass_select[0] && !bypass_select[1];
-  assign early_size = read_stage.first ? read_stage.size : carry;
+  assign early_size = read_stage.first ? read_stage.size : walk_own[2] ? carry_next : carry;
   assign early_total = (update_write_word.total & {14{bypass_select[2]}}) | (chain_word[0].total & {14{bypass_select[3]}})
       | (update_last_word.total & {14{bypass_select[4]}}) | (chain_word[1].total & {14{bypass_select[5]}})
       | (memory_word.total & {14{bypass_select[6]}});
@@ -821,6 +822,7 @@ module lm_lane (
 
   // a level found empty, or a step after the trade is spent, changes nothing
   assign step_live = !level_empty && trade_size != '0;
+  assign carry_next = step_live ? step_remaining : trade_size;
   assign step_fill = step_live && !within_ahead;
   assign step_drain = covers_both;
 
@@ -852,7 +854,7 @@ module lm_lane (
 
   always_ff @(posedge clk) begin
     if (modify_valid && modify.kind == STAGE_STEP) begin
-      carry <= step_live ? step_remaining : trade_size;
+      carry <= carry_next;
     end
   end
 
