@@ -1878,6 +1878,26 @@ class LaneRounds:
         run.drain()
         self.work.check("%s on lane %d" % (name, self.lane))
 
+    def burst(self, figure, rounds, name, limit):
+        """rounds as for measure, each beat with the idle cycles before it.
+
+        A span from the first beat to the last record of the first instrument
+        fails the bench above limit.
+        """
+        run = self.run
+        self.work = LaneWork(run, waits=False)
+        place = run.span_open()
+        beats = [beat for round_beats in rounds for beat in round_beats]
+        for index, (replay, order, gap) in enumerate(beats):
+            for record in replay:
+                self.work.add(record, False)
+            if order is not None:
+                self.work.add(order, True)
+            run.step(*replay, order=order, gap=gap if index else 0, span=index == 0)
+        run.span_close(place, figure, self.first, limit)
+        run.drain()
+        self.work.check("%s on lane %d" % (name, self.lane))
+
 
 def spent_short_window(run, slots, lane, seed):
     """Trades of 1 lot priced at ask 50 over shadow levels at 10 and 20 to 40, each spent at 10 on a held head.
@@ -2153,6 +2173,76 @@ def paired_update_window(run, slots, lane, seed, count=4):
     rounds.clear()
 
 
+# Beats of a round as (deltas of the second instrument, whether the trade
+# follows them, offset of the insert behind them or None), by the levels
+# that each trade walks. The trade has a beat of its own, so that its steps
+# issue back to back, and a delta takes the cycle after its last step. A
+# delta queued behind the trade would split its steps, and an insert there
+# would wait a cycle after the last.
+SHORT_WALK_BEATS = {2: ((2, False, None), (0, True, None), (2, False, 10)),
+                    3: ((2, False, None), (0, True, None), (2, False, 10), (2, False, 15))}
+
+
+def short_walk_bursts(run, slots, lane, seed, count=24):
+    """Trades of 2 and 3 lots at ask 50 that walk two and three shadow levels and are spent at the last.
+
+    The first instrument's ask side holds 1 lot at 10, and for the trades of
+    3 lots also at 15, then 16,000 lots at 20, which a trade of 1 has filled
+    once, and 9 lots at each of 21 to 40, all with A and H zero. Each trade
+    fills 1 lot at every level up to 20. Inserts of 1 lot with new slots
+    restore the levels that it empties, each behind two deltas of the second
+    instrument. Every beat is sent as many cycles after the one before it as
+    that one takes to issue, at one cycle for each event and for each walk
+    step after the first, so a lane that needs more falls behind for the
+    rest of the burst.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    rounds.clear()
+    held = rounds.setup([(first, ASK, 20, 16000)] + [(first, ASK, offset, 9) for offset in range(21, 41)])[0]
+    run.step(run.trade(first, ASK, 20, 1))
+    run.drain()
+    resting = {}
+    taken = 1
+
+    for levels, beats in sorted(SHORT_WALK_BEATS.items()):
+        for offset in (10, 15)[:levels - 1]:
+            if offset not in resting:
+                resting[offset] = rounds.setup([(first, ASK, offset, 1)])[0]
+        lengths = [deltas + trade * levels + (offset is not None) for deltas, trade, offset in beats]
+        wanted = []
+
+        def round_beats():
+            for _ in range(count):
+                wanted.extend((FILL, resting[offset], 1) for offset in sorted(resting))
+                wanted.append((FILL, held, 1))
+                made = []
+                for index, (deltas, trade, offset) in enumerate(beats):
+                    replay = rounds.deltas(second, deltas) + ((run.trade(first, ASK, 50, levels),) if trade else ())
+                    order = None
+                    if offset is not None:
+                        resting[offset] = rounds.take()
+                        order = run.insert(first, ASK, offset, 1, resting[offset])
+                        wanted.append((ACK, resting[offset], 1))
+                    made.append((replay, order, lengths[index - 1] - 1))
+                yield made
+
+        # The insert that closes the burst issues in its last issue cycle. Its
+        # acknowledgement therefore leaves within the 12 edges that the latency
+        # allows, counted from the first beat's acceptance, plus one edge for
+        # each issue cycle after the first.
+        start = mark(run, first)
+        name = "walks of %d levels spent short of their price" % levels
+        rounds.burst(FIGURE_WALK_BURST, round_beats(), name, sum(lengths) * count - 1 + 12)
+        expect(run, first, start, wanted, "%s on lane %d" % (name, lane))
+        taken += count
+        if (run.engine.shadow_levels(first, ASK) != sorted(resting) + list(range(20, 41))
+                or run.engine.shadow_levels(first, BID) or run.engine.peek(first, ASK, 20).total != 16000 - taken
+                or any(run.engine.peek(first, ASK, offset).queue != [slot] for offset, slot in resting.items())):
+            raise HazardError("%s on lane %d leave another book" % (name, lane))
+    rounds.clear()
+
+
 def emptied_level_window(run, slots, lane, seed):
     """Trades of 1 lot, each priced at the next bid level in walk order, which it empties, each followed by two deltas.
 
@@ -2291,6 +2381,10 @@ def build_single_lane():
     # every lane, two level word updates wanted at once between own deltas
     for lane in range(LANES):
         paired_update_window(run, slots, lane, 190 + lane)
+
+    # every lane, walks over two and three levels spent short of their price
+    for lane in range(LANES):
+        short_walk_bursts(run, slots, lane, 200 + lane, count=24 if lane in far_lanes() else 8)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
