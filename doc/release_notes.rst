@@ -40,7 +40,10 @@ Changes since release 1.3
   trades spent short of their price on a held head, cancels and inserts whose
   level words need updates, trades right behind the trade that emptied a
   level, and the mixed window with trades on levels that the trade before
-  them has just emptied. The hazards and contention runs time the insert
+  them has just emptied. The windows of trades spent short and of level word
+  updates also run with every event of one instrument, on every lane, and a
+  trade after the cancels takes every order left, so that a lost update
+  changes its fills. The hazards and contention runs time the insert
   behind the emptying trade edge by edge after a core reset.
 
 Release 1.3
