@@ -43,6 +43,7 @@ class Cell:
         self.pins = {}
         self.functions = {}
         self.clocks = set()
+        self.enables = set()
         self.kind = "combinational"
         self.next_state = ""
         self.latch_data = ""
@@ -64,7 +65,7 @@ class Cell:
 
 LIBERTY_ITEM = re.compile(
     r"\b(cell|pin|bus|ff|latch|memory|test_cell)\s*\(\s*\"?([^\")]*?)\"?\s*\)\s*\{"
-    r"|\b(direction|function|next_state|clocked_on|data_in|enable|clock|clock_gating_integrated_cell)"
+    r"|\b(direction|function|next_state|clocked_on|data_in|enable|clock|clock_gating_integrated_cell|clock_gate_enable_pin)"
     r"\s*:\s*\"?([^\";]*?)\"?\s*;"
     r"|(\{)|(\})")
 
@@ -106,6 +107,8 @@ def read_liberty(paths):
                     cell.functions[pin] = value
                 elif attribute == "clock" and value == "true":
                     cell.clocks.add(pin)
+                elif attribute == "clock_gate_enable_pin" and value == "true":
+                    cell.enables.add(pin)
             elif cell and len(stack) == 3 and stack[2][0] in ("ff", "latch"):
                 if attribute == "next_state":
                     cell.next_state = value

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The level read takes one cycle, so each read port of a two-port level macro
-is fed by flops and feeds flops through gates alone."""
+is fed by flops and feeds flops, or clock gate enables, which latch at the
+same edge, through gates alone."""
 
 import argparse
 import sys
@@ -35,6 +36,8 @@ def forward(graph, start, scan_pins):
                             seen[out_net] = depth + 1
                             following.append(out_net)
                 elif cell.kind == "flop" and pin in cell.data_pins() - scan_pins:
+                    reached.append((instance, depth))
+                elif cell.kind == "clock_gate" and pin in cell.enables:
                     reached.append((instance, depth))
                 else:
                     problems.append(f"{cell.kind} {instance} pin {pin} after {gates(depth)}")
@@ -130,7 +133,7 @@ def main():
         print(f"  {failure}")
     if len(failures) > 20:
         print(f"  and {len(failures) - 20} more")
-    figure = (f"{len(macros)} macros, {data_pins} read data pins into {len(registers)} flops through at most "
+    figure = (f"{len(macros)} macros, {data_pins} read data pins into {len(registers)} flops and clock gates through at most "
               f"{gates(data_depth)}, {address_pins} address pins from flops through at most {gates(address_depth)}")
     if failures:
         return common.report(NAME, False, f"{len(failures)} paths leave the one-cycle read; {figure}")

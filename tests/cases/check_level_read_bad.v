@@ -96,8 +96,8 @@ module level_read_case (
   DFFHQNx1_ASAP7_75t_R u_read_59 (.CLK(clk), .D(data[59]), .QN(registered[59]));
   DFFHQNx1_ASAP7_75t_R u_read_60 (.CLK(clk), .D(data[60]), .QN(registered[60]));
   DFFHQNx1_ASAP7_75t_R u_read_61 (.CLK(clk), .D(data[61]), .QN(registered[61]));
-  DFFHQNx1_ASAP7_75t_R u_read_62 (.CLK(clk), .D(data[62]), .QN(registered[62]));
-  DFFHQNx1_ASAP7_75t_R u_read_63 (.CLK(clk), .D(data[63]), .QN(registered[63]));
+  ICGx1_ASAP7_75t_R u_read_62 (.CLK(clk), .ENA(data[62]), .SE(1'b0), .GCLK(registered[62]));
+  ICGx1_ASAP7_75t_R u_read_63 (.CLK(data[63]), .ENA(1'b1), .SE(1'b0), .GCLK(registered[63]));
   DFFHQNx1_ASAP7_75t_R u_address_2 (.CLK(clk), .D(registered[2]), .QN(address[2]));
   DFFHQNx1_ASAP7_75t_R u_address_3 (.CLK(clk), .D(registered[3]), .QN(address[3]));
   DFFHQNx1_ASAP7_75t_R u_address_4 (.CLK(clk), .D(registered[4]), .QN(address[4]));
