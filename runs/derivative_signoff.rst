@@ -173,6 +173,91 @@ top drop            VDD 11.50 mV (1.64%), VSS 14.39 mV (2.06%) against 1.2%, bot
 drop split          no report of the top, whose sign-off drop check stopped               miss
 =================== ===================================================================== ======
 
+Fourth whole run
+----------------
+
+After the lane change for events of one instrument (``lane_own_instrument``),
+``make -k signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
+87f2879 in 164 minutes at four jobs, beside CI runs and the function checks
+of the head. Its pending list still held the top's ``mutants`` row, which
+the top's check then caught at its bar, so the top's verdict was FAIL on
+that row alone, and make stopped before the own checks::
+
+    fail pending/*: nothing fails under the pending row lamegor_me_l8:mutants: remove the row
+
+========== ===================================== =============================================
+Level      Verdict                               Checks not passed
+========== ===================================== =============================================
+lm_lane    **SIGNOFF PASS**, 27 passed           none
+lamegor_me FAIL, 26 passed                       ``mutants`` on its stale pending row (26 of
+_l8                                              30 caught); ``power`` and ``ir`` (the limit)
+                                                 open; ``levels`` and ``goals`` passed
+========== ===================================== =============================================
+
+======================= ================== ================== =========================
+Figure                  lm_lane            lamegor_me_l8      Limit or goal
+======================= ================== ================== =========================
+setup slack, extracted  +23.2 ps           +44.4 ps           0
+hold slack, extracted   +15.3 ps           +9.8 ps            0
+port-register skew      7.4 ps at SS       17.7 ps at SS      47.6 ps (the sign-off's)
+clock-pin slew at TT    28.5 ps            27.3 ps            60 ps
+cells                   14,124             67,353             22,000 and 134,000
+power at TT             16.61 mW a copy    not measured
+static drop             VDD 0.43%, VSS     not measured       0.8% and 1.2%
+                        0.40%
+DRC, LVS                passed             passed
+mutants                 27 of 30, 18 of 20 26 of 30, 20 of 20 26 of 30, 14 of 20
+coverage                100% lines,        100% lines,
+                        100% branches      100% branches
+======================= ================== ================== =========================
+
+The lane's worst setup path runs from ``event_valid[0]`` to the issue
+register's clock gate enable. The row went from ``signoff/pending`` in
+commit d5db784. On the head, whose databases are those of 87f2879, the
+function checks of both levels ran again (``signoff run --only
+lock,design,bench,gatesim,mutants,coverage`` on the run's build folder), with
+the bench's bursts of walks over two and three levels:
+
+=================== ================================== ==================================
+Check               lm_lane                            lamegor_me_l8
+=================== ================================== ==================================
+bench               twelve runs pass                   twelve runs pass
+gatesim             passes from three seeds and ones   passes from three seeds and ones
+mutants             27 of 30, 18 of 20 (survivors 0,   26 of 30, 20 of 20 (survivors 3, 5,
+                    7, 28; control 107, 109)           13, 26)
+coverage            100% lines, 100% branches          100% lines, 100% branches
+=================== ================================== ==================================
+
+The own checks ran on the same databases with the head's sources (``make -k
+checks checks-bad``):
+
+=================== ===================================================================== ======
+Check               Figure                                                                Result
+=================== ===================================================================== ======
+flat timing         worst setup +15.5 ps, worst hold +11.4 ps over func and shift at SS,  pass
+                    TT and FF, every register clocked; rst_core_n to the stream flags at
+                    least 138.1 ps of slack; hold inside a lane alone at least 15.8 ps,
+                    none lost flat
+clock insertion     at most 310.0 ps over every register and macro clock pin of both      pass
+                    levels (380), port registers within 24.6 ps of the mean (30)
+scan shift          17 chains of 95 to 2,411 flops, 38,663 of 38,667 flops                pass
+four-state run      no unknown control output after 419 core cycles                       pass
+utilization         68.53% over all levels in the fixed core (62% at the trial netlist)   pass
+Vt mix              SLVT 16.9% of 225,008 cells, eight lane copies counted (35%)          pass
+level read          two macros, read data through at most 15 gates to 276 flops and       pass
+                    clock gate enables
+latency             11 cycles (12)                                                        pass
+floorplan and scan  lane and top, pins, macros, keep-outs, layers, chains                 pass
+top drop            VDD 11.51 mV (1.64%), VSS 14.40 mV (2.06%) against 1.2%, both worst    miss
+                    at lane 6's supply pins
+drop split          no report of the top, whose sign-off drop check stopped               miss
+=================== ===================================================================== ======
+
+The flat timing's worst setup of +15.5 ps (func, SS) does not cross a lane's
+boundary. The worst path across one has +40.7 ps, from a sequencer's
+completion into lane 7's level table. The level read now reaches the walk
+register and the issue register's clock gate through the early walk end.
+
 Own checks
 ----------
 

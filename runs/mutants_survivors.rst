@@ -318,6 +318,79 @@ positions 18 and 19 stuck empty, is now caught by the adjacent walks of the
 Not done: a case for 107 and 109, and runs of the drawn mutants under other
 seeds.
 
+The lane with deferred updates
+------------------------------
+
+The early walk end, the deltas that read no word and the deferred updates
+changed the lane, and two terms that no input reaches went out with them
+(the carried flag in the walk's test for known carries, mutant 24 above, and
+the update's increment of the count of large levels, mutant 29 above). The
+draw moved to the new logic. The mutant check (``signoff run --only
+lock,design,bench,mutants,coverage``, default seed) ran at both levels on
+commit 355f103 with the windows of ff9dc60, at the top on a clean clone of
+87f2879 with the windows of 96d1694, and at both levels on 6a53777.
+
+========================= =========== =========== ======================================
+Run                       All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ======================================
+top, 355f103              25 of 30    19 of 20    3, 5, 13, 22, 26, 95
+top, 87f2879 and the new  26 of 30    20 of 20    3, 5, 13, 26
+windows
+lane, 355f103             27 of 30    19 of 20    0, 7, 27, 109
+top, 6a53777              26 of 30    20 of 20    3, 5, 13, 26
+lane, 6a53777             27 of 30    18 of 20    0, 7, 28, 107, 109
+========================= =========== =========== ======================================
+
+The rows of 6a53777 ran on the databases of the fourth whole sign-off with
+the bench of the head, its bursts of walks included. The lane's survivors 0,
+7 and 28 (27 in the earlier draw) are the level table's mutants 0, 7 and 27
+of the lane level section above. The control survivors are new to this
+draw and have no case: 107, where the walk register's search takes a position
+at or before its last step as a candidate, and 109, where entry 7's probe hit
+is stuck at 0 in the test for a level with commands in flight.
+
+====== ====================================== ======================================================
+Mutant Change                                 Test
+====== ====================================== ======================================================
+22     lane 5's test for a deferred update in ``single_lane``: two cancels on lane 5 complete while
+       flight ignores the update in read, so  every event in issue reads a word, and the first of
+       a second update can reach the write    their updates is deferred beside deltas on levels
+       register while the first holds there   without shadow orders. The trade that takes the
+                                              orders left then fills a cancelled size
+                                              (``record 536 of instrument 10``)
+95     lane 2's early walk end stuck off      ``single_lane``: events of the trade's instrument
+       (control)                              behind trades spent short on lane 2 fall to 666
+                                              events per kcycle, below 1000
+====== ====================================== ======================================================
+
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+3      lane 5's test for a free write port    The check's netlist applies it to the update's
+       stuck at free, in the update's write   write enable alone, while the hold of a deferred
+       enable                                 update keeps the true test. The enable then
+                                              differs only at edges at which an event writes
+                                              the same macro, and the level memory gives the
+                                              event's write priority, so the update still
+                                              holds and writes later. The written bit that the
+                                              enable also sets is already set, since every
+                                              level that an update writes holds or held an
+                                              order whose insert wrote it.
+26     lane 0's deferred flag inverted in the As mutant 3. An update that is not deferred is
+       update's write enable                  taken beside an event that writes no word of its
+                                              macro three cycles later, so it never meets an
+                                              event write.
+5, 13  as above                               As above.
+====== ====================================== ==================================================
+
+A copy of the RTL with both enable changes made passed the twelve runs, and
+in ``single_lane`` the enables differed from the design's at 152 edges on
+lane 0 and 148 on lane 5, each beside an event write of the same macro. A
+copy in which lane 5's hold also took the port as free lost the update, and
+the trade after the cancels of one of three orders on lane 5 failed
+(``record 113 of instrument 11``). No formal proof was run.
+
 Release 1.1
 -----------
 

@@ -83,6 +83,9 @@ lane, update at the issue     ``derivative_lane_rate``  placement -105.3    -9,9
 lane, update read at its take ``derivative_lane_rate``  route     +8.9      0         +14.2     not read 0       not read
 lane, port nets held          ``derivative_signoff``    route     +21.4     0         +15.1     not read 0       not read
 top, port nets held           ``derivative_signoff``    route     +25.4     0         +12.5     not read 0       not read
+lane, early end, registers    ``lane_own_instrument``   route     +14.5     0         +14.9     not read 0       not read
+lane, early end, modify carry ``lane_own_instrument``   route     +14.9     0         +15.9     not read 0       not read
+top, early end, modify carry  ``lane_own_instrument``   route     +38.7     0         +11.4     not read 0       not read
 ============================= ========================= ========= ========= ========= ========= ======== ======= ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -126,7 +129,9 @@ views and the routed rows on its routed views. The row "derivative, merged
 sources" (record ``derivative_signoff``) is the flow of both levels on
 the merged sources, whose database the first whole sign-off judged. The
 rows "port nets held" are the flow of commit 06b567d, with the lane's walk
-register and update stages, whose databases the third whole sign-off judged,
-and they are drawn in ``lamegor_me_l8_routed.png`` and ``lm_lane_facing.png``.
-The row "lane, update read at its take" ran at four threads, the others at
-eight.
+register and update stages, whose databases the third whole sign-off judged.
+The row "lane, early end, registers" is the flow of commit 355f103, and the
+rows "early end, modify carry" are that of commit 87f2879, whose databases
+the fourth whole sign-off judged. They are drawn in
+``lamegor_me_l8_routed.png`` and ``lm_lane_facing.png``. The row "lane,
+update read at its take" ran at four threads, the others at eight.
