@@ -11,8 +11,9 @@ two-port macros for the level arrays and 4 single-port macros for the pool,
 in two levels. The lane block `lm_lane`, one lane with its two level macros,
 is hardened once and placed eight times in the top, sign-off level
 `lamegor_me_l8`. It has the function of release 1.3, whose bus-error decode
-is now in the RTL, with the lane's fault behind an open insert and three of
-its single-lane rate losses mended (see the release notes). Release 1.3, the ten-instrument block signed off as one
+is now in the RTL, with the lane's fault behind an open insert and its
+single-lane rate losses behind walks and updates mended, those with events
+of one instrument among them (see the release notes). Release 1.3, the ten-instrument block signed off as one
 flat level, is commit 9af8599 and is built from that commit (section Release
 1.3 below).
 
@@ -20,44 +21,53 @@ flat level, is commit 9af8599 and is built from that commit (section Release
 
 Both levels are synthesized, placed, routed and streamed to GDS, the top
 with the lane's GDS merged, and `signoff run` has run whole at `lm_lane` and
-then at `lamegor_me_l8`. After the lane change and the new shift and reset
-constraints, both levels were laid out again. In the third whole run, `make
--k signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 06b567d, the
-lane gave **SIGNOFF PASS** (27 checks) and the top **SIGNOFF OPEN** (26
-checks passed; `power`, `ir` and `mutants` open on the pending list). The
-derivative is **not signed off**.
+then at `lamegor_me_l8`. After the lane change for events of one
+instrument, both levels were laid out again. In the fourth whole run, `make
+-k signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 87f2879, the
+lane gave **SIGNOFF PASS** (27 checks). The top passed 26 checks with
+`power` and `ir` open on the pending list, and its verdict was FAIL only
+because that commit's pending list still held the `mutants` row while the
+check caught 26 of 30, the bar. The row went in d5db784, so the head's top
+is **SIGNOFF OPEN** on `power` and `ir`. The function checks ran again on
+the head, whose bench adds bursts of walks over two and three levels, and
+passed at both levels. The derivative is **not signed off**.
 
 ## Derivative targets
 
-Measured by the third whole sign-off of both levels (a clean clone of
-commit 06b567d, `--record`) and by the own checks on the same databases,
-which the head builds byte for byte
-([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). Placed timing
-comes from each level's flow in that run.
+Measured by the fourth whole sign-off of both levels (a clean clone of
+commit 87f2879, `--record`) and by the own checks of the head on the same
+databases ([runs/derivative_signoff.rst](runs/derivative_signoff.rst)). The
+head differs from 87f2879 only in the bench's cases, the pending list, the
+level read check and the documents, and the CI run of commit 6a53777 wrote
+the same final DEF files at both levels. Placed timing comes from each
+level's flow in that run.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000, while the events make at most two records on the fill stream a cycle | 3000, windows on every lane | bench `test=workload`, at both levels |
-| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them. The mixed window holds trades on levels that the trade before them has just emptied, and further windows hold trades spent short of their price, cancels and inserts whose level words need updates, trades right behind the trade that emptied a level and inserts behind tails between deltas of their own instrument | bench `test=single_lane` |
+| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them. The mixed window holds trades on levels that the trade before them has just emptied, and further windows hold trades spent short of their price with events of either instrument behind them, cancels and inserts whose level words need updates between deltas of either instrument, trades right behind the trade that emptied a level and inserts behind tails between deltas of their own instrument, on every lane. Bursts of walks over two and three levels spent short of their price take one cycle for each event and each walk step after the first ([runs/lane_own_instrument.rst](runs/lane_own_instrument.rst)) | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 on lanes 0, 3, 4 and 7 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, in the lane's netlist | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | lane +29.0 / +14.0 ps, top +34.2 / +9.4 ps (lanes by their Liberty), flat over both levels +26.1 / +12.4 ps, and rst_core_n reaches the three stream flags with at least 104.9 ps to spare | sign-off `slack` at each level, `make check-flat-timing` |
-| placed timing at SS within about 5% of the period | lane +43.8 ps, top +19.5 ps; flat not measured at placement | each level's placement stage |
-| core clock insertion at most 380 ps, every macro clock pin included | at most 286.6 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | 14.3 ps (own check); 14.2 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.37%, VSS 0.35%; top not met: VDD 1.64%, VSS 2.06% (an estimate, since the sign-off's top check stops on its limits) | sign-off `ir` at `lm_lane`, `make check-top-ir` |
-| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 68.56% over all levels in the fixed outline (63.39% before the lane's walk register and update stages) | `scripts/outline.py`, `make check-utilization` |
+| setup and hold, both modes, slow and fast corner | lane +23.2 / +15.3 ps, top +44.4 / +9.8 ps (lanes by their Liberty), flat over both levels +15.5 / +11.4 ps, and rst_core_n reaches the three stream flags with at least 138.1 ps to spare | sign-off `slack` at each level, `make check-flat-timing` |
+| placed timing at SS within about 5% of the period | lane +33.8 ps, top +32.7 ps; flat not measured at placement | each level's placement stage |
+| core clock insertion at most 380 ps, every macro clock pin included | at most 310.0 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | 24.6 ps (own check); 17.7 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.43%, VSS 0.40%; top not met: VDD 1.64%, VSS 2.06% (an estimate, since the sign-off's top check stops on its limits) | sign-off `ir` at `lm_lane`, `make check-top-ir` |
+| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 68.53% over all levels in the fixed outline (63.39% before the lane's walk register and update stages) | `scripts/outline.py`, `make check-utilization` |
 | outline about 1.3:1, wider east-west | core 246.456 x 189.540 um (1.30:1), die 248.616 x 191.700 um (47,659.7 um2), fixed from the trial netlist | sign-off goal `die_area_um2`, `make check-floorplan` |
-| SLVT at most 35% of cells | 16.4% of 223,240 cells over all levels | `make check-vt-mix` |
+| SLVT at most 35% of cells | 16.9% of 225,008 cells over all levels | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | lane signals M2 to M6 with its supply pins on M7, top signals M2 to M7 | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 28.8 ps, top 29.1 ps | sign-off `clocks` |
-| cells, at most 22,000 for the lane and 134,000 for the top | 14,171 and 65,574 (buffers and ties aside) | sign-off `size` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 28.5 ps, top 27.3 ps | sign-off `clocks` |
+| cells, at most 22,000 for the lane and 134,000 for the top | 14,124 and 67,353 (buffers and ties aside) | sign-off `size` |
 
-Closed at both levels: function (bench, gate simulation, coverage, the
-lane's mutants at 27 of 30), equivalence, RTL, structure, crossings,
-constraints, slack, clocks, electrical, routing, DRC, LVS, the top's
-`levels` check and its goals, the outline among them. Coverage reaches 100%
-of lines at both levels and 99.47% and 99.79% of branches. Open, each listed
+Closed at both levels: function (bench, gate simulation, coverage, mutants
+at 27 of 30 for the lane and 26 of 30 for the top), equivalence, RTL,
+structure, crossings, constraints, slack, clocks, electrical, routing, DRC,
+LVS, the top's `levels` check and its goals, the outline among them.
+Coverage reaches 100% of lines and of branches at both levels. The top's
+mutant survivors 3, 5, 13 and 26 change no output as read from the design,
+and the check's proof leaves them undecided
+([runs/mutants_survivors.rst](runs/mutants_survivors.rst)). Open, each listed
 in `signoff/pending`:
 
 - The top's `power` and `ir` checks stop on the top's locked limits, which
@@ -69,12 +79,6 @@ in `signoff/pending`:
   and 7 on VDD and of the south row of lanes on VSS. The grid's closure
   follows. The own check of the drop
   split has no report of the top to read while the top's drop check stops.
-- The top's mutant check catches 25 of 30 of its all-modules draw against
-  the bar of 26 (19 of 20 in control logic). The survivors 5, 13, 24, 25 and
-  29 change no output as read from the design, and the check's proof leaves
-  them undecided
-  ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)). None was
-  proved unobservable by a formal tool.
 
 ## Building and testing
 
@@ -92,7 +96,7 @@ unlisted negative slack), `signoff run --early` on each placed level, the
 scan shift through the lane's chains, the equivalence of each level's final
 netlist with its RTL, the floorplan and scan check of both levels and the
 quick own checks. Each own check also runs on a bad input that it must fail.
-On this machine it took 37.4 minutes on a clean clone of commit 5c14172
+On this machine it took 39.0 minutes on a clean clone of commit 6a53777
 with an empty HOME, beside the top's whole sign-off run (24.1 minutes alone
 at d98809b, before the lane's walk register and update stages). CI leaves out only what `make
 signoff` adds: the GDS of both levels, the whole sign-off runs and the own
@@ -138,11 +142,15 @@ block without its unreachable read branches, the lane's chain ports and the
 fill merge that adds the base on the way into its output register. The
 first full pass called for no further RTL change: placed timing met at both
 levels, and every own check but the top's drop passed. Later RTL changes
-need a reason from a report, a review or a failing test. One followed: the
-lane of commit ee7d56f, for an insert behind an open insert that could get
+need a reason from a report, a review or a failing test. Two followed. The
+first was the lane of commit ee7d56f, for an insert behind an open insert that could get
 the wrong H or a false total-full reject, and for three single-lane rate
 losses, each shown by a case that failed on the frozen lane
 ([runs/derivative_lane_rate.rst](runs/derivative_lane_rate.rst)). The
+second was the lane of commits 355f103 and 87f2879, for the single-lane losses with
+events of one instrument behind a walk and beside an update, each shown by
+a window that failed on the lane before it
+([runs/lane_own_instrument.rst](runs/lane_own_instrument.rst)). The
 outline was fixed from the trial netlist before it and does not move
 ([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)).
 
