@@ -81,14 +81,16 @@ early end with modify's carry (87f2879)   place     +33.8    +22.9    15,648   9
 same                                      route     +14.9    +15.9    16,692   95%
 ========================================= ========= ======== ======== ======== ===========
 
-The worst routed path is the event input through the head's shadow bit into
-the issue register's flag for a delta that reads no word::
+On 355f103 the worst routed path was the event input through the head's
+shadow bit into the issue register's flag for a delta that reads no word::
 
     Startpoint: event_valid[0] (input port clocked by clk)
     Endpoint: issue[70]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
                               14.5   slack (MET)
 
-At placement the compare of the step in read reached the walk register's
+On 87f2879 the worst routed path runs from the event inputs to the issue
+register's clock gate enable (+14.9 ps), as at sign-off (+23.2 ps). At
+placement the compare of the step in read reached the walk register's
 enables with 88.1 ps to spare on 355f103, and the level read's worst path
 had 229.2 ps on 87f2879.
 
