@@ -2,8 +2,8 @@
 
 module lamegor_me_tb;
 
-  localparam int COMMANDS = 32768;
-  localparam int RECORDS = 16384;
+  localparam int COMMANDS = 65536;
+  localparam int RECORDS = 32768;
   localparam int SLOTS = 16;
   localparam int STALL_LIMIT = 20000;
   localparam int ERROR_LIMIT = 4;
