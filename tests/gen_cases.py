@@ -1984,6 +1984,153 @@ def spent_short_own_windows(run, slots, lane, seed, count=60):
     rounds.clear()
 
 
+# Walk positions of spent_short_successor_windows on the trades' side: the
+# held head, the resting orders, the trades' price and the empty levels
+# between the held head and that price. The other side's order stands at
+# SUCCESSOR_OTHER counted along its own side's walk.
+SUCCESSOR_HELD = 10
+SUCCESSOR_RESTING = range(20, 41)
+SUCCESSOR_PRICE = 50
+SUCCESSOR_OTHER = 5
+SUCCESSOR_INSIDE = [position for position in range(SUCCESSOR_HELD + 1, SUCCESSOR_PRICE)
+                    if position not in SUCCESSOR_RESTING]
+# Orders inside the walk are cancelled three rounds after their inserts, so
+# that each cancel is alone at its claim. A cancel that is not alone leaves T
+# a bound, and the next trade would wait for it.
+SUCCESSOR_GROUP = 3
+
+
+def spent_short_successor_windows(run, slots, lane, seed, side, count=60):
+    """Events right behind trades of 1 lot that are spent on a held head short of their price.
+
+    Levels are walk positions of side, which count down from offset 63 on the
+    bid side. That side of the first instrument holds 16,000 lots at 10, which
+    a trade of 1 has filled once, and 9 lots at each of 20 to 40, all with A
+    and H zero. The other side holds 5 lots at 5 behind H and A of 16,000.
+    Each of the count rounds is a beat with a trade of 1 lot at 50, then a
+    beat of two deltas of the second instrument. The five windows put right
+    behind the trade a delta at 50, an insert of 5 lots at an empty level of
+    the other side, a trade of 1 lot at 5 of the other side, which takes only
+    H, and the same insert behind a delta at 10 ahead of the trade. In the
+    last window inserts of 5 lots at empty levels between 10 and 50 follow the
+    trades, three at a time, and then the cancels of those orders.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    other = side ^ 1
+    held_level = walk_level(side, SUCCESSOR_HELD)
+    price = walk_level(side, SUCCESSOR_PRICE)
+    other_level = walk_level(other, SUCCESSOR_OTHER)
+    resting = [walk_level(side, position) for position in SUCCESSOR_RESTING]
+    inside_levels = [walk_level(side, position) for position in SUCCESSOR_INSIDE]
+
+    rounds.clear()
+    run.step(run.delta(first, other, other_level, 16000))
+    held = rounds.setup([(first, side, held_level, 16000)] + [(first, side, offset, 9) for offset in resting]
+                        + [(first, other, other_level, 5)])[0]
+    run.step(run.trade(first, side, held_level, 1))
+    run.drain()
+    held_total = 16000 - 1
+    other_ahead = 16000
+
+    def trade():
+        return run.trade(first, side, price, 1)
+
+    def size():
+        return rounds.random.randint(0, 900)
+
+    def other_inserts():
+        offsets = rounds.random.sample([offset for offset in range(lm.LEVELS) if offset != other_level], count)
+        return offsets, [(offset, rounds.take()) for offset in offsets]
+
+    def cancel_all(orders):
+        for offset, slot in orders:
+            run.step(order=run.cancel(first, other, offset, slot))
+        run.drain()
+
+    def window(name, beats, wanted, taken=0, inserted=()):
+        nonlocal held_total, other_ahead
+        start = mark(run, first)
+        rounds.measure(FIGURE_SPENT_SHORT, beats, name)
+        case = "%s on lane %d" % (name, lane)
+        expect(run, first, start, wanted, case)
+        held_total -= count
+        other_ahead -= taken
+        held_word = run.engine.peek(first, side, held_level)
+        other_word = run.engine.peek(first, other, other_level)
+        if (held_word.queue[:1] != [held] or (held_word.total, held_word.ahead) != (held_total, 0)
+                or any(run.engine.peek(first, side, offset).total != 9 for offset in resting)
+                or run.engine.shadow_levels(first, side) != sorted(resting + [held_level])
+                or (other_word.total, other_word.ahead) != (5, other_ahead)
+                or run.engine.shadow_levels(first, other) != sorted([other_level, *inserted])):
+            raise HazardError("%s leave another book" % case)
+
+    # a delta at the price, where no shadow order stands
+    wanted = []
+
+    def at_price():
+        for _ in range(count):
+            wanted.append((FILL, held, 1))
+            yield [((trade(), run.delta(first, side, price, size())), None), (rounds.deltas(second), None)]
+
+    window("deltas at the price behind trades spent short", at_price(), wanted)
+
+    # an insert at an empty level of the other side
+    wanted = []
+    offsets, orders = other_inserts()
+
+    def inserts():
+        for offset, slot in orders:
+            wanted.extend([(FILL, held, 1), (ACK, slot, 5)])
+            yield [((rounds.delta(second), trade()), run.insert(first, other, offset, 5, slot)),
+                   (rounds.deltas(second), None)]
+
+    window("inserts of the other side behind trades spent short", inserts(), wanted, inserted=offsets)
+    cancel_all(orders)
+
+    # a trade that takes only H at the other side's order
+    wanted = []
+
+    def other_trades():
+        for _ in range(count):
+            wanted.append((FILL, held, 1))
+            yield [((trade(), run.trade(first, other, other_level, 1)), None), (rounds.deltas(second), None)]
+
+    window("trades at H of the other side behind trades spent short", other_trades(), wanted, taken=count)
+
+    # a delta at the held head's level ahead of the trade, and an insert behind it
+    wanted = []
+    offsets, orders = other_inserts()
+
+    def held_deltas():
+        for offset, slot in orders:
+            wanted.extend([(FILL, held, 1), (ACK, slot, 5)])
+            yield [((run.delta(first, side, held_level, size()), trade()), run.insert(first, other, offset, 5, slot)),
+                   (rounds.deltas(second), None)]
+
+    window("deltas at the held head ahead of trades spent short and inserts behind", held_deltas(), wanted,
+           inserted=offsets)
+    cancel_all(orders)
+
+    # inserts and cancels between the held head and the price
+    wanted = []
+
+    def inside():
+        for _ in range(count // (2 * SUCCESSOR_GROUP)):
+            group = [(offset, rounds.take()) for offset in rounds.random.sample(inside_levels, SUCCESSOR_GROUP)]
+            for offset, slot in group:
+                wanted.extend([(FILL, held, 1), (ACK, slot, 5)])
+                yield [((rounds.delta(second), trade()), run.insert(first, side, offset, 5, slot)),
+                       (rounds.deltas(second), None)]
+            for offset, slot in group:
+                wanted.extend([(FILL, held, 1), (CANCELLED, slot, 5)])
+                yield [((rounds.delta(second), trade()), run.cancel(first, side, offset, slot)),
+                       (rounds.deltas(second), None)]
+
+    window("inserts and cancels inside the walk behind trades spent short", inside(), wanted)
+    rounds.clear()
+
+
 def level_update_windows(run, slots, lane, seed):
     """Cancels and inserts of the second instrument between deltas of the first, whose level words need updates.
 
@@ -2072,25 +2219,35 @@ def spend_book(run, instrument, side, case):
         raise HazardError("%s: the trade does not take every order of the book" % case)
 
 
-def own_update_windows(run, slots, lane, seed, levels=64):
+def own_update_windows(run, slots, lane, seed, levels=64, reading=False):
     """Cancels and inserts at the ask levels of the second instrument between deltas on its own bid side.
 
     Every event of a window is of the second instrument, so the level word
     updates that the cancels need find no issue cycle free of it. Its ask
-    levels have A zero and its bid side holds no shadow orders. The first
-    window cancels one of three orders at each of the lowest ask levels, and
-    a trade then takes the two orders left at each. The second window inserts
-    into each of those levels while empty and cancels that order.
+    levels have A zero. The first window cancels one of three orders at each
+    of the lowest ask levels, and a trade then takes the two orders left at
+    each. The second window inserts into each of those levels while empty and
+    cancels that order. The bid side holds no shadow orders, or with reading
+    one order of 9 lots at every level, with A zero at first, so that every
+    delta reads its word. That book stays through both windows.
     """
     rounds = LaneRounds(run, slots, lane, seed)
     second = rounds.second
+    book = list(range(lm.LEVELS)) if reading else []
+    suffix = " on shadow levels" if reading else ""
 
     def deltas():
         return (rounds.delta(second, BID), rounds.delta(second, BID))
 
+    def book_kept():
+        words = [run.engine.peek(second, BID, offset) for offset in book]
+        return (run.engine.shadow_levels(second, BID) == book
+                and all((word.total, word.ahead) == (9, 0) for word in words))
+
     # a cancel of the head, the middle or the tail of three orders
     rounds.clear()
-    placed = rounds.setup([(second, ASK, offset, 9) for offset in range(levels) for _ in range(3)])
+    placed = rounds.setup([(second, ASK, offset, 9) for offset in range(levels) for _ in range(3)]
+                          + [(second, BID, offset, 9) for offset in book])
 
     def three_orders():
         for offset in range(levels):
@@ -2098,15 +2255,17 @@ def own_update_windows(run, slots, lane, seed, levels=64):
             yield [(deltas(), run.cancel(second, ASK, offset, slot))] + [(deltas(), None) for _ in range(3)]
 
     start = mark(run, second)
-    rounds.measure(FIGURE_LEVEL_UPDATE, three_orders(), "cancels of one of three orders between own deltas")
-    if (run.engine.shadow_levels(second, BID)
+    name = "cancels of one of three orders between own deltas" + suffix
+    rounds.measure(FIGURE_LEVEL_UPDATE, three_orders(), name)
+    if (not book_kept()
             or [entry[0] for entry in outcome(run, second, start)] != [CANCELLED] * levels
             or any(run.engine.peek(second, ASK, offset).total != 18 for offset in range(levels))):
-        raise HazardError("cancels of one of three orders on lane %d leave another book" % lane)
-    spend_book(run, second, ASK, "cancels of one of three orders on lane %d" % lane)
+        raise HazardError("%s on lane %d leave another book" % (name, lane))
+    spend_book(run, second, ASK, "%s on lane %d" % (name, lane))
 
-    # an insert into an empty level and its cancel
-    rounds.clear()
+    # an insert into an empty level and its cancel, with the bid book kept where it reads
+    if not book:
+        rounds.clear()
 
     def one_order():
         for offset in range(levels):
@@ -2116,10 +2275,11 @@ def own_update_windows(run, slots, lane, seed, levels=64):
                    (deltas(), None)]
 
     start = mark(run, second)
-    rounds.measure(FIGURE_LEVEL_UPDATE, one_order(), "inserts and their cancels between own deltas")
-    if (run.engine.shadow_levels(second, BID) or run.engine.shadow_levels(second, ASK)
+    name = "inserts and their cancels between own deltas" + suffix
+    rounds.measure(FIGURE_LEVEL_UPDATE, one_order(), name)
+    if (not book_kept() or run.engine.shadow_levels(second, ASK)
             or [entry[0] for entry in outcome(run, second, start)] != [ACK, CANCELLED] * levels):
-        raise HazardError("inserts and their cancels on lane %d leave another book" % lane)
+        raise HazardError("%s on lane %d leave another book" % (name, lane))
     rounds.clear()
 
 
@@ -2385,6 +2545,15 @@ def build_single_lane():
     # every lane, walks over two and three levels spent short of their price
     for lane in range(LANES):
         short_walk_bursts(run, slots, lane, 200 + lane, count=24 if lane in far_lanes() else 8)
+
+    # every lane, events right behind trades spent short, on the bid side in the north row and on the ask
+    # side in the south, and updates between own deltas on levels with shadow orders
+    north, _ = lane_rows()
+    for lane in range(LANES):
+        far = lane in far_lanes()
+        spent_short_successor_windows(run, slots, lane, 210 + lane, BID if lane in north else ASK,
+                                      count=60 if far else 12)
+        own_update_windows(run, slots, lane, 220 + lane, levels=64 if far else 16, reading=True)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
