@@ -52,19 +52,52 @@ module lm_lane (
 
   typedef struct packed {
     level_address_t level;
-    logic [13:0]    subtract;
+    logic [13:0]    total;
+    logic           large_before;
     logic           head_valid;
     logic           tail_valid;
     logic           ahead_valid;
     logic           defer;
   } update_stage_t;
 
+  // the fields that an update writes, and which of them it writes
+  typedef struct packed {
+    logic [8:0]  tail;
+    logic [8:0]  head;
+    logic [13:0] total;
+    logic [15:0] ahead;
+  } update_fields_t;
+
+  typedef struct packed {
+    logic whole;
+    logic tail;
+    logic head;
+    logic ahead;
+  } update_mask_t;
+
+  function automatic level_word_t update_word(input update_fields_t fields, input update_mask_t mask);
+    return '{tail: fields.tail & {9{mask.whole || mask.tail}}, head: fields.head & {9{mask.whole || mask.head}}, total: fields.total,
+        ahead: fields.ahead & {16{mask.whole || mask.ahead}}, aggregate: '0};
+  endfunction
+
+  function automatic level_word_t update_bits(input update_mask_t mask);
+    return '{tail: {9{mask.whole || mask.tail}}, head: {9{mask.whole || mask.head}}, total: '1, ahead: {16{mask.whole || mask.ahead}},
+        aggregate: {16{mask.whole}}};
+  endfunction
+
   function automatic logic sends_command(input stage_kind_t kind);
     return kind == STAGE_STEP || kind == STAGE_INSERT || kind == STAGE_CANCEL || kind == STAGE_REJECT;
   endfunction
 
+  logic                     credit_held;
   logic                     head_valid;
   lane_event_t              head;
+  logic                     head_quiet;
+  logic                     head_guess;
+  logic                     head_take;
+  logic                     walk_price_shadow;
+  logic                     guess_go;
+  logic                     squash;
   logic                     head_is_delta;
   logic                     head_is_trade;
   logic                     head_is_insert;
@@ -110,10 +143,12 @@ module lm_lane (
   logic                     walk_go;
   logic [2:0]               walk_own;
   logic                     walk_carried;
+  logic                     walk_fresh;
   logic                     early_valid;
   logic                     early_known;
   logic [15:0]              early_size;
   logic [13:0]              early_total;
+  logic [13:0]              modify_total;
   logic                     early_spent;
 
   logic                     table_level_bound;
@@ -165,8 +200,6 @@ module lm_lane (
   logic                     update_read_valid;
   update_stage_t            update_read;
   logic [2:0]               update_read_entry;
-  logic [1:0]               update_select;
-  level_word_t              update_word;
   logic                     update_modify_clock;
   logic                     update_modify_valid;
   update_stage_t            update_modify;
@@ -174,8 +207,8 @@ module lm_lane (
   logic [8:0]               update_tail;
   logic [15:0]              update_ahead;
   logic [2:0]               update_modify_entry;
-  level_word_t              update_current;
-  level_word_t              update_result;
+  update_fields_t           update_result;
+  update_mask_t             update_mask;
   logic                     update_write_clock;
   logic                     update_write_valid;
   logic                     update_write_fresh;
@@ -185,7 +218,8 @@ module lm_lane (
   logic                     update_write_hold;
   logic                     update_write_go;
   level_address_t           update_write_level;
-  level_word_t              update_write_word;
+  update_fields_t           update_write_word;
+  update_mask_t             update_write_mask;
   logic [1:0]               update_book;
   logic                     update_large_before;
   logic                     update_large_after;
@@ -195,11 +229,13 @@ module lm_lane (
   logic                     issue_load;
   logic                     issue_clock;
   logic                     issue_valid;
+  logic                     issue_guess;
   stage_t                   issue_next;
   stage_t                   issue;
 
   logic                     read_clock;
   logic                     read_valid;
+  logic                     read_ghost;
   stage_t                   read_stage;
   logic [1:0]               read_select;
   level_word_t              memory_word;
@@ -209,11 +245,15 @@ module lm_lane (
   logic [6:0]               bypass_next;
   logic [6:0]               bypass_select;
   logic                     update_last_clock;
-  level_word_t              update_last_word;
+  update_fields_t           update_last_word;
+  update_mask_t             update_last_mask;
+  level_word_t              overlay_word;
+  level_word_t              overlay_mask;
   level_word_t              bypass_word;
 
   logic                     modify_clock;
   logic                     modify_valid;
+  logic                     modify_ghost;
   stage_t                   modify;
   level_word_t              current;
   logic [1:0]               modify_second;
@@ -288,16 +328,25 @@ module lm_lane (
     .write_data(event_data),
     .head_valid(head_valid),
     .head_data(head),
-    .head_taken(head_done)
+    .head_taken(head_done),
+    .head_back(squash)
   );
 
   // The credit return is registered here because the eastern lanes sit far
   // from dispatch. Credits come back one cycle later, which only delays them.
+  // An event that goes back to the head has returned its credit, so the
+  // next event taken returns none.
   always_ff @(posedge clk) begin
     if (rst) begin
       event_taken <= 1'b0;
+      credit_held <= 1'b0;
     end else begin
-      event_taken <= head_done;
+      event_taken <= head_done && !credit_held;
+      if (squash) begin
+        credit_held <= 1'b1;
+      end else if (head_done) begin
+        credit_held <= 1'b0;
+      end
     end
   end
 
@@ -383,7 +432,7 @@ module lm_lane (
     .release_valid    (table_release),
     .release_entry    (modify.entry),
     .settle_valid     (table_settle),
-    .settle_empty     (cancel_empties),
+    .settle_empty     (cancel_empties && !modify_ghost),
     .sent_entry       (modify.entry),
     .sent_valid       (table_sent),
     .sent_before      (sent_before),
@@ -400,6 +449,9 @@ module lm_lane (
     .second_open      (second_open),
     .second_entry     (modify.entry),
     .second_ahead     (second_value),
+    .total_valid      (modify_valid && !modify_ghost && (modify.kind == STAGE_STEP || modify.kind == STAGE_INSERT || modify.kind == STAGE_CANCEL)),
+    .total_entry      (modify.entry),
+    .total_value      (result.total),
     .update_done      (update_done),
     .update_done_entry (update_modify_entry),
     .done_head        (update_head),
@@ -454,9 +506,10 @@ module lm_lane (
 
   // The walk goes on while its carry is unknown or above zero. Its steps
   // take the cycles that events of the other instrument, deltas away from P
-  // and trades that find no level leave, and every cycle once modify has
-  // reported the carry of each step issued. A step issued before the carry
-  // was known is cancelled at modify where the trade is spent.
+  // or on levels without shadow orders and trades that find no level leave,
+  // and every cycle once modify has reported the carry of each step issued.
+  // A step issued before the carry was known is cancelled at modify where
+  // the trade is spent.
   assign walk_known = walk_own == '0;
   assign walk_spent = walk_carried && carry == '0;
   assign walk_finish = walk_valid && (walk_spent || early_spent || !walk_found);
@@ -464,24 +517,46 @@ module lm_lane (
   // A step in read spends the trade where T of the word it reads covers its
   // trade size (the trade's own for the first step, else the carry of the
   // step before it, from modify or from the carry register), so the walk
-  // ends before its carry is reported. Words that the bypass takes from
-  // modify are left out, since they come too late in the cycle.
+  // ends before its carry is reported. T of a step's result in modify comes
+  // too late in the cycle, so a step whose word comes from there waits.
   assign early_valid = walk_valid && read_valid && read_stage.kind == STAGE_STEP && walk_own[1];
-  assign early_known = !bypass_select[0] && !bypass_select[1];
+  assign early_known = !bypass_select[0] || modify.kind != STAGE_STEP || modify_ghost;
   assign early_size = read_stage.first ? read_stage.size : walk_own[2] ? carry_next : carry;
-  assign early_total = (update_write_word.total & {14{bypass_select[2]}}) | (chain_word[0].total & {14{bypass_select[3]}})
+  assign early_total = (modify_total & {14{bypass_select[0]}}) | (update_result.total & {14{bypass_select[1]}})
+      | (update_write_word.total & {14{bypass_select[2]}}) | (chain_word[0].total & {14{bypass_select[3]}})
       | (update_last_word.total & {14{bypass_select[4]}}) | (chain_word[1].total & {14{bypass_select[5]}})
-      | (memory_word.total & {14{bypass_select[6]}});
+      | (memory_word.total & {14{bypass_select[6]}} & ~overlay_mask.total);
   assign early_spent = early_valid && early_known && early_size[15:14] == '0 && early_size[13:0] <= early_total;
   assign walk_busy = walk_valid && !walk_finish;
   assign walk_ready = command_room && entry_room;
 
-  assign head_passes = head_is_delta ? head.level != walk_event.level : head_is_trade ? !head_found : head.level.instrument != walk_event.level.instrument;
-  assign walk_go = walk_busy && walk_ready && (walk_known || !(head_valid && head_passes && head_ready));
-  assign head_go = head_valid && head_ready && (head_is_trade ? head_found && !walk_busy : !walk_busy || (head_passes && !walk_go));
+  // A delta at P passes where P holds no shadow order, which the walk's own
+  // bit tells early. A level that modify empties counts as set here.
+  assign head_quiet = head_is_delta && !head_levels[head_position];
+  assign walk_price_shadow = shadow[8'(walk_event.level)] || (issue_valid && issue.kind == STAGE_INSERT && issue.level == walk_event.level);
+  assign head_passes = head_is_delta ? head.level != walk_event.level || !walk_price_shadow : head.level.instrument != walk_event.level.instrument;
+
+  // The first step is known to spend the trade only in the cycle after it
+  // issues. An event that the walk could affect takes that cycle all the
+  // same, as a guess that the walk ends there. Where the walk goes on, the
+  // guess goes back to the FIFO head and passes down the pipeline as a
+  // ghost, which changes nothing and returns its claims. A trade that would
+  // start a walk of its own does not guess, since the walk register is taken.
+  assign head_guess = walk_fresh && walk_ready;
+  assign head_take = head_valid && head_ready && (head_is_trade ? head_found && head_guess && !head_more : head_passes || head_guess);
+  assign squash = issue_valid && issue_guess && !walk_finish;
+  assign guess_go = walk_busy && head_go && (head_is_trade || !head_passes);
+
+  // A walk step and an event beside it never both issue, and the walk takes
+  // every cycle that the head leaves, so issue loads in every such cycle
+  // while the walk has room. A guess needs that room too, so without it only
+  // an event that passes the walk issues.
+  assign walk_go = walk_busy && walk_ready && (walk_known || squash || !head_take);
+  assign head_go = walk_busy ? head_take && !squash && !walk_go : head_valid && head_ready && (!head_is_trade || head_found);
+  assign issue_load = walk_busy ? walk_ready || (head_valid && head_ready && !head_is_trade && head_passes && !squash) : head_go;
 
   // a trade that finds no shadow level has no effect and leaves at once
-  assign head_done = head_go || (head_valid && head_is_trade && !head_found);
+  assign head_done = (head_go || (head_valid && head_is_trade && !head_found)) && !squash;
   assign walk_start = head_go && head_is_trade && head_more;
 
   always_ff @(posedge clk) begin
@@ -494,8 +569,10 @@ module lm_lane (
     end
   end
 
+  // Outside a walk the register takes the head in every cycle, so the late
+  // start only sets the valid bit.
   always_ff @(posedge clk) begin
-    if (walk_start) begin
+    if (!walk_busy) begin
       walk_event <= '{level: head.level, clamped: head.clamped, size: head.size, time_stamp: head.time_stamp};
       walk_previous <= head_step;
     end else if (walk_go) begin
@@ -510,7 +587,11 @@ module lm_lane (
     if (rst) begin
       walk_own <= '0;
       walk_carried <= 1'b0;
+      walk_fresh <= 1'b0;
+      issue_guess <= 1'b0;
     end else begin
+      walk_fresh <= walk_start;
+      issue_guess <= guess_go;
       walk_own <= {walk_own[1:0] & {2{!walk_finish}}, walk_start || walk_go};
       walk_carried <= !walk_finish && (walk_carried || walk_own[2]);
     end
@@ -525,7 +606,7 @@ module lm_lane (
     issue_next.at_price = !head.clamped && head_step == head_position;
     issue_next.alone = 1'b0;
     issue_next.open = 1'b0;
-    issue_next.quiet = head_is_delta && !head_levels[head_position];
+    issue_next.quiet = head_quiet;
     issue_next.entry = '0;
     issue_next.size = head.size;
     issue_next.slot = head.slot;
@@ -546,11 +627,12 @@ module lm_lane (
     end
   end
 
-  assign issue_load = head_go || walk_go;
-
+  // The issue register loads whenever an event or a walk waits, and its
+  // valid bit says whether one issued, which keeps the late issue decision
+  // off the clock gate.
   lm_clock_gate u_issue_gate (
     .clk(clk),
-    .enable(issue_load),
+    .enable(head_valid || walk_valid),
     .test_enable(scan_en),
     .gated_clk(issue_clock)
   );
@@ -567,17 +649,18 @@ module lm_lane (
     end
   end
 
-  // An update reads its word at the edge that loads it, beside an event in
-  // the issue register that reads no word of the update's macro. It waits
-  // while an event of its level that read the word before it still has to
-  // write it. Beside a delta of its own instrument on a level without shadow
-  // orders, which writes the macro without reading it, the update is
-  // deferred: it holds in its write register until an edge at which no event
-  // writes its macro, and no other update is taken meanwhile.
-  assign update_defer = issue_valid && issue.quiet && issue.level.instrument == update.level.instrument;
+  // An update reads no word. It takes T from its table entry and writes
+  // only the fields that it changes, so an event of its level that reads
+  // the macro before the update has written takes those fields over the
+  // word that it reads. It waits while an event of its level that was
+  // chosen before it still has to write the word. Beside an event of its
+  // own instrument, which may write the macro at the edge of the update's
+  // own write, the update is deferred: it holds in its write register until
+  // an edge at which no event writes its macro, and no other update is
+  // taken meanwhile.
+  assign update_defer = issue_valid && issue.kind != STAGE_REJECT && issue.level.instrument == update.level.instrument;
   assign defer_in_flight = (update_read_valid && update_read.defer) || (update_modify_valid && update_modify.defer) || (update_write_valid && update_write_defer);
-  assign update_blocked = (issue_valid && issue.kind != STAGE_REJECT && !issue.quiet && issue.level.instrument == update.level.instrument)
-      || (issue_valid && issue.quiet && issue.level == update.level)
+  assign update_blocked = (issue_valid && issue.kind != STAGE_REJECT && issue.level == update.level)
       || defer_in_flight
       || (read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == update.level)
       || (modify_valid && modify.kind != STAGE_REJECT && modify.level == update.level)
@@ -592,9 +675,8 @@ module lm_lane (
   );
 
   always_ff @(posedge update_read_clock) begin
-    update_read <= '{level: update.level, subtract: update.subtract, head_valid: update.head_valid, tail_valid: update.tail_valid, ahead_valid: update.ahead_valid, defer: update_defer};
+    update_read <= '{level: update.level, total: update.total, large_before: update.large_before, head_valid: update.head_valid, tail_valid: update.tail_valid, ahead_valid: update.ahead_valid, defer: update_defer};
     update_read_entry <= update_entry;
-    update_select <= {2{written[8'(update.level)]}} & {update.level.instrument, !update.level.instrument};
   end
 
   always_ff @(posedge clk) begin
@@ -621,26 +703,18 @@ module lm_lane (
   always_ff @(posedge update_modify_clock) begin
     update_modify <= update_read;
     update_modify_entry <= update_read_entry;
-    update_current <= update_word;
   end
 
   // T falls by the returned sum, head and tail take the sequencer's newest
-  // values, and H the second H where the sequencer found the level empty
+  // values, and H the second H where the sequencer found the level empty.
+  // A level that was never written is written whole, with zeros elsewhere.
   always_comb begin
-    update_result = update_current;
-    update_result.total = update_current.total - update_modify.subtract;
-    if (update_modify.ahead_valid) begin
-      update_result.ahead = update_ahead;
-    end
-    if (update_modify.head_valid) begin
-      update_result.head = update_head;
-    end
-    if (update_modify.tail_valid) begin
-      update_result.tail = update_tail;
-    end
+    update_result = '{tail: update_tail, head: update_head, total: update_modify.total, ahead: update_ahead};
+    update_mask = '{whole: !written[8'(update_modify.level)], tail: update_modify.tail_valid, head: update_modify.head_valid,
+        ahead: update_modify.ahead_valid};
   end
 
-  assign update_empty = update_current.total == update_modify.subtract;
+  assign update_empty = update_modify.total == '0;
   assign update_done = update_modify_valid;
   assign update_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == update_modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == update_modify.level);
   assign update_clear = update_modify_valid && update_empty && !update_behind;
@@ -655,11 +729,12 @@ module lm_lane (
   always_ff @(posedge update_write_clock) begin
     update_write_level <= update_modify.level;
     update_write_word <= update_result;
+    update_write_mask <= update_mask;
     update_write_defer <= update_modify.defer;
   end
 
   // A deferred update writes once no event writes its macro. An event of its
-  // level that writes first read the update's word through the bypass, so
+  // level that writes first took the update's fields through the bypass, so
   // the update is then dropped.
   assign update_write_free = !(write_valid && chain_level[0].instrument == update_write_level.instrument);
   assign update_write_drop = update_write_defer && write_valid && chain_level[0] == update_write_level;
@@ -675,6 +750,7 @@ module lm_lane (
 
   always_ff @(posedge update_last_clock) begin
     update_last_word <= update_write_word;
+    update_last_mask <= update_write_mask;
   end
 
   // read
@@ -684,16 +760,13 @@ module lm_lane (
     .read_level(issue.level),
     .read_select(read_select),
     .read_word(memory_word),
-    .update_read_enable(update_load),
-    .update_read_level(update.level),
-    .update_select(update_select),
-    .update_word(update_word),
     .write_enable(write_valid),
     .write_level(chain_level[0]),
     .write_word(chain_word[0]),
     .update_write_enable(update_write_go),
     .update_write_level(update_write_level),
-    .update_write_word(update_write_word)
+    .update_write_word(update_word(update_write_word, update_write_mask)),
+    .update_write_mask(update_bits(update_write_mask))
   );
 
   lm_clock_gate u_read_gate (
@@ -708,6 +781,7 @@ module lm_lane (
     read_stage.entry <= claim_entry;
     read_stage.alone <= claim_alone;
     read_stage.open <= claim_open;
+    read_ghost <= squash;
     read_select <= {2{written[8'(issue.level)] && issue.kind != STAGE_REJECT && !issue.quiet}} & {issue.level.instrument, !issue.level.instrument};
     bypass_select <= bypass_next;
   end
@@ -725,9 +799,10 @@ module lm_lane (
   // Older results have reached the macro by the edge at which it was read. The
   // choice is made while the event is in issue, against the stages and the
   // chain as they will stand a cycle later.
-  // Updates take part too: the one in modify, the one writing, and the one
-  // that wrote at the edge of the read. An update and an event of one level
-  // are never in the same stage, and the chain drops its older copies as an
+  // An update in modify, in its write register or writing at the edge of the
+  // read lays its fields over the macro's word, since no event of its level
+  // was in flight when it was taken. An update and an event of one level are
+  // never in the same stage, and the chain drops its older copies as an
   // update enters its write register, so the order below is by age. A
   // deferred update that waits there is newer than the macro and older than
   // the chain's copies of its level, and leaves the bypass as it is dropped.
@@ -744,12 +819,15 @@ module lm_lane (
       bypass_next[0] = 1'b1;
     end else if (update_hit[0]) begin
       bypass_next[1] = 1'b1;
+      bypass_next[6] = 1'b1;
     end else if (update_hit[1]) begin
       bypass_next[2] = 1'b1;
+      bypass_next[6] = 1'b1;
     end else if (chain_hit[0]) begin
       bypass_next[3] = 1'b1;
     end else if (update_hit[2]) begin
       bypass_next[4] = 1'b1;
+      bypass_next[6] = 1'b1;
     end else if (chain_hit[1]) begin
       bypass_next[5] = 1'b1;
     end else begin
@@ -757,9 +835,13 @@ module lm_lane (
     end
   end
 
-  assign bypass_word = (result & {64{bypass_select[0]}}) | (update_result & {64{bypass_select[1]}}) | (update_write_word & {64{bypass_select[2]}})
-      | (chain_word[0] & {64{bypass_select[3]}}) | (update_last_word & {64{bypass_select[4]}}) | (chain_word[1] & {64{bypass_select[5]}})
-      | (memory_word & {64{bypass_select[6]}});
+  assign overlay_word = (update_word(update_result, update_mask) & {64{bypass_select[1]}})
+      | (update_word(update_write_word, update_write_mask) & {64{bypass_select[2]}})
+      | (update_word(update_last_word, update_last_mask) & {64{bypass_select[4]}});
+  assign overlay_mask = (update_bits(update_mask) & {64{bypass_select[1]}}) | (update_bits(update_write_mask) & {64{bypass_select[2]}})
+      | (update_bits(update_last_mask) & {64{bypass_select[4]}});
+  assign bypass_word = (result & {64{bypass_select[0]}}) | (chain_word[0] & {64{bypass_select[3]}}) | (chain_word[1] & {64{bypass_select[5]}})
+      | (memory_word & {64{bypass_select[6]}} & ~overlay_mask) | overlay_word;
 
   lm_clock_gate u_modify_gate (
     .clk(clk),
@@ -770,6 +852,7 @@ module lm_lane (
 
   always_ff @(posedge modify_clock) begin
     modify <= read_stage;
+    modify_ghost <= read_ghost;
     current <= bypass_word;
     modify_second <= load_state;
     modify_second_ahead <= load_ahead;
@@ -853,7 +936,7 @@ module lm_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (modify_valid && modify.kind == STAGE_STEP) begin
+    if (modify_valid && modify.kind == STAGE_STEP && !modify_ghost) begin
       carry <= carry_next;
     end
   end
@@ -867,10 +950,12 @@ module lm_lane (
   assign cancel_settled = modify.alone && (known_empty || known_head == known_tail);
   assign cancel_empties = cancel_settled && (known_empty || known_head == modify.slot);
 
-  // a step or insert that sends no command returns its claim, and a settled cancel its cancel count
-  assign table_release = modify_valid && ((modify.kind == STAGE_STEP && !step_fill) || (modify.kind == STAGE_INSERT && insert_full));
-  assign table_settle = modify_valid && modify.kind == STAGE_CANCEL && cancel_settled;
-  assign table_sent = modify_valid && ((modify.kind == STAGE_STEP && step_fill) || (modify.kind == STAGE_INSERT && !insert_full) || modify.kind == STAGE_CANCEL);
+  // A step or insert that sends no command returns its claim, and a settled
+  // cancel its cancel count. A ghost returns both.
+  assign table_release = modify_valid && ((modify.kind == STAGE_STEP && !step_fill) || (modify.kind == STAGE_INSERT && insert_full)
+      || (modify_ghost && (modify.kind == STAGE_STEP || modify.kind == STAGE_INSERT || modify.kind == STAGE_CANCEL)));
+  assign table_settle = modify_valid && modify.kind == STAGE_CANCEL && (cancel_settled || modify_ghost);
+  assign table_sent = modify_valid && !modify_ghost && ((modify.kind == STAGE_STEP && step_fill) || (modify.kind == STAGE_INSERT && !insert_full) || modify.kind == STAGE_CANCEL);
 
   // Delta and insert. H is only read while T is above zero, and an
   // insert into an empty level sets H to A, so a delta needs no case for T of zero.
@@ -915,14 +1000,23 @@ module lm_lane (
       default: begin
       end
     endcase
+    if (modify_ghost) begin
+      result = current;
+    end
   end
+
+  // T that the result holds, for a walk step in read, from registers and
+  // short sums only
+  assign modify_total = modify_ghost ? current.total
+      : modify.kind == STAGE_INSERT && !insert_full ? insert_total
+      : modify.kind == STAGE_CANCEL && cancel_empties ? '0 : current.total;
 
   // second H, kept in the level table
   always_comb begin
     second_write = 1'b0;
     second_open = 1'b0;
     second_value = modify_second_ahead;
-    if (modify_valid) begin
+    if (modify_valid && !modify_ghost) begin
       case (modify.kind)
         STAGE_DELTA: begin
           second_write = second_live;
@@ -943,7 +1037,7 @@ module lm_lane (
     end
   end
 
-  assign result_write = modify_valid && (modify.kind == STAGE_DELTA || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
+  assign result_write = modify_valid && !modify_ghost && (modify.kind == STAGE_DELTA || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
   // Levels of each book whose T is 2,048 or more. An update in modify is
   // beside an event of the other instrument or a delta on a level whose T
@@ -952,7 +1046,7 @@ module lm_lane (
   assign large_before = current.total[13:11] != '0;
   assign large_after = result.total[13:11] != '0;
   assign update_book = {update_modify.level.instrument, update_modify.level.side};
-  assign update_large_before = update_current.total[13:11] != '0;
+  assign update_large_before = update_modify.large_before;
   assign update_large_after = update_result.total[13:11] != '0;
 
   always_ff @(posedge clk) begin
@@ -971,7 +1065,7 @@ module lm_lane (
   // An insert in issue or read has already set the bit for its own order, so
   // a level that empties ahead of it keeps its bit.
   assign insert_behind = (issue_valid && issue.kind == STAGE_INSERT && issue.level == modify.level) || (read_valid && read_stage.kind == STAGE_INSERT && read_stage.level == modify.level);
-  assign shadow_clear = modify_valid && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && (second_step ? second_covers : step_drain)))) || (modify.kind == STAGE_CANCEL && cancel_empties));
+  assign shadow_clear = modify_valid && !modify_ghost && !insert_behind && ((modify.kind == STAGE_STEP && (level_empty || (step_fill && (second_step ? second_covers : step_drain)))) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -983,7 +1077,7 @@ module lm_lane (
       if (update_clear) begin
         shadow[8'(update_modify.level)] <= 1'b0;
       end
-      if (issue_valid && issue.kind == STAGE_INSERT) begin
+      if (issue_valid && issue.kind == STAGE_INSERT && !squash) begin
         shadow[8'(issue.level)] <= 1'b1;
       end
     end
@@ -1090,7 +1184,7 @@ module lm_lane (
     endcase
   end
 
-  assign command_send = modify_valid && (modify.kind == STAGE_STEP ? step_fill : sends_command(modify.kind));
+  assign command_send = modify_valid && !modify_ghost && (modify.kind == STAGE_STEP ? step_fill : sends_command(modify.kind));
 
   lm_clock_gate u_command_gate (
     .clk(clk),

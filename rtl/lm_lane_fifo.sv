@@ -6,10 +6,13 @@ module lm_lane_fifo (
   input  lm_pkg::lane_event_t [2:0] write_data,
   output logic                      head_valid,
   output lm_pkg::lane_event_t       head_data,
-  input  logic                      head_taken
+  input  logic                      head_taken,
+  input  logic                      head_back
 );
 
-  localparam int DEPTH = 6;
+  // One entry more than dispatch has credits, for an event that goes back to
+  // the head after its credit was returned (see lm_lane).
+  localparam int DEPTH = 7;
 
   // pointers are one-hot and the fill level is a thermometer code, so the late
   // issue decision only steers a final multiplexer
@@ -31,6 +34,10 @@ module lm_lane_fifo (
       2'd2: return {pointer[DEPTH-3:0], pointer[DEPTH-1:DEPTH-2]};
       default: return {pointer[DEPTH-4:0], pointer[DEPTH-1:DEPTH-3]};
     endcase
+  endfunction
+
+  function automatic logic [DEPTH-1:0] rotate_back(input logic [DEPTH-1:0] pointer);
+    return {pointer[0], pointer[DEPTH-1:1]};
   endfunction
 
   // events of one cycle take consecutive entries in index order
@@ -103,7 +110,12 @@ module lm_lane_fifo (
       filled <= '0;
     end else begin
       write_pointer <= rotate(write_pointer, write_count);
-      if (head_taken) begin
+      // the entry read last is still in place, since its slot is the last
+      // that the writes can reach
+      if (head_back) begin
+        read_pointer <= rotate_back(read_pointer);
+        filled <= {filled_written[DEPTH-2:0], 1'b1};
+      end else if (head_taken) begin
         read_pointer <= rotate(read_pointer, 2'd1);
         filled <= filled_written >> 1;
       end else begin

@@ -45,6 +45,9 @@ module lm_level_table (
   input  logic                   second_open,
   input  logic [2:0]             second_entry,
   input  logic [15:0]            second_ahead,
+  input  logic                   total_valid,
+  input  logic [2:0]             total_entry,
+  input  logic [13:0]            total_value,
   input  logic                   update_done,
   input  logic [2:0]             update_done_entry,
   output logic [8:0]             done_head,
@@ -75,6 +78,7 @@ module lm_level_table (
   logic [ENTRIES-1:0][1:0]              entry_second;
   logic [ENTRIES-1:0][15:0]             entry_ahead;
   logic [ENTRIES-1:0]                   entry_updating;
+  logic [ENTRIES-1:0][13:0]             entry_total;
 
   logic [ENTRIES-1:0]                   bound;
   logic [ENTRIES-1:0]                   write_back;
@@ -209,6 +213,8 @@ module lm_level_table (
     end
     update.level = entry_level[update_entry];
     update.subtract = entry_subtract[update_entry];
+    update.total = entry_total[update_entry] - entry_subtract[update_entry];
+    update.large_before = entry_total[update_entry][13:11] != '0;
     update.head_valid = write_back[update_entry];
     update.head = entry_head[update_entry];
     update.tail_valid = write_back[update_entry];
@@ -323,6 +329,19 @@ module lm_level_table (
   // after this edge
   assign load_state = entry_valid[load_entry] && entry_level[load_entry] == load_level ? second_next[load_entry] : SECOND_NONE;
   assign load_ahead = ahead_next[load_entry];
+
+  // T of the level as the last event that claimed the entry left it. Every
+  // event that changes T claims the entry of its level, so an update takes
+  // T from here and reads no word.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (total_valid && total_entry == 3'(entry)) begin
+        entry_total[entry] <= total_value;
+      end else if (taken_mask[entry]) begin
+        entry_total[entry] <= update.total;
+      end
+    end
+  end
 
   // Free entries take the offered level in every cycle, so the late claim
   // only sets a valid bit.

@@ -130,6 +130,8 @@ package lm_pkg;
   typedef struct packed {
     level_address_t level;
     logic [13:0]    subtract;
+    logic [13:0]    total;
+    logic           large_before;
     logic           head_valid;
     logic [8:0]     head;
     logic           tail_valid;
