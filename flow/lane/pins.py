@@ -7,7 +7,7 @@ import re
 import sys
 
 COLUMNS = "port,layer,edge,x0,y0,x1,y1"
-DIES = {"facing": (41.904, 70.200), "columns": (21.600, 136.080)}
+DIES = {"facing": (41.904, 74.520), "columns": (21.600, 136.080)}
 TRACK = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 WIDTH = 0.024
 DEPTH = 0.084

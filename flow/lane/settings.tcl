@@ -11,7 +11,7 @@ set pool_macro fakeram7_128x64
 # Each arrangement of the top gives the block its own die, in multiples of
 # two sites and two rows.
 set arrangement [expr {[info exists ::env(LANE_ARRANGEMENT)] ? $::env(LANE_ARRANGEMENT) : "facing"}]
-set dies {facing {41.904 70.200} columns {21.600 136.080}}
+set dies {facing {41.904 74.520} columns {21.600 136.080}}
 if {![dict exists $dies $arrangement]} {
     error "unknown lane arrangement '$arrangement', not one of [dict keys $dies]"
 }
