@@ -806,7 +806,7 @@ module lm_lane (
   // update enters its write register, so the order below is by age. A
   // deferred update that waits there is newer than the macro and older than
   // the chain's copies of its level, and leaves the bypass as it is dropped.
-  assign live_hit = read_valid && read_stage.kind != STAGE_REJECT && read_stage.level == issue.level;
+  assign live_hit = read_valid && read_stage.kind != STAGE_REJECT && !read_ghost && read_stage.level == issue.level;
   assign chain_hit[0] = chain_valid_next[0] && chain_level_next[0] == issue.level;
   assign chain_hit[1] = chain_valid_next[1] && chain_level_next[1] == issue.level;
   assign update_hit[0] = update_read_valid && update_read.level == issue.level;
@@ -1085,8 +1085,9 @@ module lm_lane (
 
   // Write and bypass chain. Every event that read a word passes its result
   // down the chain, changed or not, so that the chain enable is early. Only a
-  // changed word is written.
-  assign chain_load = modify_valid && modify.kind != STAGE_REJECT;
+  // changed word is written. A ghost passes nothing, since a delta on a level
+  // without shadow orders read no word.
+  assign chain_load = modify_valid && modify.kind != STAGE_REJECT && !modify_ghost;
 
   lm_clock_gate u_chain_gate (
     .clk(clk),
