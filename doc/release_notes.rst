@@ -24,14 +24,19 @@ Changes since release 1.3
   from a walk register, so that deltas away from P, events of the other
   instrument and trades that find no shadow level issue while its carry comes
   back from modify. The walk ends as soon as a step in read is seen to spend
-  the trade, so a trade spent at its first level holds the events of its
-  instrument behind it for one cycle at most. A trade at the FIFO head leaves
-  out a level that the step or update in modify empties.
-* Updates of the level word run in a pipeline of their own beside the events,
-  so they take no issue cycle while the event in issue reads no word of the
-  update's macro. A delta on a level without shadow orders reads no word.
-  Beside such a delta of its own instrument an update holds its result until
-  the macro's write port is free. A completion that leaves its level empty
+  the trade. In the cycle after the first step, an event of the trade's
+  instrument behind it issues on the guess that the walk ends there, and
+  goes back to the FIFO head where it does not, so a trade spent at its
+  first level holds no event behind it. Deltas on levels without shadow
+  orders pass the walk. The lane's FIFO holds seven entries against six
+  credits. A trade at the FIFO head leaves out a level that the step or
+  update in modify empties.
+* Updates of the level word run in a pipeline of their own beside the events
+  and read no word: the level table keeps T as the last event of the level
+  left it, and the update writes only the fields that it changes. Beside an
+  event of its own instrument an update holds its fields until the macro's
+  write port is free, so it takes no issue cycle. A delta on a level without
+  shadow orders reads no word. A completion that leaves its level empty
   clears the entry's changed flag.
 * Shift mode keeps the clock gates' test enable free in the constraints, so
   that every register is timed, and a maximum delay bounds the path from
@@ -41,9 +46,10 @@ Changes since release 1.3
   level words need updates, trades right behind the trade that emptied a
   level, and the mixed window with trades on levels that the trade before
   them has just emptied. The windows of trades spent short and of level word
-  updates also run with every event of one instrument, on every lane, and a
-  trade after the cancels takes every order left, so that a lost update
-  changes its fills. The hazards and contention runs time the insert
+  updates also run with every event of one instrument, on every lane, with
+  the event that the walk could affect right behind the trade and with the
+  deltas on levels that hold shadow orders, and a trade after the cancels
+  takes every order left, so that a lost update changes its fills. The hazards and contention runs time the insert
   behind the emptying trade edge by edge after a core reset.
 
 Release 1.3

@@ -150,7 +150,7 @@ Unit                        Contents                                            
 dispatch                    input skid registers, symbol match for three records, 8,000
                             base subtract and window check, busy check, per-lane
                             credits, routing of up to three events a cycle
-level lane, ``LANES`` times 6-entry input FIFO, issue with the walk search and    6,500 each
+level lane, ``LANES`` times 7-entry input FIFO, issue with the walk search and    6,500 each
                             the level table, read, modify and write stages, the
                             level array on two macros, three-entry bypass,
                             written and shadow bitmaps
@@ -233,7 +233,8 @@ For a strategy record dispatch reads the slot's busy and releasing marks:
   with reason no order. Otherwise it marks the slot releasing.
 
 Each lane returns a registered pulse, one cycle late, for every event that
-leaves its FIFO, and dispatch keeps one credit counter for each lane. An event group loads the route
+leaves its FIFO, except the one after an event that went back to the FIFO
+head (see Level lane), and dispatch keeps one credit counter for each lane. An event group loads the route
 register only when each lane that it names has room for its events.
 
 Level lane
@@ -266,29 +267,44 @@ the next shadow level between the last issued level and P. Modify reports
 each step's carry back through a register. A step in read spends S where T
 of the word that it reads covers its trade size, which is the trade's size
 for the first step and otherwise the carry of the step before it, as modify
-forms it in that cycle or as reported. The walk then ends in that cycle,
-unless the word comes from the result or update that modify forms in that
-cycle. While the carry of every step
-issued is not yet known, a walk step gives way to an event at the FIFO head
-that it cannot affect: a delta on another level, an event of the other
-instrument, or a trade that finds no shadow level. Other events and trades
-wait until the walk ends, which is once a step in read spends S as above, a
-reported carry is zero or no shadow level is left. Beyond the steps to its
-levels, a walk therefore holds the events behind it only in the cycle after
-the step that spends S, and only where the event in that cycle is one that
-the walk could affect. A step issued after the one that spends S is cancelled
-at modify and leaves no result.
+forms it in that cycle or as reported. The walk then ends in that cycle.
+Where the word comes from modify, T is taken from the result that modify
+forms in that cycle, unless that result is a walk step's, whose T is formed
+too late in the cycle. The walk then waits for the reported carry. While
+the carry of every step issued is not yet known, a walk step gives way to
+an event at the FIFO head that it cannot affect: a delta on another level
+or on a level without shadow orders, or an event of the other instrument.
+A trade that finds no shadow level leaves beside the step. The walk ends
+once a step in read spends S as above, a reported carry is zero or no
+shadow level is left.
+
+The first step spends S or not only in the cycle after it has issued. In
+that cycle an event that the walk could affect issues all the same, on the
+guess that the walk ends at its first level, unless it is a trade that
+finds more than one shadow level. Where the step does not spend S, the
+event goes back to the FIFO head, where it waits until the walk ends, and
+passes down the pipeline as a ghost that changes nothing, sends no command
+and returns its table claims at modify. An insert that goes back does not
+set its shadow bit. The FIFO holds one entry more than dispatch's credits,
+so the entry of the event that goes back is still in place, and the lane
+returns no credit for the next event that leaves. Beyond the steps to its
+levels, a walk therefore holds an event behind it that it could affect in
+the cycle after its first step only where the walk goes on, and in the
+cycle after its later step that spends S. A step issued after the one
+that spends S is cancelled at modify and leaves no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
 word whose written bit is clear reads as zero. An event on the same word as
 one of the results ahead of it takes the newest of them in place of the
 macro data, since a read at the edge that writes the same word is undefined.
 The choice is made as the read register loads, from the result that modify
-forms in that cycle, the two results held behind it, and the results of the
-update in modify, the update that writes and the update that wrote at the
-edge of the read. Every event that read a word moves its result down the
-chain, and only changed words are written. An update drops an older copy of
-its word from the chain as it enters its write register.
+forms in that cycle, the two results held behind it, and the macro. The
+fields of an update in modify, of the update that writes and of the update
+that wrote at the edge of the read are laid over the macro's word. Every
+event that read a word moves its result down the chain, and only changed
+words are written. A ghost is no source of the bypass and moves nothing down
+the chain. An update drops an older copy of its word from the chain
+as it enters its write register.
 
 A delta on a level whose shadow bit is clear, counting an insert in the
 issue register as set, reads no word. T of such a level is zero, and the
@@ -359,7 +375,7 @@ claim in the issue register may take, even where its level has an entry, and
 it treats a cancel in the issue register as a cancel in flight. Holding an
 event for a free entry is safe. Every entry is freed either by completions
 of commands already ahead of the held event or by an update, and a held
-event always leaves the issue cycle to an update.
+event leaves the macros' write ports to an update three cycles later.
 
 The first command that modify sends on an entry is marked fresh and carries
 the head, tail and empty flag of the word as read. The sequencer loads them
@@ -387,26 +403,28 @@ where changed, head and tail into the level word. Where the sequencer found
 the level empty, the update also writes the second H as H, and the entry
 keeps its second H, and stays allocated, until the update's modify.
 
-An update reads its word at the edge that takes it from the table and then
-passes through read, modify and write registers of its own, one stage a
-cycle beside the events. It is taken in a cycle in which the issue register
-holds no event of its instrument that reads a word, so the update and the
-event beside it read different macros, or the same macro where the event
-reads none. It waits while an event of
-its level is in the read, modify or write register, since that event writes
-the word after the update's read. Events behind the update on its level
-read its result through the bypass.
+An update reads no word. Every event that changes T claims its level's
+entry, so the entry also holds T as the last such event left it at modify,
+and an update takes T less the returned sum from there. The update passes
+through read, modify and write registers of its own, one stage a cycle
+beside the events, and writes T and, where it carries them, head, tail and
+H, under the macro's write mask. A level whose written bit is clear is
+written whole, with zeros in the other fields. The update waits while an
+event of its level is in the issue, read, modify or write register, since
+that event was chosen without the update's fields. Events behind the update
+on its level take its fields over the word that they read, through the
+bypass.
 
-Beside an event of the other instrument the update writes three cycles
-after its take. Beside a delta of its own instrument that reads no word,
-which writes the macro in that cycle, the update is deferred. It holds in
+Beside an event of the other instrument, a reject or no event, the update
+writes three cycles after its take. Beside an event of its own instrument,
+which may write the macro in that cycle, the update is deferred. It holds in
 its write register, and in the bypass, until an edge at which no event
 writes its macro, and no other update is taken meanwhile. An event of its
-level that writes first has read the update's result, so the update is then
-dropped. An update therefore costs an issue cycle only where events of its own
-instrument that read a word enter issue every cycle: it then
-waits, and where issue holds an event for want of a free entry, the update
-takes the cycle after. An entry is free
+level that writes first has taken the update's fields, so the update is
+then dropped. An update therefore costs no issue cycle. Where events of its
+instrument write the macro at every edge, it waits for the first edge
+without such a write, which a cancel that leaves T as a bound, a reject or
+an event of the other instrument gives. An entry is free
 once it has no command in flight and nothing to write. A later event on the level then allocates a new
 entry, and its fresh command reads the written word through the bypass.
 
@@ -532,7 +550,7 @@ the level is known to be empty, and sets both values to A.
 These waits are contention. The wait of a second open insert ends with the
 completion of the first. Each other wait ends once T is exact: at most two
 cycles after the last completion of the level's commands in flight where an
-update is needed and no event of the level's instrument that reads a word enters issue, five for a level with a second H,
+update is needed and no deferred update waits to write, five for a level with a second H,
 whose bound ends with the update's modify, or at the modify of a settled
 cancel that leaves the level empty:
 
