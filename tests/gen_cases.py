@@ -2333,6 +2333,74 @@ def paired_update_window(run, slots, lane, seed, count=4):
     rounds.clear()
 
 
+# Beats of a round after its trades: deltas on both levels while the two
+# fills complete, deltas on other bid levels beside which the first update is
+# taken and deferred, then deltas of the first instrument, beside which both
+# updates write
+BACK_TO_BACK_HELD = 6
+BACK_TO_BACK_OWN = 3
+BACK_TO_BACK_OTHER = 3
+
+
+def back_to_back_update_window(run, slots, lane, seed, count):
+    """Two updates of the second instrument wanted in consecutive cycles while its deltas write every cycle.
+
+    Round k works on ask level k and bid level 63 - k, each with three orders
+    of 9 lots and A zero, and the bid levels below 64 - count hold one order
+    of 9 lots each, so that every delta there reads and writes its word. A
+    beat of a trade of 9 lots at each of the two levels moves both heads.
+    Deltas on the two levels hold both updates until both fills have
+    completed, and since they end one cycle apart, the second update is
+    wanted in the cycle after the first is taken. A trade of 18 lots at each
+    level then takes the two orders left, starting at the head that the
+    update wrote.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    asks = list(range(count))
+    bids = [63 - position for position in range(count)]
+    quiet = range(64 - count)
+    rounds.clear()
+    placed = rounds.setup([(second, ASK, offset, 9) for offset in asks for _ in range(3)]
+                          + [(second, BID, offset, 9) for offset in bids for _ in range(3)]
+                          + [(second, BID, offset, 9) for offset in quiet])
+    queues = [(placed[3 * position:3 * position + 3], placed[3 * (count + position):3 * (count + position) + 3])
+              for position in range(count)]
+
+    def size():
+        return rounds.random.randint(0, 900)
+
+    def own(records=2):
+        return tuple(run.delta(second, BID, rounds.random.choice(quiet), size()) for _ in range(records))
+
+    wanted = []
+
+    def round_beats():
+        for ask, bid, (ask_queue, bid_queue) in zip(asks, bids, queues):
+            wanted.extend([(FILL, ask_queue[0], 9), (FILL, bid_queue[0], 9)]
+                          + [(FILL, slot, 9) for slot in ask_queue[1:] + bid_queue[1:]])
+            beats = [((run.trade(second, ASK, ask, 9), run.trade(second, BID, bid, 9)), None)]
+            beats += [((run.delta(second, ASK, ask, size()), run.delta(second, BID, bid, size())), None)
+                      for _ in range(BACK_TO_BACK_HELD)]
+            beats += [(own(), None) for _ in range(BACK_TO_BACK_OWN)]
+            beats += [(rounds.deltas(first), None) for _ in range(BACK_TO_BACK_OTHER)]
+            beats += [((run.trade(second, ASK, ask, 18),) + own(1), None),
+                      ((run.trade(second, BID, bid, 18),) + own(1), None)]
+            beats += [(own(), None) for _ in range(3)]
+            yield beats
+
+    start = mark(run, second)
+    name = "updates wanted back to back beside own deltas"
+    rounds.measure(FIGURE_LEVEL_UPDATE, round_beats(), name)
+    case = "%s on lane %d" % (name, lane)
+    expect(run, second, start, wanted, case)
+    words = [run.engine.peek(second, BID, offset) for offset in quiet]
+    if (run.engine.shadow_levels(second, ASK) or run.engine.shadow_levels(second, BID) != list(quiet)
+            or any((word.total, word.ahead) != (9, 0) for word in words)):
+        raise HazardError("%s leave another book" % case)
+    rounds.clear()
+
+
 # Beats of a round as (deltas of the second instrument, whether the trade
 # follows them, offset of the insert behind them or None), by the levels
 # that each trade walks. The trade has a beat of its own, so that its steps
@@ -2554,6 +2622,10 @@ def build_single_lane():
         spent_short_successor_windows(run, slots, lane, 210 + lane, BID if lane in north else ASK,
                                       count=60 if far else 12)
         own_update_windows(run, slots, lane, 220 + lane, levels=64 if far else 16, reading=True)
+
+    # every lane, two level word updates wanted in consecutive cycles between own deltas
+    for lane in range(LANES):
+        back_to_back_update_window(run, slots, lane, 230 + lane, 28 if lane in far_lanes() else 12)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
