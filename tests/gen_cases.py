@@ -2524,6 +2524,79 @@ def tail_insert_window(run, slots, lane, seed):
     rounds.clear()
 
 
+ROTATION_RESTING = 16
+ROTATION_ROUNDS = 40
+ROTATION_BACKLOG = 3
+
+
+def entry_rotation_window(run, slots, lane, seed):
+    """Inserts into empty levels and cancels of the only order of a level, three claims in every five events.
+
+    A round is two deltas of the first instrument, the cancel of the oldest
+    resting order and two inserts into empty levels, which take the levels
+    in turns over both instruments, sides and offsets. The round costs the
+    sequencer five cycles, so the backlog that three cancels build before
+    the first round stays in place, and every claim holds its table entry
+    long enough that six entries are in use while the next claims issue.
+    The pool work stays within the limit that LaneRounds checks because of
+    the deltas after the last round.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    rounds.clear()
+    empty = [(instrument, side, offset) for offset in range(lm.LEVELS) for side in (ASK, BID)
+             for instrument in (second, first)]
+    ready = [empty.pop(0) for _ in range(ROTATION_RESTING)]
+    sizes = [rounds.random.randint(1, 900) for _ in ready]
+    placed = rounds.setup([key + (size,) for key, size in zip(ready, sizes)])
+    resting = [(key, slot, size) for key, slot, size in zip(ready, placed, sizes)]
+    wanted = {first: [], second: []}
+
+    def cancel():
+        key, slot, size = resting.pop(0)
+        empty.append(key)
+        wanted[key[0]].append((CANCELLED, slot, size))
+        return run.cancel(key[0], key[1], key[2], slot)
+
+    def insert():
+        key = empty.pop(0)
+        slot = rounds.take()
+        size = rounds.random.randint(1, 900)
+        resting.append((key, slot, size))
+        wanted[key[0]].append((ACK, slot, size))
+        return run.insert(key[0], key[1], key[2], size, slot)
+
+    def round_beats():
+        for index in range(ROTATION_ROUNDS):
+            beats = []
+            if index == 0:
+                beats += [((), cancel()) for _ in range(ROTATION_BACKLOG)]
+                beats.append((rounds.deltas(first), None))
+                beats.append((rounds.deltas(first, 1), cancel()))
+            else:
+                beats.append((rounds.deltas(first), cancel()))
+            beats += [((), insert()), ((), insert())]
+            if index == ROTATION_ROUNDS - 1:
+                beats += [(rounds.deltas(first), None) for _ in range(3)]
+            yield beats
+
+    start = {instrument: mark(run, instrument) for instrument in wanted}
+    name = "inserts and cancels with six table entries in use"
+    rounds.measure(FIGURE_SINGLE, round_beats(), name)
+    case = "%s on lane %d" % (name, lane)
+    for instrument, records in wanted.items():
+        expect(run, instrument, start[instrument], records, "%s, instrument %d" % (case, instrument))
+    for instrument in wanted:
+        for side in (ASK, BID):
+            kept = sorted(offset for (owner, level_side, offset), _, _ in resting
+                          if (owner, level_side) == (instrument, side))
+            if run.engine.shadow_levels(instrument, side) != kept:
+                raise HazardError("%s leave another book" % case)
+    if any(run.engine.peek(*key).queue != [slot] for key, slot, _ in resting):
+        raise HazardError("%s leave another queue" % case)
+    rounds.clear()
+
+
 def build_single_lane():
     run = Run("single_lane", seed=21)
     run.begin()
@@ -2626,6 +2699,10 @@ def build_single_lane():
     # every lane, two level word updates wanted in consecutive cycles between own deltas
     for lane in range(LANES):
         back_to_back_update_window(run, slots, lane, 230 + lane, 28 if lane in far_lanes() else 12)
+
+    # every lane, three table claims in every five events with six entries in use
+    for lane in range(LANES):
+        entry_rotation_window(run, slots, lane, 240 + lane)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
