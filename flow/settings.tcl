@@ -61,9 +61,10 @@ set supply_pin_layer M9
 # placement
 set place_density 0.68
 # The level table raised the placed utilization in the frozen outline from
-# 64% to about 74%, and the second H to about 79%, so the floorplan check's
-# ceiling sits just above that, to show any further growth.
-set place_utilization_limit 0.80
+# 64% to about 74%, the second H to about 79% and the lane's taller outline
+# to about 81%, so the floorplan check's ceiling sits just above that, to
+# show any further growth.
+set place_utilization_limit 0.82
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
 set scan_flop_master {SDFHx%s_ASAP7_75t_%s}
 set scan_clocks {clk_core clk_fabric}
