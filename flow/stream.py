@@ -26,7 +26,22 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA"):
         cell.clear()
-for gds in sorted(glob.glob(os.path.join(gds_dir, "*.gds"))):
+gds_files = sorted(glob.glob(os.path.join(gds_dir, "*.gds")))
+
+# A block's GDS holds the vias of its own DEF. Reading it would merge each one
+# into a via of this DEF with the same name and other shapes, so this
+# layout's vias of such names are renamed first.
+block_names = set()
+for gds in gds_files:
+    names = pya.Layout()
+    names.read(gds)
+    block_names.update(cell.name for cell in names.each_cell())
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA") and cell.name in block_names:
+        old = cell.name
+        cell.name = f"{old}_{top}"
+        print(f"via {old} renamed {cell.name}, since a GDS holds a cell of that name")
+for gds in gds_files:
     layout.read(gds)
 
 stream = pya.Layout()
