@@ -391,6 +391,69 @@ copy in which lane 5's hold also took the port as free lost the update, and
 the trade after the cancels of one of three orders on lane 5 failed
 (``record 113 of instrument 11``). No formal proof was run.
 
+The lane with the guess and updates without a read
+--------------------------------------------------
+
+The guess behind a walk's first step, the ghost, the FIFO's seventh entry
+and the updates that take T from the level table changed the lane, and the
+draw moved to the new logic. The mutant check ran at the top in CI on
+commit adad547 and again on 5d33143, and at the lane in the fifth whole
+sign-off on adad547 and again on 1b7c931 (``derivative_signoff``).
+
+========================= =========== =========== ======================================
+Run                       All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ======================================
+top, adad547              25 of 30    20 of 20    3, 5, 14, 22, 27
+top, 5d33143              26 of 30    20 of 20    3, 5, 14, 27
+lane, adad547             25 of 30    17 of 20    0, 7, 17, 18, 30, 94, 107, 110
+lane, 1b7c931             26 of 30    17 of 20    0, 7, 17, 30, 94, 107, 110
+========================= =========== =========== ======================================
+
+====== ====================================== ======================================================
+Mutant Change                                 Test
+====== ====================================== ======================================================
+22     lane 5's test for a deferred update in ``single_lane`` (commit 5d33143): on every lane two
+(top)  flight ignores the update in read, so  trades take the whole head order of two ask levels of
+       a second update can reach the write    the second instrument, deltas on those levels hold
+       register while the first holds there   both updates until both fills have completed, and the
+                                              second is wanted in the cycle after the first is taken
+                                              beside deltas of its own instrument. Trades of 18 lots
+                                              then take the orders left, which follow the heads that
+                                              the updates wrote. The copy loses the first update
+                                              (``record 559 of instrument 11``)
+18     entry 5's update flag inverted in its  ``single_lane`` (commit 1b7c931): on every lane, rounds
+(lane) next value, so that the flag toggles   of two deltas, the cancel of the oldest resting order
+       while no update of entry 5 is in       and two inserts into empty levels keep six entries in
+       flight, and entry 5 stays allocated a  use at one event a cycle, with one entry free beyond
+       cycle longer at every other edge       the claim in the issue register. The window reads
+                                              1000 events per kcycle, and 993 on the copy, where a
+                                              claim waits a cycle for entry 5
+====== ====================================== ======================================================
+
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+3, 27  the write enable of lane 5's, and of   As mutants 3 and 26 of the section above. The
+(top)  lane 0's, update with the free-port    update's hold keeps the true test, so the update
+       test stuck at free and the deferred    still writes once the port is free.
+       flag inverted
+5, 14  as mutants 5 and 13 above              As above.
+(top)
+0, 7,  the level table's valid and update-    As mutants 0, 7 and 27 of the lane level section
+30     request terms, as in the lane level    above. The arguments hold for every entry.
+(lane) section above
+17     the FIFO's data for a slot whose       When the second slot is not valid, the entry that
+(lane) second write is not valid takes that   it names is either written by the third slot, whose
+       write's data                           data the loop takes last, or not written at all, so
+                                              no stored entry changes.
+====== ====================================== ==================================================
+
+The control survivors 94 (the head passing the walk stuck at 1 in the
+cycle's choice, which turns every event beside a busy walk into a guess
+that the walk then sends back), 107 and 110 have no case. No formal proof
+was run for any survivor.
+
 Release 1.1
 -----------
 
