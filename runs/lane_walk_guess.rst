@@ -119,8 +119,21 @@ the top at +38.8 ps setup and +12.4 ps hold, against +38.7 ps and +11.4 ps
 with the lane of 87f2879. The lane rows stand 4.32 um taller, and the
 channel between them narrows from 49.1 to 40.4 um.
 
+Sign-off
+--------
+
+The fifth whole sign-off of both levels (``derivative_signoff``) gave
+``lm_lane`` SIGNOFF PASS, with setup +25.6 ps and hold +15.9 ps, once the
+bench of commit 1b7c931 answered the lane's mutant survivor 18. The top
+passed 26 checks at +30.0 ps setup and +11.3 ps hold and failed
+``electrical``: in its new layout the placement's port buffering left
+``rst_core_n`` without a buffer of its own.
+
 Still open
 ----------
+
+* The top's ``rst_core_n`` has no port buffer (above), and the top was not
+  laid out again.
 
 * Where the walk goes on past its first step, the guess costs the cycle
   that the walk register's step would have used, so a walk over several

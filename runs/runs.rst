@@ -90,6 +90,8 @@ lane, guess, 70.2 um          ``lane_walk_guess``       tree      stopped   not 
 lane, guess, 74.52 um         ``lane_walk_guess``       route     -0.2      -0.2      +16.3     not read not read not read
 lane, gate opens while work   ``lane_walk_guess``       route     +19.8     0         +16.4     not read 0        not read
 top, guess                    ``lane_walk_guess``       route     +38.8     0         +12.4     not read 0        not read
+lane, fifth whole run         ``derivative_signoff``    route     +16.0     0         +16.2     not read 0        not read
+top, fifth whole run          ``derivative_signoff``    route     +24.3     0         +12.5     not read 0        not read
 ============================= ========================= ========= ========= ========= ========= ======== ======== ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -141,5 +143,7 @@ the fourth whole sign-off judged. They are drawn in
 are the flow of the lane change for the event behind a walk's first step,
 whose first version stopped in the tree stage in the old outline, and the
 row "gate opens while work" is that of commit 2077cc3, with the top on its
-views. The row "lane, update read at its take" ran at four threads, the
+views. The rows "fifth whole run" are the flow of commit adad547, whose
+databases the fifth whole sign-off judged (the lane's row differs from the
+row before it by the ghost's bypass of commit f54fc2d). The row "lane, update read at its take" ran at four threads, the
 others at eight.
