@@ -3749,6 +3749,82 @@ def emptied_level_cases(run, instrument):
         emptied_level_case(run, instrument, case)
 
 
+# Beats of the total-full case in the notation of EMPTIED_BEATS without the
+# edge, at bid offsets. The book is set up first, the timed beats must be
+# taken at consecutive edges, the following beats come back to back behind
+# them, and the last beats come once the cancel of slot 0x11 and the insert of
+# slot 0x14 have completed.
+TOTAL_FULL_DELTA = ("delta", 40, 7)
+TOTAL_FULL_BOOK = (("insert", 20, 3000, 0x11), ("insert", 20, 9, 0x12), ("insert", 30, 9, 0x13))
+TOTAL_FULL_TIMED = (
+    (TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, ("cancel", 20, 0x11)),
+    (TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, None),
+    (TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, None),
+    (TOTAL_FULL_DELTA, None, None),
+    (TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, ("insert", 30, 16000, 0x14)),
+)
+TOTAL_FULL_FOLLOWING = ((TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, None),) * 12
+TOTAL_FULL_LAST = (
+    (TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, ("cancel", 30, 0x14)),
+    (TOTAL_FULL_DELTA, TOTAL_FULL_DELTA, ("insert", 30, 500, 0x15)),
+)
+
+
+def total_full_case(run, instrument, side):
+    """An insert of 500 lots behind the cancel of 16,000 at its level, after a core reset with A zero on every level.
+
+    Offsets are bid offsets, taken to the same walk positions on the ask
+    side. Level 20 holds 3,000 and 9 lots and level 30 holds 9. The cancel of
+    the 3,000 lots is taken at the first of five consecutive edges of an idle
+    lane, and the insert of 16,000 lots at level 30 at the last, with deltas
+    at level 40, where no shadow order stands, around and behind them. Level
+    30 then holds 16,009 lots, so the book has a level at 2,048 or more. Once
+    both have completed, the 16,000 lots are cancelled and an insert of 500
+    lots follows at the next beat. Its level's T is then a bound of 16,009,
+    which the 500 lots would take past 16,383, but the true total of 9 + 500
+    fits, so the model acknowledges it.
+    """
+    def record(entry):
+        if entry is None:
+            return None
+        kind, offset = entry[:2]
+        offset = walk_level(side, walk_position(BID, offset))
+        if kind == "delta":
+            return run.delta(instrument, side, offset, entry[2])
+        if kind == "insert":
+            return run.insert(instrument, side, offset, entry[2], entry[3])
+        return run.cancel(instrument, side, offset, entry[2])
+
+    def beats(group, prompt=False):
+        for first, second, order in group:
+            word = run.step(record(first), record(second), record(order), replay=True, prompt=prompt)
+            if lm.field(word, 32, 16):
+                raise HazardError("a beat of the total-full case waits for a closing record")
+
+    run.begin(prefix=True, reset=False)
+    run.reset(RESET_CORE, 4, 300, marker=0x70FA1000 + instrument)
+    run.reset_wait()
+    run.begin()
+    run.configure(lane_instruments(instrument // 2))
+    start = mark(run, instrument)
+    beats((None, None, order) for order in TOTAL_FULL_BOOK)
+    run.barrier()
+    beats(TOTAL_FULL_TIMED, prompt=True)
+    beats(TOTAL_FULL_FOLLOWING)
+    run.barrier()
+    beats(TOTAL_FULL_LAST)
+    wanted = [(ACK, 0x11, 3000), (ACK, 0x12, 9), (ACK, 0x13, 9), (CANCELLED, 0x11, 3000), (ACK, 0x14, 16000),
+              (CANCELLED, 0x14, 16000), (ACK, 0x15, 500)]
+    case = "insert behind the cancel of a large order on instrument %d, side %d" % (instrument, side)
+    expect(run, instrument, start, wanted, case)
+    book = {offset: (level.total, level.queue) for (owner, level_side, offset), level in run.engine.levels.items()
+            if (owner, level_side) == (instrument, side) and level.total}
+    if book != {walk_level(side, walk_position(BID, 20)): (9, [0x12]),
+                walk_level(side, walk_position(BID, 30)): (509, [0x13, 0x15])}:
+        raise HazardError("%s leaves the book %s" % (case, book))
+    run.drain()
+
+
 def build_hazards():
     run = Run("hazards", seed=41)
     run.begin()
@@ -4008,6 +4084,9 @@ def build_hazards():
 
     # an insert behind the trade that empties its level, each case after a core reset
     emptied_level_cases(run, 2)
+
+    # an insert that fits behind the cancel of a large order, on lane 0's first instrument after a core reset
+    total_full_case(run, 0, BID)
     run.finish()
     return run
 
@@ -4864,6 +4943,9 @@ def build_contention():
 
     # an insert behind the trade that empties its level, on the far south lane
     emptied_level_cases(run, 2 * far_lanes()[1])
+
+    # the total-full case on the ask side of the far south lane
+    total_full_case(run, 2 * far_lanes()[1], ASK)
     run.finish()
     return run
 
