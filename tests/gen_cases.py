@@ -2131,6 +2131,47 @@ def spent_short_successor_windows(run, slots, lane, seed, side, count=60):
     rounds.clear()
 
 
+def spent_short_pair_window(run, slots, lane, seed, side, count=60):
+    """Beats of two trades of 1 lot, each spent on a held head short of its price, behind one another.
+
+    Levels are walk positions of side, as in spent_short_successor_windows.
+    That side of the first instrument holds 16,000 lots at 10, which a trade
+    of 1 has filled once, and 9 lots at each of 20 to 40, all with A and H
+    zero. Each of the count rounds is a beat of two trades of 1 lot at 50,
+    then a beat of two deltas of the second instrument. Each trade finds more
+    than one shadow level in its range and fills 1 lot of the held head alone.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    held_level = walk_level(side, SUCCESSOR_HELD)
+    price = walk_level(side, SUCCESSOR_PRICE)
+    resting = [walk_level(side, position) for position in SUCCESSOR_RESTING]
+
+    rounds.clear()
+    held = rounds.setup([(first, side, held_level, 16000)] + [(first, side, offset, 9) for offset in resting])[0]
+    run.step(run.trade(first, side, held_level, 1))
+    run.drain()
+
+    def pairs():
+        for _ in range(count):
+            yield [((run.trade(first, side, price, 1), run.trade(first, side, price, 1)), None),
+                   (rounds.deltas(second), None)]
+
+    start = mark(run, first)
+    name = "trades behind trades spent short of their price"
+    rounds.measure(FIGURE_SPENT_SHORT, pairs(), name)
+    case = "%s on lane %d" % (name, lane)
+    expect(run, first, start, [(FILL, held, 1)] * 2 * count, case)
+    held_word = run.engine.peek(first, side, held_level)
+    if (held_word.queue[:1] != [held] or (held_word.total, held_word.ahead) != (16000 - 1 - 2 * count, 0)
+            or any((run.engine.peek(first, side, offset).total, run.engine.peek(first, side, offset).ahead) != (9, 0)
+                   for offset in resting)
+            or run.engine.shadow_levels(first, side) != sorted(resting + [held_level])
+            or run.engine.shadow_levels(first, side ^ 1)):
+        raise HazardError("%s leave another book" % case)
+    rounds.clear()
+
+
 def level_update_windows(run, slots, lane, seed):
     """Cancels and inserts of the second instrument between deltas of the first, whose level words need updates.
 
@@ -2703,6 +2744,12 @@ def build_single_lane():
     # every lane, three table claims in every five events with six entries in use
     for lane in range(LANES):
         entry_rotation_window(run, slots, lane, 240 + lane)
+
+    # every lane, two trades spent short of their price in one beat, the bid book in the north row and the ask
+    # book in the south
+    for lane in range(LANES):
+        spent_short_pair_window(run, slots, lane, 250 + lane, BID if lane in north else ASK,
+                                count=60 if lane in far_lanes() else 12)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
