@@ -712,9 +712,10 @@ def build_workload():
 # and one for the held head order, which it writes without a read, then one for
 # the write of a partly filled order or the end on an order used up, a cancel
 # two for each order that it reads and one for the write or the end, and a
-# reject one. Windows at one event a cycle keep the lane's work at 0.6 accesses
-# an event or less and the sequencer's backlog at eight cycles or less, so that
-# they measure the lane and not the pool.
+# reject one. Windows keep the lane's work at 0.6 accesses an issue cycle or
+# less, counting each event and each walk step after a trade's first, and the
+# sequencer's backlog at eight cycles or less, so that they measure the lane
+# and not the pool.
 POOL_SHARE = 0.6
 SEQUENCER_BACKLOG = 8
 READ_CYCLES = 2
@@ -1042,9 +1043,9 @@ class LaneWork:
         return result
 
     def check(self, name):
-        if self.accesses > POOL_SHARE * self.events or self.peak > SEQUENCER_BACKLOG:
-            raise HazardError("%s takes %d pool accesses for %d events, backlog up to %d cycles"
-                              % (name, self.accesses, self.events, self.peak))
+        if self.accesses > POOL_SHARE * self.cycle or self.peak > SEQUENCER_BACKLOG:
+            raise HazardError("%s takes %d pool accesses in %d issue cycles, backlog up to %d cycles"
+                              % (name, self.accesses, self.cycle, self.peak))
 
 
 # Events of one station in lane order: d0 a delta of zero on the level, so that
@@ -2512,6 +2513,87 @@ def short_walk_bursts(run, slots, lane, seed, count=24):
     rounds.clear()
 
 
+# Better level of walk_pair_bursts, as a walk position, and the cycles of its
+# two beats: three events and the second walk step, then three events
+PAIR_BETTER = 3
+PAIR_LENGTHS = (4, 3)
+
+
+def walk_pair_bursts(run, slots, lane, seed, side, count=60):
+    """Trades of 2 lots that use up a better order and are spent on the held head behind it, in two bursts.
+
+    Levels are walk positions of side, as in spent_short_successor_windows.
+    That side of the first instrument holds 1 lot at 3, 16,000 lots at 10,
+    which a trade of 1 has filled before the order at 3 was placed, and 9
+    lots at each of 20 to 40, all with A and H zero. The other side holds 5
+    lots at 5 behind H and A of 16,000. A round is a beat of a delta of the
+    second instrument, a trade of 2 lots at 50 and an insert of 5 lots at an
+    empty level of the other side, then a beat of two deltas of the second
+    instrument and an insert of 1 lot at 3 with a new slot, which restores
+    the order that the trade used up. The second burst puts the trade ahead
+    of the delta. Each beat is sent as many cycles after the one before it as
+    that one takes to issue, at one cycle for each event and for the second
+    walk step, so a lane that needs more falls behind for the rest of the
+    burst.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    other = side ^ 1
+    better_level = walk_level(side, PAIR_BETTER)
+    held_level = walk_level(side, SUCCESSOR_HELD)
+    price = walk_level(side, SUCCESSOR_PRICE)
+    other_level = walk_level(other, SUCCESSOR_OTHER)
+    resting = [walk_level(side, position) for position in SUCCESSOR_RESTING]
+
+    rounds.clear()
+    run.step(run.delta(first, other, other_level, 16000))
+    held = rounds.setup([(first, side, held_level, 16000)] + [(first, side, offset, 9) for offset in resting]
+                        + [(first, other, other_level, 5)])[0]
+    run.step(run.trade(first, side, held_level, 1))
+    run.drain()
+    better = rounds.setup([(first, side, better_level, 1)])[0]
+    held_total = 16000 - 1
+
+    for trade_first in (False, True):
+        offsets = rounds.random.sample([offset for offset in range(lm.LEVELS) if offset != other_level], count)
+        orders = [(offset, rounds.take()) for offset in offsets]
+        wanted = []
+
+        def round_beats():
+            nonlocal better
+            for offset, slot in orders:
+                replay = (rounds.delta(second), run.trade(first, side, price, 2))
+                if trade_first:
+                    replay = replay[::-1]
+                restored = rounds.take()
+                wanted.extend([(FILL, better, 1), (FILL, held, 1), (ACK, slot, 5), (ACK, restored, 1)])
+                better = restored
+                yield [(replay, run.insert(first, other, offset, 5, slot), PAIR_LENGTHS[-1] - 1),
+                       (rounds.deltas(second), run.insert(first, side, better_level, 1, restored),
+                        PAIR_LENGTHS[0] - 1)]
+
+        # as in short_walk_bursts, the insert that closes the burst issues in its last issue cycle
+        start = mark(run, first)
+        name = "walks over a better order spent on the held head, the %s first" % ("trade" if trade_first else "delta")
+        rounds.burst(FIGURE_WALK_BURST, round_beats(), name, sum(PAIR_LENGTHS) * count - 1 + 12)
+        case = "%s on lane %d" % (name, lane)
+        expect(run, first, start, wanted, case)
+        held_total -= count
+        held_word = run.engine.peek(first, side, held_level)
+        other_word = run.engine.peek(first, other, other_level)
+        if (run.engine.peek(first, side, better_level).queue != [better] or held_word.queue[:1] != [held]
+                or (held_word.total, held_word.ahead) != (held_total, 0)
+                or any(run.engine.peek(first, side, offset).total != 9 for offset in resting)
+                or run.engine.shadow_levels(first, side) != sorted(resting + [held_level, better_level])
+                or (other_word.total, other_word.ahead) != (5, 16000)
+                or run.engine.shadow_levels(first, other) != sorted([other_level] + offsets)):
+            raise HazardError("%s leave another book" % case)
+        for offset, slot in orders:
+            run.step(order=run.cancel(first, other, offset, slot))
+        run.drain()
+    rounds.clear()
+
+
 def emptied_level_window(run, slots, lane, seed):
     """Trades of 1 lot, each priced at the next bid level in walk order, which it empties, each followed by two deltas.
 
@@ -2759,6 +2841,13 @@ def build_single_lane():
     run.figure(FIGURE_LEVEL_UPDATE)
     run.figure(FIGURE_EMPTIED_LEVEL)
     run.figure(FIGURE_TAIL_INSERT)
+
+    # Every lane, bursts of walks over a better order to a held head, on the books of the windows above. They
+    # come after the figures because each burst that runs long is an error of its own, and the bench stops at
+    # its fourth.
+    for lane in range(LANES):
+        walk_pair_bursts(run, slots, lane, 260 + lane, BID if lane in north else ASK,
+                         count=60 if lane in far_lanes() else 12)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
