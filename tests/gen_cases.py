@@ -2325,6 +2325,56 @@ def own_update_windows(run, slots, lane, seed, levels=64, reading=False):
     rounds.clear()
 
 
+def head_move_update_window(run, slots, lane, seed, count=64):
+    """Trades of the second instrument that move the head of an ask level, between deltas on its own bid levels.
+
+    The second instrument's bid side holds one order of 9 lots at every
+    level, each inserted with A zero, and its ask side is empty with A zero.
+    Round n, for n from 63 down, inserts two orders of 9 lots at ask level n
+    and trades 9 lots there, which uses up the first order and leaves the
+    second as the head, so the level word needs an update. Each beat carries
+    deltas at random bid levels with random sizes below 1,000, so every delta
+    reads and writes a word. The trade reaches no other ask level, since
+    the levels left by earlier rounds lie beyond its price.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    second = rounds.second
+    levels = range(lm.LEVELS - 1, lm.LEVELS - 1 - count, -1)
+    rounds.clear()
+    placed = rounds.setup([(second, BID, offset, 9) for offset in range(lm.LEVELS)])
+
+    def delta():
+        return run.delta(second, BID, rounds.random.randrange(lm.LEVELS), rounds.random.randint(0, 999))
+
+    wanted = []
+    heads = {}
+
+    def round_beats():
+        for offset in levels:
+            used, head = rounds.take(), rounds.take()
+            wanted.extend([(ACK, used, 9), (ACK, head, 9), (FILL, used, 9)])
+            heads[offset] = head
+            yield [((delta(), delta()), run.insert(second, ASK, offset, 9, used)),
+                   ((delta(), delta()), run.insert(second, ASK, offset, 9, head)),
+                   ((run.trade(second, ASK, offset, 9), delta()), None),
+                   ((delta(), delta()), None)]
+
+    start = mark(run, second)
+    name = "trades that move a head between own deltas on shadow levels"
+    rounds.measure(FIGURE_LEVEL_UPDATE, round_beats(), name)
+    case = "%s on lane %d" % (name, lane)
+    expect(run, second, start, wanted, case)
+    bids = [run.engine.peek(second, BID, offset) for offset in range(lm.LEVELS)]
+    asks = {offset: run.engine.peek(second, ASK, offset) for offset in levels}
+    if (run.engine.shadow_levels(second, BID) != list(range(lm.LEVELS))
+            or any((word.total, word.ahead, word.queue) != (9, 0, [slot]) for word, slot in zip(bids, placed))
+            or run.engine.shadow_levels(second, ASK) != sorted(levels)
+            or any((word.total, word.ahead, word.queue) != (9, 0, [heads[offset]]) for offset, word in asks.items())):
+        raise HazardError("%s leave another book" % case)
+    spend_book(run, second, ASK, case)
+    rounds.clear()
+
+
 PAIRED_READ_BEATS = 8
 PAIRED_OTHER_BEATS = 4
 
@@ -2832,6 +2882,10 @@ def build_single_lane():
     for lane in range(LANES):
         spent_short_pair_window(run, slots, lane, 250 + lane, BID if lane in north else ASK,
                                 count=60 if lane in far_lanes() else 12)
+
+    # every lane, trades that move the head of a level between deltas on the shadow levels of its instrument
+    for lane in range(LANES):
+        head_move_update_window(run, slots, lane, 270 + lane, count=64 if lane in far_lanes() else 16)
     run.counters()
     run.figure(FIGURE_SINGLE)
     run.figure(FIGURE_MIXED)
