@@ -143,9 +143,15 @@ module lm_lane (
   logic                     walk_go;
   logic [2:0]               walk_own;
   logic                     walk_carried;
-  logic                     walk_fresh;
+  logic                     walk_handover;
+  logic                     walk_next_guess;
+  walk_event_t              guess_event;
+  logic [5:0]               guess_previous;
+  logic                     guess_passes;
+  logic                     first_known;
+  logic [13:0]              first_total;
+  logic                     first_short;
   logic                     early_valid;
-  logic                     early_known;
   logic [15:0]              early_size;
   logic [13:0]              early_total;
   logic [13:0]              modify_total;
@@ -179,6 +185,7 @@ module lm_lane (
   logic                     insert_large;
   logic                     large_ahead;
   logic [3:0][6:0]          large_levels;
+  logic [3:0][6:0]          large_next;
   logic                     trade_bound;
   logic                     entry_room;
   logic                     table_release;
@@ -230,6 +237,7 @@ module lm_lane (
   logic                     issue_clock;
   logic                     issue_valid;
   logic                     issue_guess;
+  logic                     issue_walk;
   stage_t                   issue_next;
   stage_t                   issue;
 
@@ -273,6 +281,11 @@ module lm_lane (
   logic                     step_live;
   logic                     step_fill;
   logic                     step_drain;
+  logic                     step_skip;
+  logic                     stored_valid;
+  logic [13:0]              stored_total;
+  logic                     stored_use;
+  level_word_t              bypass_merged;
   logic [13:0]              fill_size;
   logic [13:0]              step_total;
   logic [15:0]              step_ahead;
@@ -452,6 +465,11 @@ module lm_lane (
     .total_valid      (modify_valid && !modify_ghost && (modify.kind == STAGE_STEP || modify.kind == STAGE_INSERT || modify.kind == STAGE_CANCEL)),
     .total_entry      (modify.entry),
     .total_value      (result.total),
+    .total_skip       (step_skip),
+    .total_write      (result_write),
+    .stored_level     (read_stage.level),
+    .stored_valid     (stored_valid),
+    .stored_total     (stored_total),
     .update_done      (update_done),
     .update_done_entry (update_modify_entry),
     .done_head        (update_head),
@@ -514,36 +532,62 @@ module lm_lane (
   assign walk_spent = walk_carried && carry == '0;
   assign walk_finish = walk_valid && (walk_spent || early_spent || !walk_found);
 
+  // A trade that guessed behind a walk with levels left of its own takes
+  // the walk register over where that walk ends at the step ahead of it.
+  assign walk_handover = walk_finish && issue_valid && issue_walk;
+
   // A step in read spends the trade where T of the word it reads covers its
   // trade size (the trade's own for the first step, else the carry of the
   // step before it, from modify or from the carry register), so the walk
-  // ends before its carry is reported. T of a step's result in modify comes
-  // too late in the cycle, so a step whose word comes from there waits.
+  // ends before its carry is reported.
   assign early_valid = walk_valid && read_valid && read_stage.kind == STAGE_STEP && walk_own[1];
-  assign early_known = !bypass_select[0] || modify.kind != STAGE_STEP || modify_ghost;
   assign early_size = read_stage.first ? read_stage.size : walk_own[2] ? carry_next : carry;
-  assign early_total = (modify_total & {14{bypass_select[0]}}) | (update_result.total & {14{bypass_select[1]}})
+  assign early_total = stored_use ? stored_total
+      : (modify_total & {14{bypass_select[0]}}) | (update_result.total & {14{bypass_select[1]}})
       | (update_write_word.total & {14{bypass_select[2]}}) | (chain_word[0].total & {14{bypass_select[3]}})
       | (update_last_word.total & {14{bypass_select[4]}}) | (chain_word[1].total & {14{bypass_select[5]}})
       | (memory_word.total & {14{bypass_select[6]}} & ~overlay_mask.total);
-  assign early_spent = early_valid && early_known && early_size[15:14] == '0 && early_size[13:0] <= early_total;
-  assign walk_busy = walk_valid && !walk_finish;
+  assign early_spent = early_valid && early_size[15:14] == '0 && early_size[13:0] <= early_total;
+  assign walk_busy = walk_valid && (!walk_finish || (issue_valid && issue_walk));
   assign walk_ready = command_room && entry_room;
 
   // A delta at P passes where P holds no shadow order, which the walk's own
   // bit tells early. A level that modify empties counts as set here.
   assign head_quiet = head_is_delta && !head_levels[head_position];
   assign walk_price_shadow = shadow[8'(walk_event.level)] || (issue_valid && issue.kind == STAGE_INSERT && issue.level == walk_event.level);
-  assign head_passes = head_is_delta ? head.level != walk_event.level || !walk_price_shadow : head.level.instrument != walk_event.level.instrument;
+  assign head_passes = walk_handover ? guess_passes
+      : head_is_delta ? head.level != walk_event.level || !walk_price_shadow : head.level.instrument != walk_event.level.instrument;
+  assign guess_passes = head_is_delta ? head.level != guess_event.level || !shadow[8'(guess_event.level)] : head.level.instrument != guess_event.level.instrument;
 
-  // The first step is known to spend the trade only in the cycle after it
-  // issues. An event that the walk could affect takes that cycle all the
-  // same, as a guess that the walk ends there. Where the walk goes on, the
-  // guess goes back to the FIFO head and passes down the pipeline as a
-  // ghost, which changes nothing and returns its claims. A trade that would
-  // start a walk of its own does not guess, since the walk register is taken.
-  assign head_guess = walk_fresh && walk_ready;
-  assign head_take = head_valid && head_ready && (head_is_trade ? head_found && head_guess && !head_more : head_passes || head_guess);
+  // A step is known to spend the trade only in the cycle after it issues.
+  // An event that the walk could affect takes that cycle all the same, as a
+  // guess that the walk ends at that step. Where the walk goes on, the guess
+  // goes back to the FIFO head and passes down the pipeline as a ghost,
+  // which changes nothing and returns its claims. A trade with levels left
+  // after its first step keeps its walk in the guess register until then.
+  assign head_guess = (walk_own[0] || walk_handover) && walk_ready && !first_short;
+
+  // No event guesses behind a first step away from P whose word, still in
+  // the pipeline, shows that T falls short of the trade, so that the walk
+  // issues its next step in that cycle. A word in the macro is not known
+  // until the step reads it.
+  always_comb begin
+    first_known = 1'b0;
+    first_total = '0;
+    if (live_hit || update_hit[0] || update_hit[1]) begin
+      first_known = 1'b0;
+    end else if (chain_hit[0]) begin
+      first_known = 1'b1;
+      first_total = chain_load ? modify_total : chain_word[0].total;
+    end else if (!update_hit[2] && chain_hit[1]) begin
+      first_known = 1'b1;
+      first_total = chain_load ? chain_word[0].total : chain_word[1].total;
+    end
+  end
+
+  assign first_short = issue_valid && issue.kind == STAGE_STEP && issue.first && !issue.at_price && first_known
+      && (issue.size[15:14] != '0 || issue.size[13:0] > first_total);
+  assign head_take = head_valid && head_ready && (head_is_trade ? head_found && head_guess : head_passes || head_guess);
   assign squash = issue_valid && issue_guess && !walk_finish;
   assign guess_go = walk_busy && head_go && (head_is_trade || !head_passes);
 
@@ -551,20 +595,23 @@ module lm_lane (
   // every cycle that the head leaves, so issue loads in every such cycle
   // while the walk has room. A guess needs that room too, so without it only
   // an event that passes the walk issues.
-  assign walk_go = walk_busy && walk_ready && (walk_known || squash || !head_take);
+  // The walk that takes over issues no step in the cycle of the handover.
+  assign walk_go = walk_busy && walk_ready && !walk_handover && (walk_known || squash || !head_take);
   assign head_go = walk_busy ? head_take && !squash && !walk_go : head_valid && head_ready && (!head_is_trade || head_found);
-  assign issue_load = walk_busy ? walk_ready || (head_valid && head_ready && !head_is_trade && head_passes && !squash) : head_go;
+  assign issue_load = walk_busy ? (walk_ready && (!walk_handover || head_take)) || (head_valid && head_ready && !head_is_trade && head_passes && !squash)
+      : head_go;
 
   // a trade that finds no shadow level has no effect and leaves at once
   assign head_done = (head_go || (head_valid && head_is_trade && !head_found)) && !squash;
-  assign walk_start = head_go && head_is_trade && head_more;
+  assign walk_start = head_go && head_is_trade && head_more && !walk_busy;
+  assign walk_next_guess = head_go && head_is_trade && head_more && walk_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_valid <= 1'b0;
     end else if (walk_start) begin
       walk_valid <= 1'b1;
-    end else if (walk_finish) begin
+    end else if (walk_finish && !walk_handover) begin
       walk_valid <= 1'b0;
     end
   end
@@ -572,11 +619,22 @@ module lm_lane (
   // Outside a walk the register takes the head in every cycle, so the late
   // start only sets the valid bit.
   always_ff @(posedge clk) begin
-    if (!walk_busy) begin
+    if (walk_handover) begin
+      walk_event <= guess_event;
+      walk_previous <= guess_previous;
+    end else if (!walk_busy) begin
       walk_event <= '{level: head.level, clamped: head.clamped, size: head.size, time_stamp: head.time_stamp};
       walk_previous <= head_step;
     end else if (walk_go) begin
       walk_previous <= walk_position;
+    end
+  end
+
+  // the head during a walk, for a trade that guesses behind it
+  always_ff @(posedge clk) begin
+    if (walk_valid) begin
+      guess_event <= '{level: head.level, clamped: head.clamped, size: head.size, time_stamp: head.time_stamp};
+      guess_previous <= head_step;
     end
   end
 
@@ -587,12 +645,12 @@ module lm_lane (
     if (rst) begin
       walk_own <= '0;
       walk_carried <= 1'b0;
-      walk_fresh <= 1'b0;
       issue_guess <= 1'b0;
+      issue_walk <= 1'b0;
     end else begin
-      walk_fresh <= walk_start;
       issue_guess <= guess_go;
-      walk_own <= {walk_own[1:0] & {2{!walk_finish}}, walk_start || walk_go};
+      issue_walk <= walk_next_guess;
+      walk_own <= {walk_own[1] && !walk_finish, (walk_own[0] && !walk_finish) || walk_handover, walk_start || walk_go};
       walk_carried <= !walk_finish && (walk_carried || walk_own[2]);
     end
   end
@@ -840,8 +898,19 @@ module lm_lane (
       | (update_word(update_last_word, update_last_mask) & {64{bypass_select[4]}});
   assign overlay_mask = (update_bits(update_mask) & {64{bypass_select[1]}}) | (update_bits(update_write_mask) & {64{bypass_select[2]}})
       | (update_bits(update_last_mask) & {64{bypass_select[4]}});
-  assign bypass_word = (result & {64{bypass_select[0]}}) | (chain_word[0] & {64{bypass_select[3]}}) | (chain_word[1] & {64{bypass_select[5]}})
+  assign bypass_merged = (result & {64{bypass_select[0]}}) | (chain_word[0] & {64{bypass_select[3]}}) | (chain_word[1] & {64{bypass_select[5]}})
       | (memory_word & {64{bypass_select[6]}} & ~overlay_mask) | overlay_word;
+
+  // T that the level table holds for the level is newer than the macro's
+  // and than an update's, and older than any result in the chain.
+  assign stored_use = bypass_select[6] && stored_valid;
+
+  always_comb begin
+    bypass_word = bypass_merged;
+    if (stored_use) begin
+      bypass_word.total = stored_total;
+    end
+  end
 
   lm_clock_gate u_modify_gate (
     .clk(clk),
@@ -1005,9 +1074,9 @@ module lm_lane (
     end
   end
 
-  // T that the result holds, for a walk step in read, from registers and
-  // short sums only
+  // T that the result holds, for a walk step in read
   assign modify_total = modify_ghost ? current.total
+      : modify.kind == STAGE_STEP ? (second_step ? second_total : step_total)
       : modify.kind == STAGE_INSERT && !insert_full ? insert_total
       : modify.kind == STAGE_CANCEL && cancel_empties ? '0 : current.total;
 
@@ -1037,11 +1106,18 @@ module lm_lane (
     end
   end
 
-  assign result_write = modify_valid && !modify_ghost && (modify.kind == STAGE_DELTA || (modify.kind == STAGE_STEP && step_live) || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
+  // A fill step that changes only T, and leaves orders at the level, writes
+  // no word. Its table entry holds T until an update writes it, which the
+  // fill's completion brings where head or tail change, so the write port
+  // is free at that edge for an update that waits.
+  assign step_skip = modify_valid && !modify_ghost && modify.kind == STAGE_STEP && step_fill && (!modify.at_price || current.ahead == '0)
+      && result.total != '0;
+  assign result_write = modify_valid && !modify_ghost && (modify.kind == STAGE_DELTA || (modify.kind == STAGE_STEP && step_live && !step_skip)
+      || (modify.kind == STAGE_INSERT && !insert_full) || (modify.kind == STAGE_CANCEL && cancel_empties));
 
-  // Levels of each book whose T is 2,048 or more. An update in modify is
-  // beside an event of the other instrument or a delta on a level whose T
-  // is zero, which changes no count, and an update only lowers T.
+  // Levels of each book whose T is 2,048 or more. The event and the update
+  // in modify can change one book's count at the same edge, so each book's
+  // next count takes both changes at once. An update only lowers T.
   assign modify_book = {modify.level.instrument, modify.level.side};
   assign large_before = current.total[13:11] != '0;
   assign large_after = result.total[13:11] != '0;
@@ -1049,16 +1125,23 @@ module lm_lane (
   assign update_large_before = update_modify.large_before;
   assign update_large_after = update_result.total[13:11] != '0;
 
+  always_comb begin
+    for (int book = 0; book < 4; book++) begin
+      large_next[book] = large_levels[book];
+      if (result_write && large_before != large_after && modify_book == 2'(book)) begin
+        large_next[book] = large_after ? large_next[book] + 7'd1 : large_next[book] - 7'd1;
+      end
+      if (update_modify_valid && update_large_before && !update_large_after && update_book == 2'(book)) begin
+        large_next[book] = large_next[book] - 7'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       large_levels <= '0;
     end else begin
-      if (result_write && large_before != large_after) begin
-        large_levels[modify_book] <= large_after ? large_levels[modify_book] + 7'd1 : large_levels[modify_book] - 7'd1;
-      end
-      if (update_modify_valid && update_large_before && !update_large_after) begin
-        large_levels[update_book] <= large_levels[update_book] - 7'd1;
-      end
+      large_levels <= large_next;
     end
   end
 

@@ -48,6 +48,11 @@ module lm_level_table (
   input  logic                   total_valid,
   input  logic [2:0]             total_entry,
   input  logic [13:0]            total_value,
+  input  logic                   total_skip,
+  input  logic                   total_write,
+  input  lm_pkg::level_address_t stored_level,
+  output logic                   stored_valid,
+  output logic [13:0]            stored_total,
   input  logic                   update_done,
   input  logic [2:0]             update_done_entry,
   output logic [8:0]             done_head,
@@ -79,6 +84,7 @@ module lm_level_table (
   logic [ENTRIES-1:0][15:0]             entry_ahead;
   logic [ENTRIES-1:0]                   entry_updating;
   logic [ENTRIES-1:0][13:0]             entry_total;
+  logic [ENTRIES-1:0]                   entry_held;
 
   logic [ENTRIES-1:0]                   bound;
   logic [ENTRIES-1:0]                   write_back;
@@ -114,7 +120,8 @@ module lm_level_table (
   // returned its refund before the returned sum is applied.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      wants_update[entry] = entry_valid[entry] && entry_count[entry] == '0 && !claim_mask[entry] && !entry_updating[entry] && (entry_subtract[entry] != '0 || write_back[entry] || entry_second[entry] != SECOND_NONE);
+      wants_update[entry] = entry_valid[entry] && entry_count[entry] == '0 && !claim_mask[entry] && !entry_updating[entry]
+          && (entry_subtract[entry] != '0 || write_back[entry] || entry_second[entry] != SECOND_NONE || entry_held[entry]);
     end
   end
 
@@ -249,6 +256,8 @@ module lm_level_table (
   logic [ENTRIES-1:0][1:0] second_next;
   logic [ENTRIES-1:0][15:0] ahead_next;
   logic [ENTRIES-1:0] updating_next;
+  logic [ENTRIES-1:0] held_next;
+  logic [ENTRIES-1:0] total_mask;
   logic [13:0] completion_size;
 
   // a refund enters the returned sum negated, less any excess that the fill took
@@ -265,6 +274,11 @@ module lm_level_table (
       taken_mask[entry] = update_taken && update_entry == 3'(entry);
       second_mask[entry] = second_write && second_entry == 3'(entry);
       done_mask[entry] = update_done && update_done_entry == 3'(entry);
+      total_mask[entry] = total_valid && total_entry == 3'(entry);
+
+      // T held here and not in the macro, until an update takes it or the
+      // entry's next event writes its word
+      held_next[entry] = total_mask[entry] ? total_skip || (entry_held[entry] && !total_write) : entry_held[entry] && !taken_mask[entry];
 
       // The second H lasts from an insert of open emptiness to the update
       // that writes the right value into the word, so that T stays a bound
@@ -295,7 +309,8 @@ module lm_level_table (
       changed_next[entry] = ((entry_changed[entry] && !taken_mask[entry] && !allocate_mask[entry]) || (completion_mask[entry] && completion.changed)) && !(completion_mask[entry] && completion.empty);
       open_next[entry] = (cancels_next[entry] != '0 || subtract_next[entry] != '0 || second_next[entry] != SECOND_NONE || opening_next[entry]) && ((entry_open[entry] && !allocate_mask[entry]) || opens[entry]);
       empty_next[entry] = completion_mask[entry] ? completion.empty : entry_empty[entry];
-      valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry]) || second_next[entry] != SECOND_NONE || updating_next[entry]);
+      valid_next[entry] = (entry_valid[entry] || allocate_mask[entry]) && (count_next[entry] != '0 || subtract_next[entry] != '0 || (changed_next[entry] && !empty_next[entry])
+          || second_next[entry] != SECOND_NONE || updating_next[entry] || held_next[entry]);
     end
   end
 
@@ -309,6 +324,7 @@ module lm_level_table (
       entry_open <= '0;
       entry_second <= '0;
       entry_updating <= '0;
+      entry_held <= '0;
     end else begin
       entry_valid <= valid_next;
       entry_count <= count_next;
@@ -318,6 +334,7 @@ module lm_level_table (
       entry_open <= open_next;
       entry_second <= second_next;
       entry_updating <= updating_next;
+      entry_held <= held_next;
     end
   end
 
@@ -339,6 +356,18 @@ module lm_level_table (
         entry_total[entry] <= total_value;
       end else if (taken_mask[entry]) begin
         entry_total[entry] <= update.total;
+      end
+    end
+  end
+
+  // T of a level that the macro does not hold, for the event in the read stage
+  always_comb begin
+    stored_valid = 1'b0;
+    stored_total = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_valid[entry] && entry_held[entry] && entry_level[entry] == stored_level) begin
+        stored_valid = 1'b1;
+        stored_total = entry_total[entry];
       end
     end
   end
