@@ -76,7 +76,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeregfile_128x64 = 1.0
+# the pool macros, which stand in this layout; the 16 level macros stand inside
+# the lm_lane blocks, whose own runs count them at 1.0 mW each, and each lane
+# block counts here with its own run's power
 macro_mw.fakeram7_128x64 = 1.0
 
 [[goal]]
