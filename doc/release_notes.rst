@@ -24,20 +24,31 @@ Changes since release 1.3
   from a walk register, so that deltas away from P, events of the other
   instrument and trades that find no shadow level issue while its carry comes
   back from modify. The walk ends as soon as a step in read is seen to spend
-  the trade. In the cycle after the first step, an event of the trade's
-  instrument behind it issues on the guess that the walk ends there, and
-  goes back to the FIFO head where it does not, so a trade spent at its
-  first level holds no event behind it. Deltas on levels without shadow
-  orders pass the walk. The lane's FIFO holds seven entries against six
-  credits. A trade at the FIFO head leaves out a level that the step or
-  update in modify empties.
+  the trade, with T from a step's result in modify too. In the cycle after
+  each step, an event of the trade's instrument behind it issues on the
+  guess that the walk ends there, and goes back to the FIFO head where it
+  does not, so a trade spent at a level holds no event behind it. A trade
+  behind a walk guesses too, and its own walk takes the walk register over
+  where the walk ahead ends. No event guesses behind a first step whose word
+  in modify or in the chain shows T short of the trade. Deltas on levels
+  without shadow orders pass the walk. The lane's FIFO holds seven entries
+  against six credits. A trade at the FIFO head leaves out a level that the
+  step or update in modify empties.
 * Updates of the level word run in a pipeline of their own beside the events
   and read no word: the level table keeps T as the last event of the level
   left it, and the update writes only the fields that it changes. Beside an
   event of its own instrument an update holds its fields until the macro's
-  write port is free, so it takes no issue cycle. A delta on a level without
+  write port is free. A fill step that changes only T and leaves orders at
+  its level writes no word: its table entry holds T, which reads take over
+  the macro's, until an update writes it, so the step's edge frees the
+  port for an update. A delta on a level without
   shadow orders reads no word. A completion that leaves its level empty
   clears the entry's changed flag.
+* The count of levels with T of 2,048 or more in each book takes the
+  changes of the event and of the update in modify at one edge together.
+  An update that lowered one level below 2,048 beside an insert that raised
+  another above it lost the insert's change, so an insert behind a cancel
+  on that level was refused as total full.
 * Shift mode keeps the clock gates' test enable free in the constraints, so
   that every register is timed, and a maximum delay bounds the path from
   ``rst_core_n`` to ``rpl_tready``, ``ord_tready`` and ``fill_tvalid``.
@@ -50,7 +61,12 @@ Changes since release 1.3
   the event that the walk could affect right behind the trade and with the
   deltas on levels that hold shadow orders, and a trade after the cancels
   takes every order left, so that a lost update changes its fills. The hazards and contention runs time the insert
-  behind the emptying trade edge by edge after a core reset.
+  behind the emptying trade edge by edge after a core reset, and the insert
+  behind the cancel of a large order beside an update that lowers another
+  level. Further single-lane windows hold two trades spent short in one
+  beat, trades that move a head between deltas of their instrument on
+  levels with shadow orders, and bursts of walks over a better order to the
+  held head, on every lane.
 
 Release 1.3
 -----------

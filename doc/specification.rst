@@ -269,8 +269,7 @@ of the word that it reads covers its trade size, which is the trade's size
 for the first step and otherwise the carry of the step before it, as modify
 forms it in that cycle or as reported. The walk then ends in that cycle.
 Where the word comes from modify, T is taken from the result that modify
-forms in that cycle, unless that result is a walk step's, whose T is formed
-too late in the cycle. The walk then waits for the reported carry. While
+forms in that cycle. While
 the carry of every step issued is not yet known, a walk step gives way to
 an event at the FIFO head that it cannot affect: a delta on another level
 or on a level without shadow orders, or an event of the other instrument.
@@ -278,20 +277,29 @@ A trade that finds no shadow level leaves beside the step. The walk ends
 once a step in read spends S as above, a reported carry is zero or no
 shadow level is left.
 
-The first step spends S or not only in the cycle after it has issued. In
-that cycle an event that the walk could affect issues all the same, on the
-guess that the walk ends at its first level, unless it is a trade that
-finds more than one shadow level. Where the step does not spend S, the
-event goes back to the FIFO head, where it waits until the walk ends, and
-passes down the pipeline as a ghost that changes nothing, sends no command
-and returns its table claims at modify. An insert that goes back does not
-set its shadow bit. The FIFO holds one entry more than dispatch's credits,
-so the entry of the event that goes back is still in place, and the lane
-returns no credit for the next event that leaves. Beyond the steps to its
-levels, a walk therefore holds an event behind it that it could affect in
-the cycle after its first step only where the walk goes on, and in the
-cycle after its later step that spends S. A step issued after the one
-that spends S is cancelled at modify and leaves no result.
+A step spends S or not only in the cycle after it has issued. In that
+cycle an event that the walk could affect issues all the same, on the
+guess that the walk ends at that step. Where the step does not spend S,
+the event goes back to the FIFO head and passes down the pipeline as a
+ghost that changes nothing, sends no command and returns its table claims
+at modify, and the walk issues its next step in that cycle. An insert that
+goes back does not set its shadow bit. The FIFO holds one entry more than
+dispatch's credits, so the entry of the event that goes back is still in
+place, and the lane returns no credit for the next event that leaves. A
+trade that guesses and has levels left after its first step keeps its
+walk in a guess register. Where the walk ahead of it ends at the step, the
+trade's walk takes the walk register over in that cycle, and the event
+behind the trade guesses on the trade's first step. No event guesses
+behind a first step away from P whose word is still in modify or in the
+chain with T below S, since that step cannot spend S. The walk issues its
+next step in that cycle instead. A first step whose word is in the macro
+is guessed on.
+
+An event behind a walk that the walk could affect therefore issues in the
+cycle after the step that spends S. Each step before that one whose word
+was in the macro costs one cycle more, for the ghost, where such an event
+was at the FIFO head in the cycle after the step. A step issued after the
+one that spends S is cancelled at modify and leaves no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
 word whose written bit is clear reads as zero. An event on the same word as
@@ -300,7 +308,9 @@ macro data, since a read at the edge that writes the same word is undefined.
 The choice is made as the read register loads, from the result that modify
 forms in that cycle, the two results held behind it, and the macro. The
 fields of an update in modify, of the update that writes and of the update
-that wrote at the edge of the read are laid over the macro's word. Every
+that wrote at the edge of the read are laid over the macro's word. Where
+the level's table entry holds a T that the macro does not (see The level
+table), that T replaces the macro's and the updates'. Every
 event that read a word moves its result down the chain, and only changed
 words are written. A ghost is no source of the bypass and moves nothing down
 the chain. An update drops an older copy of its word from the chain
@@ -321,7 +331,8 @@ trade step   the walk rule for one level. A fill command with the share F, the
              head and a drain flag when F equals T, if F is above zero. Where T
              is a bound, so is F. At P on a level with a second H (see Cancels
              in flight), the command also carries the share F2 that the second
-             H gives, and T falls by F2
+             H gives, and T falls by F2. A fill step that changes only T and
+             leaves T above zero writes no word (see The level table)
 insert       the insert rule, or a reject command with reason total full and
              the release flag set. Otherwise the order is written as the tail,
              and as the head where T is zero, and an insert command is sent
@@ -335,7 +346,7 @@ reject       no change. A reject command
 
 Every fill, insert and cancel command also carries its level's table entry
 and a fresh flag. The write stage writes the whole word and sets the written
-bit.
+bit, except for a fill step that changes only T.
 
 An insert sets its level's shadow bit as it leaves the issue register, and
 the walk search already counts an insert in the issue register as set.
@@ -398,14 +409,19 @@ that arrives in the cycle of the update counts towards the next one, and an
 entry claimed in the cycle in which it would go free stays allocated. An entry
 that has no command in flight, no claim in the issue register and no update
 in flight asks for an update when it holds a returned size, a changed,
-non-empty head or tail, or a second H. The update carries the subtract and,
+non-empty head or tail, a second H, or a T that the macro does not hold. The update carries the subtract and,
 where changed, head and tail into the level word. Where the sequencer found
 the level empty, the update also writes the second H as H, and the entry
 keeps its second H, and stays allocated, until the update's modify.
 
 An update reads no word. Every event that changes T claims its level's
 entry, so the entry also holds T as the last such event left it at modify,
-and an update takes T less the returned sum from there. The update passes
+and an update takes T less the returned sum from there. A fill step that
+changes only T, at a level that keeps T above zero, writes no word, since
+the update that its completion brings where head or tail change writes T
+too. Its entry then holds T for the macro and asks for an update, and the
+read stage takes T from the entry, until an update takes it or an event of
+the entry writes the word. The update passes
 through read, modify and write registers of its own, one stage a cycle
 beside the events, and writes T and, where it carries them, head, tail and
 H, under the macro's write mask. A level whose written bit is clear is
@@ -421,10 +437,11 @@ which may write the macro in that cycle, the update is deferred. It holds in
 its write register, and in the bypass, until an edge at which no event
 writes its macro, and no other update is taken meanwhile. An event of its
 level that writes first has taken the update's fields, so the update is
-then dropped. An update therefore costs no issue cycle. Where events of its
-instrument write the macro at every edge, it waits for the first edge
-without such a write, which a cancel that leaves T as a bound, a reject or
-an event of the other instrument gives. An entry is free
+then dropped. It waits for the first edge without such a write, which a
+fill step that leaves T to its update, a cancel that leaves T as a bound, a
+reject or an event of the other instrument gives. An update costs an issue
+cycle only where events of its instrument write the macro at every edge
+until the table has no free entry. An entry is free
 once it has no command in flight and nothing to write. A later event on the level then allocates a new
 entry, and its fresh command reads the written word through the bypass.
 
