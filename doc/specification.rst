@@ -292,13 +292,13 @@ trade's walk takes the walk register over in that cycle, and the event
 behind the trade guesses on the trade's first step. No event guesses
 behind a first step away from P whose word is still in modify or in the
 chain with T below S, since that step cannot spend S. The walk issues its
-next step in that cycle instead. A first step whose word is in the macro
-is guessed on.
+next step in that cycle instead. A first step whose word is in the read
+register, in an update or in the macro is guessed on.
 
 An event behind a walk that the walk could affect therefore issues in the
-cycle after the step that spends S. Each step before that one whose word
-was in the macro costs one cycle more, for the ghost, where such an event
-was at the FIFO head in the cycle after the step. A step issued after the
+cycle after the step that spends S. Each step before that one that was
+guessed on costs one cycle more, for the ghost, where such an event was at
+the FIFO head in the cycle after the step. A step issued after the
 one that spends S is cancelled at modify and leaves no result.
 
 Read loads the level word from the macro that the instrument bit selects. A
