@@ -2569,22 +2569,23 @@ PAIR_BETTER = 3
 PAIR_LENGTHS = (4, 3)
 
 
-def walk_pair_bursts(run, slots, lane, seed, side, count=60):
-    """Trades of 2 lots that use up a better order and are spent on the held head behind it, in two bursts.
+def walk_pair_bursts(run, slots, lane, seed, side, count=60, sizes=(2,)):
+    """Trades that use up a better order one lot smaller and are spent on the held head behind it, in two bursts.
 
     Levels are walk positions of side, as in spent_short_successor_windows.
-    That side of the first instrument holds 1 lot at 3, 16,000 lots at 10,
-    which a trade of 1 has filled before the order at 3 was placed, and 9
-    lots at each of 20 to 40, all with A and H zero. The other side holds 5
-    lots at 5 behind H and A of 16,000. A round is a beat of a delta of the
-    second instrument, a trade of 2 lots at 50 and an insert of 5 lots at an
-    empty level of the other side, then a beat of two deltas of the second
-    instrument and an insert of 1 lot at 3 with a new slot, which restores
-    the order that the trade used up. The second burst puts the trade ahead
-    of the delta. Each beat is sent as many cycles after the one before it as
-    that one takes to issue, at one cycle for each event and for the second
-    walk step, so a lane that needs more falls behind for the rest of the
-    burst.
+    That side of the first instrument holds the better order at 3, 16,000
+    lots at 10, which a trade of 1 has filled before the order at 3 was
+    placed, and 9 lots at each of 20 to 40, all with A and H zero. The other
+    side holds 5 lots at 5 behind H and A of 16,000. Round n is a beat of a
+    delta of the second instrument, a trade at 50 and an insert of 5 lots at
+    an empty level of the other side, then a beat of two deltas of the
+    second instrument and an insert at 3 with a new slot, which restores the
+    order that the trade used up. The trade's size S is entry n of sizes,
+    taken in turn, and the better order's is S - 1 lots, so the trade takes
+    1 lot of the held head. The second burst puts the trade ahead of the
+    delta. Each beat is sent as many cycles after the one before it as that
+    one takes to issue, at one cycle for each event and for the second walk
+    step, so a lane that needs more falls behind for the rest of the burst.
     """
     rounds = LaneRounds(run, slots, lane, seed)
     first, second = rounds.first, rounds.second
@@ -2601,7 +2602,7 @@ def walk_pair_bursts(run, slots, lane, seed, side, count=60):
                         + [(first, other, other_level, 5)])[0]
     run.step(run.trade(first, side, held_level, 1))
     run.drain()
-    better = rounds.setup([(first, side, better_level, 1)])[0]
+    better = rounds.setup([(first, side, better_level, sizes[0] - 1)])[0]
     held_total = 16000 - 1
 
     for trade_first in (False, True):
@@ -2611,28 +2612,32 @@ def walk_pair_bursts(run, slots, lane, seed, side, count=60):
 
         def round_beats():
             nonlocal better
-            for offset, slot in orders:
-                replay = (rounds.delta(second), run.trade(first, side, price, 2))
+            for index, (offset, slot) in enumerate(orders):
+                size = sizes[index % len(sizes)]
+                following = sizes[(index + 1) % len(sizes)] - 1
+                replay = (rounds.delta(second), run.trade(first, side, price, size))
                 if trade_first:
                     replay = replay[::-1]
                 restored = rounds.take()
-                wanted.extend([(FILL, better, 1), (FILL, held, 1), (ACK, slot, 5), (ACK, restored, 1)])
+                wanted.extend([(FILL, better, size - 1), (FILL, held, 1), (ACK, slot, 5), (ACK, restored, following)])
                 better = restored
                 yield [(replay, run.insert(first, other, offset, 5, slot), PAIR_LENGTHS[-1] - 1),
-                       (rounds.deltas(second), run.insert(first, side, better_level, 1, restored),
+                       (rounds.deltas(second), run.insert(first, side, better_level, following, restored),
                         PAIR_LENGTHS[0] - 1)]
 
         # as in short_walk_bursts, the insert that closes the burst issues in its last issue cycle
         start = mark(run, first)
-        name = "walks over a better order spent on the held head, the %s first" % ("trade" if trade_first else "delta")
+        name = "walks of %s lots over a better order spent on the held head, the %s first" % (
+            " and ".join(map(str, sizes)), "trade" if trade_first else "delta")
         rounds.burst(FIGURE_WALK_BURST, round_beats(), name, sum(PAIR_LENGTHS) * count - 1 + 12)
         case = "%s on lane %d" % (name, lane)
         expect(run, first, start, wanted, case)
         held_total -= count
         held_word = run.engine.peek(first, side, held_level)
+        better_word = run.engine.peek(first, side, better_level)
         other_word = run.engine.peek(first, other, other_level)
-        if (run.engine.peek(first, side, better_level).queue != [better] or held_word.queue[:1] != [held]
-                or (held_word.total, held_word.ahead) != (held_total, 0)
+        if (better_word.queue != [better] or better_word.total != sizes[count % len(sizes)] - 1
+                or held_word.queue[:1] != [held] or (held_word.total, held_word.ahead) != (held_total, 0)
                 or any(run.engine.peek(first, side, offset).total != 9 for offset in resting)
                 or run.engine.shadow_levels(first, side) != sorted(resting + [held_level, better_level])
                 or (other_word.total, other_word.ahead) != (5, 16000)
@@ -2902,6 +2907,12 @@ def build_single_lane():
     for lane in range(LANES):
         walk_pair_bursts(run, slots, lane, 260 + lane, BID if lane in north else ASK,
                          count=60 if lane in far_lanes() else 12)
+
+    # every lane, the same bursts with trades of 16,383 and 8,192 lots in turn, so that flipping any set bit of
+    # S, or the clear bit of T, would let the event behind the trade guess on its first step
+    for lane in range(LANES):
+        walk_pair_bursts(run, slots, lane, 280 + lane, BID if lane in north else ASK,
+                         count=36 if lane in far_lanes() else 12, sizes=(16383, 8192))
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
