@@ -2649,6 +2649,65 @@ def walk_pair_bursts(run, slots, lane, seed, side, count=60, sizes=(2,)):
     rounds.clear()
 
 
+# Cycles of a round of walk_position_sweep: a delta of the second instrument,
+# the trade and its second step, then two deltas of the second instrument
+SWEEP_LENGTHS = (3, 2)
+
+
+def walk_position_sweep(run, slots, lane, seed, side):
+    """Trades that use up the order at each walk position p and are spent at p + 1, in one burst.
+
+    Levels are walk positions of side. Each level of that side of the first
+    instrument holds one order of 1 lot behind H and A of 1. Round p, for p
+    from 0 to 62, is a beat of a delta of the second instrument and a trade
+    of 2 lots at p + 1, then a beat of two deltas of the second instrument.
+    The trade's first step uses up the order at p, and the step at p + 1
+    takes the lot that is left from H and sends no fill. A trade of 1 lot at
+    63, which takes the order there, closes the burst. The fill of every
+    trade comes from its first step, and no event waits at the head of the
+    FIFO while the second step issues, so a walk that issues its step at p
+    twice delays the fills of every later trade by a cycle. The fills must
+    therefore follow each other at one spacing, and the last must leave
+    within the span that one cycle for each event and for each second step
+    allows. With one spacing for every round, that span bounds each round
+    by its five cycles.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    rounds.clear()
+    placed = []
+    for position in range(lm.LEVELS):
+        offset = walk_level(side, position)
+        placed.append(rounds.take())
+        run.step(run.delta(first, side, offset, 1), order=run.insert(first, side, offset, 1, placed[-1]))
+    run.barrier()
+
+    def round_beats():
+        for position in range(lm.LEVELS - 1):
+            yield [((rounds.delta(second), run.trade(first, side, walk_level(side, position + 1), 2)), None,
+                    SWEEP_LENGTHS[-1] - 1),
+                   (rounds.deltas(second), None, SWEEP_LENGTHS[0] - 1)]
+        yield [((rounds.delta(second), run.trade(first, side, walk_level(side, lm.LEVELS - 1), 1)), None,
+                SWEEP_LENGTHS[-1] - 1)]
+
+    # The trade that closes the burst has one step and issues in its last issue cycle. The sequencer is idle
+    # when that trade's fill command arrives, so the fill leaves after the edges of the latency's cycle table.
+    start = mark(run, first)
+    run.pace(FIGURE_WALK_SPREAD, first, 1, lm.LEVELS)
+    name = "walks from every position spent at the next"
+    cycles = sum(SWEEP_LENGTHS) * (lm.LEVELS - 1) + 2
+    rounds.burst(FIGURE_WALK_BURST, round_beats(), name, cycles - 1 + LATENCY_BUDGET)
+    case = "%s on lane %d" % (name, lane)
+    expect(run, first, start, [(FILL, slot, 1) for slot in placed], case)
+    stamps = [lm.decode_fill(record)["time"] for record in run.engine.records[first][start:]]
+    if len(set(stamps)) != len(stamps):
+        raise HazardError("%s give a trade more than one fill" % case)
+    levels = [run.engine.peek(first, side, walk_level(side, position)) for position in range(lm.LEVELS)]
+    if (run.engine.shadow_levels(first, side) or run.engine.shadow_levels(first, side ^ 1)
+            or [(level.aggregate, level.ahead) for level in levels] != [(1, 1)] + [(1, 0)] * (lm.LEVELS - 1)):
+        raise HazardError("%s leave another book" % case)
+
+
 def emptied_level_window(run, slots, lane, seed):
     """Trades of 1 lot, each priced at the next bid level in walk order, which it empties, each followed by two deltas.
 
@@ -2913,6 +2972,10 @@ def build_single_lane():
     for lane in range(LANES):
         walk_pair_bursts(run, slots, lane, 280 + lane, BID if lane in north else ASK,
                          count=36 if lane in far_lanes() else 12, sizes=(16383, 8192))
+
+    # every lane, walks from every position that use up its order and are spent at the next, at one spacing
+    for lane in range(LANES):
+        walk_position_sweep(run, slots, lane, 290 + lane, BID if lane in north else ASK)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
