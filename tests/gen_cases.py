@@ -2649,6 +2649,79 @@ def walk_pair_bursts(run, slots, lane, seed, side, count=60, sizes=(2,)):
     rounds.clear()
 
 
+# Cycles of the three beats of a round of walk_chain_bursts: the restoring
+# insert behind two deltas, a delta alone, then a delta, the trade, its second
+# walk step and the insert behind it
+CHAIN_LENGTHS = (3, 1, 4)
+
+
+def walk_chain_bursts(run, slots, lane, seed, side, count=24):
+    """Trades of 2 lots that use up a better order inserted three events ahead of them, spent on the held head.
+
+    Levels are walk positions of side, and the book is that of
+    walk_pair_bursts with its better level at 3 left empty. A round is a
+    beat of two deltas of the second instrument and an insert of 1 lot at 3
+    with a new slot, a beat of one delta of the second instrument and an
+    idle record, then a beat of a delta of the second instrument, a trade of
+    2 lots at 50 and an insert of 5 lots at an empty level of the other
+    side. Each trade uses up the order at 3 and takes 1 lot of the held
+    head. When its first step issues, the order's insert is three events
+    ahead, so the word that the step reads is the older of the two results
+    that the chain holds, with T of 1 below S. The insert behind the trade
+    must therefore not guess on that step. Beats are sent as in
+    walk_pair_bursts, so a round takes eight cycles, one for each event and
+    for the second walk step.
+    """
+    rounds = LaneRounds(run, slots, lane, seed)
+    first, second = rounds.first, rounds.second
+    other = side ^ 1
+    better_level = walk_level(side, PAIR_BETTER)
+    held_level = walk_level(side, SUCCESSOR_HELD)
+    price = walk_level(side, SUCCESSOR_PRICE)
+    other_level = walk_level(other, SUCCESSOR_OTHER)
+    resting = [walk_level(side, position) for position in SUCCESSOR_RESTING]
+
+    rounds.clear()
+    run.step(run.delta(first, other, other_level, 16000))
+    held = rounds.setup([(first, side, held_level, 16000)] + [(first, side, offset, 9) for offset in resting]
+                        + [(first, other, other_level, 5)])[0]
+    run.step(run.trade(first, side, held_level, 1))
+    run.drain()
+
+    offsets = rounds.random.sample([offset for offset in range(lm.LEVELS) if offset != other_level], count)
+    orders = [(offset, rounds.take()) for offset in offsets]
+    wanted = []
+
+    def round_beats():
+        for offset, slot in orders:
+            better = rounds.take()
+            wanted.extend([(ACK, better, 1), (FILL, better, 1), (FILL, held, 1), (ACK, slot, 5)])
+            yield [(rounds.deltas(second), run.insert(first, side, better_level, 1, better), CHAIN_LENGTHS[-1] - 1),
+                   (rounds.deltas(second, 1), None, CHAIN_LENGTHS[0] - 1),
+                   ((rounds.delta(second), run.trade(first, side, price, 2)), run.insert(first, other, offset, 5, slot),
+                    CHAIN_LENGTHS[1] - 1)]
+
+    # as in short_walk_bursts, the insert that closes the burst issues in its last issue cycle
+    start = mark(run, first)
+    name = "walks over a better order inserted three events ahead, spent on the held head"
+    rounds.burst(FIGURE_WALK_BURST, round_beats(), name, sum(CHAIN_LENGTHS) * count - 1 + 12)
+    case = "%s on lane %d" % (name, lane)
+    expect(run, first, start, wanted, case)
+    held_word = run.engine.peek(first, side, held_level)
+    other_word = run.engine.peek(first, other, other_level)
+    if (run.engine.peek(first, side, better_level).total != 0
+            or held_word.queue[:1] != [held] or (held_word.total, held_word.ahead) != (16000 - 1 - count, 0)
+            or any(run.engine.peek(first, side, offset).total != 9 for offset in resting)
+            or run.engine.shadow_levels(first, side) != sorted(resting + [held_level])
+            or (other_word.total, other_word.ahead) != (5, 16000)
+            or run.engine.shadow_levels(first, other) != sorted([other_level] + offsets)):
+        raise HazardError("%s leave another book" % case)
+    for offset, slot in orders:
+        run.step(order=run.cancel(first, other, offset, slot))
+    run.drain()
+    rounds.clear()
+
+
 # Cycles of a round of walk_position_sweep: a delta of the second instrument,
 # the trade and its second step, then two deltas of the second instrument
 SWEEP_LENGTHS = (3, 2)
@@ -2976,6 +3049,11 @@ def build_single_lane():
     # every lane, walks from every position that use up its order and are spent at the next, at one spacing
     for lane in range(LANES):
         walk_position_sweep(run, slots, lane, 290 + lane, BID if lane in north else ASK)
+
+    # every lane, walks whose first step reads the older of the two results held in the chain
+    for lane in range(LANES):
+        walk_chain_bursts(run, slots, lane, 300 + lane, BID if lane in north else ASK,
+                          count=24 if lane in far_lanes() else 6)
     run.finish()
     run.require_lanes(FIGURE_SINGLE, range(LANES))
     run.require_lanes(FIGURE_CANCEL_SUCCESSOR, range(LANES))
