@@ -454,6 +454,72 @@ cycle's choice, which turns every event beside a busy walk into a guess
 that the walk then sends back), 107 and 110 have no case. No formal proof
 was run for any survivor.
 
+The lane with guesses behind every step
+---------------------------------------
+
+The guess register, the guess behind every step, the test for a first step
+short of the trade, the count of large levels and the steps that leave T to
+the update changed the lane, and the draw moved to the new logic. The
+mutant check (``signoff run --only lock,design,bench,mutants,coverage``,
+default seed) ran at both levels on commit 2a1e69b with the bench of
+34c5d1d, and again on a032496, with the bursts of 01afa84 and the sweep of
+a032496.
+
+========================= =========== =========== ======================================
+Run                       All modules Control     Survivors
+                          (bar 26)    (bar 14)
+========================= =========== =========== ======================================
+lane, bench of 34c5d1d    26 of 30    19 of 20    0, 7, 17, 24, 109
+top, bench of 34c5d1d     25 of 30    19 of 20    3, 5, 14, 21, 28, 103
+lane, bench of a032496    27 of 30    20 of 20    0, 7, 17
+top, bench of a032496     25 of 30    20 of 20    3, 5, 14, 21, 28
+========================= =========== =========== ======================================
+
+====== ====================================== ======================================================
+Mutant Change                                 Test
+====== ====================================== ======================================================
+24     bit 5 of the trade's size inverted in  ``single_lane`` (commit 01afa84): bursts of 16,383 and
+(lane) the test for a first step short of the 8,192 lots over better orders one lot smaller, so that
+       trade                                  a set bit of S that falls lets an event guess and go
+                                              back as a ghost. A copy with the change reads 99
+                                              cycles against 95 on lanes 0 to 2
+109    the walk register's search takes a     ``single_lane`` (commit a032496): on every lane, walks
+(lane) position at or before its last step    from each walk position p that drain p and are spent
+       (control)                              at p + 1, with the fills held to one spacing. Copies
+                                              stuck for one index each fail for every p from 0 to
+                                              62 but 3, 10 and 15, which the earlier bursts catch
+103    the test for a first step whose word   ``single_lane``: the draw of a032496 catches it there.
+(top)  is the chain's older copy inverted     The bursts of commit 363a521, with two events between
+       (control)                              the insert that restores the better order and the
+                                              trade, were written for it, and a copy of the RTL
+                                              with the change reads 64 cycles against 59 in them
+====== ====================================== ======================================================
+
+====== ====================================== ==================================================
+Mutant Change                                 Why no port sees it, as read from the design
+====== ====================================== ==================================================
+21     lane 0's T from the table for the read The value is the one that the table gives where
+(top)  stage reads 4 where no entry holds the no entry holds the level's T. The read stage takes
+       level's T                              that value only where an entry holds it, so the
+                                              value is never read.
+28     lane 0's deferred flag inverted in the As mutant 27 of the section above, now on lane 0:
+(top)  update's write enable                  the update's hold keeps the true test, and an
+                                              update that is not deferred never meets an event
+                                              write of its macro.
+3      lane 5's free-port test stuck at free  As mutant 3 of the section above.
+(top)  in the update's write enable
+5, 14  as above                               As above.
+(top)
+0, 7,  the level table's valid and update-    As above.
+17     request terms and the FIFO's data
+(lane)
+====== ====================================== ==================================================
+
+The top's all-modules draw therefore stays at 25 of 30 against its bar of
+26, and each of its five survivors is argued above to change no output. The
+check's proof leaves them undecided, and no case can reach them. No formal
+proof was run.
+
 Release 1.1
 -----------
 
