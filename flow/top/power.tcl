@@ -25,8 +25,15 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # pool macros, with the released macro grid
+# The core's straps end 0.4 to 0.6 um outside a macro grid, which spans its
+# macro and halo. With the placement's halo of 1.08 um they missed the first
+# cell row's rail above banks 0 and 2 and below bank 2, whose cells then drew
+# their current up to 20 um along the M1 and M2 rails (9.8 mV on VSS). The
+# grid's halo is therefore one row in y, so that the core's M5 straps cross
+# those rails.
+set pool_grid_halo_y 0.27
 define_pdn_grid -name pool -voltage_domains CORE -macro -cells $pool_macro \
-    -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+    -halo [list $macro_halo_x $pool_grid_halo_y $macro_halo_x $pool_grid_halo_y]
 add_pdn_stripe -grid pool -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid pool -layer M7 -width 0.544 -spacing 0.16 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid pool -layers {M4 M5}
