@@ -67,14 +67,27 @@ foreach inst [$block getInsts] {
 }
 report_power > $out/power.rpt
 
+# Fill, tap and decap cells draw no current, and the sign-off judges only the
+# cells with signal pins and the macros, so the others are left out here too.
+set judged [dict create]
+foreach inst [$block getInsts] {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            dict set judged [string map {\\ {}} [$inst getName]] 1
+            break
+        }
+    }
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 
+# Each net is fed over its pins, the M9 straps, as the sign-off feeds the block.
 set report [open $out/drop.txt w]
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -voltage_file $out/$net.voltage.csv
 
-    # the worst drop over every instance, and at the lane blocks' supply pins
+    # the worst drop over the judged instances, and at the lane blocks' supply pins
     set worst 0.0
     set worst_at ""
     set lane_worst [dict create]
@@ -82,7 +95,7 @@ foreach net {VDD VSS} {
     gets $nodes header
     while {[gets $nodes line] >= 0} {
         lassign [split $line ,] name terminal layer x y volts
-        if {$volts eq ""} continue
+        if {$volts eq "" || ![dict exists $judged [string map {\\ {}} $name]]} continue
         set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
         if {$drop > $worst} {
             set worst $drop
