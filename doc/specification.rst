@@ -883,6 +883,14 @@ supply pins, and 0.8% for the lane, from its supply pins to its cells and
 macros. The lane's supply pins are M7 straps, below M8, so the top's M8 and
 M9 straps land on them and the M8 path counts in the top's share.
 
+The top's grid is the released core grid with two changes. The drop
+analysis takes a block's current in at the middle of each of its supply pin
+shapes, and a lane pin is an M7 strap 0.544 um wide, so the top's M8 straps
+stand 5.4 um apart for each net, 1.7 um wide and 1.0 um apart, and one passes
+within 1.9 um of the middle of every lane pin. The grid of each pool macro
+reaches one row (0.27 um) beyond it in y, less than its placement halo of
+1.08 um, so that the core's M5 straps cross the rails of the rows next to it.
+
 Floorplan
 ---------
 
