@@ -92,6 +92,9 @@ lane, gate opens while work   ``lane_walk_guess``       route     +19.8     0   
 top, guess                    ``lane_walk_guess``       route     +38.8     0         +12.4     not read 0        not read
 lane, fifth whole run         ``derivative_signoff``    route     +16.0     0         +16.2     not read 0        not read
 top, fifth whole run          ``derivative_signoff``    route     +24.3     0         +12.5     not read 0        not read
+top, port buffers             ``top_grid_drop``         route     +15.0     0         +16.5     not read not read not read
+top, M8 every 5.4 um          ``top_grid_drop``         route     +31.7     0         +12.7     0        0        not read
+top, pool grid one row        ``top_grid_drop``         route     +26.9     0         +11.9     0        0        not read
 ============================= ========================= ========= ========= ========= ========= ======== ======== ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -145,5 +148,8 @@ whose first version stopped in the tree stage in the old outline, and the
 row "gate opens while work" is that of commit 2077cc3, with the top on its
 views. The rows "fifth whole run" are the flow of commit adad547, whose
 databases the fifth whole sign-off judged (the lane's row differs from the
-row before it by the ghost's bypass of commit f54fc2d). The row "lane, update read at its take" ran at four threads, the
+row before it by the ghost's bypass of commit f54fc2d). The row "top, port
+buffers" is the flow of commit 49d2a95, "top, M8 every 5.4 um" a trial of the
+grid of d4d662b, and "top, pool grid one row" the flow of commit 5fd1a2f, all
+on the lane databases that the head builds. The row "lane, update read at its take" ran at four threads, the
 others at eight.
