@@ -20,7 +20,7 @@ global_placement -timing_driven -density $place_density
 
 # chains stitched by place, then the placement refined for the new wires
 source $scan_chains
-global_placement -timing_driven -density $place_density -incremental
+global_placement -timing_driven -density $place_density_incremental -incremental
 
 # every port meets a buffer of its own, as the top expects of a hardened block
 buffer_ports -inputs -outputs

@@ -60,6 +60,7 @@ set supply_pin_layer M9
 
 # placement
 set place_density 0.68
+set place_density_incremental 0.68
 # The level table raised the placed utilization in the frozen outline from
 # 64% to about 74%, the second H to about 79% and the lane's taller outline
 # to about 81%, so the floorplan check's ceiling sits just above that, to

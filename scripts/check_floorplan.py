@@ -404,7 +404,7 @@ def main():
         return (fixed + movable) / core_area, movable / (core_area - fixed)
 
     overall, density = utilization(macros + cells)
-    ceiling = float(settings["place_density"])
+    ceiling = float(settings["place_density_incremental"])
     if arguments.floorplan:
         start = read_def(arguments.floorplan)
         for component in start["components"]:
@@ -414,7 +414,7 @@ def main():
         start_overall, start_density = utilization(start["components"])
         print(f"utilization at the floorplan: {100 * start_overall:.1f}% of the core, "
               f"{100 * start_density:.1f}% of the free core")
-    # the placer's target density is the ceiling over the free core, and a level
+    # the refined placement's target density is the ceiling over the free core, and a level
     # that sets place_utilization_limit is also held to it over the whole core
     limit = float(settings.get("place_utilization_limit", 1.0))
     shown = f" (limit {100 * limit:.0f}%)" if "place_utilization_limit" in settings else ""

@@ -37,7 +37,12 @@ set supply_pin_layer M7
 set pin_access_macros [list $lane_macro]
 
 # placement
+# The refined placement after the chains runs at the netlist's uniform
+# density in the die, to which the placer raises any lower setting. The
+# first placement stays at 0.90: started at 0.94, the lane left the timing
+# repair's hold buffers no room (DPL-0036).
 set place_density 0.90
+set place_density_incremental 0.94
 set scan_chains flow/scan_chains.tcl
 set hold_buffer BUFx2_ASAP7_75t_R
 set scan_flop_pattern {DFFHQNx([123])_ASAP7_75t_(R|L|SL)}
