@@ -350,6 +350,96 @@ drop split          no report of the top, whose sign-off drop check stopped; the
                     0.37% and 0.35% of 0.8%
 =================== ===================================================================== ======
 
+Sixth whole run
+---------------
+
+After the lane change for the count of large levels, the guesses behind
+every walk step and the fill steps that leave T to the update
+(``lane_step_write``), and the top's port buffers and grid
+(``top_grid_drop``), both levels were laid out again at eight threads on a
+clean clone, the lane at commit 19398dd and the top at 6a4b4fb, whose flow
+differs from 19398dd only in the top's grid and the own drop check. The
+clone stood at 363a521, with the bench's windows since 19398dd, for the
+lane's run (``make signoff-lane SIGNOFF_FLAGS=--record``) and then the top's
+(``signoff run signoff/lamegor_me_l8.toml -j 4 --record``) ran whole on those
+databases, the top's on the lane's GDS that the lane's run judged (sha256
+213054bc). Commit 1c71d1a then gave the lane's refined placement the density
+setting that the placer had already used. The head builds both final DEF
+files byte for byte as the runs judged them (the CI run of 1c71d1a), and
+the lane's placed DEF too (a placement with the files of 1c71d1a).
+
+========== ===================================== =============================================
+Level      Verdict                               Checks not passed
+========== ===================================== =============================================
+lm_lane    **SIGNOFF PASS**, 27 passed           none
+lamegor_me **SIGNOFF OPEN**, 28 passed           ``mutants`` at 25 of 30, on the pending list;
+_l8                                              ``electrical``, ``power``, ``ir``, ``levels``
+                                                 and ``goals`` passed
+========== ===================================== =============================================
+
+======================= ================== ================== =========================
+Figure                  lm_lane            lamegor_me_l8      Limit or goal
+======================= ================== ================== =========================
+setup slack, extracted  +24.6 ps           +33.4 ps           0
+hold slack, extracted   +14.0 ps           +10.1 ps           0
+port-register skew      13.4 ps at SS      14.9 ps at SS      47.6 ps (the sign-off's)
+clock-pin slew at TT    27.8 ps            31.6 ps            60 ps
+cells                   15,704             65,798             22,000 and 134,000
+power at TT             17.14 mW a copy    171.4 mW
+static drop             VDD 0.44%, VSS     VDD 0.43%, VSS     0.8% and 1.2%
+                        0.35%              0.46%
+DRC, LVS                passed             passed
+mutants                 27 of 30, 20 of 20 25 of 30, 20 of 20 26 of 30, 14 of 20
+coverage                100% lines,        100% lines,
+                        100% branches      100% branches
+======================= ================== ================== =========================
+
+The lane's worst setup path still runs from the completion input into the
+level table's open flag. The top's worst setup path runs from sequencer 3's
+completion register into lane 3's completion input, and its worst hold path
+is a shift path between two sequencers at FF. The top's electrical check now
+finds every port with its buffer::
+
+    pass port_buffers: 0 ports meet logic with no buffer or pad between
+
+and its drop check measures the drop, with each lane block at its own run's
+power, worst on VSS at lane 6's supply pins (3.21 mV). The top's
+all-modules mutant draw caught 25 of 30 against its bar of 26, and its five
+survivors are each argued in ``mutants_survivors`` to change no output, so
+the row ``lamegor_me_l8:mutants`` stands on the pending list.
+
+The own checks ran on the same databases (``make -k`` of every check and
+bad case, the floorplan check and its bad cases again with the files of
+1c71d1a, and the checks that read the top's reports after its run):
+
+=================== ===================================================================== ======
+Check               Figure                                                                Result
+=================== ===================================================================== ======
+flat timing         worst setup +25.6 ps, worst hold +13.4 ps over func and shift at SS,  pass
+                    TT and FF, every register clocked; rst_core_n to the stream flags at
+                    least 87.6 ps of slack; hold inside a lane alone at least 14.4 ps,
+                    none lost flat
+clock insertion     at most 315.4 ps over every register and macro clock pin of both      pass
+                    levels (380), port registers within 17.8 ps of the mean (30)
+scan shift          17 chains of 95 to 2,494 flops, 39,991 of 39,995 flops                pass
+four-state run      no unknown control output after 419 core cycles                       pass
+utilization         71.47% over all levels in the fixed core (62% at the trial netlist)   pass
+Vt mix              SLVT 19.0% of 236,262 cells, eight lane copies counted (35%)          pass
+level read          two macros, read data through at most 13 gates to 473 flops and       pass
+                    clock gates
+latency             11 cycles (12)                                                        pass
+floorplan and scan  lane and top, pins, macros, keep-outs, layers, chains; the lane       pass
+                    placed at 90.8% of its free core under the ceiling of 94% (90% before
+                    1c71d1a, which it missed in the first pass), the top at 81.0% under
+                    82%
+floorplan bad cases all 20 fail as they should (the mirrored macro case gained the        pass
+                    density miss in the first pass)
+top drop            VDD 4.27 mV (0.61%), VSS 4.75 mV (0.68%), at the pool macros,         pass
+                    against 1.2%
+drop split          worst VDD 0.869% over both levels (2%); the lane's worst 0.439% of      pass
+                    0.8%, the top's 0.459% of 1.2%
+=================== ===================================================================== ======
+
 Own checks
 ----------
 

@@ -95,6 +95,9 @@ top, fifth whole run          ``derivative_signoff``    route     +24.3     0   
 top, port buffers             ``top_grid_drop``         route     +15.0     0         +16.5     not read not read not read
 top, M8 every 5.4 um          ``top_grid_drop``         route     +31.7     0         +12.7     0        0        not read
 top, pool grid one row        ``top_grid_drop``         route     +26.9     0         +11.9     0        0        not read
+lane, density 0.94 at start   ``lane_step_write``       repair    stopped   not timed not timed not read not run  not read
+lane, sixth whole run         ``derivative_signoff``    route     +13.6     0         +14.4     not read 0        not read
+top, sixth whole run          ``derivative_signoff``    route     +32.6     0         +13.5     not read 0        not read
 ============================= ========================= ========= ========= ========= ========= ======== ======== ==========
 
 The first placement also failed the floorplan check on five macros that lay
@@ -151,5 +154,9 @@ databases the fifth whole sign-off judged (the lane's row differs from the
 row before it by the ghost's bypass of commit f54fc2d). The row "top, port
 buffers" is the flow of commit 49d2a95, "top, M8 every 5.4 um" a trial of the
 grid of d4d662b, and "top, pool grid one row" the flow of commit 5fd1a2f, all
-on the lane databases that the head builds. The row "lane, update read at its take" ran at four threads, the
+on the lane databases that the head builds. The row "lane, density 0.94 at
+start" is a trial of the lane of commit 769c877 with its one placement
+density at 0.94, which stopped in the timing repair stage, and the rows
+"sixth whole run" are the flow of commits 19398dd (lane) and 6a4b4fb (top),
+whose databases the sixth whole sign-off judged. The row "lane, update read at its take" ran at four threads, the
 others at eight.

@@ -56,18 +56,19 @@ lamegor_me_l8,bench_spent_trade_burst_cycles,58
 lamegor_me_l8,bench_tail_insert_events_per_kcycle,1000
 lamegor_me_l8,bench_walk_position_spread_cycles,1
 lamegor_me_l8,bench_walk_trade_burst_cycles,199
-lamegor_me_l8,cell_area_um2,12182
+lamegor_me_l8,cell_area_um2,12253.6
 lamegor_me_l8,core_area_um2,46713.3
 lamegor_me_l8,die_area_um2,47659.7
 lamegor_me_l8,excepted_endpoints,335
 lamegor_me_l8,exceptions,23
-lamegor_me_l8,hold_slack_ns,0.011292
+lamegor_me_l8,hold_slack_ns,0.010101
 lamegor_me_l8,max_delays_ns,0.952
 lamegor_me_l8,period_ns,0.952
-lamegor_me_l8,setup_slack_ns,0.030021
-lamegor_me_l8,synth_cells,66176
+lamegor_me_l8,power_mw,171.385
+lamegor_me_l8,setup_slack_ns,0.033398
+lamegor_me_l8,synth_cells,66144
 lamegor_me_l8,timed_endpoints,77999
-lamegor_me_l8,wire_length_um,689313
+lamegor_me_l8,wire_length_um,705684
 lm_lane,bench_cancel_successor_events_per_kcycle,1000
 lm_lane,bench_emptied_level_events_per_kcycle,1000
 lm_lane,bench_fill_latency_cycles,11
@@ -81,15 +82,15 @@ lm_lane,bench_spent_trade_burst_cycles,58
 lm_lane,bench_tail_insert_events_per_kcycle,1000
 lm_lane,bench_walk_position_spread_cycles,1
 lm_lane,bench_walk_trade_burst_cycles,199
-lm_lane,cell_area_um2,2227.17
+lm_lane,cell_area_um2,2273.91
 lm_lane,core_area_um2,2998.11
 lm_lane,die_area_um2,3122.69
 lm_lane,excepted_endpoints,0
 lm_lane,exceptions,2
-lm_lane,hold_slack_ns,0.015907
+lm_lane,hold_slack_ns,0.013978
 lm_lane,period_ns,0.952
-lm_lane,power_mw,16.8928
-lm_lane,setup_slack_ns,0.025597
-lm_lane,synth_cells,15034
-lm_lane,timed_endpoints,11436
-lm_lane,wire_length_um,79296.2
+lm_lane,power_mw,17.1359
+lm_lane,setup_slack_ns,0.02461
+lm_lane,synth_cells,15781
+lm_lane,timed_endpoints,11656
+lm_lane,wire_length_um,85462.7

@@ -11,86 +11,75 @@ two-port macros for the level arrays and 4 single-port macros for the pool,
 in two levels. The lane block `lm_lane`, one lane with its two level macros,
 is hardened once and placed eight times in the top, sign-off level
 `lamegor_me_l8`. It has the function of release 1.3, whose bus-error decode
-is now in the RTL, with the lane's fault behind an open insert and its
-single-lane rate losses behind walks and updates mended, those with events
-of one instrument among them and those of the event right behind a walk's
-first step and of updates beside deltas on levels with shadow orders (see
-the release notes). Release 1.3, the ten-instrument block signed off as one
-flat level, is commit 9af8599 and is built from that commit (section Release
-1.3 below).
+is now in the RTL, with the lane's faults behind an open insert and in the
+count of large levels mended, and its single-lane rate losses behind walks
+and updates mended (see the release notes). Release 1.3, the ten-instrument
+block signed off as one flat level, is commit 9af8599 and is built from that
+commit (section Release 1.3 below).
 
 ![routed top of the derivative](runs/lamegor_me_l8_routed.png)
 
 Both levels are synthesized, placed, routed and streamed to GDS, the top
 with the lane's GDS merged, and `signoff run` has run whole at `lm_lane` and
-then at `lamegor_me_l8`. After the lane change for the event behind a
-walk's first step and for updates that read no word, both levels were laid
-out again, the lane in a die 16 rows taller. In the fifth whole run, on a
-clean clone of commit adad547 whose layouts the head builds unchanged, the
-lane gave **SIGNOFF PASS** (27 checks) once the bench of commit 1b7c931 had
-a case for a mutant survivor, and the top ended **SIGNOFF FAIL**: 26 checks passed, `power` and `ir` are
-open on the pending list, and `electrical` fails on one item, the top's
-`rst_core_n`, which meets the core reset synchronizer with no port buffer in
-this layout. The derivative is **not signed off**.
+then at `lamegor_me_l8`. After the lane change for the count of large
+levels, the guesses behind every walk step and the fill steps that leave T
+to the update, and the top's port buffers and power grid, both levels were
+laid out again in the same outlines. In the sixth whole run the lane gave
+**SIGNOFF PASS** (27 checks) and the top **SIGNOFF OPEN**: 28 checks passed,
+`electrical`, `power`, `ir`, `levels` and `goals` among them, and `mutants`
+is open on the pending list at 25 of 30 caught against the bar of 26, with
+five survivors argued to change no output. The derivative is **not signed
+off**.
 
 ## Derivative targets
 
-Measured by the fifth whole sign-off of both levels (a clean clone of
-commit adad547, `--record`, the lane's run again with the bench of 1b7c931
-and the top's on the GDS of the stream of bc8d975) and by the own checks on
-the same databases ([runs/derivative_signoff.rst](runs/derivative_signoff.rst)).
-The head differs from adad547 in the bench's cases, the stream of the top's
-GDS, the floorplan check's ceiling and one of its bad cases, the pending list
-and the documents. The CI run of commit 0bef917 wrote the same final DEF files at both levels. Placed timing comes from each level's
-flow in that run.
+Measured by the sixth whole sign-off of both levels (`--record`, the lane
+laid out on a clean clone of commit 19398dd, its run on 363a521, and the
+top laid out and run on 6a4b4fb) and by the own checks on the same
+databases ([runs/derivative_signoff.rst](runs/derivative_signoff.rst)).
+The head builds the same final DEF files at both levels (its CI run on
+commit 1c71d1a), and differs from those commits in the refined placement's
+density setting, which places the lane as before, the floorplan check's
+ceiling, the pending list and the documents. Placed timing comes from each
+level's flow in that run.
 
 | Target (the specification's) | Measured | Run or check |
 |---|---|---|
 | multi-lane events per kcycle, at least 3000, while the events make at most two records on the fill stream a cycle | 3000, windows on every lane | bench `test=workload`, at both levels |
-| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them. The mixed window holds trades on levels that the trade before them has just emptied, and further windows hold trades spent short of their price with events of either instrument behind them, the event that the walk could affect right behind the trade among them, cancels and inserts whose level words need updates between deltas of either instrument, on levels with and without shadow orders, two updates wanted in consecutive cycles, six level table entries in use, trades right behind the trade that emptied a level and inserts behind tails between deltas of their own instrument, on every lane. Bursts of walks over two and three levels spent short of their price take one cycle for each event and each walk step after the first ([runs/lane_walk_guess.rst](runs/lane_walk_guess.rst)) | bench `test=single_lane` |
+| single-lane events per kcycle, at least 1000, with the sign-off's goals for mixed streams, same-level trades and the successors of a cancel | 1000 in each window; the mixed and same-level windows on lanes 3 and 7, the farthest from dispatch among them. The mixed window holds trades on levels that the trade before them has just emptied, and further windows hold trades spent short of their price with events of either instrument behind them, the event that the walk could affect right behind the trade among them, two such trades in one beat, cancels and inserts whose level words need updates between deltas of either instrument, on levels with and without shadow orders, trades that move a head between deltas of their own instrument, two updates wanted in consecutive cycles, six level table entries in use, trades right behind the trade that emptied a level and inserts behind tails between deltas of their own instrument, on every lane. Bursts of walks over two and three levels spent short of their price, and over a better order to a held head, take one cycle for each event and each walk step after the first, and walks from each walk position spent at the next take five cycles for four events and a step. An event that a walk could affect costs one cycle more for each step before the last that it guessed on, where that step's word was in the read register, an update or the macro ([runs/lane_step_write.rst](runs/lane_step_write.rst)) | bench `test=single_lane` |
 | event-to-fill latency, at most 12 cycles | 11 on lanes 0, 3, 4 and 7 | bench `test=latency`, `make check-fill-latency` |
 | level read, one cycle | one cycle, in the lane's netlist | `make check-level-read` |
-| setup and hold, both modes, slow and fast corner | lane +25.6 / +15.9 ps, top +30.0 / +11.3 ps (lanes by their Liberty), flat over both levels +21.2 / +12.4 ps, and rst_core_n reaches the three stream flags with at least 155.0 ps to spare | sign-off `slack` at each level, `make check-flat-timing` |
-| placed timing at SS within about 5% of the period | lane +32.8 ps, top +33.1 ps; flat not measured at placement | each level's placement stage |
-| core clock insertion at most 380 ps, every macro clock pin included | at most 316.7 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
-| port registers within 30 ps of the mean arrival | 26.0 ps (own check); 15.9 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
-| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.37%, VSS 0.35%; top not met: VDD 1.55%, VSS 2.40% (an estimate, since the sign-off's top check stops on its limits) | sign-off `ir` at `lm_lane`, `make check-top-ir` |
-| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 69.99% over all levels in the fixed outline (68.53% before the lane change for the guess and the level table's T) | `scripts/outline.py`, `make check-utilization` |
+| setup and hold, both modes, slow and fast corner | lane +24.6 / +14.0 ps, top +33.4 / +10.1 ps (lanes by their Liberty), flat over both levels +25.6 / +13.4 ps, and rst_core_n reaches the three stream flags with at least 87.6 ps to spare | sign-off `slack` at each level, `make check-flat-timing` |
+| placed timing at SS within about 5% of the period | lane +36.6 ps, top +26.1 ps; flat not measured at placement | each level's placement stage |
+| core clock insertion at most 380 ps, every macro clock pin included | at most 315.4 ps over the 36 macro clock pins and every register of both levels | `make check-clock-insertion` |
+| port registers within 30 ps of the mean arrival | 17.8 ps (own check); 14.9 ps at SS against the sign-off's 47.6 | `make check-clock-insertion`, sign-off `clocks` |
+| static IR drop at most 2% per rail, 0.8% for the lane and 1.2% for the top | lane VDD 0.44%, VSS 0.35%; top VDD 0.43%, VSS 0.46%, each lane block at its own run's 17.14 mW; 0.87% over both levels at worst. Estimates, since the macros' power is their Liberty's and the specification's 1.0 mW | sign-off `ir` at each level, `make check-ir-split`, `make check-top-ir` |
+| starting utilization 62% | 62% at the trial netlist; the flow's netlists start at 71.47% over all levels in the fixed outline (69.99% before the guess register and the table's T for the read stage) | `scripts/outline.py`, `make check-utilization` |
 | outline about 1.3:1, wider east-west | core 246.456 x 189.540 um (1.30:1), die 248.616 x 191.700 um (47,659.7 um2), fixed from the trial netlist; the lane block's die 41.904 x 74.520 um, 16 rows taller since commit d584275 | sign-off goal `die_area_um2`, `make check-floorplan` |
-| SLVT at most 35% of cells | 17.1% of 234,328 cells over all levels | `make check-vt-mix` |
+| SLVT at most 35% of cells | 19.0% of 236,262 cells over all levels | `make check-vt-mix` |
 | signals on M1 to M7, M8 and M9 for power | lane signals M2 to M6 with its supply pins on M7, top signals M2 to M7 | sign-off `routing`, `make check-floorplan` |
-| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 28.1 ps, top 28.8 ps | sign-off `clocks` |
-| cells, at most 22,000 for the lane and 134,000 for the top | 14,967 and 65,665 (buffers and ties aside) | sign-off `size` |
+| clock-pin slew, 60 ps at the typical corner (the sign-off's limit) | lane 27.8 ps, top 31.6 ps | sign-off `clocks` |
+| cells, at most 22,000 for the lane and 134,000 for the top | 15,704 and 65,798 (buffers and ties aside) | sign-off `size` |
 
-Closed at both levels: function (bench, gate simulation, coverage, mutants
-at 26 of 30 for the lane and 26 of 30 for the top), equivalence, RTL,
-structure, crossings, constraints, slack, clocks, routing, DRC,
-LVS, the top's `levels` check and its goals, the outline among them, and
-at the lane the electrical check.
-Coverage reaches 100% of lines and of branches at both levels. The lane's
-mutant survivors 0, 7, 17 and 30 and the top's 3, 5, 14 and 27 change no
-output as read from the design, and the check's proof leaves them undecided
+Closed at both levels: function (bench, gate simulation, coverage, and at
+the lane mutants at 27 of 30 and 20 of 20), equivalence, RTL, structure,
+crossings, constraints, slack, clocks, electrical, power, static drop,
+routing, DRC, LVS, and the top's `levels` check and its goals, the outline
+among them. Coverage reaches 100% of lines and of branches at both levels.
+The lane's mutant survivors 0, 7 and 17 change no output as read from the
+design, and the check's proof leaves them undecided
 ([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
 
-Failed, and not on the pending list: the top's `electrical` check. The
-placement's port buffering left `rst_core_n` without a buffer of its own in
-the fifth run's top (it had one in the fourth), so the port meets the two
-stages of the core reset synchronizer directly. The flow does not yet add a
-buffer where the port buffering leaves a signal input out, and the top was
-not laid out again.
-
-Open, each listed in `signoff/pending`:
-
-- The top's `power` and `ir` checks stop on the top's locked limits, which
-  give the level macros a power although they stand inside the lane
-  blocks. The lane's own run counts them. This is a fault of the limits,
-  which the project does not change.
-- The top's own static drop, estimated with the lanes as loads, misses its
-  share of 1.2% (VDD 1.55%, VSS 2.40%), worst at the supply pins of lanes 2,
-  3 and 6 on VDD and in the pool column just above the south row of lanes
-  on VSS. The grid's closure
-  follows. The own check of the drop
-  split has no report of the top to read while the top's drop check stops.
+Open, listed in `signoff/pending`: the top's `mutants` check. Its draw over
+all modules caught 25 of 30 against the bar of 26 (control 20 of 20). Each
+of its survivors 3, 5, 14, 21 and 28 changes no output as read from the
+design: the update's write enable at edges that an event's write takes (3
+and 28), a pool macro's enable in cycles whose read data is not taken (5), a
+bit of a bank's gathered clear row that is zero whenever it is used (14),
+and the table's T for the read stage where no entry holds it, which the read
+stage never takes (21). The check's proof leaves them undecided, and no case
+can reach them
+([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
 
 ## Building and testing
 
@@ -108,9 +97,8 @@ unlisted negative slack), `signoff run --early` on each placed level, the
 scan shift through the lane's chains, the equivalence of each level's final
 netlist with its RTL, the floorplan and scan check of both levels and the
 quick own checks. Each own check also runs on a bad input that it must fail.
-On this machine it took 34 minutes on a clean clone of commit 0bef917
-with an empty HOME, beside the top's whole sign-off run (24.1 minutes alone
-at d98809b, before the lane's walk register and update stages). CI leaves out only what `make
+On this machine it took 24 minutes on a clean clone of commit 1c71d1a
+with an empty HOME, beside the top's whole sign-off run. CI leaves out only what `make
 signoff` adds: the GDS of both levels, the whole sign-off runs and the own
 checks that read their results or take several minutes (flat timing, clock
 insertion, the four-state run, the drop split and the top's drop).
@@ -154,7 +142,7 @@ block without its unreachable read branches, the lane's chain ports and the
 fill merge that adds the base on the way into its output register. The
 first full pass called for no further RTL change: placed timing met at both
 levels, and every own check but the top's drop passed. Later RTL changes
-need a reason from a report, a review or a failing test. Three followed. The
+need a reason from a report, a review or a failing test. Four followed. The
 first was the lane of commit ee7d56f, for an insert behind an open insert that could get
 the wrong H or a false total-full reject, and for three single-lane rate
 losses, each shown by a case that failed on the frozen lane
@@ -166,10 +154,15 @@ a window that failed on the lane before it
 was the lane of commits 2077cc3 and f54fc2d, for the event right behind a
 walk's first step and for updates beside deltas on levels with shadow
 orders, each shown by a window that failed on the lane before it
-([runs/lane_walk_guess.rst](runs/lane_walk_guess.rst)). The top's outline
+([runs/lane_walk_guess.rst](runs/lane_walk_guess.rst)). The fourth was the
+lane of commit 769c877, for an insert refused as total full where an update
+and an insert changed one book's count of large levels at one edge, and
+for three rate losses behind walks and updates, each shown by a case that
+failed on the lane before it
+([runs/lane_step_write.rst](runs/lane_step_write.rst)). The top's outline
 was fixed from the trial netlist before them and does not move
 ([runs/derivative_synthesis.rst](runs/derivative_synthesis.rst)). The lane
-block's die grew by 16 rows for the third change.
+block's die grew by 16 rows for the third change, and the fourth fits it.
 
 ## Release 1.3, ten instruments
 
