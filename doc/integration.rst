@@ -79,14 +79,15 @@ register's asynchronous clear to its output only with
 timing models of release 1.3 carry no arc for this path, so the chip adds its own delay up
 to the pin to the figures below. They were read at SS with the 5% late
 derate by the flat timing check on the routed sixteen-instrument block of
-the third whole sign-off run (commit 06b567d).
+the sixth whole sign-off run (the lane of commit 19398dd, the top of
+6a4b4fb).
 
 ============= ============= =============== ==========
 Port          Bound (ps)    Arrival (ps)    Slack (ps)
 ============= ============= =============== ==========
-rpl_tready    522           359.0           163.0
-ord_tready    572           401.5           170.5
-fill_tvalid   477           372.1           104.9
+rpl_tready    522           399.9           122.1
+ord_tready    572           411.6           160.4
+fill_tvalid   477           389.4           87.6
 ============= ============= =============== ==========
 
 The project's flat timing check (``make check-flat-timing``) reads the same
